@@ -1,0 +1,567 @@
+=============================================
+Erodium-RDO interface and register reference
+=============================================
+
+Erodium-RDO demodulates 4 x TONES charge sensors on four feedlines and
+reports one outcome bit for each sensor and shot. This document states
+what is seen at the ports and registers of both levels, and is the
+reference from which the testbench and the reference model are written.
+TONES is the sizing parameter of the package ``erodium_pkg`` (6 in this
+release, 3 to 7 accepted), and every rule below holds over that range.
+
+Sensor *s* is tone *t* of channel *c*, with s = c x TONES + t. Numbers in
+the form 0x1F are hexadecimal. "Cycle" means a clk_smp cycle unless
+another clock is named.
+
+1. Top-level ports
+==================
+
+The top-level ports are listed below by interface. Widths use
+SENSORS = 4 x TONES.
+
+=====================  ====  =========  ======================================
+Port                   Dir   Width      Function
+=====================  ====  =========  ======================================
+clk_smp                in    1          Sample clock, 125 MHz
+rst_smp_n              in    1          Sample-domain reset, active low
+adc0_data..adc3_data   in    12 each    ADC samples, two's complement
+seq_shot_start         in    4          Shot start strobe, one bit a feedline
+seq_shot_end           in    4          Shot end strobe, one bit a feedline
+seq_outcome            out   SENSORS    Outcome bit of each sensor
+seq_outcome_valid      out   SENSORS    Outcome valid of each sensor
+dac_clk                out   1          Forwarded DAC clock, clk_smp / 4
+dac_data               out   16         DAC code
+dac_addr               out   5          DAC channel (sensor number)
+dac_load               out   1          Load strobe
+hclk                   in    1          AHB clock, 50 MHz, asynchronous
+hresetn                in    1          AHB reset, active low
+hsel .. hready         in    AMBA       AHB-Lite slave inputs
+hreadyout, hresp       out   1          AHB-Lite slave response
+hrdata                 out   32         AHB-Lite read data
+scan_clk               in    1          Scan shift clock, 25 MHz
+scan_mode, scan_en     in    1          Scan mode and shift enable
+scan_in                in    16         Scan chain inputs
+scan_out               out   16         Scan chain outputs
+=====================  ====  =========  ======================================
+
+In functional operation scan_mode and scan_en are held low. Strobes are
+sampled on the rising edge of clk_smp. Every output changes only after a
+rising edge of its clock (clk_smp, or for the DAC port the internal
+clk_dac).
+
+2. Shots and outcomes
+=====================
+
+2.1 Shot window
+---------------
+
+A shot on feedline *c* is opened by a cycle in which seq_shot_start[c] is
+high and closed by a later cycle in which seq_shot_end[c] is high.
+
+* The first integrated sample is the one on adc*c*_data in the third
+  cycle after the start strobe (start strobe in cycle *n*, first sample
+  in cycle *n* + 3). This offset lets the NCOs restart their phase for
+  the shot.
+* The last integrated sample is the one in the cycle of the end strobe.
+* An end strobe closes the shot only if the shot then holds at least
+  8 samples. An end strobe with no open shot, or one that would give a
+  shorter shot, is ignored.
+* A start strobe while a shot is open abandons that shot, which then
+  gives no outcome and no result, and opens a new one. When start and
+  end are high in the same cycle, the end closes the open shot and the
+  start opens the next one, so shots can follow back to back.
+* A shot may be at most 65,536 samples long. The sums wrap modulo 2^40
+  beyond that.
+* Strobes are ignored while the channel is disabled (CONTROL register)
+  or the sample domain is in reset.
+
+2.2 Demodulation
+----------------
+
+Each channel has TONES numerically controlled oscillators (NCOs). For
+the sample with index *j* in its shot (j = 0 for the first), tone *t*
+uses the 16-bit phase
+
+    phase(j) = ( ((FTW_t x j) mod 2^32) >> 16  +  PHASE_OFFSET_t ) mod 2^16
+
+where FTW_t and PHASE_OFFSET_t are the tone's registers. The sine of a
+phase *p* is taken from a quarter-wave table of 256 entries:
+
+    T[i] = round(2047 x sin(pi/2 x (i + 0.5) / 256)),   i = 0 .. 255
+
+with quadrant q = p[15:14] and index i = p[13:6]:
+
+======  ============
+q       sin(p)
+======  ============
+0       T[i]
+1       T[255 - i]
+2       -T[i]
+3       -T[255 - i]
+======  ============
+
+and cos(p) = sin((p + 0x4000) mod 2^16). The products of sample x (12-bit
+signed) are pI = x x cos(phase(j)) and pQ = x x sin(phase(j)), exact
+24-bit signed values.
+
+2.3 Sums, sub-windows and outcome
+---------------------------------
+
+For each tone the shot sums SI and SQ are the sums of pI and pQ over
+every sample of the shot, as 40-bit two's complement values.
+
+The shot is also cut into sub-windows of SUBWIN_LEN samples (channel
+CONTROL register): sub-window *k* holds samples k x SUBWIN_LEN to
+(k + 1) x SUBWIN_LEN - 1, and the last sub-window ends with the shot.
+SUBWIN_LEN = 0 makes the whole shot one sub-window. WI_k is the sum of
+pI over sub-window *k*.
+
+The outcome bit of a tone is set by its MODE register:
+
+===========  ==========================================================
+Mode         Outcome = 1 when
+===========  ==========================================================
+Blockade     SI > THRESHOLD x 256 (signed compare)
+Tunneling    WI_k > SUB_THRESHOLD x 256 for at least one sub-window *k*
+===========  ==========================================================
+
+2.4 Outcome port and latency
+----------------------------
+
+When a shot closes, seq_outcome_valid is high for exactly one cycle for
+each of the channel's TONES sensors, all in the same cycle, with
+seq_outcome holding the outcome bits in that cycle. Outside that cycle
+a sensor's seq_outcome_valid is low and its seq_outcome is 0.
+
+The edge that captures the last sample of a shot is edge 0. The outcome
+is driven after edge 6 and sampled by the pulse sequencer at edge 7, so
+the outcome latency is 7 clk_smp cycles at every size (requirement: at
+most 8).
+
+2.5 Results
+-----------
+
+For each closed shot the channel passes one result for each tone to the
+top, which updates the statistics and writes the result buffer. The
+result values are
+
+    I = sat16(SI >>> RESULT_SHIFT),   Q = sat16(SQ >>> RESULT_SHIFT)
+
+where >>> is an arithmetic shift (rounding toward minus infinity) and
+sat16 clips to -32768 .. 32767.
+
+3. Result buffer
+================
+
+The result buffer holds 512 entries for each channel in a circular
+queue. Every closed shot of an enabled channel writes TONES entries,
+tone 0 first, when RESULT_ENABLE is set. An entry that finds its
+channel's queue full is dropped and sets that channel's overflow bit in
+STATUS. The 64-bit entry has the following fields.
+
+=========  ======  ====================================================
+Bits       Width   Field
+=========  ======  ====================================================
+63:48      16      Shot number of the channel, modulo 2^16
+47:45      3       Tone
+44         1       Outcome
+43         1       Sweep shot
+42:37      6       Sweep point (0 when not a sweep shot)
+36:33      4       0
+32         1       1 (entry present)
+31:16      16      I
+15:0       16      Q
+=========  ======  ====================================================
+
+The shot number counts the closed shots of the channel since the sample
+domain left reset, starting at 0, whether or not their entries fit.
+
+A read of RESULT_DATA_LO takes the oldest entry of the channel chosen by
+RESULT_SELECT out of the queue, returns bits 31:0, and keeps the whole
+entry in a holding register in the AHB clock domain. RESULT_DATA_HI then
+returns bits 63:32 of the held entry without crossing clock domains. A
+read of RESULT_DATA_LO from an empty queue returns 0 and holds an entry
+of all zeros, so bit 32 tells an empty read apart. When a result write
+and a read meet on one queue in the same cycle, the write is done first
+and the read waits, so no entry is lost or read twice.
+
+4. Statistics
+=============
+
+The top keeps for each sensor, while STATS_ENABLE is set:
+
+=============  ======  =================================================
+Statistic      Width   Update for each closed shot
+=============  ======  =================================================
+SHOTS          32      + 1
+OUTCOMES       32      + outcome
+SUM_I          48      + I (signed)
+SUM_I2         64      + I x I
+=============  ======  =================================================
+
+All counters wrap. A write of 1 to STAT_CLEAR clears every sensor's
+statistics. A clear in the same cycle as an update leaves the statistics
+cleared. A read of STAT_SHOTS copies all four statistics of the sensor
+chosen by STAT_SELECT into a snapshot, which the other statistic
+registers then return, so one sensor's figures are read consistently.
+
+5. Bias DACs
+============
+
+5.1 DAC port
+------------
+
+dac_clk is clk_smp divided by four, high for two clk_smp cycles and low
+for two. The DAC samples dac_data, dac_addr and dac_load on the rising
+edge of dac_clk. A word is loaded when dac_load is high at that edge.
+Data, address and load change once a dac_clk period, one clk_smp cycle
+after dac_clk rises, so each value is stable from 8 ns after one rising
+edge of dac_clk to 8 ns after the next (DAC needs 14 ns setup and 2 ns
+hold). One word is loaded at most every dac_clk period (4 cycles).
+Between loads dac_load is low and dac_data and dac_addr keep their last
+values.
+
+5.2 Requests and arbitration
+----------------------------
+
+Words come from five queues: one for each channel (sweep steps and gate
+codes of its sensors, 8 entries each, addressed to sensor c x TONES + t)
+and one for DAC_WRITE register writes (4 entries, addressed as written).
+The DAC interface serves them round robin in the order channel 0, 1, 2,
+3, register queue, so a queue that has words waits for at most four
+others. Words from one queue are loaded in the order they were
+requested. A DAC_WRITE that finds its queue full waits (the AHB transfer
+is stretched) until it can be queued.
+
+A channel's words are pending from its request until the dac_clk edge
+that loads them. The channel sees this as gate_pending (section 9).
+
+6. Sweep and fit
+================
+
+6.1 Sweep
+---------
+
+A sweep measures each sensor of SWEEP_MASK at 40 gate codes and then
+fits a new operating code. It is started by writing CH_SWEEP with
+START = 1.
+
+1. If the channel's previous fit round is still running or its words
+   are still pending, the sweep waits for them. Then the channel
+   requests the code of point 0, SWEEP_START_t, for every sensor in the
+   mask.
+2. The next 40 shots of the channel that open after the START write has
+   been answered, and close, are sweep points 0 to 39. When point *p*
+   closes (p < 39), the channel requests the code of
+   point p + 1, (SWEEP_START_t + (p + 1) x SWEEP_STEP_t) mod 2^16, for
+   every sensor in the mask.
+3. A sweep shot counts as early when its start strobe arrives before
+   its point's words have all been loaded and then SETTLE_CYCLES more
+   cycles have passed. An early shot still counts as its point, but the
+   point is marked invalid for the fit and STATUS.EARLY is set.
+4. Each point's I and Q, sat12(SI >>> TRACE_SHIFT) and
+   sat12(SQ >>> TRACE_SHIFT), are stored in the filling trace bank.
+   After point 39 the banks swap, and the fit round starts.
+5. The fit round fits every sensor of the mask in tone order. For each
+   it requests one word: the new code if the fit is accepted, or the
+   operating code from before the sweep if it is rejected, so the gate
+   always returns to an operating point.
+
+Shots that open while no sweep is running are ordinary shots. A write of
+START while a sweep is running is ignored and sets STATUS.START_BUSY.
+
+The shortest gap from a sweep point's end strobe to the next point's
+start strobe that avoids an early shot, with all four channels sweeping
+TONES sensors each and R register DAC writes queued, is
+
+    G = 16 x TONES + 4 x R + 20 + SETTLE_CYCLES   cycles
+
+which is 116 + SETTLE_CYCLES at TONES = 6 with no register writes.
+
+6.2 Flank selection
+-------------------
+
+The fit uses the I values y_k of points k = 0 .. 39 of one sensor. A
+point is in the window when it is valid and FIT_LOW <= y_k <= FIT_HIGH.
+A run is a maximal group of consecutive in-window points. The flank is
+the first run (lowest indices) for a rising fit (MODE.SIDE = 0) and the
+last run for a falling fit (MODE.SIDE = 1). FIT_HIGH must lie below the
+peak so that a run ends at the peak.
+
+6.3 Line fit and code
+---------------------
+
+Over the *n* points of the flank, with k the point index:
+
+    Sk = sum k,  Skk = sum k^2,  Sy = sum y,  Sky = sum k y
+    N  = n Sky - Sk Sy              (slope numerator)
+    D  = n Skk - Sk^2               (slope denominator)
+    X  = (Sk N + (T n - Sy) D) x 256
+    Z  = n N
+
+where T is FIT_TARGET. The fit is accepted when n >= 2, N > 0 for a
+rising fit or N < 0 for a falling fit, and the fractional index
+Q = floor(X / Z) lies in 0 .. 9984 (39 x 256). The division is exact
+integer division of |X| by |Z| with the sign rules of the real quotient;
+a negative quotient is out of range. The new code is then
+
+    code = ((SWEEP_START x 256 + Q x SWEEP_STEP + 128) >>> 8) mod 2^16
+
+The fit status takes these values.
+
+======  ========================================
+Status  Meaning
+======  ========================================
+0       Accepted
+1       Fewer than two flank points
+2       Slope zero or of the wrong sign
+3       Index outside 0 .. 39
+======  ========================================
+
+An accepted code becomes the sensor's operating code (GATE_CODE). A
+rejected fit leaves GATE_CODE unchanged and sets the sensor's bit in
+STATUS.FIT_REJECTED.
+
+6.4 Fit timing
+--------------
+
+From the edge that samples the last sweep point's seq_shot_end to the
+dac_clk edge that loads the channel's last word of the round, a round
+takes at most 64 x TONES cycles, with all four channels fitting at once.
+
+7. Memories
+===========
+
+7.1 Trace banks
+---------------
+
+The two trace banks of a channel are 256 x 32 SRAMs used as a ping-pong
+pair: one fills during a sweep while the other holds the last complete
+sweep. Sensor *t* takes words 30t to 30t + 29. Points are packed four in
+three words: point *p* lies in group g = p / 4, words 30t + 3g to
+30t + 3g + 2, read as one 96-bit value with the lowest word in bits 31:0.
+Point p mod 4 = m takes bits 24m + 23 to 24m, with I in the lower 12
+bits and Q in the upper 12.
+
+7.2 State bank
+--------------
+
+The state bank of a channel is a 256 x 32 SRAM. Sensor *t* takes words
+36t to 36t + 35.
+
+======  ==================================================================
+Word    Content
+======  ==================================================================
+0       Operating code in bits 15:0, written whenever it changes
+1       Number of fits of the sensor since reset in bits 15:0
+2       Last fit result, in FIT_RESULT format
+3       0
+4..35   Fit history: fit number f is written to word 4 + (f mod 32)
+======  ==================================================================
+
+Words that have not been written since power-up hold unknown data.
+
+8. Registers
+============
+
+The AHB-Lite slave decodes haddr[15:0]. Only 32-bit transfers
+(hsize = 2) are supported. Addresses that map to no register read as 0
+and ignore writes. Reserved bits read as 0.
+
+8.1 Top registers
+-----------------
+
+The top registers are listed below with their offsets.
+
+=======  ===============  ======  ==============================================
+Offset   Name             Access  Fields
+=======  ===============  ======  ==============================================
+0x0000   ID               RO      31:16 0x4552, 15:8 TONES, 7:0 version 1
+0x0004   CONTROL          RW      3:0 channel enable, 8 RESULT_ENABLE,
+                                  9 STATS_ENABLE; reset 0
+0x0008   STATUS           W1C     3:0 result overflow of each channel
+0x000C   DAC_WRITE        WO      15:0 code, 20:16 address
+0x0010   DAC_STATUS       RO      3:0 channel words pending, 10:8 register
+                                  queue level
+0x0020   RESULT_SELECT    RW      1:0 channel
+0x0024   RESULT_LEVEL     RO      9:0 entries in the selected queue
+0x0028   RESULT_DATA_LO   RO      Takes the oldest entry; bits 31:0
+0x002C   RESULT_DATA_HI   RO      Bits 63:32 of the held entry (AHB domain)
+0x0040   STAT_SELECT      RW      4:0 sensor
+0x0044   STAT_SHOTS       RO      Takes the snapshot; SHOTS
+0x0048   STAT_OUTCOMES    RO      OUTCOMES of the snapshot
+0x004C   STAT_SUM_I_LO    RO      SUM_I bits 31:0
+0x0050   STAT_SUM_I_HI    RO      SUM_I bits 47:32, sign-extended
+0x0054   STAT_SUM_I2_LO   RO      SUM_I2 bits 31:0
+0x0058   STAT_SUM_I2_HI   RO      SUM_I2 bits 63:32
+0x005C   STAT_CLEAR       WO      0 clears all statistics
+=======  ===============  ======  ==============================================
+
+Channel *c* occupies offsets 0x1000 x (c + 1) to 0x1000 x (c + 1) + 0xFFF,
+and its registers are reached through the register bus.
+
+8.2 Channel registers
+---------------------
+
+Each channel has the registers below, at offsets inside its window.
+
+=======  ===============  ======  ==============================================
+Offset   Name             Access  Fields
+=======  ===============  ======  ==============================================
+0x000    CH_INFO          RO      3:0 TONES
+0x004    CH_CONTROL       RW      15:0 SUBWIN_LEN, 20:16 TRACE_SHIFT,
+                                  28:24 RESULT_SHIFT
+0x008    CH_SWEEP         RW      6:0 SWEEP_MASK; 31 START (reads 0)
+0x00C    CH_SETTLE        RW      15:0 SETTLE_CYCLES
+0x010    CH_STATUS        W1C     0 sweep running (RO), 1 fit running (RO),
+                                  8 EARLY, 9 START_BUSY,
+                                  22:16 FIT_REJECTED, one bit a tone
+0x014    CH_POINT         RO      5:0 next sweep point
+=======  ===============  ======  ==============================================
+
+Tone *t* has the registers below at 0x100 + 0x40 x t.
+
+=======  ===============  ======  ==============================================
+Offset   Name             Access  Fields
+=======  ===============  ======  ==============================================
+0x00     FTW              RW      31:0 frequency tuning word
+0x04     PHASE_OFFSET     RW      15:0
+0x08     THRESHOLD        RW      31:0 signed
+0x0C     SUB_THRESHOLD    RW      31:0 signed
+0x10     MODE             RW      0 tunneling (0 blockade), 1 SIDE (0 rising)
+0x14     GATE_CODE        RW      15:0 operating code; a write also sends
+                                  the code to the DAC
+0x18     SWEEP_START      RW      15:0
+0x1C     SWEEP_STEP       RW      15:0 signed
+0x20     FIT_TARGET       RW      11:0 signed
+0x24     FIT_WINDOW       RW      11:0 FIT_LOW, 27:16 FIT_HIGH, signed
+0x28     FIT_RESULT       RO      31:30 status, 29:16 Q, 15:0 code
+=======  ===============  ======  ==============================================
+
+Every writable register resets to 0. Offsets 0x800 to 0xBFC read word
+(offset - 0x800) / 4 of the trace bank that holds the last complete
+sweep, and 0xC00 to 0xFFC read the state bank. Both windows ignore
+writes. A register access that meets sweep capture or the fit on one
+SRAM waits for them, so the datapath is never delayed.
+
+A register write takes effect for the next shot whose start strobe
+arrives after the write has been answered. A write to a tone's
+registers while a sweep or fit round of that channel is running is
+allowed, and the round uses the value it reads when it needs it.
+
+9. Channel pins
+===============
+
+The channel partition has these pins. Shot controls and register-bus
+signals are driven by top registers, and every output of the channel is
+driven by a channel register.
+
+================  ====  ======  ============================================
+Pin               Dir   Width   Function
+================  ====  ======  ============================================
+clk_smp           in    1       Sample clock (scan_clk in shift mode)
+rst_n             in    1       Reset, released synchronously by the top
+adc_data          in    12      Samples, south edge
+shot_start        in    1       Start strobe, one cycle after the top's
+                                east input register
+shot_end          in    1       End strobe, same timing
+reg_valid         in    1       Register access request
+reg_write         in    1       1 for a write
+reg_addr          in    12      Byte offset inside the channel window
+reg_wdata         in    32      Write data
+reg_ready         out   1       One-cycle pulse that ends the access
+reg_rdata         out   32      Read data, valid with reg_ready
+outcome           out   TONES   Outcome bits
+outcome_valid     out   TONES   One cycle for each closed shot
+result_valid      out   1       Result stream, TONES results a shot
+result_tone       out   3       Tone of the result
+result_outcome    out   1
+result_sweep      out   1       Shot was a sweep point
+result_point      out   6       Sweep point
+result_i          out   16      I
+result_q          out   16      Q
+gate_valid        out   1       DAC request
+gate_tone         out   3
+gate_code         out   16
+gate_ready        in    1       Request accepted in a cycle with
+                                gate_valid and gate_ready high
+gate_pending      in    1       Some word of this channel is not yet
+                                loaded at the DAC
+scan_mode         in    1
+scan_en           in    1
+scan_in           in    4       Four chains
+scan_out          out   4
+================  ====  ======  ============================================
+
+A register access holds reg_valid, reg_write, reg_addr and reg_wdata
+steady until reg_ready, and drops reg_valid for at least one cycle
+after it. The result stream sends the TONES results of a shot in tone
+order on consecutive cycles, and needs no flow control. gate_pending
+rises at latest in the cycle after an accepted request.
+
+10. Resets
+==========
+
+Each clock domain has its own reset, and a reset of one leaves the other
+running.
+
+10.1 Sample-domain reset
+------------------------
+
+While rst_smp_n is low:
+
+* seq_shot_start and seq_shot_end are ignored, every seq_outcome_valid
+  and seq_outcome is low, and open shots are abandoned.
+* dac_load goes low at the next dac_clk period and stays low, dac_data
+  and dac_addr keep their values, and queued words are discarded. The
+  reset is synchronized before it reaches the DAC port, so no DAC
+  signal changes except on its regular schedule. dac_clk may have one
+  high or low phase of one clk_smp period when the divider restarts,
+  always while dac_load is low.
+* Every AHB access to a register outside the AHB domain ends with an
+  ERROR response and has no effect. RESULT_DATA_HI still answers OKAY.
+* Registers, queues, sweeps and statistics return to their reset
+  values. SRAM contents are kept but are not meaningful.
+
+After rst_smp_n rises, the sample domain leaves reset within 6 cycles.
+An AHB access that was waiting for the sample domain when its reset
+arrived ends with ERROR and is not performed.
+
+10.2 AHB reset
+--------------
+
+While hresetn is low the AHB slave answers nothing, and shots, outcomes,
+statistics, the result buffer and the DAC continue. An access that was
+under way in the sample domain when hresetn fell is completed or
+abandoned there as a whole, and its answer is discarded. The slave
+accepts a transfer in the first address phase after hresetn rises, but
+may hold hreadyout low until the sample domain has finished any access
+from before the reset.
+
+10.3 Access outcome
+-------------------
+
+Every AHB access is either performed and answered OKAY, or not
+performed and answered ERROR. An ERROR takes two cycles with hresp high,
+the first with hreadyout low, as AMBA requires. Transfers with hsize
+other than 2 are answered ERROR and not performed. IDLE and BUSY
+transfers are answered OKAY at once.
+
+11. Order of requests on shared resources
+=========================================
+
+Where requests meet on one resource, the outcome is as below.
+
+==========================  ==================================================
+Resource                    Outcome
+==========================  ==================================================
+Trace and state SRAMs       Sweep capture first, then the fit, then a
+                            register read
+Result buffer queue         Write first, then the read
+DAC arbiter                 Round robin, channel 0 to 3 then register queue
+Bridge                      One access at a time, in AHB order
+Statistics                  Clear wins over an update in the same cycle
+GATE_CODE                   An accepted fit and a register write in one
+                            cycle: the register write wins, and both
+                            codes are sent, the fit's first
+==========================  ==================================================
