@@ -320,7 +320,8 @@ Status  Meaning
 
 An accepted code becomes the sensor's operating code (GATE_CODE). A
 rejected fit leaves GATE_CODE unchanged and sets the sensor's bit in
-STATUS.FIT_REJECTED.
+STATUS.FIT_REJECTED. FIT_RESULT and the state bank then hold the status,
+a Q of 0 and the operating code that was kept.
 
 6.4 Fit timing
 --------------
