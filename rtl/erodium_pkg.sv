@@ -2,10 +2,14 @@
 // erodium_pkg.sv : sizes shared by every Erodium-RDO level
 // ============================================================================
 
+`ifndef ERODIUM_TONES
+`define ERODIUM_TONES 6
+`endif
+
 package erodium_pkg;
 
   // Sizing parameter: sensors (tones) per channel, 3 to 7
-  localparam int TONES         = 6;
+  localparam int TONES         = `ERODIUM_TONES;
 
   // Derived sizes
   localparam int CHANNELS      = 4;
