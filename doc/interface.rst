@@ -509,7 +509,9 @@ running.
 10.1 Sample-domain reset
 ------------------------
 
-While rst_smp_n is low:
+rst_smp_n must be held low for at least 8 clk_smp cycles with clk_smp
+running, so that the synchronized copy reaches the DAC interface. While
+rst_smp_n is low:
 
 * seq_shot_start and seq_shot_end are ignored, every seq_outcome_valid
   and seq_outcome is low, and open shots are abandoned.

@@ -1,0 +1,123 @@
+=========================
+Erodium-RDO design review
+=========================
+
+1. Review
+=========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it,
+recomputed its budgets, and reported only faults that they could show
+with a failing case. A second set of cases (C1 to C6) was found by
+reading the plan and the requirements. The plan was changed as stated
+below before the specification was written from it.
+
+A finding is serious when the plan, followed as written, gives a wrong
+result at the ports, corrupts state or misses a requirement. It is minor
+when the fault lies in a stated figure and the fix is mainly a corrected
+figure. A test is either a run of the top-level testbench, called by its
+test plusarg, or a check on the layout.
+
+2. Findings
+===========
+
+The findings of the first review are listed below.
+
+====  ============================================  =========  ============================================  ==========================
+ID    Failing case                                  Severity   Fix                                           Covered by
+====  ============================================  =========  ============================================  ==========================
+R1    With one word a point, a sweep of seven       Serious    A point is stored as a 12-bit I and a 12-bit  Size runs at TONES = 3 and
+      sensors needed 7 x 40 = 280 words of a                   Q, four points in three words. A sensor       7, with synthesis at
+      256-word trace bank, and the plan accepted               takes 30 words and seven sensors 210, so the  TONES = 7
+      only three to six tones.                                 three 256x32 SRAMs are kept.
+R2    With 60 serial cycles a sensor, the work      Serious    The division and scaling of one sensor        workload (fit_cycles with
+      done once a round (strobe path, bank swap,               overlap the reads of the next, about 34       all four feedlines
+      DAC arbitration among four channels,                     cycles a sensor. fit_cycles is measured at    sweeping), fit
+      clk_dac alignment) gave 64.5 cycles a                    the ports over the whole round with nothing
+      sensor at six tones and 66.7 at three.                   subtracted.
+R3    The DAC interface served only fitted codes    Serious    Each channel requests its sweep-step codes    sweep
+      and register writes, so all 40 points of a               through its DAC request pins, and the DAC
+      sweep were measured at one gate voltage.                 interface serves the channel queues round
+                                                               robin. The shortest gap between sweep shots
+                                                               is stated, and an early sweep shot marks its
+                                                               point invalid and sets a sticky error.
+R4    The latency table left out the shot-end       Serious    The table carries both paths, and the routes  outcome_latency_cycles in
+      strobe, which reaches channel control at                 between channel 0 and the east edge carry no  every run (shots,
+      edge 2 and is needed by the integrator at                pipeline register (about 3.4 ns of the 8 ns   workload), placed timing
+      edge 3. The spare register allowed on the                cycle).
+      long route then put the outcome at edge 9.
+R5    hresetn passed through a two-flop             Serious    hresetn resets the AHB slave directly, with   reset_ahb (a write and a
+      synchronizer, so the slave was still in                  recovery and removal timed against hclk.      read in the first address
+      reset in the first address phase after                   Only the reset status sent into clk_smp is    phase after release)
+      release and ended that transfer OKAY                     synchronized.
+      without performing it.
+R6    A short rst_smp_n pulse after the sample      Serious    A request that is pending when the sample     reset_smp (pulses at
+      side had acknowledged a write let it see the             side leaves reset is stale, and is            several phases of a
+      request still high on release and perform                acknowledged with an error without being      register write)
+      the write again, while the hclk side had                 performed. No new request rises until the
+      already answered ERROR.                                  last acknowledge has fallen.
+R7    A fit with no valid crossing extrapolated to  Serious    A fit is accepted only with at least two      fit (flat trace, single
+      index 45.3 and code 65,789, which wrapped to             flank points, a non-zero divisor of the       flank point, target
+      253 in 16 bits. A single flank point gave a              expected sign and an index within 0 to 39.    outside the sweep)
+      zero divisor.                                            Otherwise the sensor's fit status is set.
+R8    An A_DIN hold of 0.99 ns at the slow corner   Serious    Each SRAM clock pin is fed about 0.8 ns       Hold-buffer report by
+      needed about 0.76 ns of delay on each of the             ahead of its registers, SRAM outputs go       cause, level, corner and
+      top's 256 SRAM data pins, 6,700 to 8,900 um2             straight into a register, and the hold left   mode
+      against a hold-buffer limit of about                     on SRAM pins is counted under its own cause.
+      8,300 um2.
+R9    Each 32-bit result read crossed the bridge    Minor      A read of RESULT_DATA_LO carries the whole    workload (drain at the
+      in 150 to 210 ns, so short shots filled the              64-bit entry into a holding register on the   stated rate with no
+      2,048 entries faster than the bus could                  hclk side. The specification states the shot  overflow)
+      drain them.                                              rate that the bus can drain.
+R10   The port buffer, the clock mux and 1,350 um   Minor      The budget is 1.1 ns to the channel pins and  Insertion and skew check
+      of clock route take about 1.1 ns to the                  1.7 ns inside the channel, and the channel's
+      channel clock pins at the slow corner, not               port and ADC budgets follow from it.
+      the 0.8 ns of the plan.
+====  ============================================  =========  ============================================  ==========================
+
+The review also set two conditions on the power grid. The TopMetal1
+strap pitch must divide the channel pitch of 900 um, and each 30 um gap
+between channels must carry a VDD and a VSS strap or have its rows
+blocked. The specification keeps both (section 7), and the sign-off
+power-grid check of the top covers them.
+
+3. Second set of cases
+======================
+
+The cases found by reading the plan and the requirements are listed
+below.
+
+====  ============================================  =========  ============================================  ==========================
+ID    Failing case                                  Severity   Fix                                           Covered by
+====  ============================================  =========  ============================================  ==========================
+C1    A rejected fit sent no DAC word, so after a   Serious    A rejected fit sends the operating code from  fit, workload (fit_cycles)
+      sweep the gate stayed at the last sweep                  before the sweep. The word is counted in the
+      voltage instead of an operating point.                   64-cycle budget.
+C2    A sweep started as soon as the previous one   Serious    A new sweep waits until the previous fit      sweep (back-to-back
+      ended. Fitted codes of the previous round,               round has finished and its words are loaded.  sweeps)
+      still queued, could then overwrite the step
+      voltages of the new sweep during its first
+      shot.
+C3    After an hclk reset, the acknowledge of an    Serious    After hresetn the slave accepts the first     reset_ahb (hresetn during
+      access from before the reset could arrive                transfer but holds hreadyout low and raises   a pending access, then an
+      and end a new access with the wrong data or              no request until the sample side confirms by  access in the first cycle
+      response.                                                handshake that it saw the reset and finished  after release)
+                                                               or dropped the old access.
+C4    The flank points were not defined, so a       Serious    The flank is one run of consecutive           fit (points in the window
+      level window took points from both sides of              in-window points, the first run for a rising  on both sides of the peak)
+      the peak. A two-sided case gave index 10.5               fit and the last run for a falling fit.
+      for a true crossing at 14.
+C5    An asynchronous rst_smp_n could change the    Serious    Reset assertion is synchronized for the DAC   reset_smp (reset at each
+      DAC outputs or cut a dac_clk phase inside                interface. dac_load clears, and data and      phase of dac_clk)
+      the DAC's setup and hold window, so a bias               address hold, only on a clk_dac edge. The
+      DAC could load a corrupted code.                         divider restarts only after dac_load is low,
+                                                               so a shortened dac_clk phase lasts at least
+                                                               one clk_smp period with dac_load low.
+C6    The stated gap of 96 cycles plus settling     Minor      The gap is stated as 16 x TONES + 4 x R +     sweep (a sweep shot
+      left out the fixed 20 cycles and queued                  20 + SETTLE_CYCLES, and the channel enforces  started early and one on
+      register writes, so a sequencer at that gap              SETTLE_CYCLES after its last step word. An    time)
+      got less settling than asked and nothing                 early point is marked invalid and sets
+      reported it. It is minor because the                     STATUS.EARLY.
+      shortfall is bounded by 20 + 4 x R cycles
+      and only arises at the stated minimum gap.
+====  ============================================  =========  ============================================  ==========================

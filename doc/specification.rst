@@ -1,0 +1,703 @@
+=========================
+Erodium-RDO specification
+=========================
+
+1. Design
+=========
+
+Erodium-RDO is the frequency-multiplexed charge-sensor readout of a
+spin-qubit control chip. It reads the charge sensors of four RF
+feedlines, each digitized by a 12-bit ADC at 125 MS/s. The sensors of a
+feedline answer at different tones, so one channel demodulates them all
+from a single ADC stream. For each shot the block returns one
+outcome bit per sensor to the pulse sequencer. Between shots it fits the
+Coulomb-peak flank of each sensor from a sweep and moves the sensor's
+gate to the target level through the bias DACs. The design is written in
+SystemVerilog and implemented on IHP SG13G2 at 125 MHz.
+
+Behaviour at the ports and registers is stated in the interface and
+register reference and is not repeated here.
+
+1.1 Levels
+----------
+
+The design is built as two levels.
+
+===============  ========================  =========================================
+Level            Instances                 Content
+===============  ========================  =========================================
+erodium_channel  u_channel_0..u_channel_3  Hardened partition for one feedline.
+                                           Demodulation, outcome, sweep capture and
+                                           fit, three 256x32 SRAMs
+erodium_top      top level                 Shot sequencer, bias-DAC interface, shot
+                                           statistics, result buffer in four 512x64
+                                           SRAMs, AHB-Lite slave and bridge, clocks
+                                           and resets
+===============  ========================  =========================================
+
+The channels are instantiated without parameter overrides, so the same
+hardened block is placed four times.
+
+1.2 Sizing parameter
+--------------------
+
+The size is set by TONES, the number of sensors per channel, in the
+package ``erodium_pkg``. It is 6 in this release, and the ports, memory
+maps and cycle budgets hold from 3 to 7. A build can define
+``ERODIUM_TONES`` to make the size runs at 3 and 7 tones. The quantities
+that follow TONES are listed below.
+
+==========================  ===========  ==========  ==========  ==========
+Quantity                    Rule         TONES = 3   TONES = 6   TONES = 7
+==========================  ===========  ==========  ==========  ==========
+Sensors of the block        4 x TONES    12          24          28
+Trace-bank words used       30 x TONES   90          180         210
+State-bank words used       36 x TONES   108         216         252
+==========================  ===========  ==========  ==========  ==========
+
+Each bank has 256 words, and the 5-bit ``dac_addr`` and the 3-bit tone
+fields cover 28 sensors and 7 tones.
+
+1.3 Wrappers
+------------
+
+The RTL contains one module per file. SRAMs, clock gates, clock muxes,
+synchronizers and reset synchronizers are used only through the wrappers
+below.
+
+=======================  ==============================================
+Wrapper                  Contains
+=======================  ==============================================
+erodium_sram_256x32      RM_IHPSG13_1P_256x32_c2_bm_bist
+erodium_sram_512x64      RM_IHPSG13_1P_512x64_c2_bm_bist
+erodium_clock_gate       Integrated clock gate, scan_en as test enable
+erodium_clock_mux        Static two-input clock select
+erodium_sync             Two-flop level synchronizer
+erodium_reset_sync       Asynchronous assertion, synchronous release
+=======================  ==============================================
+
+Each SRAM wrapper ties A_DLY high and the BIST inputs inactive.
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks
+----------
+
+The clocks are listed below under their SDC names. The sign-off limits
+use these names, so they must be kept.
+
+=========  =============================  ===========  ======  ===============================
+Clock      Source                         Period (ns)  Mode    Use
+=========  =============================  ===========  ======  ===============================
+clk_smp    Port clk_smp                   8.000        func    Sample clock of both levels
+clk_dac    Generated, clk_smp / 4         32.000       func    DAC interface registers
+dac_clk    Generated on port dac_clk      32.000       func    Clock forwarded to the DACs
+hclk       Port hclk                      20.000       func    AHB slave, hclk side of the
+                                                               bridge
+scan_clk   Port scan_clk at the top,      40.000       shift   Scan shift
+           port clk_smp of the channel
+=========  =============================  ===========  ======  ===============================
+
+clk_smp comes from the converter clock block, which also clocks the
+ADCs. hclk is asynchronous to clk_smp and crosses only through
+synchronizers. clk_smp and clk_dac are related, and all paths between
+them are timed.
+
+2.2 Modes
+---------
+
+Two modes are timed at both levels.
+
+======  =========  =======  ==========================================
+Mode    scan_mode  scan_en  Clock on the clk_smp, clk_dac and hclk trees
+======  =========  =======  ==========================================
+func    0          0        clk_smp, clk_dac and hclk
+shift   1          1        scan_clk on all three
+======  =========  =======  ==========================================
+
+The clock muxes are placed at the top only, in ``erodium_clocks``. A
+channel therefore receives scan_clk on its clk_smp pin in shift mode,
+and its shift-mode SDC declares scan_clk on that pin. In shift mode
+scan_mode holds both resets inactive.
+
+2.3 Divider and forwarded clock
+-------------------------------
+
+The divider is a two-flop Johnson counter clocked from the root of the
+clk_smp tree. clk_dac is taken from one counter flop and dac_clk from
+the other, which rises one clk_smp period earlier. clk_dac is declared
+on the clock mux that follows its counter flop, because the tree builder
+stops at a clock declared on a flop's own output. dac_clk is declared on
+its output port.
+
+The DAC data, address and load registers are clocked by clk_dac, so a
+word changes one clk_smp period after the dac_clk edge at which the DAC
+samples. The window at the DAC is derived below.
+
+=============================================  ============
+Quantity                                       Value (ns)
+=============================================  ============
+Word change after the DAC's sampling edge      8
+Word stable before the next sampling edge      32 - 8 = 24
+DAC setup                                      14
+Setup margin                                   24 - 14 = 10
+DAC hold                                       2
+Hold margin                                    8 - 2 = 6
+=============================================  ============
+
+dac_clk and the data leave through similar clock-to-Q and port paths.
+The margins must cover the difference between these paths and any skew
+between the chip's routes to the DACs.
+
+The divider's clock-to-Q adds to the latency of clk_dac, so paths from
+clk_smp into clk_dac lose that delay from their hold slack. Their hold
+buffers are counted under a separate cause (section 8.4).
+
+Reset assertion is synchronized for the DAC interface. dac_load clears,
+and dac_data and dac_addr hold, only on a clk_dac edge. The divider
+restarts only after dac_load is low, so a shortened dac_clk phase lasts
+at least one clk_smp period and always has dac_load low.
+
+2.4 Resets
+----------
+
+There is one reset for each clock domain.
+
+===========  ===============  ===================  ==========================================
+Reset        Domain           Assertion            Release
+===========  ===============  ===================  ==========================================
+rst_smp_n    clk_smp,         Asynchronous,        Through erodium_reset_sync at the top, and
+             clk_dac          synchronized for     again in each channel on its rst_n pin
+                              the DAC interface
+hresetn      hclk             As AMBA specifies    Synchronous to hclk from the AHB system.
+                                                   Resets the AHB slave directly, with
+                                                   recovery and removal timed against hclk
+===========  ===============  ===================  ==========================================
+
+Each side of the bus bridge receives a synchronized copy of the other
+side's reset status. A reset of one domain leaves the other running.
+
+A reset of the sample domain alone returns shots, sweeps, fits,
+statistics, the result buffer and the DAC queues to their reset values.
+Strobes are ignored, outcome valids are low, and the DAC port stops
+loading at a regular dac_clk edge. An AHB access to the sample domain
+ends with ERROR and is not performed. A request still pending when the
+sample side leaves reset is stale, and is acknowledged with an error
+without being performed.
+
+A reset of the AHB domain alone leaves shots, outcomes, statistics, the
+result buffer and the DAC running. An access under way in the sample
+domain is finished or dropped there as a whole. After hresetn rises the
+slave accepts the first transfer, but holds hreadyout low and raises no
+request until the sample side has confirmed by handshake that it saw
+the reset and has finished or dropped the old access. This keeps the
+acknowledge of an old access from ending a new one.
+
+In both cases every access is either performed and answered OKAY, or
+not performed and answered ERROR. The port-level rules are stated in the
+interface and register reference, section 10.
+
+3. Channel partition
+====================
+
+3.1 Units
+---------
+
+The units of the channel are listed below in data-flow order.
+
+=========================  =====================================================
+Module                     Function
+=========================  =====================================================
+erodium_nco                32-bit phase accumulator, phase offset per sensor,
+                           quarter-wave sine and cosine table. One per tone
+erodium_mixer              Sample times cosine and sine in two pipeline stages.
+                           One per tone
+erodium_integrator         I and Q sums for the shot and for each sub-window
+erodium_discriminator      Threshold compare, blockade or tunneling outcome
+erodium_sweep_capture      Writes each sweep point's I and Q into the filling
+                           trace bank, and swaps the banks after the last point
+erodium_fit                Line fit over one sensor's flank, gate code at the
+                           target level
+erodium_channel_control    Shot and sub-window timing from the shot controls,
+                           sweep state, sweep-step DAC requests
+erodium_channel_regs       Configuration and status registers on the register
+                           bus
+=========================  =====================================================
+
+3.2 Memories
+------------
+
+The three 256x32 SRAMs of a channel are used as listed below.
+
+================  ==========================================  ==========  ==============
+Bank              Content                                     Words a     Words used at
+                                                              sensor      TONES = 7
+================  ==========================================  ==========  ==============
+Trace A, trace B  One sweep each, used as a ping-pong pair    30          210
+State             Operating code, fit count, last fit         36          252
+                  result, ring of 32 fit results
+================  ==========================================  ==========  ==============
+
+A sweep point is stored as a 12-bit I and a 12-bit Q, scaled from the
+point's sums by TRACE_SHIFT, and four points are packed in three words.
+The word layouts are given in the interface and register reference,
+section 7.
+
+3.3 Sweep steps
+---------------
+
+After each sweep point's shot closes, channel control requests the next
+point's code for each sensor of SWEEP_MASK through the gate request
+pins. The DAC interface queues the requests of each channel and serves
+the queues round robin, one word per dac_clk period. The shortest gap
+between sweep shots, stated in the interface and register reference,
+section 6.1, is made of the terms below.
+
+==============  ===============================================================
+Term (cycles)   Cause
+==============  ===============================================================
+16 x TONES      4 x TONES step words of the four channels, 4 cycles each
+4 x R           R register writes queued at the DAC, 4 cycles each
+20              End strobe to the request of each channel, arbitration and
+                alignment to clk_dac
+SETTLE_CYCLES   Settling of the gates after the last step word is loaded
+==============  ===============================================================
+
+The channel counts SETTLE_CYCLES itself from the load of its last step
+word. A sweep shot that starts earlier still counts as its point, but
+the point is marked invalid for the fit and STATUS.EARLY is set. A new
+sweep waits until the previous fit round has finished and its words are
+loaded, because fitted codes of one sweep could otherwise overwrite the
+step voltages of the next during its first shot.
+
+3.4 Fit and its cycle budget
+----------------------------
+
+The fit reads the 30 words of one sensor from the complete trace bank
+at one word a cycle. The flank is one run of consecutive in-window
+points, the first run for a rising fit and the last for a falling fit.
+The fit accumulates the sums of the least-squares line in index space
+and solves for the fractional point index at the target level with a
+radix-4 divider. The gate code is the sweep start plus that index times
+the sweep step. The acceptance rules and the arithmetic are given in the
+interface and register reference, sections 6.2 and 6.3.
+
+The division and scaling of one sensor overlap the reads of the next, so
+a sensor costs about 34 cycles in steady state. Each fitted sensor
+sends one DAC word. An accepted fit sends its new code. A rejected fit
+sends the operating code from before the sweep, so that the gate
+returns to an operating point, and that word is counted in the budget
+too.
+
+A fit round is counted from the edge that samples the last sweep
+point's seq_shot_end to the dac_clk edge that loads the last word of the
+channel, with all four channels fitting at once. Its budget of 64 cycles a
+sensor is compared below with the steady-state cost. The remainder pays
+for the work done once a round: the strobe path, the bank swap, the last
+sensor's division and scaling, the DAC arbitration among four channels
+and the alignment to clk_dac.
+
+=========  ===================  =========================  ===========
+TONES      Budget, 64 x TONES   Steady state, 34 x TONES   Remainder
+=========  ===================  =========================  ===========
+3          192                  102                        90
+6          384                  204                        180
+7          448                  238                        210
+=========  ===================  =========================  ===========
+
+The DAC port keeps up with four channels fitting at once. Each channel
+sends one word about once in 34 cycles, and the four words need 16
+of those cycles at a port that loads one word in 4 cycles.
+
+3.5 Outcome latency
+-------------------
+
+The last sample of a shot is the one at the ``adc`` ports in the cycle in
+which seq_shot_end is asserted. Edge 0 is the clk_smp edge that captures
+that sample in the ADC input register of the channel and the strobe in
+the east input register of the top. The two paths to the outcome port are
+listed below by edge.
+
+======  ===================================  =================================
+Edge    Sample path                          Strobe path
+======  ===================================  =================================
+0       ADC input register in the channel    East input register at the top
+1       Mixer partial products               Shot sequencer
+2       Mixer product                        Channel control
+3       Shot and sub-window sums final,      End flag used by the integrator
+        using the end flag
+4       Threshold compares
+5       Channel outcome register at the
+        north edge of the channel
+6       Top outcome register at the east
+        edge, driving seq_outcome and
+        seq_outcome_valid
+7       Outcome sampled by the pulse
+        sequencer
+8       Spare
+======  ===================================  =================================
+
+The routes between channel 0 and the east edge carry no pipeline
+register, because buffered they take about 3.4 ns of the 8 ns cycle.
+
+4. Top level
+============
+
+4.1 Units
+---------
+
+The units of the top level are listed below.
+
+========================  ======================================================
+Module                    Function
+========================  ======================================================
+erodium_ahb_slave         32-bit AHB-Lite slave in the hclk domain
+erodium_bus_bridge        Four-phase request and acknowledge handshake from hclk
+                          to clk_smp, each side's reset status synchronized into
+                          the other
+erodium_regs              Top registers and the register bus to the channels
+erodium_shot_sequencer    Shot controls for each channel from the sequencer's
+                          strobes, sweep stepping
+erodium_statistics        Shot count, outcome count, sum of I and sum of I
+                          squared for each sensor
+erodium_result_buffer     2,048 entries in four 512x64 SRAMs, one bank for each
+                          channel
+erodium_dac_interface     Five DAC request queues served round robin, crossing
+                          to clk_dac, DAC port
+erodium_clocks            Divider, clock muxes, reset synchronizers
+========================  ======================================================
+
+4.2 Bus bridge
+--------------
+
+The bridge carries one access at a time. The hclk side raises no new
+request until the acknowledge of the last one has fallen, after an ERROR
+too. A read of RESULT_DATA_LO carries the whole 64-bit entry into a
+holding register on the hclk side, so RESULT_DATA_HI is answered without
+a crossing.
+
+4.3 Result read-out rate
+------------------------
+
+Each closed shot writes TONES entries for its channel, so a shot on all
+four feedlines gives 4 x TONES entries. Draining one entry costs the
+hclk cycles below (20 ns each).
+
+===========================================  =============  ==========
+Access                                       hclk cycles    ns
+===========================================  =============  ==========
+RESULT_DATA_LO, across the bridge            12 to 15       240 to 300
+RESULT_DATA_HI, from the holding register    2              40
+One entry                                    14 to 17       280 to 340
+===========================================  =============  ==========
+
+At the slower figure a shot on all four feedlines takes
+4 x TONES x 340 ns, which is 170 x TONES clk_smp cycles. At six tones the
+bus drains a shot on all four feedlines in 8.16 us (1,020 cycles), or
+about 122,000 shots a second on each feedline, when it carries no other
+traffic. This leaves out the RESULT_SELECT write that starts each batch
+from a channel. Shots can come faster in bursts until the 512 entries
+of a channel are full, which takes 85 shots at six tones. The sustained rate is
+measured by the workload run.
+
+5. Ports
+========
+
+The top-level ports are grouped by die edge below. Each interface sits
+on the edge that faces its partner. The sign-off limits match ports by
+the prefixes ``adc``, ``seq``, ``dac`` and ``h``, so no other port may
+start with them.
+
+================  ==========================================  ============================
+Edge              Ports                                       Timing
+================  ==========================================  ============================
+South             adc0_data..adc3_data, each under its        Valid 0.6 to 3.0 ns after
+                  channel                                     clk_smp at the clk_smp pin
+South, centre     clk_smp, rst_smp_n
+East              seq_shot_start, seq_shot_end                3.6 ns input delay
+East              seq_outcome, seq_outcome_valid              3.6 ns output delay
+East              dac_clk                                     Forwarded clock
+East              dac_data, dac_addr, dac_load                14 ns setup and 2 ns hold
+                                                              at dac_clk
+North             hclk, hresetn, hsel, haddr, htrans,         10 ns input delay
+                  hwrite, hsize, hwdata, hready
+North             hreadyout, hresp, hrdata                    10 ns output delay
+North, west end   scan_clk, scan_mode, scan_en, scan_in       10 ns input delay in shift
+North, west end   scan_out                                    10 ns output delay in shift
+================  ==========================================  ============================
+
+The channel pins sit on two edges, as listed below. The scan pins are
+declared in the RTL with their outputs tied low, so that the RTL and the
+LEF of the channel agree before the chains are stitched.
+
+======  =====================================================================
+Edge    Pins
+======  =====================================================================
+South   clk_smp, rst_n, and adc_data straight above its adcN_data ports
+North   shot_start, shot_end, reg_*, outcome, outcome_valid,
+        result_*, gate_*, scan_mode, scan_en, scan_in[3:0], scan_out[3:0]
+======  =====================================================================
+
+6. Floorplan and area
+=====================
+
+6.1 Area estimate
+-----------------
+
+The first floorplan rests on the estimates below, which assume that 20%
+of the cells are scan flip-flops of 64 um2 and that the rest average
+10 um2. The cell counts are estimates at TONES = 6, and the sizes in
+this section will be replaced by the figures of the first full
+synthesis.
+
+==================================  ============================  ============================
+Item                                Channel                       Top level alone
+==================================  ============================  ============================
+Cells                               28,000                        20,000
+Scan flip-flops at 64 um2           5,600, 358,400 um2            4,000, 256,000 um2
+Other cells at 10 um2               22,400, 224,000 um2           16,000, 160,000 um2
+Standard-cell area                  582,400 um2                   416,000 um2
+SRAM area                           3 x 49,489 = 148,467 um2      4 x 150,103 = 600,412 um2
+Area at 66% utilization             1,107,374 um2
+==================================  ============================  ============================
+
+The SRAM areas are those of the macros' LEF views, 416.64 x 118.78 um
+for the 256x32 and 784.48 x 191.34 um for the 512x64. Both have their
+pins on one long edge.
+
+6.2 Die outline
+---------------
+
+The die is twice as wide as tall. The four channels stand in a row along
+the south edge with 30 um between them, which sets a channel pitch of
+900 um. The outline sizes follow from the area estimate as listed below.
+
+=====================  ==================================  ======================
+Item                   Derivation                          Size (um)
+=====================  ==================================  ======================
+Channel outline        1,107,374 um2 / 870 um = 1,273,     870 x 1,290
+                       rounded up
+Channel pitch          870 + 30                            900
+Die width              20 + 4 x 870 + 3 x 30 + 20          3,610
+Die height             3,610 / 2                           1,805
+=====================  ==================================  ======================
+
+The die is 6.52 mm2. From south to north it is cut into the bands
+below.
+
+=================================================  ===========  =================
+Band                                               Height (um)  y (um)
+=================================================  ===========  =================
+Top-level rows for the ADC port buffers            20           0 to 20
+Channels                                           1,290        20 to 1,310
+Routing gap between the channels and the top band  30           1,310 to 1,340
+Top band                                           465          1,340 to 1,805
+=================================================  ===========  =================
+
+The top band, 3,610 x 465 um, holds the four 512x64 SRAMs and the top-level
+cells, 1,016,412 um2 together, or 61% of the band.
+
+6.3 Top placement
+-----------------
+
+Samples enter at the south edge, results leave at the east edge, and
+the bus is on the north edge. The adc_data pins of each channel sit on
+its south edge, straight above its adcN_data ports. Each result-buffer SRAM
+sits in the top band above its channel, against the north edge, with its
+pins facing south. With 40 um kept clear at the pin edge, a logic strip
+about 234 um tall remains along the south side of the band, directly
+above the channels' north-edge pins. The AHB slave and the bridge sit
+between SRAMs 1 and 2, under the north-edge AHB pins. The shot
+sequencer, the outcome registers and the DAC interface sit at the east
+end of the band, beside the east-edge ports.
+
+6.4 Channel placement
+---------------------
+
+The ADC capture, NCOs, mixers and integrators fill the south half of the
+channel. The three SRAMs stand in a column in the north half against one
+side, with 40 um kept clear at each pin edge, which takes about 476 um
+of the 645 um half. The fit and the sweep capture lie beside them.
+Macros use the orientations R0, MX, MY and R180 only.
+
+7. Power grid
+=============
+
+Signals route on Metal1 to Metal5. The grid uses the layers below.
+
+==========  ==================================================================
+Layer       Use
+==========  ==================================================================
+Metal1      Standard-cell rails
+Metal5      Straps crossing the SRAMs' Metal4 supply pins, and straps in the
+            top band
+TopMetal1   North-south straps over the whole channel outline, which are the
+            supply pins of the channel, and over the whole die at the top
+==========  ==================================================================
+
+The top uses the same TopMetal1 pitch and offset as the channel, so its
+straps lie on the strap pins of the channels, and the channels are placed on that pitch.
+The strap pitch must divide the channel pitch of 900 um. Each 30 um gap
+between channels carries a VDD and a VSS strap or has its rows blocked.
+
+The drops of the two levels add, so the static IR-drop limit of 3% per
+rail is shared as below.
+
+=========  =====================  ===========================
+Level      Share of each rail     At the typical 1.20 V (mV)
+=========  =====================  ===========================
+Channel    1.5%                   18
+Top        1.5%                   18
+Block      3%                     36
+=========  =====================  ===========================
+
+8. Clock trees and timing budgets
+=================================
+
+8.1 Insertion delay and skew
+----------------------------
+
+The clk_smp trees of both levels are balanced near 2.8 ns at the slow
+corner, so that paths between the levels need few hold buffers. The
+budget and the limits are listed below.
+
+=================================================  ===================  ==========
+Segment                                            Budget, slow corner  Limit
+=================================================  ===================  ==========
+clk_smp port to the channel clock pins             1.1 ns
+Channel clock pin to channel sinks                 1.7 ns
+clk_smp port to channel sinks                      2.8 ns               5.1 ns
+clk_smp port to top sinks                          about 2.8 ns         3.0 ns
+Skew over the registers of both levels                                  0.6 ns
+=================================================  ===================  ==========
+
+The 1.1 ns covers the port buffer, the clock mux and about 1,350 um of
+clock route to channel 0. The port budgets of the channel follow from
+this split. The ADC data, valid 0.6 to 3.0 ns after clk_smp at the top
+pin, arrives -0.4 to 2.2 ns after clk_smp at the channel pin, once the
+1.1 ns tree and 0.1 to 0.3 ns of port buffers are counted. The top tree
+takes the insertion delay of the channel from its timing views, and flat
+timing across the levels checks the result. Skew is measured over
+registers, and macro clock pins are reported apart.
+
+8.2 SRAM clock pins
+-------------------
+
+Each SRAM clock pin is fed from a short branch about 0.8 ns ahead of the
+registers around it. The SRAMs' input hold is long (0.99 ns on A_DIN of
+the 512x64 at the slow corner), and with balanced clocks the 256 SRAM
+data pins of the top alone would take about 80% of its hold-buffer limit. The
+SRAMs' negative input setup absorbs the early clock. The read path gains
+the 0.8 ns, which it needs with a clock-to-output of 6.45 ns at the slow
+corner. SRAM outputs go straight into a register.
+
+8.3 ADC input hold
+------------------
+
+The ADC data launches 0.6 ns after clk_smp at the top's pin and is
+captured about 2.8 ns after it, so each ADC bit needs about 2.5 ns of
+delay at the slow corner. That is about four delay cells a bit, or about
+800 um2 for the 12 bits of a channel. The delay is sized at the slow
+corner, where the tree is longest against a launch fixed at the pin, and
+is checked at all three corners. It is counted against the hold-buffer
+limit of the channel.
+
+8.4 Hold buffers
+----------------
+
+Hold buffers must stay under 2% of the standard-cell area of each level,
+which is about 11,600 um2 for a channel and 8,300 um2 for the top on the
+area estimate. They are named by cause when they are inserted, so that
+the hold report can sort their area into the causes below.
+
+=======================  =======================================================
+Cause                    Paths
+=======================  =======================================================
+ADC inputs               adc_data into the ADC input register of the channel
+Level crossings          Between top registers and channel registers
+clk_smp to clk_dac       Into clk_dac registers, late by the divider's
+                         clock-to-Q
+SRAM pins                Hold left on SRAM inputs after the early clock
+Scan shift               Chains that cross clock trees and channel pins
+Other                    Any other path
+=======================  =======================================================
+
+8.5 Corners and margins
+-----------------------
+
+Setup and hold are closed at the corners below, in both modes.
+
+====================  ==========================
+Corner                Closed for
+====================  ==========================
+slow_1p08V_125C       Setup and hold
+typ_1p20V_25C         Hold
+fast_1p32V_m40C       Hold
+====================  ==========================
+
+The clock uncertainty is 3% of the period for setup and 50 ps for hold.
+Both are timed with 5% on-chip variation derates.
+
+9. Scan
+=======
+
+All flip-flops are scan flip-flops, and the clock gates take scan_en
+as their test enable. The top has 16 chains. Chain k runs through a segment
+of top flip-flops and then through chain (k mod 4) of channel (k / 4),
+as listed below.
+
+==========  ========  ================
+Top chains  Channel   Channel chains
+==========  ========  ================
+0 to 3      0         0 to 3
+4 to 7      1         0 to 3
+8 to 11     2         0 to 3
+12 to 15    3         0 to 3
+==========  ========  ================
+
+A lockup latch is placed wherever a chain passes from one clock tree to
+another, including each entry into a channel. No chain ends on the
+first stage of a synchronizer, so that the first stage drives only its
+second stage.
+
+10. Sign-off
+============
+
+Each level is signed off by ``signoff run`` with its configuration in
+the signoff folder, which includes the locked limits of that level. The
+top-level testbench prints two figures as ``FIGURE`` lines, and the
+limits hold their largest values over the runs as goals.
+
+=========================  ===================================================  =========
+FIGURE line                Meaning                                              Goal
+=========================  ===================================================  =========
+outcome_latency_cycles     Largest count of clk_smp cycles from the edge that   at most 8
+                           captures the last sample of a shot at the ``adc``
+                           ports to the edge at which seq_outcome_valid is
+                           sampled high
+fit_cycles                 Cycles per sensor of the slowest fit round over      at most 64
+                           the four channels, counted as in section 3.4 and
+                           divided by TONES
+=========================  ===================================================  =========
+
+The limits of the top also hold the die area to at most 7 mm2.
+
+Scripts of the project cover what the command does not measure. They
+are listed below.
+
+====================================  ==================================================
+Check                                 Target
+====================================  ==================================================
+Utilization and partition gap         66% starting utilization, at most 30 um
+                                      between partitions
+Insertion delay and skew              Section 8.1, over both levels
+Flat timing across the hierarchy      No violation at any corner or mode
+Hold-buffer area by cause             Under 2% per level, corner and mode
+Scan shift simulation                 Each chain shifts a pattern through
+Four-state reset simulation           No control output unknown after reset
+Floorplan and scan settings           Utilization, keep-outs, pin sides, macro
+                                      orientation, chains, routing layers
+====================================  ==================================================
+
+A miss stands in the pending list with its figure until it is closed.
