@@ -307,7 +307,8 @@ a negative quotient is out of range. The new code is then
 
     code = ((SWEEP_START x 256 + Q x SWEEP_STEP + 128) >>> 8) mod 2^16
 
-The fit status takes these values.
+The fit status takes the values below. When several apply, the lowest
+is reported.
 
 ======  ========================================
 Status  Meaning
