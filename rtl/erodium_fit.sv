@@ -109,7 +109,7 @@ module erodium_fit
   end
 
   // The channel starts a round only after the last one has ended
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
+  assert property (@(posedge clk) !rst_n | !start | !busy);
 
   // ==========================================================================
   // Trace reads
@@ -140,7 +140,7 @@ module erodium_fit
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) trace_grant |-> trace_request);
+  assert property (@(posedge clk) !rst_n | !trace_grant | trace_request);
 
   // ==========================================================================
   // Returned words
@@ -349,8 +349,7 @@ module erodium_fit
   end
 
   // A tone's sums arrive at least 30 cycles after the last, and the solve takes 25
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   point_word_valid && point_last |-> solve_step == STEP_IDLE);
+  assert property (@(posedge clk) !rst_n | !(point_word_valid & point_last) | (solve_step == STEP_IDLE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
