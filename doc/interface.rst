@@ -259,6 +259,10 @@ START = 1.
    its point's words have all been loaded and then SETTLE_CYCLES more
    cycles have passed. An early shot still counts as its point, but the
    point is marked invalid for the fit and STATUS.EARLY is set.
+   If a point closes before every word of the previous point has been
+   requested, the words not yet requested are dropped and the requests
+   start again with the new point's codes. Such a point is always early,
+   and the gate moves straight to the newest point.
 4. Each point's I and Q, sat12(SI >>> TRACE_SHIFT) and
    sat12(SQ >>> TRACE_SHIFT), are stored in the filling trace bank.
    After point 39 the banks swap, and the fit round starts.
