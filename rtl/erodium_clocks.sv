@@ -1,0 +1,160 @@
+// ============================================================================
+// erodium_clocks.sv : clock muxes, DAC clock divider, reset synchronizers
+// ============================================================================
+
+module erodium_clocks (
+  input  logic       clk_smp,
+  input  logic       hclk,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       rst_smp_n,
+  input  logic       hresetn,
+
+  // Clock trees
+  output logic       clk_sample,
+  output logic       clk_bus,
+  output logic       clk_dac,
+  output logic       dac_clk,
+
+  // Sample domain reset and DAC reset request
+  output logic       rst_sample_n,
+  output logic       dac_run,
+  output logic [1:0] divider_state,
+
+  // AHB domain reset
+  output logic       rst_bus_n,
+
+  // Reset status of each domain, synchronized into the other
+  output logic       bus_active_sample,
+  output logic       sample_active_bus
+);
+
+  logic       phase_fwd;
+  logic       phase_dac;
+  logic [5:0] stop_delay;
+  logic       divider_hold;
+  logic       bus_capture_n;
+
+  // --------------------------------------------------------------------------
+  // Clock muxes
+  // --------------------------------------------------------------------------
+
+  erodium_clock_mux u_mux_smp (
+    .clk_func    (clk_smp),
+    .clk_scan    (scan_clk),
+    .select_scan (scan_mode),
+    .clk_out     (clk_sample)
+  );
+
+  erodium_clock_mux u_mux_hclk (
+    .clk_func    (hclk),
+    .clk_scan    (scan_clk),
+    .select_scan (scan_mode),
+    .clk_out     (clk_bus)
+  );
+
+  erodium_clock_mux u_mux_dac (
+    .clk_func    (phase_dac),
+    .clk_scan    (scan_clk),
+    .select_scan (scan_mode),
+    .clk_out     (clk_dac)
+  );
+
+  erodium_clock_mux u_mux_fwd (
+    .clk_func    (phase_fwd),
+    .clk_scan    (scan_clk),
+    .select_scan (scan_mode),
+    .clk_out     (dac_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Sample domain reset
+  // --------------------------------------------------------------------------
+
+  erodium_reset_sync u_reset_sample (
+    .clk       (clk_sample),
+    .rst_in_n  (rst_smp_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_sample_n)
+  );
+
+  // The DAC path sees the reset only through this synchronizer, so its
+  // registers never change between clk_smp edges
+  erodium_sync u_sync_dac_run (
+    .clk      (clk_sample),
+    .rst_n    (1'b1),
+    .data_in  (rst_sample_n),
+    .data_out (dac_run)
+  );
+
+  // --------------------------------------------------------------------------
+  // DAC clock divider
+  // --------------------------------------------------------------------------
+
+  // DAC reset sequence. After dac_run falls, the DAC interface empties its
+  // holding register at the next load phase, and the clk_dac edge two clk_smp
+  // periods later clears dac_load while dac_data and dac_addr hold. That edge
+  // comes at most six clk_smp edges after dac_run falls, so the divider is
+  // held from the seventh. The hold state has dac_clk low and clk_dac high, so
+  // entering it can cut one dac_clk high phase to one clk_smp period or bring
+  // one clk_dac edge forward, both while dac_load is low. The hold also gives
+  // the divider a defined state in simulation.
+  always_ff @(posedge clk_sample) begin
+    stop_delay[0] <= ~dac_run;
+    for (int i = 1; i < 6; i++) begin
+      stop_delay[i] <= stop_delay[i-1] & ~dac_run;
+    end
+  end
+
+  assign divider_hold = stop_delay[5];
+
+  // Johnson count 00, 10, 11, 01: the forwarded clock leads clk_dac by one
+  // clk_smp period
+  always_ff @(posedge clk_sample) begin
+    if (divider_hold) begin
+      phase_fwd <= 1'b0;
+      phase_dac <= 1'b1;
+    end else begin
+      phase_fwd <= ~phase_dac;
+      phase_dac <= phase_fwd;
+    end
+  end
+
+  assign divider_state = {phase_fwd, phase_dac};
+
+  // --------------------------------------------------------------------------
+  // AHB domain reset
+  // --------------------------------------------------------------------------
+
+  // hresetn is released synchronously by the AHB system, so recovery and
+  // removal are timed against hclk
+  assign rst_bus_n = hresetn | scan_mode;
+
+  // --------------------------------------------------------------------------
+  // Reset status crossings
+  // --------------------------------------------------------------------------
+
+  // hresetn is caught asynchronously first, so that a pulse shorter than a
+  // clk_smp period still reaches the bridge, which waits for that confirmation
+  erodium_reset_sync u_reset_bus_capture (
+    .clk       (clk_sample),
+    .rst_in_n  (hresetn),
+    .scan_mode (scan_mode),
+    .rst_out_n (bus_capture_n)
+  );
+
+  erodium_sync u_sync_bus_active (
+    .clk      (clk_sample),
+    .rst_n    (1'b1),
+    .data_in  (bus_capture_n),
+    .data_out (bus_active_sample)
+  );
+
+  erodium_sync u_sync_sample_active (
+    .clk      (clk_bus),
+    .rst_n    (1'b1),
+    .data_in  (rst_sample_n),
+    .data_out (sample_active_bus)
+  );
+
+endmodule

@@ -1,0 +1,234 @@
+// ============================================================================
+// erodium_dac_interface.sv : DAC word queues, arbiter and port
+// ============================================================================
+
+module erodium_dac_interface
+  import erodium_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                clk_dac,
+  input  logic                                dac_run,
+  input  logic [1:0]                          divider_state,
+
+  // Channel requests
+  input  logic [CHANNELS-1:0]                 gate_valid,
+  input  logic [CHANNELS-1:0][TONE_BITS-1:0]  gate_tone,
+  input  logic [CHANNELS-1:0][CODE_BITS-1:0]  gate_code,
+  output logic [CHANNELS-1:0]                 gate_ready,
+  output logic [CHANNELS-1:0]                 gate_pending,
+
+  // Register writes
+  input  logic                                reg_write,
+  input  logic [20:0]                         reg_word,
+  output logic                                reg_ready,
+  output logic [2:0]                          reg_level,
+
+  // DAC port
+  output logic [CODE_BITS-1:0]                dac_data,
+  output logic [4:0]                          dac_addr,
+  output logic                                dac_load
+);
+
+  localparam int QUEUES        = CHANNELS + 1;
+  localparam int REGISTER      = CHANNELS;
+  localparam int CHANNEL_DEPTH = 8;
+  localparam int REG_DEPTH     = 4;
+
+  // Divider states seen before the edge that loads the holding register, and
+  // before the edge at which the DAC samples the port
+  localparam logic [1:0] PHASE_TAKE   = 2'b01;
+  localparam logic [1:0] PHASE_SAMPLE = 2'b00;
+
+  // Queues
+  logic [CHANNELS-1:0][CHANNEL_DEPTH-1:0][TONE_BITS-1:0] channel_tone;
+  logic [CHANNELS-1:0][CHANNEL_DEPTH-1:0][CODE_BITS-1:0] channel_code;
+  logic [CHANNELS-1:0][2:0]                              channel_write_pointer;
+  logic [CHANNELS-1:0][2:0]                              channel_read_pointer;
+  logic [CHANNELS-1:0][3:0]                              channel_count;
+  logic [REG_DEPTH-1:0][20:0]                            reg_entry;
+  logic [1:0]                                            reg_write_pointer;
+  logic [1:0]                                            reg_read_pointer;
+  logic [2:0]                                            reg_count;
+  logic [CHANNELS-1:0]                                   accept;
+
+  // Arbiter
+  logic [QUEUES-1:0]                                     has_word;
+  logic [QUEUES-1:0][20:0]                               head;
+  logic [2:0]                                            last;
+  logic [2:0]                                            select;
+  logic                                                  found;
+  logic                                                  take;
+  logic [20:0]                                           selected;
+  logic [QUEUES-1:0]                                     pop;
+
+  // Holding register and port
+  logic                                                  hold_valid;
+  logic [2:0]                                            hold_source;
+  logic [20:0]                                           hold_word;
+  logic [2:0]                                            out_source;
+  logic                                                  load_edge;
+
+  // --------------------------------------------------------------------------
+  // Channel queues
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      gate_ready[c] = dac_run & ~channel_count[c][3];
+      accept[c]     = gate_valid[c] & gate_ready[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (accept[c]) begin
+        channel_tone[c][channel_write_pointer[c]] <= gate_tone[c];
+        channel_code[c][channel_write_pointer[c]] <= gate_code[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!dac_run) begin
+      channel_write_pointer <= '0;
+      channel_read_pointer  <= '0;
+      channel_count         <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        channel_write_pointer[c] <= channel_write_pointer[c] + 3'(accept[c]);
+        channel_read_pointer[c]  <= channel_read_pointer[c] + 3'(pop[c]);
+        channel_count[c]         <= channel_count[c] + 4'(accept[c]) - 4'(pop[c]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register queue
+  // --------------------------------------------------------------------------
+
+  assign reg_ready = dac_run & ~reg_count[2];
+  assign reg_level = reg_count;
+
+  always_ff @(posedge clk) begin
+    if (reg_write) begin
+      reg_entry[reg_write_pointer] <= reg_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!dac_run) begin
+      reg_write_pointer <= '0;
+      reg_read_pointer  <= '0;
+      reg_count         <= '0;
+    end else begin
+      reg_write_pointer <= reg_write_pointer + 2'(reg_write);
+      reg_read_pointer  <= reg_read_pointer + 2'(pop[REGISTER]);
+      reg_count         <= reg_count + 3'(reg_write) - 3'(pop[REGISTER]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Round robin, channel 0 to 3 then the register queue
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      has_word[c] = channel_count[c] != '0;
+      head[c]     = {5'(c * TONES) + 5'(channel_tone[c][channel_read_pointer[c]]),
+                     channel_code[c][channel_read_pointer[c]]};
+    end
+    has_word[REGISTER] = reg_count != '0;
+    head[REGISTER]     = reg_entry[reg_read_pointer];
+  end
+
+  always_comb begin
+    select = last;
+    found  = 1'b0;
+    for (int k = 1; k <= QUEUES; k++) begin
+      if (!found && has_word[(32'(last) + k) % QUEUES]) begin
+        select = 3'((32'(last) + k) % QUEUES);
+        found  = 1'b1;
+      end
+    end
+  end
+
+  assign load_edge = divider_state == PHASE_TAKE;
+  assign take      = load_edge & found;
+
+  always_comb begin
+    selected = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (select == 3'(q)) begin
+        selected = head[q];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      pop[q] = take & (select == 3'(q));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Holding register
+  // --------------------------------------------------------------------------
+
+  // Loaded two clk_smp periods before the clk_dac edge that takes it, and at
+  // no other time, also in reset. The port registers then never read a
+  // value that changes on their own edge.
+  always_ff @(posedge clk) begin
+    if (load_edge) begin
+      hold_valid <= take & dac_run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      hold_source <= select;
+      hold_word   <= selected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!dac_run) begin
+      last <= 3'(REGISTER);
+    end else if (take) begin
+      last <= select;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Words pending for each channel
+  // --------------------------------------------------------------------------
+
+  // A channel's last word stops being pending at the dac_clk edge that loads
+  // it, which the output registers hold until the next clk_dac edge
+  always_ff @(posedge clk) begin
+    if (!dac_run) begin
+      gate_pending <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        gate_pending[c] <= accept[c] | has_word[c] |
+                           (hold_valid && hold_source == 3'(c)) |
+                           (gate_pending[c] && dac_load && out_source == 3'(c) &&
+                            divider_state != PHASE_SAMPLE);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port registers on clk_dac
+  // --------------------------------------------------------------------------
+
+  // No reset here: dac_load falls on a clk_dac edge and the word holds
+  always_ff @(posedge clk_dac) begin
+    dac_load <= hold_valid;
+    if (hold_valid) begin
+      dac_addr   <= hold_word[20:16];
+      dac_data   <= hold_word[15:0];
+      out_source <= hold_source;
+    end
+  end
+
+endmodule
