@@ -3,7 +3,7 @@
 // ============================================================================
 
 `ifndef ERODIUM_TONES
-`define ERODIUM_TONES 6
+`define ERODIUM_TONES 4
 `endif
 
 package erodium_pkg;
