@@ -6,7 +6,7 @@ Erodium-RDO demodulates 4 x TONES charge sensors on four feedlines and
 reports one outcome bit for each sensor and shot. This document states
 what is seen at the ports and registers of both levels, and is the
 reference from which the testbench and the reference model are written.
-TONES is the sizing parameter of the package ``erodium_pkg`` (6 in this
+TONES is the sizing parameter of the package ``erodium_pkg`` (4 in this
 release, 3 to 7 accepted), and every rule below holds over that range.
 
 Sensor *s* is tone *t* of channel *c*, with s = c x TONES + t. Numbers in
@@ -280,7 +280,7 @@ TONES sensors each and R register DAC writes queued, is
 
     G = 16 x TONES + 4 x R + 20 + SETTLE_CYCLES   cycles
 
-which is 116 + SETTLE_CYCLES at TONES = 6 with no register writes.
+which is 84 + SETTLE_CYCLES at TONES = 4 with no register writes.
 
 6.2 Flank selection
 -------------------

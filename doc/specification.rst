@@ -42,7 +42,7 @@ hardened block is placed four times.
 --------------------
 
 The size is set by TONES, the number of sensors per channel, in the
-package ``erodium_pkg``. It is 6 in this release, and the ports, memory
+package ``erodium_pkg``. It is 4 in this release, and the ports, memory
 maps and cycle budgets hold from 3 to 7. A build can define
 ``ERODIUM_TONES`` to make the size runs at 3 and 7 tones. The quantities
 that follow TONES are listed below.

@@ -1,6 +1,6 @@
-==============
+================
 Erodium-RDO runs
-==============
+================
 
 Each row is one run of the flow or of sign-off that decided something.
 Its record is the file named in the first column.
