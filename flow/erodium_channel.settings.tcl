@@ -1,0 +1,76 @@
+# ============================================================================
+# erodium_channel.settings.tcl : channel partition flow settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set top_module   erodium_channel
+set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set block_views  {}
+set sdc_func     constraints/erodium_channel.func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Width follows the channel pitch of 900 um less the 30 um gap; height comes
+# from the placed area at the starting utilization
+set die_width        870.0
+set core_margin      {0.96 3.78}
+set utilization      0.66
+set pin_layer_h      Metal3
+set pin_layer_v      Metal2
+
+# SRAM keep-outs, and rows under each pin channel for the read registers
+set sram_pin_channel 40.0
+set sram_side_halo   10.0
+set sram_logic_band  60.0
+
+# Pins of the south edge, centred under the logic that reads them
+set south_pins       {clk_smp rst_n adc_data*}
+set south_pin_span   {355.0 515.0}
+
+# Pins of the north edge, over the logic west of the SRAM column
+set north_pin_span   {20.0 430.0}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains      4
+set scan_twins       {sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+                      sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+                      sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+                      sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2}
+set lockup_master    sg13g2_dllrq_1
+set sync_first_stage *stage_first*
+set block_masters    {}
+set block_chains     0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# TopMetal1 straps are the supply pins, placed by their centres from the west
+# edge. A pitch of 90 um divides the channel pitch of 900 um, and the next
+# pair falls at 876 and 891 um, in the 30 um gap east of each channel.
+set strap_pitch      90.0
+set strap_width      5.0
+set vdd_strap_x      66.0
+set vss_strap_x      81.0
+set rail_width       0.44
+set sram_strap_pitch 20.0
+set sram_strap_width 2.0
+set tap_distance     15.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers    Metal2-Metal5
+set dont_use         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set place_density    0.72
+set place_seed       1
+set setup_margin     0.0

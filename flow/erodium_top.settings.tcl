@@ -1,0 +1,90 @@
+# ============================================================================
+# erodium_top.settings.tcl : top level flow settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set top_module   erodium_top
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set block_views  [list erodium_channel \
+                   build/erodium_channel/abstract/erodium_channel.lef \
+                   build/erodium_channel/abstract/erodium_channel_slow.lib]
+set sdc_func     constraints/erodium_top.func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The die is twice as wide as tall, its width set by the channel row. The
+# band above the channels must be at least band_height tall, or the die grows
+# taller; at six tones, with 0.58 mm2 of top cells, that kept the band's rows
+# under 60% full.
+set die_aspect       2.0
+set band_height      448.0
+set die_area_limit   7.0e6
+set core_margin      {0.96 3.78}
+set pin_layer_h      Metal3
+set pin_layer_v      Metal2
+
+# Channels in a row on the south edge, on the 0.48 x 3.78 um cell grid, with
+# five top rows under them for the ADC port buffers
+set channel_master   erodium_channel
+set channel_origin   {20.16 22.68}
+set channel_pitch    900.0
+set gap_density      20
+
+# Result-buffer SRAMs against the north edge, each above its own channel,
+# pins to the south; SRAMs 1 and 2 stand 40 um apart from their channels'
+# centres to leave room for the AHB slave and its pins between them
+set sram_shift       {0.0 -40.0 40.0 0.0}
+set sram_north_gap   3.78
+set sram_pin_channel 40.0
+set sram_side_halo   10.0
+
+# Pin regions by edge
+set south_clock_span {1780.0 1830.0}
+set adc_pin_width    160.0
+set east_pin_span    {1440.0 1840.0}
+set ahb_pin_span     {1720.0 1890.0}
+set scan_pin_span    {4.0 60.0}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains      16
+set scan_twins       {sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+                      sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+                      sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+                      sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2}
+set lockup_master    sg13g2_dllrq_1
+set sync_first_stage *stage_first*
+set block_masters    {erodium_channel}
+set block_chains     4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The channels' TopMetal1 pitch, with centres moved by the first channel's
+# origin so that the top's straps lie on the channels' strap pins
+set strap_pitch      90.0
+set strap_width      5.0
+set vdd_strap_x      [expr {20.16 + 66.0}]
+set vss_strap_x      [expr {20.16 + 81.0}]
+set rail_width       0.44
+set sram_strap_pitch 20.0
+set sram_strap_width 2.0
+set tap_distance     15.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers    Metal2-Metal5
+set dont_use         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set place_density    0.60
+set place_seed       1
+set setup_margin     0.0

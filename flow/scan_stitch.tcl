@@ -1,0 +1,220 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains by location, with lockup latches
+# ============================================================================
+
+source flow/load.tcl
+open_stage 5_global_place
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# A flip-flop's tree is the clock mux or port that its clock comes from,
+# traced back through buffers, inverters and clock gates
+proc clock_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      sg13g2_buf_* - sg13g2_inv_* - sg13g2_slgcp_* - sg13g2_lgcp_* {
+        set input [expr {[string match *gcp* $master] ? "CLK" : "A"}]
+        set net [[$inst findITerm $input] getNet]
+      }
+      default {
+        return [$inst getName]
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Flip-flops in chain order
+# ----------------------------------------------------------------------------
+
+set scan_masters [dict values [dict create {*}$scan_twins]]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  lassign [$inst getLocation] x y
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  lappend flops [list $root [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
+}
+
+# The flip-flops are parted west to east into one slice of equal count for
+# each chain, so that at the top chains 4k to 4k+3 lie above channel k. A
+# chain runs south through its slice's west half and back north through the
+# east half, in rows of 20 um, so that it starts and ends near the north
+# edge, where the scan pins are. Each clock tree is walked by itself so that
+# the chain changes trees rarely.
+set band 20.0
+set by_x [lsort -real -index 1 $flops]
+set count [llength $by_x]
+
+proc walk {members direction} {
+  set keyed {}
+  foreach flop $members {
+    lassign $flop root x y inst
+    set row [expr {$direction * int($y / $::band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $root $row $along $flop]
+  }
+  lmap item [lsort -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]] {
+    lindex $item 3
+  }
+}
+
+set chains {}
+for {set slice 0} {$slice < $scan_chains} {incr slice} {
+  set members [lrange $by_x [expr {$slice * $count / $scan_chains}] [expr {($slice + 1) * $count / $scan_chains - 1}]]
+  set half [expr {[llength $members] / 2}]
+  lappend chains [concat [walk [lrange $members 0 $half-1] -1] [walk [lrange $members $half end] 1]]
+}
+
+# A chain never ends on a synchronizer's first stage; the last flip-flop that
+# is none moves to the end instead
+set fixed {}
+foreach chain $chains {
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    if {![string match $sync_first_stage [[lindex $chain $index 3] getName]]} break
+  }
+  if {$index != $last} {
+    set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+  }
+  lappend fixed $chain
+}
+set chains $fixed
+
+# ----------------------------------------------------------------------------
+# Wiring
+# ----------------------------------------------------------------------------
+
+proc fresh_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  odb::dbNet_create $block $name
+}
+
+# Free a port or block pin from whatever the RTL tied to it
+proc free_bterm {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  $bterm disconnect
+  set net [fresh_net "scan_port_$name"]
+  $bterm connect $net
+  return $net
+}
+
+proc free_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  set net [fresh_net "[$inst getName]_${pin}_scan"]
+  $iterm connect $net
+  return $net
+}
+
+# A lockup latch passes the chain on the falling edge of the clock that
+# launches into it, so the next tree may be late by half a period
+set latches 0
+proc add_lockup {net clock_net x y} {
+  global block db lockup_master latches dbu
+  set name "scan_lockup_$latches"
+  set latch [odb::dbInst_create $block [$db findMaster $lockup_master] $name]
+  set tie   [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}_tie"]
+  foreach cell [list $latch $tie] {
+    $cell setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $cell setPlacementStatus PLACED
+  }
+  set high [odb::dbNet_create $block "${name}_high"]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $net
+  [$latch findITerm GATE_N] connect $clock_net
+  set out [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out
+  incr latches
+  return $out
+}
+
+set scan_blocks [find_macros $block_masters]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chains $chain]
+  set net [free_bterm "scan_in\[$chain\]"]
+  set root ""
+  foreach flop $members {
+    lassign $flop flop_root x y inst
+    if {$root ne "" && $flop_root ne $root} {
+      set net [add_lockup $net $clock_net $last_x $last_y]
+    }
+    [$inst findITerm SCD] connect $net
+    set net [[$inst findITerm Q] getNet]
+    set root $flop_root
+    set clock_net [[$inst findITerm CLK] getNet]
+    set last_x $x
+    set last_y $y
+  }
+
+  # At the top, the chain goes on through one chain of a channel, entered
+  # through a lockup latch since the channel's tree is another one
+  if {[llength $scan_blocks]} {
+    set target [lindex $scan_blocks [expr {$chain / $block_chains}]]
+    set pin [expr {$chain % $block_chains}]
+    set net [add_lockup $net $clock_net $last_x $last_y]
+    [$target findITerm "scan_in\[$pin\]"] disconnect
+    [$target findITerm "scan_in\[$pin\]"] connect $net
+    set net [free_iterm $target "scan_out\[$pin\]"]
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  $port disconnect
+  $port connect $net
+  puts [format "Scan: chain %2d holds %5d flip-flops" $chain [llength $members]]
+}
+
+# ----------------------------------------------------------------------------
+# Clean-up
+# ----------------------------------------------------------------------------
+
+# Tie cells that held the scan outputs low, and nets left without pins
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+puts "Scan: $scan_chains chains, $latches lockup latches"
+
+save_stage 6_scan_stitch
