@@ -523,9 +523,12 @@ rst_smp_n is low:
 * dac_load goes low at the next dac_clk period and stays low, dac_data
   and dac_addr keep their values, and queued words are discarded. The
   reset is synchronized before it reaches the DAC port, so no DAC
-  signal changes except on its regular schedule. dac_clk may have one
-  high or low phase of one clk_smp period when the divider restarts,
-  always while dac_load is low.
+  signal changes except on its regular schedule. Within 7 cycles the
+  divider stops with dac_clk high, and it gives no dac_clk rising edge
+  within 16 ns of a change of dac_load. When the sample domain leaves
+  reset, dac_clk resumes with its next rising edge at least 3 cycles
+  after dac_load has been loaded low. dac_data and dac_addr are unknown
+  from power-up until the first word is loaded.
 * Every AHB access to a register outside the AHB domain ends with an
   ERROR response and has no effect. RESULT_DATA_HI still answers OKAY.
 * Registers, queues, sweeps and statistics return to their reset

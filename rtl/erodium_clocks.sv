@@ -19,6 +19,7 @@ module erodium_clocks (
   // Sample domain reset and DAC reset request
   output logic       rst_sample_n,
   output logic       dac_run,
+  output logic       divider_hold,
   output logic [1:0] divider_state,
 
   // AHB domain reset
@@ -32,7 +33,6 @@ module erodium_clocks (
   logic       phase_fwd;
   logic       phase_dac;
   logic [5:0] stop_delay;
-  logic       divider_hold;
   logic       bus_capture_n;
 
   // --------------------------------------------------------------------------
@@ -95,10 +95,12 @@ module erodium_clocks (
   // holding register at the next load phase, and the clk_dac edge two clk_smp
   // periods later clears dac_load while dac_data and dac_addr hold. That edge
   // comes at most six clk_smp edges after dac_run falls, so the divider is
-  // held from the seventh. The hold state has dac_clk low and clk_dac high, so
-  // entering it can cut one dac_clk high phase to one clk_smp period or bring
-  // one clk_dac edge forward, both while dac_load is low. The hold also gives
-  // the divider a defined state in simulation.
+  // held from the seventh, in the state just before a clk_dac edge (dac_clk
+  // high, clk_dac low). Entering the hold makes no dac_clk rising edge within
+  // 16 ns of a dac_load change, and leaving it gives a clk_dac edge, which
+  // loads the empty holding register, three clk_smp periods before the first
+  // dac_clk rising edge. The hold also gives the divider a defined state at
+  // power-up.
   always_ff @(posedge clk_sample) begin
     stop_delay[0] <= ~dac_run;
     for (int i = 1; i < 6; i++) begin
@@ -112,8 +114,8 @@ module erodium_clocks (
   // clk_smp period
   always_ff @(posedge clk_sample) begin
     if (divider_hold) begin
-      phase_fwd <= 1'b0;
-      phase_dac <= 1'b1;
+      phase_fwd <= 1'b1;
+      phase_dac <= 1'b0;
     end else begin
       phase_fwd <= ~phase_dac;
       phase_dac <= phase_fwd;

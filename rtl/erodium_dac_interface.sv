@@ -8,6 +8,7 @@ module erodium_dac_interface
   input  logic                                clk,
   input  logic                                clk_dac,
   input  logic                                dac_run,
+  input  logic                                divider_hold,
   input  logic [1:0]                          divider_state,
 
   // Channel requests
@@ -174,11 +175,11 @@ module erodium_dac_interface
   // Holding register
   // --------------------------------------------------------------------------
 
-  // Loaded two clk_smp periods before the clk_dac edge that takes it, and at
-  // no other time, also in reset. The port registers then never read a
-  // value that changes on their own edge.
+  // Loaded two clk_smp periods before the clk_dac edge that takes it, and
+  // while the divider is held in reset, when clk_dac has no edges. The port
+  // registers then never read a value that changes on their own edge.
   always_ff @(posedge clk) begin
-    if (load_edge) begin
+    if (load_edge | divider_hold) begin
       hold_valid <= take & dac_run;
     end
   end

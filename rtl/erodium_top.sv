@@ -58,6 +58,7 @@ module erodium_top
   /* verilator lint_on SYNCASYNCNET */
   logic                                 rst_bus_n;
   logic                                 dac_run;
+  logic                                 divider_hold;
   logic [1:0]                           divider_state;
   logic                                 bus_active_sample;
   logic                                 sample_active_bus;
@@ -146,6 +147,7 @@ module erodium_top
     .dac_clk           (dac_clk),
     .rst_sample_n      (rst_sample_n),
     .dac_run           (dac_run),
+    .divider_hold      (divider_hold),
     .divider_state     (divider_state),
     .rst_bus_n         (rst_bus_n),
     .bus_active_sample (bus_active_sample),
@@ -309,6 +311,7 @@ module erodium_top
     .clk           (clk_sample),
     .clk_dac       (clk_dac),
     .dac_run       (dac_run),
+    .divider_hold  (divider_hold),
     .divider_state (divider_state),
     .gate_valid    (gate_valid),
     .gate_tone     (gate_tone),
