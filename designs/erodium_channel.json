@@ -16,6 +16,7 @@
     "rtl/erodium_channel_regs.sv",
     "rtl/erodium_fit.sv",
     "rtl/erodium_sram_256x32.sv",
+    "rtl/erodium_reset_sync.sv",
     "rtl/erodium_channel.sv"
   ],
   "inc": [],

@@ -50,6 +50,17 @@ module erodium_channel
   output logic [3:0]               scan_out
 );
 
+  logic rst_local_n;
+
+  // Local reset release, so the pin drives two flops and not the whole partition
+  erodium_reset_sync u_reset_sync (
+    .clk       (clk_smp),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_local_n)
+  );
+
+
   // ==========================================================================
   // Settings and control
   // ==========================================================================
@@ -124,7 +135,7 @@ module erodium_channel
 
   erodium_channel_regs u_regs (
     .clk                (clk_smp),
-    .rst_n              (rst_n),
+    .rst_n              (rst_local_n),
     .scan_en            (scan_en),
     .reg_valid          (reg_valid),
     .reg_write          (reg_write),
@@ -175,7 +186,7 @@ module erodium_channel
 
   erodium_channel_control u_control (
     .clk                (clk_smp),
-    .rst_n              (rst_n),
+    .rst_n              (rst_local_n),
     .shot_start         (shot_start),
     .shot_end           (shot_end),
     .nco_restart        (nco_restart),
@@ -241,8 +252,8 @@ module erodium_channel
 
   logic signed [ADC_BITS-1:0] sample;
 
-  always_ff @(posedge clk_smp or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_smp or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       sample <= '0;
     end else begin
       sample <= adc_data;
@@ -266,7 +277,7 @@ module erodium_channel
 
     erodium_nco u_nco (
       .clk            (clk_smp),
-      .rst_n          (rst_n),
+      .rst_n          (rst_local_n),
       .restart        (nco_restart),
       .frequency_word (frequency_word[tone]),
       .phase_offset   (phase_offset[tone]),
@@ -276,7 +287,7 @@ module erodium_channel
 
     erodium_mixer u_mixer (
       .clk       (clk_smp),
-      .rst_n     (rst_n),
+      .rst_n     (rst_local_n),
       .sample    (sample),
       .cosine    (cosine),
       .sine      (sine),
@@ -286,7 +297,7 @@ module erodium_channel
 
     erodium_integrator u_integrator (
       .clk          (clk_smp),
-      .rst_n        (rst_n),
+      .rst_n        (rst_local_n),
       .product_i    (product_i),
       .product_q    (product_q),
       .shot_first   (shot_first),
@@ -298,7 +309,7 @@ module erodium_channel
 
     erodium_discriminator u_discriminator (
       .clk           (clk_smp),
-      .rst_n         (rst_n),
+      .rst_n         (rst_local_n),
       .shot_i        (shot_i[tone]),
       .window_i      (window_i),
       .threshold     (threshold[tone]),
@@ -329,7 +340,7 @@ module erodium_channel
 
   erodium_result_stream u_result_stream (
     .clk            (clk_smp),
-    .rst_n          (rst_n),
+    .rst_n          (rst_local_n),
     .scan_en        (scan_en),
     .sums_final     (sums_final),
     .shot_i         (shot_i),
@@ -356,7 +367,7 @@ module erodium_channel
 
   erodium_sweep_capture u_sweep_capture (
     .clk           (clk_smp),
-    .rst_n         (rst_n),
+    .rst_n         (rst_local_n),
     .scan_en       (scan_en),
     .capture_valid (capture_valid),
     .capture_tone  (capture_tone),
@@ -382,7 +393,7 @@ module erodium_channel
 
   erodium_fit u_fit (
     .clk              (clk_smp),
-    .rst_n            (rst_n),
+    .rst_n            (rst_local_n),
     .scan_en          (scan_en),
     .start            (fit_start),
     .mask             (fit_mask),
@@ -406,8 +417,8 @@ module erodium_channel
     .result_code      (fit_result_code)
   );
 
-  always_ff @(posedge clk_smp or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_smp or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       trace_grant_delay <= 1'b0;
       trace_data_valid  <= 1'b0;
     end else begin
@@ -460,8 +471,8 @@ module erodium_channel
 
   // SRAM outputs go straight into registers, and the bank that was read two
   // cycles earlier picks one of them.
-  always_ff @(posedge clk_smp or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_smp or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       trace_output_data <= '0;
       read_bank_delay   <= '0;
     end else begin
@@ -492,8 +503,8 @@ module erodium_channel
     .read_data  (state_output)
   );
 
-  always_ff @(posedge clk_smp or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_smp or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       state_read_data <= '0;
     end else begin
       state_read_data <= state_output;
