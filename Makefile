@@ -70,6 +70,9 @@ place: $(foreach level,$(LEVELS),build/$(level)/reports/placed.rpt)
 
 flow_common := flow/load.tcl tools/tools.mk
 
+# Stages from the clock tree on time both modes and repair hold
+timing_inputs = constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/hold_causes.tcl
+
 stage_script = flow/$(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word 3,$(subst _, ,$(1)))).tcl
 
 # $(1) level, $(2) stage, $(3) stage before it or the netlist, $(4) extra inputs
@@ -91,6 +94,7 @@ $(call stage_rules,$(1),4_taps,build/$(1)/3_power_grid.odb)
 $(call stage_rules,$(1),5_global_place,build/$(1)/4_taps.odb,constraints/$(1).func.sdc)
 $(call stage_rules,$(1),6_scan_stitch,build/$(1)/5_global_place.odb)
 $(call stage_rules,$(1),7_detail_place,build/$(1)/6_scan_stitch.odb)
+$(call stage_rules,$(1),8_clock_tree,build/$(1)/7_detail_place.odb,$(timing_inputs))
 $(eval $(call hash_rule,build/$(1)/hash/report_placed,build/$(1)/7_detail_place.odb flow/report_placed.tcl flow/$(1).settings.tcl $(flow_common) constraints/$(1).func.sdc))
 
 build/$(1)/reports/placed.rpt: build/$(1)/hash/report_placed

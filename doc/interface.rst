@@ -200,8 +200,8 @@ SUM_I2         64      + I x I
 =============  ======  =================================================
 
 All counters wrap. A write of 1 to STAT_CLEAR clears every sensor's
-statistics. A clear in the same cycle as an update leaves the statistics
-cleared. A read of STAT_SHOTS copies all four statistics of the sensor
+statistics, and drops the updates of results that reached the top up to
+two cycles before it. A STAT_SELECT of SENSORS or more reads zeros. A read of STAT_SHOTS copies all four statistics of the sensor
 chosen by STAT_SELECT into a snapshot, which the other statistic
 registers then return, so one sensor's figures are read consistently.
 
@@ -250,8 +250,9 @@ START = 1.
    are still pending, the sweep waits for them. Then the channel
    requests the code of point 0, SWEEP_START_t, for every sensor in the
    mask.
-2. The next 40 shots of the channel that open after the START write has
-   been answered, and close, are sweep points 0 to 39. When point *p*
+2. The next 40 shots of the channel that open after the channel has
+   taken the START write, and close, are sweep points 0 to 39. The
+   channel takes the write a few cycles before the AHB transfer ends. When point *p*
    closes (p < 39), the channel requests the code of
    point p + 1, (SWEEP_START_t + (p + 1) x SWEEP_STEP_t) mod 2^16, for
    every sensor in the mask.
@@ -362,7 +363,8 @@ Word    Content
 1       Number of fits of the sensor since reset in bits 15:0
 2       Last fit result, in FIT_RESULT format
 3       0
-4..35   Fit history: fit number f is written to word 4 + (f mod 32)
+4..35   Fit history: fit number f, counted from 0 after reset, is
+        written to word 4 + (f mod 32)
 ======  ==================================================================
 
 Words that have not been written since power-up hold unknown data.
@@ -422,7 +424,8 @@ Offset   Name             Access  Fields
 0x010    CH_STATUS        W1C     0 sweep running (RO), 1 fit running (RO),
                                   8 EARLY, 9 START_BUSY,
                                   22:16 FIT_REJECTED, one bit a tone
-0x014    CH_POINT         RO      5:0 next sweep point
+0x014    CH_POINT         RO      5:0 next sweep point, 40 after a sweep
+                                  until the next START
 =======  ===============  ======  ==============================================
 
 Tone *t* has the registers below at 0x100 + 0x40 x t.
@@ -501,7 +504,9 @@ scan_out          out   4
 
 A register access holds reg_valid, reg_write, reg_addr and reg_wdata
 steady until reg_ready, and drops reg_valid for at least one cycle
-after it. The result stream sends the TONES results of a shot in tone
+after it. A write to GATE_CODE is answered once its DAC request has
+been taken. outcome is 0 outside a cycle with outcome_valid, and
+result_point is 0 when result_sweep is 0. The result stream sends the TONES results of a shot in tone
 order on consecutive cycles, and needs no flow control. gate_pending
 rises at latest in the cycle after an accepted request.
 
@@ -536,7 +541,9 @@ rst_smp_n is low:
 
 After rst_smp_n rises, the sample domain leaves reset within 6 cycles.
 An AHB access that was waiting for the sample domain when its reset
-arrived ends with ERROR and is not performed.
+arrived ends with ERROR and is not performed. One that the sample
+domain had already performed is answered OKAY, and the reset then
+clears its effect like any other register state.
 
 10.2 AHB reset
 --------------
@@ -553,7 +560,10 @@ from before the reset.
 -------------------
 
 Every AHB access is either performed and answered OKAY, or not
-performed and answered ERROR. An ERROR takes two cycles with hresp high,
+performed and answered ERROR. Every transfer to a register takes at
+least one wait state. Only RESULT_DATA_HI is answered in the AHB
+domain. Its holding register is cleared by hresetn, is left unchanged
+by a RESULT_DATA_LO read that ends with ERROR, and ignores writes. An ERROR takes two cycles with hresp high,
 the first with hreadyout low, as AMBA requires. Transfers with hsize
 other than 2 are answered ERROR and not performed. IDLE and BUSY
 transfers are answered OKAY at once.
@@ -572,6 +582,8 @@ Result buffer queue         Write first, then the read
 DAC arbiter                 Round robin, channel 0 to 3 then register queue
 Bridge                      One access at a time, in AHB order
 Statistics                  Clear wins over an update in the same cycle
+STATUS overflow bits        A new overflow wins over a W1C write in the
+                            same cycle
 GATE_CODE                   An accepted fit and a register write in one
                             cycle: the register write wins, and both
                             codes are sent, the fit's first

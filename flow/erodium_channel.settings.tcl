@@ -10,6 +10,7 @@ set top_module   erodium_channel
 set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
 set block_views  {}
 set sdc_func     constraints/erodium_channel.func.sdc
+set sdc_shift    constraints/erodium_channel.shift.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -74,3 +75,30 @@ set dont_use         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 set place_density    0.72
 set place_seed       1
 set setup_margin     0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree as well, so clusters hold at
+# most 8 sinks. A limit on the distance between tree buffers only deepened
+# the tree here (20 levels and 2.6 ns against 8 and 1.4 ns without it). The channel's registers are clocked about 1.7 ns after its
+# clk_smp pin at the slow corner, and the top reaches that pin 1.1 ns after
+# its own port, which together balance the two levels near 2.8 ns.
+set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer    sg13g2_buf_16
+set clock_delay_cell     sg13g2_buf_2
+set clock_cluster_size   8
+set clock_max_skew       0.20
+set clock_latency_target 1.70
+set latency_clocks       {func_slow clk_smp func_fast clk_smp}
+
+# SRAM clock pins hang on a branch about 0.8 ns ahead of their registers
+set sram_clock_pin       A_CLK
+set sram_clock_lead      0.80
+
+# Hold repair margin at every corner and mode, and the causes of hold
+# buffers by port
+set hold_margin          0.05
+set adc_ports            {adc_data*}
+set level_ports          {rst_n shot_* reg_* gate_* outcome* result_*}

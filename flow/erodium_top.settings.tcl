@@ -10,8 +10,9 @@ set top_module   erodium_top
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set block_views  [list erodium_channel \
                    build/erodium_channel/abstract/erodium_channel.lef \
-                   build/erodium_channel/abstract/erodium_channel_slow.lib]
+                   build/erodium_channel/abstract/erodium_channel]
 set sdc_func     constraints/erodium_top.func.sdc
+set sdc_shift    constraints/erodium_top.shift.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -88,3 +89,32 @@ set dont_use         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 set place_density    0.60
 set place_seed       1
 set setup_margin     0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree as well, so clusters hold at
+# most 8 sinks. A limit on the distance between tree buffers only deepened
+# the tree here (20 levels and 2.6 ns against 8 and 1.4 ns without it). Top registers are balanced to the channels' registers, whose
+# 1.7 ns inside the channel comes from its timing views.
+set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer    sg13g2_buf_16
+set clock_delay_cell     sg13g2_buf_2
+set clock_cluster_size   8
+set clock_max_skew       0.30
+set clock_latency_target 0.0
+set latency_clocks       {func_slow clk_smp func_slow clk_dac func_slow hclk func_fast clk_smp}
+
+# The divider's two flops are clocked from the root of the clk_smp tree
+set divider_flops        {u_clocks.phase_fwd* u_clocks.phase_dac*}
+
+# SRAM clock pins hang on a branch about 0.8 ns ahead of their registers
+set sram_clock_pin       A_CLK
+set sram_clock_lead      0.80
+
+# Hold repair margin at every corner and mode, and the causes of hold
+# buffers by port
+set hold_margin          0.05
+set adc_ports            {adc*_data*}
+set level_ports          {}

@@ -10,16 +10,34 @@ source flow/$level.settings.tcl
 # Timing views
 # ----------------------------------------------------------------------------
 
-# One corner a session, the slow one unless the abstract asks for another
+# Up to detailed placement one corner a session, the slow one unless the
+# abstract asks for another. Stages from the clock tree on set timing_modes
+# before they source this file, and time every mode at every corner.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set corners {slow typ fast}
 
-read_liberty $::env([string toupper $corner]_LIB)
-foreach master $sram_masters {
-  read_liberty $::env(SRAM_VIEWS)/lib/${master}_$sram_corner.lib
+proc corner_libraries {corner} {
+  set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+  set libraries [list $::env([string toupper $corner]_LIB)]
+  foreach master $::sram_masters {
+    lappend libraries $::env(SRAM_VIEWS)/lib/${master}_$sram_corner.lib
+  }
+  foreach {master lef stem} $::block_views {
+    lappend libraries ${stem}_$corner.lib
+  }
+  return $libraries
 }
-foreach {master lef lib} $block_views {
-  read_liberty $lib
+
+if {[info exists timing_modes]} {
+  foreach name $corners {
+    foreach library [corner_libraries $name] {
+      read_liberty $library
+    }
+  }
+} else {
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -34,7 +52,7 @@ proc read_physical_views {} {
   foreach master $::sram_masters {
     read_lef $::env(SRAM_VIEWS)/lef/$master.lef
   }
-  foreach {master lef lib} $::block_views {
+  foreach {master lef stem} $::block_views {
     read_lef $lef
   }
 }
@@ -51,9 +69,32 @@ proc open_stage {name} {
   read_timing
 }
 
+# One scene for each mode and corner, named func_slow, shift_fast and so on
 proc read_timing {} {
-  read_sdc $::sdc_func
+  if {![info exists ::timing_modes]} {
+    read_sdc $::sdc_func
+    source $::env(WIRE_RC)
+    return
+  }
+  foreach mode $::timing_modes {
+    read_sdc -mode $mode [set ::sdc_$mode]
+  }
+  foreach mode $::timing_modes {
+    foreach corner $::corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+  set_mode [lindex $::timing_modes 0]
   source $::env(WIRE_RC)
+}
+
+# Port budgets follow the built tree, so the constraints are read again
+proc read_constraints_again {} {
+  set ::clock_tree_built 1
+  foreach mode $::timing_modes {
+    read_sdc -mode $mode [set ::sdc_$mode]
+  }
+  set_mode [lindex $::timing_modes 0]
 }
 
 # ----------------------------------------------------------------------------
@@ -127,4 +168,31 @@ proc stage_summary {name} {
   puts $out $line
   close $out
   puts "Summary: $line"
+}
+
+# Setup and hold of every scene, the clock latency at its registers and the
+# hold-buffer area, once the tree is built
+proc report_scenes {file} {
+  set out [open $file w]
+  puts $out [format "%-12s %10s %10s %10s %10s" scene setup_wns setup_tns hold_wns hold_tns]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $out [format "%-12s %10.3f %10.3f %10.3f %10.3f" $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+  }
+  puts $out ""
+  puts $out [format "%-12s %-10s %8s %8s %8s %8s" scene clock sinks min_ns mean_ns max_ns]
+  foreach {scene clock} $::latency_clocks {
+    set latencies [dict values [dict get [::clock_arrival::sinks $clock] $scene]]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    puts $out [format "%-12s %-10s %8d %8.3f %8.3f %8.3f" $scene $clock [llength $latencies] \
+      [tcl::mathfunc::min {*}$latencies] $mean [tcl::mathfunc::max {*}$latencies]]
+  }
+  puts $out ""
+  foreach sram [find_macros $::sram_masters] {
+    set pin [get_pins [$sram getName]/$::sram_clock_pin]
+    puts $out [format "%-40s clock arrival %.3f ns" [$sram getName] [get_property $pin arrival_max_rise]]
+  }
+  close $out
 }
