@@ -1,0 +1,130 @@
+# ============================================================================
+# equivalence.mk : eqcheck of synthesized and final netlists
+# ============================================================================
+
+.PHONY: equivalence equivalence-synth equivalence-final equivalence-fault
+
+equivalence: equivalence-synth equivalence-final
+
+equivalence-synth: $(foreach level,$(LEVELS),$(level)-equivalence-synth)
+equivalence-final: $(foreach level,$(LEVELS),$(level)-equivalence-final)
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+EQ_THREADS ?= 8
+EQ_BUDGET  ?= 300
+EQ_TOOLS   := tools/equivalence
+
+erodium_channel_EQ_CLOCKS := clk_smp
+erodium_top_EQ_CLOCKS     := clk_smp hclk scan_clk
+
+# The channel reads past the end of its four-entry tone arrays, which is x
+# in the RTL, so an x of the RTL may take any value there. Under free the
+# channel check ends with no answer. The top needs no such allowance.
+erodium_channel_EQ_X      := dont_care
+erodium_top_EQ_X          := free
+
+# The checker refuses a path through a symbolic link, and build is one
+eq_build = $(or $(realpath build),$(error build is missing))
+eq_work  = $(eq_build)/eq/$(1)/$(2)
+eq_libs  = $(SLOW_LIB) $(foreach m,$($(1)_SRAMS),$(call sram_lib,$(m),slow_1p08V_125C))
+eq_quote = [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))]
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ----------------------------------------------------------------------------
+# One check
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) kind (synth, final or fault), $(3) netlist, $(4) scan
+# chains are stitched (1 or empty). The reference, the netlist copy and the
+# stages of synthesis go one folder below the working folder, where the
+# checker wants its inputs.
+#
+# With several clocks the pulse guard must be off, so glitches and crossings
+# on clock and reset nets go unchecked. Stitched chains are compared with
+# scan_en held low, their outputs taken off both designs and the scan pins of
+# black boxes left open on both sides, since the chains run through them.
+define eq_check
+	rm -rf $(call eq_work,$(1),$(2))
+	mkdir -p $(call eq_work,$(1),$(2))/in
+	gatesyn ref --top $(1) $(foreach lib,$(call eq_libs,$(1)),--lib $(lib)) \
+	  $(foreach box,$($(1)_BOXES),--blackbox $(box)) $(if $(4),--remove-port scan_out) \
+	  --findings $(call eq_work,$(1),$(2))/in/ref.findings --threads $(EQ_THREADS) \
+	  -o $(call eq_work,$(1),$(2))/reference.v $(call rtl_files,$(1)) \
+	  > $(call eq_work,$(1),$(2))/reference.log 2>&1 \
+	  || { tail -20 $(call eq_work,$(1),$(2))/reference.log; exit 1; }
+	mv $(call eq_work,$(1),$(2))/reference.v.boxes $(call eq_work,$(1),$(2))/in/ref.v.boxes
+	python3 $(EQ_TOOLS)/prepare_netlist.py $(call eq_work,$(1),$(2))/reference.v $(call eq_work,$(1),$(2))/in/ref.v \
+	  $(if $(4),$(foreach box,$($(1)_BOXES),--open-pins $(box):scan_in$(comma)scan_out))
+	python3 $(EQ_TOOLS)/prepare_netlist.py $(3) $(call eq_work,$(1),$(2))/in/net.v \
+	  $(if $(4),--drop-output scan_out $(foreach box,$($(1)_BOXES),--open-pins $(box):scan_in$(comma)scan_out))
+	cp -r build/$(1)/synth/stages $(call eq_work,$(1),$(2))/in/stages
+	sed -e "s|@TOP@|$(1)|" \
+	    -e "s|@LIBS@|$(call eq_quote,$(call eq_libs,$(1)))|" \
+	    -e "s|@CLOCKS@|$(call eq_quote,$($(1)_EQ_CLOCKS))|" \
+	    -e "s|@GOLDEN_X@|$($(1)_EQ_X)|" \
+	    -e "s|@THREADS@|$(EQ_THREADS)|" \
+	    -e "s|@BUDGET@|$(EQ_BUDGET)|" \
+	    $(EQ_TOOLS)/job.yaml > $(call eq_work,$(1),$(2))/job.yaml
+	$(if $(word 2,$($(1)_EQ_CLOCKS)),echo 'control_rule: off' >> $(call eq_work,$(1),$(2))/job.yaml)
+	$(if $(4),echo 'constants: {scan_en: 0}' >> $(call eq_work,$(1),$(2))/job.yaml)
+	cd $(call eq_work,$(1),$(2)) && start=$$(date +%s) && \
+	  { timeout $$(( $(EQ_BUDGET) + 120 )) eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
+	  echo "$(1) $(2): exit $$status after $$(( $$(date +%s) - start )) s" > result.txt; \
+	  grep -h 'Verdict:' eqcheck.out | sed 's/^.*\] //' >> result.txt; \
+	  cat result.txt; echo $$status > status
+endef
+
+# Only exit 0 passes. Exit 2 (no answer within the budget) and a time-out
+# (124) are failures.
+eq_require_pass = test "$$(cat $(call eq_work,$(1),$(2))/status)" = 0
+
+# ----------------------------------------------------------------------------
+# Synthesized netlists
+# ----------------------------------------------------------------------------
+
+%-equivalence-synth: build/%/synth/synth.v
+	$(call eq_check,$*,synth,build/$*/synth/synth.v,)
+	@$(call eq_require_pass,$*,synth)
+
+# ----------------------------------------------------------------------------
+# Final netlists
+# ----------------------------------------------------------------------------
+
+# The routed netlist once the flow has written it, else the placed one, with
+# the scan chains stitched
+%-equivalence-final:
+	mkdir -p build/eq/$*
+	@if [ -f build/$*/final.v ]; then \
+	  echo "$*: build/$*/final.v"; \
+	  cp build/$*/final.v build/eq/$*/final.v; \
+	elif [ -f build/$*/7_detail_place.odb ]; then \
+	  echo "$*: build/$*/7_detail_place.odb"; \
+	  echo "write_verilog build/eq/$*/final.v" \
+	    | laypnr -no_init -no_splash -threads 4 -db build/$*/7_detail_place.odb \
+	    > build/eq/$*/final_write.log 2>&1 \
+	    || { tail -20 build/eq/$*/final_write.log; exit 1; }; \
+	else \
+	  echo "$*: neither final.v nor 7_detail_place.odb is built"; exit 1; \
+	fi
+	$(call eq_check,$*,final,build/eq/$*/final.v,1)
+	@$(call eq_require_pass,$*,final)
+
+# ----------------------------------------------------------------------------
+# Check of the check
+# ----------------------------------------------------------------------------
+
+# One NAND2 of the synthesized channel becomes a NOR2 in a copy of the
+# netlist. The target passes only when the checker finds the difference.
+equivalence-fault: build/erodium_channel/synth/synth.v
+	mkdir -p build/eq/erodium_channel
+	sed '0,/^ *sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' build/erodium_channel/synth/synth.v \
+	  > build/eq/erodium_channel/fault.v
+	diff build/erodium_channel/synth/synth.v build/eq/erodium_channel/fault.v || true
+	$(call eq_check,erodium_channel,fault,build/eq/erodium_channel/fault.v,)
+	@test "$$(cat $(call eq_work,erodium_channel,fault)/status)" = 1
