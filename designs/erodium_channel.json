@@ -53,11 +53,21 @@
     "inc": [],
     "instance": "dut.u_channel_0",
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=shots",
+      "+test=fit",
+      "+test=sweep",
+      "+test=reset_smp",
+      "+test=reset_ahb",
+      "+test=bus"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/interface.rst",
+  "model": "model/erodium_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],

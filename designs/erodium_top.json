@@ -62,12 +62,22 @@
       "tb/erodium_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=shots",
+      "+test=fit",
+      "+test=sweep",
+      "+test=reset_smp",
+      "+test=reset_ahb",
+      "+test=bus"
     ]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/interface.rst",
+  "model": "model/erodium_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",

@@ -1,0 +1,1037 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py : testbench scripts and expectations from the model
+# =============================================================================
+
+import argparse
+import math
+import os
+import random
+import re
+
+import erodium_model as model
+from erodium_model import CHANNELS, SWEEP_POINTS, QUEUE_DEPTH, signed, wrap
+
+# -----------------------------------------------------------------------------
+# Script operations (decoded by tb/erodium_tb.sv)
+# -----------------------------------------------------------------------------
+
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_WAIT_SMP = 0x03
+OP_PHASE = 0x04
+OP_WAIT_PHASE = 0x05
+OP_DRAIN = 0x06
+OP_WAIT_DAC = 0x07
+OP_DRAIN_ON = 0x08
+OP_DRAIN_OFF = 0x09
+OP_IDLE = 0x0A
+OP_WAIT_REL = 0x0B
+OP_RESET_SMP = 0x0C
+OP_RESET_AHB = 0x0D
+OP_READ_ASYNC = 0x0E
+OP_WRITE_ASYNC = 0x0F
+OP_PULSES = 0x10
+OP_FIRST_ACCESS = 0x11
+OP_FIGURES = 0x13
+OP_DESELECTED = 0x14
+OP_WAIT_ASYNC = 0x15
+
+OKAY = 0
+ERROR = 1
+EITHER = 2
+CUT_OFF = 4
+TWO_VALUES = 8
+WORD = 2 << 4
+
+# Register offsets
+ID, CONTROL, STATUS, DAC_WRITE, DAC_STATUS = 0x00, 0x04, 0x08, 0x0C, 0x10
+RESULT_SELECT, RESULT_LEVEL, RESULT_LO, RESULT_HI = 0x20, 0x24, 0x28, 0x2C
+STAT_SELECT, STAT_SHOTS, STAT_CLEAR = 0x40, 0x44, 0x5C
+STAT_REGS = [0x44, 0x48, 0x4C, 0x50, 0x54, 0x58]
+CH_INFO, CH_CONTROL, CH_SWEEP, CH_SETTLE, CH_STATUS, CH_POINT = 0x0, 0x4, 0x8, 0xC, 0x10, 0x14
+FTW, PHASE_OFFSET, THRESHOLD, SUB_THRESHOLD, MODE = 0x00, 0x04, 0x08, 0x0C, 0x10
+GATE_CODE, SWEEP_START, SWEEP_STEP, FIT_TARGET, FIT_WINDOW, FIT_RESULT = (
+    0x14, 0x18, 0x1C, 0x20, 0x24, 0x28)
+
+START = 1 << 31
+SETTLE = 10
+SHOT_GAP = 4
+
+
+def channel_register(channel, offset):
+    return 0x1000 * (channel + 1) + offset
+
+
+def tone_register(channel, tone, offset):
+    return channel_register(channel, 0x100 + 0x40 * tone + offset)
+
+
+def control_word(subwin=0, trace_shift=0, result_shift=0):
+    return subwin | trace_shift << 16 | result_shift << 24
+
+
+def window_word(low, high):
+    return wrap(low, 12) | wrap(high, 12) << 16
+
+
+# -----------------------------------------------------------------------------
+# Script builder
+# -----------------------------------------------------------------------------
+
+class Script:
+    def __init__(self, tones, seed):
+        self.tones = tones
+        self.chip = model.Chip(tones)
+        self.random = random.Random(seed)
+        self.commands = []
+        self.strobes = []
+        self.levels = []
+        self.outcomes = []
+        self.entries = []
+        self.dac = []
+
+    @property
+    def tag(self):
+        return len(self.commands)
+
+    def emit(self, op, a=0, b=0, c=0, d=0):
+        self.commands.append((op, a, b, c, d))
+
+    def collect(self, tag, early=frozenset()):
+        for record in self.chip.dac_log:
+            kind = {"register": 0, "gate": 0, "point": 1, "fit": 2}[record["kind"]]
+            if kind == 1 and (record["queue"], record["point"]) in early:
+                kind = 3
+            self.dac.append((tag, record["group"], record["queue"], kind, int(record["last"]),
+                             record["point"], record["address"], record["code"]))
+        self.chip.dac_log = []
+        for record in self.chip.entry_log:
+            self.entries.append((tag, record["channel"], int(record["kept"]), record["entry"]))
+        self.chip.entry_log = []
+        for record in self.chip.outcome_log:
+            self.outcomes.append((tag, record["end"], record["feedline"], record["outcomes"]))
+        self.chip.outcome_log = []
+
+    # Bus
+
+    def write(self, address, data, response=OKAY, size=2, model_update=True):
+        tag = self.tag
+        if model_update and response == OKAY and size == 2:
+            self.chip.write(address, data)
+        self.collect(tag)
+        self.emit(OP_WRITE, response | size << 4, address, wrap(data, 32))
+
+    def read(self, address, expect=None, mask=None, response=OKAY, size=2):
+        value, known = self.chip.read(address) if response == OKAY and size == 2 else (0, 0)
+        if expect is not None:
+            value = expect
+        if mask is not None:
+            known = mask
+        self.emit(OP_READ, response | size << 4, address, wrap(value, 32) & known, known)
+        return value
+
+    def ch_write(self, channel, offset, data, **options):
+        self.write(channel_register(channel, offset), data, **options)
+
+    def ch_read(self, channel, offset, **options):
+        return self.read(channel_register(channel, offset), **options)
+
+    def tone_write(self, channel, tone, offset, data, **options):
+        self.write(tone_register(channel, tone, offset), data, **options)
+
+    def tone_read(self, channel, tone, offset, **options):
+        return self.read(tone_register(channel, tone, offset), **options)
+
+    def wait(self, cycles):
+        self.emit(OP_WAIT_SMP, cycles)
+
+    def wait_dac(self, cycles=20000):
+        self.emit(OP_WAIT_DAC, cycles)
+
+    def drain(self, channel, count):
+        for _ in range(count):
+            self.chip.result_select = channel
+            self.chip.read(RESULT_LO)
+        self.chip.result_select = channel
+        self.emit(OP_DRAIN, channel, count)
+
+    def drain_all(self):
+        for channel in range(CHANNELS):
+            count = len(self.chip.channels[channel].entries)
+            if count:
+                self.drain(channel, count)
+
+    # Shots
+
+    def phase(self, strobes, levels, reset_at=None):
+        tag = self.tag
+        self.chip.run_phase(strobes, levels, TABLE, reset_at)
+
+        # An early point may close before all its words were requested, and
+        # the rest of them are then dropped
+        early = {(feedline, note["point"]) for _, feedline, start, _, note in strobes
+                 if start and note and note.get("early")}
+        self.collect(tag, frozenset(early))
+        for cycle, feedline, start, end, note in strobes:
+            note = note or {}
+            if reset_at is not None and cycle >= reset_at:
+                note = {}
+            self.strobes.append((tag, cycle, feedline, start, end, note))
+        for cycle, feedline, level, noise in levels:
+            self.levels.append((tag, cycle, feedline, level, noise))
+        last = max([s[0] for s in strobes] + [l[0] for l in levels] + [0])
+        self.emit(OP_PHASE, 0, last)
+
+    def wait_phase(self, margin=16):
+        self.emit(OP_WAIT_PHASE, margin)
+
+    def figures(self):
+        self.emit(OP_FIGURES)
+
+    def end(self):
+        self.emit(OP_END)
+
+    # Checks
+
+    def check_stats(self, sensors=None):
+        for sensor in sensors if sensors is not None else range(self.chip.sensors):
+            self.write(STAT_SELECT, sensor)
+            for address in STAT_REGS:
+                self.read(address)
+
+    def check_fit_state(self, channel):
+        chip_channel = self.chip.channels[channel]
+        self.ch_read(channel, CH_STATUS, mask=0x007F0300)
+        for tone in range(self.tones):
+            self.tone_read(channel, tone, FIT_RESULT)
+            self.tone_read(channel, tone, GATE_CODE)
+            if chip_channel.sweep_mask >> tone & 1 or chip_channel.fits[tone]:
+                base = model.STATE_WORDS * tone
+                for word in [0, 1, 2, 4 + (chip_channel.fits[tone] - 1) % 32]:
+                    self.ch_read(channel, 0xC00 + 4 * (base + word))
+
+    def check_trace(self, channel):
+        chip_channel = self.chip.channels[channel]
+        for tone in range(self.tones):
+            if chip_channel.sweep_mask >> tone & 1:
+                for word in range(model.TRACE_WORDS):
+                    self.ch_read(channel, 0x800 + 4 * (model.TRACE_WORDS * tone + word))
+
+    # Output
+
+    def save(self, folder, name):
+        os.makedirs(folder, exist_ok=True)
+        header = f"// Generated by model/gen_cases.py ({name}, TONES = {self.tones}); do not edit"
+
+        def dump(file_name, lines):
+            with open(os.path.join(folder, file_name), "w") as handle:
+                handle.write(header + "\n")
+                handle.write(f"{self.tones << 24 | len(lines):08x}\n")
+                handle.write("\n".join(lines) + ("\n" if lines else ""))
+
+        dump("script.hex", [f"{op << 24 | a & 0xFFFFFF:x} {b & 0xFFFFFFFF:x} "
+                            f"{c & 0xFFFFFFFF:x} {d & 0xFFFFFFFF:x}"
+                            for op, a, b, c, d in self.commands])
+        strobes = []
+        for tag, cycle, feedline, start, end, note in sorted(self.strobes, key=lambda s: (s[0], s[1], s[2])):
+            flags = (start << 7 | end << 6 | int(note.get("sweep", False)) << 5
+                     | int(note.get("early", False)) << 4 | int(note.get("last", False)) << 3)
+            strobes.append(f"{tag:04x}{cycle:08x}{feedline:02x}{flags:02x}"
+                           f"{note.get('point', 0):02x}{note.get('settle', 0):04x}")
+        dump("strobes.hex", strobes)
+        dump("levels.hex", [f"{tag:04x}{cycle:08x}{feedline:01x}{noise:01x}{wrap(level, 12):03x}"
+                            for tag, cycle, feedline, level, noise
+                            in sorted(self.levels, key=lambda l: (l[0], l[1], l[2]))])
+        dump("outcomes.hex", [f"{tag:04x}{end:08x}{feedline:02x}{outcomes:02x}"
+                              for tag, end, feedline, outcomes
+                              in sorted(self.outcomes, key=lambda o: (o[0], o[1], o[2]))])
+        dump("entries.hex", [f"{tag:04x}{channel:01x}{kept:01x}{entry:016x}"
+                             for tag, channel, kept, entry in self.entries])
+        dump("dac.hex", [f"{tag:04x}{queue:01x}{kind:01x}{last:01x}{point:02x}{address:02x}{code:04x}"
+                         for tag, _, queue, kind, last, point, address, code in self.dac])
+
+
+# -----------------------------------------------------------------------------
+# Common stimulus
+# -----------------------------------------------------------------------------
+
+TABLE_LENGTH = 1024
+
+
+def make_table(seed=7):
+    generator = random.Random(seed)
+    table = []
+    for feedline in range(CHANNELS):
+        row = []
+        for index in range(TABLE_LENGTH):
+            value = 0
+            for tone in range(3):
+                frequency = (feedline * 3 + tone + 1) * 7 / TABLE_LENGTH
+                value += 180 * math.sin(2 * math.pi * frequency * index + tone)
+            value += generator.gauss(0, 120)
+            row.append(int(max(-1500, min(1500, round(value)))))
+        table.append(row)
+    return table
+
+
+TABLE = make_table()
+
+
+def save_table(folder):
+    with open(os.path.join(folder, "adc_table.hex"), "w") as handle:
+        handle.write("// Generated by model/gen_cases.py (ADC sample table); do not edit\n")
+        for row in TABLE:
+            for value in row:
+                handle.write(f"{wrap(value, 12):03x}\n")
+
+
+def configure_tones(script, channels=range(CHANNELS), tunneling=False):
+    """Give every tone its own frequency, phase and threshold."""
+    for channel in channels:
+        for tone in range(script.tones):
+            number = channel * script.tones + tone
+            script.tone_write(channel, tone, FTW, (number * 0x0299_1A3B + 0x0123_4567) & 0xFFFFFFFF)
+            script.tone_write(channel, tone, PHASE_OFFSET, (number * 0x2B7D) & 0xFFFF)
+            script.tone_write(channel, tone, THRESHOLD, script.random.randint(-40, 40))
+            script.tone_write(channel, tone, SUB_THRESHOLD, script.random.randint(-20, 20))
+            if tunneling and tone % 2:
+                script.tone_write(channel, tone, MODE, 1)
+
+
+def read_back(script, channels, offsets):
+    for channel in channels:
+        for tone in range(script.tones):
+            for offset in offsets:
+                script.tone_read(channel, tone, offset)
+
+
+def shot_train(feedline, first, lengths, gap=SHOT_GAP, back_to_back=False):
+    """Strobes for consecutive shots; returns (strobes, next free cycle)."""
+    strobes = []
+    cycle = first
+    for index, length in enumerate(lengths):
+        end = cycle + model.FIRST_SAMPLE_OFFSET + length - 1
+        if back_to_back and index:
+            strobes[-1] = (strobes[-1][0], feedline, 1, 1, None)
+        else:
+            strobes.append((cycle, feedline, 1, 0, None))
+        strobes.append((end, feedline, 0, 1, None))
+        cycle = end if back_to_back else end + gap
+    return strobes, cycle + 1
+
+
+def noise_levels(feedlines, cycle=0, level=0):
+    return [(cycle, feedline, level, 1) for feedline in feedlines]
+
+
+# After early points the channel queues may still hold 8 words each, which
+# the shortest gap of the interface does not allow for
+QUEUE_BACKLOG = 8 * 4 * CHANNELS
+
+
+def sweep_gap(tones, register_words=0):
+    return 16 * tones + 4 * register_words + 20 + SETTLE
+
+
+def level_for(value):
+    """ADC level that gives trace I = value at FTW 0, 16 samples, shift 15."""
+    return value + 1 if value >= 0 else value
+
+
+def sweep_train(feedline, first, gap, values=None, early=(), last=True, points=range(SWEEP_POINTS),
+                length=16):
+    """Sweep shots of one feedline; values give a constant level per point."""
+    strobes = []
+    levels = []
+    cycle = first
+    for point in points:
+        end = cycle + model.FIRST_SAMPLE_OFFSET + length - 1
+        note = dict(sweep=True, point=point, early=point in early, settle=SETTLE)
+        strobes.append((cycle, feedline, 1, 0, note))
+        end_note = dict(sweep=True, point=point, last=last and point == SWEEP_POINTS - 1)
+        strobes.append((end, feedline, 0, 1, end_note))
+        if values is not None:
+            levels.append((cycle - 2, feedline, level_for(values[point]), 0))
+        next_start = end + gap
+        if point + 1 in early:
+            next_start = end + 1
+        elif point in early:
+            next_start = end + gap + QUEUE_BACKLOG
+        cycle = next_start
+    return strobes, levels, cycle
+
+
+def quiet_cycle(strobes, cycle):
+    """First cycle from the one given that no outcome or sweep request is near."""
+    def busy(candidate):
+        for end, _, _, stop, note in strobes:
+            if not stop:
+                continue
+            if candidate - 3 <= end + model.OUTCOME_LATENCY <= candidate + 2:
+                return True
+            if note and note.get("sweep") and candidate - 40 <= end <= candidate:
+                return True
+        return False
+    while busy(cycle):
+        cycle += 1
+    return cycle
+
+
+def enable_all(script, channels=0xF, results=True, stats=True):
+    script.write(CONTROL, channels | int(results) << 8 | int(stats) << 9)
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+def test_smoke(script):
+    tones = script.tones
+    script.read(ID)
+    script.read(CONTROL)
+    script.read(STATUS)
+    script.read(DAC_STATUS)
+    script.read(RESULT_LEVEL)
+    enable_all(script)
+    script.read(CONTROL)
+    for channel in range(CHANNELS):
+        script.ch_read(channel, CH_INFO)
+        script.ch_write(channel, CH_CONTROL, control_word(0, 4 + channel, 2 + channel))
+        script.ch_read(channel, CH_CONTROL)
+        script.ch_write(channel, CH_SETTLE, 0x1234 + channel)
+        script.ch_read(channel, CH_SETTLE)
+    configure_tones(script, tunneling=True)
+    read_back(script, range(CHANNELS), [FTW, PHASE_OFFSET, THRESHOLD, SUB_THRESHOLD, MODE])
+    script.read(0x0100)
+
+    strobes = []
+    for feedline, length in enumerate([40, 57, 64, 100]):
+        train, _ = shot_train(feedline, 20 + 7 * feedline, [length])
+        strobes += train
+    script.phase(strobes, noise_levels(range(CHANNELS)))
+    script.wait_phase()
+    for channel in range(CHANNELS):
+        script.write(RESULT_SELECT, channel)
+        script.read(RESULT_LEVEL)
+        script.drain(channel, tones)
+    script.read(RESULT_LEVEL)
+    script.read(RESULT_LO)
+    script.read(RESULT_HI)
+    script.check_stats([0, tones, 2 * tones + 1, 4 * tones - 1])
+
+    script.write(DAC_WRITE, (4 * tones - 1) << 16 | 0x2222)
+    script.tone_write(1, 0, GATE_CODE, 0x3456)
+    script.wait_dac()
+    script.read(DAC_STATUS)
+    script.tone_read(1, 0, GATE_CODE)
+    script.figures()
+    script.end()
+
+
+def test_shots(script):
+    tones = script.tones
+    enable_all(script, channels=0b1011)
+    configure_tones(script, tunneling=True)
+    script.ch_write(0, CH_CONTROL, control_word(0, 0, 6))
+    script.ch_write(1, CH_CONTROL, control_word(16, 0, 4))
+    script.ch_write(2, CH_CONTROL, control_word(5, 0, 0))
+    script.ch_write(3, CH_CONTROL, control_word(0, 0, 0))
+    for tone in range(tones):
+        script.tone_write(3, tone, MODE, tone % 2)
+        script.tone_write(3, tone, SUB_THRESHOLD, -2000 + 900 * tone)
+
+    # Rules of the shot window on feedline 0
+    strobes = []
+    strobes += [(10, 0, 1, 0, None), (19, 0, 0, 1, None), (20, 0, 0, 1, None)]      # 7 then 8 samples
+    strobes += [(40, 0, 0, 1, None)]                                              # end with no shot
+    strobes += [(50, 0, 1, 0, None), (52, 0, 0, 1, None), (60, 0, 1, 0, None)]      # restart abandons
+    strobes += [(75, 0, 1, 1, None)]                                              # closes 60, opens 75
+    strobes += [(90, 0, 1, 1, None), (91, 0, 1, 1, None), (104, 0, 0, 1, None)]     # short end ignored
+    strobes += [(130, 0, 1, 0, None), (131, 0, 1, 0, None), (132, 0, 0, 1, None), (145, 0, 0, 1, None)]
+
+    # Sub-windows and tunneling on feedline 1, saturation on feedline 3
+    train, _ = shot_train(1, 12, [8, 16, 17, 31, 33, 47, 64])
+    strobes += train
+    strobes += [(12, 2, 1, 0, None), (40, 2, 0, 1, None), (45, 2, 1, 0, None), (90, 2, 0, 1, None)]
+    train, _ = shot_train(3, 15, [9, 200, 23, 120], back_to_back=True)
+    strobes += train
+    levels = noise_levels([0, 1, 2]) + [(0, 3, 1900, 0), (140, 3, -2000, 0), (260, 3, 400, 1)]
+    script.phase(strobes, levels)
+    script.wait_phase()
+    script.read(STATUS)
+    script.drain_all()
+    script.check_stats()
+
+    # Channel 2 enabled, entries and statistics off
+    enable_all(script, channels=0xF, results=False, stats=False)
+    strobes = []
+    for feedline in range(CHANNELS):
+        train, _ = shot_train(feedline, 10 + feedline, [12, 20])
+        strobes += train
+    script.phase(strobes, noise_levels(range(CHANNELS)))
+    script.wait_phase()
+    script.write(RESULT_SELECT, 2)
+    script.read(RESULT_LEVEL)
+    enable_all(script)
+    strobes = []
+    for feedline in range(CHANNELS):
+        train, _ = shot_train(feedline, 10 + 3 * feedline, [25])
+        strobes += train
+    script.phase(strobes, noise_levels(range(CHANNELS), level=-300))
+    script.wait_phase()
+    script.drain_all()
+    script.check_stats()
+    script.figures()
+    script.end()
+
+
+FIT_PROFILE_A = ([25 - k for k in range(12)] + [30, 40, 50, 60, 70] + [150] * 7
+                 + [75, 60, 50, 40, 30] + [20 - k for k in range(11)])
+FIT_PROFILE_B = [100] * SWEEP_POINTS
+FIT_PROFILE_C = [520 - 26 * k + k * k // 4 for k in range(SWEEP_POINTS)]
+
+# (side, target, low, high, sweep start, sweep step)
+FIT_CASES_A = [
+    (0, 50, 30, 75, 1000, 37),       # two-sided peak, rising flank: index 14
+    (1, 50, 30, 75, 2000, 25),       # falling flank
+    (0, 500, 30, 75, 3000, 10),      # target above the sweep
+    (0, 50, 60, 60, 4000, 10),       # single flank point
+    (0, 150, 140, 160, 5000, 10),    # flat top, zero slope
+    (0, 20, 10, 29, 6000, 10),       # first run falls: wrong sign
+    (0, -300, 30, 75, 7000, 10),     # target below the sweep
+]
+FIT_CASES_B = [
+    (0, 100, 50, 150, 1500, 20),     # flat trace
+    (0, 100, 200, 300, 1600, 20),    # no point in the window
+    (1, 100, 50, 150, 1700, 20),
+]
+FIT_CASES_C = [
+    (1, 100, -300, 600, 30000, 300),
+    (0, 100, -300, 600, 31000, 300),
+    (1, -150, -300, 600, 30000, 0xFED4),   # negative step
+    (1, 700, -300, 600, 30000, 300),       # target above the ramp
+]
+
+
+def fit_assignment(tones):
+    cases_a = list(FIT_CASES_A)
+    first = cases_a[:tones]
+    second = (cases_a[tones:] + cases_a)[:tones]
+    third = (FIT_CASES_B * 3)[:tones]
+    fourth = (FIT_CASES_C * 2)[:tones]
+    return [(FIT_PROFILE_A, first), (FIT_PROFILE_A, second),
+            (FIT_PROFILE_B, third), (FIT_PROFILE_C, fourth)]
+
+
+def configure_fit(script, channel, cases, code_base):
+    mask = 0
+    for tone, (side, target, low, high, start, step) in enumerate(cases):
+        script.tone_write(channel, tone, FTW, 0)
+        script.tone_write(channel, tone, PHASE_OFFSET, 0)
+        script.tone_write(channel, tone, MODE, side << 1)
+        script.tone_write(channel, tone, FIT_TARGET, wrap(target, 12))
+        script.tone_write(channel, tone, FIT_WINDOW, window_word(low, high))
+        script.tone_write(channel, tone, SWEEP_START, start)
+        script.tone_write(channel, tone, SWEEP_STEP, step)
+        script.tone_write(channel, tone, GATE_CODE, code_base + 0x111 * tone)
+        mask |= 1 << tone
+    script.ch_write(channel, CH_CONTROL, control_word(0, 15, 4))
+    script.ch_write(channel, CH_SETTLE, SETTLE)
+    script.ch_write(channel, CH_SWEEP, mask)
+    read_back(script, [channel], [MODE, GATE_CODE, SWEEP_START, SWEEP_STEP, FIT_TARGET, FIT_WINDOW])
+    return mask
+
+
+def test_fit(script):
+    tones = script.tones
+    enable_all(script, results=False)
+    assignment = fit_assignment(tones)
+    for channel, (profile, cases) in enumerate(assignment):
+        configure_fit(script, channel, cases, 0x4000 + 0x1000 * channel)
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+    gap = sweep_gap(tones) + 24
+    strobes = []
+    levels = []
+    for channel, (profile, cases) in enumerate(assignment):
+        train, steps, _ = sweep_train(channel, gap + 5 * channel, gap, profile)
+        strobes += train
+        levels += steps
+    script.phase(strobes, levels)
+
+    # Trace reads that meet the fit round on the same SRAM
+    script.wait_phase(margin=0)
+    for word in range(12):
+        for channel in [3, 0]:
+            script.ch_read(channel, 0x800 + 4 * word)
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel)
+    script.check_trace(0)
+    script.drain_all()
+    script.figures()
+    script.end()
+    verify_profiles(script, assignment)
+
+
+def verify_profiles(script, assignment):
+    for channel, (profile, _) in enumerate(assignment):
+        trace = script.chip.channels[channel].trace
+        for tone in range(script.tones):
+            values = [trace[(tone, point)][0] for point in range(SWEEP_POINTS)]
+            assert values == profile, (channel, tone, values)
+
+
+def sweep_all(gap, scales, first):
+    """Sweep shots on every feedline at once, profile A scaled per channel."""
+    strobes = []
+    levels = []
+    for channel in range(CHANNELS):
+        values = [int(scales[channel] * v) for v in FIT_PROFILE_A]
+        train, steps, _ = sweep_train(channel, first + channel, gap, values)
+        strobes += train
+        levels += steps
+    return strobes, levels
+
+
+def configure_sweeps(script, shift=15):
+    for channel in range(CHANNELS):
+        mask = (1 << script.tones) - 1
+        for tone in range(script.tones):
+            script.tone_write(channel, tone, FTW, 0)
+            script.tone_write(channel, tone, PHASE_OFFSET, 0x0400 * tone)
+            script.tone_write(channel, tone, MODE, (tone % 3 == 2) << 1)
+            script.tone_write(channel, tone, FIT_TARGET, 12 + tone if channel == 2 else 45 + 5 * tone)
+            script.tone_write(channel, tone, FIT_WINDOW, window_word(28 if channel < 2 else 5, 78))
+            script.tone_write(channel, tone, SWEEP_START, 0x2000 * channel + 0x300 * tone)
+            script.tone_write(channel, tone, SWEEP_STEP, 40 + 3 * tone)
+            script.tone_write(channel, tone, GATE_CODE, 0x0800 + 0x100 * channel + tone)
+        script.ch_write(channel, CH_CONTROL, control_word(0, shift, 3))
+        script.ch_write(channel, CH_SETTLE, SETTLE)
+        script.ch_write(channel, CH_SWEEP, mask)
+
+
+# Early points of the second sweep, each inside a flank of its channel, and a
+# burst of back-to-back early points on every channel that fills the DAC queues
+SECOND_SWEEP_EARLY = [(13, 14, 30, 31, 32), (25, 30, 31, 32), (20, 21, 22, 35), (8, 30, 31, 32)]
+
+
+def test_sweep(script):
+    tones = script.tones
+    gap = sweep_gap(tones)
+    enable_all(script, results=False)
+    configure_sweeps(script)
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+    scale = [1.0, 0.9, 1.1, 0.8]
+
+    # First half at the shortest gap
+    strobes = []
+    levels = []
+    for channel in range(CHANNELS):
+        values = [int(scale[channel] * v) for v in FIT_PROFILE_A]
+        train, steps, _ = sweep_train(channel, gap + 2 * channel, gap, values, points=range(20))
+        strobes += train
+        levels += steps
+    script.phase(strobes, levels)
+    script.write(channel_register(1, CH_SWEEP), script.chip.channels[1].sweep_mask | START,
+                 model_update=False)
+    script.chip.channels[1].start_busy = 1
+    script.wait_phase()
+    for channel in range(CHANNELS):
+        script.ch_read(channel, CH_POINT)
+        script.ch_read(channel, CH_STATUS, expect=0x1 | (0x200 if channel == 1 else 0),
+                       mask=0x00000301)
+    script.ch_write(1, CH_STATUS, 0x200)
+    script.chip.channels[1].start_busy = 0
+
+    # Second half, then the fit round
+    strobes = []
+    levels = []
+    for channel in range(CHANNELS):
+        values = [int(scale[channel] * v) for v in FIT_PROFILE_A]
+        train, steps, _ = sweep_train(channel, 4 + 2 * channel, gap, values,
+                                      points=range(20, SWEEP_POINTS))
+        strobes += train
+        levels += steps
+    script.phase(strobes, levels)
+    script.wait_phase(margin=8)
+
+    # Back-to-back sweep: START while the fit round runs
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+    scale = [1.0, 1.05, 0.95, 1.2]
+    strobes = []
+    levels = []
+    first = 64 * tones + gap + 40
+    for channel in range(CHANNELS):
+        values = [int(scale[channel] * v) for v in FIT_PROFILE_A]
+        train, steps, _ = sweep_train(channel, first + 3 * channel, gap, values,
+                                      early=SECOND_SWEEP_EARLY[channel])
+        strobes += train
+        levels += steps
+
+    # Trace words of the first sweep, read while the second one captures
+    held = []
+    for channel, tone in [(1, tones - 1), (2, 0)]:
+        chip_channel = script.chip.channels[channel]
+        bank = chip_channel.banks[1 - chip_channel.filling]
+        for word in range(model.TRACE_WORDS):
+            address = model.TRACE_WORDS * tone + word
+            held.append((word, channel, address, bank[address]))
+    script.phase(strobes, levels)
+    script.emit(OP_WAIT_REL, first + 5 * (gap + 18))
+    for _, channel, address, value in sorted(held):
+        script.ch_read(channel, 0x800 + 4 * address, expect=value, mask=0xFFFFFFFF)
+    script.wait_phase()
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel)
+    script.check_trace(0)
+    for channel in range(CHANNELS):
+        script.ch_read(channel, CH_POINT)
+        script.ch_write(channel, CH_STATUS, 0x100)
+        script.ch_read(channel, CH_STATUS, expect=0, mask=0x00000103)
+    script.drain_all()
+    script.figures()
+    script.end()
+
+
+def test_workload(script, shot_length):
+    tones = script.tones
+    script.chip.unbounded = True
+    enable_all(script)
+    configure_tones(script, tunneling=True)
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_CONTROL, control_word(64 + 16 * channel, 0, 8))
+    script.emit(OP_DRAIN_ON)
+
+    # Back-to-back shots on every feedline, at the rate the bus drains
+    strobes = []
+    for feedline in range(CHANNELS):
+        lengths = [shot_length + script.random.randint(0, 16) for _ in range(WORKLOAD_SHOTS)]
+        train, _ = shot_train(feedline, 8 + 3 * feedline, lengths, back_to_back=True)
+        strobes += train
+    levels = noise_levels(range(CHANNELS))
+    script.phase(strobes, levels)
+    script.write(DAC_WRITE, 0x0003_0100)
+    script.write(DAC_WRITE, 0x0007_0200)
+    script.wait_phase()
+
+    # Sweep and fit on every channel at once
+    configure_sweeps(script, shift=13)
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_CONTROL, control_word(64, 13, 8))
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+    gap = sweep_gap(tones)
+    strobes, levels = sweep_all(gap, [0.25, 0.24, 0.26, 0.23], gap)
+    levels = [(cycle, feedline, level, 1) for cycle, feedline, level, _ in levels]
+    script.phase(strobes, levels)
+    script.wait_phase()
+    script.wait_dac()
+    script.emit(OP_DRAIN_OFF)
+    for channel in range(CHANNELS):
+        script.chip.channels[channel].entries = []
+    script.read(STATUS)
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel)
+    script.check_stats()
+    script.figures()
+    script.end()
+
+
+WORKLOAD_SHOTS = 16
+
+
+def test_reset_smp(script):
+    tones = script.tones
+    gap = sweep_gap(tones)
+    enable_all(script)
+    configure_tones(script)
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_CONTROL, control_word(0, 0, 5))
+        script.ch_write(channel, CH_SETTLE, 0x40 + channel)
+    for tone in range(tones):
+        script.tone_write(1, tone, SWEEP_START, 0x1000 + 0x10 * tone)
+        script.tone_write(1, tone, SWEEP_STEP, 3)
+        script.tone_write(1, tone, FIT_WINDOW, window_word(-2000, 2000))
+    script.ch_write(1, CH_SWEEP, (1 << tones) - 1)
+    script.ch_write(1, CH_SETTLE, SETTLE)
+    script.wait_dac()
+
+    # A completed shot, read back so that the holding register is known
+    train, _ = shot_train(0, 10, [20])
+    script.phase(train, noise_levels(range(CHANNELS)))
+    script.wait_phase()
+    script.drain(0, 1)
+    held_high = wrap(script.chip.held >> 32, 32)
+
+    # Traffic: shots on every feedline, a sweep on channel 1, DAC words queued
+    script.ch_write(1, CH_SWEEP, script.chip.channels[1].sweep_mask | START)
+    strobes = []
+    for feedline in [0, 2, 3]:
+        train, _ = shot_train(feedline, 10 + feedline, [30] * 40, gap=6)
+        strobes += train
+    train, _, _ = sweep_train(1, gap, gap, points=range(8))
+    strobes += train
+    reset_at = quiet_cycle(strobes, 700)
+    script.phase(strobes, noise_levels(range(CHANNELS)), reset_at=reset_at)
+    script.emit(OP_WAIT_REL, reset_at - 160)
+    for index in range(4):
+        script.write(DAC_WRITE, (index + 1) << 16 | 0x0A00 + index)
+    script.emit(OP_WAIT_REL, reset_at - 6)
+    script.emit(OP_READ_ASYNC, EITHER | WORD, channel_register(0, CH_SETTLE), 0x40, 0xFFFFFFFF)
+    script.emit(OP_RESET_SMP, reset_at, 400, 3100)
+
+    # Accesses while the sample domain is in reset: only RESULT_DATA_HI
+    # is answered in the AHB domain
+    script.emit(OP_WAIT_ASYNC)
+    script.read(CONTROL, response=ERROR)
+    script.read(ID, response=ERROR)
+    script.read(0x0030, response=ERROR)
+    script.read(channel_register(2, CH_SETTLE), response=ERROR)
+    script.write(CONTROL, 0x30F, response=ERROR)
+    script.read(RESULT_HI, expect=held_high, mask=0xFFFFFFFF)
+    script.read(RESULT_LO, response=ERROR)
+    script.write(channel_register(3, CH_SETTLE), 0x77, response=ERROR)
+    script.read(RESULT_HI, expect=held_high, mask=0xFFFFFFFF)
+    script.wait_phase()
+    script.chip.reset_sample()
+    script.wait(40)
+
+    # Registers back at reset values, domain working again
+    script.read(CONTROL)
+    script.read(STATUS)
+    script.ch_read(1, CH_SETTLE)
+    script.ch_read(3, CH_SETTLE)
+    script.ch_read(1, CH_STATUS)
+    script.write(RESULT_SELECT, 0)
+    script.read(RESULT_LEVEL)
+    script.read(RESULT_LO)
+    script.read(RESULT_HI)
+    script.check_stats([0, tones + 1])
+
+    # Resets at several phases of a register write, then just after release
+    script.emit(OP_PULSES, 12, channel_register(2, CH_SETTLE))
+    script.chip.reset_sample()
+    script.emit(OP_FIRST_ACCESS, 14, channel_register(3, CH_SETTLE))
+    script.chip.reset_sample()
+    script.wait(40)
+
+    # Normal operation after the resets
+    enable_all(script)
+    configure_tones(script)
+    script.tone_write(2, 1, GATE_CODE, 0x2468)
+    strobes = []
+    for feedline in range(CHANNELS):
+        train, _ = shot_train(feedline, 10 + feedline, [16, 24, 40])
+        strobes += train
+    script.phase(strobes, noise_levels(range(CHANNELS)))
+    script.wait_phase()
+    script.wait_dac()
+    script.drain_all()
+    script.check_stats([0, 2 * tones + 1])
+    script.figures()
+    script.end()
+
+
+def test_reset_ahb(script):
+    tones = script.tones
+    gap = sweep_gap(tones)
+    enable_all(script)
+    configure_tones(script)
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_CONTROL, control_word(0, 0, 5))
+        script.ch_write(channel, CH_SETTLE, 0x50 + channel)
+    for tone in range(tones):
+        script.tone_write(2, tone, SWEEP_START, 0x3000 + 0x20 * tone)
+        script.tone_write(2, tone, SWEEP_STEP, 5)
+        script.tone_write(2, tone, FIT_WINDOW, window_word(-2000, 2000))
+    script.ch_write(2, CH_SWEEP, (1 << tones) - 1)
+    script.ch_write(2, CH_SETTLE, SETTLE)
+    script.wait_dac()
+    script.ch_write(2, CH_SWEEP, script.chip.channels[2].sweep_mask | START)
+    script.write(DAC_WRITE, 0x0002_0F00)
+    script.write(DAC_WRITE, 0x0004_0F01)
+
+    # AHB reset in mid-traffic, with a write under way
+    strobes = []
+    for feedline in [0, 1, 3]:
+        train, _ = shot_train(feedline, 10 + feedline, [30] * 30, gap=5)
+        strobes += train
+    train, _, _ = sweep_train(2, gap, gap, points=range(SWEEP_POINTS))
+    strobes += train
+    script.phase(strobes, noise_levels(range(CHANNELS)))
+    script.emit(OP_WAIT_REL, 300)
+    script.emit(OP_WRITE_ASYNC, EITHER | CUT_OFF | WORD, channel_register(0, CH_SETTLE), 0x1357)
+    script.emit(OP_RESET_AHB, 50, 4)
+    script.chip.reset_ahb()
+    script.emit(OP_READ, TWO_VALUES | WORD, channel_register(0, CH_SETTLE), 0x50, 0x1357)
+    script.read(RESULT_HI)
+
+    # First address phase after release: a write, then a read
+    script.emit(OP_RESET_AHB, 30, 0)
+    script.write(channel_register(1, CH_SETTLE), 0x2222)
+    script.ch_read(1, CH_SETTLE)
+    script.emit(OP_RESET_AHB, 30, 0)
+    script.ch_read(3, CH_SETTLE)
+    script.emit(OP_RESET_AHB, 30, 0)
+    script.read(ID)
+
+    # One-cycle reset while a channel read waits, then a write at once
+    script.emit(OP_READ_ASYNC, EITHER | CUT_OFF | WORD, channel_register(3, CH_SETTLE), 0x53, 0xFFFFFFFF)
+    script.emit(OP_RESET_AHB, 1, 3)
+    script.tone_write(3, 0, FIT_TARGET, 0x5A5)
+    script.tone_read(3, 0, FIT_TARGET)
+    script.ch_read(3, CH_SETTLE)
+    script.wait_phase()
+    script.wait_dac()
+    script.drain_all()
+    script.check_stats([0, tones, 3 * tones + 2])
+    script.figures()
+    script.end()
+
+
+def test_bus(script):
+    tones = script.tones
+    enable_all(script, channels=0x1)
+    configure_tones(script, channels=[0])
+    script.ch_write(0, CH_CONTROL, control_word(0, 0, 3))
+
+    # Transfer sizes
+    script.ch_write(0, CH_SETTLE, 0x00AA)
+    for size in [0, 1, 3]:
+        script.ch_write(0, CH_SETTLE, 0x0055, response=ERROR, size=size)
+        script.read(channel_register(0, CH_SETTLE), response=ERROR, size=size)
+    script.read(STAT_SELECT, response=ERROR, size=0)
+    script.ch_read(0, CH_SETTLE)
+
+    # Unmapped addresses, address bits above 15 and reserved bits
+    for address in [0x0014, 0x0030, 0x0060, 0x0FFC, 0x5000, 0x8F00,
+                    channel_register(0, 0x018), channel_register(0, 0x0FC),
+                    channel_register(2, 0x7FC)]:
+        script.read(address)
+        script.write(address, 0xFFFF_FFFF)
+        script.read(address)
+    if tones < 7:
+        script.read(tone_register(0, tones, FTW))
+    script.read(0xABCD_0000 | ID)
+    script.write(0x0001_0000 | STAT_SELECT, 0xFFFF_FFE5)
+    script.read(STAT_SELECT)
+    script.write(RESULT_HI, 0x1234_5678)
+    script.read(RESULT_HI)
+    script.write(RESULT_SELECT, 0xFFFF_FFFE)
+    script.read(RESULT_SELECT)
+    script.write(CONTROL, 0xFFFF_FFFF)
+    script.read(CONTROL)
+    enable_all(script, channels=0x1)
+
+    # IDLE and BUSY transfers, and a transfer with hsel low
+    script.emit(OP_IDLE, 8, channel_register(0, CH_SETTLE))
+    script.emit(OP_DESELECTED, channel_register(0, CH_SETTLE), 0x0666)
+    script.ch_read(0, CH_SETTLE)
+
+    # Statistics snapshot and clear
+    train, _ = shot_train(0, 10, [20, 30, 40])
+    script.phase(train, noise_levels([0]))
+    script.wait_phase()
+    script.write(STAT_SELECT, 1)
+    script.read(STAT_SHOTS)
+    train, _ = shot_train(0, 10, [25, 35])
+    script.phase(train, noise_levels([0], level=500))
+    script.wait_phase()
+    for address in STAT_REGS[1:]:
+        script.read(address)
+    script.read(STAT_SHOTS)
+    script.read(STAT_REGS[3])
+    script.write(STAT_CLEAR, 0)
+    script.read(STAT_SHOTS)
+    script.write(STAT_CLEAR, 1)
+    script.check_stats([0, 1, tones - 1, 4 * tones, 31])
+    script.drain_all()
+
+    # Result buffer: empty read, overflow, full level, drain, empty again
+    script.write(RESULT_SELECT, 0)
+    script.read(RESULT_LO)
+    script.read(RESULT_HI)
+    shots = -(-QUEUE_DEPTH // tones) + 2
+    train, _ = shot_train(0, 10, [8] * shots, back_to_back=True)
+    script.phase(train, noise_levels([0]))
+    script.wait_phase()
+    script.read(RESULT_LEVEL)
+    script.read(STATUS)
+    script.write(STATUS, 0xE)
+    script.read(STATUS)
+    script.drain(0, QUEUE_DEPTH)
+    script.read(RESULT_LEVEL)
+    script.read(RESULT_LO)
+    script.read(RESULT_HI)
+    script.read(STATUS)
+    script.write(STATUS, 0x1)
+    script.read(STATUS)
+    script.check_stats([0])
+
+    # Register DAC queue: writes beyond its four entries wait
+    for index in range(7):
+        script.write(DAC_WRITE, (index * 3 % (4 * tones)) << 16 | 0x100 * index + 7)
+    script.wait_dac()
+    script.read(DAC_STATUS)
+    script.figures()
+    script.end()
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+TESTS = {
+    "smoke": test_smoke,
+    "workload": lambda script: test_workload(script, DRAIN_CYCLES_PER_ENTRY * CHANNELS * script.tones),
+    "shots": test_shots,
+    "fit": test_fit,
+    "sweep": test_sweep,
+    "reset_smp": test_reset_smp,
+    "reset_ahb": test_reset_ahb,
+    "bus": test_bus,
+}
+
+# A result entry takes 220 ns of bus time (RESULT_DATA_LO and RESULT_DATA_HI
+# at hclk 50 MHz), about 28 clk_smp cycles; 32 leaves room for the selects
+DRAIN_CYCLES_PER_ENTRY = 32
+SIZED_TESTS = ["smoke", "fit", "sweep"]
+
+
+def release_tones(package):
+    """TONES of the release, from the package's default."""
+    with open(package) as handle:
+        match = re.search(r"`define\s+ERODIUM_TONES\s+(\d+)", handle.read())
+    return int(match.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--package", default="rtl/erodium_pkg.sv")
+    parser.add_argument("--tones", type=int, nargs="*", default=[3, 7])
+    options = parser.parse_args()
+    release = release_tones(options.package)
+    os.makedirs(options.out, exist_ok=True)
+    save_table(options.out)
+    for tones in [release] + [t for t in options.tones if t != release]:
+        folder = options.out if tones == release else os.path.join(options.out, f"tones{tones}")
+        for name, build in TESTS.items():
+            if tones != release and name not in SIZED_TESTS:
+                continue
+            script = Script(tones, seed=sum(map(ord, name)))
+            build(script)
+            script.save(os.path.join(folder, name), name)
+
+
+if __name__ == "__main__":
+    main()
