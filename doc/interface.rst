@@ -282,6 +282,9 @@ TONES sensors each and R register DAC writes queued, is
     G = 16 x TONES + 4 x R + 20 + SETTLE_CYCLES   cycles
 
 which is 84 + SETTLE_CYCLES at TONES = 4 with no register writes.
+The gap holds in steady state. After early points a channel queue can
+still hold up to 8 words, so the first point after them needs up to
+32 more cycles.
 
 6.2 Flank selection
 -------------------
@@ -548,7 +551,8 @@ clears its effect like any other register state.
 10.2 AHB reset
 --------------
 
-While hresetn is low the AHB slave answers nothing, and shots, outcomes,
+While hresetn is low the AHB slave holds hreadyout high and answers no
+transfer, and shots, outcomes,
 statistics, the result buffer and the DAC continue. An access that was
 under way in the sample domain when hresetn fell is completed or
 abandoned there as a whole, and its answer is discarded. The slave
