@@ -58,8 +58,17 @@ module erodium_tb;
 
   logic clk_smp   = 1'b0;
   logic hclk      = 1'b0;
-  logic rst_smp_n = 1'b0;
-  logic hresetn   = 1'b0;
+  logic rst_smp_n = 1'b1;
+  logic hresetn   = 1'b1;
+
+  // Power-up reset asserted by an edge, because a register behind a gated
+  // clock sees an asynchronous reset that is low from time 0 only at a clock
+  // edge that never comes
+  initial begin
+    #0.1;
+    rst_smp_n = 1'b0;
+    hresetn   = 1'b0;
+  end
 
   logic [ADC_BITS-1:0] adc_data [CHANNELS];
   logic [CHANNELS-1:0] seq_shot_start = '0;
