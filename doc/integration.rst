@@ -89,12 +89,11 @@ dac_clk        Output. Forwarded clock for the bias DACs, routed with dac_data,
                dac_addr and dac_load
 =============  ======================================================================
 
-rst_smp_n reaches the DAC interface through a two-flop synchronizer, and
-dac_load then clears at the next clk_dac edge, up to six clk_smp cycles
-after the reset arrives. rst_smp_n must therefore be asserted at
-power-up and held low until clk_smp has run for at least two dac_clk
-periods (8 clk_smp cycles), so that no DAC loads a word from the
-power-up state.
+rst_smp_n reaches the DAC interface through a two-flop synchronizer.
+dac_load is low from 11 clk_smp cycles after the reset arrives, also
+from the power-up state, and dac_clk gives no rising edge in reset.
+rst_smp_n must therefore be asserted at power-up and held low for at
+least 12 clk_smp cycles with clk_smp running.
 
 hresetn resets the AHB slave directly, without a synchronizer, so that
 the slave answers in the first address phase after release. Its release

@@ -522,7 +522,7 @@ running.
 10.1 Sample-domain reset
 ------------------------
 
-rst_smp_n must be held low for at least 8 clk_smp cycles with clk_smp
+rst_smp_n must be held low for at least 12 clk_smp cycles with clk_smp
 running, so that the synchronized copy reaches the DAC interface. While
 rst_smp_n is low:
 
@@ -533,10 +533,10 @@ rst_smp_n is low:
   reset is synchronized before it reaches the DAC port, so no DAC
   signal changes except on its regular schedule. Within 7 cycles the
   divider stops with dac_clk high, and it gives no dac_clk rising edge
-  within 16 ns of a change of dac_load. When the sample domain leaves
-  reset, dac_clk resumes with its next rising edge at least 3 cycles
-  after dac_load has been loaded low. dac_data and dac_addr are unknown
-  from power-up until the first word is loaded.
+  within 16 ns of a change of dac_load. dac_load is low from 11 cycles
+  after rst_smp_n falls, also at power-up. When the sample domain leaves
+  reset, dac_clk falls and next rises 3 cycles later. dac_data and
+  dac_addr are unknown from power-up until the first word is loaded.
 * Every AHB access to a register outside the AHB domain ends with an
   ERROR response and has no effect. RESULT_DATA_HI still answers OKAY.
 * Registers, queues, sweeps and statistics return to their reset

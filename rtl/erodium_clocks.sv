@@ -32,7 +32,7 @@ module erodium_clocks (
 
   logic       phase_fwd;
   logic       phase_dac;
-  logic [5:0] stop_delay;
+  logic [7:0] stop_delay;
   logic       bus_capture_n;
 
   // --------------------------------------------------------------------------
@@ -94,16 +94,16 @@ module erodium_clocks (
   // DAC reset sequence. After dac_run falls, the DAC interface empties its
   // holding register at the next load phase, and the clk_dac edge two clk_smp
   // periods later clears dac_load while dac_data and dac_addr hold. That edge
-  // comes at most six clk_smp edges after dac_run falls, so the divider is
-  // held from the seventh, in the state just before a clk_dac edge (dac_clk
-  // high, clk_dac low). Entering the hold makes no dac_clk rising edge within
-  // 16 ns of a dac_load change, and leaving it gives a clk_dac edge, which
-  // loads the empty holding register, three clk_smp periods before the first
-  // dac_clk rising edge. The hold also gives the divider a defined state at
-  // power-up.
+  // comes at most six clk_smp edges after dac_run falls. From the seventh the
+  // divider is forced to dac_clk high and clk_dac low, which makes no dac_clk
+  // rising edge within 16 ns of a dac_load change, and two edges later
+  // clk_dac rises once more and stays high. That last edge loads the empty
+  // holding register, so dac_load is defined during a power-up reset too.
+  // Leaving reset, the count goes on from 11, and dac_clk next rises three
+  // clk_smp periods after that.
   always_ff @(posedge clk_sample) begin
     stop_delay[0] <= ~dac_run;
-    for (int i = 1; i < 6; i++) begin
+    for (int i = 1; i < 8; i++) begin
       stop_delay[i] <= stop_delay[i-1] & ~dac_run;
     end
   end
@@ -113,7 +113,10 @@ module erodium_clocks (
   // Johnson count 00, 10, 11, 01: the forwarded clock leads clk_dac by one
   // clk_smp period
   always_ff @(posedge clk_sample) begin
-    if (divider_hold) begin
+    if (stop_delay[7]) begin
+      phase_fwd <= 1'b1;
+      phase_dac <= 1'b1;
+    end else if (divider_hold) begin
       phase_fwd <= 1'b1;
       phase_dac <= 1'b0;
     end else begin

@@ -176,8 +176,9 @@ module erodium_dac_interface
   // --------------------------------------------------------------------------
 
   // Loaded two clk_smp periods before the clk_dac edge that takes it, and
-  // while the divider is held in reset, when clk_dac has no edges. The port
-  // registers then never read a value that changes on their own edge.
+  // while the divider is held in reset, at least two edges before its last
+  // clk_dac edge. The port registers then never read a value that changes
+  // on their own edge.
   always_ff @(posedge clk) begin
     if (load_edge | divider_hold) begin
       hold_valid <= take & dac_run;
