@@ -160,8 +160,9 @@ module xcheck_reset_tb;
   endtask
 
   initial begin
-    // Both resets from the start
-    smp_cycles(10);
+    // Both resets from the start, judged once the shortest sample reset of
+    // the specification (12 cycles) has passed
+    smp_cycles(12);
     armed = 1'b1;
     enter("both resets asserted");
     repeat (10) @(posedge hclk);

@@ -1,0 +1,172 @@
+# ============================================================================
+# check_scan.tcl : shift a pattern through every scan chain
+# ============================================================================
+
+lassign $argv level out channel_netlist channel_chains top_netlist top_chains
+file mkdir $out
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Chain lists
+# ----------------------------------------------------------------------------
+
+# One line a chain: index, scan-in port, scan-out port, length in flip-flops
+# and the instances in shift order. Lockup latches may be listed and count
+# no cycle, because each passes the bit on the falling edge of the clock
+# that launched it.
+proc read_chains {path} {
+  if {![file exists $path]} {
+    fail "no chain list $path"
+  }
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  set chains [dict create]
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[catch {lassign $line index scan_in scan_out length} problem] ||
+        ![string is integer -strict $index] || ![string is integer -strict $length] || $length < 1} {
+      fail "unread line in $path: [string range $line 0 80]"
+    }
+    if {$scan_in ne "scan_in\[$index\]" || $scan_out ne "scan_out\[$index\]"} {
+      fail "$path: chain $index runs from $scan_in to $scan_out, not between the ports of its index"
+    }
+    if {[dict exists $chains $index]} {
+      fail "$path: chain $index listed twice"
+    }
+    set names [lrange $line 4 end]
+    set flops [llength [lsearch -all -inline -not -glob $names *lockup*]]
+    dict set chains $index [list $length $flops $names]
+  }
+  set count [dict size $chains]
+  for {set index 0} {$index < $count} {incr index} {
+    if {![dict exists $chains $index]} {
+      fail "$path: chains are not numbered 0 to [expr {$count - 1}]"
+    }
+  }
+  return $chains
+}
+
+set channel_list [read_chains $channel_chains]
+if {[dict size $channel_list] != 4} {
+  fail "$channel_chains: [dict size $channel_list] chains, the channel has 4"
+}
+
+# At the top, chain k runs through its own segment and then through chain
+# k mod 4 of channel k / 4. The top list may give the whole length, or only
+# its own segment when it names no flip-flop inside a channel.
+set lengths [dict create]
+if {$level eq "erodium_top"} {
+  set top_list [read_chains $top_chains]
+  if {[dict size $top_list] != 16} {
+    fail "$top_chains: [dict size $top_list] chains, the top has 16"
+  }
+  dict for {index chain} $top_list {
+    lassign $chain length flops names
+    if {[llength [lsearch -all -regexp $names {^u_channel_[0-3][/.]}]] > 1} {
+      dict set lengths $index $length
+    } else {
+      set segment [lindex [dict get $channel_list [expr {$index % 4}]] 0]
+      dict set lengths $index [expr {$length + $segment}]
+    }
+  }
+  set netlists [list $channel_netlist $top_netlist]
+} else {
+  dict for {index chain} $channel_list {
+    dict set lengths $index [lindex $chain 0]
+  }
+  set netlists [list $channel_netlist]
+}
+
+# Where the list names its flip-flops, their count must be the length
+foreach {path list} [concat [list $channel_chains $channel_list] \
+                            [expr {$level eq "erodium_top" ? [list $top_chains $top_list] : {}}]] {
+  dict for {index chain} $list {
+    lassign $chain length flops names
+    if {$flops > 0 && $flops != $length} {
+      fail "$path: chain $index has length $length but lists $flops flip-flops"
+    }
+  }
+}
+
+foreach netlist $netlists {
+  if {![file exists $netlist]} {
+    fail "no netlist $netlist"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+set table [open $out/lengths.txt w]
+dict for {index length} $lengths {
+  puts $table "$index $length"
+}
+close $table
+
+set header [open $out/level.svh w]
+if {$level eq "erodium_top"} {
+  puts $header "`define SCAN_TOP"
+}
+close $header
+
+set list [open $out/files.f w]
+puts $list [join [concat $out/level.svh $::env(CELL_MODELS) $::env(SRAM_MODELS) $netlists tb/scan_shift_tb.sv] \n]
+close $list
+
+set log $out/sim.log
+set status [catch {exec timeout 600 {*}$::env(SCAN_SIM) -f $out/files.f +lengths=$out/lengths.txt >& $log} message]
+
+set channel [open $log]
+set lines [split [read $channel] \n]
+close $channel
+
+set results [dict create]
+set cycles ""
+foreach line $lines {
+  if {[regexp {^SCAN chain (\d+) length (\d+) lag (-?\d+) compared (\d+) mismatches (\d+) unknown (\d+)$} \
+         $line -> index length lag compared mismatches unknown]} {
+    dict set results $index [list $length $lag $compared $mismatches $unknown]
+  } elseif {[regexp {^SCAN cycles (\d+)$} $line -> cycles]} {
+  } elseif {[string match SCAN* $line]} {
+    fail "unread line in $log: $line"
+  }
+}
+if {$status || $cycles eq ""} {
+  fail "scan simulation of $level did not finish (exit: $message), see $log"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set failures 0
+puts [format "%-6s %8s %8s %9s %11s %8s  %s" chain length lag compared mismatches unknown verdict]
+dict for {index length} $lengths {
+  if {![dict exists $results $index]} {
+    puts "FAIL chain $index: no result"
+    incr failures
+    continue
+  }
+  lassign [dict get $results $index] simulated lag compared mismatches unknown
+  set ok [expr {$simulated == $length && $lag == $length && $mismatches == 0 && $unknown == 0}]
+  puts [format "%-6d %8d %8s %9d %11d %8d  %s" $index $length \
+    [expr {$lag < 0 ? "none" : $lag}] $compared $mismatches $unknown [expr {$ok ? "PASS" : "FAIL"}]]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+puts ""
+if {$failures} {
+  puts "FAIL scan $level: $failures of [dict size $lengths] chains do not shift through, $cycles cycles"
+  exit 1
+}
+puts "PASS scan $level: all [dict size $lengths] chains shift through in exactly their length, $cycles cycles"

@@ -1,0 +1,181 @@
+# ============================================================================
+# checks.mk : own checks beside sign-off
+# ============================================================================
+
+include tools/checks_tools.mk
+
+CHECKS := build/checks
+
+.PHONY: checks check-scan check-xprop check-flat-timing check-clocks check-hold check-gap
+.PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad FORCE
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# The routed layouts by default. A run on other netlists, such as those
+# written from the placed layouts, sets these on the command line.
+CHANNEL_NETLIST ?= build/erodium_channel/final.v
+TOP_NETLIST     ?= build/erodium_top/final.v
+CHANNEL_CHAINS  ?= build/erodium_channel/reports/chains.txt
+TOP_CHAINS      ?= build/erodium_top/reports/chains.txt
+CHANNEL_SPEF    ?= build/erodium_channel/final_%.spef
+TOP_SPEF        ?= build/erodium_top/final_%.spef
+
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+               $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+export CELL_MODELS SRAM_MODELS
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+# Every check runs, and the list of those that failed comes last
+checks:
+	@failed=""; \
+	for target in check-scan check-xprop check-flat-timing check-clocks check-hold check-gap; do \
+	  echo "==== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
+	echo "PASS checks"
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+check-scan:
+	@status=0; \
+	tclsh scripts/check_scan.tcl erodium_channel $(CHECKS)/scan/erodium_channel \
+	  $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) || status=1; \
+	tclsh scripts/check_scan.tcl erodium_top $(CHECKS)/scan/erodium_top \
+	  $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) $(TOP_NETLIST) $(TOP_CHAINS) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+check-xprop:
+	@tclsh scripts/check_xprop.tcl $(CHECKS)/xprop
+
+# ----------------------------------------------------------------------------
+# Flat timing, clocks and hold buffers
+# ----------------------------------------------------------------------------
+
+FLAT_RUNS    := func_slow func_typ func_fast shift_slow shift_typ shift_fast
+flat_inputs   = $(CHANNEL_NETLIST) $(TOP_NETLIST) $(subst %,$(1),$(CHANNEL_SPEF)) $(subst %,$(1),$(TOP_SPEF))
+flat_corner   = $(word 2,$(subst _, ,$(1)))
+flat_mode     = $(word 1,$(subst _, ,$(1)))
+
+# The layouts are read as inputs and are no prerequisites, because a check
+# must never start the layout flow. A session reruns when its report is
+# older than any input, and a missing input fails it before the router
+# starts.
+$(CHECKS)/flat/%.rpt: FORCE
+	@mkdir -p $(@D)
+	@inputs="$(call flat_inputs,$(call flat_corner,$*)) scripts/flat_timing.tcl constraints/erodium_top.$(call flat_mode,$*).sdc"; \
+	for file in $$inputs; do \
+	  [ -f $$file ] || { echo "FAIL flat session $*: no $$file"; exit 1; }; \
+	done; \
+	stale=0; \
+	for file in $$inputs; do \
+	  [ -f $@ ] && [ $@ -nt $$file ] || stale=1; \
+	done; \
+	[ $$stale -eq 0 ] && exit 0; \
+	echo "Flat session $*"; \
+	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_OUT=$(CHECKS)/flat/$* \
+	FLAT_CHANNEL_NETLIST=$(CHANNEL_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+	FLAT_CHANNEL_SPEF=$(subst %,$(call flat_corner,$*),$(CHANNEL_SPEF)) \
+	FLAT_TOP_SPEF=$(subst %,$(call flat_corner,$*),$(TOP_SPEF)) \
+	timeout 600 $(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS)/flat/$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(CHECKS)/flat/$*.log; echo "FAIL flat session $*, see $(CHECKS)/flat/$*.log"; exit 1; }
+
+check-flat-timing: $(FLAT_RUNS:%=$(CHECKS)/flat/%.rpt)
+	@tclsh scripts/check_flat_timing.tcl $(CHECKS)/flat
+
+check-clocks: $(CHECKS)/flat/func_slow.rpt $(CHECKS)/flat/func_typ.rpt $(CHECKS)/flat/func_fast.rpt
+	@tclsh scripts/check_clocks.tcl $(CHECKS)/flat
+
+check-hold: $(FLAT_RUNS:%=$(CHECKS)/flat/%.rpt)
+	@tclsh scripts/check_hold_buffers.tcl $(CHECKS)/flat $(CHECKS)/hold_buffers.txt $(CHECKS)/hold_buffers.csv
+
+# ----------------------------------------------------------------------------
+# Partition gap and starting utilization
+# ----------------------------------------------------------------------------
+
+# check_floorplan.tcl already measures both, the widest gap between the
+# channels at the top and the channel's utilization at the start. It runs
+# here on the placed layouts as they stand, without the flow behind them.
+check-gap:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for pair in erodium_channel:utilization erodium_top:channel_gaps; do \
+	  level=$${pair%%:*}; rule=$${pair#*:}; \
+	  CHECK_LEVEL=$$level CHECK_BUILD=build/$$level \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_$$level.txt 2>&1; \
+	  line=$$(grep -E "^(PASS|FAIL) +$$rule " $(CHECKS)/floorplan_$$level.txt); \
+	  if [ -z "$$line" ]; then echo "FAIL $$level: no $$rule result, see $(CHECKS)/floorplan_$$level.txt"; status=1; \
+	  else echo "$$level: $$line"; case "$$line" in FAIL*) status=1;; esac; fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Checks seen to fail
+# ----------------------------------------------------------------------------
+
+# Each target feeds a check an input that must fail it, and passes only when
+# the check fails for that reason
+checks-selftest: check-xprop-bad check-limits-bad
+
+# Channel chain 1 with one flip-flop bypassed, which shifts one cycle short
+check-scan-bad:
+	@mkdir -p $(CHECKS)/bad
+	tclsh scripts/break_scan_chain.tcl $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) 1 100 $(CHECKS)/bad/channel_bypass.v
+	@if tclsh scripts/check_scan.tcl erodium_channel $(CHECKS)/bad/scan $(CHECKS)/bad/channel_bypass.v \
+	     $(CHANNEL_CHAINS) > $(CHECKS)/bad/scan.txt; then \
+	  echo "FAIL check-scan passed a bypassed flip-flop"; exit 1; fi
+	@grep -E '^1 .* FAIL$$' $(CHECKS)/bad/scan.txt
+	@echo "PASS check-scan fails on a chain one flip-flop short"
+
+# The AHB slave's hreadyout loses its reset value
+check-xprop-bad:
+	@mkdir -p $(CHECKS)/bad
+	sed '0,/hreadyout    <= 1.b1;/{//d}' rtl/erodium_ahb_slave.sv > $(CHECKS)/bad/erodium_ahb_slave.sv
+	@if XCHECK_REPLACE=rtl/erodium_ahb_slave.sv=$(CHECKS)/bad/erodium_ahb_slave.sv \
+	     tclsh scripts/check_xprop.tcl $(CHECKS)/bad/xprop > $(CHECKS)/bad/xprop.txt; then \
+	  echo "FAIL check-xprop passed an unreset hreadyout"; exit 1; fi
+	@grep -E '^hreadyout +[0-9]+ +[1-9]' $(CHECKS)/bad/xprop.txt
+	@echo "PASS check-xprop fails on an unreset hreadyout"
+
+# Reports within the limits must pass. One figure each is then pushed over
+# its limit, which are hold at the fast corner, top insertion at the slow
+# corner, and the top's other hold buffers past 2% of its cells.
+check-limits-bad:
+	@rm -rf $(CHECKS)/bad/within $(CHECKS)/bad/limits && mkdir -p $(CHECKS)/bad/limits
+	tclsh scripts/limit_reports.tcl $(CHECKS)/bad/within
+	@tclsh scripts/check_flat_timing.tcl $(CHECKS)/bad/within > $(CHECKS)/bad/limits/within.txt \
+	  && tclsh scripts/check_clocks.tcl $(CHECKS)/bad/within >> $(CHECKS)/bad/limits/within.txt \
+	  && tclsh scripts/check_hold_buffers.tcl $(CHECKS)/bad/within $(CHECKS)/bad/limits/within_hold.txt \
+	       $(CHECKS)/bad/limits/within_hold.csv >> $(CHECKS)/bad/limits/within.txt \
+	  || { cat $(CHECKS)/bad/limits/within.txt; echo "FAIL reports within the limits do not pass"; exit 1; }
+	@grep '^PASS [a-z ]*:' $(CHECKS)/bad/limits/within.txt | grep -v '^PASS [a-z]*: [0-9]'
+	cp $(CHECKS)/bad/within/*.rpt $(CHECKS)/bad/limits/
+	sed -i 's/^SLACK hold 0.021 /SLACK hold -0.012 /' $(CHECKS)/bad/limits/func_fast.rpt
+	sed -i 's/^\(SINK register top u_regs[^ ]*\) 2.710$$/\1 3.060/' $(CHECKS)/bad/limits/func_slow.rpt
+	sed -i 's/^HOLD top other 5 36.290 /HOLD top other 1500 10887.000 /' $(CHECKS)/bad/limits/*.rpt
+	@if tclsh scripts/check_flat_timing.tcl $(CHECKS)/bad/limits > $(CHECKS)/bad/flat.txt; then \
+	  echo "FAIL check-flat-timing passed a hold violation"; exit 1; fi
+	@grep '^FAIL func fast: hold slack -0.012' $(CHECKS)/bad/flat.txt
+	@if tclsh scripts/check_clocks.tcl $(CHECKS)/bad/limits > $(CHECKS)/bad/clocks.txt; then \
+	  echo "FAIL check-clocks passed a late top sink"; exit 1; fi
+	@grep '^FAIL slow: insertion delay to top sinks 3.060' $(CHECKS)/bad/clocks.txt
+	@if tclsh scripts/check_hold_buffers.tcl $(CHECKS)/bad/limits $(CHECKS)/bad/hold.txt $(CHECKS)/bad/hold.csv \
+	     > $(CHECKS)/bad/hold_verdict.txt; then \
+	  echo "FAIL check-hold passed hold buffers over budget"; exit 1; fi
+	@grep '^FAIL top: .* hold buffers' $(CHECKS)/bad/hold_verdict.txt
+	@echo "PASS flat timing, clocks and hold checks fail on figures over their limits"
