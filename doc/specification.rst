@@ -442,25 +442,24 @@ North   shot_start, shot_end, reg_*, outcome, outcome_valid,
 6. Floorplan and area
 =====================
 
-6.1 Area estimate
------------------
+6.1 Area
+--------
 
-The first floorplan rests on the estimates below, which assume that 20%
-of the cells are scan flip-flops of 64 um2 and that the rest average
-10 um2. The cell counts are estimates at TONES = 6, and the sizes in
-this section will be replaced by the figures of the first full
-synthesis.
+The plan's first estimate assumed 28,000 cells for a channel and 20,000
+for the top, with 20% scan flip-flops at 64 um2 and the rest at 10 um2.
+The first full synthesis gave about 4,800 cells a tone, so TONES was set
+to 4, nearest those estimates. The figures below come from the flow at
+TONES = 4 (synthesis, then the scan swap).
 
-==================================  ============================  ============================
-Item                                Channel                       Top level alone
-==================================  ============================  ============================
-Cells                               28,000                        20,000
-Scan flip-flops at 64 um2           5,600, 358,400 um2            4,000, 256,000 um2
-Other cells at 10 um2               22,400, 224,000 um2           16,000, 160,000 um2
-Standard-cell area                  582,400 um2                   416,000 um2
-SRAM area                           3 x 49,489 = 148,467 um2      4 x 150,103 = 600,412 um2
-Area at 66% utilization             1,107,374 um2
-==================================  ============================  ============================
+==================================  ===================  ====================
+Item                                Channel              Top level alone
+==================================  ===================  ====================
+Cells after synthesis               30,013               20,035
+Registers                           3,669                5,067
+Standard-cell area after scan swap  480,090 um2          about 510,000 um2
+SRAM area                           3 x 49,489 um2       4 x 150,103 um2
+                                    = 148,467 um2        = 600,412 um2
+==================================  ===================  ====================
 
 The SRAM areas are those of the macros' LEF views, 416.64 x 118.78 um
 for the 256x32 and 784.48 x 191.34 um for the 512x64. Both have their
@@ -469,34 +468,27 @@ pins on one long edge.
 6.2 Die outline
 ---------------
 
-The die is twice as wide as tall. The four channels stand in a row along
-the south edge with 30 um between them, which sets a channel pitch of
-900 um. The outline sizes follow from the area estimate as listed below.
+The channel is 870 um wide, so that four channels and three gaps of
+30 um fill the die's width with a channel pitch of 900 um. Its height
+follows from the starting utilization of 66% over cells and SRAMs,
+(480,090 + 148,467) / 0.66 / 867.84 um, rounded up to whole rows of
+3.78 um, which gives an outline of 870 x 1,107.54 um. The die is twice
+as wide as tall, 3,610.32 x 1,806.84 um (6.52 mm2), against a limit of
+7 mm2.
 
-=====================  ==================================  ======================
-Item                   Derivation                          Size (um)
-=====================  ==================================  ======================
-Channel outline        1,107,374 um2 / 870 um = 1,273,     870 x 1,290
-                       rounded up
-Channel pitch          870 + 30                            900
-Die width              20 + 4 x 870 + 3 x 30 + 20          3,610
-Die height             3,610 / 2                           1,805
-=====================  ==================================  ======================
+The die is cut into the bands below, from south to north.
 
-The die is 6.52 mm2. From south to north it is cut into the bands
-below.
+=================================================  ===========
+Band                                               Height (um)
+=================================================  ===========
+Top-level rows for the ADC port buffers            22.68
+Channels                                           1,107.54
+Top band with the SRAMs and the top's logic        676.62
+=================================================  ===========
 
-=================================================  ===========  =================
-Band                                               Height (um)  y (um)
-=================================================  ===========  =================
-Top-level rows for the ADC port buffers            20           0 to 20
-Channels                                           1,290        20 to 1,310
-Routing gap between the channels and the top band  30           1,310 to 1,340
-Top band                                           465          1,340 to 1,805
-=================================================  ===========  =================
-
-The top band, 3,610 x 465 um, holds the four 512x64 SRAMs and the top-level
-cells, 1,016,412 um2 together, or 61% of the band.
+The strips west and east of the channel row hold no cells, and the
+30 um gaps between channels are limited to 20% density, so that only
+clock, reset and repair buffers stand there.
 
 6.3 Top placement
 -----------------
@@ -506,7 +498,7 @@ the bus is on the north edge. The adc_data pins of each channel sit on
 its south edge, straight above its adcN_data ports. Each result-buffer SRAM
 sits in the top band above its channel, against the north edge, with its
 pins facing south. With 40 um kept clear at the pin edge, a logic strip
-about 234 um tall remains along the south side of the band, directly
+about 440 um tall remains along the south side of the band, directly
 above the channels' north-edge pins. The AHB slave and the bridge sit
 between SRAMs 1 and 2, under the north-edge AHB pins. The shot
 sequencer, the outcome registers and the DAC interface sit at the east
@@ -516,9 +508,12 @@ end of the band, beside the east-edge ports.
 ---------------------
 
 The ADC capture, NCOs, mixers and integrators fill the south half of the
-channel. The three SRAMs stand in a column in the north half against one
-side, with 40 um kept clear at each pin edge, which takes about 476 um
-of the 645 um half. The fit and the sweep capture lie beside them.
+channel. The three SRAMs stand in a column in the north half against the
+east side, with their pins facing south. Below each SRAM 40 um are kept
+clear at the pin edge, and a band of 60 um of rows holds its read
+registers, so that no read path has to go round the SRAM below. The
+column takes about 660 um of the 1,108 um height. The fit and the sweep
+capture lie west of it.
 Macros use the orientations R0, MX, MY and R180 only.
 
 7. Power grid
