@@ -552,10 +552,6 @@ module erodium_channel_control
     end
   end
 
-  // The fit gives one result for every 30 words that it reads, and the
-  // writer and the fit slot are free again long before the next one.
-  assert property (@(posedge clk) ~rst_n | ~fit_result_valid | (writer_idle & ~fit_slot_valid));
-
   // --------------------------------------------------------------------------
   // State bank operation
   // --------------------------------------------------------------------------

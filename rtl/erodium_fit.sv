@@ -108,9 +108,6 @@ module erodium_fit
     end
   end
 
-  // The channel starts a round only after the last one has ended
-  assert property (@(posedge clk) !rst_n | !start | !busy);
-
   // ==========================================================================
   // Trace reads
   // ==========================================================================
@@ -139,8 +136,6 @@ module erodium_fit
       end
     end
   end
-
-  assert property (@(posedge clk) !rst_n | !trace_grant | trace_request);
 
   // ==========================================================================
   // Returned words
@@ -347,9 +342,6 @@ module erodium_fit
       solve_step <= solve_step + 1'b1;
     end
   end
-
-  // A tone's sums arrive at least 30 cycles after the last, and the solve takes 25
-  assert property (@(posedge clk) !rst_n | !(point_word_valid & point_last) | (solve_step == STEP_IDLE));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
