@@ -24,6 +24,12 @@ RC_RULES    := $(PLATFORM)/rcx_patterns.rules
 # The SRAM views are named by macro and corner
 sram_lef     = $(SRAM_VIEWS)/lef/$(1).lef
 sram_lib     = $(SRAM_VIEWS)/lib/$(1)_$(2).lib
+sram_gds     = $(SRAM_VIEWS)/gds/$(1).gds
+
+# Layouts of the cells, and the platform's KLayout technology and colours
+CELL_GDS       := $(PLATFORM)/gds/sg13g2_stdcell.gds
+LAYOUT_TECH    := $(PLATFORM)/sg13g2.lyt
+LAYOUT_COLOURS := $(PLATFORM)/sg13g2.lyp
 
 export TECH_LEF CELL_LEF SLOW_LIB TYP_LIB FAST_LIB SRAM_VIEWS WIRE_RC RC_RULES
 
