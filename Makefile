@@ -3,14 +3,16 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/checks_tools.mk
+include scripts/checks.mk
 
 SHELL   := /bin/bash
 LEVELS  := erodium_channel erodium_top
 
-.PHONY: all synth place abstract check-floorplan early clean FORCE
+.PHONY: all synth place routed final gds pictures abstract handoff ci-flow signoff check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 # ----------------------------------------------------------------------------
 # Inputs by content
@@ -40,6 +42,9 @@ erodium_top_SRAMS       := RM_IHPSG13_1P_512x64_c2_bm_bist
 erodium_top_BOXES       := erodium_channel
 erodium_top_BLOCKS      := build/erodium_channel/abstract/erodium_channel.lef \
                            build/erodium_channel/abstract/erodium_channel_slow.lib
+erodium_top_VIEWS       := $(erodium_top_BLOCKS) \
+                           build/erodium_channel/abstract/erodium_channel_typ.lib \
+                           build/erodium_channel/abstract/erodium_channel_fast.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -70,8 +75,8 @@ place: $(foreach level,$(LEVELS),build/$(level)/reports/placed.rpt)
 
 flow_common := flow/load.tcl tools/tools.mk
 
-# Stages from the clock tree on time both modes and repair hold
-timing_inputs = constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/hold_causes.tcl
+# Stages from the clock tree on time both modes at every corner
+timing_inputs = constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/hold_causes.tcl $($(1)_VIEWS)
 
 stage_script = flow/$(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word 3,$(subst _, ,$(1)))).tcl
 
@@ -95,6 +100,9 @@ $(call stage_rules,$(1),5_global_place,build/$(1)/4_taps.odb,constraints/$(1).fu
 $(call stage_rules,$(1),6_scan_stitch,build/$(1)/5_global_place.odb)
 $(call stage_rules,$(1),7_detail_place,build/$(1)/6_scan_stitch.odb)
 $(call stage_rules,$(1),8_clock_tree,build/$(1)/7_detail_place.odb,$(timing_inputs))
+$(call stage_rules,$(1),9_global_route,build/$(1)/8_clock_tree.odb,$(timing_inputs))
+$(call stage_rules,$(1),10_detail_route,build/$(1)/9_global_route.odb,$(timing_inputs))
+$(call stage_rules,$(1),11_eco,build/$(1)/10_detail_route.odb,$(timing_inputs))
 $(eval $(call hash_rule,build/$(1)/hash/report_placed,build/$(1)/7_detail_place.odb flow/report_placed.tcl flow/$(1).settings.tcl $(flow_common) constraints/$(1).func.sdc))
 
 build/$(1)/reports/placed.rpt: build/$(1)/hash/report_placed
@@ -110,24 +118,117 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
-# Channel abstract for the top
+# Final layout
 # ----------------------------------------------------------------------------
 
-# The placed channel stands for the routed one until the channel routes.
-# Each corner's Liberty comes from a session of its own.
-abstract_views := $(erodium_top_BLOCKS) $(foreach corner,typ fast,build/erodium_channel/abstract/erodium_channel_$(corner).lib)
+routed: $(foreach level,$(LEVELS),build/$(level)/11_eco.odb)
+final: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/$(level).png)
+gds: $(foreach level,$(LEVELS),build/$(level)/final.gds)
+pictures: $(foreach level,$(LEVELS),build/$(level)/$(level).png)
 
-abstract: $(abstract_views)
+# The top's chain list takes each channel's part from the channel's own
+erodium_top_CHAINS := build/erodium_channel/reports/chains.txt
 
-$(eval $(call hash_rule,build/erodium_channel/hash/abstract,build/erodium_channel/7_detail_place.odb flow/abstract.tcl flow/erodium_channel.settings.tcl $(flow_common) constraints/erodium_channel.func.sdc))
+# Layout cells by level, and the SRAM bit-cell cells that have no layout
+erodium_channel_GDS := $(CELL_GDS) $(foreach m,$(erodium_channel_SRAMS),$(call sram_gds,$(m)))
+erodium_top_GDS     := $(CELL_GDS) $(foreach m,$(erodium_top_SRAMS) $(erodium_channel_SRAMS),$(call sram_gds,$(m))) \
+                       build/erodium_channel/final.gds
+erodium_channel_LEF := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(erodium_channel_SRAMS),$(call sram_lef,$(m)))
+erodium_top_LEF     := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(erodium_top_SRAMS),$(call sram_lef,$(m))) \
+                       build/erodium_channel/abstract/erodium_channel.lef
+GDS_EMPTY_CELLS     := RM_IHPSG13_1P_BITKIT_16x2_.*
 
-$(abstract_views) &: build/erodium_channel/hash/abstract
-	@mkdir -p build/erodium_channel/abstract build/erodium_channel/logs
+# Picture sizes in pixels, near each outline's aspect
+erodium_channel_PICTURE := 400 510
+erodium_top_PICTURE     := 800 400
+
+final_outputs = $(foreach f,final.def final.v final.odb final.func.sdc final.shift.sdc $(foreach c,slow typ fast,final_$(c).spef) reports/chains.txt,build/$(1)/$(f))
+
+define final_rules
+$(eval $(call hash_rule,build/$(1)/hash/final,build/$(1)/11_eco.odb flow/final.tcl flow/$(1).settings.tcl $(flow_common) $(timing_inputs) $($(1)_CHAINS)))
+
+$(call final_outputs,$(1)) &: build/$(1)/hash/final
+	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
+	$(PNR) -log build/$(1)/logs/final.log flow/final.tcl > /dev/null 2>&1 \
+	  || (tail -30 build/$(1)/logs/final.log; exit 1)
+
+build/$(1)/final.gds: build/$(1)/final.def flow/merge_gds.py $$($(1)_GDS)
+	klayout -zz -r flow/merge_gds.py -rd design=$(1) -rd def_file=$$< -rd lyt=$(LAYOUT_TECH) \
+	  -rd lefs="$$($(1)_LEF)" -rd gds_files="$$($(1)_GDS)" -rd allow_empty='$(GDS_EMPTY_CELLS)' \
+	  -rd out=$$@ > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; exit 1)
+
+build/$(1)/$(1).png: build/$(1)/final.gds flow/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd gds=$$< -rd lyp=$(LAYOUT_COLOURS) \
+	  -rd width=$(word 1,$($(1)_PICTURE)) -rd height=$(word 2,$($(1)_PICTURE)) -rd out=$$@ \
+	  > build/$(1)/logs/picture.log 2>&1 || (tail -20 build/$(1)/logs/picture.log; exit 1)
+
+# Counts and slack of the last routed layout, which the CI check reads
+$(eval $(call hash_rule,build/$(1)/hash/routed_checks,build/$(1)/11_eco.odb flow/report_routed.tcl flow/$(1).settings.tcl $(flow_common) $(timing_inputs)))
+
+build/$(1)/reports/routed_checks.rpt: build/$(1)/hash/routed_checks
+	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
+	$(PNR) -log build/$(1)/logs/report_routed.log flow/report_routed.tcl > /dev/null 2>&1 \
+	  || (tail -30 build/$(1)/logs/report_routed.log; exit 1)
+
+$(1)-route: build/$(1)/11_eco.odb
+$(1)-final: build/$(1)/final.gds build/$(1)/$(1).png
+.PHONY: $(1)-route $(1)-final
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# LEF and one Liberty a corner from each routed level, each corner in a
+# session of its own. The top is synthesized and laid out on the channel's.
+abstract: $(foreach level,$(LEVELS),build/$(level)/abstract/$(level).lef)
+
+abstract_views = build/$(1)/abstract/$(1).lef $(foreach c,slow typ fast,build/$(1)/abstract/$(1)_$(c).lib)
+
+define abstract_rules
+$(eval $(call hash_rule,build/$(1)/hash/abstract,build/$(1)/final.odb $(foreach c,slow typ fast,build/$(1)/final_$(c).spef) flow/abstract.tcl flow/$(1).settings.tcl $(flow_common) constraints/$(1).func.sdc))
+
+$(call abstract_views,$(1)) &: build/$(1)/hash/abstract
+	@mkdir -p build/$(1)/abstract build/$(1)/logs
 	for corner in slow typ fast; do \
-	  FLOW_LEVEL=erodium_channel FLOW_BUILD=build/erodium_channel FLOW_CORNER=$$corner \
-	  $(PNR) -log build/erodium_channel/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null 2>&1 \
-	    || { tail -30 build/erodium_channel/logs/abstract_$$corner.log; exit 1; }; \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_CORNER=$$$$corner \
+	  $(PNR) -log build/$(1)/logs/abstract_$$$$corner.log flow/abstract.tcl > /dev/null 2>&1 \
+	    || { tail -30 build/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+handoff: $(foreach level,$(LEVELS),build/handoff/$(level)/.done)
+
+define handoff_rules
+# The constraints go out as the router wrote them from the final layout, with
+# the port budgets resolved against its clock tree
+build/handoff/$(1)/.done: build/$(1)/final.gds $(call final_outputs,$(1)) $(call abstract_views,$(1))
+	rm -rf build/handoff/$(1)
+	mkdir -p build/handoff/$(1)
+	cp build/$(1)/final.gds build/handoff/$(1)/$(1).gds
+	cp build/$(1)/final.v build/handoff/$(1)/$(1).v
+	cp $(call abstract_views,$(1)) build/handoff/$(1)/
+	for corner in slow typ fast; do cp build/$(1)/final_$$$$corner.spef build/handoff/$(1)/$(1)_$$$$corner.spef; done
+	for mode in func shift; do cp build/$(1)/final.$$$$mode.sdc build/handoff/$(1)/$(1).$$$$mode.sdc; done
+	cp build/$(1)/reports/chains.txt build/handoff/$(1)/$(1).chains.txt
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Flow check for CI
+# ----------------------------------------------------------------------------
+
+# Both levels through detailed routing and the ECO round, then the routed
+# counts and slack against signoff/pending
+ci-flow: $(foreach level,$(LEVELS),build/$(level)/reports/routed_checks.rpt)
+	tclsh flow/check_flow.tcl signoff/pending $(foreach level,$(LEVELS),$(level)=build/$(level)/reports/routed_checks.rpt)
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -148,5 +249,19 @@ early: $(foreach level,$(LEVELS),build/$(level)/reports/placed.rpt)
 	    --out build/signoff-early-$$level -j 4 || exit 1; \
 	done
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# One whole run a level, the channel first, since the top's run reads it
+signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds)
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 || exit 1; \
+	done
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+include tools/equivalence.mk
+include tools/simulation.mk
+include ci.mk

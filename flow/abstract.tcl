@@ -2,19 +2,32 @@
 # abstract.tcl : channel LEF and Liberty of one corner
 # ============================================================================
 
+# Each corner's view comes from a session of its own, since with several
+# corners loaded the fast view takes the slow clock-to-output
 source flow/load.tcl
-open_stage 7_detail_place
+read_db $build/final.odb
 
 set views $build/abstract
 file mkdir $views
 
-# The views leave out the SDC's input driver, which the top's own cells
-# replace; with it every arc would carry the driver's delay
-set_drive 0 [all_inputs]
-estimate_parasitics -placement
+# The views are timed from a copy of the functional SDC without its input
+# drivers, which the top's own cells replace; with them every arc would
+# carry the driver's delay
+set source [open $sdc_func]
+set copy [open $views/$top_module.views.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
 
-# Each corner's view comes from a session of its own, since with several
-# corners loaded the fast view takes the slow clock-to-output
+set clock_tree_built 1
+read_sdc $views/$top_module.views.sdc
+source $::env(WIRE_RC)
+read_spef $build/final_$corner.spef
+
 if {$corner eq "slow"} {
   write_abstract_lef $views/$top_module.lef
 }

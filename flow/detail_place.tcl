@@ -16,6 +16,22 @@ set_dont_use $dont_use
 # same slew and fanout repair as the rest
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Later repairs would take out port buffers that earn no slack, and sign-off
+# wants one at every switching port, so they are kept
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "Repair: [llength $port_buffers] port buffers kept"
+
 repair_design
 
 # ----------------------------------------------------------------------------

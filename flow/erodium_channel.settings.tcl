@@ -82,23 +82,50 @@ set setup_margin     0.0
 
 # Liberty's fanout limit of 8 binds the tree as well, so clusters hold at
 # most 8 sinks. A limit on the distance between tree buffers only deepened
-# the tree here (20 levels and 2.6 ns against 8 and 1.4 ns without it). The channel's registers are clocked about 1.7 ns after its
-# clk_smp pin at the slow corner, and the top reaches that pin 1.1 ns after
-# its own port, which together balance the two levels near 2.8 ns.
+# the tree here (20 levels and 2.6 ns against 8 and 1.4 ns without it).
 set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer    sg13g2_buf_16
+set clock_trunk_buffer   sg13g2_buf_8
 set clock_delay_cell     sg13g2_buf_2
 set clock_cluster_size   8
 set clock_max_skew       0.20
-set clock_latency_target 1.70
+set clock_port_cells     {}
+set block_clock_pin      clk_smp
+set shift_muxes          {}
+
+# Clock latency reports, by scene and clock
 set latency_clocks       {func_slow clk_smp func_fast clk_smp}
 
 # SRAM clock pins hang on a branch about 0.8 ns ahead of their registers
 set sram_clock_pin       A_CLK
-set sram_clock_lead      0.80
+set sram_clock_advance   0.80
+set sram_clock_buffer    sg13g2_buf_8
+set sram_branch_reach    1000.0
 
 # Hold repair margin at every corner and mode, and the causes of hold
 # buffers by port
 set hold_margin          0.05
 set adc_ports            {adc_data*}
 set level_ports          {rst_n shot_* reg_* gate_* outcome* result_*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back on each layer at global route. Crowding Metal2 slows
+# the detailed router most, so it keeps the largest share.
+set layer_adjustments    {Metal2 0.55 Metal3 0.45 Metal4 0.10 Metal5 0.10}
+set antenna_cell         sg13g2_antennanp
+set antenna_margin       10
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit     3600
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Setup slack that the routed layout must keep on the flow's nominal
+# extraction; a top path met by 0.18 ns on it missed by 0.06 ns at sign-off,
+# and long port routes lose up to 0.25 ns there
+set eco_setup_margin     0.30
+

@@ -95,26 +95,59 @@ set setup_margin     0.0
 # ----------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds the tree as well, so clusters hold at
-# most 8 sinks. A limit on the distance between tree buffers only deepened
-# the tree here (20 levels and 2.6 ns against 8 and 1.4 ns without it). Top registers are balanced to the channels' registers, whose
-# 1.7 ns inside the channel comes from its timing views.
+# most 8 sinks. The clk_smp mux stands beside its port, and the channels'
+# clock pins have branches of their own, balanced to the top registers with
+# the latency from the channel's timing views.
 set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer    sg13g2_buf_16
+set clock_trunk_buffer   sg13g2_buf_8
 set clock_delay_cell     sg13g2_buf_2
 set clock_cluster_size   8
 set clock_max_skew       0.30
-set clock_latency_target 0.0
-set latency_clocks       {func_slow clk_smp func_slow clk_dac func_slow hclk func_fast clk_smp}
+set clock_port_cells     {clk_smp u_clocks.u_mux_smp.u_mux}
+set block_clock_pin      clk_smp
 
-# The divider's two flops are clocked from the root of the clk_smp tree
+# The divider's two flops are clocked from the root of the clk_smp tree;
+# the forwarded clock gets its shift-mode hold at the port with this margin
 set divider_flops        {u_clocks.phase_fwd* u_clocks.phase_dac*}
+set forward_hold_margin  0.40
+
+# Muxes whose trees meet the clk_smp tree in shift mode, by their own clock
+set shift_muxes          {u_clocks.u_mux_dac.u_mux clk_dac u_clocks.u_mux_hclk.u_mux hclk}
+
+# Clock latency reports, by scene and clock
+set latency_clocks       {func_slow clk_smp func_slow clk_dac func_slow hclk func_fast clk_smp}
 
 # SRAM clock pins hang on a branch about 0.8 ns ahead of their registers
 set sram_clock_pin       A_CLK
-set sram_clock_lead      0.80
+set sram_clock_advance   0.80
+set sram_clock_buffer    sg13g2_buf_8
+set sram_branch_reach    500.0
 
 # Hold repair margin at every corner and mode, and the causes of hold
 # buffers by port
 set hold_margin          0.05
 set adc_ports            {adc*_data*}
 set level_ports          {}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back on each layer at global route. Crowding Metal2 slows
+# the detailed router most, so it keeps the largest share.
+set layer_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell         sg13g2_antennanp
+set antenna_margin       10
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit     3600
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Setup slack that the routed layout must keep on the flow's nominal
+# extraction; a top path met by 0.18 ns on it missed by 0.06 ns at sign-off,
+# and long port routes lose up to 0.25 ns there
+set eco_setup_margin     0.30
+

@@ -120,8 +120,8 @@ proc snap_down {value grid} {
 # Stage figures
 # ----------------------------------------------------------------------------
 
-# Cells apart from buffers, areas, utilization and setup slack at the
-# slow corner; wires count once the cells are placed
+# Cells apart from buffers and fill, areas, utilization and setup slack at
+# the slow corner; wires count once the cells are placed
 proc stage_summary {name} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -137,6 +137,7 @@ proc stage_summary {name} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    if {[string match sg13g2_fill* [$master getName]]} continue
     incr cells
     if {[string match sg13g2_buf_* [$master getName]]} {
       incr buffers
@@ -170,8 +171,31 @@ proc stage_summary {name} {
   puts "Summary: $line"
 }
 
-# Setup and hold of every scene, the clock latency at its registers and the
-# hold-buffer area, once the tree is built
+# Late arrival of a clock's rising edge at a pin in one scene; a property
+# of the pin would take the worst scene, where scan_clk comes from its own
+# far port
+proc clock_arrival {pin clock {scene func_slow}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $pin]}
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    error "no arrival of $clock at $pin in $scene"
+  }
+  return $late
+}
+
+# Latency inside a hardened block: its slow view's clock tree path at a
+# sharp edge
+proc block_latency {library pin} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  regexp -indices "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text found
+  set at [string first "max_clock_tree_path" $text [lindex $found 0]]
+  regexp -start $at {values\s*\(\s*"([0-9.eE+-]+)} $text -> latency
+  return $latency
+}
+
+# Setup and hold of every scene, the clock latency at its registers (macros
+# apart) and at the SRAM clock pins, once the tree is built
 proc report_scenes {file} {
   set out [open $file w]
   puts $out [format "%-12s %10s %10s %10s %10s" scene setup_wns setup_tns hold_wns hold_tns]
@@ -184,15 +208,29 @@ proc report_scenes {file} {
   puts $out ""
   puts $out [format "%-12s %-10s %8s %8s %8s %8s" scene clock sinks min_ns mean_ns max_ns]
   foreach {scene clock} $::latency_clocks {
-    set latencies [dict values [dict get [::clock_arrival::sinks $clock] $scene]]
+    set latencies {}
+    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] $scene] {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+      if {![[$inst getMaster] isBlock]} {
+        lappend latencies $latency
+      }
+    }
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     puts $out [format "%-12s %-10s %8d %8.3f %8.3f %8.3f" $scene $clock [llength $latencies] \
       [tcl::mathfunc::min {*}$latencies] $mean [tcl::mathfunc::max {*}$latencies]]
   }
   puts $out ""
   foreach sram [find_macros $::sram_masters] {
-    set pin [get_pins [$sram getName]/$::sram_clock_pin]
-    puts $out [format "%-40s clock arrival %.3f ns" [$sram getName] [get_property $pin arrival_max_rise]]
+    set arrival [clock_arrival [$sram getName]/$::sram_clock_pin clk_smp]
+    puts $out [format "%-40s clock arrival %.3f ns" [$sram getName] $arrival]
+  }
+  foreach {master lef stem} $::block_views {
+    set inside [block_latency ${stem}_slow.lib $::block_clock_pin]
+    foreach block [find_macros $master] {
+      set arrival [clock_arrival [$block getName]/$::block_clock_pin clk_smp]
+      puts $out [format "%-40s clock arrival %.3f ns, registers %.3f ns" [$block getName] $arrival \
+        [expr {$arrival + $inside}]]
+    }
   }
   close $out
 }

@@ -54,4 +54,32 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# Channel strap pins
+# ----------------------------------------------------------------------------
+
+# The grid stops its TopMetal1 straps short of each channel, 3.3 um above
+# its north edge, so they never met the channels' strap pins. A bridge on
+# TopMetal1 joins each pin to the strap above it.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set bridge [expr {int(5.0 * $dbu)}]
+set block_masters [lmap {master lef stem} $block_views { set master }]
+foreach channel [find_macros $block_masters] {
+  lassign [$channel getLocation] x0 y0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach pin [[[$channel getMaster] findMTerm $name] getMPins] {
+      foreach box [$pin getGeometry] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] ne "TopMetal1"} continue
+        set top [expr {$y0 + [$box yMax]}]
+        odb::dbSBox_create $wire $layer [expr {$x0 + [$box xMin]}] [expr {$top - $bridge}] \
+          [expr {$x0 + [$box xMax]}] [expr {$top + $bridge}] STRIPE
+      }
+    }
+  }
+}
+
 save_stage 3_power_grid

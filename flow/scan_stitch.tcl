@@ -89,16 +89,18 @@ for {set slice 0} {$slice < $scan_chains} {incr slice} {
   lappend chains [concat [walk [lrange $members 0 $half-1] -1] [walk [lrange $members $half end] 1]]
 }
 
-# A chain never ends on a synchronizer's first stage; the last flip-flop that
-# is none moves to the end instead
+# A synchronizer's first stage must feed nothing but its second stage, so
+# it never ends a chain, nor a stretch of one clock tree where a lockup
+# latch follows. Such a stage swaps places with the flip-flop before it.
 set fixed {}
 foreach chain $chains {
-  set last [expr {[llength $chain] - 1}]
-  for {set index $last} {$index > 0} {incr index -1} {
-    if {![string match $sync_first_stage [[lindex $chain $index 3] getName]]} break
-  }
-  if {$index != $last} {
-    set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+  for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
+    set flop [lindex $chain $index]
+    if {![string match $sync_first_stage [[lindex $flop 3] getName]]} continue
+    set next [lindex $chain $index+1]
+    if {$next ne "" && [lindex $next 0] eq [lindex $flop 0]} continue
+    set before [lindex $chain $index-1]
+    set chain [lreplace $chain $index-1 $index $flop $before]
   }
   lappend fixed $chain
 }
@@ -117,11 +119,23 @@ proc fresh_net {name} {
   odb::dbNet_create $block $name
 }
 
-# Free a port or block pin from whatever the RTL tied to it
+# Free a port or block pin from whatever the RTL tied to it. A port keeps a
+# net of its own name, since a netlist writer drops a port bit whose net is
+# named otherwise; other new nets carry no brackets, which a netlist would
+# read as a bit of a bus.
+proc plain_name {name} {
+  string map {[ _ ] ""} $name
+}
+
 proc free_bterm {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
   $bterm disconnect
-  set net [fresh_net "scan_port_$name"]
+  if {$old ne "NULL"} {
+    $old rename "[plain_name $name]_tied"
+  }
+  set net [odb::dbNet_create $block $name]
   $bterm connect $net
   return $net
 }
@@ -129,7 +143,7 @@ proc free_bterm {name} {
 proc free_iterm {inst pin} {
   set iterm [$inst findITerm $pin]
   $iterm disconnect
-  set net [fresh_net "[$inst getName]_${pin}_scan"]
+  set net [fresh_net "[$inst getName]_[plain_name $pin]_scan"]
   $iterm connect $net
   return $net
 }
@@ -208,6 +222,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# At the top, placement had buffered the RTL's routes from the scan_in ports
+# to the channels' scan_in pins. Those pins now hang in the chains, so the
+# buffers are left driving nothing and are taken out, end first.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "Scan: $removed buffers left without loads removed"
+
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {

@@ -25,6 +25,23 @@ sdc = ["constraints/erodium_channel.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The bench runs the channel inside the whole chip
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops and are stitched into chains in the layout flow; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register bus addresses 32-bit words, so its two lowest address bits select nothing"
+
 # Port budgets, from the top's floorplan and the clock split of 1.1 ns from
 # the clk_smp port to the channel pins and 1.7 ns inside the channel, at the
 # slow corner. The converter's data is valid 0.6 to 3.0 ns after clk_smp at

@@ -1,0 +1,100 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+set timing_modes {func shift}
+set clock_tree_built 1
+source flow/load.tcl
+source flow/hold_causes.tcl
+open_stage 10_detail_route
+
+set block   [ord::get_db_block]
+set reports $build/reports
+
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $::build/$name.spef
+  read_spef $::build/$name.spef
+}
+
+read_extraction 11_eco_before
+
+# ----------------------------------------------------------------------------
+# Anything to mend
+# ----------------------------------------------------------------------------
+
+# Sign-off times the slow corner with the extraction's capacitance raised by
+# 12%, which this extraction leaves out, so setup is held to a margin here
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+puts [format "ECO: routed worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
+if {$setup >= $eco_setup_margin && $hold >= 0.0} {
+  puts "ECO: every scene meets setup with margin and hold, the routed database stands"
+  file copy -force $reports/detail_route_drc.rpt $reports/eco_drc.rpt
+  report_scenes $reports/eco_scenes.rpt
+  save_stage 11_eco
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Cells before the round
+# ----------------------------------------------------------------------------
+
+# Each cell's master and place, so that the nets of new, resized and moved
+# cells can be found after the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+if {$setup < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
+}
+repair_hold -hold_margin $hold_margin
+detailed_placement
+
+# Nets of every changed cell lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_time_limit $route_time_limit \
+  -output_drc $reports/eco_drc.rpt -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_antennas -report_file $reports/eco_antennas.rpt
+
+save_stage 11_eco
+
+read_extraction 11_eco
+report_scenes $reports/eco_scenes.rpt
+report_hold_area $reports/eco_hold.rpt
