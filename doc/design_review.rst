@@ -108,11 +108,13 @@ C4    The flank points were not defined, so a       Serious    The flank is one 
       the peak. A two-sided case gave index 10.5               fit and the last run for a falling fit.
       for a true crossing at 14.
 C5    An asynchronous rst_smp_n could change the    Serious    Reset assertion is synchronized for the DAC   reset_smp (reset at each
-      DAC outputs or cut a dac_clk phase inside                interface. dac_load clears, and data and      phase of dac_clk)
-      the DAC's setup and hold window, so a bias               address hold, only on a clk_dac edge. The
-      DAC could load a corrupted code.                         divider restarts only after dac_load is low,
-                                                               so a shortened dac_clk phase lasts at least
-                                                               one clk_smp period with dac_load low.
+      DAC outputs or cut a dac_clk phase inside                interface. dac_load clears, and data and      phase of dac_clk), the
+      the DAC's setup and hold window, so a bias               address hold, only on a clk_dac edge. The     four-state reset
+      DAC could load a corrupted code.                         divider then stops with dac_clk high, with    simulation
+                                                               no dac_clk rising edge within 16 ns of a
+                                                               dac_load change and none in reset, and one
+                                                               more clk_dac edge keeps dac_load defined
+                                                               from power-up.
 C6    The stated gap of 96 cycles plus settling     Minor      The gap is stated as 16 x TONES + 4 x R +     sweep (a sweep shot
       left out the fixed 20 cycles and queued                  20 + SETTLE_CYCLES, and the channel enforces  started early and one on
       register writes, so a sequencer at that gap              SETTLE_CYCLES after its last step word. An    time)
