@@ -2,12 +2,26 @@
 Erodium-RDO runs
 ================
 
-Each row is one run of the flow or of sign-off that decided something.
-Its record is the file named in the first column.
+Each row is one run of the flow or of sign-off that decided something,
+with the record that explains it. Slack is at the slow corner for setup
+and the worst corner for hold. Flow rows use the flow's own nominal
+extraction, sign-off rows the command's corner extraction. Overflow is
+the number of global-routing tracks over their adjusted capacity, all of
+which had free tracks nearby.
 
-=======================  ========  ============  ========  ========  =========  ========  =====  ==========
-Record                   Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
-=======================  ========  ============  ========  ========  =========  ========  =====  ==========
-01_sizing                channel   synthesis     -1.53     -52.7     n/a        n/a       n/a    575,195
-01_sizing                top       synthesis     -0.16     n/a       n/a        n/a       n/a    990,826
-=======================  ========  ============  ========  ========  =========  ========  =====  ==========
+============  ========  ============  ========  ========  =========  ========  =====  ==========
+Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
+============  ========  ============  ========  ========  =========  ========  =====  ==========
+01_sizing     channel   synthesis     -1.53     -52.7     n/a        n/a       n/a    575,195
+01_sizing     top       synthesis     -0.16     n/a       n/a        n/a       n/a    990,826
+02_channel    channel   placement     +1.011    0         n/a        n/a       n/a    501,685
+02_channel    channel   clock tree    +1.126    0         +0.056     n/a       n/a    n/a
+02_channel    channel   global route  +1.180    0         +0.085     35        n/a    n/a
+02_channel    channel   routed        +1.193    0         +0.089     n/a       0      526,983
+02_channel    channel   sign-off 3    +0.973    0         +0.051     n/a       0      526,983
+03_top        top       placement     +0.185    0         n/a        n/a       n/a    512,189
+03_top        top       global route  +0.282    0         +0.054     4         n/a    n/a
+03_top        top       routed        +0.182    0         +0.050     n/a       0      553,000
+03_top        top       sign-off 3    -0.062    -0.062    n/a        n/a       n/a    n/a
+03_top        top       ECO           +0.268    0         +0.095     n/a       0      n/a
+============  ========  ============  ========  ========  =========  ========  =====  ==========
