@@ -145,7 +145,7 @@ erodium_top_PICTURE     := 800 400
 final_outputs = $(foreach f,final.def final.v final.odb final.func.sdc final.shift.sdc $(foreach c,slow typ fast,final_$(c).spef) reports/chains.txt,build/$(1)/$(f))
 
 define final_rules
-$(eval $(call hash_rule,build/$(1)/hash/final,build/$(1)/11_eco.odb flow/final.tcl flow/$(1).settings.tcl $(flow_common) $(timing_inputs) $($(1)_CHAINS)))
+$(eval $(call hash_rule,build/$(1)/hash/final,build/$(1)/11_eco.odb flow/final.tcl flow/scale_spef.py flow/$(1).settings.tcl $(flow_common) $(timing_inputs) $($(1)_CHAINS)))
 
 $(call final_outputs,$(1)) &: build/$(1)/hash/final
 	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \

@@ -231,9 +231,11 @@ puts [format "Clock tree: clk_smp register latency %.3f ns with the SRAM branche
 # Channel branches
 # ----------------------------------------------------------------------------
 
-# Each channel pin gets a buffer of its own beside the clock mux. No cell
-# fits under the channels, so a pin further than 600 um from the mux gets a
-# repeater at the foot of the gap next to it.
+# The channel pins are fed from the gaps beside the mux's own, which is too
+# crowded to hold their repeaters. One buffer beside the mux drives the
+# repeaters in each gap, and a repeater at the foot of the gap drives each
+# pin, since no cell fits under the channels. A buffer for each pin at the
+# mux loaded it with 0.36 pF of wire (0.97 ns at the slow corner).
 
 proc pin_arrival {name} {
   clock_arrival $name clk_smp
@@ -253,26 +255,32 @@ if {[llength $channel_nets]} {
     lappend gaps [expr {$origin_x + $index * $channel_pitch - ($channel_pitch - $channel_width) / 2}]
   }
 
+  set far_gaps [lmap gap $gaps { if {abs($gap - $mux_x) < 50.0} continue; set gap }]
   set pins {}
-  set feeds [dict create]
-  set level 3
+  set groups [dict create]
   foreach {channel net} $channel_nets {
     set pin [$channel findITerm $block_clock_pin]
     $pin connect $net
     set pin_name [$channel getName]/$block_clock_pin
     lappend pins $pin_name
-    insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [get_pins $pin_name] \
+    lassign [location_of $pin] px py
+    set nearest [lindex [lsort -real -index 1 [lmap gap $far_gaps { list $gap [expr {abs($gap - $px)}] }]] 0 0]
+    dict lappend groups [list $nearest [$net getName]] $pin_name
+  }
+
+  set feeds [dict create]
+  set level 3
+  dict for {key names} $groups {
+    set gap [lindex $key 0]
+    insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [get_pins $names] \
       -buffer_name channel_clock -net_name channel_clock \
       -location [list $mux_x [expr {$mux_y + $level * $row_height}]]
-    dict set feeds $pin_name [list $mux_x [expr {$mux_y + $level * $row_height}]]
     incr level
-    lassign [location_of $pin] px py
-    if {abs($px - $mux_x) > 600.0} {
-      set nearest [lindex [lsort -real -index 1 [lmap gap $gaps { list $gap [expr {abs($gap - $px)}] }]] 0 0]
+    foreach pin_name $names {
       insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [get_pins $pin_name] \
         -buffer_name channel_clock -net_name channel_clock \
-        -location [list [expr {$nearest - 3.0}] $mux_y]
-      dict set feeds $pin_name [list [expr {$nearest - 3.0}] [expr {$mux_y + $row_height}]]
+        -location [list [expr {$gap - 3.0}] $mux_y]
+      dict set feeds $pin_name [list [expr {$gap - 3.0}] [expr {$mux_y + $row_height}]]
     }
   }
   estimate_parasitics -placement
@@ -296,11 +304,17 @@ if {[llength $channel_nets]} {
   }
   puts [format "Clock tree: %d buffers behind the root, top registers at %.3f ns" $added $latency]
 
+  # Delay buffers go in front of the repeater that drives the pin. Placed at
+  # the pin, the last one drove the 400 um wire under the channel row, which
+  # the placement estimate reads short, and channel 1 came 0.44 ns later
+  # once routed.
   foreach pin_name $pins {
     lassign [dict get $feeds $pin_name] fx fy
+    set driver [driver_of [[[$block findInst [lindex [split $pin_name /] 0]] findITerm $block_clock_pin] getNet]]
+    set input  [[$driver getInst] getName]/A
     set added 0
     while {[pin_arrival $pin_name] + $inside < $latency - 0.05 && $added < 20} {
-      insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $pin_name] \
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $input] \
         -buffer_name channel_clock -net_name channel_clock -location [list $fx $fy]
       estimate_parasitics -placement
       set fy [expr {$fy + $row_height}]
@@ -356,6 +370,16 @@ if {[info exists divider_flops]} {
   lassign [location_of [$root_cell findITerm X]] rx ry
   insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [get_pins $divider_pins] \
     -buffer_name divider_clock -net_name divider_clock -location [list $rx [expr {$ry + $row_height}]]
+
+  # The placer may put the divider far up in the band, where one buffer at
+  # the root left 312 ps of slew at its clock pins. A repeater beside the
+  # flops takes the end of that wire.
+  set flop [$block findInst [lindex [split [lindex $divider_pins 0] /] 0]]
+  lassign [location_of [$flop findITerm CLK]] dx dy
+  if {abs($dx - $rx) + abs($dy - $ry) > 300.0} {
+    insert_buffer -buffer_cell $clock_trunk_buffer -load_pins [get_pins $divider_pins] \
+      -buffer_name divider_clock -net_name divider_clock -location [list $dx [expr {$dy + $row_height}]]
+  }
   estimate_parasitics -placement
   puts [format "Clock tree: divider clocked at %.3f ns" [clock_arrival [lindex $divider_pins 0] clk_smp]]
 

@@ -26,13 +26,14 @@ read_extraction 11_eco_before
 # Anything to mend
 # ----------------------------------------------------------------------------
 
-# Sign-off times the slow corner with the extraction's capacitance raised by
-# 12%, which this extraction leaves out, so setup is held to a margin here
+# Sign-off times the slow and fast corners with the extraction's RC raised
+# and lowered by 12%, which this extraction leaves out, so setup and hold
+# are held to margins here
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 puts [format "ECO: routed worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
-if {$setup >= $eco_setup_margin && $hold >= 0.0} {
-  puts "ECO: every scene meets setup with margin and hold, the routed database stands"
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+  puts "ECO: every scene meets setup and hold with margin, the routed database stands"
   file copy -force $reports/detail_route_drc.rpt $reports/eco_drc.rpt
   report_scenes $reports/eco_scenes.rpt
   save_stage 11_eco
@@ -59,7 +60,7 @@ global_route -start_incremental
 if {$setup < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
 }
-repair_hold -hold_margin $hold_margin
+repair_hold -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
 detailed_placement
 
 # Nets of every changed cell lose their wires and are routed again

@@ -129,3 +129,6 @@ set route_time_limit     3600
 # and long port routes lose up to 0.25 ns there
 set eco_setup_margin     0.30
 
+
+# Hold slack kept the same way
+set eco_hold_margin      0.0

@@ -151,3 +151,7 @@ set route_time_limit     3600
 # and long port routes lose up to 0.25 ns there
 set eco_setup_margin     0.30
 
+
+# Hold slack kept the same way. The fast corner's extraction, 12% below the
+# nominal one, took 0.06 ns off the shift-mode hold of the AHB input ports.
+set eco_hold_margin      0.10

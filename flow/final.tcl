@@ -26,12 +26,14 @@ foreach mode $timing_modes {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules hold one nominal model, so each corner's file
-# carries the same extraction; sign-off extracts its own with each corner's
-# RC
+# The kit's extraction rules hold one nominal model. The slow and fast files
+# scale it by the factors that sign-off applies to its own extraction.
 extract_parasitics -ext_model_file $::env(RC_RULES)
-foreach name $corners {
-  write_spef $build/final_$name.spef
+write_spef $build/final_typ.spef
+
+set spef_scale {slow 1.12 fast 0.88}
+foreach {name factor} $spef_scale {
+  exec python3 flow/scale_spef.py $build/final_typ.spef $build/final_$name.spef $factor
 }
 read_spef $build/final_typ.spef
 

@@ -97,8 +97,11 @@ proc repair_hold {args} {
   set counters [hold_counters]
   set added [dict create adc 0 scan 0 sram 0 dac 0 level 0 other 0]
   set fresh {}
+  # Buffers that an earlier repair left under the router's own names are
+  # named here too, so that every hold buffer carries its cause
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [regexp {^hold[0-9]+$} $name]} {
       lappend fresh $inst
     }
   }
@@ -106,7 +109,9 @@ proc repair_hold {args} {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
     set cause [hold_cause [$inst getName]]
-    $inst rename hold_${cause}_[dict get $counters $cause]
+    if {![$inst rename hold_${cause}_[dict get $counters $cause]]} {
+      puts "Hold buffer [$inst getName] could not be renamed"
+    }
     dict incr counters $cause
     dict incr added $cause
   }
