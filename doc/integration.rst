@@ -16,33 +16,28 @@ the ports in the interface and register reference.
 2. Hand-off views
 =================
 
-Each level is handed over with the views below. The flow currently ends
-at detailed placement, so the views of the routed design do not exist
-yet.
+``make handoff`` writes the views below for each level into
+``build/handoff/<level>/``, from a build that starts from the RTL.
 
-=================================  ========  ====================================================
-View                               Levels    Status
-=================================  ========  ====================================================
-RTL                                Both      In the repository
-SDC, func and shift modes          Both      In the repository
-Synthesized netlist                Both      Built by the flow
-Placed database, chains stitched   Both      Built by the flow
-LEF abstract and slow-corner       Channel   Built by the flow from the placed channel, with
-Liberty                                      placement parasitics. They serve the top flow
-                                             until routed views replace them
-LEF abstract                       Both      To be produced by the flow
-Liberty for slow_1p08V_125C,       Both      To be produced by the flow
-typ_1p20V_25C and fast_1p32V_m40C
-Routed netlist                     Both      To be produced by the flow
-SPEF                               Both      To be produced by the flow
-GDS, channels merged into the top  Both      To be produced by the flow
-Hold report by cause, per corner   Both      To be produced by the flow
-and mode
-=================================  ========  ====================================================
+=================================  ==================================================
+View                               File
+=================================  ==================================================
+GDS, with the channels merged      ``<level>.gds``
+into the top
+LEF abstract                       ``<level>.lef``
+Liberty timing views, one a        ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+corner, each written alone
+Routed netlist                     ``<level>.v``
+SPEF for each corner               ``<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
+SDC for the func and shift modes   ``<level>.func.sdc``, ``<level>.shift.sdc``
+Scan chains, in order              ``<level>.chains.txt``
+=================================  ==================================================
 
-No timing, area or power figure of the routed design is available yet.
-The sizes quoted from the specification are estimates until the first
-full synthesis replaces them.
+The slow and fast SPEF files are the nominal extraction scaled by 1.12
+and 0.88, because the kit's extraction rules hold one nominal model.
+The hold report by level, corner and mode, with the hold-buffer area
+sorted by cause, is written by ``make check-hold``. Which checks pass,
+and the figures of the last runs, are in the README.
 
 3. Channel placement
 ====================

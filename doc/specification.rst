@@ -576,6 +576,30 @@ takes the insertion delay of the channel from its timing views, and flat
 timing across the levels checks the result. Skew is measured over
 registers, and macro clock pins are reported apart.
 
+The channel clock pins lie on the channels' south edge, so the top's
+tree reaches them along the rows under the channels. The clock mux
+stands beside the clk_smp port, one feed buffer for each gap beside it
+drives a repeater at the foot of each gap, and each channel's delay
+buffers stand in front of that repeater. The built trees give the
+figures below at the slow corner, from the flat timing of both levels
+with the slow extraction.
+
+=============================================  ====================
+Segment                                        Built, slow corner
+=============================================  ====================
+clk_smp port to the channel clock pins         1.20 to 1.38 ns
+Channel clock pin to channel registers         about 1.2 ns
+clk_smp port to channel registers              2.36 to 2.71 ns
+clk_smp port to top registers                  2.26 to 2.48 ns
+Skew over the registers of both levels         0.45 ns
+=============================================  ====================
+
+The channel pins are reached up to 0.28 ns later than the 1.1 ns of the
+budget, so the ADC data arrives up to 0.28 ns earlier against the
+channel's clock than its port budget assumes. Flat timing of the whole
+path, with the ADC hold delay inside the channel, meets hold at every
+corner.
+
 8.2 SRAM clock pins
 -------------------
 
