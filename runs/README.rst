@@ -24,4 +24,7 @@ Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 03_top        top       routed        +0.182    0         +0.050     n/a       0      553,000
 03_top        top       sign-off 3    -0.062    -0.062    n/a        n/a       n/a    n/a
 03_top        top       ECO           +0.268    0         +0.095     n/a       0      n/a
+04_skew       top       clock tree    +0.448    0         +0.080     n/a       n/a    n/a
+04_skew       top       routed        +0.508    0         +0.026     n/a       0      n/a
+04_skew       top       ECO           +0.492    0         +0.119     n/a       0      542,707
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
