@@ -12,7 +12,7 @@ LEVELS  := erodium_channel erodium_top
 .PHONY: all synth place routed final gds pictures abstract handoff ci-flow signoff check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
-all: final
+all: final handoff
 
 # ----------------------------------------------------------------------------
 # Inputs by content
@@ -258,6 +258,7 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds)
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 || exit 1; \
 	done
+	$(MAKE) checks
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
