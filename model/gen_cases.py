@@ -426,6 +426,18 @@ def test_smoke(script):
     script.wait_dac()
     script.read(DAC_STATUS)
     script.tone_read(1, 0, GATE_CODE)
+
+    # Sums near zero against SUB_THRESHOLD 0, so that a few counts decide
+    # the tunneling outcome of every sub-window
+    for tone in range(tones):
+        script.tone_write(0, tone, MODE, 1)
+        script.tone_write(0, tone, SUB_THRESHOLD, 0)
+    script.ch_write(0, CH_CONTROL, control_word(4, 4, 0))
+    train, _ = shot_train(0, 20, [12, 9])
+    script.phase(train, [(0, 0, 0, 0)])
+    script.wait_phase()
+    script.write(RESULT_SELECT, 0)
+    script.drain(0, 2 * tones)
     script.figures()
     script.end()
 
@@ -567,6 +579,8 @@ def test_fit(script):
     for word in range(12):
         for channel in [3, 0]:
             script.ch_read(channel, 0x800 + 4 * word)
+    for word in range(12, model.TRACE_WORDS * tones, 3):
+        script.ch_read(3, 0x800 + 4 * word)
     script.wait_dac()
     for channel in range(CHANNELS):
         script.check_fit_state(channel)
@@ -614,6 +628,9 @@ def configure_sweeps(script, shift=15):
         script.ch_write(channel, CH_SWEEP, mask)
 
 
+# Register DAC words written while every channel sweeps
+DAC_BURST = 6
+
 # Early points of the second sweep, each inside a flank of its channel, and a
 # burst of back-to-back early points on every channel that fills the DAC queues
 SECOND_SWEEP_EARLY = [(13, 14, 30, 31, 32), (25, 30, 31, 32), (20, 21, 22, 35), (8, 30, 31, 32)]
@@ -629,15 +646,26 @@ def test_sweep(script):
         script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
     scale = [1.0, 0.9, 1.1, 0.8]
 
-    # First half at the shortest gap
+    # First half, with room for register DAC words
+    first_gap = sweep_gap(tones, register_words=DAC_BURST)
     strobes = []
     levels = []
     for channel in range(CHANNELS):
         values = [int(scale[channel] * v) for v in FIT_PROFILE_A]
-        train, steps, _ = sweep_train(channel, gap + 2 * channel, gap, values, points=range(20))
+        train, steps, _ = sweep_train(channel, first_gap + 2 * channel, first_gap, values,
+                                      points=range(20))
         strobes += train
         levels += steps
     script.phase(strobes, levels)
+
+    # A burst of DAC_WRITEs while all four channel queues are busy, so that
+    # the register queue fills and the last writes wait. The burst starts as
+    # point 2 ends, when every channel requests the codes of point 3.
+    point_end = min(cycle for cycle, feedline, _, end, note in strobes
+                    if end and feedline == CHANNELS - 1 and note["point"] == 2)
+    script.emit(OP_WAIT_REL, point_end)
+    for index in range(DAC_BURST):
+        script.write(DAC_WRITE, (5 * index + 2) % (4 * tones) << 16 | 0x0C10 + 0x101 * index)
     script.write(channel_register(1, CH_SWEEP), script.chip.channels[1].sweep_mask | START,
                  model_update=False)
     script.chip.channels[1].start_busy = 1
@@ -677,10 +705,12 @@ def test_sweep(script):
 
     # Trace words of the first sweep, read while the second one captures
     held = []
-    for channel, tone in [(1, tones - 1), (2, 0)]:
+    pairs = [(1, tones - 1), (2, 0)] + [(0, tone) for tone in range(tones)]
+    for channel, tone in pairs:
         chip_channel = script.chip.channels[channel]
         bank = chip_channel.banks[1 - chip_channel.filling]
-        for word in range(model.TRACE_WORDS):
+        words = range(model.TRACE_WORDS) if channel else range(6)
+        for word in words:
             address = model.TRACE_WORDS * tone + word
             held.append((word, channel, address, bank[address]))
     script.phase(strobes, levels)
@@ -811,6 +841,7 @@ def test_reset_smp(script):
     script.ch_read(1, CH_SETTLE)
     script.ch_read(3, CH_SETTLE)
     script.ch_read(1, CH_STATUS)
+    read_back(script, range(CHANNELS), [FTW, PHASE_OFFSET, THRESHOLD, SUB_THRESHOLD, MODE])
     script.write(RESULT_SELECT, 0)
     script.read(RESULT_LEVEL)
     script.read(RESULT_LO)
@@ -837,6 +868,36 @@ def test_reset_smp(script):
     script.wait_dac()
     script.drain_all()
     script.check_stats([0, 2 * tones + 1])
+
+    # A sample reset in the middle of a fit round of channel 0
+    gap = sweep_gap(tones) + 24
+    enable_all(script, channels=0x1, results=False)
+    configure_fit(script, 0, FIT_CASES_A[:tones], 0x5000)
+    script.wait_dac()
+    script.ch_write(0, CH_SWEEP, script.chip.channels[0].sweep_mask | START)
+    strobes, levels, _ = sweep_train(0, gap, gap, FIT_PROFILE_A)
+    last_end = max(cycle for cycle, _, _, end, _ in strobes if end)
+    reset_at = quiet_cycle(strobes, last_end + 90)
+    script.phase(strobes, levels, reset_at=reset_at)
+    script.emit(OP_RESET_SMP, reset_at, 12, 2500)
+    script.emit(OP_WAIT_ASYNC)
+    script.wait_phase()
+    script.chip.reset_sample()
+    script.wait(40)
+    script.check_fit_state(0)
+
+    # The next round after the reset, on fewer tones, checked field by field
+    enable_all(script, channels=0x1, results=False)
+    configure_fit(script, 0, (FIT_CASES_A[1:] + FIT_CASES_A)[:tones], 0x6000)
+    script.ch_write(0, CH_SWEEP, ((1 << tones) - 1) & ~1)
+    script.wait_dac()
+    script.ch_write(0, CH_SWEEP, script.chip.channels[0].sweep_mask | START)
+    strobes, levels, _ = sweep_train(0, gap, gap, FIT_PROFILE_A)
+    script.phase(strobes, levels)
+    script.wait_phase()
+    script.wait_dac()
+    script.check_fit_state(0)
+    script.check_trace(0)
     script.figures()
     script.end()
 
