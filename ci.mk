@@ -15,9 +15,10 @@ ci-function:
 	for level in $(LEVELS); do tail -n 12 build/ci/function-$$level.log; done; \
 	exit $$status
 
-# Flow at full size through detailed routing, its own report checks, the
-# early sign-off on the placed layouts, the floorplan check and equivalence
-ci-layout: ci-flow early check-floorplan equivalence-final
+# Flow at full size through detailed routing and the final views, its own
+# report checks, the early sign-off on the placed layouts, the floorplan
+# check and equivalence of the final netlists
+ci-layout: ci-flow final early check-floorplan equivalence-final
 
 # Own checks that need no sign-off: reset and scan simulations and the
 # bad-input runs of the own checks
