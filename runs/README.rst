@@ -27,4 +27,6 @@ Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 04_skew       top       clock tree    +0.448    0         +0.080     n/a       n/a    n/a
 04_skew       top       routed        +0.508    0         +0.026     n/a       0      n/a
 04_skew       top       ECO           +0.492    0         +0.119     n/a       0      542,707
+05_signoff    channel   sign-off      +0.973    0         +0.051     n/a       0      526,983
+05_signoff    top       sign-off      +0.255    0         +0.099     n/a       0      542,707
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
