@@ -12,7 +12,7 @@ partition placed four times, and `erodium_top`, with the shot sequencer,
 the DAC interface, statistics, a 2,048-entry result buffer and an
 AHB-Lite slave. It holds 16 SRAMs.
 
-![Routed top level](doc/erodium_top.png)
+![Routed top level with its four channels, drawn by make pictures from the GDS of commit 1111be7](doc/erodium_top.png)
 
 ## Status
 
