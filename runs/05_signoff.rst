@@ -36,6 +36,12 @@ record check, because the pending list still held a row for it, and
 the top's levels check waited for a passing channel run. Both rows were
 removed and both levels were run again.
 
+The hold report of the same layouts, with the hold-buffer area of each
+level, mode and corner sorted by cause, is kept in
+``05_hold_buffers.txt``. Scan shift (5,946 um2) and SRAM pins
+(3,859 um2) take most of the top's 10,808 um2, and level crossings
+(1,923 um2) and ADC inputs (987 um2) most of the channel's 3,518 um2.
+
 3. Not checked here
 ===================
 
