@@ -101,7 +101,8 @@ at both levels beside the flow at full size through detailed routing,
 then the routed-flow check, `signoff run --early` on each placed layout,
 the floorplan and scan check, equivalence of the final netlists and the
 own reset and scan simulations. `.ci/run` installs what it uses and
-calls it.
+calls it. From an empty clone with an empty home folder, `.ci/run`
+passed in about 10 minutes on commit a3ebb23.
 
 ## Repository
 
