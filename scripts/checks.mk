@@ -7,7 +7,7 @@ include tools/checks_tools.mk
 CHECKS := build/checks
 
 .PHONY: checks check-scan check-xprop check-flat-timing check-clocks check-hold check-gap
-.PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad FORCE
+.PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad check-hold-bad FORCE
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -130,7 +130,7 @@ check-gap:
 
 # Each target feeds a check an input that must fail it, and passes only when
 # the check fails for that reason
-checks-selftest: check-xprop-bad check-limits-bad
+checks-selftest: check-xprop-bad check-limits-bad check-hold-bad
 
 # Channel chain 1 with one flip-flop bypassed, which shifts one cycle short
 check-scan-bad:
@@ -152,22 +152,40 @@ check-xprop-bad:
 	@grep -E '^hreadyout +[0-9]+ +[1-9]' $(CHECKS)/bad/xprop.txt
 	@echo "PASS check-xprop fails on an unreset hreadyout"
 
+# The made-up reports carry no list of hold buffers, so each gets one from
+# its summary lines. Buffer i of a cause fails hold without the hold buffers
+# where its summary slack is under 0.01*i ns, so each scene needs a
+# different set and the first few serve the margin only.
+LIST_HOLD_BUFFERS = $$1 == "HOLD" && NF == 6 { \
+                      listed[$$2] += $$4; \
+                      for (i = 0; i < $$4; i++) \
+                        lines[$$2] = lines[$$2] sprintf("HOLD buffer %s %s hold_%s_%d %.4f %s %.3f\n", \
+                          $$2, $$3, $$3, i, $$5 / $$4, $$6, $$6 - 0.01 * i) } \
+                    $$1 == "END" { for (level in listed) printf "HOLD listed %s %d\n%s", level, listed[level], lines[level] } \
+                    { print }
+
+list_hold_buffers = for report in $(1)/*.rpt; do \
+                      awk '$(LIST_HOLD_BUFFERS)' $$report > $$report.listed && mv $$report.listed $$report; \
+                    done
+
 # Reports within the limits must pass. One figure each is then pushed over
 # its limit, which are hold at the fast corner, top insertion at the slow
 # corner, and the top's other hold buffers past 2% of its cells.
 check-limits-bad:
 	@rm -rf $(CHECKS)/bad/within $(CHECKS)/bad/limits && mkdir -p $(CHECKS)/bad/limits
 	tclsh scripts/limit_reports.tcl $(CHECKS)/bad/within
+	cp $(CHECKS)/bad/within/*.rpt $(CHECKS)/bad/limits/
+	sed -i 's/^SLACK hold 0.021 /SLACK hold -0.012 /' $(CHECKS)/bad/limits/func_fast.rpt
+	sed -i 's/^\(SINK register top u_regs[^ ]*\) 2.710$$/\1 3.060/' $(CHECKS)/bad/limits/func_slow.rpt
+	sed -i 's/^HOLD top other 5 36.290 /HOLD top other 1500 10887.000 /' $(CHECKS)/bad/limits/*.rpt
+	@$(call list_hold_buffers,$(CHECKS)/bad/within)
+	@$(call list_hold_buffers,$(CHECKS)/bad/limits)
 	@tclsh scripts/check_flat_timing.tcl $(CHECKS)/bad/within > $(CHECKS)/bad/limits/within.txt \
 	  && tclsh scripts/check_clocks.tcl $(CHECKS)/bad/within >> $(CHECKS)/bad/limits/within.txt \
 	  && tclsh scripts/check_hold_buffers.tcl $(CHECKS)/bad/within $(CHECKS)/bad/limits/within_hold.txt \
 	       $(CHECKS)/bad/limits/within_hold.csv >> $(CHECKS)/bad/limits/within.txt \
 	  || { cat $(CHECKS)/bad/limits/within.txt; echo "FAIL reports within the limits do not pass"; exit 1; }
 	@grep '^PASS [a-z ]*:' $(CHECKS)/bad/limits/within.txt | grep -v '^PASS [a-z]*: [0-9]'
-	cp $(CHECKS)/bad/within/*.rpt $(CHECKS)/bad/limits/
-	sed -i 's/^SLACK hold 0.021 /SLACK hold -0.012 /' $(CHECKS)/bad/limits/func_fast.rpt
-	sed -i 's/^\(SINK register top u_regs[^ ]*\) 2.710$$/\1 3.060/' $(CHECKS)/bad/limits/func_slow.rpt
-	sed -i 's/^HOLD top other 5 36.290 /HOLD top other 1500 10887.000 /' $(CHECKS)/bad/limits/*.rpt
 	@if tclsh scripts/check_flat_timing.tcl $(CHECKS)/bad/limits > $(CHECKS)/bad/flat.txt; then \
 	  echo "FAIL check-flat-timing passed a hold violation"; exit 1; fi
 	@grep '^FAIL func fast: hold slack -0.012' $(CHECKS)/bad/flat.txt
@@ -179,3 +197,17 @@ check-limits-bad:
 	  echo "FAIL check-hold passed hold buffers over budget"; exit 1; fi
 	@grep '^FAIL top: .* hold buffers' $(CHECKS)/bad/hold_verdict.txt
 	@echo "PASS flat timing, clocks and hold checks fail on figures over their limits"
+
+# A list one buffer short and a list left out must each fail the hold check
+check-hold-bad:
+	@rm -rf $(CHECKS)/bad/lists && mkdir -p $(CHECKS)/bad/lists
+	tclsh scripts/limit_reports.tcl $(CHECKS)/bad/lists
+	@$(call list_hold_buffers,$(CHECKS)/bad/lists)
+	sed -i '/^HOLD buffer top sram hold_sram_7 /d' $(CHECKS)/bad/lists/func_fast.rpt
+	sed -i '/^HOLD listed channel /d' $(CHECKS)/bad/lists/shift_slow.rpt
+	@if tclsh scripts/check_hold_buffers.tcl $(CHECKS)/bad/lists $(CHECKS)/bad/lists/hold.txt \
+	     $(CHECKS)/bad/lists/hold.csv > $(CHECKS)/bad/lists/verdict.txt; then \
+	  echo "FAIL check-hold passed a short and a missing buffer list"; exit 1; fi
+	@grep '^FAIL func fast: top list holds 161 buffers, its count says 162' $(CHECKS)/bad/lists/verdict.txt
+	@grep '^FAIL shift slow: no list of channel hold buffers' $(CHECKS)/bad/lists/verdict.txt
+	@echo "PASS check-hold fails on a short and a missing buffer list"

@@ -79,7 +79,10 @@ puts $report "PARASITICS $::env(FLAT_TOP_SPEF) $::env(FLAT_CHANNEL_SPEF)"
 # ----------------------------------------------------------------------------
 
 proc slack_or_none {value} {
-  expr {$value > 1e20 ? "none" : [format %.3f $value]}
+  if {$value > 1e20} {
+    return none
+  }
+  format %.3f $value
 }
 
 foreach {check side} {setup max hold min} {
@@ -197,6 +200,66 @@ foreach level {top channel} {
     }
     set count [expr {$level eq "channel" ? [llength $names] / 4 : [llength $names]}]
     puts $report [format "HOLD %s %s %d %.3f %s" $level $cause $count $cause_area $slack]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Hold buffers this scene needs
+# ----------------------------------------------------------------------------
+
+# A buffer is needed here when the worst hold path through it fails once the
+# cell delay of every hold buffer is set to zero, which stands for the same
+# path without its hold buffers. Wires and loads stay as routed. A chain of
+# buffers on a failing path is needed as a whole, although part of it may do.
+# A channel buffer takes the worst of its four copies. The zero delays stay
+# for the sink arrivals below, since no hold buffer lies on a clock path.
+proc buffer_slacks {buffers} {
+  set slacks [dict create]
+  dict for {key names} $buffers {
+    set level [lindex [split $key ,] 0]
+    foreach name $names {
+      set local $level,[regsub {^u_channel_[0-3]/} $name {}]
+      set slack [get_property [get_pins -of_objects [get_cells $name] -filter "direction == output"] slack_min]
+      if {[dict exists $slacks $local]} {
+        set slack [expr {min($slack, [dict get $slacks $local])}]
+      }
+      dict set slacks $local $slack
+    }
+  }
+  return $slacks
+}
+
+set buffered [buffer_slacks $buffers]
+
+dict for {key names} $buffers {
+  foreach name $names {
+    set cell [get_cells $name]
+    set_assigned_delay -cell -min \
+      -from [get_pins -of_objects $cell -filter "direction == input"] \
+      -to [get_pins -of_objects $cell -filter "direction == output"] 0.0
+  }
+}
+set unbuffered [buffer_slacks $buffers]
+
+# The list of a level opens with its count, so that a missing list shows
+foreach level {top channel} {
+  set listed {}
+  dict for {key names} $buffers {
+    lassign [split $key ,] key_level cause
+    if {$key_level ne $level} continue
+    foreach name $names {
+      if {![regexp {^u_channel_[1-3]/} $name]} {
+        lappend listed [list [regsub {^u_channel_0/} $name {}] $cause $name]
+      }
+    }
+  }
+  puts $report "HOLD listed $level [llength $listed]"
+  foreach entry [lsort -dictionary -index 0 $listed] {
+    lassign $entry local cause name
+    set master [[$block findInst $name] getMaster]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    puts $report [format "HOLD buffer %s %s %s %.4f %s %s" $level $cause $local $cell_area \
+      [slack_or_none [dict get $buffered $level,$local]] [slack_or_none [dict get $unbuffered $level,$local]]]
   }
 }
 
