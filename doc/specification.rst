@@ -341,6 +341,74 @@ Edge    Sample path                          Strobe path
 The routes between channel 0 and the east edge carry no pipeline
 register, because buffered they take about 3.4 ns of the 8 ns cycle.
 
+3.6 Round invariants
+--------------------
+
+The fit and the channel control have no stall signals. They rely on four
+rules of the fit round, which hold by the timing of section 3.4. The
+rules are listed below with the testbench assertion that checks each on
+clk_smp.
+
+===================  ===========================================  ====================================
+Assertion            Rule                                         Ground
+===================  ===========================================  ====================================
+fit_start_idle       fit_start is asserted only while the fit is  A round starts only after the last
+                     not busy                                     one is done, with the fit idle
+fit_grant_request    trace_grant is asserted only with            The fit's reads take the trace
+                     trace_request                                bank ahead of the register window
+fit_solve_free       The last point of a sensor is summed only    A sensor's sums arrive at least 30
+                     while the solve sequence is idle             cycles apart and the solve takes 25
+control_result_free  A fit result arrives only while the state    Results come at least 30 cycles
+                     writer is idle and the fit slot is empty     apart, the writer is busy for 7 and
+                                                                  the DAC port empties the slot
+                                                                  within 16
+===================  ===========================================  ====================================
+
+The assertions stand in checker modules that the testbench file
+erodium_invariants.sv binds to erodium_fit and erodium_channel_control.
+A checker judges its rules only once its own rst_n has been seen low,
+at the falling edge or at a clock edge, and only while rst_n is high.
+This is needed in the top-level gate simulation, where the channels run
+as RTL from a random start. There the channel's local reset can be high
+at the first clock edge with random registers behind it. The rules in
+their first form, judged whenever rst_n is high, failed there at that
+edge (4 ns, seed 3).
+
+The runs made with the checker are listed below. In each the checker was
+added after the testbench on the file list.
+
+======================================================  ==========================  =============
+Run                                                     Rules reached               Result
+======================================================  ==========================  =============
+Eight testbench runs on RTL, simulator in four states   All four, in four channels  Pass
+Eight testbench runs on RTL, Verilator, both levels     All four, in four channels  Pass
+Top-level gate simulation, synthesized and final        All four, in the channels   Pass
+netlists, three random starts and all ones              as RTL
+Channel-level gate simulation                           None                        Not reached
+======================================================  ==========================  =============
+
+The rules cannot be reached in the channel-level gate simulation,
+because the fit and the control are flattened into the channel's
+netlist.
+
+Each rule was shown to fail on a changed copy of the RTL, in the fit run
+on RTL in both simulators and in the top-level gate simulation. The
+changes and the first failures are listed below.
+
+=============================================  ===================  =============
+Change                                         Assertion            Fails at (ns)
+=============================================  ===================  =============
+fit_start also asserted while fit_busy         fit_start_idle       82,580
+trace_grant also asserted with fit_start       fit_grant_request    82,564
+Solve lengthened to 31 steps                   fit_solve_free       83,068
+Fit slot never emptied                         control_result_free  83,276
+=============================================  ===================  =============
+
+The checker is not on the bench file lists of the design descriptions,
+so sign-off's bench and gate-level runs do not include it. Sign-off's
+design check refuses a bench that binds into the design (item
+bench/inside), and in the RTL the rules fail from a random start.
+
 4. Top level
 ============
 
