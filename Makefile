@@ -199,27 +199,7 @@ $(call abstract_views,$(1)) &: build/$(1)/hash/abstract
 endef
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 
-# ----------------------------------------------------------------------------
-# Hand-off
-# ----------------------------------------------------------------------------
-
-handoff: $(foreach level,$(LEVELS),build/handoff/$(level)/.done)
-
-define handoff_rules
-# The constraints go out as the router wrote them from the final layout, with
-# the port budgets resolved against its clock tree
-build/handoff/$(1)/.done: build/$(1)/final.gds $(call final_outputs,$(1)) $(call abstract_views,$(1))
-	rm -rf build/handoff/$(1)
-	mkdir -p build/handoff/$(1)
-	cp build/$(1)/final.gds build/handoff/$(1)/$(1).gds
-	cp build/$(1)/final.v build/handoff/$(1)/$(1).v
-	cp $(call abstract_views,$(1)) build/handoff/$(1)/
-	for corner in slow typ fast; do cp build/$(1)/final_$$$$corner.spef build/handoff/$(1)/$(1)_$$$$corner.spef; done
-	for mode in func shift; do cp build/$(1)/final.$$$$mode.sdc build/handoff/$(1)/$(1).$$$$mode.sdc; done
-	cp build/$(1)/reports/chains.txt build/handoff/$(1)/$(1).chains.txt
-	touch $$@
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+include handoff.mk
 
 # ----------------------------------------------------------------------------
 # Flow check for CI
