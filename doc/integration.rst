@@ -5,107 +5,112 @@ Erodium-RDO integration notes
 1. Block
 ========
 
-Erodium-RDO is handed to the chip as the hard block ``erodium_top``,
-which holds four placements of the hardened channel partition
-``erodium_channel``. The ADC ports and the sample clock are on the south
-edge, the pulse sequencer and the bias DACs on the east edge, and the
-AHB-Lite bus and scan on the north edge. The outline and the port timing
-are given in the specification, sections 5 and 6, and the behaviour at
-the ports in the interface and register reference.
+Erodium-RDO is handed to the chip as the hard block ``erodium_top``. It
+contains four placements of the hardened channel partition
+``erodium_channel`` in a row along the south edge, the result-buffer
+SRAMs along the north edge, and the top's own logic in the band between
+them. Signals are routed on Metal1 to Metal5, the supply enters on
+TopMetal1, and TopMetal2 is left free for the chip. The ADC ports and
+the sample clock are on the south edge, the pulse sequencer and the bias
+DACs on the east edge, and the AHB-Lite bus and scan on the north edge.
+The behaviour at the ports is stated in the interface and register
+reference.
+
+The figures in this document come from the layouts built from commit
+1111be7 and from the whole sign-off runs on those layouts (run 05 of
+the runs table). Each table says which of them it comes from. The
+outline of the layouts is 3,610.32 x 1,806.84 um for the top and
+870 x 1,107.54 um for the channel.
 
 2. Hand-off views
 =================
 
-``make handoff`` writes the views below for each level into
-``build/handoff/<level>/``, from a build that starts from the RTL.
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/`` from that level's final layout. Each folder
+also holds ``files.txt``, which gives the commit and whether the work
+tree was clean, the corner or mode of each file, how it was made and
+its SHA-256.
 
-=================================  ==================================================
-View                               File
-=================================  ==================================================
-GDS, with the channels merged      ``<level>.gds``
-into the top
-LEF abstract                       ``<level>.lef``
-Liberty timing views, one a        ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
-corner, each written alone
-Routed netlist                     ``<level>.v``
-SPEF for each corner               ``<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
-SDC for the func and shift modes   ``<level>.func.sdc``, ``<level>.shift.sdc``
-Scan chains, in order              ``<level>.chains.txt``
-=================================  ==================================================
+=============================  ==============================================================
+File                           View
+=============================  ==============================================================
+``<level>.gds``                GDS, merged with the kit's cells and SRAMs. The top's GDS also
+                               contains the channel's GDS
+``<level>.v``                  Final netlist without physical cells (fill, decap and antenna
+                               diodes), for simulation and timing
+``<level>.physical.v``         Final netlist of every placed cell with its supply pins, for
+                               LVS and power checks
+``<level>.func.sdc``,          Constraints by mode, the files that sign-off read
+``<level>.shift.sdc``
+``<level>_slow.spef``,         Parasitics at the slow, typical and fast corners
+``_typ.spef``, ``_fast.spef``
+``<level>.lef``                LEF abstract with pins, obstructions and the TopMetal1
+                               supply straps as VDD and VSS pins
+``<level>_slow.lib``,          Liberty timing models at the slow, typical and fast
+``_typ.lib``, ``_fast.lib``    corners, each written in a session of its own
+``<level>.chains.txt``         Scan chains, in shift order
+=============================  ==============================================================
 
-The slow and fast SPEF files are the nominal extraction scaled by 1.12
-and 0.88, because the kit's extraction rules hold one nominal model.
-The hold report by level, corner and mode, with the hold-buffer area
-sorted by cause, is written by ``make check-hold``. Which checks pass,
-and the figures of the last runs, are in the README.
+The channel's LEF and Liberty files are the same files that the top's
+layout flow and sign-off read. The top's LEF also carries, as VDD and
+VSS pins, the channels' TopMetal1 straps over the channel row, so that
+the chip grid can connect along their whole length.
 
-3. Channel placement
-====================
+The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``. The
+port budgets refer through it to the mean clock arrival at the level's
+registers, which every timer resolves on its own extraction. A timer
+that cannot source the helper must set those budgets against the mean
+arrivals of section 4.
 
-The channel is placed four times in a row along the south edge, all in
-R0, on a pitch of 900 um (an 870 um outline and a 30 um gap). In the
-current floorplan the origins lie on the cell grid of 0.48 x 3.78 um as
-listed below, which leaves five top-level rows under the channels for
-the ADC port buffers.
+The kit's extraction rules hold one nominal model, so the slow and fast
+SPEF files are the nominal extraction scaled by 1.12 and 0.88, as
+sign-off scales it. The SPEF files include the pins of the antenna
+diodes (929 at the top and 6 in the channel in the layouts of commit
+1111be7), which a timer reading the netlist without physical cells
+reports as not found. Only their pin capacitance of about 1 fF each is
+then left out.
 
-=============  ===================
-Instance       Origin (um)
-=============  ===================
-u_channel_0    20.16, 22.68
-u_channel_1    920.16, 22.68
-u_channel_2    1,820.16, 22.68
-u_channel_3    2,720.16, 22.68
-=============  ===================
+3. Pins
+=======
 
-The supply pins of the channel are its TopMetal1 straps, 5 um wide at a
-pitch of 90 um, with VDD centred 66 um and VSS 81 um from its west edge.
-The pitch divides the channel pitch, so the top straps, laid at the same
-pitch from the origin of the first channel, land on the straps of all
-four channels. The pair at 876 and 891 um falls in the 30 um east of each
-channel. A mirrored channel would move its straps off that pitch, which
-is why all four are placed in R0.
+3.1 Top
+-------
 
-4. Clock and reset hookup
-=========================
+Every signal pin is a 0.2 x 0.72 um shape at the die edge, on Metal2 on
+the north and south edges and on Metal3 on the east edge. The west edge
+has no pins. The pins lie as below in the LEF of the layouts of commit
+1111be7, with positions measured along the edge from the south-west
+corner.
 
-The clock and reset ports must be driven as listed below.
+=====  ======  ====================================  ==================
+Edge   Layer   Ports                                 Span (um)
+=====  ======  ====================================  ==================
+South  Metal2  adc0_data                             375.84 to 534.24
+South  Metal2  adc1_data                             1,275.36 to 1,433.76
+South  Metal2  rst_smp_n, clk_smp                    1,799.52 to 1,801.44
+South  Metal2  adc2_data                             2,175.84 to 2,334.24
+South  Metal2  adc3_data                             3,075.36 to 3,233.76
+East   Metal3  dac_addr, dac_clk, dac_data,          1,440.18 to 1,458.66
+               dac_load
+East   Metal3  seq_outcome, seq_outcome_valid,       1,459.50 to 1,492.26
+               seq_shot_end, seq_shot_start
+North  Metal2  scan_out, scan_in, scan_mode,         25.44 to 60.00
+               scan_en, scan_clk
+North  Metal2  hclk, hresetn, hsel, haddr, htrans,   1,720.80 to 1,889.76
+               hwrite, hsize, hwdata, hready,
+               hreadyout, hresp, hrdata
+=====  ======  ====================================  ==================
 
-=============  ======================================================================
-Port           Source and use
-=============  ======================================================================
-clk_smp        125 MHz from the converter clock block that also clocks the ADCs.
-               The ADC data window is stated at this pin
-hclk           50 MHz fabric clock, asynchronous to clk_smp
-scan_clk       25 MHz, used in scan shift only
-rst_smp_n      Sample-domain reset. Asserted asynchronously, released through
-               synchronizers inside the block
-hresetn        AHB reset. Released synchronously to hclk, as AMBA requires
-dac_clk        Output. Forwarded clock for the bias DACs, routed with dac_data,
-               dac_addr and dac_load
-=============  ======================================================================
+Each adcN_data group lies straight below the adc_data pins of channel
+N. The DAC pins are next to each other, so that dac_clk and the data
+can be routed to the DACs as one bus.
 
-rst_smp_n reaches the DAC interface through a two-flop synchronizer.
-dac_load is low from 11 clk_smp cycles after the reset arrives, also
-from the power-up state, and dac_clk gives no rising edge in reset.
-rst_smp_n must therefore be asserted at power-up and held low for at
-least 12 clk_smp cycles with clk_smp running.
+3.2 Drivers and loads
+---------------------
 
-hresetn resets the AHB slave directly, without a synchronizer, so that
-the slave answers in the first address phase after release. Its release
-must meet the same input budget against hclk as the other AHB inputs.
-
-5. Port timing
-==============
-
-The chip must meet the port timing of the specification, section 5. The
-east and north budgets are referred to the clock at the registers of
-the block, taken at the mean insertion delay of the clk_smp or hclk
-tree. The sequencer's and the bus master's registers must therefore be
-clocked with that latency, which for clk_smp is the insertion delay
-planned in the specification, section 8.1. The ADC window is referred
-to the clk_smp pin itself.
-
-The budgets were set with the drivers and loads below.
+The port budgets were closed with the drivers and loads below. A chip
+that drives a pin more weakly or loads it more heavily must allow for
+the difference.
 
 ======================================  ==============  =========
 Ports                                   Driver          Load
@@ -115,15 +120,275 @@ dac_clk, dac_data, dac_addr, dac_load                   50 fF
 Other outputs                                           20 fF
 ======================================  ==============  =========
 
-The DAC word keeps the setup and hold margins derived in the
-specification, section 2.3, at the block pins. The routes of the chip must
-keep dac_clk and the data within those margins of each other at the
-DACs, which is simplest when they are routed together as one bus.
+4. Clocks
+=========
 
-6. Scan hookup
-==============
+The clocks are declared as below in the SDC files. The setup uncertainty
+is 3% of each period, the hold uncertainty 50 ps, and both modes are
+timed with derates of 0.95 (early) and 1.05 (late).
 
-The scan ports sit at the west end of the north edge.
+=========  ===============================  ===========  ======  =============================
+Clock      Source                           Period (ns)  Mode    Relation
+=========  ===============================  ===========  ======  =============================
+clk_smp    Port clk_smp                     8            func    Reference of the sample
+                                                                 domain
+clk_dac    Clock mux after the divider      32           func    clk_smp / 4 (SDC edges 3, 7,
+           (u_clocks.u_mux_dac.u_mux/X)                          11), rising 8 ns after dac_clk
+dac_clk    Port dac_clk (output)            32           func    clk_smp / 4 (SDC edges 1, 5,
+                                                                 9)
+hclk       Port hclk                        20           func    Asynchronous to clk_smp
+scan_clk   Port scan_clk                    40           shift   Alone on every tree
+=========  ===============================  ===========  ======  =============================
+
+clk_dac and dac_clk come from the two flops of a Johnson counter on the
+clk_smp tree, so every path between clk_smp, clk_dac and dac_clk is
+timed. dac_clk rises one clk_smp period ahead of clk_dac, which makes
+each DAC word change 8 ns after the DAC samples (section 8). hclk meets
+clk_smp only in the bus bridge, whose crossings are bounded by the
+exceptions of section 6. In shift mode the clock muxes put scan_clk on
+the clk_smp, clk_dac and hclk trees, and the channel sees scan_clk on
+its clk_smp pin.
+
+The budgets of the east, north and scan ports refer to the mean clock
+arrival at the block's registers. Sign-off run 05 reported the clock
+arrivals at the registers below, each counted from the clock's port. The
+channel's figure counts from the channel's own clk_smp pin.
+
+=========================  ======  ==========  =========  ==========
+Clock, level               Mode    Slow (ns)   Typ (ns)   Fast (ns)
+=========================  ======  ==========  =========  ==========
+clk_smp, top               func    2.438       1.549      1.037
+clk_dac, top               func    2.364       1.485      0.982
+hclk, top                  func    1.013       0.644      0.430
+scan_clk, top              shift   3.925       2.524      1.715
+clk_smp or scan_clk,       both    1.254       0.800      0.541
+channel
+=========================  ======  ==========  =========  ==========
+
+The ADC window is referred to the clk_smp pin itself and does not
+depend on these arrivals.
+
+5. Modes and resets
+===================
+
+5.1 Modes
+---------
+
+Two modes are timed at both levels, set by case analysis on the scan
+ports. A capture cycle (scan_mode high, scan_en low) is not timed.
+
+======  =========  =======  ===================================
+Mode    scan_mode  scan_en  Clocks
+======  =========  =======  ===================================
+func    0          0        clk_smp, clk_dac, dac_clk, hclk
+shift   1          1        scan_clk
+======  =========  =======  ===================================
+
+5.2 Resets
+----------
+
+Each clock domain has its own reset, and a reset of one domain leaves
+the other running. In shift mode scan_mode holds both resets inactive.
+
+===========  ============  ============================  ==============================================
+Reset        Domain        Assertion and release         A reset of this domain alone
+===========  ============  ============================  ==============================================
+rst_smp_n    clk_smp,      Asserted at any time. It is   Shots, sweeps, fits, statistics, the result
+             clk_dac       released through a reset      buffer and the DAC queues return to their
+                           synchronizer at the top and   reset values. Strobes are ignored and the
+                           again in each channel, and    outcome valids are low. The DAC port stops
+                           synchronized for the DAC      loading at a regular dac_clk edge. An AHB
+                           interface                     access to the sample domain ends with ERROR
+                                                         and is not performed
+hresetn      hclk          Released synchronously to     The AHB slave holds hreadyout high and answers
+                           hclk, as AMBA requires. It    no transfer. Shots, outcomes, statistics, the
+                           resets the AHB slave          result buffer and the DAC keep running. An
+                           directly and is also caught   access under way in the sample domain is
+                           by a reset synchronizer on    finished or dropped there as a whole
+                           clk_smp
+===========  ============  ============================  ==============================================
+
+rst_smp_n must be asserted at power-up and held low for at least 12
+clk_smp cycles with clk_smp running, so that the synchronized copy
+reaches the DAC interface. dac_load is low from 11 cycles after the
+reset arrives, also from the power-up state, and dac_clk gives no rising
+edge in reset. The sample domain leaves reset within 6 cycles after
+rst_smp_n rises. After hresetn rises the slave accepts a transfer in the
+first address phase, but may hold hreadyout low until the sample domain
+has finished any access from before the reset. The rules at the ports
+are given in the interface and register reference, section 10.
+
+6. Timing exceptions
+====================
+
+The exceptions below are all in the top's functional SDC. The channel's
+SDC files and the top's shift SDC have none. Sign-off run 05 counted
+276 endpoints of the top under these exceptions.
+
+====================================================  ==================================================
+Exception                                             Reason
+====================================================  ==================================================
+set_max_delay 8 -ignore_clock_latency from            rst_smp_n is asserted at any time and released
+rst_smp_n, and no hold check from it                  through the reset synchronizers, so one clk_smp
+                                                      period bounds it
+set_max_delay 8 -ignore_clock_latency from hclk       The bridge hands requests and acknowledges through
+to clk_smp, and no hold check                         two-flop synchronizers and holds its data still
+                                                      while they cross
+set_max_delay 8 -ignore_clock_latency from clk_smp    The result read data and acknowledge cross back
+to hclk, and no hold check                            the same way
+set_max_delay 18 -ignore_clock_latency from           hresetn is also caught by a reset synchronizer on
+hresetn to clk_smp                                    clk_smp. Its budget lets it arrive 10 ns after
+                                                      hclk, so its bound is that arrival plus one
+                                                      clk_smp period
+====================================================  ==================================================
+
+7. Port budgets
+===============
+
+7.1 Top
+-------
+
+The top's budgets are those of the block's requirements, as below. The
+ADC and DAC budgets are referred to the clock at the pin. The other
+budgets are referred to the mean clock arrival at the block's registers
+(section 4), so the chip's sequencer, bus and scan registers must see
+their clock with that latency, or the chip must shift its budget by the
+difference.
+
+=====================================  =====  ==============================  ===================
+Ports                                  Mode   Budget                          Against
+=====================================  =====  ==============================  ===================
+adc0_data to adc3_data                 func   Valid 0.6 to 3.0 ns after       clk_smp at its pin
+                                              the clock
+seq_shot_start, seq_shot_end           func   Input delay 0 to 3.6 ns         clk_smp registers
+seq_outcome, seq_outcome_valid         func   Output delay 0 to 3.6 ns        clk_smp registers
+dac_data, dac_addr, dac_load           func   14 ns setup and 2 ns hold       dac_clk at its pin
+hclk side inputs (hresetn, hsel,       func   Input delay 0 to 10 ns          hclk registers
+haddr, htrans, hwrite, hsize,
+hwdata, hready)
+hreadyout, hresp, hrdata               func   Output delay 0 to 10 ns         hclk registers
+scan_in, scan_out                      func   0 to 4 ns each way, held idle   clk_smp registers
+All inputs and outputs                 shift  0 to 10 ns each way             scan_clk registers
+=====================================  =====  ==============================  ===================
+
+7.2 Channel
+-----------
+
+The channel's budgets are derived from the top, with the clock split
+of the specification, section 8.1 (1.1 ns from the clk_smp port to the
+channel clock pins at the slow corner).
+
+* adc_data is valid 0.6 to 3.0 ns after clk_smp at the top's pin. The
+  top's tree reaches the channel pin 1.1 ns later, and the band of port
+  buffers under the channel adds 0.1 to 0.3 ns. The data is therefore
+  valid 0.6 - 1.1 + 0.1 = -0.4 ns to 3.0 - 1.1 + 0.3 = 2.2 ns after
+  clk_smp at the channel pin.
+* Every north pin faces a top register on the same mean clock arrival.
+  The longest route, from channel 0 to the east end of the band, takes
+  about 3.4 ns, so each side gets half the period, an input or output
+  delay of 4 ns. The top's port registers lie within 0.3 ns of the mean
+  arrival, which sets the minimum output delay of -0.3 ns.
+* In shift mode every pin faces top registers or lockup latches on
+  scan_clk and takes the top's shift budget of 10 ns each way.
+
+=========================================  =====  =========================  ================
+Pins                                       Mode   Budget                     Against
+=========================================  =====  =========================  ================
+adc_data                                   func   Valid -0.4 to 2.2 ns       clk_smp at its
+                                                  after the clock            pin
+rst_n, shot_*, reg_valid, reg_write,       func   Input delay 0 to 4 ns      clk_smp registers
+reg_addr, reg_wdata, gate_ready,
+gate_pending, scan_in
+reg_ready, reg_rdata, outcome*,            func   Output delay -0.3 to 4 ns  clk_smp registers
+result_*, gate_valid, gate_tone,
+gate_code, scan_out
+All pins                                   shift  0 to 10 ns each way        scan_clk registers
+=========================================  =====  =========================  ================
+
+The built top tree reaches the channel pins later than the planned
+1.1 ns (specification, section 8.1), so the ADC data arrives earlier
+against the channel's clock than its budget assumes. Flat timing of the
+whole path across both levels meets hold at every corner.
+
+8. DAC port timing
+==================
+
+The DAC samples dac_data, dac_addr and dac_load on the rising edge of
+dac_clk. The data registers are clocked by clk_dac, one clk_smp period
+after dac_clk, so the nominal window at the block pins is as below.
+
+=============================================  ============
+Quantity                                       Value (ns)
+=============================================  ============
+Word change after the DAC's sampling edge      8
+Word stable before the next sampling edge      32 - 8 = 24
+Setup margin against the DAC's 14 ns           10
+Hold margin against the DAC's 2 ns             6
+=============================================  ============
+
+Sign-off run 05 timed the DAC outputs against dac_clk at the top's
+pins, with the budgets of section 7.1, the loads of section 3.2 and the
+uncertainty and derates of section 4. The worst slack of the 22 DAC
+data, address and load outputs at each corner is given below.
+
+=======  ================  ===============
+Corner   Setup slack (ns)  Hold slack (ns)
+=======  ================  ===============
+Slow     9.134             4.621
+Typ      9.129             5.105
+Fast     9.145             5.376
+=======  ================  ===============
+
+At the block pins each word therefore changes at least
+2 + 4.62 = 6.6 ns after a rising edge of dac_clk and is stable at least
+14 + 9.13 = 23.1 ns before the next one, which samples it. The chip's
+routes from these pins to the DACs must keep the skew between dac_clk
+and the data within those slacks.
+
+9. Power grid
+=============
+
+VDD and VSS enter on TopMetal1 straps that run north to south over the
+whole die. The straps are 5 um wide at a pitch of 90 um, placed by their
+centres as below (top coordinates, from the LEF of the layouts of
+commit 1111be7).
+
+======  ===================  =====  ==============================================
+Net     Centre x (um)        Count  Extent
+======  ===================  =====  ==============================================
+VDD     86.16 + 90n,         40     Full height in the three gaps (n = 9, 19, 29)
+        n = 0 to 39                 and at n = 39. Elsewhere a channel strap pin
+                                    from y = 22.68 to 1,130.22 um and a top strap
+                                    from y = 1,133.5 um to the north edge
+VSS     101.16 + 90n,        39     As VDD, with full height in the three gaps
+        n = 0 to 38
+======  ===================  =====  ==============================================
+
+The top's straps over the channels are the channels' own strap pins,
+which a short TopMetal1 bridge joins to the top's strap above each one.
+The LEF carries both as VDD and VSS pins, together with narrower
+TopMetal1 supply shapes (1.64 to 2.5 um wide) at the west and east
+ends of the channel row and in each gap. The chip grid connects to the
+straps from TopMetal2.
+
+The static IR-drop limit of 3% of each rail is shared between the
+levels. Sign-off fed each level at its own TopMetal1 supply pins, so the
+drop in the chip grid up to the straps is not part of the shares and
+must be budgeted by the chip. The measured drops are those of sign-off
+run 05 at the workload activity, and the block's figure is their sum.
+
+=========  =====  =====================  =================
+Level      Share  At 1.20 V (mV)         Measured
+=========  =====  =====================  =================
+Channel    1.5%   18                     0.071% (0.86 mV)
+Top        1.5%   18                     0.174% (2.09 mV)
+Block      3%     36                     0.245% (2.95 mV)
+=========  =====  =====================  =================
+
+10. Scan
+========
+
+The scan ports sit at the west end of the north edge (section 3.1).
 
 =============  ====  =====  ===========================================
 Port           Dir   Width  Use
@@ -135,41 +400,72 @@ scan_in        in    16     Chain inputs
 scan_out       out   16     Chain outputs
 =============  ====  =====  ===========================================
 
-There are 16 chains. Chain k runs through top flip-flops and then
-through chain (k mod 4) of channel (k / 4), with a lockup latch at each
-change of clock tree (specification, section 9). The chain lengths and
-the order of the flip-flops are written by the stitching step of the flow and
-will be handed over with the routed netlist. Only shift is a timed scan
-mode. A capture cycle (scan_mode high, scan_en low) is not timed at this
-block. In shift mode scan_mode holds both resets inactive.
+Every flip-flop is a scan flip-flop, and the clock gates take scan_en as
+their test enable. Chain k runs through top flip-flops and then through
+chain (k mod 4) of channel (k / 4), with a lockup latch wherever a chain
+passes from one clock tree to another and at each entry into a channel.
+In the layouts of commit 1111be7 each top chain holds 1,233 to 1,235
+flip-flops, 917 or 918 of them in its channel chain. The order of every
+chain is given in ``<level>.chains.txt``, one chain a line with its
+scan_in port, its scan_out port, its flip-flop count and its cells in
+shift order.
 
-7. Power
-========
+11. Channel in the top
+======================
 
-VDD and VSS enter on the TopMetal1 straps of the top, which run north to
-south over the whole die. In the current floorplan they are 5 um wide at
-a pitch of 90 um, with VDD centred at x = 86.16 + 90n um and VSS at
-x = 101.16 + 90n um. The chip grid connects to them from above. The
-block routes signals on Metal1 to Metal5 and uses no layer above
-TopMetal1.
+The channel is placed four times in a row, all in R0, on a pitch of
+900 um (an 870 um outline and a 30 um gap). In the layouts of commit
+1111be7 the origins lie on the cell grid of 0.48 x 3.78 um as below,
+which leaves five top rows under the channels for the ADC port buffers.
 
-The static IR-drop limit is shared between the two levels of the block
-(specification, section 7). It counts from the supply straps of the top,
-so the drop in the chip grid up to those straps is not part of it and
-must be budgeted by the chip.
+=============  ===================
+Instance       Origin (um)
+=============  ===================
+u_channel_0    20.16, 22.68
+u_channel_1    920.16, 22.68
+u_channel_2    1,820.16, 22.68
+u_channel_3    2,720.16, 22.68
+=============  ===================
 
-8. Requirements on the chip
-===========================
+The channel's pins are all on Metal2. In the channel's LEF of the same
+layouts the south edge holds adc_data (355.68 to 514.08 um from the
+channel's west edge), clk_smp (484.32 um) and rst_n (513.12 um), and the
+north edge holds every other pin between 20.64 and 429.60 um. Its supply
+pins are TopMetal1 straps over its whole height, VDD centred at
+66 + 90n um and VSS at 81 + 90n um from its west edge (n = 0 to 8).
+
+A design that re-uses the channel must keep the following:
+
+* The channel in R0, with its origin at x = 20.16 + 90m um in the top's
+  strap frame, so that the top's straps meet the channel's strap pins
+  end to end. A mirrored channel moves its straps off the pitch.
+* A VDD and a VSS strap in every gap between channels, or blocked rows
+  there. With a 90 um pitch, the pair at 876 and 891 um from a channel's
+  west edge falls in the gap east of it.
+* clk_smp at the channel pin from the top's clk_smp tree in func mode
+  and from scan_clk in shift mode. The channel has no clock mux of its
+  own, and its shift SDC declares scan_clk on its clk_smp pin.
+* rst_n from a register of the top on the clk_smp tree. The channel
+  releases it again through its own reset synchronizer.
+* The budgets of section 7.2 at every pin, with the top's tree reaching
+  the channel clock pins at the latency planned for the ADC budget.
+
+The channel's Liberty models hold its clock tree as the clock-tree path
+of the clk_smp pin, which the top's tree uses to balance the channel's
+registers against its own.
+
+12. Requirements on the chip
+============================
 
 The chip must provide the following:
 
 * clk_smp from the converter clock block that clocks the ADCs, so that
   the ADC data keeps its window at the clk_smp pin.
 * hresetn as AMBA requires, released synchronously to hclk.
-* rst_smp_n asserted at power-up and held as stated in section 4.
+* rst_smp_n asserted at power-up and held as stated in section 5.2.
 * scan_mode and scan_en held low in functional operation.
-* Sequencer and bus registers clocked at the latency stated in
-  section 5.
-* DAC routes kept within the margin stated in section 5.
+* Sequencer, bus and scan registers clocked at the latency of section 4,
+  or budgets shifted by the difference.
+* DAC routes within the slacks of section 8.
 * The supply at the TopMetal1 straps of the top, with the drop in the
-  chip grid budgeted outside the share of the block.
+  chip grid budgeted outside the shares of section 9.
