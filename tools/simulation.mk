@@ -2,25 +2,76 @@
 # simulation.mk : testbench runs in the project's simulator
 # ============================================================================
 
-# The eight runs of the top-level testbench in four states, with the kit's
-# SRAM and cell models. A run passes only on its last line BENCH PASS,
-# because the simulator's exit code does not follow the bench's verdict.
-BENCH_TESTS  := smoke workload shots fit sweep reset_smp reset_ahb bus
-BENCH_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-                $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-                $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# ----------------------------------------------------------------------------
+# Files and runs
+# ----------------------------------------------------------------------------
 
-.PHONY: bench
+bench_field   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' designs/$(1).json $(2))
+bench_tests   = $(patsubst +test=%,%,$(filter +test=%,$(call bench_field,$(1),plusargs)))
+
+BENCH_MODELS  := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                 $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                 $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_CHECKER := tb/erodium_invariants.sv
+
+# A scratch run writes its logs under BENCH_OUT and can swap any file for a
+# copy, given as FILE=COPY pairs in BENCH_REPLACE
+BENCH_OUT     ?= build
+BENCH_REPLACE ?=
+
+bench_swap    = $(foreach file,$(1),$(or $(patsubst $(file)=%,%,$(filter $(file)=%,$(BENCH_REPLACE))),$(file)))
+
+# ----------------------------------------------------------------------------
+# Run loop
+# ----------------------------------------------------------------------------
+
+# A run passes only when the simulator exits 0 and the last BENCH line is
+# BENCH PASS. The testbench ends with $finish on a mismatch too, and a
+# failed assertion can leave BENCH PASS in the log, so both are read.
+# $(1) log folder, $(2) design whose tests run, $(3) options and files
+define bench_runs
+@mkdir -p $(1)
+@status=0; for test in $(call bench_tests,$(2)); do \
+  $(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top erodium_tb --seed 1 \
+    $(3) +test=$$test +period_ns=8 > $(1)/$$test.log 2>&1; \
+  code=$$?; \
+  result=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$$test.log | tail -n 1); \
+  first=$$(grep -m 1 -E '^(FATAL|ERROR)' $(1)/$$test.log); \
+  echo "$$test: $${result:-no BENCH line}, exit $$code$${first:+, $$first}"; \
+  [ $$code -eq 0 ] && [ "$$result" = "BENCH PASS" ] || status=1; \
+done; exit $$status
+endef
+
+.PHONY: bench bench-channel bench-gates
+
+# ----------------------------------------------------------------------------
+# RTL at both levels
+# ----------------------------------------------------------------------------
 
 bench:
-	@mkdir -p build/bench
-	@status=0; for test in $(BENCH_TESTS); do \
-	  $(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top erodium_tb --seed 1 \
-	    $(call rtl_files,erodium_top) $(BENCH_MODELS) tb/erodium_tb.sv \
-	    +test=$$test +period_ns=8 > build/bench/$$test.log 2>&1; \
-	  result=$$(grep -E '^BENCH (PASS|FAIL)' build/bench/$$test.log | tail -n 1); \
-	  echo "$$test: $${result:-no BENCH line}"; \
-	  test "$$result" = "BENCH PASS" || status=1; \
-	done; exit $$status
+	$(call bench_runs,$(BENCH_OUT)/bench,erodium_top,\
+	  $(call bench_swap,$(call rtl_files,erodium_top)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium_top,files)) $(BENCH_CHECKER))
+
+# The channel's description gives the channel RTL and, as its bench, the
+# rest of the top around it
+bench-channel:
+	$(call bench_runs,$(BENCH_OUT)/bench-channel,erodium_channel,\
+	  $(call bench_swap,$(call rtl_files,erodium_channel)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium_channel,files)) $(BENCH_CHECKER))
+
+# ----------------------------------------------------------------------------
+# Top netlist with the channels as RTL
+# ----------------------------------------------------------------------------
+
+# The channels stay RTL under the top's netlist so that the checker can bind
+# to their fit and control, which the channel's own netlist has flattened.
+# The netlist is read as it stands and is no prerequisite, because this
+# target must never start the layout flow. Cells run at zero delay.
+bench-gates:
+	@[ -f $(TOP_NETLIST) ] || { echo "FAIL bench-gates: no $(TOP_NETLIST)"; exit 1; }
+	$(call bench_runs,$(BENCH_OUT)/bench-gates,erodium_top,-nospecify \
+	  $(call bench_swap,$(TOP_NETLIST) $(call rtl_files,erodium_channel)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium_top,files)) $(BENCH_CHECKER))
