@@ -374,22 +374,34 @@ at the first clock edge with random registers behind it. The rules in
 their first form, judged whenever rst_n is high, failed there at that
 edge (4 ns, seed 3).
 
-The runs made with the checker are listed below. In each the checker was
-added after the testbench on the file list.
+The checker runs in the simulator in the make targets below. Each target
+runs every test of its design's bench list in four states, with the kit's
+SRAM and cell models, and adds the checker after the testbench. A run fails
+when the simulator exits nonzero, which a failed assertion causes, or when
+its log has no BENCH PASS line.
 
-======================================================  ==========================  =============
-Run                                                     Rules reached               Result
-======================================================  ==========================  =============
-Eight testbench runs on RTL, simulator in four states   All four, in four channels  Pass
-Eight testbench runs on RTL, Verilator, both levels     All four, in four channels  Pass
-Top-level gate simulation, synthesized and final        All four, in the channels   Pass
-netlists, three random starts and all ones              as RTL
-Channel-level gate simulation                           None                        Not reached
-======================================================  ==========================  =============
+======================  ==========================================  ===========================  ======
+Target                  Design under the testbench                  Rules reached                Result
+======================  ==========================================  ===========================  ======
+``make bench``          Top RTL                                     All four, in four channels   Pass
+``make bench-channel``  Channel RTL, with the rest of the top RTL   All four, in four channels   Pass
+                        as its bench
+``make bench-gates``    Final top netlist with the channels as      All four, in the channels    Pass
+                        RTL beneath it, cells at zero delay         as RTL
+======================  ==========================================  ===========================  ======
 
-The rules cannot be reached in the channel-level gate simulation,
-because the fit and the control are flattened into the channel's
-netlist.
+The gate-level result was taken on a final top netlist laid out from an
+earlier commit, because the layouts were not rebuilt for this run. The
+target reads that netlist as it stands and never starts the layout flow.
+When the checker was added, it was also run in Verilator on RTL at both
+levels and on the top's synthesized and final netlists from three random
+starts and all ones. Those runs passed, but no make target repeats them.
+
+The rules cannot be reached at gate level in the channel, because the fit
+and the control are flattened into the channel's netlist and the checker
+has no module to bind to. At that level the channel's netlist is judged
+only by the outputs that the testbench compares, in sign-off's gate-level
+runs.
 
 Each rule was shown to fail on a changed copy of the RTL, in the fit run
 on RTL in both simulators and in the top-level gate simulation. The
@@ -403,6 +415,13 @@ trace_grant also asserted with fit_start       fit_grant_request    82,564
 Solve lengthened to 31 steps                   fit_solve_free       83,068
 Fit slot never emptied                         control_result_free  83,276
 =============================================  ===================  =============
+
+The last change was also swapped into each of the three targets
+(``BENCH_REPLACE=FILE=COPY``). All three failed in the fit test at the
+time given above, every test with a fit round failed, and smoke, shots
+and bus passed. A changed outcome in the discriminator, which no rule covers, made
+every test of ``make bench-gates`` end with BENCH FAIL and exit 0, and the
+target failed on the missing BENCH PASS.
 
 The checker is not on the bench file lists of the design descriptions,
 so sign-off's bench and gate-level runs do not include it. Sign-off's
