@@ -60,7 +60,8 @@
       "+test=sweep",
       "+test=reset_smp",
       "+test=reset_ahb",
-      "+test=bus"
+      "+test=bus",
+      "+test=queues"
     ],
     "data": [
       "tests/cases"

@@ -73,7 +73,8 @@
       "+test=sweep",
       "+test=reset_smp",
       "+test=reset_ahb",
-      "+test=bus"
+      "+test=bus",
+      "+test=queues"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,6 +37,7 @@ OP_FIRST_ACCESS = 0x11
 OP_FIGURES = 0x13
 OP_DESELECTED = 0x14
 OP_WAIT_ASYNC = 0x15
+OP_SCAN_READ = 0x16
 
 OKAY = 0
 ERROR = 1
@@ -91,6 +92,7 @@ class Script:
         self.outcomes = []
         self.entries = []
         self.dac = []
+        self.concurrent = False
 
     @property
     def tag(self):
@@ -104,6 +106,9 @@ class Script:
             kind = {"register": 0, "gate": 0, "point": 1, "fit": 2}[record["kind"]]
             if kind == 1 and (record["queue"], record["point"]) in early:
                 kind = 3
+            # GATE_CODE written during its channel's sweep or fit round
+            if record["kind"] == "gate" and self.concurrent:
+                kind = 4
             self.dac.append((tag, record["group"], record["queue"], kind, int(record["last"]),
                              record["point"], record["address"], record["code"]))
         self.chip.dac_log = []
@@ -341,13 +346,14 @@ def level_for(value):
 
 
 def sweep_train(feedline, first, gap, values=None, early=(), last=True, points=range(SWEEP_POINTS),
-                length=16):
+                length=16, last_length=None):
     """Sweep shots of one feedline; values give a constant level per point."""
     strobes = []
     levels = []
     cycle = first
     for point in points:
-        end = cycle + model.FIRST_SAMPLE_OFFSET + length - 1
+        shot = last_length if last_length and point == SWEEP_POINTS - 1 else length
+        end = cycle + model.FIRST_SAMPLE_OFFSET + shot - 1
         note = dict(sweep=True, point=point, early=point in early, settle=SETTLE)
         strobes.append((cycle, feedline, 1, 0, note))
         end_note = dict(sweep=True, point=point, last=last and point == SWEEP_POINTS - 1)
@@ -731,6 +737,95 @@ def test_sweep(script):
     script.end()
 
 
+# A DAC_WRITE served just before every channel requests a point's codes
+# leaves the register queue last in the round robin. The next write then
+# waits behind sixteen step words, and a third write 18 cycles later finds
+# the queue at level two. The wait depends on the write's cycle against the
+# end strobe and on the bus clock's phase, so the offset turns over from
+# point to point.
+LEVEL_OFFSETS = range(3, 9)
+LEVEL_LEAD = 60
+LEVEL_MARGIN = 30
+
+# Channel 0 ends its sweep with early points while the other channels keep
+# the arbiter busy, so its queue stays full through its fit round. A fit code
+# then goes ahead of a waiting GATE_CODE word, and the next GATE_CODE write
+# finds the register slot still taken. Point 39 lasts long enough for all its
+# codes to be requested before it closes, with about 20 cycles to spare. If it
+# closes earlier, channel control goes on to request codes of a point 40,
+# which the interface reference does not allow.
+GATE_SHOT = 30
+GATE_LAST_SHOT = 230
+GATE_OTHERS_SHOT = 48
+GATE_OTHERS_GAP = 400
+GATE_LEAD = 20
+GATE_WRITES = 36
+
+
+def test_queues(script):
+    tones = script.tones
+    sensors = script.chip.sensors
+    enable_all(script, results=False)
+    configure_sweeps(script)
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+
+    # Register queue at level two, with the four channels' points closing together
+    gap = sweep_gap(tones, register_words=3) + LEVEL_MARGIN
+    strobes = []
+    levels = []
+    for channel, scale in enumerate([1.0, 0.9, 1.1, 0.8]):
+        values = [int(scale * v) for v in FIT_PROFILE_A]
+        train, steps, _ = sweep_train(channel, gap, gap, values)
+        strobes += train
+        levels += steps
+    ends = sorted(cycle for cycle, feedline, _, end, _ in strobes if end and feedline == 0)
+    script.phase(strobes, levels)
+
+    # Addressed past the sensors, so that no register word looks like a step word
+    words = [(sensors + index % (32 - sensors)) << 16 | 0x0500 + index for index in range(3 * len(ends))]
+    for point, end in enumerate(ends[:-1]):
+        offset = LEVEL_OFFSETS[point % len(LEVEL_OFFSETS)]
+        script.emit(OP_WAIT_REL, end - offset - LEVEL_LEAD)
+        script.write(DAC_WRITE, words.pop(0))
+        script.emit(OP_WAIT_REL, end - offset)
+        script.write(DAC_WRITE, words.pop(0))
+        script.write(DAC_WRITE, words.pop(0))
+    script.wait_phase()
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel)
+
+    # GATE_CODE writes behind a full channel queue, on the tone left out of the sweep
+    free_tone = tones - 1
+    script.ch_write(0, CH_SWEEP, (1 << free_tone) - 1)
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+    strobes, _, _ = sweep_train(0, 40, 0, early=range(1, SWEEP_POINTS), length=GATE_SHOT,
+                                last_length=GATE_LAST_SHOT)
+    point_38_end = max(cycle for cycle, _, _, end, note in strobes if end and note["point"] == 38)
+    for channel in range(1, CHANNELS):
+        train, _, _ = sweep_train(channel, 40 + channel, GATE_OTHERS_GAP, early=range(1, SWEEP_POINTS - 1),
+                                  length=GATE_OTHERS_SHOT)
+        strobes += train
+    script.phase(strobes, [(0, feedline, 0, 0) for feedline in range(CHANNELS)])
+    script.emit(OP_WAIT_REL, point_38_end - GATE_LEAD)
+    script.concurrent = True
+    for index in range(GATE_WRITES):
+        script.tone_write(0, free_tone, GATE_CODE, 0xF000 + index)
+    script.concurrent = False
+    script.wait_phase()
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel)
+
+    # A register read in capture mode, every clock tree on scan_clk
+    value, known = script.chip.read(ID)
+    script.emit(OP_SCAN_READ, OKAY | WORD, ID, value, known)
+    script.end()
+
+
 def test_workload(script, shot_length):
     tones = script.tones
     script.chip.unbounded = True
@@ -1060,6 +1155,7 @@ TESTS = {
     "reset_smp": test_reset_smp,
     "reset_ahb": test_reset_ahb,
     "bus": test_bus,
+    "queues": test_queues,
 }
 
 # A result entry takes 220 ns of bus time (RESULT_DATA_LO and RESULT_DATA_HI

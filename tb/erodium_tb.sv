@@ -32,12 +32,19 @@ module erodium_tb;
   localparam int OP_FIGURES      = 'h13;
   localparam int OP_DESELECTED   = 'h14;
   localparam int OP_WAIT_ASYNC   = 'h15;
+  localparam int OP_SCAN_READ    = 'h16;
 
   localparam int RESP_OKAY       = 0;
   localparam int RESP_ERROR      = 1;
   localparam int RESP_EITHER     = 2;
   localparam int FLAG_CUT_OFF    = 4;
   localparam int FLAG_TWO        = 8;
+
+  // DAC word kinds, register words being 0
+  localparam int WORD_POINT      = 1;
+  localparam int WORD_FIT        = 2;
+  localparam int WORD_EARLY      = 3;
+  localparam int WORD_CONCURRENT = 4;
 
   localparam logic [31:0] RESULT_SELECT = 'h0020;
   localparam logic [31:0] RESULT_LEVEL  = 'h0024;
@@ -92,13 +99,15 @@ module erodium_tb;
   logic        hresp;
   logic [31:0] hrdata;
 
-  logic        scan_clk  = 1'b0;
+  logic        scan_clk;
+  bit          scan_follow = 1'b0;
   logic        scan_mode = 1'b0;
   logic        scan_en   = 1'b0;
   logic [15:0] scan_in   = '0;
   logic [15:0] scan_out;
 
-  assign hready = hreadyout;
+  assign hready   = hreadyout;
+  assign scan_clk = scan_follow & hclk;
 
   erodium_top dut (
     .clk_smp           (clk_smp),
@@ -320,7 +329,14 @@ module erodium_tb;
 
   function automatic int dac_head(int queue);
     foreach (dac_list[i])
-      if (dac_list[i].queue == queue)
+      if (dac_list[i].queue == queue && dac_list[i].kind != WORD_CONCURRENT)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int dac_concurrent_head(int queue);
+    foreach (dac_list[i])
+      if (dac_list[i].queue == queue && dac_list[i].kind == WORD_CONCURRENT)
         return i;
     return -1;
   endfunction
@@ -370,13 +386,13 @@ module erodium_tb;
 
       // The words of one sweep point may load in any order; every other word
       // is a group of its own
-      if (word.kind == 1 || word.kind == 3)
+      if (word.kind == WORD_POINT || word.kind == WORD_EARLY)
         word.group = tag * 64 + word.point;
       else
         word.group = -dac_ptr;
 
       // Point 0 of a channel starts a new sweep
-      if ((word.kind == 1 || word.kind == 3) && word.queue < CHANNELS) begin
+      if ((word.kind == WORD_POINT || word.kind == WORD_EARLY) && word.queue < CHANNELS) begin
         if (word.point == 0 && sweep_tag[word.queue] != tag) begin
           sweep_tag[word.queue] = tag;
           for (int p = 0; p < SWEEP_POINTS; p++) begin
@@ -563,6 +579,16 @@ module erodium_tb;
     int found;
     int head;
     dac_word_t word;
+
+    // A GATE_CODE written while its channel sweeps or fits is requested at a
+    // cycle the model does not know, so these words keep their order only
+    // among themselves
+    head = dac_concurrent_head(queue);
+    if (head >= 0 && dac_list[head].address == address && dac_list[head].code == code) begin
+      dac_list.delete(head);
+      return 1'b1;
+    end
+
     forever begin
       head = dac_head(queue);
       if (head < 0)
@@ -575,7 +601,7 @@ module erodium_tb;
           found = i;
       if (found >= 0)
         break;
-      if (dac_list[head].kind != 3)
+      if (dac_list[head].kind != WORD_EARLY)
         return 1'b0;
 
       // Words of an early point that were never requested
@@ -587,11 +613,11 @@ module erodium_tb;
     end
     word = dac_list[found];
     dac_list.delete(found);
-    if ((word.kind == 1 || word.kind == 3) && queue < CHANNELS) begin
+    if ((word.kind == WORD_POINT || word.kind == WORD_EARLY) && queue < CHANNELS) begin
       point_loaded[queue][word.point]++;
       point_edge[queue][word.point] = smp_edge();
     end
-    if (word.kind == 2 && word.last && queue < CHANNELS) begin
+    if (word.kind == WORD_FIT && word.last && queue < CHANNELS) begin
       int cycles;
       cycles = (int'(smp_edge() - fit_reference[queue]) + TONES - 1) / TONES;
       if (cycles > fit_cycles_max)
@@ -641,6 +667,9 @@ module erodium_tb;
       if (head >= 0)
         text = {text, $sformatf(" q%0d:%0d=%h(+%0d)", q, dac_list[head].address, dac_list[head].code,
                                 dac_left(q) - 1)};
+      head = dac_concurrent_head(q);
+      if (head >= 0)
+        text = {text, $sformatf(" q%0d concurrent:%0d=%h", q, dac_list[head].address, dac_list[head].code)};
     end
     return text == "" ? " none" : text;
   endfunction
@@ -1198,6 +1227,22 @@ module erodium_tb;
     bus_unlock();
   endtask
 
+  // Capture mode, with scan_clk driven from hclk so that the bus master keeps
+  // its clock. The DAC and outcome monitors assume clk_smp, so checks stay
+  // off from here to the end of the run.
+  task automatic scan_read(int flags, logic [31:0] address, logic [31:0] expected, logic [31:0] mask);
+    checks_on = 1'b0;
+    @(negedge hclk);
+    scan_follow = 1'b1;
+    scan_mode   = 1'b1;
+    repeat (8) @(posedge hclk);
+    run_read(flags, address, expected, mask);
+    repeat (8) @(posedge hclk);
+    @(negedge hclk);
+    scan_mode   = 1'b0;
+    scan_follow = 1'b0;
+  endtask
+
   task automatic print_figures();
     if (latency_max >= 0)
       $display("FIGURE outcome_latency_cycles %0d", latency_max);
@@ -1294,6 +1339,7 @@ module erodium_tb;
         OP_FIRST_ACCESS: first_access(a, b);
         OP_FIGURES:      print_figures();
         OP_DESELECTED:   deselected_write(b, c);
+        OP_SCAN_READ:    scan_read(a, b, c, d);
         default:         fail($sformatf("unknown script operation %h", op));
       endcase
     end
