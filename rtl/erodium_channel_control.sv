@@ -365,6 +365,10 @@ module erodium_channel_control
     end else if (walk_start) begin
       walk_active <= 1'b1;
       walk_tone   <= '0;
+    end else if (last_close) begin
+      // Words of the last point that were not yet requested are dropped, as
+      // at every other close; the point count has moved past the sweep
+      walk_active <= 1'b0;
     end else if (walk_active & (~walk_wants | take_sweep)) begin
       if (walk_tone == LAST_TONE) begin
         walk_active <= 1'b0;
