@@ -6,12 +6,13 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Height from the starting utilization at the fixed width, in whole rows
+# Fixed outline in whole rows, so that the top's floorplan does not move
+# with synthesis
 set row_height 3.78
 set site_width 0.48
 lassign $core_margin margin_x margin_y
 set core_width [snap_down [expr {$die_width - 2 * $margin_x}] $site_width]
-set rows       [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
+set rows       [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
 puts [format "Floorplan: outline %.2f x %.2f um, %d rows" $die_width $die_height $rows]
 

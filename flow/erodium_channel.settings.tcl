@@ -16,9 +16,11 @@ set sdc_shift    constraints/erodium_channel.shift.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Width follows the channel pitch of 900 um less the 30 um gap; height comes
-# from the placed area at the starting utilization
+# Width follows the channel pitch of 900 um less the 30 um gap. The height
+# was frozen with the RTL at 291 rows, which the scan-swapped netlist then
+# filled to 66%; the utilization stays as the floorplan check's record.
 set die_width        870.0
+set die_height       1107.54
 set core_margin      {0.96 3.78}
 set utilization      0.66
 set pin_layer_h      Metal3
