@@ -173,15 +173,16 @@ proc register_latency {clock} {
 # SRAM branches
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin is driven by a buffer of its own that stands beside
-# the driver of an early tree net, so that the long wire to the SRAM loads
-# only that buffer and not the trunk. The net is the one that arrives last
-# before the advance ahead of the registers, among those with room under the
-# fanout limit and within reach of the SRAM (anywhere if none is), with
-# distance counted at 0.25 ns a millimetre. Delay buffers behind the first
-# one make up the rest of the time. The channels and the top wait for each
-# other after this, behind the root, which moves the SRAM branches with the
-# registers.
+# Each SRAM clock pin is fed from an early tree net by a branch of its own:
+# a buffer beside the net's driver, repeaters along the way and a last
+# buffer at the pin. A single buffer at the tap once drove 1.8 mm to the
+# pin, and the 0.3 to 0.5 ns clock slew there raised the SRAM's hold time
+# at the fast corner from 0.3 to 1.2 ns. The net is the one whose branch,
+# at sram_hop_delay a buffer, would arrive last before the advance ahead of
+# the registers, among nets with room under the fanout limit and within
+# reach of the SRAM (anywhere if none is). Delay buffers at the tap make up
+# the rest of the time. The channels and the top wait for each other after
+# this, behind the root, which moves the SRAM branches with the registers.
 set target [expr {[register_latency clk_smp] - $sram_clock_advance}]
 foreach {sram net} $sram_nets {
   set pin [$sram findITerm $sram_clock_pin]
@@ -193,37 +194,50 @@ foreach {sram net} $sram_nets {
       if {[llength [$candidate getITerms]] > $clock_cluster_size} continue
       set driver [driver_of $candidate]
       if {$driver eq "" || [string match *_clock* [[$driver getInst] getName]]} continue
-      set arrival [net_arrival $candidate]
-      if {$arrival > $target - 0.25} continue
       lassign [location_of $driver] dx dy
       set distance [expr {abs($x - $dx) + abs($y - $dy)}]
       if {$distance > $reach} continue
-      set cost [expr {$target - $arrival + $distance / 4000.0}]
+      set stages [expr {max(1, int(ceil($distance / $sram_repeat_pitch)))}]
+      set expected [expr {[net_arrival $candidate] + $stages * $sram_hop_delay}]
+      set cost [expr {$expected <= $target ? $target - $expected : 10.0 + $expected - $target}]
       if {$cost < $best_cost} {
         set best $candidate
         set best_cost $cost
         set best_location [list $dx $dy]
+        set best_distance $distance
       }
     }
-    if {$best ne ""} break
+    if {$best ne "" && $best_cost < 10.0} break
   }
   $pin connect $best
-  set pin_name [$sram getName]/$sram_clock_pin
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin_name] \
-    -buffer_name sram_clock -net_name sram_clock -location $best_location
+
+  # Last buffer first, then the repeaters, then the one at the tap, each
+  # inserted in front of the one before; within one pitch a single buffer
+  # stands at the tap
+  lassign $best_location fx fy
+  set stages [expr {max(1, int(ceil($best_distance / $sram_repeat_pitch)))}]
+  set load_pin [$sram getName]/$sram_clock_pin
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {$stages > 1 ? double($stage) / ($stages - 1) : 1.0}]
+    set location [list [expr {$x + ($fx - $x) * $share}] [expr {$y - $row_height + ($fy - $y + $row_height) * $share}]]
+    set cell [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $load_pin] \
+      -buffer_name sram_clock -net_name sram_clock -location $location]
+    set load_pin [get_full_name $cell]/A
+  }
   estimate_parasitics -placement
 
-  lassign $best_location fx fy
+  set pin_name [$sram getName]/$sram_clock_pin
   set added 0
   while {[clock_arrival $pin_name clk_smp] < $target - 0.05 && $added < 10} {
     set fy [expr {$fy + $row_height}]
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $pin_name] \
-      -buffer_name sram_clock -net_name sram_clock -location [list $fx $fy]
+    set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $load_pin] \
+      -buffer_name sram_clock -net_name sram_clock -location [list $fx $fy]]
+    set load_pin [get_full_name $cell]/A
     estimate_parasitics -placement
     incr added
   }
-  puts [format "Clock tree: %s from %s through %d more buffers, clock at %.3f ns for %.3f ns" \
-    [$sram getName] [$best getName] $added [clock_arrival $pin_name clk_smp] $target]
+  puts [format "Clock tree: %s from %s, %.0f um, %d branch buffers, %d delay buffers, clock at %.3f ns for %.3f ns" \
+    [$sram getName] [$best getName] $best_distance $stages $added [clock_arrival $pin_name clk_smp] $target]
 }
 puts [format "Clock tree: clk_smp register latency %.3f ns with the SRAM branches" [register_latency clk_smp]]
 
@@ -426,9 +440,9 @@ if {[info exists divider_flops]} {
 # registers of those two trees came 1.5 ns before the mean. Buffers in front
 # of each mux's scan input bring its tree to the shift-mode mean.
 if {[llength $shift_muxes]} {
-  set_mode shift
+  set_mode shift_slow
   set shift_mean [mean_clock_arrival scan_clk shift_slow]
-  set_mode func
+  set_mode func_slow
   foreach {mux clock} $shift_muxes {
     set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
     set tree [expr {[register_latency $clock] - [clock_arrival $mux/X $clock] + $rise}]
@@ -466,7 +480,9 @@ puts "Clock tree: [llength $clock_cells] tree buffers kept as built"
 # The repair would otherwise place the crowded die again around the tree,
 # which moved registers off their leaf buffers and added 0.5 ns of latency
 repair_timing -setup -setup_margin $setup_margin -skip_placing_again
-repair_hold -hold_margin $hold_margin
+if {$hold_before_route} {
+  repair_hold -hold_margin $hold_margin
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -32,6 +32,34 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 puts "Repair: [llength $port_buffers] port buffers kept"
 
+# The repairs place the die again, and they carried the ADC port buffers
+# from the rows under the channels up into the band, 1.1 mm from their pins.
+# Those buffers are fixed in the first row above their ports.
+set block [ord::get_db_block]
+set pinned {}
+foreach pattern $pinned_port_buffers {
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getName] ni $port_buffers} continue
+      set core [$block getCoreArea]
+      set site [expr {int(round(0.48 * [$block getDefUnits]))}]
+      $inst setLocation [expr {$x / $site * $site}] [$core yMin]
+      lappend pinned $inst
+    }
+  }
+}
+if {[llength $pinned]} {
+  detailed_placement
+  foreach inst $pinned {
+    $inst setPlacementStatus FIRM
+  }
+  puts "Repair: [llength $pinned] port buffers fixed above their ports"
+}
+
 repair_design
 
 # ----------------------------------------------------------------------------

@@ -14,13 +14,7 @@ set reports $build/reports
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::env(RC_RULES)
-  write_spef $::build/$name.spef
-  read_spef $::build/$name.spef
-}
-
-read_extraction 11_eco_before
+read_corner_parasitics $build/11_eco_before
 
 # ----------------------------------------------------------------------------
 # Anything to mend
@@ -96,6 +90,6 @@ check_antennas -report_file $reports/eco_antennas.rpt
 
 save_stage 11_eco
 
-read_extraction 11_eco
+read_corner_parasitics $build/11_eco
 report_scenes $reports/eco_scenes.rpt
 report_hold_area $reports/eco_hold.rpt

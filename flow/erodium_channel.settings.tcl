@@ -76,6 +76,7 @@ set signal_layers    Metal2-Metal5
 set dont_use         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set place_density    0.72
 set place_seed       1
+set pinned_port_buffers {}
 set setup_margin     0.0
 
 # ----------------------------------------------------------------------------
@@ -103,9 +104,12 @@ set sram_clock_pin       A_CLK
 set sram_clock_advance   0.80
 set sram_clock_buffer    sg13g2_buf_8
 set sram_branch_reach    1000.0
+set sram_repeat_pitch    1200.0
+set sram_hop_delay       0.25
 
 # Hold repair margin at every corner and mode, and the causes of hold
 # buffers by port
+set hold_before_route    1
 set hold_margin          0.05
 set adc_ports            {adc_data*}
 set level_ports          {rst_n shot_* reg_* gate_* outcome* result_*}
@@ -126,11 +130,10 @@ set route_time_limit     3600
 # ECO
 # ----------------------------------------------------------------------------
 
-# Setup slack that the routed layout must keep on the flow's nominal
-# extraction; a top path met by 0.18 ns on it missed by 0.06 ns at sign-off,
-# and long port routes lose up to 0.25 ns there
-set eco_setup_margin     0.30
+# Setup slack that the routed layout must keep on the corner parasitics; the
+# top's worst path read 0.12 ns less at sign-off than on them
+set eco_setup_margin     0.20
 
-
-# Hold slack kept the same way
-set eco_hold_margin      0.0
+# Hold slack kept the same way, for the 0.02 ns by which sign-off's fast
+# corner read less than the flow at the top
+set eco_hold_margin      0.03

@@ -113,6 +113,27 @@ proc block_level_rows {} {
   lassign $::channel_origin x0 y0
   set band_bottom [expr {$y0 + $::channel_height}]
   set channels [find_macros $::channel_master]
+
+  # Rows under the channels, whole across the core, each turned as the
+  # rows above it are (MX on odd rows)
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] < $y0 * $::dbu} {
+      odb::dbRow_destroy $row
+    }
+  }
+  set site [[lindex [$block getRows] 0] getSite]
+  set core [$block getCoreArea]
+  set site_pitch [$site getWidth]
+  set site_count [expr {[$core dx] / $site_pitch}]
+  set under_rows [expr {int(round(($y0 - $::margin_y) / $::row_height))}]
+  for {set index 0} {$index < $under_rows} {incr index} {
+    set y [expr {[$core yMin] + $index * [$site getHeight]}]
+    odb::dbRow_create $block ROW_UNDER_$index $site [$core xMin] $y [expr {$index % 2 ? "MX" : "R0"}] \
+      HORIZONTAL $site_count $site_pitch
+  }
+
+
   create_blockage -region [list $::margin_x $y0 $x0 $band_bottom]
   for {set index 1} {$index <= [llength $channels]} {incr index} {
     set left [expr {$x0 + ($index - 1) * $::channel_pitch + $::channel_width}]

@@ -44,6 +44,11 @@ set sram_north_gap   3.78
 set sram_pin_channel 40.0
 set sram_side_halo   10.0
 
+# The five rows under the channels, which the macro halos cut, are laid
+# again for the ADC port buffers, which are fixed above their ports; without
+# the rows they were legalized up to 1.1 mm away
+set pinned_port_buffers {adc*}
+
 # Pin regions by edge
 set south_clock_span {1780.0 1830.0}
 set adc_pin_width    160.0
@@ -123,10 +128,16 @@ set sram_clock_pin       A_CLK
 set sram_clock_advance   0.80
 set sram_clock_buffer    sg13g2_buf_8
 set sram_branch_reach    500.0
+set sram_repeat_pitch    600.0
+set sram_hop_delay       0.25
 
-# Hold repair margin at every corner and mode, and the causes of hold
-# buffers by port
-set hold_margin          0.05
+# Hold is repaired on the routed layout only. Repairs on the placement and
+# global-route estimates left three quarters of the top's hold buffers
+# needed by no scene of the routed layout, most of them in shift mode
+# between the hclk and clk_smp registers of the bus bridge, whose trees the
+# estimates set apart. The margin is that of the ECO below.
+set hold_before_route    0
+set hold_margin          0.0
 set adc_ports            {adc*_data*}
 set level_ports          {}
 
@@ -146,12 +157,10 @@ set route_time_limit     3600
 # ECO
 # ----------------------------------------------------------------------------
 
-# Setup slack that the routed layout must keep on the flow's nominal
-# extraction; a top path met by 0.18 ns on it missed by 0.06 ns at sign-off,
-# and long port routes lose up to 0.25 ns there
-set eco_setup_margin     0.30
+# Setup slack that the routed layout must keep on the corner parasitics; the
+# top's worst path read 0.12 ns less at sign-off than on them
+set eco_setup_margin     0.20
 
-
-# Hold slack kept the same way. The fast corner's extraction, 12% below the
-# nominal one, took 0.06 ns off the shift-mode hold of the AHB input ports.
-set eco_hold_margin      0.10
+# Hold slack kept the same way, for the 0.02 ns by which sign-off's fast
+# corner read less
+set eco_hold_margin      0.03

@@ -19,23 +19,14 @@ write_db  $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 foreach mode $timing_modes {
-  write_sdc -mode $mode $build/final.$mode.sdc
+  write_sdc -mode ${mode}_slow $build/final.$mode.sdc
 }
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules hold one nominal model. The slow and fast files
-# scale it by the factors that sign-off applies to its own extraction.
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $build/final_typ.spef
-
-set spef_scale {slow 1.12 fast 0.88}
-foreach {name factor} $spef_scale {
-  exec python3 flow/scale_spef.py $build/final_typ.spef $build/final_$name.spef $factor
-}
-read_spef $build/final_typ.spef
+read_corner_parasitics $build/final
 
 report_scenes $reports/final_scenes.rpt
 report_hold_area $reports/final_hold.rpt

@@ -78,7 +78,9 @@ report_scenes $build/reports/global_route_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_placing_again
-repair_hold -hold_margin $hold_margin
+if {$hold_before_route} {
+  repair_hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 

@@ -69,32 +69,62 @@ proc open_stage {name} {
   read_timing
 }
 
-# One scene for each mode and corner, named func_slow, shift_fast and so on
+# One scene for each mode and corner, named func_slow, shift_fast and so on,
+# each with a mode of the same name, since a partition's port budgets differ
+# by corner. The constraints read the corner as sign-off names it.
+proc read_scene_constraints {} {
+  foreach mode $::timing_modes {
+    foreach corner $::corners {
+      set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
+      read_sdc -mode ${mode}_$corner [set ::sdc_$mode]
+    }
+  }
+  unset ::env(SIGNOFF_ROLE)
+  set_mode [lindex $::timing_modes 0]_slow
+}
+
 proc read_timing {} {
   if {![info exists ::timing_modes]} {
     read_sdc $::sdc_func
     source $::env(WIRE_RC)
     return
   }
-  foreach mode $::timing_modes {
-    read_sdc -mode $mode [set ::sdc_$mode]
-  }
+  read_scene_constraints
   foreach mode $::timing_modes {
     foreach corner $::corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [corner_libraries $corner]
     }
   }
-  set_mode [lindex $::timing_modes 0]
+  set_mode [lindex $::timing_modes 0]_slow
   source $::env(WIRE_RC)
+}
+
+# The kit's extraction rules hold one nominal model. The slow and fast files
+# scale it by the factors that sign-off applies to its own extraction, and
+# each scene reads the file of its corner. An extraction timed in the same
+# session without being written and read back gave other figures (shift-mode
+# hold -0.45 ns against +0.36 ns from its own file), so it is always read
+# back.
+set spef_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_corner_parasitics {stem} {
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef ${stem}_typ.spef
+  foreach {name factor} $::spef_scale {
+    if {$name ne "typ"} {
+      exec python3 flow/scale_spef.py ${stem}_typ.spef ${stem}_$name.spef $factor
+    }
+  }
+  foreach scene [sta::scenes] {
+    set corner [lindex [split [$scene name] _] end]
+    read_spef -corner [$scene name] ${stem}_$corner.spef
+  }
 }
 
 # Port budgets follow the built tree, so the constraints are read again
 proc read_constraints_again {} {
   set ::clock_tree_built 1
-  foreach mode $::timing_modes {
-    read_sdc -mode $mode [set ::sdc_$mode]
-  }
-  set_mode [lindex $::timing_modes 0]
+  read_scene_constraints
 }
 
 # ----------------------------------------------------------------------------

@@ -20,7 +20,7 @@ set counts  [dict create]
 # in its own mode
 set unmatched {}
 foreach mode $timing_modes {
-  set_mode $mode
+  set_mode ${mode}_slow
   set sdc [open [set sdc_$mode]]
   set text [read $sdc]
   close $sdc
@@ -37,7 +37,7 @@ dict set counts unmatched_constraints [llength $unmatched]
 # left out of the count
 set unconstrained {}
 foreach mode $timing_modes {
-  set_mode $mode
+  set_mode ${mode}_slow
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -57,7 +57,7 @@ foreach mode $timing_modes {
     lappend unconstrained "$mode: $name"
   }
 }
-set_mode [lindex $timing_modes 0]
+set_mode [lindex $timing_modes 0]_slow
 dict set counts unconstrained_endpoints [llength $unconstrained]
 
 # ----------------------------------------------------------------------------
