@@ -17,8 +17,10 @@ ci-function:
 
 # Flow at full size through detailed routing and the final views, its own
 # report checks, the early sign-off on the placed layouts, the floorplan
-# check and equivalence of the final netlists
+# check, equivalence of the final netlists and the channel's port budgets
+# against the built top
 ci-layout: ci-flow final early check-floorplan equivalence-final
+	$(MAKE) check-budgets
 
 # Own checks that need no sign-off: reset and scan simulations and the
 # bad-input runs of the own checks

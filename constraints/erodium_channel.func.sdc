@@ -35,24 +35,50 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Windows in which the built top delivers and takes the data at this
+# level's pins, by corner, over all four channels, widened by 0.15 ns on the
+# late side and 0.05 ns on the early side. The ADC window opens 0.3 ns
+# earlier still, because the top's tree reached the channel clock pins up to
+# 0.2 ns later from one top layout to the next.
+# Sign-off times one corner a session and names it in SIGNOFF_ROLE; the
+# flow times every corner at once and takes the widest window.
+set port_budgets {
+  slow    {adc {-0.50 2.50} inputs {0.20 5.30} outputs {-0.45 5.70}}
+  typical {adc {-0.15 2.75} inputs {0.10 3.25} outputs {-0.30 5.15}}
+  fast    {adc { 0.05 2.90} inputs {0.00 2.05} outputs {-0.25 4.90}}
+}
+
+proc port_budget {budgets group} {
+  if {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $budgets $::env(SIGNOFF_ROLE)]} {
+    return [dict get $budgets $::env(SIGNOFF_ROLE) $group]
+  }
+  set windows [lmap {corner groups} $budgets { dict get $groups $group }]
+  list [tcl::mathfunc::min {*}[lmap window $windows { lindex $window 0 }]] \
+       [tcl::mathfunc::max {*}[lmap window $windows { lindex $window 1 }]]
+}
+
+# ----------------------------------------------------------------------------
 # ADC input, south edge
 # ----------------------------------------------------------------------------
 
-# The converter's data is valid 0.6 to 3.0 ns after clk_smp at the top's pin.
-# The top's tree reaches this pin 1.1 ns later, and the 20 um band of port
-# buffers adds 0.1 to 0.3 ns, so the data is valid -0.4 to 2.2 ns after
-# clk_smp at this pin.
-set_input_delay -clock clk_smp -max  2.200 [get_ports adc_data*]
-set_input_delay -clock clk_smp -min -0.400 [get_ports adc_data*]
+# Counted from the clock at this pin. The converter's data is valid 0.6 to
+# 3.0 ns after clk_smp at the top's pin, and reaches this pin through one
+# buffer under the channel, while the top's tree brings the clock here 0.3
+# to 0.8 ns after its port.
+lassign [port_budget $port_budgets adc] earliest latest
+set_input_delay -clock clk_smp -max $latest   [get_ports adc_data*]
+set_input_delay -clock clk_smp -min $earliest [get_ports adc_data*]
 
 # ----------------------------------------------------------------------------
 # Top registers, north edge
 # ----------------------------------------------------------------------------
 
-# Shot controls, register bus, gate handshake, scan and the reset all come
-# from top registers whose clock arrives with this level's mean. The longest
-# route, to channel 0 from the east end of the band, takes about 3.4 ns, so
-# half the period is given to each side.
+# Shot controls, register bus, gate handshake, scan and the reset come from
+# top registers, and the outputs go to them, counted from this level's mean
+# clock arrival
 set top_registers [at_mean_arrival clk_smp]
 
 set north_inputs [get_ports {rst_n shot_* reg_valid reg_write reg_addr* reg_wdata*
@@ -60,7 +86,10 @@ set north_inputs [get_ports {rst_n shot_* reg_valid reg_write reg_addr* reg_wdat
 set north_outputs [get_ports {reg_ready reg_rdata* outcome* result_* gate_valid
                               gate_tone* gate_code* scan_out*}]
 
-set_input_delay  {*}$top_registers -max  4.000 $north_inputs
-set_input_delay  {*}$top_registers -min  0.000 $north_inputs
-set_output_delay {*}$top_registers -max  4.000 $north_outputs
-set_output_delay {*}$top_registers -min -0.300 $north_outputs
+lassign [port_budget $port_budgets inputs] earliest latest
+set_input_delay  {*}$top_registers -max $latest   $north_inputs
+set_input_delay  {*}$top_registers -min $earliest $north_inputs
+
+lassign [port_budget $port_budgets outputs] earliest latest
+set_output_delay {*}$top_registers -max $latest   $north_outputs
+set_output_delay {*}$top_registers -min $earliest $north_outputs

@@ -36,16 +36,43 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Windows in which the built top delivers and takes the data at this
+# level's pins in shift mode, by corner, over all four channels, widened by
+# 0.15 ns on the late side and 0.05 ns on the early side. Sign-off times one corner a session and names it in
+# SIGNOFF_ROLE; the flow times every corner at once and takes the widest
+# window.
+set port_budgets {
+  slow    {inputs {0.10 5.40} outputs {-0.40 12.55}}
+  typical {inputs {0.05 3.20} outputs {-0.25 12.05}}
+  fast    {inputs {0.00 1.90} outputs {-0.20 11.85}}
+}
+
+proc port_budget {budgets group} {
+  if {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $budgets $::env(SIGNOFF_ROLE)]} {
+    return [dict get $budgets $::env(SIGNOFF_ROLE) $group]
+  }
+  set windows [lmap {corner groups} $budgets { dict get $groups $group }]
+  list [tcl::mathfunc::min {*}[lmap window $windows { lindex $window 0 }]] \
+       [tcl::mathfunc::max {*}[lmap window $windows { lindex $window 1 }]]
+}
+
+# ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
 
-# Every pin faces top registers or lockup latches on scan_clk, which take the
-# top's own shift budget of 10 ns each way
+# Every pin faces top registers or lockup latches on scan_clk, counted from
+# this level's mean clock arrival
 set top_registers [at_mean_arrival scan_clk]
 
 set inputs [all_inputs -no_clocks]
 
-set_input_delay  {*}$top_registers -max 10.000 $inputs
-set_input_delay  {*}$top_registers -min  0.000 $inputs
-set_output_delay {*}$top_registers -max 10.000 [all_outputs]
-set_output_delay {*}$top_registers -min  0.000 [all_outputs]
+lassign [port_budget $port_budgets inputs] earliest latest
+set_input_delay  {*}$top_registers -max $latest   $inputs
+set_input_delay  {*}$top_registers -min $earliest $inputs
+
+lassign [port_budget $port_budgets outputs] earliest latest
+set_output_delay {*}$top_registers -max $latest   [all_outputs]
+set_output_delay {*}$top_registers -min $earliest [all_outputs]

@@ -6,8 +6,8 @@ include tools/checks_tools.mk
 
 CHECKS := build/checks
 
-.PHONY: checks check-scan check-xprop check-flat-timing check-clocks check-hold check-gap
-.PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad check-hold-bad FORCE
+.PHONY: checks check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets
+.PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad FORCE
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -37,7 +37,7 @@ export CELL_MODELS SRAM_MODELS
 # Every check runs, and the list of those that failed comes last
 checks:
 	@failed=""; \
-	for target in check-scan check-xprop check-flat-timing check-clocks check-hold check-gap; do \
+	for target in check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets; do \
 	  echo "==== $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -105,6 +105,41 @@ check-hold: $(FLAT_RUNS:%=$(CHECKS)/flat/%.rpt)
 	@tclsh scripts/check_hold_buffers.tcl $(CHECKS)/flat $(CHECKS)/hold_buffers.txt $(CHECKS)/hold_buffers.csv
 
 # ----------------------------------------------------------------------------
+# Channel port budgets
+# ----------------------------------------------------------------------------
+
+# The channel's register latency behind its clock pin, then the windows in
+# which the top delivers and takes the data at each channel's pins, one
+# session a mode and corner on the final layouts. As above, a layout is read
+# and never built here.
+BUDGET_RUNS := func_slow func_typ func_fast shift_slow shift_typ shift_fast
+BUDGETS     := $(CHECKS)/budgets
+
+$(BUDGETS)/register_latency_%.txt: FORCE
+	@mkdir -p $(@D)
+	@for file in build/erodium_channel/final.odb build/erodium_channel/final_$*.spef \
+	             build/erodium_channel/abstract/erodium_channel.views.sdc; do \
+	  [ -f $$file ] || { echo "FAIL budget session $*: no $$file"; exit 1; }; \
+	done
+	@FLOW_LEVEL=erodium_channel FLOW_BUILD=build/erodium_channel FLOW_CORNER=$* BUDGET_MODE=func \
+	BUDGET_OUT=$(BUDGETS) timeout 600 $(FLAT_STA) flow/port_budgets.tcl > $(BUDGETS)/latency_$*.log 2>&1 \
+	  || { tail -20 $(BUDGETS)/latency_$*.log; echo "FAIL budget session $*"; exit 1; }
+
+$(BUDGETS)/port_budgets_%.txt: FORCE
+	@mkdir -p $(@D)
+	@corner=$(call flat_corner,$*); \
+	for file in build/erodium_top/final.odb build/erodium_top/final_$$corner.spef; do \
+	  [ -f $$file ] || { echo "FAIL budget session $*: no $$file"; exit 1; }; \
+	done; \
+	$(MAKE) --no-print-directory $(BUDGETS)/register_latency_$$corner.txt && \
+	FLOW_LEVEL=erodium_top FLOW_BUILD=build/erodium_top FLOW_CORNER=$$corner BUDGET_MODE=$(call flat_mode,$*) \
+	BUDGET_OUT=$(BUDGETS) timeout 600 $(FLAT_STA) flow/port_budgets.tcl > $(BUDGETS)/$*.log 2>&1 \
+	  || { tail -20 $(BUDGETS)/$*.log; echo "FAIL budget session $*"; exit 1; }
+
+check-budgets: $(BUDGET_RUNS:%=$(BUDGETS)/port_budgets_%.txt)
+	@tclsh scripts/check_port_budgets.tcl $(BUDGETS) $(CHECKS)/port_budgets.txt
+
+# ----------------------------------------------------------------------------
 # Partition gap and starting utilization
 # ----------------------------------------------------------------------------
 
@@ -130,7 +165,23 @@ check-gap:
 
 # Each target feeds a check an input that must fail it, and passes only when
 # the check fails for that reason
-checks-selftest: check-xprop-bad check-limits-bad check-hold-bad
+checks-selftest: check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad
+
+# Windows just inside every budget must pass; the ADC window of channel 2 at
+# the fast corner, pushed 0.05 ns early, must fail
+check-budgets-bad:
+	@rm -rf $(CHECKS)/bad/budgets && mkdir -p $(CHECKS)/bad/budgets
+	@tclsh scripts/budget_reports.tcl $(CHECKS)/bad/budgets
+	@tclsh scripts/check_port_budgets.tcl $(CHECKS)/bad/budgets $(CHECKS)/bad/budgets/within.txt \
+	  || { echo "FAIL check-budgets fails on windows within the budgets"; exit 1; }
+	@awk '$$3 == "u_channel_2" && $$4 == "adc" { $$7 = sprintf("%.3f", $$7 - 0.05) } { print }' \
+	  $(CHECKS)/bad/budgets/port_budgets_func_fast.txt > $(CHECKS)/bad/budgets/early.txt
+	@mv $(CHECKS)/bad/budgets/early.txt $(CHECKS)/bad/budgets/port_budgets_func_fast.txt
+	@if tclsh scripts/check_port_budgets.tcl $(CHECKS)/bad/budgets $(CHECKS)/bad/budgets/early.txt \
+	     > $(CHECKS)/bad/budgets/verdict.txt; then \
+	  echo "FAIL check-budgets passed an ADC window outside its budget"; exit 1; fi
+	@grep '^FAIL func fast u_channel_2 adc' $(CHECKS)/bad/budgets/verdict.txt
+	@echo "PASS check-budgets fails on a window outside its budget"
 
 # Channel chain 1 with one flip-flop bypassed, which shifts one cycle short
 check-scan-bad:
