@@ -233,10 +233,14 @@ early: $(foreach level,$(LEVELS),build/$(level)/reports/placed.rpt)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# One whole run a level, the channel first, since the top's run reads it
-signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds)
+# One whole run a level, the channel first, since the top's run reads it.
+# After a change that moves the main figures, SIGNOFF_FLAGS=--record writes
+# them to runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
+
+signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/abstract/$(level).lef)
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 || exit 1; \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 $(SIGNOFF_FLAGS) || exit 1; \
 	done
 	$(MAKE) checks
 
