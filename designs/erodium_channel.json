@@ -61,7 +61,8 @@
       "+test=reset_smp",
       "+test=reset_ahb",
       "+test=bus",
-      "+test=queues"
+      "+test=queues",
+      "+test=sweep_end"
     ],
     "data": [
       "tests/cases"

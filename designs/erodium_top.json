@@ -74,7 +74,8 @@
       "+test=reset_smp",
       "+test=reset_ahb",
       "+test=bus",
-      "+test=queues"
+      "+test=queues",
+      "+test=sweep_end"
     ]
   },
   "spec": "doc/interface.rst",

@@ -38,6 +38,7 @@ OP_FIGURES = 0x13
 OP_DESELECTED = 0x14
 OP_WAIT_ASYNC = 0x15
 OP_SCAN_READ = 0x16
+OP_DROPPED = 0x17
 
 OKAY = 0
 ERROR = 1
@@ -751,9 +752,8 @@ LEVEL_MARGIN = 30
 # the arbiter busy, so its queue stays full through its fit round. A fit code
 # then goes ahead of a waiting GATE_CODE word, and the next GATE_CODE write
 # finds the register slot still taken. Point 39 lasts long enough for all its
-# codes to be requested before it closes, with about 20 cycles to spare. If it
-# closes earlier, channel control goes on to request codes of a point 40,
-# which the interface reference does not allow.
+# codes to be requested before it closes, with about 20 cycles to spare, so
+# that the queue is full of step words when the round starts.
 GATE_SHOT = 30
 GATE_LAST_SHOT = 230
 GATE_OTHERS_SHOT = 48
@@ -823,6 +823,95 @@ def test_queues(script):
     # A register read in capture mode, every clock tree on scan_clk
     value, known = script.chip.read(ID)
     script.emit(OP_SCAN_READ, OKAY | WORD, ID, value, known)
+    script.end()
+
+
+# Every channel sweeps with back-to-back early points, so that its DAC queue
+# stays full and each close cuts the walk over the point's codes short. When
+# point 39 closes that way, the codes it left unrequested are dropped as at
+# any other close, and no code of a point 40 may follow. The second sweep
+# takes part of each channel's sensors and shots of other lengths, so that
+# point 39 closes at other places of the walk. The third sweep has the usual
+# gaps and checks that a sweep after such an end starts cleanly.
+END_SHOT = 16
+END_MASKS = [0b0110, 0b1011, 0b0001, 0b1101]
+END_SHOTS = [8, 12, 20, 10]
+END_FIRST = 80
+
+
+def end_sweep(script, masks, lengths, first):
+    mark = len(script.dac)
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, masks[channel] | START)
+    early = range(1, SWEEP_POINTS)
+    strobes = []
+    for channel in range(CHANNELS):
+        train, _, _ = sweep_train(channel, first + channel, 0, early=early, length=lengths[channel])
+        strobes += train
+    script.phase(strobes, [(0, feedline, 0, 0) for feedline in range(CHANNELS)])
+    script.wait_phase()
+    script.wait_dac()
+    check_step_words(script, mark, early)
+    for channel in range(CHANNELS):
+        script.ch_read(channel, CH_POINT)
+        script.check_fit_state(channel)
+        script.ch_write(channel, CH_STATUS, 0x007F0300)
+
+
+def check_step_words(script, mark, early):
+    """Step words that the model logged from record mark on: every point from
+    0 to 39 of each swept sensor once, in point order, with the words of
+    early points marked as ones that may be dropped, and nothing past 39."""
+    for channel in range(CHANNELS):
+        chip_channel = script.chip.channels[channel]
+        swept = [tone for tone in range(script.tones) if chip_channel.sweep_mask >> tone & 1]
+        logged = [(point, address, code, kind) for _, _, queue, kind, _, point, address, code
+                  in script.dac[mark:] if queue == channel and kind in (1, 3)]
+        expected = []
+        for point in range(SWEEP_POINTS):
+            for tone_index in swept:
+                tone = chip_channel.tones[tone_index]
+                expected.append((point, script.chip.sensor(channel, tone_index),
+                                 model.sweep_code(tone.sweep_start, tone.sweep_step, point),
+                                 3 if point in early else 1))
+        assert logged == expected, (channel, logged[-len(swept):])
+
+
+def test_sweep_end(script):
+    tones = script.tones
+    every = (1 << tones) - 1
+    enable_all(script, results=False)
+    configure_sweeps(script)
+    script.wait_dac()
+
+    # Every sensor, 16-sample shots. Point 0 opens 10 cycles a sensor into the
+    # phase, once the point-0 codes of all four channels have loaded and settled.
+    end_sweep(script, [every] * CHANNELS, [END_SHOT] * CHANNELS, 10 * tones)
+    for channel in range(CHANNELS):
+        script.emit(OP_DROPPED, channel, SWEEP_POINTS - 1)
+
+    # Part of the sensors, other shot lengths. A channel with one sensor in
+    # its mask requests the point's only code before the close, so it has
+    # nothing to drop.
+    masks = [mask & every or 1 for mask in END_MASKS]
+    end_sweep(script, masks, END_SHOTS, END_FIRST)
+    for channel in range(CHANNELS):
+        if bin(masks[channel]).count("1") > 1:
+            script.emit(OP_DROPPED, channel, SWEEP_POINTS - 1)
+
+    # A sweep with the usual gaps after the cut-off ends
+    gap = sweep_gap(tones)
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, every | START)
+    strobes, levels = sweep_all(gap, [1.0, 0.9, 1.1, 0.8], 2 * gap)
+    script.phase(strobes, levels)
+    script.wait_phase()
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.ch_read(channel, CH_POINT)
+        script.check_fit_state(channel)
+    script.check_trace(1)
+    script.figures()
     script.end()
 
 
@@ -1156,12 +1245,13 @@ TESTS = {
     "reset_ahb": test_reset_ahb,
     "bus": test_bus,
     "queues": test_queues,
+    "sweep_end": test_sweep_end,
 }
 
 # A result entry takes 220 ns of bus time (RESULT_DATA_LO and RESULT_DATA_HI
 # at hclk 50 MHz), about 28 clk_smp cycles; 32 leaves room for the selects
 DRAIN_CYCLES_PER_ENTRY = 32
-SIZED_TESTS = ["smoke", "fit", "sweep"]
+SIZED_TESTS = ["smoke", "fit", "sweep", "sweep_end"]
 
 
 def release_tones(package):

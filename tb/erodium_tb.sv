@@ -33,6 +33,7 @@ module erodium_tb;
   localparam int OP_DESELECTED   = 'h14;
   localparam int OP_WAIT_ASYNC   = 'h15;
   localparam int OP_SCAN_READ    = 'h16;
+  localparam int OP_DROPPED      = 'h17;
 
   localparam int RESP_OKAY       = 0;
   localparam int RESP_ERROR      = 1;
@@ -350,6 +351,7 @@ module erodium_tb;
   int     sweep_tag      [CHANNELS] = '{default: -1};
   int     point_expected [CHANNELS][SWEEP_POINTS];
   int     point_loaded   [CHANNELS][SWEEP_POINTS];
+  int     point_dropped  [CHANNELS][SWEEP_POINTS];
   longint point_edge     [CHANNELS][SWEEP_POINTS];
   longint fit_reference  [CHANNELS];
   int     fit_cycles_max = -1;
@@ -398,6 +400,7 @@ module erodium_tb;
           for (int p = 0; p < SWEEP_POINTS; p++) begin
             point_expected[word.queue][p] = 0;
             point_loaded[word.queue][p]   = 0;
+            point_dropped[word.queue][p]  = 0;
           end
         end
         point_expected[word.queue][word.point]++;
@@ -607,6 +610,8 @@ module erodium_tb;
       // Words of an early point that were never requested
       for (int i = dac_list.size() - 1; i >= head; i--)
         if (dac_list[i].queue == queue && dac_list[i].group == group) begin
+          if (queue < CHANNELS)
+            point_dropped[queue][dac_list[i].point]++;
           dac_list.delete(i);
           dac_dropped++;
         end
@@ -1243,6 +1248,16 @@ module erodium_tb;
     scan_follow = 1'b0;
   endtask
 
+  // A case that ends a sweep with words unrequested checks that it still does
+  function automatic void check_dropped(int channel, int point);
+    if (point_dropped[channel][point] == 0)
+      fail($sformatf("channel %0d sweep point %0d: no word dropped, so the sweep did not end with codes unrequested",
+                     channel, point));
+    else
+      $display("channel %0d sweep point %0d: %0d words dropped before their request",
+               channel, point, point_dropped[channel][point]);
+  endfunction
+
   task automatic print_figures();
     if (latency_max >= 0)
       $display("FIGURE outcome_latency_cycles %0d", latency_max);
@@ -1340,6 +1355,7 @@ module erodium_tb;
         OP_FIGURES:      print_figures();
         OP_DESELECTED:   deselected_write(b, c);
         OP_SCAN_READ:    scan_read(a, b, c, d);
+        OP_DROPPED:      check_dropped(a, int'(b));
         default:         fail($sformatf("unknown script operation %h", op));
       endcase
     end
