@@ -716,7 +716,9 @@ module erodium_tb;
       else if (!dac_phase_reset && cycles != 2)
         fail($sformatf("dac_clk %s phase of %0d cycles, expected 2", dac_clk ? "low" : "high", cycles));
     end
-    dac_edge_time   = $realtime;
+    // A change at time zero is the power-up value settling, not an edge,
+    // so the phase that follows has no start to count from
+    dac_edge_time   = $realtime > 0.0 ? $realtime : -1.0;
     dac_phase_reset = in_reset_window();
   end
 
