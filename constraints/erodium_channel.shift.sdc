@@ -40,14 +40,15 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Windows in which the built top delivers and takes the data at this
-# level's pins in shift mode, by corner, over all four channels, widened by
-# 0.15 ns on the late side and 0.05 ns on the early side. Sign-off times one corner a session and names it in
+# level's pins in shift mode, by corner, over all four channels and two
+# builds of the top, widened by 0.3 ns on the late side and 0.15 ns on the
+# early side. Sign-off times one corner a session and names it in
 # SIGNOFF_ROLE; the flow times every corner at once and takes the widest
 # window.
 set port_budgets {
-  slow    {inputs {0.10 5.40} outputs {-0.40 12.55}}
-  typical {inputs {0.05 3.20} outputs {-0.25 12.05}}
-  fast    {inputs {0.00 1.90} outputs {-0.20 11.85}}
+  slow    {inputs {-0.05 5.55} outputs {-0.50 12.75}}
+  typical {inputs {-0.10 3.35} outputs {-0.35 12.25}}
+  fast    {inputs {-0.15 2.10} outputs {-0.30 12.00}}
 }
 
 proc port_budget {budgets group} {

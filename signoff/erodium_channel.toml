@@ -49,7 +49,7 @@ reason = "the register bus addresses 32-bit words, so its two lowest address bit
 [[timing.port]]
 name = "adc*"
 modes = ["func"]
-input_ns = [0.05, 2.50]
+input_ns = [0.05, 2.65]
 against = "pin"
 driver = "sg13g2_buf_2"
 
@@ -61,48 +61,48 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.20, 2.05]
+input_ns = [0.05, 2.25]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "shot*"
 modes = ["func"]
-input_ns = [0.20, 2.05]
+input_ns = [0.05, 2.25]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "reg*"
 modes = ["func"]
-input_ns = [0.20, 2.05]
-output_ns = [-0.25, 4.90]
+input_ns = [0.05, 2.25]
+output_ns = [-0.35, 5.10]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "gate*"
 modes = ["func"]
-input_ns = [0.20, 2.05]
-output_ns = [-0.25, 4.90]
+input_ns = [0.05, 2.25]
+output_ns = [-0.35, 5.10]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "outcome*"
 modes = ["func"]
-output_ns = [-0.25, 4.90]
+output_ns = [-0.35, 5.10]
 load_ff = 20
 
 [[timing.port]]
 name = "result*"
 modes = ["func"]
-output_ns = [-0.25, 4.90]
+output_ns = [-0.35, 5.10]
 load_ff = 20
 
 [[timing.port]]
 name = "scan*"
 modes = ["func"]
-input_ns = [0.20, 2.05]
-output_ns = [-0.25, 4.90]
+input_ns = [0.05, 2.25]
+output_ns = [-0.35, 5.10]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -111,7 +111,7 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.10, 1.90]
-output_ns = [-0.20, 11.85]
+input_ns = [-0.05, 2.10]
+output_ns = [-0.30, 12.00]
 driver = "sg13g2_buf_2"
 load_ff = 20
