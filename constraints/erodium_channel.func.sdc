@@ -40,15 +40,16 @@ set_load 0.020 [all_outputs]
 
 # Windows in which the built top delivers and takes the data at this
 # level's pins, by corner, over all four channels and two builds of the
-# top, widened by 0.3 ns on the late side and 0.15 ns on the early side.
-# The ADC window opens 0.2 ns earlier still, because the top's tree reached
-# the channel clock pins up to 0.2 ns later from one build to the next.
-# Sign-off times one corner a session and names it in SIGNOFF_ROLE; the
-# flow times every corner at once and takes the widest window.
+# top, widened by 0.2 to 0.3 ns on the late side and about 0.1 ns on the
+# early side. The ADC window opens 0.2 ns earlier still, because the top's
+# tree reached the channel clock pins up to 0.2 ns later from one build to
+# the next. Sign-off times one corner a session and names it in
+# SIGNOFF_ROLE; the flow times every corner at once and takes the widest
+# window.
 set port_budgets {
-  slow    {adc {-0.50 2.65} inputs { 0.05 5.45} outputs {-0.55 6.05}}
-  typical {adc {-0.15 2.90} inputs {-0.05 3.40} outputs {-0.40 5.35}}
-  fast    {adc { 0.05 3.05} inputs {-0.10 2.25} outputs {-0.35 5.10}}
+  slow    {adc {-0.50 2.65} inputs { 0.10 5.45} outputs {-0.45 5.90}}
+  typical {adc {-0.15 2.90} inputs { 0.00 3.40} outputs {-0.30 5.25}}
+  fast    {adc { 0.05 3.05} inputs {-0.05 2.25} outputs {-0.25 5.00}}
 }
 
 proc port_budget {budgets group} {

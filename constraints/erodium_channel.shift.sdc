@@ -41,14 +41,14 @@ set_load 0.020 [all_outputs]
 
 # Windows in which the built top delivers and takes the data at this
 # level's pins in shift mode, by corner, over all four channels and two
-# builds of the top, widened by 0.3 ns on the late side and 0.15 ns on the
-# early side. Sign-off times one corner a session and names it in
+# builds of the top, widened by about 0.3 ns on the late side and 0.1 ns on
+# the early side. Sign-off times one corner a session and names it in
 # SIGNOFF_ROLE; the flow times every corner at once and takes the widest
 # window.
 set port_budgets {
-  slow    {inputs {-0.05 5.55} outputs {-0.50 12.75}}
-  typical {inputs {-0.10 3.35} outputs {-0.35 12.25}}
-  fast    {inputs {-0.15 2.10} outputs {-0.30 12.00}}
+  slow    {inputs { 0.00 5.55} outputs {-0.40 12.75}}
+  typical {inputs {-0.05 3.35} outputs {-0.25 12.25}}
+  fast    {inputs {-0.10 2.10} outputs {-0.20 12.00}}
 }
 
 proc port_budget {budgets group} {

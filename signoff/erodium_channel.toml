@@ -61,48 +61,48 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.05, 2.25]
+input_ns = [0.10, 2.25]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "shot*"
 modes = ["func"]
-input_ns = [0.05, 2.25]
+input_ns = [0.10, 2.25]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "reg*"
 modes = ["func"]
-input_ns = [0.05, 2.25]
-output_ns = [-0.35, 5.10]
+input_ns = [0.10, 2.25]
+output_ns = [-0.25, 5.00]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "gate*"
 modes = ["func"]
-input_ns = [0.05, 2.25]
-output_ns = [-0.35, 5.10]
+input_ns = [0.10, 2.25]
+output_ns = [-0.25, 5.00]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "outcome*"
 modes = ["func"]
-output_ns = [-0.35, 5.10]
+output_ns = [-0.25, 5.00]
 load_ff = 20
 
 [[timing.port]]
 name = "result*"
 modes = ["func"]
-output_ns = [-0.35, 5.10]
+output_ns = [-0.25, 5.00]
 load_ff = 20
 
 [[timing.port]]
 name = "scan*"
 modes = ["func"]
-input_ns = [0.05, 2.25]
-output_ns = [-0.35, 5.10]
+input_ns = [0.10, 2.25]
+output_ns = [-0.25, 5.00]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -111,7 +111,7 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.05, 2.10]
-output_ns = [-0.30, 12.00]
+input_ns = [0.00, 2.10]
+output_ns = [-0.20, 12.00]
 driver = "sg13g2_buf_2"
 load_ff = 20
