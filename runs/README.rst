@@ -4,10 +4,16 @@ Erodium-RDO runs
 
 Each row is one run of the flow or of sign-off that decided something,
 with the record that explains it. Slack is at the slow corner for setup
-and the worst corner for hold. Flow rows use the flow's own nominal
-extraction, sign-off rows the command's corner extraction. Overflow is
-the number of global-routing tracks over their adjusted capacity, all of
-which had free tracks nearby.
+and the worst corner for hold. Flow rows use the flow's own parasitics,
+which are estimates before routing and, after it, the nominal extraction
+up to run 05 and the extraction of each corner from run 06 on. Sign-off
+rows use the command's corner extraction. Overflow is the number of
+global-routing tracks over their adjusted capacity, all of which had
+free tracks nearby. Area is the standard-cell area. The two rows of
+01_sizing add the SRAMs to it (148,467 um2 in a channel and 600,412 um2
+at the top), so the channel's area does not drop from synthesis to
+placement as the table might suggest. The trial builds of run 06 were
+not signed off and are compared in its record by their hold buffers.
 
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
 Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
@@ -29,4 +35,10 @@ Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 04_skew       top       ECO           +0.492    0         +0.119     n/a       0      542,707
 05_signoff    channel   sign-off      +0.973    0         +0.051     n/a       0      526,983
 05_signoff    top       sign-off      +0.255    0         +0.099     n/a       0      542,707
+07_closure    channel   placement     +0.518    0         n/a        n/a       n/a    500,789
+07_closure    channel   global route  +0.300    0         +0.066     50        n/a    520,116
+07_closure    channel   sign-off      +0.179    0         +0.085     n/a       0      521,076
+07_closure    top       placement     +0.105    0         n/a        n/a       n/a    510,512
+07_closure    top       global route  +0.689    0         -0.420     2         n/a    528,404
+07_closure    top       sign-off      +0.616    0         +0.074     n/a       0      531,574
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
