@@ -152,7 +152,7 @@ between the chip's routes to the DACs.
 
 The divider's clock-to-Q adds to the latency of clk_dac, so paths from
 clk_smp into clk_dac lose that delay from their hold slack. Their hold
-buffers are counted under a separate cause (section 8.4).
+buffers are counted under a separate cause (section 8.5).
 
 Reset assertion is synchronized for the DAC interface. dac_load clears,
 and dac_data and dac_addr hold, only on a clk_dac edge. The divider
@@ -309,6 +309,14 @@ TONES      Budget, 64 x TONES   Steady state, 34 x TONES   Remainder
 The DAC port keeps up with four channels fitting at once. Each channel
 sends one word about once in 34 cycles, and the four words need 16
 of those cycles at a port that loads one word in 4 cycles.
+
+The budget assumes that the DAC queues are empty when the round starts.
+After a sweep whose last points closed early, step words of those points
+can still wait in the queues and delay the round's first words. In the
+testbench run sweep_end this took one round to 194 cycles at TONES = 3,
+65 cycles a sensor and 2 cycles over the budget, which is a known miss
+of that size. The same run at TONES = 4, the size of this release, took
+53 cycles a sensor.
 
 3.5 Outcome latency
 -------------------
@@ -535,15 +543,20 @@ North   shot_start, shot_end, reg_*, outcome, outcome_valid,
 The plan's first estimate assumed 28,000 cells for a channel and 20,000
 for the top, with 20% scan flip-flops at 64 um2 and the rest at 10 um2.
 The first full synthesis gave about 4,800 cells a tone, so TONES was set
-to 4, nearest those estimates. The figures below come from the flow at
-TONES = 4 (synthesis, then the scan swap).
+to 4, nearest those estimates. The figures below come from the closure
+run of commit bf439a0 (run 07), after synthesis and then the scan swap.
+Sign-off counts the synthesized cells of both levels, buffers and ties
+aside, as 4 x 28,972 + 18,836 = 134,724, against the estimate of
+4 x 28,000 + 20,000 = 132,000. With buffers and ties the count is
+4 x 30,050 + 20,004 = 140,204.
 
 ==================================  ===================  ====================
 Item                                Channel              Top level alone
 ==================================  ===================  ====================
-Cells after synthesis               30,013               20,035
-Registers                           3,669                5,067
-Standard-cell area after scan swap  480,090 um2          about 510,000 um2
+Cells after synthesis               30,050               20,004
+Cells, buffers and ties aside       28,972               18,836
+Registers                           3,669                5,069
+Standard-cell area after scan swap  481,602 um2          464,232 um2
 SRAM area                           3 x 49,489 um2       4 x 150,103 um2
                                     = 148,467 um2        = 600,412 um2
 ==================================  ===================  ====================
@@ -557,25 +570,53 @@ pins on one long edge.
 
 The channel is 870 um wide, so that four channels and three gaps of
 30 um fill the die's width with a channel pitch of 900 um. Its height
-follows from the starting utilization of 66% over cells and SRAMs,
-(480,090 + 148,467) / 0.66 / 867.84 um, rounded up to whole rows of
-3.78 um, which gives an outline of 870 x 1,107.54 um. The die is twice
-as wide as tall, 3,610.32 x 1,806.84 um (6.52 mm2), against a limit of
-7 mm2.
+was set at RTL freeze from a starting utilization of 66% over cells and
+SRAMs, (480,090 + 148,467) / 0.66 / 867.84 um rounded up to whole rows
+of 3.78 um, and is fixed since then in the channel's settings, so that
+the top's floorplan does not move with synthesis. The outline is
+870 x 1,107.54 um (291 rows, 963,560 um2, against the goal of at most
+964,000 um2). The die is twice as wide as tall, 3,610.32 x 1,806.84 um
+(6.52 mm2), against a limit of 7 mm2.
+
+The starting utilization counts the netlist after the scan swap, before
+any placement repair: its standard cells and the three SRAMs over the
+core of 954,607 um2. The flow's repairs, clock trees and hold buffers
+then add area, as listed below for the closure run of commit bf439a0
+(run 07). From global to detailed placement the timing repair takes out
+about 1,000 of the buffers that the slew repair had put in, and the area
+falls by 7,000 um2. An earlier table of runs compared the synthesis area
+with the SRAMs (575,195 um2) against the placed area without them
+(501,685 um2), which read as a drop of 73,500 um2 that did not happen.
+
+=============================================  ================  ===========
+Stage                                          Cells (um2)       Utilization
+=============================================  ================  ===========
+Synthesis                                      428,213           60.4%
+Scan swap (the starting utilization)           481,602           66.0%
+Global placement, with slew repair             507,760           68.7%
+Detailed placement, port buffers and repair    500,789           68.0%
+Clock trees and hold repair                    515,602           69.6%
+Global route and hold repair                   520,116           70.0%
+Final, after the ECO                           521,076           70.1%
+=============================================  ================  ===========
 
 The die is cut into the bands below, from south to north.
 
 =================================================  ===========
 Band                                               Height (um)
 =================================================  ===========
-Top-level rows for the ADC port buffers            22.68
+Core margin and five rows for ADC port buffers     22.68
 Channels                                           1,107.54
 Top band with the SRAMs and the top's logic        676.62
 =================================================  ===========
 
-The strips west and east of the channel row hold no cells, and the
-30 um gaps between channels are limited to 20% density, so that only
-clock, reset and repair buffers stand there.
+The five rows under the channels are laid whole across the core after
+the macro halos have cut them. Each ADC port buffer is fixed in them
+straight above its port and below its channel's pin, so that an ADC bit
+crosses the top through one buffer. The strips west and east of the
+channel row hold no cells, and the 30 um gaps between channels are
+limited to 20% density, so that only clock, reset and repair buffers
+stand there.
 
 6.3 Top placement
 -----------------
@@ -640,12 +681,12 @@ Block      3%                     36
 8.1 Insertion delay and skew
 ----------------------------
 
-The clk_smp trees of both levels are balanced near 2.8 ns at the slow
-corner, so that paths between the levels need few hold buffers. The
-budget and the limits are listed below.
+The clk_smp trees of both levels are balanced at the slow corner, so
+that paths between the levels need few hold buffers. The plan split the
+insertion delay as below.
 
 =================================================  ===================  ==========
-Segment                                            Budget, slow corner  Limit
+Segment                                            Plan, slow corner    Limit
 =================================================  ===================  ==========
 clk_smp port to the channel clock pins             1.1 ns
 Channel clock pin to channel sinks                 1.7 ns
@@ -654,74 +695,167 @@ clk_smp port to top sinks                          about 2.8 ns         3.0 ns
 Skew over the registers of both levels                                  0.6 ns
 =================================================  ===================  ==========
 
-The 1.1 ns covers the port buffer, the clock mux and about 1,350 um of
-clock route to channel 0. The port budgets of the channel follow from
-this split. The ADC data, valid 0.6 to 3.0 ns after clk_smp at the top
-pin, arrives -0.4 to 2.2 ns after clk_smp at the channel pin, once the
-1.1 ns tree and 0.1 to 0.3 ns of port buffers are counted. The top tree
-takes the insertion delay of the channel from its timing views, and flat
-timing across the levels checks the result. Skew is measured over
-registers, and macro clock pins are reported apart.
-
 The channel clock pins lie on the channels' south edge, so the top's
 tree reaches them along the rows under the channels. The clock mux
 stands beside the clk_smp port, one feed buffer for each gap beside it
 drives a repeater at the foot of each gap, and each channel's delay
-buffers stand in front of that repeater. The built trees give the
-figures below at the slow corner, from the flat timing of both levels
-with the slow extraction.
+buffers stand in front of that repeater. The top's tree takes the
+channel's insertion delay from the channel's timing views. The built
+trees of the closure run (run 07) gave the figures below at the slow
+corner, from flat timing of both levels and from the sessions that
+measure the port budgets.
 
 =============================================  ====================
 Segment                                        Built, slow corner
 =============================================  ====================
-clk_smp port to the channel clock pins         1.20 to 1.38 ns
-Channel clock pin to channel registers         about 1.2 ns
-clk_smp port to channel registers              2.36 to 2.71 ns
-clk_smp port to top registers                  2.26 to 2.48 ns
-Skew over the registers of both levels         0.45 ns
+clk_smp port to the channel clock pins         0.79 to 0.87 ns
+Channel clock pin to channel registers         1.21 ns mean
+clk_smp port to channel registers              2.04 to 2.23 ns
+clk_smp port to top registers                  2.04 to 2.22 ns
+Skew over the registers of both levels         0.195 ns
 =============================================  ====================
 
-The channel pins are reached up to 0.28 ns later than the 1.1 ns of the
-budget, so the ADC data arrives up to 0.28 ns earlier against the
-channel's clock than its port budget assumes. Flat timing of the whole
-path, with the ADC hold delay inside the channel, meets hold at every
-corner.
+The skew is 0.128 ns at the typical corner and 0.089 ns at the fast
+corner. Skew is measured over registers. The SRAM clock pins are
+reported apart (section 8.3), and the divider's two flip-flops, which
+are clocked from the root of the tree, are left out. The channel clock
+pins are reached 0.23 to 0.31 ns earlier than the plan's 1.1 ns. The
+channel's port budgets are therefore measured on the built top
+(section 8.2) and not derived from the plan.
 
-8.2 SRAM clock pins
+8.2 Channel port budgets
+------------------------
+
+The channel's input and output budgets are the windows in which the
+built top delivers data to each channel pin and takes it from it. The
+top's final layout is timed one corner a session, in each mode, with the
+channel's Liberty view in place of the channel. The pins fall into the
+groups below.
+
+=======  =================================================  ============================
+Group    Pins                                               Counted from
+=======  =================================================  ============================
+ADC      adc_data                                           clk_smp at the channel's
+                                                            clock pin
+Inputs   rst_n, shot_start, shot_end, reg_valid,            Mean clock at the channel's
+         reg_write, reg_addr, reg_wdata, gate_ready,        registers
+         gate_pending, scan_in
+Outputs  reg_ready, reg_rdata, outcome, outcome_valid,      Mean clock at the channel's
+         result_*, gate_valid, gate_tone, gate_code,        registers
+         scan_out
+=======  =================================================  ============================
+
+The mean clock at the channel's registers is the clock at the channel's
+clock pin plus the mean latency of the channel's registers behind it,
+measured on the channel's final layout at the same corner. An input
+window runs from the earliest to the latest arrival at the pin. An
+output window runs from the earliest hold requirement to the latest
+setup requirement of the top's capturing paths, expressed as output
+delays. In shift mode the ADC pins are not timed and the other groups
+are counted from scan_clk.
+
+The budgets cover the windows of two builds of the top, the trial top
+of run 06 and the first closure build. The early side lies about
+0.1 ns below the lower of the two, and the late side 0.2 to 0.3 ns above
+the higher. The ADC window opens a further 0.2 ns early, because the
+top's tree reached the channel clock pins up to 0.2 ns later from one
+build to the next, which moves the ADC data earlier against the
+channel's clock. The budgets are listed below, in ns after the clock.
+
+=====  =======  ==============  ==============  ===============
+Mode   Corner   ADC             Inputs          Outputs
+=====  =======  ==============  ==============  ===============
+func   slow     -0.50 to 2.65   0.10 to 5.45    -0.45 to 5.90
+func   typical  -0.15 to 2.90   0.00 to 3.40    -0.30 to 5.25
+func   fast     0.05 to 3.05    -0.05 to 2.25   -0.25 to 5.00
+shift  slow     n/a             0.00 to 5.55    -0.40 to 12.75
+shift  typical  n/a             -0.05 to 3.35   -0.25 to 12.25
+shift  fast     n/a             -0.10 to 2.10   -0.20 to 12.00
+=====  =======  ==============  ==============  ===============
+
+The channel's SDC files hold these budgets by corner and apply the set
+named by the environment variable SIGNOFF_ROLE, which sign-off sets for
+each corner's session and the layout flow sets for each scene. Without
+it they apply the envelope of the three corners. The sign-off limits of
+the channel hold the window that every corner covers (for example 0.05
+to 2.65 ns on the ADC pins).
+
+The windows of the closure run over the four channels are listed below.
+Every window lies within its budget. The smallest margin is 0.105 ns, on
+the late side of the inputs at the slow corner in func mode.
+
+=====  =======  ===============  ===============  ================
+Mode   Corner   ADC              Inputs           Outputs
+=====  =======  ===============  ===============  ================
+func   slow     -0.261 to 2.328  0.327 to 5.345   -0.146 to 5.776
+func   typical  0.062 to 2.579   0.196 to 3.134   -0.088 to 4.981
+func   fast     0.243 to 2.722   0.116 to 1.867   -0.053 to 4.725
+shift  slow     n/a              0.249 to 5.423   -0.068 to 12.339
+shift  typical  n/a              0.147 to 3.183   -0.040 to 11.891
+shift  fast     n/a              0.083 to 1.900   -0.020 to 11.652
+=====  =======  ===============  ===============  ================
+
+``make check-budgets`` measures these windows on the final layouts and
+fails if any lies outside its budget. Flat timing of both levels, which
+times the paths across the channel pins without the budgets, stays as
+the cross-check.
+
+8.3 SRAM clock pins
 -------------------
 
-Each SRAM clock pin is fed from a short branch about 0.8 ns ahead of the
-registers around it. The SRAMs' input hold is long (0.99 ns on A_DIN of
-the 512x64 at the slow corner), and with balanced clocks the 256 SRAM
-data pins of the top alone would take about 80% of its hold-buffer limit. The
-SRAMs' negative input setup absorbs the early clock. The read path gains
-the 0.8 ns, which it needs with a clock-to-output of 6.45 ns at the slow
-corner. SRAM outputs go straight into a register.
+Each SRAM clock pin is fed about 0.8 ns ahead of the registers around
+it. The SRAMs' input hold is long (0.99 ns on A_DIN of the 512x64 at the
+slow corner), and with balanced clocks the 256 SRAM data pins of the top
+alone would take about 80% of its hold-buffer limit. The SRAMs' negative
+input setup absorbs the early clock. The read path gains the 0.8 ns,
+which it needs with a clock-to-output of 6.45 ns at the slow corner.
+SRAM outputs go straight into a register.
 
-8.3 ADC input hold
+Each SRAM has a branch of its own. It taps the tree net whose branch
+would arrive last before the advance, counting 0.25 ns for each buffer
+on the branch, among the nets within reach of the SRAM (500 um at the
+top, 1,000 um in the channel). The branch has a repeater every 600 um
+at the top and every 1,200 um in the channel and a last buffer at the
+pin, and delay buffers at the tap make up the rest of the advance. A
+single buffer at the tap, 1.8 mm from a top SRAM, gave 0.26 to 0.50 ns
+of clock slew at the pin, which raised the SRAM's hold time at the fast
+corner from about 0.34 ns to 1.19 ns (run 06). In the closure run the SRAM clock pins
+were reached at the slow corner as below.
+
+=========  ===================  ===================
+Level      SRAM clock pins      Registers
+=========  ===================  ===================
+Top        1.255 to 1.476 ns    2.044 to 2.217 ns
+Channel    1.206 to 1.361 ns    2.038 to 2.233 ns
+=========  ===================  ===================
+
+8.4 ADC input hold
 ------------------
 
-The ADC data launches 0.6 ns after clk_smp at the top's pin and is
-captured about 2.8 ns after it, so each ADC bit needs about 2.5 ns of
-delay at the slow corner. That is about four delay cells a bit, or about
-800 um2 for the 12 bits of a channel. The delay is sized at the slow
-corner, where the tree is longest against a launch fixed at the pin, and
-is checked at all three corners. It is counted against the hold-buffer
-limit of the channel.
+The ADC data launches 0.6 ns after clk_smp at the top's pin and passes
+one port buffer, fixed in the top's rows under the channel, on its way
+to the channel pin. At the slow corner it reaches that pin as early as
+0.26 ns before the clock, which is captured about 1.2 ns behind the pin
+(section 8.2). Each ADC bit therefore needs delay cells in the channel.
+In the closure run the channel holds 67 such buffers (965 um2) on its
+12 ADC inputs, sized at the slow corner, where the clock is latest
+against the launch, and checked at all three corners. They are counted
+against the hold-buffer limit of the channel.
 
-8.4 Hold buffers
+8.5 Hold buffers
 ----------------
 
 Hold buffers must stay under 2% of the standard-cell area of each level,
-which is about 11,600 um2 for a channel and 8,300 um2 for the top on the
-area estimate. They are named by cause when they are inserted, so that
-the hold report can sort their area into the causes below.
+about 10,400 um2 in a channel and 10,600 um2 at the top. They are named
+by cause when they are inserted, so that the hold report can sort their
+area into the causes below.
 
 =======================  =======================================================
 Cause                    Paths
 =======================  =======================================================
 ADC inputs               adc_data into the ADC input register of the channel
-Level crossings          Between top registers and channel registers
+Level crossings          Between top registers and channel registers, or
+                         between the channel's pins and its registers
 clk_smp to clk_dac       Into clk_dac registers, late by the divider's
                          clock-to-Q
 SRAM pins                Hold left on SRAM inputs after the early clock
@@ -729,7 +863,32 @@ Scan shift               Chains that cross clock trees and channel pins
 Other                    Any other path
 =======================  =======================================================
 
-8.5 Corners and margins
+The channel repairs hold after the clock trees and after global routing
+on estimated parasitics, with a margin of 0.05 ns, and again in the ECO
+on the routed layout. The top repairs hold only in the ECO, on the
+routed layout with the extraction of each corner, because repairs on
+the estimates left three quarters of its hold buffers needed by no
+corner of the routed layout (run 06).
+
+``make check-hold`` times both final layouts in every mode and corner
+and attributes each buffer to the scenes whose hold check fails with
+every hold buffer's delay set to zero. A buffer that no scene needs is
+counted as margin. The closure run gave the figures below.
+
+=========  =======  =================  ===============  ========  ======
+Level      Buffers  Needed by a scene  Margin only      um2       Share
+=========  =======  =================  ===============  ========  ======
+Channel    399      67                 332              4,467.1   0.86%
+Top        330      119                211              3,538.1   0.67%
+=========  =======  =================  ===============  ========  ======
+
+At the top, scan shift takes 273 buffers (0.54%) and the SRAM pins 54
+(0.12%). Shift mode at the fast corner needs the most buffers of any
+scene (119). In the channel, 175 buffers are sorted to level crossings
+and none of them is needed by a scene of the final layout with the
+final budgets. The report of the closure run is kept with run 07.
+
+8.6 Corners and margins
 -----------------------
 
 Setup and hold are closed at the corners below, in both modes.
@@ -743,7 +902,21 @@ fast_1p32V_m40C       Hold
 ====================  ==========================
 
 The clock uncertainty is 3% of the period for setup and 50 ps for hold.
-Both are timed with 5% on-chip variation derates.
+Both are timed with 5% on-chip variation derates. The kit's extraction
+rules hold one nominal model, so the slow and fast parasitics are the
+nominal extraction scaled by 1.12 and 0.88, in the flow as in sign-off.
+The flow repairs with the margins below, which cover the difference
+between its extraction and sign-off's.
+
+==========================================  =========  =========
+Repair                                      Channel    Top
+==========================================  =========  =========
+Setup, placement to global route            0          0
+Setup, ECO on the routed layout             0.20 ns    0.20 ns
+Hold, clock trees and global route          0.05 ns    not run
+Hold, ECO on the routed layout              0.03 ns    0.03 ns
+Forwarded clock dac_clk, shift-mode hold    n/a        0.40 ns
+==========================================  =========  =========
 
 9. Scan
 =======
@@ -799,7 +972,10 @@ Utilization and partition gap         66% starting utilization, at most 30 um
                                       between partitions
 Insertion delay and skew              Section 8.1, over both levels
 Flat timing across the hierarchy      No violation at any corner or mode
-Hold-buffer area by cause             Under 2% per level, corner and mode
+Hold-buffer area by cause             Under 2% per level, with the buffers that
+                                      each mode and corner needs
+Channel port budgets                  Every window of the built top within the
+                                      channel's budget (section 8.2)
 Scan shift simulation                 Each chain shifts a pattern through
 Four-state reset simulation           No control output unknown after reset
 Floorplan and scan settings           Utilization, keep-outs, pin sides, macro
