@@ -16,11 +16,28 @@ DACs on the east edge, and the AHB-Lite bus and scan on the north edge.
 The behaviour at the ports is stated in the interface and register
 reference.
 
-The figures in this document come from the layouts built from commit
-1111be7 and from the whole sign-off runs on those layouts (run 05 of
-the runs table). Each table says which of them it comes from. The
-outline of the layouts is 3,610.32 x 1,806.84 um for the top and
-870 x 1,107.54 um for the channel.
+The outline is 3,610.32 x 1,806.84 um for the top and 870 x 1,107.54 um
+(291 rows) for the channel. The channel outline is fixed, so the top's
+floorplan does not move when the channel is synthesized again.
+
+The figures in this document come from the closure run of commit
+bf439a0, run 07 of the runs table. It built both levels from an empty
+build folder, signed off each level as a whole and then ran the
+project's checks on the signed-off layouts. The hand-off views of
+section 2 were written from the same layouts. Sign-off gave the
+results below.
+
+=========  =======  ================  ===============  ============
+Level      Verdict  Setup slack (ns)  Hold slack (ns)  Hold buffers
+=========  =======  ================  ===============  ============
+Channel    PASS     +0.179            +0.085           0.86%
+Top        PASS     +0.616            +0.074           0.67%
+=========  =======  ================  ===============  ============
+
+Setup slack is the worst at the slow corner and hold slack the worst
+over the three corners, both over the func and shift modes. Hold buffers
+are given as a share of the level's standard-cell area, against a limit
+of 2%.
 
 2. Hand-off views
 =================
@@ -58,17 +75,25 @@ the chip grid can connect along their whole length.
 
 The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``. The
 port budgets refer through it to the mean clock arrival at the level's
-registers, which every timer resolves on its own extraction. A timer
-that cannot source the helper must set those budgets against the mean
+registers, which each timer resolves on its extraction. A timer that
+cannot source the helper must set those budgets against the mean
 arrivals of section 4.
+
+The channel's SDC files hold one set of port budgets for each corner
+(section 7.2). They apply the set named by the environment variable
+SIGNOFF_ROLE (slow, typical or fast), which sign-off sets for the
+session of each corner and the layout flow sets for each scene. A timer
+that reads these files must set SIGNOFF_ROLE to the corner it times.
+Without it the files apply the widest window of the three corners,
+which is the most demanding for the channel.
 
 The kit's extraction rules hold one nominal model, so the slow and fast
 SPEF files are the nominal extraction scaled by 1.12 and 0.88, as
-sign-off scales it. The SPEF files include the pins of the antenna
-diodes (929 at the top and 6 in the channel in the layouts of commit
-1111be7), which a timer reading the netlist without physical cells
-reports as not found. Only their pin capacitance of about 1 fF each is
-then left out.
+sign-off scales it. The layout flow reads the same files, one for each
+corner, in its ECO and final stages. The SPEF files include the pins of
+the antenna diodes (1,109 at the top and none in the channel), which a
+timer reading the netlist without physical cells reports as not found.
+Only their pin capacitance of about 1 fF each is then left out.
 
 3. Pins
 =======
@@ -78,23 +103,22 @@ then left out.
 
 Every signal pin is a 0.2 x 0.72 um shape at the die edge, on Metal2 on
 the north and south edges and on Metal3 on the east edge. The west edge
-has no pins. The pins lie as below in the LEF of the layouts of commit
-1111be7, with positions measured along the edge from the south-west
-corner.
+has no pins. The pins lie as below in the top's LEF, with the centres
+measured along the edge from the south-west corner.
 
 =====  ======  ====================================  ==================
 Edge   Layer   Ports                                 Span (um)
 =====  ======  ====================================  ==================
-South  Metal2  adc0_data                             375.84 to 534.24
-South  Metal2  adc1_data                             1,275.36 to 1,433.76
-South  Metal2  rst_smp_n, clk_smp                    1,799.52 to 1,801.44
-South  Metal2  adc2_data                             2,175.84 to 2,334.24
-South  Metal2  adc3_data                             3,075.36 to 3,233.76
+South  Metal2  adc0_data                             375.84 to 411.36
+South  Metal2  adc1_data                             1,275.36 to 1,310.88
+South  Metal2  rst_smp_n, clk_smp                    1,780.32 to 1,813.92
+South  Metal2  adc2_data                             2,175.84 to 2,211.36
+South  Metal2  adc3_data                             3,075.36 to 3,110.88
 East   Metal3  dac_addr, dac_clk, dac_data,          1,440.18 to 1,458.66
                dac_load
 East   Metal3  seq_outcome, seq_outcome_valid,       1,459.50 to 1,492.26
                seq_shot_end, seq_shot_start
-North  Metal2  scan_out, scan_in, scan_mode,         25.44 to 60.00
+North  Metal2  scan_out, scan_in, scan_mode,         23.52 to 60.00
                scan_en, scan_clk
 North  Metal2  hclk, hresetn, hsel, haddr, htrans,   1,720.80 to 1,889.76
                hwrite, hsize, hwdata, hready,
@@ -102,8 +126,10 @@ North  Metal2  hclk, hresetn, hsel, haddr, htrans,   1,720.80 to 1,889.76
 =====  ======  ====================================  ==================
 
 Each adcN_data group lies straight below the adc_data pins of channel
-N. The DAC pins are next to each other, so that dac_clk and the data
-can be routed to the DACs as one bus.
+N. Every ADC bit passes through one port buffer, which is fixed in the
+top row under the channel straight above its port, and runs from there
+to the channel pin. The DAC pins are next to each other, so that
+dac_clk and the data can be routed to the DACs as one bus.
 
 3.2 Drivers and loads
 ---------------------
@@ -137,11 +163,11 @@ clk_dac    Clock mux after the divider      32           func    clk_smp / 4 (SD
 dac_clk    Port dac_clk (output)            32           func    clk_smp / 4 (SDC edges 1, 5,
                                                                  9)
 hclk       Port hclk                        20           func    Asynchronous to clk_smp
-scan_clk   Port scan_clk                    40           shift   Alone on every tree
+scan_clk   Port scan_clk                    40           shift   Alone on all trees
 =========  ===============================  ===========  ======  =============================
 
 clk_dac and dac_clk come from the two flops of a Johnson counter on the
-clk_smp tree, so every path between clk_smp, clk_dac and dac_clk is
+clk_smp tree, so all paths between clk_smp, clk_dac and dac_clk are
 timed. dac_clk rises one clk_smp period ahead of clk_dac, which makes
 each DAC word change 8 ns after the DAC samples (section 8). hclk meets
 clk_smp only in the bus bridge, whose crossings are bounded by the
@@ -150,23 +176,26 @@ the clk_smp, clk_dac and hclk trees, and the channel sees scan_clk on
 its clk_smp pin.
 
 The budgets of the east, north and scan ports refer to the mean clock
-arrival at the block's registers. Sign-off run 05 reported the clock
-arrivals at the registers below, each counted from the clock's port. The
-channel's figure counts from the channel's own clk_smp pin.
+arrival at the block's registers. Sign-off reported the mean arrivals
+below, each counted from the clock's port. The channel's figure counts
+from the channel's clk_smp pin.
 
 =========================  ======  ==========  =========  ==========
 Clock, level               Mode    Slow (ns)   Typ (ns)   Fast (ns)
 =========================  ======  ==========  =========  ==========
-clk_smp, top               func    2.438       1.549      1.037
-clk_dac, top               func    2.364       1.485      0.982
-hclk, top                  func    1.013       0.644      0.430
-scan_clk, top              shift   3.925       2.524      1.715
-clk_smp or scan_clk,       both    1.254       0.800      0.541
+clk_smp, top               func    2.175       1.389      0.935
+clk_dac, top               func    2.035       1.301      0.879
+hclk, top                  func    0.982       0.625      0.419
+scan_clk, top              shift   3.747       2.395      1.630
+clk_smp or scan_clk,       both    1.333       0.857      0.585
 channel
 =========================  ======  ==========  =========  ==========
 
 The ADC window is referred to the clk_smp pin itself and does not
-depend on these arrivals.
+depend on these arrivals. The clock pins of the result-buffer SRAMs are
+not counted in the means. Each is fed about 0.8 ns ahead of the
+registers around it by a branch of its own, with a repeater every
+600 um and a last buffer at the pin.
 
 5. Modes and resets
 ===================
@@ -187,8 +216,9 @@ shift   1          1        scan_clk
 5.2 Resets
 ----------
 
-Each clock domain has its own reset, and a reset of one domain leaves
-the other running. In shift mode scan_mode holds both resets inactive.
+Each clock domain has a reset of its own, and a reset of one domain
+leaves the other running. In shift mode scan_mode holds both resets
+inactive. The effect of each reset is given below.
 
 ===========  ============  ============================  ==============================================
 Reset        Domain        Assertion and release         A reset of this domain alone
@@ -222,8 +252,8 @@ are given in the interface and register reference, section 10.
 ====================
 
 The exceptions below are all in the top's functional SDC. The channel's
-SDC files and the top's shift SDC have none. Sign-off run 05 counted
-276 endpoints of the top under these exceptions.
+SDC files and the top's shift SDC have none. Sign-off counted 274
+endpoints of the top under these exceptions.
 
 ====================================================  ==================================================
 Exception                                             Reason
@@ -274,41 +304,80 @@ All inputs and outputs                 shift  0 to 10 ns each way             sc
 7.2 Channel
 -----------
 
-The channel's budgets are derived from the top, with the clock split
-of the specification, section 8.1 (1.1 ns from the clk_smp port to the
-channel clock pins at the slow corner).
+The channel's budgets are measured on the built top. For each channel
+pin the top's final layout is timed at each corner and in each mode,
+one corner a session, with the channel's Liberty view. The window in
+which the top delivers the data to an input pin, or takes it from an
+output pin, is taken over the four channels. The pins fall into the
+groups below.
 
-* adc_data is valid 0.6 to 3.0 ns after clk_smp at the top's pin. The
-  top's tree reaches the channel pin 1.1 ns later, and the band of port
-  buffers under the channel adds 0.1 to 0.3 ns. The data is therefore
-  valid 0.6 - 1.1 + 0.1 = -0.4 ns to 3.0 - 1.1 + 0.3 = 2.2 ns after
-  clk_smp at the channel pin.
-* Every north pin faces a top register on the same mean clock arrival.
-  The longest route, from channel 0 to the east end of the band, takes
-  about 3.4 ns, so each side gets half the period, an input or output
-  delay of 4 ns. The top's port registers lie within 0.3 ns of the mean
-  arrival, which sets the minimum output delay of -0.3 ns.
-* In shift mode every pin faces top registers or lockup latches on
-  scan_clk and takes the top's shift budget of 10 ns each way.
+=======  =================================================  ============================
+Group    Pins                                               Counted from
+=======  =================================================  ============================
+ADC      adc_data                                           clk_smp at the channel's
+                                                            clock pin
+Inputs   rst_n, shot_start, shot_end, reg_valid,            Mean clock at the channel's
+         reg_write, reg_addr, reg_wdata, gate_ready,        registers
+         gate_pending, scan_in
+Outputs  reg_ready, reg_rdata, outcome, outcome_valid,      Mean clock at the channel's
+         result_*, gate_valid, gate_tone, gate_code,        registers
+         scan_out
+=======  =================================================  ============================
 
-=========================================  =====  =========================  ================
-Pins                                       Mode   Budget                     Against
-=========================================  =====  =========================  ================
-adc_data                                   func   Valid -0.4 to 2.2 ns       clk_smp at its
-                                                  after the clock            pin
-rst_n, shot_*, reg_valid, reg_write,       func   Input delay 0 to 4 ns      clk_smp registers
-reg_addr, reg_wdata, gate_ready,
-gate_pending, scan_in
-reg_ready, reg_rdata, outcome*,            func   Output delay -0.3 to 4 ns  clk_smp registers
-result_*, gate_valid, gate_tone,
-gate_code, scan_out
-All pins                                   shift  0 to 10 ns each way        scan_clk registers
-=========================================  =====  =========================  ================
+The mean clock at the channel's registers is the clock at the channel's
+clock pin plus the mean latency of the channel's registers behind that
+pin, measured on the channel's layout at the same corner. An input
+window runs from the earliest to the latest arrival at the pin. An
+output window runs from the earliest hold requirement to the latest
+setup requirement of the top's capturing paths, as output delays. In
+shift mode the ADC pins are not timed and the other two groups are
+counted from scan_clk.
 
-The built top tree reaches the channel pins later than the planned
-1.1 ns (specification, section 8.1), so the ADC data arrives earlier
-against the channel's clock than its budget assumes. Flat timing of the
-whole path across both levels meets hold at every corner.
+The budgets cover the windows of two builds of the top. Their early
+side lies about 0.1 ns below the lower window and their late side 0.2
+to 0.3 ns above the higher. The ADC budget opens a further 0.2 ns
+early, because the top's tree reached the channel clock pins up to
+0.2 ns later from one build to the next. The budgets by mode and corner
+are listed below, in ns after the clock. They are set as input and
+output delays.
+
+=====  =======  ==============  ==============  ===============
+Mode   Corner   ADC             Inputs          Outputs
+=====  =======  ==============  ==============  ===============
+func   slow     -0.50 to 2.65   0.10 to 5.45    -0.45 to 5.90
+func   typical  -0.15 to 2.90   0.00 to 3.40    -0.30 to 5.25
+func   fast     0.05 to 3.05    -0.05 to 2.25   -0.25 to 5.00
+shift  slow     n/a             0.00 to 5.55    -0.40 to 12.75
+shift  typical  n/a             -0.05 to 3.35   -0.25 to 12.25
+shift  fast     n/a             -0.10 to 2.10   -0.20 to 12.00
+=====  =======  ==============  ==============  ===============
+
+The ADC window opens before the clock at the slow and typical corners,
+because the top's tree reaches the channel clock pins 0.79 to 0.87 ns
+after the clk_smp port at the slow corner, while the data passes only
+one port buffer. The channel meets hold on those pins with delay cells
+on its ADC inputs.
+
+``make check-budgets`` measures the windows on the final layouts of
+both levels and fails if the top gives any window outside its budget.
+In the closure run it passed, and the windows over the four channels
+were as below, in ns.
+
+=====  =======  ===============  ===============  ================
+Mode   Corner   ADC              Inputs           Outputs
+=====  =======  ===============  ===============  ================
+func   slow     -0.261 to 2.328  0.327 to 5.345   -0.146 to 5.776
+func   typical  0.062 to 2.579   0.196 to 3.134   -0.088 to 4.981
+func   fast     0.243 to 2.722   0.116 to 1.867   -0.053 to 4.725
+shift  slow     n/a              0.249 to 5.423   -0.068 to 12.339
+shift  typical  n/a              0.147 to 3.183   -0.040 to 11.891
+shift  fast     n/a              0.083 to 1.900   -0.020 to 11.652
+=====  =======  ===============  ===============  ================
+
+Flat timing of both levels together, which times the paths across the
+channel pins without these budgets, met setup (+0.205 ns at the slow
+corner) and hold (+0.073 ns at the fast corner) in both modes in the
+closure run.
 
 8. DAC port timing
 ==================
@@ -326,32 +395,30 @@ Setup margin against the DAC's 14 ns           10
 Hold margin against the DAC's 2 ns             6
 =============================================  ============
 
-Sign-off run 05 timed the DAC outputs against dac_clk at the top's
-pins, with the budgets of section 7.1, the loads of section 3.2 and the
+Sign-off timed the DAC outputs against dac_clk at the top's pins, with
+the budgets of section 7.1, the loads of section 3.2 and the
 uncertainty and derates of section 4. The worst slack of the 22 DAC
 data, address and load outputs at each corner is given below.
 
 =======  ================  ===============
 Corner   Setup slack (ns)  Hold slack (ns)
 =======  ================  ===============
-Slow     9.134             4.621
-Typ      9.129             5.105
-Fast     9.145             5.376
+Slow     9.264             4.761
+Typ      9.203             5.201
+Fast     9.185             5.450
 =======  ================  ===============
 
 At the block pins each word therefore changes at least
-2 + 4.62 = 6.6 ns after a rising edge of dac_clk and is stable at least
-14 + 9.13 = 23.1 ns before the next one, which samples it. The chip's
-routes from these pins to the DACs must keep the skew between dac_clk
-and the data within those slacks.
+2 + 4.76 = 6.8 ns after a rising edge of dac_clk and is stable at least
+14 + 9.18 = 23.2 ns before the next one, which samples it. The chip's
+routes from these pins to the DACs must keep the skew between dac_clk and the data within those slacks.
 
 9. Power grid
 =============
 
 VDD and VSS enter on TopMetal1 straps that run north to south over the
-whole die. The straps are 5 um wide at a pitch of 90 um, placed by their
-centres as below (top coordinates, from the LEF of the layouts of
-commit 1111be7).
+whole die. The straps are 5 um wide at a pitch of 90 um. Their centres
+in the top's LEF are listed below, in top coordinates.
 
 ======  ===================  =====  ==============================================
 Net     Centre x (um)        Count  Extent
@@ -364,31 +431,32 @@ VSS     101.16 + 90n,        39     As VDD, with full height in the three gaps
         n = 0 to 38
 ======  ===================  =====  ==============================================
 
-The top's straps over the channels are the channels' own strap pins,
-which a short TopMetal1 bridge joins to the top's strap above each one.
-The LEF carries both as VDD and VSS pins, together with narrower
-TopMetal1 supply shapes (1.64 to 2.5 um wide) at the west and east
-ends of the channel row and in each gap. The chip grid connects to the
-straps from TopMetal2.
+The top's straps over the channels are the channels' strap pins, which
+a short TopMetal1 bridge joins to the top's strap above each one. The
+LEF carries both as VDD and VSS pins, together with narrower TopMetal1
+supply shapes (1.64 to 2.5 um wide) at the west and east ends of the
+channel row and in each gap. The chip grid connects to the straps from
+TopMetal2.
 
 The static IR-drop limit of 3% of each rail is shared between the
-levels. Sign-off fed each level at its own TopMetal1 supply pins, so the
+levels. Sign-off fed each level at its TopMetal1 supply pins, so the
 drop in the chip grid up to the straps is not part of the shares and
-must be budgeted by the chip. The measured drops are those of sign-off
-run 05 at the workload activity, and the block's figure is their sum.
+must be budgeted by the chip. The measured drops are at the workload
+activity, and the block's figure is their sum.
 
 =========  =====  =====================  =================
 Level      Share  At 1.20 V (mV)         Measured
 =========  =====  =====================  =================
-Channel    1.5%   18                     0.071% (0.86 mV)
-Top        1.5%   18                     0.174% (2.09 mV)
-Block      3%     36                     0.245% (2.95 mV)
+Channel    1.5%   18                     0.079% (0.95 mV)
+Top        1.5%   18                     0.160% (1.92 mV)
+Block      3%     36                     0.240% (2.88 mV)
 =========  =====  =====================  =================
 
 10. Scan
 ========
 
-The scan ports sit at the west end of the north edge (section 3.1).
+The scan ports sit at the west end of the north edge (section 3.1) and
+are listed below.
 
 =============  ====  =====  ===========================================
 Port           Dir   Width  Use
@@ -400,23 +468,21 @@ scan_in        in    16     Chain inputs
 scan_out       out   16     Chain outputs
 =============  ====  =====  ===========================================
 
-Every flip-flop is a scan flip-flop, and the clock gates take scan_en as
+All flip-flops are scan flip-flops, and the clock gates take scan_en as
 their test enable. Chain k runs through top flip-flops and then through
 chain (k mod 4) of channel (k / 4), with a lockup latch wherever a chain
 passes from one clock tree to another and at each entry into a channel.
-In the layouts of commit 1111be7 each top chain holds 1,233 to 1,235
-flip-flops, 917 or 918 of them in its channel chain. The order of every
-chain is given in ``<level>.chains.txt``, one chain a line with its
-scan_in port, its scan_out port, its flip-flop count and its cells in
-shift order.
+Each top chain holds 1,233 to 1,235 flip-flops, 917 or 918 of them in
+its channel chain. The order of the chains is given in ``<level>.chains.txt``, one chain a
+line with its scan_in port, its scan_out port, its flip-flop count and
+its cells in shift order.
 
 11. Channel in the top
 ======================
 
 The channel is placed four times in a row, all in R0, on a pitch of
-900 um (an 870 um outline and a 30 um gap). In the layouts of commit
-1111be7 the origins lie on the cell grid of 0.48 x 3.78 um as below,
-which leaves five top rows under the channels for the ADC port buffers.
+900 um (an 870 um outline and a 30 um gap). The origins lie on the cell
+grid of 0.48 x 3.78 um as below.
 
 =============  ===================
 Instance       Origin (um)
@@ -427,32 +493,46 @@ u_channel_2    1,820.16, 22.68
 u_channel_3    2,720.16, 22.68
 =============  ===================
 
-The channel's pins are all on Metal2. In the channel's LEF of the same
-layouts the south edge holds adc_data (355.68 to 514.08 um from the
-channel's west edge), clk_smp (484.32 um) and rst_n (513.12 um), and the
-north edge holds every other pin between 20.64 and 429.60 um. Its supply
-pins are TopMetal1 straps over its whole height, VDD centred at
-66 + 90n um and VSS at 81 + 90n um from its west edge (n = 0 to 8).
+Five top rows run under the channel row across the whole core and hold
+the 48 ADC port buffers, each fixed straight above its port. The rows
+are laid again after the channels are placed, because the channels'
+halos cut them. Without them the legalizer moved the buffers about
+1.1 mm north into the band, and each ADC bit crossed the die twice.
+
+The channel's pins are all on Metal2. In the channel's LEF the south
+edge holds adc_data (355.68 to 391.20 um from the channel's west edge),
+rst_n (461.28 um) and clk_smp (468.96 um), and the north edge holds the
+other pins between 20.64 and 429.60 um. Its supply pins are TopMetal1
+straps over its whole height, VDD centred at 66 + 90n um and VSS at
+81 + 90n um from its west edge (n = 0 to 8).
 
 A design that re-uses the channel must keep the following:
 
 * The channel in R0, with its origin at x = 20.16 + 90m um in the top's
   strap frame, so that the top's straps meet the channel's strap pins
   end to end. A mirrored channel moves its straps off the pitch.
-* A VDD and a VSS strap in every gap between channels, or blocked rows
+* A VDD and a VSS strap in each gap between channels, or blocked rows
   there. With a 90 um pitch, the pair at 876 and 891 um from a channel's
   west edge falls in the gap east of it.
 * clk_smp at the channel pin from the top's clk_smp tree in func mode
-  and from scan_clk in shift mode. The channel has no clock mux of its
-  own, and its shift SDC declares scan_clk on its clk_smp pin.
+  and from scan_clk in shift mode. The channel has no clock mux, and its
+  shift SDC declares scan_clk on its clk_smp pin.
 * rst_n from a register of the top on the clk_smp tree. The channel
-  releases it again through its own reset synchronizer.
-* The budgets of section 7.2 at every pin, with the top's tree reaching
-  the channel clock pins at the latency planned for the ADC budget.
+  releases it again through a reset synchronizer of its own.
+* The windows of section 7.2 at every pin, mode and corner. They depend
+  on where the top's tree reaches the channel clock pins, so a new top
+  must be measured against them as in section 7.2, and the budgets
+  widened and the channel signed off again where it falls outside.
 
 The channel's Liberty models hold its clock tree as the clock-tree path
 of the clk_smp pin, which the top's tree uses to balance the channel's
-registers against its own.
+registers against the top's.
+
+The channel control of these views drops the step words of sweep point
+39 that were not yet requested when the point closed, as for the
+earlier points (interface and register reference, section 6.1).
+Channels built before commit 0da297f sent codes of a point past the
+sweep to the DAC instead.
 
 12. Requirements on the chip
 ============================
