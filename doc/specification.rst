@@ -398,9 +398,10 @@ Target                  Design under the testbench                  Rules reache
                         RTL beneath it, cells at zero delay         as RTL
 ======================  ==========================================  ===========================  ======
 
-The gate-level result was taken on a final top netlist laid out from an
-earlier commit, because the layouts were not rebuilt for this run. The
-target reads that netlist as it stands and never starts the layout flow.
+The results are those of the closure run's build folder (run 07), in
+which all three targets passed their ten runs, the gate-level one on
+that run's final top netlist. The gate-level target reads the netlist
+as it stands and never starts the layout flow.
 When the checker was added, it was also run in Verilator on RTL at both
 levels and on the top's synthesized and final netlists from three random
 starts and all ones. Those runs passed, but no make target repeats them.
