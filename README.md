@@ -12,71 +12,129 @@ partition placed four times, and `erodium_top`, with the shot sequencer,
 the DAC interface, statistics, a 2,048-entry result buffer and an
 AHB-Lite slave. It holds 16 SRAMs.
 
-![Routed top level with its four channels, drawn by make pictures from the GDS of commit 1111be7](doc/erodium_top.png)
+![Routed top level with its four channels, drawn by make pictures from the GDS of the closure run of commit bf439a0](doc/erodium_top.png)
 
-## Status
+## Release 1.0
 
-Both levels are signed off. A whole run of `signoff` on the routed
-channel ended SIGNOFF PASS (28 checks), and a whole run on the routed
-top, with that channel as its hardened block, ended SIGNOFF PASS
-(30 checks). Both runs were made on the layouts built from commit
-1111be7, whose layout inputs later commits leave unchanged, and every
-figure below comes from them or from the project's own checks on the
-same layouts. The testbench cases were rewritten while the top's run
-was under way and committed in e41c3af; with them,
-`signoff run --only bench,coverage,mutants` passes at both levels. RTL freeze is declared at commit b554973; later RTL
-changes need a reason from a report, a review or a failing test.
+Release 1.0 is the design of commit bf439a0, as built and signed off in
+the closure run (run 07). That run started from an empty build folder,
+ran `make signoff` at commit bf439a0 and gave SIGNOFF PASS at both
+levels (29 checks at the channel, 30 at the top), with every project
+check passing (`make checks`). The commits after it, up to the tag
+`release-1.0`, change documents, run records and the pending list, and
+no input of the layouts or of sign-off's checks. The release record is
+[runs/08_release.rst](runs/08_release.rst), the hold report of the
+final layouts is [runs/07_hold_buffers.txt](runs/07_hold_buffers.txt),
+and the integration notes for the chip team are
+[doc/integration.rst](doc/integration.rst).
+
+Every figure below comes from run 07 (commit bf439a0) unless a row says
+otherwise.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Clock | 125 MHz, setup at slow with 5% OCV | setup slack +0.973 ns (channel), +0.255 ns (top) | sign-off |
-| Hold, slow, typical and fast, func and shift | 0 ns | +0.051 ns (channel), +0.099 ns (top) | sign-off |
-| Flat timing over both levels, every mode and corner | setup and hold met | setup +0.243 ns, hold +0.087 ns | `make check-flat-timing` |
-| clk_smp skew over both levels | 0.6 ns | 0.449 ns at slow | `make check-clocks` |
-| clk_smp insertion, top and channel sinks | 3.0 ns, 5.1 ns | 2.48 ns, 2.71 ns at slow | `make check-clocks` |
-| Hold buffers, share of cell area | 2% a level | top 1.99%, channel 0.67% | `make check-hold` |
-| Channel starting utilization | 66% | 65.9% | `make check-gap` |
+| Clock | 125 MHz, setup at slow with 5% OCV | setup slack +0.179 ns (channel), +0.616 ns (top) | sign-off |
+| Hold, slow, typical and fast, func and shift | 0 ns | +0.085 ns (channel), +0.074 ns (top) | sign-off |
+| Flat timing over both levels, every mode and corner | setup and hold met | setup +0.205 ns, hold +0.073 ns | `make check-flat-timing` |
+| clk_smp skew over both levels | 0.6 ns | 0.195 ns at slow | `make check-clocks` |
+| clk_smp insertion, top and channel registers | 3.0 ns, 5.1 ns | 2.22 ns, 2.23 ns at slow | `make check-clocks` |
+| Hold buffers, share of standard-cell area | 2% a level | top 0.67%, channel 0.86% | `make check-hold`, [runs/07_hold_buffers.txt](runs/07_hold_buffers.txt) |
+| Channel port windows on the built top | within the channel's budgets | 60 of 60 windows | `make check-budgets` |
+| Channel starting utilization | 66% | 66.0% | `make check-gap` |
 | Gap between channels | 30 um | 30.00 um | `make check-gap` |
-| Static IR drop | 1.5% a level | channel 0.071%, top 0.174% | sign-off |
-| Outcome latency | 8 cycles | 7 cycles | testbench, workload run |
-| Fit cycles a sensor | 64 | 45 | testbench, workload run |
+| Channel outline | at most 964,000 um2 | 963,560 um2 (870 x 1,107.54 um) | sign-off |
 | Die area | 7 mm2 | 6.52 mm2 (3,610 x 1,807 um) | sign-off |
-| Cells (estimate 132,000) | nearest TONES | 135,180 over both levels at TONES = 4 (30,013 a channel, 20,030 at the top, after synthesis) | sign-off |
+| Static IR drop | 1.5% a level | channel 0.079%, top 0.160% | sign-off |
+| Outcome latency | 8 cycles | 7 cycles | testbench, workload run |
+| Fit cycles a sensor | 64 | 45 (53 at most over the runs) | testbench |
+| Cells (estimate 132,000) | nearest TONES | 134,724 at TONES = 4 | sign-off |
 | DRC and LVS | clean | clean at both levels | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | channel 28/30, 15/20; top 28/30, 19/20 | sign-off, function checks |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | channel 29/30, 16/20; top 30/30, 19/20 | sign-off |
 | Line and branch coverage | 90% | 99.6% and 99.7% (channel), 99.7% and 99.6% (top) | sign-off |
 
-Closed: both levels are synthesized at full size, placed, clock-tree
-built, routed with no router violation, streamed to GDS and signed off
-as above; the testbench passes its eight runs in Verilator and, in four
-states, in the simulator; the own checks pass (`make checks`).
+The cell figure is sign-off's count of the synthesized cells of both
+levels with buffers and ties left out, 4 x 28,972 + 18,836 = 134,724.
+Counting every cell after synthesis gives 4 x 30,050 + 20,004 = 140,204.
+The earlier pair of 135,180 and 140,082 was the same two counts on the
+netlists of commit 1111be7.
 
-Open and known weaknesses:
+## Closed
+
+- Both levels are synthesized at full size, placed, given clock trees,
+  routed with no router violation, streamed to GDS and signed off as
+  above, from one `make signoff` at one commit.
+- The channel's outline is fixed in its settings, and its port budgets
+  are measured on the built top for each corner (specification,
+  section 8.2).
+- The top's hold buffers fell from 1.99% to 0.67% of its cell area once
+  its SRAM clock branches got repeaters and its hold was repaired only on
+  the routed layout with each corner's parasitics (run 06).
+- The round invariants of the fit and the channel control run as a
+  checker bound from the testbench, in `make bench`, `make bench-channel`
+  and `make bench-gates`. All three passed their ten runs on the closure
+  run's build.
+- A channel-control fault found by the testbench (step words of sweep
+  point 39 sent to the DAC after the point closed) is fixed, with the
+  sweep_end run that shows it.
+- The hand-off views of both levels are built by `make handoff`
+  (integration notes, section 2).
+
+## Open and known weaknesses
 
 - The kit's extraction rules hold one nominal model. The slow and fast
-  parasitics of the flow are that extraction scaled by 1.12 and 0.88,
-  as sign-off scales it, and the ECO stage repairs on the nominal one,
-  with margins.
-- Hold buffers at the top stand at 1.99% of its cell area, close to
-  the limit of 2%.
-- Mutants that survive (both bars are met: top 28 of 30 and 19 of 20
-  in control logic, channel 28 of 30 and 15 of 20). At the top: the
-  DAC_WRITE queue's level bit 1, because at the specified clock rates a
-  single AHB transfer reaches the queue only every 20 cycles and the
-  queue never holds two words; the fit's trace-valid input; a clock
-  mux's scan input, seen only in shift mode. In the channel: the
-  sweep-capture mask of point position 0, whose only effect is
-  rewritten before the bank can be read; the fit's result mask reset,
-  flank-closing condition and result-status condition; the channel
-  control's GATE_CODE slot conditions, which act only while a GATE_CODE
-  write waits behind a full DAC queue; and a register-window issue
-  condition that needs two window reads closer together than the bridge
-  issues them.
-- The channel's port budget for the ADC input was derived from the
-  planned 1.1 ns to the channel clock pin; the built tree takes 1.20
-  to 1.38 ns. Flat timing of the whole path meets hold at every corner.
-- Equivalence of the channel treats unknown values of the RTL as free
-  (reads of tone arrays past TONES - 1 in unreachable states).
+  parasitics of the flow and of sign-off are that extraction scaled by
+  1.12 and 0.88.
+- The round invariants are not part of sign-off's bench and gate-level
+  runs, because its design check refuses a bench that binds into the
+  design. They are not reached in the channel's netlist at all, where
+  the fit and the control are flattened. This is a pending row whose
+  reason starts with 'tool:'.
+- At TONES = 3 the sweep_end run takes 65 cycles a sensor for a fit
+  round, one over the goal of 64, because step words of the sweep can
+  still wait in the DAC queues when the round starts. This release is
+  built at TONES = 4, where the same run takes 53. The miss is in the
+  pending list.
+- Sign-off's equivalence of the RTL with the final netlists is not a
+  full proof: 383 of 11,574 compare points of the channel and 31 of
+  16,712 of the top rest on 20,000 random cycles.
+- The channel repairs hold before routing on estimated parasitics, and
+  175 of its 399 hold buffers are needed by no corner or mode of the
+  final layout (run 07).
+- The channel's worst setup slack, +0.179 ns, is close to the ECO's
+  setup margin of 0.20 ns.
+- Six mutants survive. Four were argued unreachable from the ports by
+  reading the RTL. Two can be reached, but change no value at the top's
+  ports that the interface and register reference defines. Only the
+  register-window one was also simulated, in a short run of the register
+  block alone.
+  - Fit result mask without reset (channel): every fit start reloads the
+    mask, and before the first start a stale mask only holds the fit busy,
+    which changes no register or port. Unreachable.
+  - Fit flank sums updated on every gated edge (channel, control): a
+    tone's trace words arrive on consecutive cycles, so the extra updates
+    fall before its first word, which restarts the sums, or on the
+    snapshot edge after its last, which takes the sums from before.
+    Unreachable.
+  - Fit result registers loaded on every gated edge (channel, control):
+    they still hold the right values in the one cycle in which
+    result_valid is high, and every reader uses them only in that cycle.
+    Unreachable.
+  - Fit point stage loaded on every gated edge (top, in u_channel_3):
+    everything that reads it is qualified by point_word_valid, and at
+    those cycles it holds the same values as the design. Unreachable.
+  - Sweep-capture mask at group member 0 (channel, control): member 0's
+    write also fills bits 31:24 of its trace word. The member 1 write of
+    the same word rewrites them before the banks swap after point 39, so
+    a sweep that runs to its end shows no difference. A sample-domain
+    reset between the two writes can swap the banks and expose the byte
+    in a trace word, which the reference leaves undefined after reset.
+  - Register-window issue condition inverted (channel, control): a
+    window read then returns reg_ready for three cycles instead of one at
+    the channel's pins. The top's register block uses reg_ready only
+    while its own reg_valid is high, which drops after the first, and the
+    bus bridge presents no new access before the pulses end. The channel
+    is tested only inside the top, so the mutant is reached at the
+    channel's pins but was not shown to reach the top's ports.
 
 ## Building
 
@@ -89,31 +147,33 @@ OpenROAD flow's platform files for it.
 | Command | Result |
 |---|---|
 | `make` | Both levels from RTL to routed GDS and pictures, under `build/` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC by mode, for each level, under `build/handoff/` |
-| `make bench` | The eight testbench runs in the simulator, in four states |
-| `make checks` | The project's own checks: scan shift, four-state reset, flat timing, clocks, hold buffers by cause, gap and utilization |
+| `make handoff` | GDS, netlists, SDC by mode, SPEF and Liberty by corner, LEF and scan chains for each level, under `build/handoff/` |
+| `make bench` | The ten testbench runs in the simulator, in four states, with the invariant checker |
+| `make bench-channel`, `make bench-gates` | The same runs with the channel as the design, and on the final top netlist |
+| `make checks` | The project's own checks: scan shift, four-state reset, flat timing, clocks, hold buffers by scene and cause, gap and utilization, channel port budgets |
 | `make equivalence` | Synthesized and final netlists proved equal to the RTL |
-| `make signoff` | Every level rebuilt to GDS, then the whole sign-off of each level and the own checks |
+| `make signoff` | Both levels built to GDS, then the whole sign-off of each level and the own checks |
 | `make ci` | The test command: what CI runs at every landing |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`
-at both levels beside the flow at full size through detailed routing,
-then the routed-flow check, `signoff run --early` on each placed layout,
-the floorplan and scan check, equivalence of the final netlists and the
-own reset and scan simulations. `.ci/run` installs what it uses and
-calls it. From an empty clone with an empty home folder, `.ci/run`
-passed in about 10 minutes on commit a3ebb23.
+at both levels beside the flow at full size through detailed routing and
+the final views, then the routed-flow check, `signoff run --early` on
+each placed layout, the floorplan and scan check, equivalence of the
+final netlists, the channel's port budgets on the built top, the own
+reset and scan simulations and the bad-input runs of the own checks.
+`.ci/run` installs what it uses and calls it. The runs of `.ci/run` from
+an empty clone are listed in the release record.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/cases/` | Testbench, reference model, generated test cases |
+| `tb/`, `model/`, `tests/cases/` | Testbench, invariant checker, reference model, generated test cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | One Tcl script per layout stage, settings by level |
+| `flow/` | One Tcl script per layout stage, settings by level, hand-off views, port budgets |
 | `tools/` | Everything that names the team's tools |
-| `scripts/` | The own checks and the floorplan check |
+| `scripts/` | The own checks, the floorplan check and the hand-off file lists |
 | `signoff/`, `designs/` | Sign-off configurations, locked limits, pending list |
 | `doc/` | Specification, interface and register reference, integration notes, review table |
 | `runs/` | Table and records of the runs that decided something |
