@@ -1,5 +1,5 @@
 // ============================================================================
-// erodium_invariants.sv : fit and channel control invariants
+// erodium_invariants.sv : fit, control and register-port invariants
 // ============================================================================
 
 // ============================================================================
@@ -74,6 +74,45 @@ module erodium_control_invariants (
 endmodule
 
 // ============================================================================
+// Channel register port
+// ============================================================================
+
+module erodium_register_port_invariants (
+  input logic clk,
+  input logic rst_n,
+  input logic reg_valid,
+  input logic reg_ready
+);
+
+  logic reset_seen = 1'b0;
+  logic armed;
+  logic ready_before;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign armed = reset_seen & rst_n;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_before <= 1'b0;
+    end else begin
+      ready_before <= reg_ready;
+    end
+  end
+
+  register_ready_pulse : assert property (@(posedge clk) !armed | !reg_ready | !ready_before)
+    else $fatal(1, "reg_ready high for more than one cycle");
+
+  register_ready_valid : assert property (@(posedge clk) !armed | !reg_ready | reg_valid)
+    else $fatal(1, "reg_ready without reg_valid");
+
+endmodule
+
+// ============================================================================
 // Binds
 // ============================================================================
 
@@ -95,4 +134,11 @@ bind erodium_channel_control erodium_control_invariants u_invariants (
   .fit_result_valid (fit_result_valid),
   .writer_idle      (writer_idle),
   .fit_slot_valid   (fit_slot_valid)
+);
+
+bind erodium_channel_regs erodium_register_port_invariants u_invariants (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .reg_valid (reg_valid),
+  .reg_ready (reg_ready)
 );
