@@ -372,8 +372,21 @@ control_result_free  A fit result arrives only while the state    Results come a
                                                                   within 16
 ===================  ===========================================  ====================================
 
+Two further assertions check the channel's register port against the
+access rules of the interface and register reference (section 9).
+
+====================  ==========================================  ==========================
+Assertion             Rule                                        Unit
+====================  ==========================================  ==========================
+register_ready_pulse  reg_ready is never high in two cycles in a  erodium_channel_regs
+                      row
+register_ready_valid  reg_ready is high only while reg_valid is   erodium_channel_regs
+                      high
+====================  ==========================================  ==========================
+
 The assertions stand in checker modules that the testbench file
-erodium_invariants.sv binds to erodium_fit and erodium_channel_control.
+erodium_invariants.sv binds to erodium_fit, erodium_channel_control and
+erodium_channel_regs.
 A checker judges its rules only once its own rst_n has been seen low,
 at the falling edge or at a clock edge, and only while rst_n is high.
 This is needed in the top-level gate simulation, where the channels run
@@ -391,16 +404,18 @@ its log has no BENCH PASS line.
 ======================  ==========================================  ===========================  ======
 Target                  Design under the testbench                  Rules reached                Result
 ======================  ==========================================  ===========================  ======
-``make bench``          Top RTL                                     All four, in four channels   Pass
-``make bench-channel``  Channel RTL, with the rest of the top RTL   All four, in four channels   Pass
+``make bench``          Top RTL                                     All six, in four channels    Pass
+``make bench-channel``  Channel RTL, with the rest of the top RTL   All six, in four channels    Pass
                         as its bench
-``make bench-gates``    Final top netlist with the channels as      All four, in the channels    Pass
+``make bench-gates``    Final top netlist with the channels as      All six, in the channels     Pass
                         RTL beneath it, cells at zero delay         as RTL
 ======================  ==========================================  ===========================  ======
 
 The results are those of the closure run's build folder (run 07), in
 which all three targets passed their ten runs, the gate-level one on
-that run's final top netlist. The gate-level target reads the netlist
+that run's final top netlist. The two register-port assertions were
+added after that run and passed the same ten runs in all three targets,
+the gate-level one on the same netlist. The gate-level target reads the netlist
 as it stands and never starts the layout flow.
 When the checker was added, it was also run in Verilator on RTL at both
 levels and on the top's synthesized and final netlists from three random
@@ -412,25 +427,32 @@ has no module to bind to. At that level the channel's netlist is judged
 only by the outputs that the testbench compares, in sign-off's gate-level
 runs.
 
-Each rule was shown to fail on a changed copy of the RTL, in the fit run
-on RTL in both simulators and in the top-level gate simulation. The
-changes and the first failures are listed below.
+Each rule was shown to fail on a changed copy of the RTL. The first
+four failed in the fit run on RTL in both simulators and in the
+top-level gate simulation. The two register-port rules failed in
+``make bench-channel`` with the changed copy swapped in, the first in
+six of the ten runs (fit given below) and the second in all ten (smoke
+given below). The changes and the first failures are listed below.
 
-=============================================  ===================  =============
-Change                                         Assertion            Fails at (ns)
-=============================================  ===================  =============
-fit_start also asserted while fit_busy         fit_start_idle       82,580
-trace_grant also asserted with fit_start       fit_grant_request    82,564
-Solve lengthened to 31 steps                   fit_solve_free       83,068
-Fit slot never emptied                         control_result_free  83,276
-=============================================  ===================  =============
+=============================================  ====================  =============
+Change                                         Assertion             Fails at (ns)
+=============================================  ====================  =============
+fit_start also asserted while fit_busy         fit_start_idle        82,580
+trace_grant also asserted with fit_start       fit_grant_request     82,564
+Solve lengthened to 31 steps                   fit_solve_free        83,068
+Fit slot never emptied                         control_result_free   83,276
+Window issue flag kept only on finish, the     register_ready_pulse  83,684
+surviving mutant of sign-off's run
+reg_ready also set while reg_valid and the     register_ready_valid  140
+access are low
+=============================================  ====================  =============
 
-The last change was also swapped into each of the three targets
+The fit-slot change was also swapped into each of the three targets
 (``BENCH_REPLACE=FILE=COPY``). All three failed in the fit test at the
 time given above, every test with a fit round failed, and smoke, shots
-and bus passed. A changed outcome in the discriminator, which no rule covers, made
-every test of ``make bench-gates`` end with BENCH FAIL and exit 0, and the
-target failed on the missing BENCH PASS.
+and bus passed. A changed outcome in the discriminator, which no rule
+covers, made every test of ``make bench-gates`` end with BENCH FAIL and
+exit 0, and the target failed on the missing BENCH PASS.
 
 The checker is not on the bench file lists of the design descriptions,
 so sign-off's bench and gate-level runs do not include it. Sign-off's
