@@ -69,10 +69,11 @@ netlists of commit 1111be7.
 - The top's hold buffers fell from 1.99% to 0.67% of its cell area once
   its SRAM clock branches got repeaters and its hold was repaired only on
   the routed layout with each corner's parasitics (run 06).
-- The round invariants of the fit and the channel control run as a
-  checker bound from the testbench, in `make bench`, `make bench-channel`
-  and `make bench-gates`. All three passed their ten runs on the closure
-  run's build.
+- The round invariants of the fit and the channel control, and two
+  rules of the channel's register port, run as a checker bound from the
+  testbench, in `make bench`, `make bench-channel` and `make bench-gates`.
+  All three passed their ten runs, the last on the closure run's final
+  top netlist.
 - A channel-control fault found by the testbench (step words of sweep
   point 39 sent to the DAC after the point closed) is fixed, with the
   sweep_end run that shows it.
@@ -102,11 +103,12 @@ netlists of commit 1111be7.
   final layout (run 07).
 - The channel's worst setup slack, +0.179 ns, is close to the ECO's
   setup margin of 0.20 ns.
-- Six mutants survive. Four were argued unreachable from the ports by
-  reading the RTL. Two can be reached, but change no value at the top's
-  ports that the interface and register reference defines. Only the
-  register-window one was also simulated, in a short run of the register
-  block alone.
+- Six mutants survive sign-off's run. Four were argued unreachable from
+  the ports by reading the RTL, and no simulation or proof backs these
+  arguments. Two can be reached, but change no value at the top's ports
+  that the interface and register reference defines. One of them, the
+  register-window mutant, is caught by the project's own testbench
+  checker, which sign-off's bench cannot include.
   - Fit result mask without reset (channel): every fit start reloads the
     mask, and before the first start a stale mask only holds the fit busy,
     which changes no register or port. Unreachable.
@@ -132,9 +134,10 @@ netlists of commit 1111be7.
     window read then returns reg_ready for three cycles instead of one at
     the channel's pins. The top's register block uses reg_ready only
     while its own reg_valid is high, which drops after the first, and the
-    bus bridge presents no new access before the pulses end. The channel
-    is tested only inside the top, so the mutant is reached at the
-    channel's pins but was not shown to reach the top's ports.
+    bus bridge presents no new access before the pulses end, so it was
+    not shown to reach the top's ports. The register-port assertions of
+    the checker (specification, section 3.6) fail on it in six of the ten
+    runs of `make bench-channel`.
 
 ## Building
 
