@@ -97,7 +97,10 @@ netlists of commit 1111be7.
   pending list.
 - Sign-off's equivalence of the RTL with the final netlists is not a
   full proof: 383 of 11,574 compare points of the channel and 31 of
-  16,712 of the top rest on 20,000 random cycles.
+  16,712 of the top rest on 20,000 random cycles. `make equivalence`,
+  run on the closure run's netlists, proved all four netlists equal to
+  the RTL, with scan_en held at 0, registers matched freely and an
+  unknown value of the RTL taken as any value.
 - The channel repairs hold before routing on estimated parasitics, and
   175 of its 399 hold buffers are needed by no corner or mode of the
   final layout (run 07).
