@@ -75,6 +75,11 @@ R10   The port buffer, the clock mux and 1,350 um   Minor      The budget is 1.1
       the 0.8 ns of the plan.
 ====  ============================================  =========  ============================================  ==========================
 
+The fix of R10 held until the top was built. In the closure run (run 07)
+the top's tree reached the channel clock pins 0.79 to 0.87 ns after the
+clk_smp port at the slow corner, and the channel's port budgets are now
+measured on the built top for each corner (specification, section 8.2).
+
 The review also set two conditions on the power grid. The TopMetal1
 strap pitch must divide the channel pitch of 900 um, and each 30 um gap
 between channels must carry a VDD and a VSS strap or have its rows
