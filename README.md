@@ -21,8 +21,9 @@ the closure run (run 07). That run started from an empty build folder,
 ran `make signoff` at commit bf439a0 and gave SIGNOFF PASS at both
 levels (29 checks at the channel, 30 at the top), with every project
 check passing (`make checks`). The commits after it, up to the tag
-`release-1.0`, change documents, run records and the pending list, and
-no input of the layouts or of sign-off's checks. The release record is
+`release-1.0`, change documents, run records, the pending list and the
+testbench's invariant checker, and no input of the layouts or of
+sign-off's checks. The release record is
 [runs/08_release.rst](runs/08_release.rst), the hold report of the
 final layouts is [runs/07_hold_buffers.txt](runs/07_hold_buffers.txt),
 and the integration notes for the chip team are
