@@ -80,6 +80,13 @@ had the same summary figures as the closure run's (30,232 cells,
 521,076 um2, WNS +0.197 ns on the flow's extraction). The CI run of the tagged commit is
 recorded below it, after the tag.
 
+After the tag, ``.ci/run`` was run from an empty clone of
+``release-1.0`` (commit ae31206) with an empty home folder, and passed
+in 11 minutes. ``make`` and then ``make handoff`` were run in the same
+clone and passed in 62 and 11 seconds, since CI had built the layouts.
+The file lists show a clean work tree. The hand-off GDS of the channel
+and the top's netlist had the same SHA-256 as those of the closure run.
+
 5. Not run
 ==========
 
