@@ -597,4 +597,31 @@ module erodium_channel_control
     end
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Judge only once rst_n has been seen low, at its falling edge or at a
+  // clock edge, and while it is high. From a random start rst_n can be low
+  // from time 0 with no falling edge, and registers hold random values until
+  // a clock edge. The initial value is for simulation and the flag drives no
+  // logic, so synthesis drops it. The else arm only holds the flag, because
+  // sign-off reads the RTL with Yosys, which needs it to see a flip-flop.
+  logic reset_seen = 1'b0;
+  logic judging;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
+  assign judging = reset_seen & rst_n;
+
+  control_result_free : assert property (@(posedge clk)
+                                         !judging | !fit_result_valid | (writer_idle & !fit_slot_valid))
+    else $fatal(1, "fit result while the writer or the fit slot is busy");
+
 endmodule

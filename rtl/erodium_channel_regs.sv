@@ -435,4 +435,34 @@ module erodium_channel_regs
     end
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Judge only once rst_n has been seen low, at its falling edge or at a
+  // clock edge, and while it is high. From a random start rst_n can be low
+  // from time 0 with no falling edge, and registers hold random values until
+  // a clock edge. The initial value is for simulation and the flag drives no
+  // logic, so synthesis drops it. The else arm only holds the flag, because
+  // sign-off reads the RTL with Yosys, which needs it to see a flip-flop.
+  logic reset_seen = 1'b0;
+  logic judging;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
+  assign judging = reset_seen & rst_n;
+
+  // The cycle before is taken as $past, which needs no register in the design
+  register_ready_pulse : assert property (@(posedge clk) !judging | !reg_ready | !$past(reg_ready))
+    else $fatal(1, "reg_ready high for more than one cycle");
+
+  register_ready_valid : assert property (@(posedge clk) !judging | !reg_ready | reg_valid)
+    else $fatal(1, "reg_ready without reg_valid");
+
 endmodule
