@@ -384,55 +384,84 @@ register_ready_valid  reg_ready is high only while reg_valid is   erodium_channe
                       high
 ====================  ==========================================  ==========================
 
-The assertions stand in checker modules that the testbench file
-erodium_invariants.sv binds to erodium_fit, erodium_channel_control and
-erodium_channel_regs.
-A checker judges its rules only once its own rst_n has been seen low,
-at the falling edge or at a clock edge, and only while rst_n is high.
-This is needed in the top-level gate simulation, where the channels run
-as RTL from a random start. There the channel's local reset can be high
-at the first clock edge with random registers behind it. The rules in
-their first form, judged whenever rst_n is high, failed there at that
-edge (4 ns, seed 3).
+Each rule stands twice, under the same label. It is a concurrent
+assertion in the RTL of its module, and it is repeated in a checker
+module that the testbench file erodium_invariants.sv binds to the same
+module. The assertions in the RTL are placed as listed below.
 
-The checker runs in the simulator in the make targets below. Each target
-runs every test of its design's bench list in four states, with the kit's
-SRAM and cell models, and adds the checker after the testbench. A run fails
-when the simulator exits nonzero, which a failed assertion causes, or when
-its log has no BENCH PASS line.
+=======================  =================================================
+Module                   Assertions in the RTL
+=======================  =================================================
+erodium_fit              fit_start_idle, fit_grant_request, fit_solve_free
+erodium_channel_control  control_result_free
+erodium_channel_regs     register_ready_pulse, register_ready_valid
+=======================  =================================================
 
-======================  ==========================================  ===========================  ======
-Target                  Design under the testbench                  Rules reached                Result
-======================  ==========================================  ===========================  ======
-``make bench``          Top RTL                                     All six, in four channels    Pass
-``make bench-channel``  Channel RTL, with the rest of the top RTL   All six, in four channels    Pass
+A module or a checker judges its rules only once its own rst_n has been
+seen low, at the falling edge or at a clock edge, and only while rst_n
+is high. This is needed in the top-level gate simulation, where the
+channels run as RTL from a random start. There the channel's local
+reset can be high at the first clock edge with random registers behind
+it. The rules in their first form, judged whenever rst_n is high,
+failed there at that edge (4 ns, seed 3). In the RTL the seen-reset
+flag (reset_seen) is declared with an initial value of 0, so that it
+starts at 0 in four-state simulation and from a random start. It drives
+no logic and is dropped by synthesis. The synthesized netlists of both
+levels are byte-identical to those of the closure run. The RTL takes
+the previous value of reg_ready as $past(reg_ready), where the checker
+holds it in a register that rst_n clears. A failed rule ends the run
+with $fatal in both places.
+
+The rules run in the make targets and sign-off checks below. Each make
+target runs every test of its design's bench list in the simulator in
+four states, with the kit's SRAM and cell models, and adds the checker
+after the testbench. A make run fails when the simulator exits nonzero,
+which a failed assertion causes, or when its log has no BENCH PASS line.
+Sign-off's bench builds the design's own bench in Verilator, without
+the checker.
+
+======================  ==========================================  ==================  ======
+Run                     Design under the testbench                  Rules judged by     Result
+======================  ==========================================  ==================  ======
+``make bench``          Top RTL                                     RTL and checker     Pass
+``make bench-channel``  Channel RTL, with the rest of the top RTL   RTL and checker     Pass
                         as its bench
-``make bench-gates``    Final top netlist with the channels as      All six, in the channels     Pass
-                        RTL beneath it, cells at zero delay         as RTL
-======================  ==========================================  ===========================  ======
+``make bench-gates``    Final top netlist of the closure run with   RTL and checker     Pass
+                        the channels as RTL beneath it, cells at
+                        zero delay
+Sign-off bench          Channel RTL, and top RTL                    RTL                 Pass
+Sign-off gate-level     Top's synthesized and final netlists with   RTL                 Pass
+runs of the top         the channels as RTL, three random starts
+                        and all ones
+======================  ==========================================  ==================  ======
 
-The results are those of the closure run's build folder (run 07), in
-which all three targets passed their ten runs, the gate-level one on
-that run's final top netlist. The two register-port assertions were
-added after that run and passed the same ten runs in all three targets,
-the gate-level one on the same netlist. The gate-level target reads the netlist
-as it stands and never starts the layout flow.
-When the checker was added, it was also run in Verilator on RTL at both
-levels and on the top's synthesized and final netlists from three random
-starts and all ones. Those runs passed, but no make target repeats them.
+Every run passed all ten tests, the sign-off gate-level runs from every
+start on both netlists, which are those of the closure run (run 07).
+Before the rules were placed in the RTL, the checker had passed the
+same make targets and Verilator runs on RTL and on the top's netlists.
+The gate-level target reads the netlist as it stands and never starts
+the layout flow.
 
-The rules cannot be reached at gate level in the channel, because the fit
-and the control are flattened into the channel's netlist and the checker
-has no module to bind to. At that level the channel's netlist is judged
-only by the outputs that the testbench compares, in sign-off's gate-level
-runs.
+Sign-off reads the RTL for its mutants with assertions ignored and
+simulates each mutated channel as one flattened module, so no rule is
+judged in the mutant runs. The register-window mutant of sign-off's
+draw (the issue flag's ~finish inverted, in erodium_channel_regs) is the
+same change as the fifth row below, on which register_ready_pulse fails
+in sign-off's bench, but it still survives the mutant runs. The rules
+cannot be reached at gate level in the channel either, because the fit
+and the control are flattened into the channel's netlist. At that level
+the channel's netlist is judged only by the outputs that the testbench
+compares, in sign-off's gate-level runs.
 
-Each rule was shown to fail on a changed copy of the RTL. The first
-four failed in the fit run on RTL in both simulators and in the
-top-level gate simulation. The two register-port rules failed in
-``make bench-channel`` with the changed copy swapped in, the first in
-six of the ten runs (fit given below) and the second in all ten (smoke
-given below). The changes and the first failures are listed below.
+Each rule was shown to fail on a changed copy of the RTL, with the
+assertions in the RTL alone. The copy was swapped into ``make
+bench-channel`` with the checker left out (``BENCH_REPLACE=FILE=COPY
+BENCH_CHECKER=``), and into sign-off's bench on a scratch copy of the
+repository. Both simulators stopped the same tests at the same times.
+The register-window change failed in six of the ten runs, the
+reg_ready change in all ten, and each of the other four in seven, with
+smoke, shots and bus passing. The changes and the first failures in the
+fit run are listed below.
 
 =============================================  ====================  =============
 Change                                         Assertion             Fails at (ns)
@@ -447,17 +476,19 @@ reg_ready also set while reg_valid and the     register_ready_valid  140
 access are low
 =============================================  ====================  =============
 
-The fit-slot change was also swapped into each of the three targets
-(``BENCH_REPLACE=FILE=COPY``). All three failed in the fit test at the
-time given above, every test with a fit round failed, and smoke, shots
-and bus passed. A changed outcome in the discriminator, which no rule
-covers, made every test of ``make bench-gates`` end with BENCH FAIL and
-exit 0, and the target failed on the missing BENCH PASS.
+The same changes had failed the checker at the same times, the first
+four also in the top-level gate simulation. The fit-slot change was
+also swapped into each of the three make targets with the checker. All
+three failed in the fit test at the time given above, every test with a
+fit round failed, and smoke, shots and bus passed. A changed outcome in
+the discriminator, which no rule covers, made every test of ``make
+bench-gates`` end with BENCH FAIL and exit 0, and the target failed on
+the missing BENCH PASS.
 
-The checker is not on the bench file lists of the design descriptions,
-so sign-off's bench and gate-level runs do not include it. Sign-off's
-design check refuses a bench that binds into the design (item
-bench/inside), and in the RTL the rules fail from a random start.
+The checker stays off the bench file lists of the design descriptions,
+because sign-off's design check refuses a bench that binds into the
+design (item bench/inside). Sign-off judges the rules through the
+assertions in the RTL.
 
 4. Top level
 ============

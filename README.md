@@ -71,10 +71,13 @@ netlists of commit 1111be7.
   its SRAM clock branches got repeaters and its hold was repaired only on
   the routed layout with each corner's parasitics (run 06).
 - The round invariants of the fit and the channel control, and two
-  rules of the channel's register port, run as a checker bound from the
-  testbench, in `make bench`, `make bench-channel` and `make bench-gates`.
-  All three passed their ten runs, the last on the closure run's final
-  top netlist.
+  rules of the channel's register port, stand as assertions in the RTL
+  of those modules and again in a checker bound from the testbench.
+  Sign-off's bench at both levels and the top's gate-level runs judge
+  the assertions in the RTL, and `make bench`, `make bench-channel` and
+  `make bench-gates` judge both. All of them passed, the gate-level runs
+  on the closure run's top netlists, and the synthesized netlists of
+  both levels are byte-identical with and without the assertions.
 - A channel-control fault found by the testbench (step words of sweep
   point 39 sent to the DAC after the point closed) is fixed, with the
   sweep_end run that shows it.
@@ -86,11 +89,9 @@ netlists of commit 1111be7.
 - The kit's extraction rules hold one nominal model. The slow and fast
   parasitics of the flow and of sign-off are that extraction scaled by
   1.12 and 0.88.
-- The round invariants are not part of sign-off's bench and gate-level
-  runs, because its design check refuses a bench that binds into the
-  design. They are not reached in the channel's netlist at all, where
-  the fit and the control are flattened. This is a pending row whose
-  reason starts with 'tool:'.
+- Sign-off's mutant runs read the RTL without its assertions, so the
+  round invariants judge no mutant there. They are not reached in the
+  channel's netlist at all, where the fit and the control are flattened.
 - At TONES = 3 the sweep_end run takes 65 cycles a sensor for a fit
   round, one over the goal of 64, because step words of the sweep can
   still wait in the DAC queues when the round starts. This release is
@@ -111,8 +112,8 @@ netlists of commit 1111be7.
   the ports by reading the RTL, and no simulation or proof backs these
   arguments. Two can be reached, but change no value at the top's ports
   that the interface and register reference defines. One of them, the
-  register-window mutant, is caught by the project's own testbench
-  checker, which sign-off's bench cannot include.
+  register-window mutant, fails the assertion register_ready_pulse,
+  which sign-off's mutant runs leave out.
   - Fit result mask without reset (channel): every fit start reloads the
     mask, and before the first start a stale mask only holds the fit busy,
     which changes no register or port. Unreachable.
@@ -139,9 +140,10 @@ netlists of commit 1111be7.
     the channel's pins. The top's register block uses reg_ready only
     while its own reg_valid is high, which drops after the first, and the
     bus bridge presents no new access before the pulses end, so it was
-    not shown to reach the top's ports. The register-port assertions of
-    the checker (specification, section 3.6) fail on it in six of the ten
-    runs of `make bench-channel`.
+    not shown to reach the top's ports. The register-port assertion
+    register_ready_pulse (specification, section 3.6) fails on the same
+    change in six of the ten runs of `make bench-channel` and of
+    sign-off's bench.
 
 ## Building
 
