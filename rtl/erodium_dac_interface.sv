@@ -7,6 +7,7 @@ module erodium_dac_interface
 (
   input  logic                                clk,
   input  logic                                clk_dac,
+  input  logic                                scan_en,
   input  logic                                dac_run,
   input  logic                                divider_hold,
   input  logic [1:0]                          divider_state,
@@ -51,6 +52,10 @@ module erodium_dac_interface
   logic [1:0]                                            reg_read_pointer;
   logic [2:0]                                            reg_count;
   logic [CHANNELS-1:0]                                   accept;
+  logic [CHANNELS-1:0][CHANNEL_DEPTH-1:0]                channel_load;
+  logic [CHANNELS-1:0][CHANNEL_DEPTH-1:0]                clk_channel_entry;
+  logic [REG_DEPTH-1:0]                                  reg_load;
+  logic [REG_DEPTH-1:0]                                  clk_reg_entry;
 
   // Arbiter
   logic [QUEUES-1:0]                                     has_word;
@@ -80,12 +85,30 @@ module erodium_dac_interface
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (accept[c]) begin
-        channel_tone[c][channel_write_pointer[c]] <= gate_tone[c];
-        channel_code[c][channel_write_pointer[c]] <= gate_code[c];
+  // Each entry is clocked only on the cycle that writes it
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    for (genvar e = 0; e < CHANNEL_DEPTH; e++) begin : g_entry
+
+      assign channel_load[c][e] = accept[c] & (channel_write_pointer[c] == 3'(e));
+
+      erodium_clock_gate u_gate_entry (
+        .clk       (clk),
+        .enable    (channel_load[c][e]),
+        .scan_en   (scan_en),
+        .gated_clk (clk_channel_entry[c][e])
+      );
+
+      logic [TONE_BITS-1:0] tone;
+      logic [CODE_BITS-1:0] code;
+
+      always_ff @(posedge clk_channel_entry[c][e]) begin
+        tone <= gate_tone[c];
+        code <= gate_code[c];
       end
+
+      assign channel_tone[c][e] = tone;
+      assign channel_code[c][e] = code;
+
     end
   end
 
@@ -110,10 +133,25 @@ module erodium_dac_interface
   assign reg_ready = dac_run & ~reg_count[2];
   assign reg_level = reg_count;
 
-  always_ff @(posedge clk) begin
-    if (reg_write) begin
-      reg_entry[reg_write_pointer] <= reg_word;
+  for (genvar e = 0; e < REG_DEPTH; e++) begin : g_reg_entry
+
+    assign reg_load[e] = reg_write & (reg_write_pointer == 2'(e));
+
+    erodium_clock_gate u_gate_entry (
+      .clk       (clk),
+      .enable    (reg_load[e]),
+      .scan_en   (scan_en),
+      .gated_clk (clk_reg_entry[e])
+    );
+
+    logic [20:0] word;
+
+    always_ff @(posedge clk_reg_entry[e]) begin
+      word <= reg_word;
     end
+
+    assign reg_entry[e] = word;
+
   end
 
   always_ff @(posedge clk) begin

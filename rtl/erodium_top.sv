@@ -310,6 +310,7 @@ module erodium_top
   erodium_dac_interface u_dac_interface (
     .clk           (clk_sample),
     .clk_dac       (clk_dac),
+    .scan_en       (scan_en),
     .dac_run       (dac_run),
     .divider_hold  (divider_hold),
     .divider_state (divider_state),
