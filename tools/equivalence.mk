@@ -40,10 +40,11 @@ comma := ,
 # One check
 # ----------------------------------------------------------------------------
 
-# $(1) level, $(2) kind (synth, final or fault), $(3) netlist, $(4) scan
-# chains are stitched (1 or empty). The reference, the netlist copy and the
-# stages of synthesis go one folder below the working folder, where the
-# checker wants its inputs.
+# $(1) level, $(2) kind (synth, final, fault or release), $(3) netlist, $(4)
+# scan chains are stitched (1 or empty), $(5) reference sources in place of
+# the level's RTL (optional), $(6) scan_en held low (1 or empty). The
+# reference, the netlist copy and the stages of synthesis go one folder below
+# the working folder, where the checker wants its inputs.
 #
 # With several clocks the pulse guard must be off, so glitches and crossings
 # on clock and reset nets go unchecked. Stitched chains are compared with
@@ -55,7 +56,7 @@ define eq_check
 	gatesyn ref --top $(1) $(foreach lib,$(call eq_libs,$(1)),--lib $(lib)) \
 	  $(foreach box,$($(1)_BOXES),--blackbox $(box)) $(if $(4),--remove-port scan_out) \
 	  --findings $(call eq_work,$(1),$(2))/in/ref.findings --threads $(EQ_THREADS) \
-	  -o $(call eq_work,$(1),$(2))/reference.v $(call rtl_files,$(1)) \
+	  -o $(call eq_work,$(1),$(2))/reference.v $(or $(5),$(call rtl_files,$(1))) \
 	  > $(call eq_work,$(1),$(2))/reference.log 2>&1 \
 	  || { tail -20 $(call eq_work,$(1),$(2))/reference.log; exit 1; }
 	mv $(call eq_work,$(1),$(2))/reference.v.boxes $(call eq_work,$(1),$(2))/in/ref.v.boxes
@@ -72,7 +73,7 @@ define eq_check
 	    -e "s|@BUDGET@|$(EQ_BUDGET)|" \
 	    $(EQ_TOOLS)/job.yaml > $(call eq_work,$(1),$(2))/job.yaml
 	$(if $(word 2,$($(1)_EQ_CLOCKS)),echo 'control_rule: off' >> $(call eq_work,$(1),$(2))/job.yaml)
-	$(if $(4),echo 'constants: {scan_en: 0}' >> $(call eq_work,$(1),$(2))/job.yaml)
+	$(if $(4)$(6),echo 'constants: {scan_en: 0}' >> $(call eq_work,$(1),$(2))/job.yaml)
 	cd $(call eq_work,$(1),$(2)) && start=$$(date +%s) && \
 	  { timeout $$(( $(EQ_BUDGET) + 120 )) eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
 	  echo "$(1) $(2): exit $$status after $$(( $$(date +%s) - start )) s" > result.txt; \
@@ -114,6 +115,31 @@ eq_require_pass = test "$$(cat $(call eq_work,$(1),$(2))/status)" = 0
 	fi
 	$(call eq_check,$*,final,build/eq/$*/final.v,1)
 	@$(call eq_require_pass,$*,final)
+
+# ----------------------------------------------------------------------------
+# Against the release
+# ----------------------------------------------------------------------------
+
+# The reference is the RTL of the release commit, read with the working
+# tree's file list, and the candidate the synthesized netlist of the working
+# tree. scan_en is held low because the queue entries of the DAC interface
+# are clocked through gates that open in shift, where the release loaded them
+# through enable muxes. The checker found no partner for these entries under
+# their new names, so a copy of the netlist takes the release's names for
+# them. Names only guide the search, since registers stay free.
+EQ_RELEASE ?= bf439a0
+
+eq_release_rtl = $(addprefix $(eq_build)/eq/$(1)/release_rtl/,$(call rtl_files,$(1)))
+
+%-equivalence-release: build/%/synth/synth.v
+	rm -rf $(eq_build)/eq/$*/release_rtl
+	mkdir -p $(eq_build)/eq/$*/release_rtl/rtl
+	for file in $(call rtl_files,$*); do \
+	  git show $(EQ_RELEASE):$$file > $(eq_build)/eq/$*/release_rtl/$$file || exit 1; \
+	done
+	python3 $(EQ_TOOLS)/release_names.py $< $(eq_build)/eq/$*/release_net.v
+	$(call eq_check,$*,release,$(eq_build)/eq/$*/release_net.v,,$(call eq_release_rtl,$*),1)
+	@$(call eq_require_pass,$*,release)
 
 # ----------------------------------------------------------------------------
 # Check of the check
