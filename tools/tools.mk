@@ -48,6 +48,9 @@ export SYNTH_THREADS
 
 PNR_THREADS ?= 8
 PNR          = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_HOOKS   := tools/pnr_hooks.tcl
+
+export PNR_HOOKS
 
 # ----------------------------------------------------------------------------
 # Simulation and equivalence: poppy and eqcheck
