@@ -20,9 +20,8 @@ read_corner_parasitics $build/11_eco_before
 # Anything to mend
 # ----------------------------------------------------------------------------
 
-# Sign-off times the slow and fast corners with the extraction's RC raised
-# and lowered by 12%, which this extraction leaves out, so setup and hold
-# are held to margins here
+# Setup and hold are held to margins here, against the small differences
+# between this timing and sign-off's
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 puts [format "ECO: routed worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
@@ -35,57 +34,69 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
 }
 
 # ----------------------------------------------------------------------------
-# Cells before the round
+# Repair rounds
 # ----------------------------------------------------------------------------
 
-# Each cell's master and place, so that the nets of new, resized and moved
-# cells can be found after the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Routing the repaired nets again moves hold by a few tens of picoseconds
+# (the channel lost 0.017 ns at the fast corner in one round), so a round is
+# repeated while any scene misses setup or keeps less hold than the floor
+lassign [split $signal_layers -] bottom_layer top_layer
+set round 1
+while {1} {
+  # Each cell's master and place, so that the nets of new, resized and moved
+  # cells can be found after the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
+  remove_fillers
+  global_route -start_incremental
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
+  }
+  if {$hold < $eco_hold_margin} {
+    repair_hold -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
+  }
+  detailed_placement
 
-remove_fillers
-global_route -start_incremental
-if {$setup < $eco_setup_margin} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
-}
-repair_hold -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
-detailed_placement
-
-# Nets of every changed cell lose their wires and are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Nets of every changed cell lose their wires and are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  puts "ECO: round $round, [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+
+  filler_placement $fill_cells
+  global_connect
+
+  read_corner_parasitics $build/11_eco_round$round
+  set setup [worst_slack -max]
+  set hold  [worst_slack -min]
+  puts [format "ECO: round %d ends with worst setup slack %.3f ns, worst hold slack %.3f ns" $round $setup $hold]
+  if {($setup >= 0.0 && $hold >= $eco_hold_floor) || $round == 3} break
+  incr round
 }
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_time_limit $route_time_limit \
-  -output_drc $reports/eco_drc.rpt -verbose 1
-
-filler_placement $fill_cells
-global_connect
 check_antennas -report_file $reports/eco_antennas.rpt
 
 save_stage 11_eco

@@ -107,10 +107,12 @@ set sram_branch_reach    1000.0
 set sram_repeat_pitch    1200.0
 set sram_hop_delay       0.25
 
-# Hold repair margin at every corner and mode, and the causes of hold
-# buffers by port
-set hold_before_route    1
-set hold_margin          0.05
+# Hold is repaired on the routed layout only, with each corner's parasitics
+# and each corner's own port window. Repairs on the placement and global-route
+# estimates with a 0.05 ns margin left 175 buffers on the port paths that no
+# scene of the routed layout needed.
+set hold_before_route    0
+set hold_margin          0.0
 set adc_ports            {adc_data*}
 set level_ports          {rst_n shot_* reg_* gate_* outcome* result_*}
 
@@ -134,6 +136,10 @@ set route_time_limit     3600
 # top's worst path read 0.12 ns less at sign-off than on them
 set eco_setup_margin     0.20
 
-# Hold slack kept the same way, for the 0.02 ns by which sign-off's fast
-# corner read less than the flow at the top
-set eco_hold_margin      0.03
+# Hold slack that the repair aims for on the routed layout, and the least
+# that the layout must keep once the repaired nets are routed again. Sign-off
+# read no less hold slack than the flow at the fast corner in the closure
+# run, while single paths differed by up to 0.01 ns between this timing and
+# the flat timing of both levels.
+set eco_hold_margin      0.02
+set eco_hold_floor       0.01

@@ -161,6 +161,10 @@ set route_time_limit     3600
 # top's worst path read 0.12 ns less at sign-off than on them
 set eco_setup_margin     0.20
 
-# Hold slack kept the same way, for the 0.02 ns by which sign-off's fast
-# corner read less
-set eco_hold_margin      0.03
+# Hold slack that the repair aims for on the routed layout, and the least
+# that the layout must keep once the repaired nets are routed again. Sign-off
+# read no less hold slack than the flow at the fast corner in the closure
+# run, while single paths differed by up to 0.01 ns between this timing and
+# the flat timing of both levels.
+set eco_hold_margin      0.02
+set eco_hold_floor       0.01

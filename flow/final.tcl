@@ -123,3 +123,57 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts [format "Scan: chain %2d of %5d flip-flops ends at %s" $chain $flops $end]
 }
 close $out
+
+# ----------------------------------------------------------------------------
+# Hold buffers against this level's constraints
+# ----------------------------------------------------------------------------
+
+# A buffer is needed when the worst hold path through it fails in some scene
+# once every hold buffer's cell delay is zero, and needed by the ECO's margin
+# when that bare slack lies between zero and the margin. At the channel the
+# port windows are its constraints, so this tells the buffers that the
+# budgets need from those that the assembled chip needs, which the flat
+# timing check gives.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^hold_([a-z]+)_[0-9]+$} [$inst getName] -> cause]} {
+    set master [$inst getMaster]
+    lappend hold_buffers [list [$inst getName] $cause \
+      [expr {double([$master getWidth]) * [$master getHeight] / [$block getDefUnits] / [$block getDefUnits]}]]
+  }
+}
+
+proc buffer_output {name} {
+  get_pins -of_objects [get_cells $name] -filter "direction == output"
+}
+
+set buffered [lmap entry $hold_buffers { get_property [buffer_output [lindex $entry 0]] slack_min }]
+foreach entry $hold_buffers {
+  set cell [get_cells [lindex $entry 0]]
+  foreach scene [sta::scenes] {
+    set_assigned_delay -scene [$scene name] -cell -min -from [get_pins -of_objects $cell -filter "direction == input"] \
+      -to [get_pins -of_objects $cell -filter "direction == output"] 0.0
+  }
+}
+set bare [lmap entry $hold_buffers { get_property [buffer_output [lindex $entry 0]] slack_min }]
+
+set totals [dict create]
+set out [open $reports/final_hold_need.txt w]
+puts $out [format "%-16s %-6s %8s %9s %9s %s" buffer cause area_um2 hold_ns bare_ns need]
+foreach entry $hold_buffers with $buffered without $bare {
+  lassign $entry name cause area
+  set need [expr {$without < 0.0 ? "scene" : ($without < $eco_hold_margin ? "margin" : "none")}]
+  puts $out [format "%-16s %-6s %8.2f %9.3f %9.3f %s" $name $cause $area $with $without $need]
+  dict set totals $cause,$need [expr {[dict exists $totals $cause,$need] ? [dict get $totals $cause,$need] + $area : $area}]
+  dict incr totals count,$cause,$need
+}
+puts $out ""
+puts $out [format "%-8s %-6s %8s %10s" cause need buffers area_um2]
+foreach cause {adc level dac sram scan other} {
+  foreach need {scene margin none} {
+    if {[dict exists $totals $cause,$need]} {
+      puts $out [format "%-8s %-6s %8d %10.1f" $cause $need [dict get $totals count,$cause,$need] [dict get $totals $cause,$need]]
+    }
+  }
+}
+close $out

@@ -92,7 +92,7 @@ proc hold_counters {} {
 # the count of buffers renamed for each cause.
 proc repair_hold {args} {
   set before [cell_names]
-  repair_timing -hold {*}$args
+  repair_timing -hold {*}$::hold_repair_options {*}$args
 
   set counters [hold_counters]
   set added [dict create adc 0 scan 0 sram 0 dac 0 level 0 other 0]

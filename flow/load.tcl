@@ -6,6 +6,12 @@ set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
 source flow/$level.settings.tcl
 
+# Options that only the team's router takes come from its own folder
+set hold_repair_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
