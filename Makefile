@@ -242,6 +242,7 @@ signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/abstr
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 $(SIGNOFF_FLAGS) || exit 1; \
 	done
+	$(MAKE) report-power
 	$(MAKE) checks
 
 clean:

@@ -6,7 +6,7 @@ include tools/checks_tools.mk
 
 CHECKS := build/checks
 
-.PHONY: checks check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets
+.PHONY: checks check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets report-power
 .PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad FORCE
 
 # ----------------------------------------------------------------------------
@@ -156,6 +156,26 @@ check-gap:
 	  line=$$(grep -E "^(PASS|FAIL) +$$rule " $(CHECKS)/floorplan_$$level.txt); \
 	  if [ -z "$$line" ]; then echo "FAIL $$level: no $$rule result, see $(CHECKS)/floorplan_$$level.txt"; status=1; \
 	  else echo "$$level: $$line"; case "$$line" in FAIL*) status=1;; esac; fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+
+# At the pin activity that sign-off's power check recorded from the workload
+# run, so this runs after sign-off. OpenROAD reads the DEF here, because the
+# router's own power of the registers came out a third below sign-off's on
+# the same activity.
+report-power:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for level in erodium_channel erodium_top; do \
+	  POWER_LEVEL=$$level POWER_BUILD=build/$$level POWER_OUT=$(CHECKS)/power_$$level.txt \
+	  POWER_ACTIVITY=build/signoff/$$level/activity/activity.tcl \
+	  timeout 900 openroad -no_init -no_splash -exit scripts/power_groups.tcl > $(CHECKS)/power_$$level.log 2>&1 \
+	    && { echo "==== $$level"; cat $(CHECKS)/power_$$level.txt; } \
+	    || { tail -5 $(CHECKS)/power_$$level.log; echo "FAIL power $$level"; status=1; }; \
 	done; \
 	exit $$status
 
