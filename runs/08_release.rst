@@ -6,8 +6,10 @@ Run 08: release 1.0
 ==========
 
 Release 1.0 is the design of commit bf439a0 as built and signed off in
-the closure run (run 07), with the documents and records of the commit
-tagged ``release-1.0``. The commits between them change the README, the
+the closure run (run 07), with the documents and records of commit
+ae31206. A git tag named the release in the working repository, but
+tags were not carried into the landed repository, so the release is
+named by these two commits. The commits between them change the README, the
 specification, the integration notes, the review table, the run
 records, the layout picture, the pending list and the testbench's
 invariant checker. None of them changes the RTL, the constraints, the
@@ -77,11 +79,11 @@ lacks the testbench checker's register-port rules and the later changes
 to the README, the review table, the specification and this record,
 none of which ``make ci`` reads. The channel's final layout of that run
 had the same summary figures as the closure run's (30,232 cells,
-521,076 um2, WNS +0.197 ns on the flow's extraction). The CI run of the tagged commit is
-recorded below it, after the tag.
+521,076 um2, WNS +0.197 ns on the flow's extraction). The CI run of
+the records commit is recorded below.
 
-After the tag, ``.ci/run`` was run from an empty clone of
-``release-1.0`` (commit ae31206) with an empty home folder, and passed
+``.ci/run`` was then run from an empty clone of commit ae31206 with an
+empty home folder, and passed
 in 11 minutes. ``make`` and then ``make handoff`` were run in the same
 clone and passed in 62 and 11 seconds, since CI had built the layouts.
 The file lists show a clean work tree. The hand-off GDS of the channel
@@ -90,7 +92,7 @@ and the top's netlist had the same SHA-256 as those of the closure run.
 5. Not run
 ==========
 
-Sign-off was not run again on the tagged commit, because no input of
+Sign-off was not run again on commit ae31206, because no input of
 the layouts or of its checks changed. ``make equivalence`` proved the
 synthesized and final netlists of both levels equal to the RTL with
 scan_en held at 0. Sign-off's own equivalence of the RTL with the final
