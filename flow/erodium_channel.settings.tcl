@@ -137,9 +137,9 @@ set route_time_limit     3600
 set eco_setup_margin     0.20
 
 # Hold slack that the repair aims for on the routed layout, and the least
-# that the layout must keep once the repaired nets are routed again. Sign-off
-# read no less hold slack than the flow at the fast corner in the closure
-# run, while single paths differed by up to 0.01 ns between this timing and
-# the flat timing of both levels.
-set eco_hold_margin      0.02
-set eco_hold_floor       0.01
+# that the layout must keep once the repaired nets are routed again. With
+# both on OpenROAD's extraction, single hold ends of a trial layout read up
+# to 0.020 ns less at sign-off than in the flow at the fast corner (0.011 ns
+# at this level), so the floor lies 0.01 ns above that.
+set eco_hold_margin      0.04
+set eco_hold_floor       0.03

@@ -110,12 +110,24 @@ proc read_timing {} {
 # each scene reads the file of its corner. An extraction timed in the same
 # session without being written and read back gave other figures (shift-mode
 # hold -0.45 ns against +0.36 ns from its own file), so it is always read
-# back.
+# back. OpenROAD extracts it from the layout's DEF, as sign-off does: the
+# router's own extraction gave the clock trees less delay, and hold paths at
+# the fast corner read up to 0.074 ns better than at sign-off.
 set spef_scale {slow 1.12 typ 1.0 fast 0.88}
 
 proc read_corner_parasitics {stem} {
-  extract_parasitics -ext_model_file $::env(RC_RULES)
-  write_spef ${stem}_typ.spef
+  write_def ${stem}.def
+  set lefs [list $::env(TECH_LEF) $::env(CELL_LEF)]
+  foreach master $::sram_masters {
+    lappend lefs $::env(SRAM_VIEWS)/lef/$master.lef
+  }
+  foreach {master lef library} $::block_views {
+    lappend lefs $lef
+  }
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF)  ${stem}.def
+  set ::env(EXTRACT_SPEF) ${stem}_typ.spef
+  exec openroad -no_init -no_splash -exit flow/extract.tcl > ${stem}_extract.log 2>@1
   foreach {name factor} $::spef_scale {
     if {$name ne "typ"} {
       exec python3 flow/scale_spef.py ${stem}_typ.spef ${stem}_$name.spef $factor

@@ -1,0 +1,12 @@
+# ============================================================================
+# extract.tcl : nominal parasitics of a saved layout
+# ============================================================================
+
+foreach lef $::env(EXTRACT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(EXTRACT_DEF)
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $::env(EXTRACT_SPEF)
