@@ -48,7 +48,8 @@ foreach instance $channel_instances {
 
 # Every driver with loads must have its parasitics, or the slack below is
 # too kind. A driver of a net without loads times nothing and is counted
-# apart.
+# apart. An input port is a driver too: the extraction writes no net for an
+# unread input (the AHB address bits above the slave's range).
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set partial [expr {[regexp {Found (\d+) partially unannotated drivers} $annotation -> count] ? $count : "unread"}]
 set unannotated "unread"
@@ -57,6 +58,9 @@ if {[regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annot
   set unannotated 0
   foreach name [split [string trim $names] \n] {
     set pin [get_pins -quiet [string trim $name]]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet [string trim $name]]
+    }
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
     set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : ""}]
     if {[llength $pin] && ![llength $loads]} {
