@@ -44,8 +44,9 @@ set_load 0.020 [all_outputs]
 # early side. The ADC window opens 0.2 ns earlier still, because the top's
 # tree reached the channel clock pins up to 0.2 ns later from one build to
 # the next. Sign-off times one corner a session and names it in
-# SIGNOFF_ROLE; the flow times every corner at once and takes the widest
-# window.
+# SIGNOFF_ROLE, and so does each of the flow's scenes from the clock trees
+# on. Synthesis and placement time the slow corner without a role and take
+# the widest window.
 set port_budgets {
   slow    {adc {-0.50 2.65} inputs { 0.10 5.45} outputs {-0.45 5.90}}
   typical {adc {-0.15 2.90} inputs { 0.00 3.40} outputs {-0.30 5.25}}
@@ -67,8 +68,9 @@ proc port_budget {budgets group} {
 
 # Counted from the clock at this pin. The converter's data is valid 0.6 to
 # 3.0 ns after clk_smp at the top's pin, and reaches this pin through one
-# buffer under the channel, while the top's tree brings the clock here 0.3
-# to 0.8 ns after its port.
+# buffer under the channel, while the top's tree brings the clock here 0.36
+# ns (fast corner) to 0.89 ns (slow corner) after its port, as built in
+# run 09.
 lassign [port_budget $port_budgets adc] earliest latest
 set_input_delay -clock clk_smp -max $latest   [get_ports adc_data*]
 set_input_delay -clock clk_smp -min $earliest [get_ports adc_data*]

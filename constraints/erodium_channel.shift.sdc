@@ -43,8 +43,9 @@ set_load 0.020 [all_outputs]
 # level's pins in shift mode, by corner, over all four channels and two
 # builds of the top, widened by about 0.3 ns on the late side and 0.1 ns on
 # the early side. Sign-off times one corner a session and names it in
-# SIGNOFF_ROLE; the flow times every corner at once and takes the widest
-# window.
+# SIGNOFF_ROLE, and so does each of the flow's scenes from the clock trees
+# on. Synthesis and placement time the slow corner without a role and take
+# the widest window.
 set port_budgets {
   slow    {inputs { 0.00 5.55} outputs {-0.40 12.75}}
   typical {inputs {-0.05 3.35} outputs {-0.25 12.25}}
