@@ -20,18 +20,17 @@ The outline is 3,610.32 x 1,806.84 um for the top and 870 x 1,107.54 um
 (291 rows) for the channel. The channel outline is fixed, so the top's
 floorplan does not move when the channel is synthesized again.
 
-The figures in this document come from the closure run of commit
-bf439a0, run 07 of the runs table. It built both levels from an empty
-build folder, signed off each level as a whole and then ran the
-project's checks on the signed-off layouts. The hand-off views of
-section 2 were written from the same layouts. Sign-off gave the
-results below.
+The figures in this document come from run 09 of the runs table, which
+built commit c64d1b1 (release 1.1) from an empty build folder, signed
+off each level as a whole and then ran the project's checks on the
+signed-off layouts. The hand-off views of section 2 were written from
+the same layouts. Sign-off gave the results below.
 
 =========  =======  ================  ===============  ============
 Level      Verdict  Setup slack (ns)  Hold slack (ns)  Hold buffers
 =========  =======  ================  ===============  ============
-Channel    PASS     +0.179            +0.085           0.86%
-Top        PASS     +0.616            +0.074           0.67%
+Channel    PASS     +0.311            +0.041           0.37%
+Top        PASS     +0.559            +0.028           0.38%
 =========  =======  ================  ===============  ============
 
 Setup slack is the worst at the slow corner and hold slack the worst
@@ -89,9 +88,11 @@ which is the most demanding for the channel.
 
 The kit's extraction rules hold one nominal model, so the slow and fast
 SPEF files are the nominal extraction scaled by 1.12 and 0.88, as
-sign-off scales it. The layout flow reads the same files, one for each
-corner, in its ECO and final stages. The SPEF files include the pins of
-the antenna diodes (1,109 at the top and none in the channel), which a
+sign-off scales it. From release 1.1 the nominal file is OpenROAD's
+extraction of the level's DEF with the kit's rules, which is the
+extraction that sign-off runs. The layout flow reads the same files, one
+for each corner, in its ECO and final stages. The SPEF files include the pins of
+the antenna diodes (848 at the top and one in the channel, run 09), which a
 timer reading the netlist without physical cells reports as not found.
 Only their pin capacitance of about 1 fF each is then left out.
 
@@ -183,11 +184,11 @@ from the channel's clk_smp pin.
 =========================  ======  ==========  =========  ==========
 Clock, level               Mode    Slow (ns)   Typ (ns)   Fast (ns)
 =========================  ======  ==========  =========  ==========
-clk_smp, top               func    2.175       1.389      0.935
-clk_dac, top               func    2.035       1.301      0.879
-hclk, top                  func    0.982       0.625      0.419
-scan_clk, top              shift   3.747       2.395      1.630
-clk_smp or scan_clk,       both    1.333       0.857      0.585
+clk_smp, top               func    2.228       1.422      0.955
+clk_dac, top               func    2.101       1.340      0.902
+hclk, top                  func    1.007       0.640      0.428
+scan_clk, top              shift   3.739       2.389      1.617
+clk_smp or scan_clk,       both    1.335       0.858      0.586
 channel
 =========================  ======  ==========  =========  ==========
 
@@ -353,31 +354,32 @@ shift  fast     n/a             -0.10 to 2.10   -0.20 to 12.00
 =====  =======  ==============  ==============  ===============
 
 The ADC window opens before the clock at the slow and typical corners,
-because the top's tree reaches the channel clock pins 0.79 to 0.87 ns
-after the clk_smp port at the slow corner, while the data passes only
+because the top's tree reaches the channel clock pins 0.87 to 0.89 ns
+after the clk_smp port at the slow corner (0.36 to 0.37 ns at the fast
+corner, run 09), while the data passes only
 one port buffer. The channel meets hold on those pins with delay cells
 on its ADC inputs.
 
 ``make check-budgets`` measures the windows on the final layouts of
 both levels and fails if the top gives any window outside its budget.
-In the closure run it passed, and the windows over the four channels
-were as below, in ns.
+In run 09 it passed, and the windows over the four channels were as
+below, in ns.
 
 =====  =======  ===============  ===============  ================
 Mode   Corner   ADC              Inputs           Outputs
 =====  =======  ===============  ===============  ================
-func   slow     -0.261 to 2.328  0.327 to 5.345   -0.146 to 5.776
-func   typical  0.062 to 2.579   0.196 to 3.134   -0.088 to 4.981
-func   fast     0.243 to 2.722   0.116 to 1.867   -0.053 to 4.725
-shift  slow     n/a              0.249 to 5.423   -0.068 to 12.339
-shift  typical  n/a              0.147 to 3.183   -0.040 to 11.891
-shift  fast     n/a              0.083 to 1.900   -0.020 to 11.652
+func   slow     -0.183 to 2.334  0.410 to 4.481   -0.155 to 5.611
+func   typical  0.106 to 2.581   0.235 to 2.615   -0.097 to 4.987
+func   fast     0.272 to 2.721   0.135 to 1.539   -0.055 to 4.734
+shift  slow     n/a              0.333 to 4.558   -0.078 to 12.343
+shift  typical  n/a              0.186 to 2.664   -0.049 to 11.907
+shift  fast     n/a              0.102 to 1.572   -0.023 to 11.679
 =====  =======  ===============  ===============  ================
 
 Flat timing of both levels together, which times the paths across the
-channel pins without these budgets, met setup (+0.205 ns at the slow
-corner) and hold (+0.073 ns at the fast corner) in both modes in the
-closure run.
+channel pins without these budgets, met setup (+0.310 ns at the slow
+corner) and hold (+0.037 ns at the fast corner) in both modes in
+run 09.
 
 8. DAC port timing
 ==================
@@ -448,8 +450,8 @@ activity, and the block's figure is their sum.
 Level      Share  At 1.20 V (mV)         Measured
 =========  =====  =====================  =================
 Channel    1.5%   18                     0.079% (0.95 mV)
-Top        1.5%   18                     0.160% (1.92 mV)
-Block      3%     36                     0.240% (2.88 mV)
+Top        1.5%   18                     0.157% (1.89 mV)
+Block      3%     36                     0.236% (2.84 mV)
 =========  =====  =====================  =================
 
 10. Scan

@@ -512,7 +512,8 @@ erodium_statistics        Shot count, outcome count, sum of I and sum of I
                           squared for each sensor
 erodium_result_buffer     2,048 entries in four 512x64 SRAMs, one bank for each
                           channel
-erodium_dac_interface     Five DAC request queues served round robin, crossing
+erodium_dac_interface     Five DAC request queues served round robin, each
+                          entry clocked through its own clock gate, crossing
                           to clk_dac, DAC port
 erodium_clocks            Divider, clock muxes, reset synchronizers
 ========================  ======================================================
@@ -597,20 +598,23 @@ North   shot_start, shot_end, reg_*, outcome, outcome_valid,
 The plan's first estimate assumed 28,000 cells for a channel and 20,000
 for the top, with 20% scan flip-flops at 64 um2 and the rest at 10 um2.
 The first full synthesis gave about 4,800 cells a tone, so TONES was set
-to 4, nearest those estimates. The figures below come from the closure
-run of commit bf439a0 (run 07), after synthesis and then the scan swap.
+to 4, nearest those estimates. The figures below come from run 09 of
+commit c64d1b1 (release 1.1), after synthesis and then the scan swap.
 Sign-off counts the synthesized cells of both levels, buffers and ties
-aside, as 4 x 28,972 + 18,836 = 134,724, against the estimate of
+aside, as 4 x 28,972 + 17,618 = 133,506, against the estimate of
 4 x 28,000 + 20,000 = 132,000. With buffers and ties the count is
-4 x 30,050 + 20,004 = 140,204.
+4 x 30,050 + 18,491 = 138,691. Release 1.0 (run 07) counted 18,836 and
+20,004 cells at the top, before the DAC queue entries lost their hold
+multiplexers to clock gates.
 
 ==================================  ===================  ====================
 Item                                Channel              Top level alone
 ==================================  ===================  ====================
-Cells after synthesis               30,050               20,004
-Cells, buffers and ties aside       28,972               18,836
+Cells after synthesis               30,050               18,491
+Cells, buffers and ties aside       28,972               17,618
 Registers                           3,669                5,069
-Standard-cell area after scan swap  481,602 um2          464,232 um2
+Clock gates                         54                   62
+Standard-cell area after scan swap  481,602 um2          452,820 um2
 SRAM area                           3 x 49,489 um2       4 x 150,103 um2
                                     = 148,467 um2        = 600,412 um2
 ==================================  ===================  ====================
@@ -635,24 +639,29 @@ the top's floorplan does not move with synthesis. The outline is
 The starting utilization counts the netlist after the scan swap, before
 any placement repair: its standard cells and the three SRAMs over the
 core of 954,607 um2. The flow's repairs, clock trees and hold buffers
-then add area, as listed below for the closure run of commit bf439a0
-(run 07). From global to detailed placement the timing repair takes out
-about 1,000 of the buffers that the slew repair had put in, and the area
-falls by 7,000 um2. An earlier table of runs compared the synthesis area
-with the SRAMs (575,195 um2) against the placed area without them
+then add area, as listed below for run 07 (release 1.0) and run 09
+(release 1.1), which share the netlist and the placement. From global
+to detailed placement the timing repair takes out about 1,000 of the
+buffers that the slew repair had put in, and the area falls by
+7,000 um2. An earlier table of runs compared the synthesis area with
+the SRAMs (575,195 um2) against the placed area without them
 (501,685 um2), which read as a drop of 73,500 um2 that did not happen.
 
-=============================================  ================  ===========
-Stage                                          Cells (um2)       Utilization
-=============================================  ================  ===========
-Synthesis                                      428,213           60.4%
-Scan swap (the starting utilization)           481,602           66.0%
-Global placement, with slew repair             507,760           68.7%
-Detailed placement, port buffers and repair    500,789           68.0%
-Clock trees and hold repair                    515,602           69.6%
-Global route and hold repair                   520,116           70.0%
-Final, after the ECO                           521,076           70.1%
-=============================================  ================  ===========
+=============================================  ===============  ===============
+Stage                                          Run 07           Run 09
+=============================================  ===============  ===============
+Synthesis                                      428,213 (60.4%)  428,213 (60.4%)
+Scan swap (the starting utilization)           481,602 (66.0%)  481,602 (66.0%)
+Global placement, with slew repair             507,760 (68.7%)  507,760 (68.7%)
+Detailed placement, port buffers and repair    500,789 (68.0%)  500,789 (68.0%)
+Clock trees                                    515,602 (69.6%)  513,279 (69.3%)
+Global route                                   520,116 (70.0%)  516,594 (69.7%)
+Final, after the ECO                           521,076 (70.1%)  518,458 (69.9%)
+=============================================  ===============  ===============
+
+The figures are standard-cell areas in um2 with the utilization over
+cells and SRAMs. Up to run 07 the clock-tree and global-route stages
+also repaired hold.
 
 The die is cut into the bands below, from south to north.
 
@@ -698,8 +707,11 @@ column takes about 660 um of the 1,108 um height. The fit and the sweep
 capture lie west of it.
 Macros use the orientations R0, MX, MY and R180 only.
 
-7. Power grid
-=============
+7. Power grid and power
+=======================
+
+7.1 Grid
+--------
 
 Signals route on Metal1 to Metal5. The grid uses the layers below.
 
@@ -729,6 +741,42 @@ Top        1.5%                   18
 Block      3%                     36
 =========  =====================  ===========================
 
+7.2 Power at the workload
+-------------------------
+
+Power is reported at the typical corner with the pin activity of
+sign-off's power check, which simulates the testbench's workload run on
+the final netlist. ``make report-power`` sorts it by group of cells. The
+top's figure below counts its own cells, and each of the four channels
+adds the channel's total. The figures come from the layouts of run 07
+and run 09.
+
+=====================  ==============  ==============  ==============  ==============
+Group                  Channel run 07  Channel run 09  Top run 07      Top run 09
+=====================  ==============  ==============  ==============  ==============
+Clock tree             4.451 mW        4.393 mW        4.830 mW        3.229 mW
+Registers              11.631 mW       11.615 mW       7.699 mW        4.262 mW
+Clock gates            0.101 mW        0.101 mW        0.049 mW        0.117 mW
+Combinational logic    4.728 mW        4.636 mW        0.116 mW        0.116 mW
+SRAMs                  0.142 mW        0.142 mW        0.568 mW        0.568 mW
+Hold buffers           0.074 mW        0.056 mW        0.027 mW        0.021 mW
+Total                  21.128 mW       20.943 mW       13.288 mW       8.312 mW
+=====================  ==============  ==============  ==============  ==============
+
+Registers take most of the power, and most of theirs is the internal
+power of the clock pin. In run 07 the 692 storage flip-flops of the DAC
+queues (the tone and code of 32 channel entries, 21 bits of 4 register
+entries) took 3.43 mW, about a quarter of the top's own power, although
+the workload writes them a few times a sweep. Each entry now has its own
+clock gate, opened only in the cycle that writes it and always in scan
+shift. The top's own power fell by 4.98 mW (37%), 3.44 mW of it in the
+registers and 1.60 mW in the clock tree, which lost those sinks. Over
+the block (four channels and the top) the power fell from 97.8 mW to
+92.1 mW. The channel's tone datapath (NCO, mixer, integrator) makes up
+about 8.3 mW of its register power. Its registers toggle in the workload
+at 1 to 6 x 10^7 transitions per second each, so it is working, and it
+was not gated.
+
 8. Clock trees and timing budgets
 =================================
 
@@ -755,26 +803,26 @@ stands beside the clk_smp port, one feed buffer for each gap beside it
 drives a repeater at the foot of each gap, and each channel's delay
 buffers stand in front of that repeater. The top's tree takes the
 channel's insertion delay from the channel's timing views. The built
-trees of the closure run (run 07) gave the figures below at the slow
-corner, from flat timing of both levels and from the sessions that
-measure the port budgets.
+trees of run 09 gave the figures below at the slow corner, from flat
+timing of both levels and from the sessions that measure the port
+budgets, with run 07 beside them.
 
-=============================================  ====================
-Segment                                        Built, slow corner
-=============================================  ====================
-clk_smp port to the channel clock pins         0.79 to 0.87 ns
-Channel clock pin to channel registers         1.21 ns mean
-clk_smp port to channel registers              2.04 to 2.23 ns
-clk_smp port to top registers                  2.04 to 2.22 ns
-Skew over the registers of both levels         0.195 ns
-=============================================  ====================
+=============================================  ================  ================
+Segment                                        Run 07            Run 09
+=============================================  ================  ================
+clk_smp port to the channel clock pins         0.79 to 0.87 ns   0.87 to 0.89 ns
+Channel clock pin to channel registers         1.21 ns mean      1.33 ns mean
+clk_smp port to channel registers              2.04 to 2.23 ns   2.08 to 2.22 ns
+clk_smp port to top registers                  2.04 to 2.22 ns   2.15 to 2.32 ns
+Skew over the registers of both levels         0.195 ns          0.246 ns
+=============================================  ================  ================
 
-The skew is 0.128 ns at the typical corner and 0.089 ns at the fast
-corner. Skew is measured over registers. The SRAM clock pins are
-reported apart (section 8.3), and the divider's two flip-flops, which
-are clocked from the root of the tree, are left out. The channel clock
-pins are reached 0.23 to 0.31 ns earlier than the plan's 1.1 ns. The
-channel's port budgets are therefore measured on the built top
+In run 09 the skew is 0.171 ns at the typical corner and 0.107 ns at
+the fast corner. Skew is measured over registers. The SRAM clock pins
+are reported apart (section 8.3), and the divider's two flip-flops,
+which are clocked from the root of the tree, are left out. The channel
+clock pins are reached 0.21 to 0.23 ns earlier than the plan's 1.1 ns.
+The channel's port budgets are therefore measured on the built top
 (section 8.2) and not derived from the plan.
 
 8.2 Channel port budgets
@@ -917,30 +965,54 @@ Scan shift               Chains that cross clock trees and channel pins
 Other                    Any other path
 =======================  =======================================================
 
-The channel repairs hold after the clock trees and after global routing
-on estimated parasitics, with a margin of 0.05 ns, and again in the ECO
-on the routed layout. The top repairs hold only in the ECO, on the
-routed layout with the extraction of each corner, because repairs on
-the estimates left three quarters of its hold buffers needed by no
-corner of the routed layout (run 06).
+Both levels repair hold only in the ECO, on the routed layout, with each
+corner's parasitics and each corner's own port windows, and repair only
+the ends that miss the margin. Up to run 08 the channel also repaired
+hold on the estimates of the clock-tree and global-route stages with a
+margin of 0.05 ns, and the router's repair padded ends that met the
+margin narrowly. Of the channel's 399 buffers in run 07, 175 on its port
+paths were needed by no scene. Routing the repaired nets again can take
+a few tens of picoseconds of hold away, so the ECO repeats its round
+until every scene keeps the floor of section 8.6.
 
-``make check-hold`` times both final layouts in every mode and corner
-and attributes each buffer to the scenes whose hold check fails with
-every hold buffer's delay set to zero. A buffer that no scene needs is
-counted as margin. The closure run gave the figures below.
+``make check-hold`` times both final layouts flat in every mode and
+corner and attributes each buffer to the scenes whose hold check fails
+with every hold buffer's delay set to zero. A buffer that no scene
+needs is counted as margin. Run 09 gave the figures below, against
+run 07.
 
-=========  =======  =================  ===============  ========  ======
-Level      Buffers  Needed by a scene  Margin only      um2       Share
-=========  =======  =================  ===============  ========  ======
-Channel    399      67                 332              4,467.1   0.86%
-Top        330      119                211              3,538.1   0.67%
-=========  =======  =================  ===============  ========  ======
+=========  =======  =======  =================  ===========  ========  ======
+Level      Run      Buffers  Needed by a scene  Margin only  um2       Share
+=========  =======  =======  =================  ===========  ========  ======
+Channel    07       399      67                 332          4,467.1   0.86%
+Channel    09       156      48                 108          1,930.5   0.37%
+Top        07       330      119                211          3,538.1   0.67%
+Top        09       184      110                74           1,999.5   0.38%
+=========  =======  =======  =================  ===========  ========  ======
 
-At the top, scan shift takes 273 buffers (0.54%) and the SRAM pins 54
-(0.12%). Shift mode at the fast corner needs the most buffers of any
-scene (119). In the channel, 175 buffers are sorted to level crossings
-and none of them is needed by a scene of the final layout with the
-final budgets. The report of the closure run is kept with run 07.
+Flat timing sees the channel inside the top, where the channel's port
+windows are those of the built top. The channel itself is closed
+against its budgets (section 8.2), which are wider, so the final stage
+also writes each level's buffers against its own constraints
+(``reports/final_hold_need.txt``). For the channel of run 09 it gives
+the split below.
+
+=========  =======  ============================  ==============  =======
+Cause      Buffers  Needed by the level's scenes  By the margin   Neither
+=========  =======  ============================  ==============  =======
+ADC        48       48                            0               0
+Level      65       43                            20              2
+Scan       40       13                            17              10
+SRAM       3        0                             0               3
+=========  =======  ============================  ==============  =======
+
+The 43 level buffers are needed by the early edges of the channel's
+budgets, which lie 0.18 to 0.33 ns before the earliest windows of the
+built top in run 09. The budgets were set over two earlier builds of
+the top and widened by about 0.1 ns on the early side (section 8.2). At the top,
+scan shift takes 142 buffers and the SRAM pins 41, and shift mode at the
+fast corner needs the most of any scene (109). The reports of both runs
+are kept with their records.
 
 8.6 Corners and margins
 -----------------------
@@ -959,16 +1031,22 @@ The clock uncertainty is 3% of the period for setup and 50 ps for hold.
 Both are timed with 5% on-chip variation derates. The kit's extraction
 rules hold one nominal model, so the slow and fast parasitics are the
 nominal extraction scaled by 1.12 and 0.88, in the flow as in sign-off.
-The flow repairs with the margins below, which cover the difference
-between its extraction and sign-off's.
+The flow times routed layouts on OpenROAD's extraction of the layout's
+DEF with the kit's rules, as sign-off does. On the layouts of run 09's
+commit, single hold ends read up to 0.011 ns (channel) and 0.020 ns
+(top) less at sign-off than in the flow at the fast corner, with 90% of
+them within 0.004 ns. The flow repairs with the margins below. The ECO's
+hold floor lies 0.01 ns above the larger of those differences, and its
+repair aims 0.01 ns above the floor.
 
 ==========================================  =========  =========
 Repair                                      Channel    Top
 ==========================================  =========  =========
 Setup, placement to global route            0          0
 Setup, ECO on the routed layout             0.20 ns    0.20 ns
-Hold, clock trees and global route          0.05 ns    not run
-Hold, ECO on the routed layout              0.03 ns    0.03 ns
+Hold, clock trees and global route          not run    not run
+Hold, ECO on the routed layout, aim         0.04 ns    0.04 ns
+Hold, ECO on the routed layout, floor       0.03 ns    0.03 ns
 Forwarded clock dac_clk, shift-mode hold    n/a        0.40 ns
 ==========================================  =========  =========
 

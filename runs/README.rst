@@ -14,6 +14,8 @@ free tracks nearby. Area is the standard-cell area. The two rows of
 at the top), so the channel's area does not drop from synthesis to
 placement as the table might suggest. The trial builds of run 06 were
 not signed off and are compared in its record by their hold buffers.
+From run 09 neither level repairs hold before the ECO, so hold at global
+route is negative by design.
 
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
 Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
@@ -41,4 +43,10 @@ Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 07_closure    top       placement     +0.105    0         n/a        n/a       n/a    510,512
 07_closure    top       global route  +0.689    0         -0.420     2         n/a    528,404
 07_closure    top       sign-off      +0.616    0         +0.074     n/a       0      531,574
+09_release    channel   placement     +0.518    0         n/a        n/a       n/a    500,789
+09_release    channel   global route  +0.379    0         -1.572     38        n/a    516,594
+09_release    channel   sign-off      +0.311    0         +0.041     n/a       0      518,458
+09_release    top       placement     +0.093    0         n/a        n/a       n/a    501,970
+09_release    top       global route  +0.519    0         -0.555     6         n/a    519,884
+09_release    top       sign-off      +0.559    0         +0.028     n/a       0      521,551
 ============  ========  ============  ========  ========  =========  ========  =====  ==========

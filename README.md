@@ -12,52 +12,75 @@ partition placed four times, and `erodium_top`, with the shot sequencer,
 the DAC interface, statistics, a 2,048-entry result buffer and an
 AHB-Lite slave. It holds 16 SRAMs.
 
-![Routed top level with its four channels, drawn by make pictures from the GDS of the closure run of commit bf439a0](doc/erodium_top.png)
+![Routed top level with its four channels, drawn by make pictures from the GDS of run 09 (commit c64d1b1)](doc/erodium_top.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design of commit bf439a0, as built and signed off in
-the closure run (run 07). That run started from an empty build folder,
-ran `make signoff` at commit bf439a0 and gave SIGNOFF PASS at both
-levels (29 checks at the channel, 30 at the top), with every project
-check passing (`make checks`). The commits after it, up to the tag
-`release-1.0`, change documents, run records, the pending list and the
-testbench's invariant checker, and no input of the layouts or of
-sign-off's checks. The release record is
-[runs/08_release.rst](runs/08_release.rst), the hold report of the
-final layouts is [runs/07_hold_buffers.txt](runs/07_hold_buffers.txt),
-and the integration notes for the chip team are
-[doc/integration.rst](doc/integration.rst).
+Each release is named by the commit whose layouts were built and signed
+off, and by the commit that holds its documents and records.
 
-Every figure below comes from run 07 (commit bf439a0) unless a row says
-otherwise.
+| Release | Layouts and sign-off | Documents and records | Run | Record |
+|---|---|---|---|---|
+| 1.0 | bf439a0 | ae31206 | 07 | [runs/08_release.rst](runs/08_release.rst) |
+| 1.1 | c64d1b1 | given with the CI run in the record | 09 | [runs/09_release_1_1.rst](runs/09_release_1_1.rst) |
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Clock | 125 MHz, setup at slow with 5% OCV | setup slack +0.179 ns (channel), +0.616 ns (top) | sign-off |
-| Hold, slow, typical and fast, func and shift | 0 ns | +0.085 ns (channel), +0.074 ns (top) | sign-off |
-| Flat timing over both levels, every mode and corner | setup and hold met | setup +0.205 ns, hold +0.073 ns | `make check-flat-timing` |
-| clk_smp skew over both levels | 0.6 ns | 0.195 ns at slow | `make check-clocks` |
-| clk_smp insertion, top and channel registers | 3.0 ns, 5.1 ns | 2.22 ns, 2.23 ns at slow | `make check-clocks` |
-| Hold buffers, share of standard-cell area | 2% a level | top 0.67%, channel 0.86% | `make check-hold`, [runs/07_hold_buffers.txt](runs/07_hold_buffers.txt) |
-| Channel port windows on the built top | within the channel's budgets | 60 of 60 windows | `make check-budgets` |
-| Channel starting utilization | 66% | 66.0% | `make check-gap` |
-| Gap between channels | 30 um | 30.00 um | `make check-gap` |
-| Channel outline | at most 964,000 um2 | 963,560 um2 (870 x 1,107.54 um) | sign-off |
-| Die area | 7 mm2 | 6.52 mm2 (3,610 x 1,807 um) | sign-off |
-| Static IR drop | 1.5% a level | channel 0.079%, top 0.160% | sign-off |
-| Outcome latency | 8 cycles | 7 cycles | testbench, workload run |
-| Fit cycles a sensor | 64 | 45 (53 at most over the runs) | testbench |
-| Cells (estimate 132,000) | nearest TONES | 134,724 at TONES = 4 | sign-off |
-| DRC and LVS | clean | clean at both levels | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | channel 29/30, 16/20; top 30/30, 19/20 | sign-off |
-| Line and branch coverage | 90% | 99.6% and 99.7% (channel), 99.7% and 99.6% (top) | sign-off |
+Release 1.1 is the design of commit c64d1b1, built from an empty build
+folder with one `make signoff` (run 09). Both levels ended SIGNOFF PASS
+(29 checks at the channel, 30 at the top), and `make
+report-power` and every project check (`make checks`) passed on the
+same layouts. Against release 1.0 it repairs hold only on the routed
+layouts and only where it misses, times them on the same extraction as
+sign-off, clocks each DAC queue entry through its own clock gate, and
+carries the round invariants as assertions in the RTL. The commits after
+c64d1b1 change documents, run records and `runs/signoff.csv`, which
+sign-off wrote, and no input of the layouts or of sign-off's checks. The
+hold report is [runs/09_hold_buffers.txt](runs/09_hold_buffers.txt), the
+power report [runs/09_power.txt](runs/09_power.txt), and the integration
+notes for the chip team are [doc/integration.rst](doc/integration.rst).
+
+Every figure below comes from run 09 (commit c64d1b1), with release 1.0
+(run 07, commit bf439a0) beside it.
+
+| Target | Limit | Release 1.1 | Release 1.0 | From |
+|---|---|---|---|---|
+| Clock | 125 MHz, setup at slow with 5% OCV | setup slack +0.311 ns (channel), +0.559 ns (top) | +0.179 ns, +0.616 ns | sign-off |
+| Hold, slow, typical and fast, func and shift | 0 ns | +0.041 ns (channel), +0.028 ns (top) | +0.085 ns, +0.074 ns | sign-off |
+| Flat timing over both levels, every mode and corner | setup and hold met | setup +0.310 ns, hold +0.037 ns | +0.205 ns, +0.073 ns | `make check-flat-timing` |
+| clk_smp skew over both levels | 0.6 ns | 0.246 ns at slow | 0.195 ns | `make check-clocks` |
+| clk_smp insertion, top and channel registers | 3.0 ns, 5.1 ns | 2.32 ns, 2.22 ns at slow | 2.22 ns, 2.23 ns | `make check-clocks` |
+| Hold buffers, share of standard-cell area | 2% a level | top 0.38%, channel 0.37% | 0.67%, 0.86% | `make check-hold`, [runs/09_hold_buffers.txt](runs/09_hold_buffers.txt) |
+| Channel port windows on the built top | within the channel's budgets | 60 of 60 windows | 60 of 60 | `make check-budgets` |
+| Channel starting utilization | 66% | 66.0% | 66.0% | `make check-gap` |
+| Gap between channels | 30 um | 30.00 um | 30.00 um | `make check-gap` |
+| Channel outline | at most 964,000 um2 | 963,560 um2 (870 x 1,107.54 um) | same | sign-off |
+| Die area | 7 mm2 | 6.52 mm2 (3,610 x 1,807 um) | same | sign-off |
+| Static IR drop | 1.5% a level | channel 0.079%, top 0.157% | 0.079%, 0.160% | sign-off |
+| Power at the workload, typical corner | none set | 92.2 mW over the block | 97.3 mW | sign-off, `make report-power` |
+| Outcome latency | 8 cycles | 7 cycles | 7 cycles | testbench, workload run |
+| Fit cycles a sensor | 64 | 45 (53 at most over the runs) | same | testbench |
+| Cells (estimate 132,000) | nearest TONES | 133,506 at TONES = 4 | 134,724 | sign-off |
+| DRC and LVS | clean | clean at both levels | clean | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | channel 29/30, 16/20; top 30/30, 19/20 | 29/30, 16/20; 30/30, 19/20 | sign-off |
+| Line and branch coverage | 90% | 99.6% and 99.7% (channel), 99.7% and 99.6% (top) | same | sign-off |
 
 The cell figure is sign-off's count of the synthesized cells of both
-levels with buffers and ties left out, 4 x 28,972 + 18,836 = 134,724.
-Counting every cell after synthesis gives 4 x 30,050 + 20,004 = 140,204.
-The earlier pair of 135,180 and 140,082 was the same two counts on the
-netlists of commit 1111be7.
+levels with buffers and ties left out, 4 x 28,972 + 17,618 = 133,506. Counting every cell
+after synthesis gives 4 x 30,050 + 18,491 = 138,691.
+
+Sign-off's report also gives two clock figures that the limits above do
+not cover. Its clock_latency_ns (3.739 ns at the top, 3.747 ns in
+release 1.0) is the largest mean arrival at the registers over clocks,
+modes and corners, which is scan_clk in shift mode at the slow corner,
+counted from the scan_clk port through the shift-mode muxes. Its
+clock_skew_ns (1.172 ns at the top, 1.109 ns in release 1.0) is the
+spread of the clk_smp arrivals over all of the top's clock sinks in
+func mode at the slow corner. That count includes the two divider
+flip-flops, which are clocked at the root of the tree by design
+(specification, section 2.3), at 1.126 ns. The project's clk_smp
+figures of the table above leave those two out and take the registers
+of both levels, so they are the ones to set against the 3.0 ns and
+0.6 ns limits. At the channel, sign-off gives 1.335 ns and 0.122 ns,
+counted from the channel's clock pin.
 
 ## Closed
 
@@ -67,17 +90,29 @@ netlists of commit 1111be7.
 - The channel's outline is fixed in its settings, and its port budgets
   are measured on the built top for each corner (specification,
   section 8.2).
-- The top's hold buffers fell from 1.99% to 0.67% of its cell area once
-  its SRAM clock branches got repeaters and its hold was repaired only on
-  the routed layout with each corner's parasitics (run 06).
+- Hold is repaired only on the routed layouts, with each corner's
+  parasitics and port windows, and only at the ends that miss the
+  margin. Hold buffers fell from 399 to 156 in the channel and from 330
+  to 184 at the top (specification, section 8.5). The ECO's margin is
+  derived from the measured difference between the flow's hold slack and
+  sign-off's (section 8.6).
+- The flow times its routed layouts on OpenROAD's extraction, which is
+  what sign-off runs. On the router's own extraction one hold path read
+  0.074 ns better than at sign-off.
+- Each entry of the DAC queues is clocked through its own clock gate.
+  The top's own power at the workload fell from 13.29 mW to 8.31 mW
+  (`make report-power`), and sign-off's figure for the block from
+  97.3 mW to 92.2 mW (specification, section 7.2).
+  `make erodium_top-equivalence-release` proved the synthesized top equal
+  to the RTL of release 1.0 with scan_en held at 0.
 - The round invariants of the fit and the channel control, and two
   rules of the channel's register port, stand as assertions in the RTL
   of those modules and again in a checker bound from the testbench.
   Sign-off's bench at both levels and the top's gate-level runs judge
   the assertions in the RTL, and `make bench`, `make bench-channel` and
-  `make bench-gates` judge both. All of them passed, the gate-level runs
-  on the closure run's top netlists, and the synthesized netlists of
-  both levels are byte-identical with and without the assertions.
+  `make bench-gates` judge both. All of them passed in run 09, and the
+  synthesized netlists of both levels are byte-identical with and
+  without the assertions.
 - A channel-control fault found by the testbench (step words of sweep
   point 39 sent to the DAC after the point closed) is fixed, with the
   sweep_end run that shows it.
@@ -89,6 +124,15 @@ netlists of commit 1111be7.
 - The kit's extraction rules hold one nominal model. The slow and fast
   parasitics of the flow and of sign-off are that extraction scaled by
   1.12 and 0.88.
+- Single hold ends still read up to 0.020 ns less at sign-off than in
+  the flow at the fast corner. The ECO's hold floor of 0.03 ns covers
+  this, and run 09's hold slack at sign-off is +0.041 ns (channel) and
+  +0.028 ns (top).
+- In the channel, 43 hold buffers on port paths are needed by the early
+  edges of the channel's port budgets and by no scene of the assembled
+  chip. Those edges lie 0.18 to 0.33 ns before the earliest windows of
+  the built top, because the budgets were set over two earlier builds
+  and widened (specification, sections 8.2 and 8.5).
 - Sign-off's mutant runs read the RTL without its assertions, so the
   round invariants judge no mutant there. They are not reached in the
   channel's netlist at all, where the fit and the control are flattened.
@@ -98,17 +142,15 @@ netlists of commit 1111be7.
   built at TONES = 4, where the same run takes 53. The miss is in the
   pending list.
 - Sign-off's equivalence of the RTL with the final netlists is not a
-  full proof: 383 of 11,574 compare points of the channel and 31 of
-  16,712 of the top rest on 20,000 random cycles. `make equivalence`,
-  run on the closure run's netlists, proved all four netlists equal to
-  the RTL, with scan_en held at 0, registers matched freely and an
-  unknown value of the RTL taken as any value.
-- The channel repairs hold before routing on estimated parasitics, and
-  175 of its 399 hold buffers are needed by no corner or mode of the
-  final layout (run 07).
-- The channel's worst setup slack, +0.179 ns, is close to the ECO's
-  setup margin of 0.20 ns.
-- Six mutants survive sign-off's run. Four were argued unreachable from
+  full proof: 384 of 11,574 compare points of the channel and 32 of 16,712 of the top
+  rest on 20,000 random cycles. `make equivalence`, run on run 09's
+  netlists, proved all four netlists equal to the RTL, with scan_en held
+  at 0, registers matched freely and an unknown value of the RTL taken
+  as any value.
+- The proof against release 1.0's RTL needed the DAC queue entries of a
+  netlist copy renamed to their release names. On the netlist as written
+  the equivalence checker found no partner for them and gave no answer.
+- Six mutants survive sign-off's run, the same in run 09 as in run 07. Four were argued unreachable from
   the ports by reading the RTL, and no simulation or proof backs these
   arguments. Two can be reached, but change no value at the top's ports
   that the interface and register reference defines. One of them, the
@@ -161,7 +203,9 @@ OpenROAD flow's platform files for it.
 | `make bench-channel`, `make bench-gates` | The same runs with the channel as the design, and on the final top netlist |
 | `make checks` | The project's own checks: scan shift, four-state reset, flat timing, clocks, hold buffers by scene and cause, gap and utilization, channel port budgets |
 | `make equivalence` | Synthesized and final netlists proved equal to the RTL |
-| `make signoff` | Both levels built to GDS, then the whole sign-off of each level and the own checks |
+| `make erodium_top-equivalence-release` | The synthesized top proved equal to the RTL of release 1.0, with scan_en held at 0 |
+| `make report-power` | Power of each level by group of cells, at the activity of sign-off's power check, after `make signoff` |
+| `make signoff` | Both levels built to GDS, then the whole sign-off of each level, the power report and the own checks |
 | `make ci` | The test command: what CI runs at every landing |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`
