@@ -1112,6 +1112,8 @@ Scan shift simulation                 Each chain shifts a pattern through
 Four-state reset simulation           No control output unknown after reset
 Floorplan and scan settings           Utilization, keep-outs, pin sides, macro
                                       orientation, chains, routing layers
+Power by group                        None, a report at the workload activity
+                                      (section 7.2)
 ====================================  ==================================================
 
 A miss stands in the pending list with its figure until it is closed.

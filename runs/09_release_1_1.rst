@@ -157,7 +157,17 @@ proved the synthesized and final netlists of both levels equal to the
 RTL, and ``make erodium_top-equivalence-release`` proved the synthesized
 top equal to the RTL of commit bf439a0, each with exit 0.
 
-5. Not run or open
+5. CI
+=====
+
+``.ci/run`` was run from an empty clone of commit 382e44f, which holds
+this record and the documents of release 1.1, with an empty home
+folder, and passed in 16 minutes 17 seconds. ``make`` and then ``make
+handoff`` were run in the same clone and passed in about a minute,
+since CI had built the layouts. The hand-off GDS of both levels and the
+top's netlist had the same SHA-256 as those of run 09.
+
+6. Not run or open
 ==================
 
 The power report of run 07 was made on that run's layouts and sign-off

@@ -22,7 +22,7 @@ off, and by the commit that holds its documents and records.
 | Release | Layouts and sign-off | Documents and records | Run | Record |
 |---|---|---|---|---|
 | 1.0 | bf439a0 | ae31206 | 07 | [runs/08_release.rst](runs/08_release.rst) |
-| 1.1 | c64d1b1 | given with the CI run in the record | 09 | [runs/09_release_1_1.rst](runs/09_release_1_1.rst) |
+| 1.1 | c64d1b1 | 382e44f | 09 | [runs/09_release_1_1.rst](runs/09_release_1_1.rst) |
 
 Release 1.1 is the design of commit c64d1b1, built from an empty build
 folder with one `make signoff` (run 09). Both levels ended SIGNOFF PASS
@@ -33,7 +33,8 @@ layouts and only where it misses, times them on the same extraction as
 sign-off, clocks each DAC queue entry through its own clock gate, and
 carries the round invariants as assertions in the RTL. The commits after
 c64d1b1 change documents, run records and `runs/signoff.csv`, which
-sign-off wrote, and no input of the layouts or of sign-off's checks. The
+sign-off wrote, and no input of the layouts or of sign-off's checks.
+`.ci/run` passed from an empty clone of commit 382e44f (record of run 09). The
 hold report is [runs/09_hold_buffers.txt](runs/09_hold_buffers.txt), the
 power report [runs/09_power.txt](runs/09_power.txt), and the integration
 notes for the chip team are [doc/integration.rst](doc/integration.rst).
@@ -74,7 +75,7 @@ modes and corners, which is scan_clk in shift mode at the slow corner,
 counted from the scan_clk port through the shift-mode muxes. Its
 clock_skew_ns (1.172 ns at the top, 1.109 ns in release 1.0) is the
 spread of the clk_smp arrivals over all of the top's clock sinks in
-func mode at the slow corner. That count includes the two divider
+func mode at the slow corner, and scan_clk in shift mode spreads as far. That count includes the two divider
 flip-flops, which are clocked at the root of the tree by design
 (specification, section 2.3), at 1.126 ns. The project's clk_smp
 figures of the table above leave those two out and take the registers
