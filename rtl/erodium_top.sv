@@ -2,7 +2,16 @@
 // erodium_top.sv : charge-sensor readout, four channels and shared logic
 // ============================================================================
 
-module erodium_top
+// Module names by product: release 1.x by default; the six-tone derivative's
+// design description sets ERODIUM_TONES and both names (plan, section 11).
+`ifndef ERODIUM_CHANNEL
+`define ERODIUM_CHANNEL erodium_channel
+`endif
+`ifndef ERODIUM_TOP
+`define ERODIUM_TOP erodium_top
+`endif
+
+module `ERODIUM_TOP
   import erodium_pkg::*;
 (
   // Sample clock and reset, south edge
@@ -337,7 +346,7 @@ module erodium_top
   assign adc_data[2] = adc2_data;
   assign adc_data[3] = adc3_data;
 
-  erodium_channel u_channel_0 (
+  `ERODIUM_CHANNEL u_channel_0 (
     .clk_smp        (clk_sample),
     .rst_n          (rst_sample_n),
     .adc_data       (adc_data[0]),
@@ -369,7 +378,7 @@ module erodium_top
     .scan_out       (channel_scan_out[0])
   );
 
-  erodium_channel u_channel_1 (
+  `ERODIUM_CHANNEL u_channel_1 (
     .clk_smp        (clk_sample),
     .rst_n          (rst_sample_n),
     .adc_data       (adc_data[1]),
@@ -401,7 +410,7 @@ module erodium_top
     .scan_out       (channel_scan_out[1])
   );
 
-  erodium_channel u_channel_2 (
+  `ERODIUM_CHANNEL u_channel_2 (
     .clk_smp        (clk_sample),
     .rst_n          (rst_sample_n),
     .adc_data       (adc_data[2]),
@@ -433,7 +442,7 @@ module erodium_top
     .scan_out       (channel_scan_out[2])
   );
 
-  erodium_channel u_channel_3 (
+  `ERODIUM_CHANNEL u_channel_3 (
     .clk_smp        (clk_sample),
     .rst_n          (rst_sample_n),
     .adc_data       (adc_data[3]),

@@ -4,6 +4,12 @@
 
 `timescale 1ns/1ps
 
+// The product's top: release 1.x by default, the six-tone derivative's name
+// where its design description defines it
+`ifndef ERODIUM_TOP
+`define ERODIUM_TOP erodium_top
+`endif
+
 module erodium_tb;
   import erodium_pkg::*;
 
@@ -110,7 +116,7 @@ module erodium_tb;
   assign hready   = hreadyout;
   assign scan_clk = scan_follow & hclk;
 
-  erodium_top dut (
+  `ERODIUM_TOP dut (
     .clk_smp           (clk_smp),
     .rst_smp_n         (rst_smp_n),
     .adc0_data         (adc_data[0]),
