@@ -35,6 +35,13 @@ set rtl_options [list -top $top -unit_per_file]
 foreach box $blackboxes {
   lappend rtl_options -blackbox $box
 }
+# Defines of the product (TONES and the module names), from its design
+# description; none for release 1.x
+if {[info exists env(SYNTH_DEFINES)]} {
+  foreach define $env(SYNTH_DEFINES) {
+    lappend rtl_options -define $define
+  }
+}
 read_rtl {*}$rtl_options {*}$env(SYNTH_RTL)
 
 # Registers keep their names and polarity for the equivalence and sign-off
