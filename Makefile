@@ -7,7 +7,11 @@ include tools/checks_tools.mk
 include scripts/checks.mk
 
 SHELL   := /bin/bash
-LEVELS  := erodium_channel erodium_top
+# Two products, each a hardened channel placed four times and a top: release
+# 1.x at four tones, and the six-tone derivative under its own names
+RELEASE_LEVELS    := erodium_channel erodium_top
+DERIVATIVE_LEVELS := erodium6_channel erodium6_top
+LEVELS  := $(RELEASE_LEVELS) $(DERIVATIVE_LEVELS)
 
 .PHONY: all synth place routed final gds pictures abstract handoff ci-flow signoff check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
@@ -30,6 +34,9 @@ endef
 
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
+# The product's defines (TONES and the module names) as NAME=VALUE words
+rtl_defines = $(shell python3 -c 'import json,sys; print(" ".join(k + "=" + str(v) for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' designs/$(1).json)
+
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
@@ -46,6 +53,22 @@ erodium_top_VIEWS       := $(erodium_top_BLOCKS) \
                            build/erodium_channel/abstract/erodium_channel_typ.lib \
                            build/erodium_channel/abstract/erodium_channel_fast.lib
 
+# The derivative's floorplan scripts source release 1.x's
+erodium6_channel_FLOORPLAN := flow/erodium_channel.floorplan.tcl
+erodium6_top_FLOORPLAN     := flow/erodium_top.floorplan.tcl
+
+erodium6_channel_SRAMS  := RM_IHPSG13_1P_256x32_c2_bm_bist
+erodium6_channel_BOXES  :=
+erodium6_channel_BLOCKS :=
+
+erodium6_top_SRAMS      := RM_IHPSG13_1P_512x64_c2_bm_bist
+erodium6_top_BOXES      := erodium6_channel
+erodium6_top_BLOCKS     := build/erodium6_channel/abstract/erodium6_channel.lef \
+                           build/erodium6_channel/abstract/erodium6_channel_slow.lib
+erodium6_top_VIEWS      := $(erodium6_top_BLOCKS) \
+                           build/erodium6_channel/abstract/erodium6_channel_typ.lib \
+                           build/erodium6_channel/abstract/erodium6_channel_fast.lib
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -59,6 +82,7 @@ build/$(1)/synth/synth.v: build/$(1)/hash/synth
 	@mkdir -p $$(@D)
 	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) \
 	SYNTH_RTL="$(call rtl_files,$(1))" \
+	SYNTH_DEFINES="$(call rtl_defines,$(1))" \
 	SYNTH_SDC=constraints/$(1).func.sdc \
 	SYNTH_LIBS="$(SLOW_LIB) $(foreach m,$($(1)_SRAMS),$(call sram_lib,$(m),slow_1p08V_125C)) $(filter %.lib,$($(1)_BLOCKS))" \
 	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(foreach m,$($(1)_SRAMS),$(call sram_lef,$(m))) $(filter %.lef,$($(1)_BLOCKS))" \
@@ -92,7 +116,7 @@ build/$(1)/$(2).odb: build/$(1)/hash/$(2)
 endef
 
 define level_rules
-$(call stage_rules,$(1),1_floorplan,build/$(1)/synth/synth.v,flow/$(1).floorplan.tcl constraints/$(1).func.sdc $($(1)_BLOCKS))
+$(call stage_rules,$(1),1_floorplan,build/$(1)/synth/synth.v,flow/$(1).floorplan.tcl $($(1)_FLOORPLAN) constraints/$(1).func.sdc $($(1)_BLOCKS))
 $(call stage_rules,$(1),2_scan_swap,build/$(1)/1_floorplan.odb)
 $(call stage_rules,$(1),3_power_grid,build/$(1)/2_scan_swap.odb)
 $(call stage_rules,$(1),4_taps,build/$(1)/3_power_grid.odb)
@@ -127,7 +151,8 @@ gds: $(foreach level,$(LEVELS),build/$(level)/final.gds)
 pictures: $(foreach level,$(LEVELS),build/$(level)/$(level).png)
 
 # The top's chain list takes each channel's part from the channel's own
-erodium_top_CHAINS := build/erodium_channel/reports/chains.txt
+erodium_top_CHAINS  := build/erodium_channel/reports/chains.txt
+erodium6_top_CHAINS := build/erodium6_channel/reports/chains.txt
 
 # Layout cells by level, and the SRAM bit-cell cells that have no layout
 erodium_channel_GDS := $(CELL_GDS) $(foreach m,$(erodium_channel_SRAMS),$(call sram_gds,$(m)))
@@ -136,11 +161,19 @@ erodium_top_GDS     := $(CELL_GDS) $(foreach m,$(erodium_top_SRAMS) $(erodium_ch
 erodium_channel_LEF := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(erodium_channel_SRAMS),$(call sram_lef,$(m)))
 erodium_top_LEF     := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(erodium_top_SRAMS),$(call sram_lef,$(m))) \
                        build/erodium_channel/abstract/erodium_channel.lef
+erodium6_channel_GDS := $(erodium_channel_GDS)
+erodium6_top_GDS     := $(CELL_GDS) $(foreach m,$(erodium_top_SRAMS) $(erodium_channel_SRAMS),$(call sram_gds,$(m))) \
+                        build/erodium6_channel/final.gds
+erodium6_channel_LEF := $(erodium_channel_LEF)
+erodium6_top_LEF     := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(erodium_top_SRAMS),$(call sram_lef,$(m))) \
+                        build/erodium6_channel/abstract/erodium6_channel.lef
 GDS_EMPTY_CELLS     := RM_IHPSG13_1P_BITKIT_16x2_.*
 
 # Picture sizes in pixels, near each outline's aspect
 erodium_channel_PICTURE := 400 510
 erodium_top_PICTURE     := 800 400
+erodium6_channel_PICTURE := 400 594
+erodium6_top_PICTURE     := 800 400
 
 final_outputs = $(foreach f,final.def final.v final.odb final.func.sdc final.shift.sdc $(foreach c,slow typ fast,final_$(c).spef) reports/chains.txt,build/$(1)/$(f))
 
@@ -234,14 +267,27 @@ early: $(foreach level,$(LEVELS),build/$(level)/reports/placed.rpt)
 # ----------------------------------------------------------------------------
 
 # One whole run a level, the channel first, since the top's run reads it.
-# After a change that moves the main figures, SIGNOFF_FLAGS=--record writes
-# them to runs/signoff.csv, which is then committed.
-SIGNOFF_FLAGS ?=
+# The two products run side by side at 7 threads each. After a change that
+# moves the main figures, SIGNOFF_FLAGS=--record writes them to
+# runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_THREADS ?= 7
 
-signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/abstract/$(level).lef)
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 $(SIGNOFF_FLAGS) || exit 1; \
+signoff_levels = $(if $(filter release,$(1)),$(RELEASE_LEVELS),$(DERIVATIVE_LEVELS))
+
+define signoff_rules
+signoff-$(1): $(foreach level,$(call signoff_levels,$(1)),build/$(level)/final.gds build/$(level)/abstract/$(level).lef)
+	for level in $(call signoff_levels,$(1)); do \
+	  signoff run signoff/$$$$level.toml --out build/signoff/$$$$level -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || exit 1; \
 	done
+.PHONY: signoff-$(1)
+endef
+$(foreach product,release derivative,$(eval $(call signoff_rules,$(product))))
+
+# The layouts of the two products are also built side by side
+signoff:
+	$(MAKE) -j 2 final abstract
+	$(MAKE) -j 2 signoff-release signoff-derivative
 	$(MAKE) report-power
 	$(MAKE) checks
 

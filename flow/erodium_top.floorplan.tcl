@@ -134,6 +134,14 @@ proc block_level_rows {} {
   }
 
 
+  # The band's own logic stays out of the rows under the channels where a
+  # level limits their density, because nets from there climb to the band
+  # through the gaps
+  if {[info exists ::under_row_density]} {
+    create_blockage -region [list $::margin_x $::margin_y [expr {$::die_width - $::margin_x}] $y0] \
+      -max_density $::under_row_density
+  }
+
   create_blockage -region [list $::margin_x $y0 $x0 $band_bottom]
   for {set index 1} {$index <= [llength $channels]} {incr index} {
     set left [expr {$x0 + ($index - 1) * $::channel_pitch + $::channel_width}]

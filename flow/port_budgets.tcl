@@ -21,7 +21,7 @@ file mkdir $reports
 
 # The views' SDC has no driving cell on the clock port, as the top's
 # Liberty view of the channel has none
-if {$level eq "erodium_channel"} {
+if {![llength $block_views]} {
   read_sdc $build/abstract/$top_module.views.sdc
   source $::env(WIRE_RC)
   read_spef $build/final_$corner.spef

@@ -46,6 +46,34 @@ proc clock_root {net} {
   }
 }
 
+# The clock gate nearest a flip-flop, or none
+proc clock_gate {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_buf_* - sg13g2_inv_* {
+        set net [[$inst findITerm A] getNet]
+      }
+      sg13g2_slgcp_* - sg13g2_lgcp_* {
+        return [$inst getName]
+      }
+      default {
+        return ""
+      }
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Flip-flops in chain order
 # ----------------------------------------------------------------------------
@@ -64,7 +92,12 @@ foreach inst [$block getInsts] {
 # chain runs south through its slice's west half and back north through the
 # east half, in rows of 20 um, so that it starts and ends near the north
 # edge, where the scan pins are. Each clock tree is walked by itself so that
-# the chain changes trees rarely.
+# the chain changes trees rarely. A level may also walk each clock gate's
+# flip-flops together, so that neighbours in a chain share a branch of the
+# tree and shift-mode hold needs fewer buffers.
+if {![info exists scan_order_by_gate]} {
+  set scan_order_by_gate 0
+}
 set band 20.0
 set by_x [lsort -real -index 1 $flops]
 set count [llength $by_x]
@@ -75,9 +108,10 @@ proc walk {members direction} {
     lassign $flop root x y inst
     set row [expr {$direction * int($y / $::band)}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $root $row $along $flop]
+    set gate [expr {$::scan_order_by_gate ? [clock_gate [[$inst findITerm CLK] getNet]] : ""}]
+    lappend keyed [list $root $row $along $flop $gate]
   }
-  lmap item [lsort -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]] {
+  lmap item [lsort -index 0 [lsort -index 4 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]]] {
     lindex $item 3
   }
 }
