@@ -175,7 +175,7 @@ erodium_top_PICTURE     := 800 400
 erodium6_channel_PICTURE := 400 594
 erodium6_top_PICTURE     := 800 400
 
-final_outputs = $(foreach f,final.def final.v final.odb final.func.sdc final.shift.sdc $(foreach c,slow typ fast,final_$(c).spef) reports/chains.txt,build/$(1)/$(f))
+final_outputs = $(foreach f,final.def final.v final.odb final.func.sdc final.shift.sdc $(foreach c,slow typ fast,final_$(c).spef) reports/chains.txt reports/final_hold_need.txt,build/$(1)/$(f))
 
 define final_rules
 $(eval $(call hash_rule,build/$(1)/hash/final,build/$(1)/11_eco.odb flow/final.tcl flow/scale_spef.py flow/$(1).settings.tcl $(flow_common) $(timing_inputs) $($(1)_CHAINS)))

@@ -4,27 +4,33 @@
 
 .PHONY: ci ci-function ci-layout ci-checks
 
-# Function checks of both levels: lock, design, bench, coverage, mutants
+# Function checks of all four levels: lock, design, bench, coverage, mutants.
+# They run one level at a time at -j 4, beside the layout flow at 8 threads,
+# so that both stay within 15 cores.
 ci-function:
 	@mkdir -p build/ci
+	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
-	    --out build/ci/function-$$level -j 4 > build/ci/function-$$level.log 2>&1 & \
+	    --out build/ci/function-$$level -j 4 > build/ci/function-$$level.log 2>&1 || status=1; \
+	  tail -n 12 build/ci/function-$$level.log; \
 	done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(LEVELS); do tail -n 12 build/ci/function-$$level.log; done; \
 	exit $$status
 
-# Flow at full size through detailed routing and the final views, its own
-# report checks, the early sign-off on the placed layouts, the floorplan
-# check, equivalence of the final netlists and the channel's port budgets
-# against the built top
+# Flow of both products at full size through detailed routing and the final
+# views, its own report checks, the early sign-off on the placed layouts, the
+# floorplan check, equivalence of the final netlists and each channel's port
+# budgets against its built top
 ci-layout: ci-flow final early check-floorplan equivalence-final
-	$(MAKE) check-budgets
+	@status=0; \
+	$(MAKE) --no-print-directory check-budgets || status=1; \
+	$(MAKE) --no-print-directory check-budgets6 || status=1; \
+	exit $$status
 
-# Own checks that need no sign-off: reset and scan simulations and the
-# bad-input runs of the own checks
-ci-checks: check-xprop check-scan checks-selftest
+# Own checks that need no sign-off, for both products: reset and scan
+# simulations, and the bad-input runs of the own checks
+ci-checks: check-xprop check-scan checks-selftest check-floorplan-bad \
+           check-xprop6 check-scan6 checks-selftest6 check-floorplan-bad6
 
 ci:
 	$(MAKE) ci-function & function_job=$$!; \

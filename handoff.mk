@@ -1,10 +1,14 @@
 # ============================================================================
-# handoff.mk : hand-off views of both levels
+# handoff.mk : hand-off views of both products
 # ============================================================================
 
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 
+.PHONY: handoff6
+
+# Release 1.x and the six-tone derivative, each level in a folder of its own
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/files.txt)
+handoff6: $(foreach level,$(DERIVATIVE_LEVELS),$(HANDOFF)/$(level)/files.txt)
 
 # ----------------------------------------------------------------------------
 # Views written for the hand-off
@@ -41,7 +45,13 @@ handoff_files = $(1).gds=build/$(1)/final.gds \
                 $(foreach corner,slow typ fast,$(1)_$(corner).spef=build/$(1)/final_$(corner).spef) \
                 $(1).lef=$(call handoff_lef,$(1)) \
                 $(foreach corner,slow typ fast,$(1)_$(corner).lib=build/$(1)/abstract/$(1)_$(corner).lib) \
-                $(1).chains.txt=build/$(1)/reports/chains.txt
+                $(1).chains.txt=build/$(1)/reports/chains.txt \
+                $(call handoff_hold,$(1))
+
+# The derivative's folders also carry each level's hold-buffer report, by
+# cause and need against the level's own constraints. Release 1.1's folders
+# stay as they were handed off.
+handoff_hold = $(if $(filter $(1),$(DERIVATIVE_LEVELS)),$(1).hold.txt=build/$(1)/reports/final_hold_need.txt)
 
 handoff_sources = $(foreach file,$(call handoff_files,$(1)),$(lastword $(subst =, ,$(file))))
 

@@ -5,11 +5,11 @@
 # Windows 0.01 ns inside each budget, for every channel, so that the budget
 # check can be seen to pass on them and to fail once one is pushed out
 
-set folder [lindex $argv 0]
+lassign $argv folder channel_level
 file mkdir $folder
 
 foreach mode {func shift} {
-  set file [open constraints/erodium_channel.$mode.sdc]
+  set file [open constraints/$channel_level.$mode.sdc]
   regexp {set port_budgets \{(.*?)\n\}} [read $file] -> budgets
   close $file
   foreach corner {slow typ fast} {

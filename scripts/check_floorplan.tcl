@@ -108,28 +108,237 @@ foreach inst $srams {
   check keep_out/[$inst getName] [expr {$inside == 0}] "$inside cells in the pin channel or halo"
 }
 
-# Channels at the top: in a row, at most 30 um apart, on the strap pitch
+# ----------------------------------------------------------------------------
+# Channels on the top's grids
+# ----------------------------------------------------------------------------
+
+# Each channel's origin must lie on the top's cell sites and rows, at its
+# place in the row of the settings, and its strap pins under the top's own
+# TopMetal1 straps. Its signal pins must lie on the top's tracks, or the
+# router reaches them off grid.
 set block_masters [lmap {master lef lib} $block_views { set master }]
 set blocks [lmap inst $macros {
   expr {[[$inst getMaster] getName] in $block_masters ? $inst : [continue]}
 }]
-if {[llength $blocks]} {
-  set edges [lsort -real -index 0 [lmap inst $blocks { box_um [$inst getBBox] }]]
-  set widest 0.0
-  for {set index 1} {$index < [llength $edges]} {incr index} {
-    set gap [expr {[lindex $edges $index 0] - [lindex $edges $index-1 2]}]
-    set widest [expr {max($widest, $gap)}]
+set blocks [lsort -real -index 0 [lmap inst $blocks { list [um [lindex [$inst getLocation] 0]] $inst }]]
+set blocks [lmap pair $blocks { lindex $pair 1 }]
+
+# Whole multiples, in database units to keep clear of rounding
+proc on_grid {value origin step} {
+  expr {$step > 0 && ($value - $origin) % $step == 0}
+}
+
+proc dbu_of {value} {
+  expr {int(round($value * $::dbu))}
+}
+
+# Site and row grid of the lowest row, which the others share
+set rows [lsort -integer -index 1 [lmap row [$block getRows] { list $row [lindex [$row getOrigin] 1] }]]
+set base_row [lindex $rows 0 0]
+lassign [$base_row getOrigin] site_x0 row_y0
+set site_width [[$base_row getSite] getWidth]
+set row_height [[$base_row getSite] getHeight]
+set rows_off 0
+foreach pair $rows {
+  lassign [[lindex $pair 0] getOrigin] x y
+  if {![on_grid $x $site_x0 $site_width] || ![on_grid $y $row_y0 $row_height]} {
+    incr rows_off
   }
-  check channel_gaps [expr {$widest <= 30.0 + 1e-6}] [format "widest gap %.2f um" $widest]
-  set first_x [lindex $edges 0 0]
-  set off 0
-  foreach box $edges {
-    set phase [expr {fmod([lindex $box 0] - $first_x, $strap_pitch)}]
-    if {$phase > 1e-6 && $strap_pitch - $phase > 1e-6} {
-      incr off
+}
+if {[llength $blocks]} {
+  check row_grid [expr {$rows_off == 0}] [format "%d of %d rows off the %.2f x %.2f um grid of the lowest row" \
+    $rows_off [llength $rows] [um $site_width] [um $row_height]]
+}
+
+# Track grids of the signal layers, as origin, count and step across each
+# layer's direction
+set tracks [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || ![string match Metal* [$layer getName]]} continue
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} continue
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set count [$grid getNumGridPatternsX]
+    set pattern [expr {$count == 1 ? [$grid getGridPatternX 0] : {}}]
+    set axis x
+  } else {
+    set count [$grid getNumGridPatternsY]
+    set pattern [expr {$count == 1 ? [$grid getGridPatternY 0] : {}}]
+    set axis y
+  }
+  dict set tracks [$layer getName] [list $axis {*}$pattern]
+}
+
+proc on_track {layer centre} {
+  if {![dict exists $::tracks $layer] || [llength [dict get $::tracks $layer]] != 4} {
+    return 0
+  }
+  lassign [dict get $::tracks $layer] axis origin count step
+  expr {[on_grid $centre $origin $step] && $centre >= $origin && $centre <= $origin + ($count - 1) * $step}
+}
+
+# A shape of a master in the top's coordinates, for the macro orientations
+proc placed_box {inst box} {
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  switch -- [$inst getOrient] {
+    MX   { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+    MY   { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+    R180 {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
     }
   }
-  check channel_pitch [expr {$off == 0}] "$off channels off the ${strap_pitch} um strap pitch"
+  list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+}
+
+proc overlaps {first second} {
+  lassign $first a0 b0 a1 b1
+  lassign $second c0 d0 c1 d1
+  expr {$a1 > $c0 && $a0 < $c1 && $b1 > $d0 && $b0 < $d1}
+}
+
+# The top's TopMetal1 straps by supply net, as boxes in database units. The
+# bridges that join the channels' pins to them overlap the channels and are
+# no straps of the top, nor are the narrower pieces that the grid adds at
+# the channels' corners.
+set channel_boxes [lmap inst $blocks {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set straps [dict create VDD {} VSS {}]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box getDY] <= [$box getDX]
+          || [$box getDX] != [dbu_of $strap_width]} continue
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set bridge 0
+      foreach channel_box $channel_boxes {
+        if {[overlaps $shape $channel_box]} {
+          set bridge 1
+        }
+      }
+      if {!$bridge} {
+        dict lappend straps $name $shape
+      }
+    }
+  }
+}
+
+# One line a channel
+set first_origin {}
+set index 0
+foreach inst $blocks {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {$first_origin eq ""} {
+    set first_origin [list $x $y]
+  }
+  set expected_x [expr {[dbu_of [lindex $channel_origin 0]] + $index * [dbu_of $channel_pitch]}]
+  set expected_y [dbu_of [lindex $channel_origin 1]]
+  set on_sites [expr {[on_grid $x $site_x0 $site_width] && [on_grid $y $row_y0 $row_height]}]
+  set phase [expr {($x - [lindex $first_origin 0]) % [dbu_of $strap_pitch]}]
+
+  # Strap pins under a top strap of their net, centre on centre
+  set strap_pins 0
+  set strap_hits 0
+  foreach supply {VDD VSS} {
+    set mterm [[$inst getMaster] findMTerm $supply]
+    if {$mterm eq "NULL"} continue
+    set centres {}
+    foreach pin [$mterm getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+        lassign [placed_box $inst $box] x0 y0 x1 y1
+        lappend centres [expr {$x0 + $x1}]
+      }
+    }
+    foreach centre [lsort -unique -integer $centres] {
+      incr strap_pins
+      foreach strap [dict get $straps $supply] {
+        if {[lindex $strap 0] + [lindex $strap 2] == $centre} {
+          incr strap_hits
+          break
+        }
+      }
+    }
+  }
+
+  # Signal pins on the tracks of their layer
+  set pins 0
+  set pins_off {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$mterm getMPins] {
+      foreach box [$pin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        lassign [placed_box $inst $box] x0 y0 x1 y1
+        if {![dict exists $tracks $layer]} {
+          lappend pins_off [$mterm getName]
+          incr pins
+          continue
+        }
+        set twice [expr {[lindex [dict get $tracks $layer] 0] eq "x" ? $x0 + $x1 : $y0 + $y1}]
+        incr pins
+        if {$twice % 2 || ![on_track $layer [expr {$twice / 2}]]} {
+          lappend pins_off [$mterm getName]
+        }
+      }
+    }
+  }
+
+  set ok [expr {$on_sites && $x == $expected_x && $y == $expected_y && $phase == 0
+                && $strap_pins > 0 && $strap_hits == $strap_pins && $pins > 0 && ![llength $pins_off]}]
+  check channel/$name $ok [format "origin %.2f %.2f (expected %.2f %.2f), site %s row %s, strap phase %.2f um, %d of %d strap pins on top straps, %d of %d pins on tracks%s" \
+    [um $x] [um $y] [um $expected_x] [um $expected_y] \
+    [expr {[on_grid $x $site_x0 $site_width] ? ($x - $site_x0) / $site_width : "off"}] \
+    [expr {[on_grid $y $row_y0 $row_height] ? ($y - $row_y0) / $row_height : "off"}] \
+    [um $phase] $strap_hits $strap_pins [expr {$pins - [llength $pins_off]}] $pins \
+    [expr {[llength $pins_off] ? " (off: [lrange $pins_off 0 3])" : ""}]]
+  incr index
+}
+if {[llength $blocks]} {
+  check channel_count [expr {[llength $blocks] == 4}] "[llength $blocks] channels placed"
+  set pitch_sites [expr {double([dbu_of $channel_pitch]) / $site_width}]
+  set pitch_straps [expr {double([dbu_of $channel_pitch]) / [dbu_of $strap_pitch]}]
+  check channel_pitch [expr {[dbu_of $channel_pitch] % $site_width == 0 && [dbu_of $channel_pitch] % [dbu_of $strap_pitch] == 0}] \
+    [format "%.2f um, %g sites, %g strap pitches of %.2f um" $channel_pitch $pitch_sites $pitch_straps $strap_pitch]
+}
+
+# Each gap between neighbours at most 30 um wide, with a VDD and a VSS strap
+# of the top inside it over the whole height of the channel row
+set widest 0.0
+for {set index 1} {$index < [llength $blocks]} {incr index} {
+  lassign [lindex $channel_boxes $index-1] - low_y left -
+  lassign [lindex $channel_boxes $index] right - - high_y
+  set gap [um [expr {$right - $left}]]
+  set widest [expr {max($widest, $gap)}]
+  set found {}
+  foreach supply {VDD VSS} {
+    foreach strap [dict get $straps $supply] {
+      lassign $strap x0 y0 x1 y1
+      if {$x0 >= $left && $x1 <= $right && $y0 <= $low_y && $y1 >= $high_y} {
+        lappend found [format "%s at %.2f" $supply [um [expr {($x0 + $x1) / 2.0}]]]
+        break
+      }
+    }
+  }
+  set neighbours "[[lindex $blocks $index-1] getName]-[[lindex $blocks $index] getName]"
+  check gap/$neighbours [expr {$gap <= 30.0 + 1e-6 && [llength $found] == 2}] \
+    [format "%.2f um from %.2f to %.2f, straps: %s" $gap [um $left] [um $right] \
+      [expr {[llength $found] ? [join $found ", "] : "none"}]]
+}
+if {[llength $blocks]} {
+  check channel_gaps [expr {$widest <= 30.0 + 1e-6}] [format "widest gap %.2f um" $widest]
 }
 
 # ----------------------------------------------------------------------------
@@ -148,7 +357,7 @@ proc edge_of {bterm} {
   return inside
 }
 
-set expected_edges [expr {$level eq "erodium_channel"
+set expected_edges [expr {![llength $block_views]
   ? {clk_smp south rst_n south adc_data* south * north}
   : {adc* south clk_smp south rst_smp_n south seq_* east dac_* east h* north scan_* north}}]
 set misplaced {}
@@ -198,10 +407,12 @@ proc reaches_scan_data {net depth} {
   return 0
 }
 
+# Up to 16 buffers are followed from the port. The derivative top's wider
+# die put eight or nine slew buffers on its furthest scan input.
 set chains 0
 foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]]} {
-    incr chains [reaches_scan_data [$bterm getNet] 8]
+    incr chains [reaches_scan_data [$bterm getNet] 16]
   }
 }
 check scan_chains [expr {$chains == $scan_chains}] "$chains chains against $scan_chains"

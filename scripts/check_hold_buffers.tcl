@@ -2,7 +2,7 @@
 # check_hold_buffers.tcl : hold-buffer area by scene and cause
 # ============================================================================
 
-lassign $argv folder table_path csv_path
+lassign $argv folder table_path csv_path eco_margins
 set failures 0
 
 # Hold buffers may take 2% of each level's standard-cell area
@@ -19,6 +19,18 @@ foreach mode {func shift} {
 proc fail {message} {
   puts "FAIL $message"
   incr ::failures
+}
+
+# The hold margin of each level's ECO, as level and ns pairs
+if {[catch {dict size $eco_margins}] || [llength $eco_margins] != 2 * [llength $levels]} {
+  puts "FAIL hold buffers: ECO margins '$eco_margins' are not one a level"
+  exit 1
+}
+foreach level $levels {
+  if {![dict exists $eco_margins $level] || ![string is double -strict [dict get $eco_margins $level]]} {
+    puts "FAIL hold buffers: no ECO margin for $level in '$eco_margins'"
+    exit 1
+  }
 }
 
 proc is_slack {value} {
@@ -198,7 +210,9 @@ foreach level $levels {
 # ----------------------------------------------------------------------------
 
 # A scene needs a buffer whose path fails hold there without the hold
-# buffers. A buffer that no scene needs serves the repair margin only.
+# buffers. A buffer that no scene needs serves the repair margin only, and
+# of those the ECO's margin needed the ones whose worst bare slack lies
+# under it; the rest are needed by neither.
 proc add_to {sums group cause area slack bare} {
   foreach key [list $group,$cause $group,total] {
     lassign [expr {[dict exists $sums $key] ? [dict get $sums $key] : {0 0.0 none none}}] \
@@ -231,11 +245,13 @@ foreach level $levels {
     }
     if {!$needed} {
       set sums [add_to $sums margin $cause $area $worst $worst_bare]
+      set kept [expr {$worst_bare ne "none" && $worst_bare < [dict get $eco_margins $level] ? "eco_margin" : "neither"}]
+      set sums [add_to $sums $kept $cause $area $worst $worst_bare]
     }
     set sums [add_to $sums total $cause $area $worst $worst_bare]
   }
 
-  foreach group [concat $read_scenes margin total] {
+  foreach group [concat $read_scenes margin eco_margin neither total] {
     foreach cause [concat $causes total] {
       lassign [expr {[dict exists $sums $group,$cause] ? [dict get $sums $group,$cause] : {0 0.0 none none}}] \
         count area slack bare
@@ -261,7 +277,9 @@ set table [open $table_path w]
 set csv [open $csv_path w]
 puts $table "# A scene's rows count the buffers it needs, those on hold paths that fail there"
 puts $table "# with every hold buffer's cell delay set to zero (bare_ns). The margin rows"
-puts $table "# count the buffers that no scene needs, and the total rows count every buffer once."
+puts $table "# count the buffers that no scene needs, split into those whose bare slack lies under the"
+puts $table "# level's ECO hold margin (eco_margin) and the others (neither). The total rows count every"
+puts $table "# buffer once."
 puts $csv "level,scene,cause,buffers,area_um2,share_pct,hold_slack_ns,bare_slack_ns"
 set head [format "%-8s %-10s %-8s %8s %10s %8s %8s %8s" \
   level scene cause buffers area_um2 share_% hold_ns bare_ns]
@@ -293,14 +311,16 @@ foreach level $levels {
   set sums [dict get $level_sums $level]
   set cells [dict get $level_area $level]
   set figures {}
-  foreach key {total,total margin,total total,unsorted} {
+  foreach key {total,total margin,total total,unsorted eco_margin,total eco_margin,scan} {
     lappend figures {*}[lrange [expr {[dict exists $sums $key] ? [dict get $sums $key] : {0 0.0}}] 0 1]
   }
-  lassign $figures count area margin_count margin_area unsorted
+  lassign $figures count area margin_count margin_area unsorted - eco_count eco_area eco_scan_count eco_scan_area
   set share [expr {100.0 * $area / $cells}]
   puts [format "%s: %d buffers, %.1f um2 needed by some scene, %d buffers, %.1f um2 (%.3f%%) for margin only" \
     $level [expr {$count - $margin_count}] [expr {$area - $margin_area}] \
     $margin_count $margin_area [expr {100.0 * $margin_area / $cells}]]
+  puts [format "%s: of those, %d buffers, %.1f um2 needed by the ECO margin of %.3f ns, %d of them scan (%.1f um2)" \
+    $level $eco_count $eco_area [dict get $eco_margins $level] $eco_scan_count $eco_scan_area]
   set line [format "%s: %d hold buffers, %.1f um2 of %.0f um2 standard cells, %.3f%% against %.1f%%" \
     $level $count $area $cells $share $share_limit]
   if {$share > $share_limit} {

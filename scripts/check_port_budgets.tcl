@@ -2,7 +2,7 @@
 # check_port_budgets.tcl : channel port budgets against the built top
 # ============================================================================
 
-lassign $argv folder table_path
+lassign $argv folder table_path channel_level
 set failures 0
 
 proc fail {message} {
@@ -17,7 +17,7 @@ proc fail {message} {
 # Each mode's constraints hold a dictionary of windows by corner and group
 set budgets [dict create]
 foreach mode {func shift} {
-  set file [open constraints/erodium_channel.$mode.sdc]
+  set file [open constraints/$channel_level.$mode.sdc]
   set text [read $file]
   close $file
   if {![regexp {set port_budgets \{(.*?)\n\}} $text -> windows]} {

@@ -2,7 +2,11 @@
 # check_scan.tcl : shift a pattern through every scan chain
 # ============================================================================
 
+package require json
+
+# A top's run names both netlists and chain lists, a channel's only its own
 lassign $argv level out channel_netlist channel_chains top_netlist top_chains
+set is_top [expr {[llength $argv] == 6}]
 file mkdir $out
 
 proc fail {message} {
@@ -62,7 +66,7 @@ if {[dict size $channel_list] != 4} {
 # k mod 4 of channel k / 4. The top list may give the whole length, or only
 # its own segment when it names no flip-flop inside a channel.
 set lengths [dict create]
-if {$level eq "erodium_top"} {
+if {$is_top} {
   set top_list [read_chains $top_chains]
   if {[dict size $top_list] != 16} {
     fail "$top_chains: [dict size $top_list] chains, the top has 16"
@@ -86,7 +90,7 @@ if {$level eq "erodium_top"} {
 
 # Where the list names its flip-flops, their count must be the length
 foreach {path list} [concat [list $channel_chains $channel_list] \
-                            [expr {$level eq "erodium_top" ? [list $top_chains $top_list] : {}}]] {
+                            [expr {$is_top ? [list $top_chains $top_list] : {}}]] {
   dict for {index chain} $list {
     lassign $chain length flops names
     if {$flops > 0 && $flops != $length} {
@@ -111,8 +115,18 @@ dict for {index length} $lengths {
 }
 close $table
 
+# The product's defines come first, so that the testbench instantiates the
+# level under its module name
+set file [open designs/$level.json]
+set design [json::json2dict [read $file]]
+close $file
 set header [open $out/level.svh w]
-if {$level eq "erodium_top"} {
+if {[dict exists $design defines]} {
+  dict for {name value} [dict get $design defines] {
+    puts $header "`define $name $value"
+  }
+}
+if {$is_top} {
   puts $header "`define SCAN_TOP"
 }
 close $header

@@ -4,7 +4,11 @@
 
 package require json
 
-set out [lindex $argv 0]
+lassign $argv out level
+if {$level eq "" || ![file exists designs/$level.json]} {
+  puts "FAIL four-state reset: no design description for top level '$level'"
+  exit 1
+}
 file mkdir $out
 
 # Control outputs are judged. The DAC word holds through reset, as the
@@ -16,9 +20,21 @@ set reported {dac_data dac_addr}
 # Sources
 # ----------------------------------------------------------------------------
 
-set channel [open designs/erodium_top.json]
+set channel [open designs/$level.json]
 set design [json::json2dict [read $channel]]
 close $channel
+
+# The product's defines (tone count and module names) lead the file list.
+# Release 1.x has none and runs with the defaults of the sources.
+set files {}
+if {[dict exists $design defines] && [dict size [dict get $design defines]]} {
+  set header [open $out/defines.svh w]
+  dict for {name value} [dict get $design defines] {
+    puts $header "`define $name $value"
+  }
+  close $header
+  lappend files $out/defines.svh
+}
 
 # A test may swap RTL files for copies, as FILE=COPY pairs
 set replace [dict create]
@@ -27,7 +43,7 @@ foreach pair [expr {[info exists ::env(XCHECK_REPLACE)] ? $::env(XCHECK_REPLACE)
   dict set replace $original $copy
 }
 
-set files [concat $::env(CELL_MODELS) $::env(SRAM_MODELS)]
+lappend files {*}$::env(CELL_MODELS) {*}$::env(SRAM_MODELS)
 foreach file [dict get $design files] {
   lappend files [expr {[dict exists $replace $file] ? [dict get $replace $file] : $file}]
 }

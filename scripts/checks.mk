@@ -4,23 +4,38 @@
 
 include tools/checks_tools.mk
 
-CHECKS := build/checks
+.PHONY: checks checks6 checks-product check-scan check-xprop check-flat-timing check-clocks check-hold check-gap
+.PHONY: check-budgets report-power report-power6 report-power-product
+.PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad
+.PHONY: check-floorplan-bad FORCE
 
-.PHONY: checks check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets report-power
-.PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad FORCE
+# ----------------------------------------------------------------------------
+# Products
+# ----------------------------------------------------------------------------
+
+# Each target below checks one product, release 1.x unless the levels and
+# the folder are given. The derivative's targets end in 6 and run the same
+# targets with its levels, into CHECKS6.
+CHANNEL_LEVEL ?= erodium_channel
+TOP_LEVEL     ?= erodium_top
+CHECKS        ?= build/checks
+CHECKS6       ?= build/checks6
+
+DERIVATIVE_CHECKS = CHANNEL_LEVEL=erodium6_channel TOP_LEVEL=erodium6_top CHECKS=$(CHECKS6)
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
 # The routed layouts by default. A run on other netlists, such as those
-# written from the placed layouts, sets these on the command line.
-CHANNEL_NETLIST ?= build/erodium_channel/final.v
-TOP_NETLIST     ?= build/erodium_top/final.v
-CHANNEL_CHAINS  ?= build/erodium_channel/reports/chains.txt
-TOP_CHAINS      ?= build/erodium_top/reports/chains.txt
-CHANNEL_SPEF    ?= build/erodium_channel/final_%.spef
-TOP_SPEF        ?= build/erodium_top/final_%.spef
+# written from the placed layouts, sets these on the command line, for one
+# product at a time.
+CHANNEL_NETLIST ?= build/$(CHANNEL_LEVEL)/final.v
+TOP_NETLIST     ?= build/$(TOP_LEVEL)/final.v
+CHANNEL_CHAINS  ?= build/$(CHANNEL_LEVEL)/reports/chains.txt
+TOP_CHAINS      ?= build/$(TOP_LEVEL)/reports/chains.txt
+CHANNEL_SPEF    ?= build/$(CHANNEL_LEVEL)/final_%.spef
+TOP_SPEF        ?= build/$(TOP_LEVEL)/final_%.spef
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -34,25 +49,43 @@ export CELL_MODELS SRAM_MODELS
 # All checks
 # ----------------------------------------------------------------------------
 
-# Every check runs, and the list of those that failed comes last
-checks:
+# Every check of a product runs, and the list of those that failed comes
+# last. Release 1.x goes first, then the derivative, each into its folder.
+checks-product:
 	@failed=""; \
 	for target in check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets; do \
-	  echo "==== $$target"; \
+	  echo "==== $(TOP_LEVEL) $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
-	echo "PASS checks"
+	if [ -n "$$failed" ]; then echo "FAIL checks of $(TOP_LEVEL):$$failed"; exit 1; fi; \
+	echo "PASS checks of $(TOP_LEVEL)"
+
+checks:
+	@status=0; \
+	$(MAKE) --no-print-directory checks-product || status=1; \
+	$(MAKE) --no-print-directory checks-product $(DERIVATIVE_CHECKS) || status=1; \
+	exit $$status
+
+checks6:
+	@$(MAKE) --no-print-directory checks-product $(DERIVATIVE_CHECKS)
+
+DERIVATIVE_TARGETS := check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets \
+                      checks-selftest check-scan-bad check-xprop-bad check-budgets-bad check-floorplan-bad
+
+.PHONY: $(DERIVATIVE_TARGETS:%=%6)
+$(DERIVATIVE_TARGETS:%=%6):
+	@$(MAKE) --no-print-directory $(@:6=) $(DERIVATIVE_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 
+# The top's run takes both netlists and its 16 chains through the channels
 check-scan:
 	@status=0; \
-	tclsh scripts/check_scan.tcl erodium_channel $(CHECKS)/scan/erodium_channel \
+	tclsh scripts/check_scan.tcl $(CHANNEL_LEVEL) $(CHECKS)/scan/$(CHANNEL_LEVEL) \
 	  $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) || status=1; \
-	tclsh scripts/check_scan.tcl erodium_top $(CHECKS)/scan/erodium_top \
+	tclsh scripts/check_scan.tcl $(TOP_LEVEL) $(CHECKS)/scan/$(TOP_LEVEL) \
 	  $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) $(TOP_NETLIST) $(TOP_CHAINS) || status=1; \
 	exit $$status
 
@@ -61,7 +94,7 @@ check-scan:
 # ----------------------------------------------------------------------------
 
 check-xprop:
-	@tclsh scripts/check_xprop.tcl $(CHECKS)/xprop
+	@tclsh scripts/check_xprop.tcl $(CHECKS)/xprop $(TOP_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Flat timing, clocks and hold buffers
@@ -78,7 +111,7 @@ flat_mode     = $(word 1,$(subst _, ,$(1)))
 # starts.
 $(CHECKS)/flat/%.rpt: FORCE
 	@mkdir -p $(@D)
-	@inputs="$(call flat_inputs,$(call flat_corner,$*)) scripts/flat_timing.tcl constraints/erodium_top.$(call flat_mode,$*).sdc"; \
+	@inputs="$(call flat_inputs,$(call flat_corner,$*)) scripts/flat_timing.tcl constraints/$(TOP_LEVEL).$(call flat_mode,$*).sdc"; \
 	for file in $$inputs; do \
 	  [ -f $$file ] || { echo "FAIL flat session $*: no $$file"; exit 1; }; \
 	done; \
@@ -88,7 +121,7 @@ $(CHECKS)/flat/%.rpt: FORCE
 	done; \
 	[ $$stale -eq 0 ] && exit 0; \
 	echo "Flat session $*"; \
-	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_OUT=$(CHECKS)/flat/$* \
+	FLAT_TOP=$(TOP_LEVEL) FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_OUT=$(CHECKS)/flat/$* \
 	FLAT_CHANNEL_NETLIST=$(CHANNEL_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
 	FLAT_CHANNEL_SPEF=$(subst %,$(call flat_corner,$*),$(CHANNEL_SPEF)) \
 	FLAT_TOP_SPEF=$(subst %,$(call flat_corner,$*),$(TOP_SPEF)) \
@@ -101,8 +134,14 @@ check-flat-timing: $(FLAT_RUNS:%=$(CHECKS)/flat/%.rpt)
 check-clocks: $(CHECKS)/flat/func_slow.rpt $(CHECKS)/flat/func_typ.rpt $(CHECKS)/flat/func_fast.rpt
 	@tclsh scripts/check_clocks.tcl $(CHECKS)/flat
 
+# The ECO's hold margin of each level, which the report splits the buffers
+# that no scene needs by
+eco_hold_margin = $(shell sed -n 's/^set eco_hold_margin  *//p' flow/$(1).settings.tcl)
+HOLD_MARGINS    = top $(call eco_hold_margin,$(TOP_LEVEL)) channel $(call eco_hold_margin,$(CHANNEL_LEVEL))
+
 check-hold: $(FLAT_RUNS:%=$(CHECKS)/flat/%.rpt)
-	@tclsh scripts/check_hold_buffers.tcl $(CHECKS)/flat $(CHECKS)/hold_buffers.txt $(CHECKS)/hold_buffers.csv
+	@tclsh scripts/check_hold_buffers.tcl $(CHECKS)/flat $(CHECKS)/hold_buffers.txt $(CHECKS)/hold_buffers.csv \
+	  "$(HOLD_MARGINS)"
 
 # ----------------------------------------------------------------------------
 # Channel port budgets
@@ -117,45 +156,51 @@ BUDGETS     := $(CHECKS)/budgets
 
 $(BUDGETS)/register_latency_%.txt: FORCE
 	@mkdir -p $(@D)
-	@for file in build/erodium_channel/final.odb build/erodium_channel/final_$*.spef \
-	             build/erodium_channel/abstract/erodium_channel.views.sdc; do \
+	@for file in build/$(CHANNEL_LEVEL)/final.odb build/$(CHANNEL_LEVEL)/final_$*.spef \
+	             build/$(CHANNEL_LEVEL)/abstract/$(CHANNEL_LEVEL).views.sdc; do \
 	  [ -f $$file ] || { echo "FAIL budget session $*: no $$file"; exit 1; }; \
 	done
-	@FLOW_LEVEL=erodium_channel FLOW_BUILD=build/erodium_channel FLOW_CORNER=$* BUDGET_MODE=func \
+	@rm -f $@
+	@FLOW_LEVEL=$(CHANNEL_LEVEL) FLOW_BUILD=build/$(CHANNEL_LEVEL) FLOW_CORNER=$* BUDGET_MODE=func \
 	BUDGET_OUT=$(BUDGETS) timeout 600 $(FLAT_STA) flow/port_budgets.tcl > $(BUDGETS)/latency_$*.log 2>&1 \
-	  || { tail -20 $(BUDGETS)/latency_$*.log; echo "FAIL budget session $*"; exit 1; }
+	  && [ -s $@ ] || { tail -20 $(BUDGETS)/latency_$*.log; echo "FAIL budget session $*"; exit 1; }
 
 $(BUDGETS)/port_budgets_%.txt: FORCE
 	@mkdir -p $(@D)
 	@corner=$(call flat_corner,$*); \
-	for file in build/erodium_top/final.odb build/erodium_top/final_$$corner.spef; do \
+	for file in build/$(TOP_LEVEL)/final.odb build/$(TOP_LEVEL)/final_$$corner.spef; do \
 	  [ -f $$file ] || { echo "FAIL budget session $*: no $$file"; exit 1; }; \
 	done; \
 	$(MAKE) --no-print-directory $(BUDGETS)/register_latency_$$corner.txt && \
-	FLOW_LEVEL=erodium_top FLOW_BUILD=build/erodium_top FLOW_CORNER=$$corner BUDGET_MODE=$(call flat_mode,$*) \
+	FLOW_LEVEL=$(TOP_LEVEL) FLOW_BUILD=build/$(TOP_LEVEL) FLOW_CORNER=$$corner BUDGET_MODE=$(call flat_mode,$*) \
 	BUDGET_OUT=$(BUDGETS) timeout 600 $(FLAT_STA) flow/port_budgets.tcl > $(BUDGETS)/$*.log 2>&1 \
 	  || { tail -20 $(BUDGETS)/$*.log; echo "FAIL budget session $*"; exit 1; }
 
 check-budgets: $(BUDGET_RUNS:%=$(BUDGETS)/port_budgets_%.txt)
-	@tclsh scripts/check_port_budgets.tcl $(BUDGETS) $(CHECKS)/port_budgets.txt
+	@tclsh scripts/check_port_budgets.tcl $(BUDGETS) $(CHECKS)/port_budgets.txt $(CHANNEL_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Partition gap and starting utilization
 # ----------------------------------------------------------------------------
 
-# check_floorplan.tcl already measures both, the widest gap between the
-# channels at the top and the channel's utilization at the start. It runs
-# here on the placed layouts as they stand, without the flow behind them.
+# check_floorplan.tcl already measures both, each gap between the channels
+# at the top with the straps in it, and the channel's utilization at the
+# start. It runs here on the placed layouts as they stand, without the flow
+# behind them.
+GAP_RULES := channel_gaps gap/u_channel_0-u_channel_1 gap/u_channel_1-u_channel_2 gap/u_channel_2-u_channel_3
+
 check-gap:
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	for pair in erodium_channel:utilization erodium_top:channel_gaps; do \
-	  level=$${pair%%:*}; rule=$${pair#*:}; \
+	for level in $(CHANNEL_LEVEL) $(TOP_LEVEL); do \
 	  CHECK_LEVEL=$$level CHECK_BUILD=build/$$level \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_$$level.txt 2>&1; \
-	  line=$$(grep -E "^(PASS|FAIL) +$$rule " $(CHECKS)/floorplan_$$level.txt); \
-	  if [ -z "$$line" ]; then echo "FAIL $$level: no $$rule result, see $(CHECKS)/floorplan_$$level.txt"; status=1; \
-	  else echo "$$level: $$line"; case "$$line" in FAIL*) status=1;; esac; fi; \
+	  rules=$$([ $$level = $(CHANNEL_LEVEL) ] && echo utilization || echo $(GAP_RULES)); \
+	  for rule in $$rules; do \
+	    line=$$(grep -E "^(PASS|FAIL) +$$rule " $(CHECKS)/floorplan_$$level.txt); \
+	    if [ -z "$$line" ]; then echo "FAIL $$level: no $$rule result, see $(CHECKS)/floorplan_$$level.txt"; status=1; \
+	    else echo "$$level: $$line"; case "$$line" in FAIL*) status=1;; esac; fi; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -167,10 +212,10 @@ check-gap:
 # run, so this runs after sign-off. OpenROAD reads the DEF here, because the
 # router's own power of the registers came out a third below sign-off's on
 # the same activity.
-report-power:
+report-power-product:
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	for level in erodium_channel erodium_top; do \
+	for level in $(CHANNEL_LEVEL) $(TOP_LEVEL); do \
 	  POWER_LEVEL=$$level POWER_BUILD=build/$$level POWER_OUT=$(CHECKS)/power_$$level.txt \
 	  POWER_ACTIVITY=build/signoff/$$level/activity/activity.tcl \
 	  timeout 900 openroad -no_init -no_splash -exit scripts/power_groups.tcl > $(CHECKS)/power_$$level.log 2>&1 \
@@ -178,6 +223,15 @@ report-power:
 	    || { tail -5 $(CHECKS)/power_$$level.log; echo "FAIL power $$level"; status=1; }; \
 	done; \
 	exit $$status
+
+report-power:
+	@status=0; \
+	$(MAKE) --no-print-directory report-power-product || status=1; \
+	$(MAKE) --no-print-directory report-power-product $(DERIVATIVE_CHECKS) || status=1; \
+	exit $$status
+
+report-power6:
+	@$(MAKE) --no-print-directory report-power-product $(DERIVATIVE_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Checks seen to fail
@@ -191,13 +245,13 @@ checks-selftest: check-xprop-bad check-limits-bad check-hold-bad check-budgets-b
 # the fast corner, pushed 0.05 ns early, must fail
 check-budgets-bad:
 	@rm -rf $(CHECKS)/bad/budgets && mkdir -p $(CHECKS)/bad/budgets
-	@tclsh scripts/budget_reports.tcl $(CHECKS)/bad/budgets
-	@tclsh scripts/check_port_budgets.tcl $(CHECKS)/bad/budgets $(CHECKS)/bad/budgets/within.txt \
+	@tclsh scripts/budget_reports.tcl $(CHECKS)/bad/budgets $(CHANNEL_LEVEL)
+	@tclsh scripts/check_port_budgets.tcl $(CHECKS)/bad/budgets $(CHECKS)/bad/budgets/within.txt $(CHANNEL_LEVEL) \
 	  || { echo "FAIL check-budgets fails on windows within the budgets"; exit 1; }
 	@awk '$$3 == "u_channel_2" && $$4 == "adc" { $$7 = sprintf("%.3f", $$7 - 0.05) } { print }' \
 	  $(CHECKS)/bad/budgets/port_budgets_func_fast.txt > $(CHECKS)/bad/budgets/early.txt
 	@mv $(CHECKS)/bad/budgets/early.txt $(CHECKS)/bad/budgets/port_budgets_func_fast.txt
-	@if tclsh scripts/check_port_budgets.tcl $(CHECKS)/bad/budgets $(CHECKS)/bad/budgets/early.txt \
+	@if tclsh scripts/check_port_budgets.tcl $(CHECKS)/bad/budgets $(CHECKS)/bad/budgets/early.txt $(CHANNEL_LEVEL) \
 	     > $(CHECKS)/bad/budgets/verdict.txt; then \
 	  echo "FAIL check-budgets passed an ADC window outside its budget"; exit 1; fi
 	@grep '^FAIL func fast u_channel_2 adc' $(CHECKS)/bad/budgets/verdict.txt
@@ -207,7 +261,7 @@ check-budgets-bad:
 check-scan-bad:
 	@mkdir -p $(CHECKS)/bad
 	tclsh scripts/break_scan_chain.tcl $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) 1 100 $(CHECKS)/bad/channel_bypass.v
-	@if tclsh scripts/check_scan.tcl erodium_channel $(CHECKS)/bad/scan $(CHECKS)/bad/channel_bypass.v \
+	@if tclsh scripts/check_scan.tcl $(CHANNEL_LEVEL) $(CHECKS)/bad/scan $(CHECKS)/bad/channel_bypass.v \
 	     $(CHANNEL_CHAINS) > $(CHECKS)/bad/scan.txt; then \
 	  echo "FAIL check-scan passed a bypassed flip-flop"; exit 1; fi
 	@grep -E '^1 .* FAIL$$' $(CHECKS)/bad/scan.txt
@@ -218,10 +272,29 @@ check-xprop-bad:
 	@mkdir -p $(CHECKS)/bad
 	sed '0,/hreadyout    <= 1.b1;/{//d}' rtl/erodium_ahb_slave.sv > $(CHECKS)/bad/erodium_ahb_slave.sv
 	@if XCHECK_REPLACE=rtl/erodium_ahb_slave.sv=$(CHECKS)/bad/erodium_ahb_slave.sv \
-	     tclsh scripts/check_xprop.tcl $(CHECKS)/bad/xprop > $(CHECKS)/bad/xprop.txt; then \
+	     tclsh scripts/check_xprop.tcl $(CHECKS)/bad/xprop $(TOP_LEVEL) > $(CHECKS)/bad/xprop.txt; then \
 	  echo "FAIL check-xprop passed an unreset hreadyout"; exit 1; fi
 	@grep -E '^hreadyout +[0-9]+ +[1-9]' $(CHECKS)/bad/xprop.txt
 	@echo "PASS check-xprop fails on an unreset hreadyout"
+
+# A copy of the placed top with channel 2 half a site (0.24 um) east must
+# fail that channel's grids and its gaps, and nothing else
+check-floorplan-bad:
+	@rm -rf $(CHECKS)/bad/floorplan && mkdir -p $(CHECKS)/bad/floorplan
+	@[ -f build/$(TOP_LEVEL)/7_detail_place.def ] || { echo "FAIL check-floorplan-bad: no placed $(TOP_LEVEL)"; exit 1; }
+	awk '$$1 == "-" && $$2 == "u_channel_2" && $$4 == "+" && $$6 == "(" { $$7 += 240; print "   ", $$0; next } { print }' \
+	  build/$(TOP_LEVEL)/7_detail_place.def > $(CHECKS)/bad/floorplan/7_detail_place.def
+	@grep -E '^ +- u_channel_2 ' $(CHECKS)/bad/floorplan/7_detail_place.def
+	@if CHECK_LEVEL=$(TOP_LEVEL) CHECK_BUILD=$(CHECKS)/bad/floorplan \
+	     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/bad/floorplan/check.txt 2>&1; then \
+	  echo "FAIL check_floorplan passed a channel off its grids"; exit 1; fi
+	@grep -E '^FAIL' $(CHECKS)/bad/floorplan/check.txt
+	@grep -qE '^FAIL channel/u_channel_2 .* 0 of [0-9]+ strap pins on top straps, 0 of [0-9]+ pins on tracks' \
+	  $(CHECKS)/bad/floorplan/check.txt || { echo "FAIL check_floorplan did not fail channel 2"; exit 1; }
+	@! grep -E '^FAIL' $(CHECKS)/bad/floorplan/check.txt \
+	  | grep -vE '^FAIL (channel/u_channel_2|gap/u_channel_1-u_channel_2|gap/u_channel_2-u_channel_3|channel_gaps) ' \
+	  || { echo "FAIL check_floorplan failed rules that the move leaves alone"; exit 1; }
+	@echo "PASS check_floorplan fails on a channel half a site off"
 
 # The made-up reports carry no list of hold buffers, so each gets one from
 # its summary lines. Buffer i of a cause fails hold without the hold buffers
@@ -254,7 +327,7 @@ check-limits-bad:
 	@tclsh scripts/check_flat_timing.tcl $(CHECKS)/bad/within > $(CHECKS)/bad/limits/within.txt \
 	  && tclsh scripts/check_clocks.tcl $(CHECKS)/bad/within >> $(CHECKS)/bad/limits/within.txt \
 	  && tclsh scripts/check_hold_buffers.tcl $(CHECKS)/bad/within $(CHECKS)/bad/limits/within_hold.txt \
-	       $(CHECKS)/bad/limits/within_hold.csv >> $(CHECKS)/bad/limits/within.txt \
+	       $(CHECKS)/bad/limits/within_hold.csv "$(HOLD_MARGINS)" >> $(CHECKS)/bad/limits/within.txt \
 	  || { cat $(CHECKS)/bad/limits/within.txt; echo "FAIL reports within the limits do not pass"; exit 1; }
 	@grep '^PASS [a-z ]*:' $(CHECKS)/bad/limits/within.txt | grep -v '^PASS [a-z]*: [0-9]'
 	@if tclsh scripts/check_flat_timing.tcl $(CHECKS)/bad/limits > $(CHECKS)/bad/flat.txt; then \
@@ -264,7 +337,7 @@ check-limits-bad:
 	  echo "FAIL check-clocks passed a late top sink"; exit 1; fi
 	@grep '^FAIL slow: insertion delay to top sinks 3.060' $(CHECKS)/bad/clocks.txt
 	@if tclsh scripts/check_hold_buffers.tcl $(CHECKS)/bad/limits $(CHECKS)/bad/hold.txt $(CHECKS)/bad/hold.csv \
-	     > $(CHECKS)/bad/hold_verdict.txt; then \
+	     "$(HOLD_MARGINS)" > $(CHECKS)/bad/hold_verdict.txt; then \
 	  echo "FAIL check-hold passed hold buffers over budget"; exit 1; fi
 	@grep '^FAIL top: .* hold buffers' $(CHECKS)/bad/hold_verdict.txt
 	@echo "PASS flat timing, clocks and hold checks fail on figures over their limits"
@@ -277,7 +350,7 @@ check-hold-bad:
 	sed -i '/^HOLD buffer top sram hold_sram_7 /d' $(CHECKS)/bad/lists/func_fast.rpt
 	sed -i '/^HOLD listed channel /d' $(CHECKS)/bad/lists/shift_slow.rpt
 	@if tclsh scripts/check_hold_buffers.tcl $(CHECKS)/bad/lists $(CHECKS)/bad/lists/hold.txt \
-	     $(CHECKS)/bad/lists/hold.csv > $(CHECKS)/bad/lists/verdict.txt; then \
+	     $(CHECKS)/bad/lists/hold.csv "$(HOLD_MARGINS)" > $(CHECKS)/bad/lists/verdict.txt; then \
 	  echo "FAIL check-hold passed a short and a missing buffer list"; exit 1; fi
 	@grep '^FAIL func fast: top list holds 161 buffers, its count says 162' $(CHECKS)/bad/lists/verdict.txt
 	@grep '^FAIL shift slow: no list of channel hold buffers' $(CHECKS)/bad/lists/verdict.txt

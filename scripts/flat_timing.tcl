@@ -2,6 +2,7 @@
 # flat_timing.tcl : both levels timed flat, one mode and corner
 # ============================================================================
 
+set top    $::env(FLAT_TOP)
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out    $::env(FLAT_OUT)
@@ -30,7 +31,7 @@ foreach master $sram_masters {
 
 read_verilog $::env(FLAT_CHANNEL_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier erodium_top
+link_design -hier $top
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
@@ -39,7 +40,7 @@ link_design -hier erodium_top
 # The SDC takes its port budgets from a reference pin once the tree is built,
 # so it is read before the parasitics and stays right at every corner
 set ::clock_tree_built 1
-read_sdc constraints/erodium_top.$mode.sdc
+read_sdc constraints/$top.$mode.sdc
 
 read_spef $::env(FLAT_TOP_SPEF)
 foreach instance $channel_instances {

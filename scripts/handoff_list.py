@@ -44,6 +44,9 @@ VIEWS = [
      "{source}, as sign-off read it"),
     ("*/reports/chains.txt", "Scan chains",
      "chain order traced from each scan_in port (flow/final.tcl)"),
+    ("*/reports/final_hold_need.txt", "Hold report",
+     "hold buffers by cause, each needed by a scene, by the ECO margin or by neither, "
+     "against the level's own constraints (flow/final.tcl)"),
 ]
 
 SDC_NOTE = """\

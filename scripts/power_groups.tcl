@@ -14,20 +14,26 @@ set groups       {clock_tree registers clock_gates combinational srams hold_buff
 # Views at the typical corner
 # ----------------------------------------------------------------------------
 
+# A top reads its channel's views, which its flow settings name. They are
+# read apart, so that they leave this script's own names alone.
+set settings [interp create]
+set block_views [$settings eval [list source flow/$level.settings.tcl] {; set block_views}]
+interp delete $settings
+
 read_liberty $::env(TYP_LIB)
 foreach master $sram_masters {
   read_liberty $::env(SRAM_VIEWS)/lib/${master}_typ_1p20V_25C.lib
 }
-if {$level eq "erodium_top"} {
-  read_liberty build/erodium_channel/abstract/erodium_channel_typ.lib
+foreach {master lef stem} $block_views {
+  read_liberty ${stem}_typ.lib
 }
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach master $sram_masters {
   read_lef $::env(SRAM_VIEWS)/lef/$master.lef
 }
-if {$level eq "erodium_top"} {
-  read_lef build/erodium_channel/abstract/erodium_channel.lef
+foreach {master lef stem} $block_views {
+  read_lef $lef
 }
 read_def $build/final.def
 read_spef $build/final_typ.spef

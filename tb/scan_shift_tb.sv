@@ -4,6 +4,15 @@
 
 `timescale 1ns/1ps
 
+// Module names of the product: release 1.x by default, the six-tone
+// derivative's where its design description defines them
+`ifndef ERODIUM_TOP
+`define ERODIUM_TOP erodium_top
+`endif
+`ifndef ERODIUM_CHANNEL
+`define ERODIUM_CHANNEL erodium_channel
+`endif
+
 module scan_shift_tb;
 
   localparam int  MAX_CHAINS = 16;
@@ -24,7 +33,7 @@ module scan_shift_tb;
 
   // Both resets are held asserted, because scan_mode must keep every reset
   // inactive while the chains shift
-  erodium_top dut (
+  `ERODIUM_TOP dut (
     .clk_smp           (1'b0),
     .rst_smp_n         (1'b0),
     .adc0_data         (12'd0),
@@ -62,7 +71,7 @@ module scan_shift_tb;
 
   // The channel has no reset bypass of its own: the top holds rst_n high in
   // shift mode, so the bench does the same
-  erodium_channel dut (
+  `ERODIUM_CHANNEL dut (
     .clk_smp       (shift_clk),
     .rst_n         (1'b1),
     .adc_data      ('0),

@@ -4,6 +4,12 @@
 
 `timescale 1ns/1ps
 
+// The product's top: release 1.x by default, the six-tone derivative's name
+// where its design description defines it
+`ifndef ERODIUM_TOP
+`define ERODIUM_TOP erodium_top
+`endif
+
 module xcheck_reset_tb;
   import erodium_pkg::*;
 
@@ -39,7 +45,7 @@ module xcheck_reset_tb;
     forever #(HCLK_PERIOD / 2) hclk = ~hclk;
   end
 
-  erodium_top dut (
+  `ERODIUM_TOP dut (
     .clk_smp           (clk_smp),
     .rst_smp_n         (rst_smp_n),
     .adc0_data         (12'h123),
