@@ -21,9 +21,7 @@
   ],
   "inc": [],
   "defines": {
-    "ERODIUM_TONES": "6",
-    "ERODIUM_CHANNEL": "erodium6_channel",
-    "ERODIUM_TOP": "erodium6_top"
+    "ERODIUM_DERIVATIVE": "1"
   },
   "clocks": [
     {
@@ -73,9 +71,7 @@
       "tests/cases"
     ],
     "defines": {
-      "ERODIUM_TONES": "6",
-      "ERODIUM_CHANNEL": "erodium6_channel",
-      "ERODIUM_TOP": "erodium6_top"
+      "ERODIUM_DERIVATIVE": "1"
     }
   },
   "spec": "doc/interface.rst",

@@ -33,9 +33,7 @@
   ],
   "inc": [],
   "defines": {
-    "ERODIUM_TONES": "6",
-    "ERODIUM_CHANNEL": "erodium6_channel",
-    "ERODIUM_TOP": "erodium6_top"
+    "ERODIUM_DERIVATIVE": "1"
   },
   "clocks": [
     {
@@ -83,9 +81,7 @@
       "+test=sweep_end"
     ],
     "defines": {
-      "ERODIUM_TONES": "6",
-      "ERODIUM_CHANNEL": "erodium6_channel",
-      "ERODIUM_TOP": "erodium6_top"
+      "ERODIUM_DERIVATIVE": "1"
     }
   },
   "spec": "doc/interface.rst",

@@ -2,13 +2,11 @@
 // erodium_channel.sv : one feedline's demodulation and fit partition
 // ============================================================================
 
-// Module names by product: release 1.x by default; the six-tone derivative's
-// design description sets ERODIUM_TONES and both names (plan, section 11).
-`ifndef ERODIUM_CHANNEL
-`define ERODIUM_CHANNEL erodium_channel
+`ifdef ERODIUM_DERIVATIVE
+module erodium6_channel
+`else
+module erodium_channel
 `endif
-
-module `ERODIUM_CHANNEL
   import erodium_pkg::*;
 (
   input  logic                     clk_smp,

@@ -2,8 +2,14 @@
 // erodium_pkg.sv : sizes shared by every Erodium-RDO level
 // ============================================================================
 
+// Release 1.x by default. ERODIUM_DERIVATIVE builds the six-tone derivative,
+// which also names the channel and the top erodium6_channel and erodium6_top.
 `ifndef ERODIUM_TONES
+`ifndef ERODIUM_DERIVATIVE
 `define ERODIUM_TONES 4
+`else
+`define ERODIUM_TONES 6
+`endif
 `endif
 
 package erodium_pkg;

@@ -2,16 +2,11 @@
 // erodium_top.sv : charge-sensor readout, four channels and shared logic
 // ============================================================================
 
-// Module names by product: release 1.x by default; the six-tone derivative's
-// design description sets ERODIUM_TONES and both names (plan, section 11).
-`ifndef ERODIUM_CHANNEL
-`define ERODIUM_CHANNEL erodium_channel
+`ifdef ERODIUM_DERIVATIVE
+module erodium6_top
+`else
+module erodium_top
 `endif
-`ifndef ERODIUM_TOP
-`define ERODIUM_TOP erodium_top
-`endif
-
-module `ERODIUM_TOP
   import erodium_pkg::*;
 (
   // Sample clock and reset, south edge
@@ -346,7 +341,11 @@ module `ERODIUM_TOP
   assign adc_data[2] = adc2_data;
   assign adc_data[3] = adc3_data;
 
-  `ERODIUM_CHANNEL u_channel_0 (
+`ifdef ERODIUM_DERIVATIVE
+  erodium6_channel u_channel_0 (
+`else
+  erodium_channel u_channel_0 (
+`endif
     .clk_smp        (clk_sample),
     .rst_n          (rst_sample_n),
     .adc_data       (adc_data[0]),
@@ -378,7 +377,11 @@ module `ERODIUM_TOP
     .scan_out       (channel_scan_out[0])
   );
 
-  `ERODIUM_CHANNEL u_channel_1 (
+`ifdef ERODIUM_DERIVATIVE
+  erodium6_channel u_channel_1 (
+`else
+  erodium_channel u_channel_1 (
+`endif
     .clk_smp        (clk_sample),
     .rst_n          (rst_sample_n),
     .adc_data       (adc_data[1]),
@@ -410,7 +413,11 @@ module `ERODIUM_TOP
     .scan_out       (channel_scan_out[1])
   );
 
-  `ERODIUM_CHANNEL u_channel_2 (
+`ifdef ERODIUM_DERIVATIVE
+  erodium6_channel u_channel_2 (
+`else
+  erodium_channel u_channel_2 (
+`endif
     .clk_smp        (clk_sample),
     .rst_n          (rst_sample_n),
     .adc_data       (adc_data[2]),
@@ -442,7 +449,11 @@ module `ERODIUM_TOP
     .scan_out       (channel_scan_out[2])
   );
 
-  `ERODIUM_CHANNEL u_channel_3 (
+`ifdef ERODIUM_DERIVATIVE
+  erodium6_channel u_channel_3 (
+`else
+  erodium_channel u_channel_3 (
+`endif
     .clk_smp        (clk_sample),
     .rst_n          (rst_sample_n),
     .adc_data       (adc_data[3]),

@@ -6,10 +6,14 @@
 
 // Module names of the product: release 1.x by default, the six-tone
 // derivative's where its design description defines them
-`ifndef ERODIUM_TOP
+`ifdef ERODIUM_DERIVATIVE
+`define ERODIUM_TOP erodium6_top
+`else
 `define ERODIUM_TOP erodium_top
 `endif
-`ifndef ERODIUM_CHANNEL
+`ifdef ERODIUM_DERIVATIVE
+`define ERODIUM_CHANNEL erodium6_channel
+`else
 `define ERODIUM_CHANNEL erodium_channel
 `endif
 

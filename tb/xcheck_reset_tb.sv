@@ -6,7 +6,9 @@
 
 // The product's top: release 1.x by default, the six-tone derivative's name
 // where its design description defines it
-`ifndef ERODIUM_TOP
+`ifdef ERODIUM_DERIVATIVE
+`define ERODIUM_TOP erodium6_top
+`else
 `define ERODIUM_TOP erodium_top
 `endif
 
