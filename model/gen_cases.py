@@ -1253,6 +1253,9 @@ TESTS = {
 DRAIN_CYCLES_PER_ENTRY = 32
 SIZED_TESTS = ["smoke", "fit", "sweep", "sweep_end"]
 
+# Derivative products, whose own benches run every test at their size
+DERIVATIVE_TONES = [6]
+
 
 def release_tones(package):
     """TONES of the release, from the package's default."""
@@ -1266,14 +1269,17 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--package", default="rtl/erodium_pkg.sv")
     parser.add_argument("--tones", type=int, nargs="*", default=[3, 7])
+    parser.add_argument("--derivative", type=int, nargs="*", default=DERIVATIVE_TONES)
     options = parser.parse_args()
     release = release_tones(options.package)
+    complete = {release} | set(options.derivative)
+    sizes = [release] + [t for t in options.tones + options.derivative if t != release]
     os.makedirs(options.out, exist_ok=True)
     save_table(options.out)
-    for tones in [release] + [t for t in options.tones if t != release]:
+    for tones in dict.fromkeys(sizes):
         folder = options.out if tones == release else os.path.join(options.out, f"tones{tones}")
         for name, build in TESTS.items():
-            if tones != release and name not in SIZED_TESTS:
+            if tones not in complete and name not in SIZED_TESTS:
                 continue
             script = Script(tones, seed=sum(map(ord, name)))
             build(script)

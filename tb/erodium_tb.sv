@@ -6,7 +6,9 @@
 
 // The product's top: release 1.x by default, the six-tone derivative's name
 // where its design description defines it
-`ifndef ERODIUM_TOP
+`ifdef ERODIUM_DERIVATIVE
+`define ERODIUM_TOP erodium6_top
+`else
 `define ERODIUM_TOP erodium_top
 `endif
 
@@ -61,6 +63,10 @@ module erodium_tb;
   localparam int OUTCOME_LATENCY = 7;
   localparam int TABLE_LENGTH    = 1024;
   localparam int MAX_MESSAGES    = 300;
+
+  // Slowest stated read-out of one result entry, RESULT_DATA_LO and
+  // RESULT_DATA_HI together, in hclk cycles
+  localparam int ENTRY_HCLK_MAX  = 17;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -187,7 +193,7 @@ module erodium_tb;
   function automatic void fail(string message);
     errors++;
     if (errors <= MAX_MESSAGES)
-      $display("MISMATCH %0t ns (command %0d, cycle %0d): %s",
+      $display("MISMATCH %0.1f ns (command %0d, cycle %0d): %s",
                $realtime, command_index, smp_edge(), message);
     else if (errors == MAX_MESSAGES + 1)
       $display("MISMATCH further messages suppressed");
@@ -360,7 +366,14 @@ module erodium_tb;
   int     point_dropped  [CHANNELS][SWEEP_POINTS];
   longint point_edge     [CHANNELS][SWEEP_POINTS];
   longint fit_reference  [CHANNELS];
+  longint step_last_edge [CHANNELS];
+  int     queue_wait_max = -1;
   int     fit_cycles_max = -1;
+
+  // The fit budget assumes DAC queues free of bus traffic, so a round that
+  // loads GATE_CODE words written over the bus is reported apart
+  int     round_bus_words [CHANNELS];
+  int     fit_cycles_bus_max = -1;
   int     latency_max    = -1;
   longint settle_margin_min = 1 << 30;
 
@@ -484,8 +497,10 @@ module erodium_tb;
     settle  = int'(event_word[15:0]);
     if (!event_word[29])
       return;
-    if (event_word[30] && event_word[27])
-      fit_reference[channel] = strobe_edge;
+    if (event_word[30] && event_word[27]) begin
+      fit_reference[channel]   = strobe_edge;
+      round_bus_words[channel] = 0;
+    end
     if (!event_word[31])
       return;
     ready  = point_expected[channel][point] > 0
@@ -595,6 +610,8 @@ module erodium_tb;
     head = dac_concurrent_head(queue);
     if (head >= 0 && dac_list[head].address == address && dac_list[head].code == code) begin
       dac_list.delete(head);
+      if (queue < CHANNELS)
+        round_bus_words[queue]++;
       return 1'b1;
     end
 
@@ -627,14 +644,29 @@ module erodium_tb;
     if ((word.kind == WORD_POINT || word.kind == WORD_EARLY) && queue < CHANNELS) begin
       point_loaded[queue][word.point]++;
       point_edge[queue][word.point] = smp_edge();
+      step_last_edge[queue] = smp_edge();
     end
     if (word.kind == WORD_FIT && word.last && queue < CHANNELS) begin
       int cycles;
+      int queue_wait;
       cycles = (int'(smp_edge() - fit_reference[queue]) + TONES - 1) / TONES;
-      if (cycles > fit_cycles_max)
+      if (round_bus_words[queue] > 0) begin
+        if (cycles > fit_cycles_bus_max)
+          fit_cycles_bus_max = cycles;
+        $display("fit round of channel %0d: %0d cycles a sensor with %0d bus GATE_CODE words loaded during it, outside the budget",
+                 queue, cycles, round_bus_words[queue]);
+      end
+      else if (cycles > fit_cycles_max)
         fit_cycles_max = cycles;
-      $display("fit round of channel %0d: last word at cycle %0d, %0d cycles after the last sweep end strobe",
-               queue, smp_edge(), smp_edge() - fit_reference[queue]);
+
+      // Step words of the sweep still queued when the round started
+      queue_wait = int'(step_last_edge[queue] - fit_reference[queue]);
+      if (queue_wait < 0)
+        queue_wait = 0;
+      if (queue_wait > queue_wait_max)
+        queue_wait_max = queue_wait;
+      $display("fit round of channel %0d: last word at cycle %0d, %0d cycles after the last sweep end strobe, step words loaded until cycle %0d of it",
+               queue, smp_edge(), smp_edge() - fit_reference[queue], queue_wait);
     end
     return 1'b1;
   endfunction
@@ -926,6 +958,7 @@ module erodium_tb;
 
   longint drained_entries = 0;
   real    drain_time      = 0.0;
+  int     entry_hclk_max  = 0;
 
   task automatic read_entry(int channel, string what);
     logic [31:0] low;
@@ -935,11 +968,19 @@ module erodium_tb;
     bit error_high;
     bit cut;
     real started;
+    int  cycles;
+    hclk_align();
     started = $realtime;
     ahb_transfer(1'b0, RESULT_LO, '0, 3'd2, low, error_low, cut);
     ahb_transfer(1'b0, RESULT_HI, '0, 3'd2, high, error_high, cut);
     drain_time += $realtime - started;
     drained_entries++;
+    cycles = $rtoi(($realtime - started) / hclk_period + 0.5);
+    if (cycles > entry_hclk_max)
+      entry_hclk_max = cycles;
+    if (cycles > ENTRY_HCLK_MAX && !cut)
+      fail($sformatf("%s: result entry of channel %0d took %0d hclk cycles, at most %0d stated",
+                     what, channel, cycles, ENTRY_HCLK_MAX));
     if (error_low || error_high)
       fail($sformatf("%s: result read of channel %0d answered ERROR", what, channel));
     expected = next_entry(channel);
@@ -962,6 +1003,13 @@ module erodium_tb;
   int drain_level_max = 0;
   bit drain_running = 1'b0;
   bit drain_stop    = 1'b0;
+  bit drain_used    = 1'b0;
+
+  // Sustained drain, from the passes that found a whole shot waiting on
+  // every feedline. Their time includes the RESULT_SELECT and RESULT_LEVEL
+  // accesses, which the stated rate leaves out.
+  int  backlog_passes  = 0;
+  real shot_hclk_max   = 0.0;
 
   // Background drain, a few entries of each channel in turn
   task automatic background_drain();
@@ -969,9 +1017,17 @@ module erodium_tb;
     logic [31:0] unused;
     bit error;
     bit cut;
+    drain_used = 1'b1;
     while (!drain_stop) begin
-      int pending;
-      pending = 0;
+      int  pending;
+      int  level_least;
+      int  taken;
+      real started;
+      pending     = 0;
+      level_least = 1 << 30;
+      taken       = 0;
+      hclk_align();
+      started = $realtime;
       for (int c = 0; c < CHANNELS; c++) begin
         bus_lock();
         ahb_transfer(1'b1, RESULT_SELECT, c, 3'd2, unused, error, cut);
@@ -980,10 +1036,24 @@ module erodium_tb;
           fail("background drain: RESULT_LEVEL answered ERROR");
         if (int'(level_now[9:0]) > drain_level_max)
           drain_level_max = int'(level_now[9:0]);
-        for (int i = 0; i < int'(level_now[9:0]) && i < 8; i++)
+        for (int i = 0; i < int'(level_now[9:0]) && i < 8; i++) begin
           read_entry(c, "background drain");
+          taken++;
+        end
         bus_unlock();
         pending += int'(level_now[9:0]);
+        if (int'(level_now[9:0]) < level_least)
+          level_least = int'(level_now[9:0]);
+      end
+      if (level_least >= TONES) begin
+        real shot_hclk;
+        shot_hclk = ($realtime - started) / hclk_period / taken * CHANNELS * TONES;
+        backlog_passes++;
+        if (shot_hclk > shot_hclk_max)
+          shot_hclk_max = shot_hclk;
+        if (shot_hclk > CHANNELS * TONES * ENTRY_HCLK_MAX)
+          fail($sformatf("background drain: %0d entries in %0.1f ns, so a shot on all feedlines takes %0.1f hclk cycles, at most %0d stated",
+                         taken, $realtime - started, shot_hclk, CHANNELS * TONES * ENTRY_HCLK_MAX));
       end
       if (pending == 0)
         repeat (4) @(posedge hclk);
@@ -1266,18 +1336,28 @@ module erodium_tb;
                channel, point, point_dropped[channel][point]);
   endfunction
 
+  bit figures_printed = 1'b0;
+
   task automatic print_figures();
+    figures_printed = 1'b1;
     if (latency_max >= 0)
       $display("FIGURE outcome_latency_cycles %0d", latency_max);
     if (fit_cycles_max >= 0)
       $display("FIGURE fit_cycles %0d", fit_cycles_max);
+    if (fit_cycles_bus_max >= 0)
+      $display("fit rounds with bus GATE_CODE words in the DAC queue: %0d cycles a sensor at the slowest", fit_cycles_bus_max);
     if (dac_dropped > 0)
       $display("sweep points: %0d words of early points dropped before their request", dac_dropped);
     if (settle_margin_min < (1 << 30))
       $display("sweep points: smallest margin after load and settle %0d cycles", settle_margin_min);
+    if (queue_wait_max >= 0)
+      $display("fit rounds: step words loaded until cycle %0d of a round at the latest", queue_wait_max);
     if (drained_entries > 0)
-      $display("result drain: %0d entries, %0.1f ns an entry (RESULT_DATA_LO and RESULT_DATA_HI), largest level %0d",
-               drained_entries, drain_time / drained_entries, drain_level_max);
+      $display("result drain: %0d entries, %0.1f ns an entry (RESULT_DATA_LO and RESULT_DATA_HI), slowest %0d hclk cycles, largest level %0d",
+               drained_entries, drain_time / drained_entries, entry_hclk_max, drain_level_max);
+    if (backlog_passes > 0)
+      $display("result drain: a shot on all feedlines (%0d entries) in %0.1f hclk cycles at the slowest of %0d passes with a shot waiting on each, at most %0d stated",
+               CHANNELS * TONES, shot_hclk_max, backlog_passes, CHANNELS * TONES * ENTRY_HCLK_MAX);
   endtask
 
   task automatic run_script();
@@ -1381,8 +1461,11 @@ module erodium_tb;
     dac_trace = $test$plusargs("dac_trace");
     ahb_trace = $test$plusargs("ahb_trace");
     load_cases();
-    for (int c = 0; c < CHANNELS; c++)
-      fit_reference[c] = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      fit_reference[c]   = 0;
+      step_last_edge[c]  = 0;
+      round_bus_words[c] = 0;
+    end
 
     // Both domains in reset, released apart
     repeat (12) @(posedge clk_smp);
@@ -1403,6 +1486,10 @@ module erodium_tb;
   end
 
   task automatic finish_run();
+    if (!figures_printed)
+      print_figures();
+    if (drain_used && backlog_passes == 0)
+      fail("background drain never found a shot waiting on every feedline, so its sustained rate is unmeasured");
     for (int c = 0; c < CHANNELS; c++)
       if (outcomes_left(c) > 0)
         fail($sformatf("feedline %0d: %0d expected outcomes never seen", c, outcomes_left(c)));
