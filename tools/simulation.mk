@@ -9,6 +9,9 @@
 bench_field   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' designs/$(1).json $(2))
 bench_tests   = $(patsubst +test=%,%,$(filter +test=%,$(call bench_field,$(1),plusargs)))
 
+# The product's defines as -D options: the design's, then the bench's
+bench_defines = $(shell python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); v = dict(d.get("defines") or {}); v.update(d["bench"].get("defines") or {}); print(" ".join(f"-D{k}={x}" for k, x in v.items()))' designs/$(1).json)
+
 BENCH_MODELS  := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                  $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                  $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -44,7 +47,7 @@ define bench_runs
 done; exit $$status
 endef
 
-.PHONY: bench bench-channel bench-gates
+.PHONY: bench bench-channel bench-gates bench6 bench6-channel bench6-gates
 
 # ----------------------------------------------------------------------------
 # RTL at both levels
@@ -75,3 +78,27 @@ bench-gates:
 	$(call bench_runs,$(BENCH_OUT)/bench-gates,erodium_top,-nospecify \
 	  $(call bench_swap,$(TOP_NETLIST) $(call rtl_files,erodium_channel)) $(BENCH_MODELS) \
 	  $(call bench_swap,$(call bench_field,erodium_top,files)) $(BENCH_CHECKER))
+
+# ----------------------------------------------------------------------------
+# Six-tone derivative
+# ----------------------------------------------------------------------------
+
+# The same runs on the derivative's levels, with its defines from the design
+# descriptions. Its cases are those in tests/cases/tones6.
+DERIVATIVE_NETLIST ?= build/erodium6_top/final.v
+
+bench6:
+	$(call bench_runs,$(BENCH_OUT)/bench6,erodium6_top,$(call bench_defines,erodium6_top) \
+	  $(call bench_swap,$(call rtl_files,erodium6_top)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium6_top,files)) $(BENCH_CHECKER))
+
+bench6-channel:
+	$(call bench_runs,$(BENCH_OUT)/bench6-channel,erodium6_channel,$(call bench_defines,erodium6_channel) \
+	  $(call bench_swap,$(call rtl_files,erodium6_channel)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium6_channel,files)) $(BENCH_CHECKER))
+
+bench6-gates:
+	@[ -f $(DERIVATIVE_NETLIST) ] || { echo "FAIL bench6-gates: no $(DERIVATIVE_NETLIST)"; exit 1; }
+	$(call bench_runs,$(BENCH_OUT)/bench6-gates,erodium6_top,-nospecify $(call bench_defines,erodium6_top) \
+	  $(call bench_swap,$(DERIVATIVE_NETLIST) $(call rtl_files,erodium6_channel)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium6_top,files)) $(BENCH_CHECKER))
