@@ -53,6 +53,9 @@ erodium_top_VIEWS       := $(erodium_top_BLOCKS) \
                            build/erodium_channel/abstract/erodium_channel_typ.lib \
                            build/erodium_channel/abstract/erodium_channel_fast.lib
 
+# The derivative's top adds constraints of its own for the layout flow
+erodium6_top_FLOW_SDC := flow/erodium6_top.flow.sdc
+
 # The derivative's floorplan scripts source release 1.x's
 erodium6_channel_FLOORPLAN := flow/erodium_channel.floorplan.tcl
 erodium6_top_FLOORPLAN     := flow/erodium_top.floorplan.tcl
@@ -100,7 +103,7 @@ place: $(foreach level,$(LEVELS),build/$(level)/reports/placed.rpt)
 flow_common := flow/load.tcl flow/scale_spef.py flow/extract.tcl tools/tools.mk $(PNR_HOOKS)
 
 # Stages from the clock tree on time both modes at every corner
-timing_inputs = constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/hold_causes.tcl $($(1)_VIEWS)
+timing_inputs = constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/hold_causes.tcl $($(1)_VIEWS) $($(1)_FLOW_SDC)
 
 stage_script = flow/$(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word 3,$(subst _, ,$(1)))).tcl
 
@@ -120,7 +123,7 @@ $(call stage_rules,$(1),1_floorplan,build/$(1)/synth/synth.v,flow/$(1).floorplan
 $(call stage_rules,$(1),2_scan_swap,build/$(1)/1_floorplan.odb)
 $(call stage_rules,$(1),3_power_grid,build/$(1)/2_scan_swap.odb)
 $(call stage_rules,$(1),4_taps,build/$(1)/3_power_grid.odb)
-$(call stage_rules,$(1),5_global_place,build/$(1)/4_taps.odb,constraints/$(1).func.sdc)
+$(call stage_rules,$(1),5_global_place,build/$(1)/4_taps.odb,constraints/$(1).func.sdc $($(1)_FLOW_SDC))
 $(call stage_rules,$(1),6_scan_stitch,build/$(1)/5_global_place.odb)
 $(call stage_rules,$(1),7_detail_place,build/$(1)/6_scan_stitch.odb)
 $(call stage_rules,$(1),8_clock_tree,build/$(1)/7_detail_place.odb,$(timing_inputs))

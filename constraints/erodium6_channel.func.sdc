@@ -39,17 +39,21 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Windows in which the derivative's built top delivers and takes the data
-# at this level's pins, by corner, over all four channels, widened by
-# 0.10 ns on the early side and 0.20 ns on the late side and rounded
-# outwards to 0.05 ns. The early side is kept narrow, because each 0.1 ns
-# there costs hold buffers on the port paths that no built top needs.
+# at this level's pins, by corner, over all four channels and the builds of
+# the top, widened by 0.10 ns on the early side and 0.20 ns on the late side
+# and rounded outwards to 0.05 ns. The top's tree reached the channel clock
+# pins up to 0.3 ns later from one build to the next, so the ADC windows
+# cover four builds. The early side is kept narrow, because
+# each 0.1 ns there costs hold buffers on the port paths that no built top
+# needs. The scan outputs have a window of their own, since the scan_out
+# ports, which are timed in this mode too, lie 3.5 mm from channel 3.
 # Sign-off times one corner a session and names it in SIGNOFF_ROLE, and so
 # does each of the flow's scenes from the clock trees on. Synthesis and
 # placement time the slow corner without a role and take the widest window.
 set port_budgets {
-  slow    {adc {-0.50 2.35} inputs { 0.20 5.45} outputs {-0.20 6.60}}
-  typical {adc {-0.15 2.70} inputs { 0.10 3.40} outputs {-0.20 5.75}}
-  fast    {adc { 0.05 2.85} inputs { 0.00 2.25} outputs {-0.20 5.35}}
+  slow    {adc {-0.65 2.55} inputs { 0.20 6.10} outputs {-0.25 6.15} scan_outputs {-0.20 6.60}}
+  typical {adc {-0.20 2.80} inputs { 0.05 3.65} outputs {-0.25 3.95} scan_outputs {-0.15 5.75}}
+  fast    {adc { 0.00 2.95} inputs { 0.00 2.30} outputs {-0.20 2.75} scan_outputs {-0.20 5.35}}
 }
 
 proc port_budget {budgets group} {
@@ -85,7 +89,7 @@ set top_registers [at_mean_arrival clk_smp]
 set north_inputs [get_ports {rst_n shot_* reg_valid reg_write reg_addr* reg_wdata*
                              gate_ready gate_pending scan_in*}]
 set north_outputs [get_ports {reg_ready reg_rdata* outcome* result_* gate_valid
-                              gate_tone* gate_code* scan_out*}]
+                              gate_tone* gate_code*}]
 
 lassign [port_budget $port_budgets inputs] earliest latest
 set_input_delay  {*}$top_registers -max $latest   $north_inputs
@@ -94,3 +98,7 @@ set_input_delay  {*}$top_registers -min $earliest $north_inputs
 lassign [port_budget $port_budgets outputs] earliest latest
 set_output_delay {*}$top_registers -max $latest   $north_outputs
 set_output_delay {*}$top_registers -min $earliest $north_outputs
+
+lassign [port_budget $port_budgets scan_outputs] earliest latest
+set_output_delay {*}$top_registers -max $latest   [get_ports scan_out*]
+set_output_delay {*}$top_registers -min $earliest [get_ports scan_out*]

@@ -40,16 +40,16 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Windows in which the derivative's built top delivers and takes the data
-# at this level's pins in shift mode, by corner, over all four channels,
-# widened by 0.10 ns on the early side and 0.20 ns on the late side and
-# rounded outwards to 0.05 ns. Sign-off times one corner a session and
-# names it in SIGNOFF_ROLE, and so does each of the flow's scenes from the
-# clock trees on. Synthesis and placement time the slow corner without a
-# role and take the widest window.
+# at this level's pins in shift mode, by corner, over all four channels and
+# two builds of the top, widened by 0.10 ns on the early side and 0.20 ns on
+# the late side and rounded outwards to 0.05 ns. Sign-off times one corner a
+# session and names it in SIGNOFF_ROLE, and so does each of the flow's
+# scenes from the clock trees on. Synthesis and placement time the slow
+# corner without a role and take the widest window.
 set port_budgets {
-  slow    {inputs { 0.15 5.50} outputs {-0.15 13.50}}
-  typical {inputs { 0.05 3.35} outputs {-0.15 12.75}}
-  fast    {inputs {-0.05 2.10} outputs {-0.20 12.25}}
+  slow    {inputs { 0.15 6.05} outputs {-0.15 13.50}}
+  typical {inputs { 0.05 3.60} outputs {-0.20 12.75}}
+  fast    {inputs {-0.05 2.20} outputs {-0.20 12.25}}
 }
 
 proc port_budget {budgets group} {

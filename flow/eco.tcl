@@ -52,6 +52,9 @@ while {1} {
 
   remove_fillers
   global_route -start_incremental
+  if {[info exists eco_repair_design] && $eco_repair_design} {
+    repair_design
+  }
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
   }

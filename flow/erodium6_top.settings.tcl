@@ -14,6 +14,9 @@ set block_views  [list erodium6_channel \
 set sdc_func     constraints/erodium6_top.func.sdc
 set sdc_shift    constraints/erodium6_top.shift.sdc
 
+# Limits on the paths into the channels, for the layout flow alone
+set flow_constraints flow/erodium6_top.flow.sdc
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -54,6 +57,18 @@ set sram_side_halo   10.0
 # the rows they were legalized up to 1.1 mm away
 set pinned_port_buffers {adc*}
 
+# Channel pin groups whose windows set the channel's port budgets in
+# functional mode. The scan outputs have a group of their own: the chains
+# of channel 3 end 3.5 mm from the scan_out ports, which the port rule
+# times in functional mode too, and with them in the outputs group that
+# path set the late edge of every output of the channel.
+set budget_groups {
+  adc          {adc_data*}
+  inputs       {rst_n shot_* reg_valid reg_write reg_addr* reg_wdata* gate_ready gate_pending scan_in*}
+  outputs      {reg_ready reg_rdata* outcome* result_* gate_valid gate_tone* gate_code*}
+  scan_outputs {scan_out*}
+}
+
 # The global placer filled the rows under the channels with the band's
 # statistics registers, whose nets then climbed to the band through the
 # gaps, and spread each sensor's clock gate over the die's height; a density
@@ -79,8 +94,11 @@ set scan_twins       {sg13g2_dfrbp_1   sg13g2_sdfrbp_1
 set lockup_master    sg13g2_dllrq_1
 
 # Neighbours in a chain share a clock gate's branch where they can, so that
-# shift-mode hold needs fewer buffers
+# shift-mode hold needs fewer buffers, and every chain starts and ends on
+# clk_smp's tree, which times its scan_in port and its channel's scan_in pins
+# in functional mode
 set scan_order_by_gate 1
+set scan_first_tree    u_clocks.u_mux_smp.u_mux
 set sync_first_stage *stage_first*
 set block_masters    {erodium6_channel}
 set block_chains     4
@@ -184,3 +202,8 @@ set eco_setup_margin     0.20
 # in the channel), so the floor lies 0.01 ns above that.
 set eco_hold_margin      0.04
 set eco_hold_floor       0.03
+
+# Slew and capacitance are repaired again on the routed layout. In one build
+# the routes round the crowded band left the scan_en tree at 3.0 ns of slew
+# on nine pins, over the 2.5 ns limit, which no later stage looked at.
+set eco_repair_design    1

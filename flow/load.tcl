@@ -83,15 +83,30 @@ proc read_scene_constraints {} {
     foreach corner $::corners {
       set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
       read_sdc -mode ${mode}_$corner [set ::sdc_$mode]
+      read_flow_constraints ${mode}_$corner
     }
   }
   unset ::env(SIGNOFF_ROLE)
   set_mode [lindex $::timing_modes 0]_slow
 }
 
+# A level's own constraints for the layout flow alone, on top of those that
+# sign-off reads
+proc read_flow_constraints {{mode ""}} {
+  if {![info exists ::flow_constraints]} {
+    return
+  }
+  if {$mode eq ""} {
+    read_sdc $::flow_constraints
+  } else {
+    read_sdc -mode $mode $::flow_constraints
+  }
+}
+
 proc read_timing {} {
   if {![info exists ::timing_modes]} {
     read_sdc $::sdc_func
+    read_flow_constraints
     source $::env(WIRE_RC)
     return
   }

@@ -47,11 +47,15 @@ set file [open $latency_file]
 lassign [read $file] - - - inside_mean
 close $file
 
-# The pins of each group, as the channel's constraints group them
+# The pins of each group, as the channel's constraints group them. A top
+# may name its own groups for functional mode.
 set groups {
   adc     {adc_data*}
   inputs  {rst_n shot_* reg_valid reg_write reg_addr* reg_wdata* gate_ready gate_pending scan_in*}
   outputs {reg_ready reg_rdata* outcome* result_* gate_valid gate_tone* gate_code* scan_out*}
+}
+if {$mode eq "func" && [info exists budget_groups]} {
+  set groups $budget_groups
 }
 
 # Early and late times of the rising clock edge at a pin, or of both data
@@ -91,14 +95,15 @@ foreach channel [find_macros $block_masters] {
     set untimed 0
     foreach pin $pins {
       set pin_name [get_full_name $pin]
-      set command [expr {$group eq "outputs" ? "report_required" : "report_arrival"}]
+      set output [string match *outputs $group]
+      set command [expr {$output ? "report_required" : "report_arrival"}]
       set times [edge_times $command $pin_name $clock]
       if {![llength $times]} {
         incr untimed
         continue
       }
       lassign $times early late
-      if {$group eq "outputs"} {
+      if {$output} {
         # Output delays from the required times: setup at the next edge,
         # hold at this one
         lappend highs [expr {$mean + $period - $late}]

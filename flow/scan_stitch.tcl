@@ -98,6 +98,19 @@ foreach inst [$block getInsts] {
 if {![info exists scan_order_by_gate]} {
   set scan_order_by_gate 0
 }
+
+# A level may also name the tree that each chain starts and ends on. At the
+# derivative's top a chain that began on an hclk flip-flop in the bus bridge
+# put the scan_in port, timed against clk_smp in functional mode, under the
+# bridge's one-period bound from clk_smp to hclk across 1.9 mm of wire, and
+# one that ended on hclk entered its channel from an hclk lockup latch. The
+# tree is walked first in the southbound half and last in the northbound.
+proc tree_key {root direction} {
+  if {[info exists ::scan_first_tree] && $root eq $::scan_first_tree} {
+    return [expr {$direction < 0 ? " $root" : "~$root"}]
+  }
+  return $root
+}
 set band 20.0
 set by_x [lsort -real -index 1 $flops]
 set count [llength $by_x]
@@ -109,7 +122,7 @@ proc walk {members direction} {
     set row [expr {$direction * int($y / $::band)}]
     set along [expr {$row % 2 ? -$x : $x}]
     set gate [expr {$::scan_order_by_gate ? [clock_gate [[$inst findITerm CLK] getNet]] : ""}]
-    lappend keyed [list $root $row $along $flop $gate]
+    lappend keyed [list [tree_key $root $direction] $row $along $flop $gate]
   }
   lmap item [lsort -index 0 [lsort -index 4 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]]] {
     lindex $item 3

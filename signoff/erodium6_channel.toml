@@ -49,7 +49,7 @@ reason = "the register bus addresses 32-bit words, so its two lowest address bit
 [[timing.port]]
 name = "adc*"
 modes = ["func"]
-input_ns = [0.05, 2.35]
+input_ns = [0.00, 2.55]
 against = "pin"
 driver = "sg13g2_buf_2"
 
@@ -61,48 +61,48 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.20, 2.25]
+input_ns = [0.20, 2.30]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "shot*"
 modes = ["func"]
-input_ns = [0.20, 2.25]
+input_ns = [0.20, 2.30]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = "reg*"
 modes = ["func"]
-input_ns = [0.20, 2.25]
-output_ns = [-0.20, 5.35]
+input_ns = [0.20, 2.30]
+output_ns = [-0.20, 2.75]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "gate*"
 modes = ["func"]
-input_ns = [0.20, 2.25]
-output_ns = [-0.20, 5.35]
+input_ns = [0.20, 2.30]
+output_ns = [-0.20, 2.75]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "outcome*"
 modes = ["func"]
-output_ns = [-0.20, 5.35]
+output_ns = [-0.20, 2.75]
 load_ff = 20
 
 [[timing.port]]
 name = "result*"
 modes = ["func"]
-output_ns = [-0.20, 5.35]
+output_ns = [-0.20, 2.75]
 load_ff = 20
 
 [[timing.port]]
 name = "scan*"
 modes = ["func"]
-input_ns = [0.20, 2.25]
-output_ns = [-0.20, 5.35]
+input_ns = [0.20, 2.30]
+output_ns = [-0.15, 5.35]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -111,7 +111,7 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.15, 2.10]
+input_ns = [0.15, 2.20]
 output_ns = [-0.15, 12.25]
 driver = "sg13g2_buf_2"
 load_ff = 20
