@@ -128,3 +128,37 @@ C6    The stated gap of 96 cycles plus settling     Minor      The gap is stated
       shortfall is bounded by 20 + 4 x R cycles
       and only arises at the stated minimum gap.
 ====  ============================================  =========  ============================================  ==========================
+
+4. Six-tone derivative
+======================
+
+The findings of the review of the six-tone derivative (specification,
+section 11) are listed below with the test or run that answers each.
+
+====  ============================================  =========  ============================================  ==========================
+ID    Failing case                                  Severity   Fix                                           Covered by
+====  ============================================  =========  ============================================  ==========================
+D1    A 900 um channel with a 30 um gap gives a     Serious    The pitch is 928.8 um, 1,935 sites and ten    make check-floorplan and
+      pitch of 930 um, 1,937.5 sites, so channels              TopMetal1 strap pitches of 92.88 um, with     check-gap (every origin,
+      1 and 3 land half a site off the top's grid              28.8 um gaps that each carry a VDD and a VSS  pin and gap strap), their
+      and their Metal2 pins between its tracks.                strap.                                        bad-input runs, and the
+                                                                                                             top's routing with no
+                                                                                                             router violation
+D2    A wrapper around erodium_top would still      Serious    ERODIUM_DERIVATIVE sets TONES = 6 and the     Byte-identical release
+      instantiate a master called erodium_channel              literal module names erodium6_channel and     netlists (run 10),
+      with six-bit outcome pins, and its extra                 erodium6_top, and the top names its channel   sign-off's design, bench
+      level would move every SDC and sign-off                  through it with no added hierarchy.           and mutant runs at all
+      object path.                                                                                           four levels
+D3    Six tones give 4 x 39,541 + 21,937 =          Decision   Release 1.x stays the build nearest the       Sign-off's size check and
+      180,101 cells after synthesis, 36% over the              estimate. The derivative is the product that  cell counts of both
+      estimate of 132,000, so the rule that set                reads the 24 sensors, with its planned size   products against the
+      TONES = 4 would reject it.                               corrected from its first synthesis, cell      estimate (README, run 10)
+                                                               ceilings of twice its own estimates and the
+                                                               7 mm2 die limit. No unit is cut or padded.
+====  ============================================  =========  ============================================  ==========================
+
+D2's first form, module names written as macros, broke sign-off: the
+release top's design check found no behavioural model of its channel,
+and mutant runs kept the unmutated channel and top ahead of the mutated
+netlist, so that no mutant took effect there. The literal names under
+ERODIUM_DERIVATIVE replaced it before any sign-off of record.

@@ -551,3 +551,116 @@ The chip must provide the following:
 * DAC routes within the slacks of section 8.
 * The supply at the TopMetal1 straps of the top, with the drop in the
   chip grid budgeted outside the shares of section 9.
+
+13. Six-tone derivative (24 sensors)
+====================================
+
+13.1 Block
+----------
+
+The derivative reads the chip's 24 sensors, six on each feedline. It is
+handed to the chip as the hard block ``erodium6_top``, which contains
+four placements of the hardened channel ``erodium6_channel``. Both names
+differ from release 1.x's in every view (module, LEF macro, GDS cell,
+Liberty cell and hand-off folder), because the two channels have
+different pins and must never be linked into the other product's top.
+Everything in sections 3 to 12 holds for the derivative unless this
+section states otherwise. ``make handoff`` writes its views into
+``build/handoff/erodium6_channel/`` and ``build/handoff/erodium6_top/``,
+with the same files as release 1.x's and, in addition, each level's
+hold report ``<level>.hold.txt``.
+
+The outline is 3,726.72 x 1,863.54 um (6.945 mm2) for the top and
+900 x 1,338.12 um (352 rows) for the channel.
+
+13.2 Sensors, registers and DAC addresses
+-----------------------------------------
+
+Sensor *s* is tone *t* of channel *c*, with s = 6c + t, so that channel
+0 holds sensors 0 to 5 and channel 3 sensors 18 to 23. The registers
+and ports that follow TONES are listed below. The interface and
+register reference states them for any TONES.
+
+=============================  ==============================================
+Item                           Six tones
+=============================  ==============================================
+seq_outcome, seq_outcome_valid 24 bits each, bit *s* for sensor *s*
+CH_INFO                        Reads 6
+Tone registers of a channel    0x100 + 0x40 x t for t = 0 to 5, so 0x100 to
+                               0x27F of the channel's window
+CH_SWEEP SWEEP_MASK            Bits 5:0, one a tone
+CH_STATUS FIT_REJECTED         Bits 21:16, one a tone
+STAT_SELECT                    0 to 23; 24 to 31 read zeros
+DAC address (dac_addr)         The sensor number, 0 to 23; 24 to 31 are
+                               never sent
+Trace and state banks          180 and 216 of their 256 words
+=============================  ==============================================
+
+13.3 Pins
+---------
+
+The pins keep the edges, layers and shapes of section 3.1, at the
+spans below in the top's LEF.
+
+=====  ======  ====================================  ==================
+Edge   Layer   Ports                                 Span (um)
+=====  ======  ====================================  ==================
+South  Metal2  adc0_data                             390.24 to 549.60
+South  Metal2  adc1_data                             1,319.52 to 1,477.92
+South  Metal2  rst_smp_n, clk_smp                    1,858.08 to 1,864.80
+South  Metal2  adc2_data                             2,247.84 to 2,407.20
+South  Metal2  adc3_data                             3,177.12 to 3,335.52
+East   Metal3  seq_outcome, seq_outcome_valid,       1,380.54 to 1,426.74
+               seq_shot_end, seq_shot_start
+East   Metal3  dac_addr, dac_clk, dac_data,          1,441.86 to 1,490.58
+               dac_load
+North  Metal2  scan_out, scan_in, scan_mode,         21.60 to 60.00
+               scan_en, scan_clk
+North  Metal2  hclk, hresetn, hsel, haddr, htrans,   1,775.52 to 1,954.08
+               hwrite, hsize, hwdata, hready,
+               hreadyout, hresp, hrdata
+=====  ======  ====================================  ==================
+
+13.4 Channel in the top
+-----------------------
+
+The channel is placed four times in R0 on a pitch of 928.8 um, which is
+1,935 placement sites and ten TopMetal1 strap pitches of 92.88 um, with
+28.8 um gaps.
+
+=============  ===================
+Instance       Origin (um)
+=============  ===================
+u_channel_0    20.16, 22.68
+u_channel_1    948.96, 22.68
+u_channel_2    1,877.76, 22.68
+u_channel_3    2,806.56, 22.68
+=============  ===================
+
+In the channel's LEF the south edge holds adc_data (370.08 to 529.44 um
+from the channel's west edge), clk_smp (468.00 um) and rst_n
+(489.12 um), and the north edge holds the other pins between 20.64 and
+444.96 um. Its supply pins are TopMetal1 straps over its whole height,
+VDD centred at 70 + 92.88n um and VSS at 85 + 92.88n um from its west
+edge (n = 0 to 8). The pair at 905.92 and 920.92 um falls in the gap
+east of the channel, where the top lays it. The rules of section 11
+hold with these figures, and the channel's port budgets are those of
+the specification, section 11.4.
+
+13.5 Sign-off
+-------------
+
+The derivative's views come from run 10, which built commit 62451ce
+from an empty build folder and signed off both products. Sign-off gave
+the results below for the derivative.
+
+=========  =======  ================  ===============  ============
+Level      Verdict  Setup slack (ns)  Hold slack (ns)  Hold buffers
+=========  =======  ================  ===============  ============
+Channel    PASS     +0.095            +0.045           0.17%
+Top        PASS     +0.155            +0.026           0.23%
+=========  =======  ================  ===============  ============
+
+The hand-off manifests of run 10 name commit 62451ce with one tracked
+file changed, ``runs/signoff.csv``, which sign-off's record option
+wrote during the run.

@@ -21,7 +21,10 @@ register reference and is not repeated here.
 1.1 Levels
 ----------
 
-The design is built as two levels.
+The design is built as two levels, in two products: release 1.x at
+four tones, described here, and the six-tone derivative of section 11,
+which reads the 24 sensors of the chip under the level names
+erodium6_channel and erodium6_top.
 
 ===============  ========================  =========================================
 Level            Instances                 Content
@@ -42,9 +45,10 @@ hardened block is placed four times.
 --------------------
 
 The size is set by TONES, the number of sensors per channel, in the
-package ``erodium_pkg``. It is 4 in this release, and the ports, memory
-maps and cycle budgets hold from 3 to 7. A build can define
-``ERODIUM_TONES`` to make the size runs at 3 and 7 tones. The quantities
+package ``erodium_pkg``. It is 4 in release 1.x and 6 in the derivative,
+which ``ERODIUM_DERIVATIVE`` selects, and the ports, memory maps and
+cycle budgets hold from 3 to 7. A build can define ``ERODIUM_TONES`` to
+make the size runs at 3 and 7 tones. The quantities
 that follow TONES are listed below.
 
 ==========================  ===========  ==========  ==========  ==========
@@ -315,8 +319,16 @@ After a sweep whose last points closed early, step words of those points
 can still wait in the queues and delay the round's first words. In the
 testbench run sweep_end this took one round to 194 cycles at TONES = 3,
 65 cycles a sensor and 2 cycles over the budget, which is a known miss
-of that size. The same run at TONES = 4, the size of this release, took
-53 cycles a sensor.
+of that size. The same run at TONES = 4, the size of release 1.x, took
+53 cycles a sensor, and at TONES = 6 it took 41, because the fit of the
+last sensor ends after the step words have drained.
+
+The budget also assumes that the bus writes no GATE_CODE into a
+channel's DAC queue during its round. The testbench run queues keeps
+channel 0's queue filled over the bus during a round, which then took
+72 cycles a sensor at TONES = 4 and 58 at TONES = 6. The testbench
+reports such rounds on a line of their own and leaves them out of the
+fit_cycles figure.
 
 3.5 Outcome latency
 -------------------
@@ -548,8 +560,15 @@ bus drains a shot on all four feedlines in 8.16 us (1,020 cycles), or
 about 122,000 shots a second on each feedline, when it carries no other
 traffic. This leaves out the RESULT_SELECT write that starts each batch
 from a channel. Shots can come faster in bursts until the 512 entries
-of a channel are full, which takes 85 shots at six tones. The sustained rate is
-measured by the workload run.
+of a channel are full, which takes 85 shots at six tones.
+
+The workload run checks the rate. It fails if an entry takes more than
+17 hclk cycles, or if a pass that found a whole shot waiting on every
+feedline drains at a rate that needs more than 4 x TONES x 17 hclk
+cycles a shot, selects and level reads included. At six tones the
+slowest entry took 13 hclk cycles, 11 on average, and a shot on all four
+feedlines 330 of its 408 hclk cycles. At four tones the figures were 14
+cycles and 241 of 272.
 
 5. Ports
 ========
@@ -1075,9 +1094,13 @@ second stage.
 10. Sign-off
 ============
 
-Each level is signed off by ``signoff run`` with its configuration in
-the signoff folder, which includes the locked limits of that level. The
-top-level testbench prints two figures as ``FIGURE`` lines, and the
+Each level of both products is signed off by ``signoff run`` with its
+configuration in the signoff folder, which includes the locked limits of
+that level (``erodium6_channel.limits.toml`` and
+``erodium6_top.limits.toml`` for the derivative). The derivative's
+limits carry cell ceilings of twice its own estimates and no outline
+goal, and its die is held to 7 mm2 like release 1.x's. The top-level
+testbench prints two figures as ``FIGURE`` lines, and the
 limits hold their largest values over the runs as goals.
 
 =========================  ===================================================  =========
@@ -1117,3 +1140,200 @@ Power by group                        None, a report at the workload activity
 ====================================  ==================================================
 
 A miss stands in the pending list with its figure until it is closed.
+
+11. Six-tone derivative
+=======================
+
+11.1 Levels and names
+---------------------
+
+The derivative is the chip that the requirements describe, with six
+sensors a feedline and 24 in all. It is the same RTL built at
+TONES = 6, with the same clocks, modes, port prefixes and SRAMs, under
+its own level, module, LEF macro, GDS cell and view names, so that no
+view of one product can be linked into the other. The define
+``ERODIUM_DERIVATIVE``, which the derivative's design descriptions set,
+selects TONES = 6 and the literal module names ``erodium6_channel`` and
+``erodium6_top``. Without it the RTL builds release 1.x. The top
+instantiates the hardened channel without parameter overrides and with
+no added level of hierarchy, so the constraints and sign-off name the
+same objects in both products.
+
+=================  ========================  ==========================================
+Level              Instances                 Content
+=================  ========================  ==========================================
+erodium6_channel   u_channel_0..u_channel_3  Channel partition at six tones
+erodium6_top       top level                 Top level at six tones, 24 sensors
+=================  ========================  ==========================================
+
+Release 1.x's synthesized netlists are byte-identical with and without
+the derivative's changes to the RTL.
+
+11.2 Size
+---------
+
+The first synthesis at six tones is counted below, after synthesis and
+after the scan swap. The planned size of the derivative is corrected to
+it, since the requirements' estimates of 28,000 and 20,000 cells at six
+tones were made before any synthesis.
+
+==================================  ===================  ====================
+Item                                Channel              Top level alone
+==================================  ===================  ====================
+Cells after synthesis               39,541               21,937
+Registers                           4,939                6,501
+Clock gates                         78                   70
+Standard-cell area after scan swap  640,837 um2          566,091 um2
+SRAM area                           148,467 um2          600,412 um2
+==================================  ===================  ====================
+
+A tone costs about 4,700 cells in the channel and about 1,700 at the
+top, mostly in the statistics. Four channels and the top make about
+180,000 cells after synthesis, against the estimate of 132,000, which
+release 1.x at four tones stays nearest. Sign-off counts the netlists of
+run 10 (release 2.0), buffers and ties aside, as
+4 x 38,273 + 20,769 = 173,861 cells, 31.7% over the estimate, against
+133,506 (1.1% over) for release 1.1. The final channel has 39,463 cells
+after synthesis and the top 21,882, because the port budgets of the
+built top changed the synthesis constraints. The channel's standard
+cells grow from 639,636 um2 after the scan swap to 688,862 um2 in the
+final layout (70.1% over cells and SRAMs), and the top's from
+568,706 um2 to 681,191 um2.
+
+11.3 Floorplan
+--------------
+
+The channel is 900 um wide and 1,338.12 um tall (352 rows), from a
+starting utilization of 66% over the scan-swapped cells and the three
+SRAMs. Its pitch at the top is 928.8 um, which is 1,935 placement sites
+of 0.48 um and ten TopMetal1 strap pitches of 92.88 um, so every
+channel lands on the top's cell grid and its pins on the top's tracks.
+The gaps between channels are 28.8 um wide, and each carries a VDD and a
+VSS strap of the top's grid. A pitch of 930 um would put channels 1 and
+3 half a site off the grid. The die is twice as wide as tall,
+3,726.72 x 1,863.54 um (6.945 mm2), against the limit of 7 mm2.
+
+The die is cut into the bands below, from south to north.
+
+=================================================  ===========
+Band                                               Height (um)
+=================================================  ===========
+Core margin and five rows for ADC port buffers     22.68
+Channels                                           1,338.12
+Top band with the SRAMs and the top's logic        498.96
+=================================================  ===========
+
+The top band is 174 um lower than release 1.x's and holds 1.25 times
+the logic. Its first layout, placed as release 1.x's, overflowed global
+routing by 23,825 tracks and put the clk_smp registers up to 3.35 ns
+after the port, against a limit of 3.0 ns. Two causes were read from
+the placement and the congestion map. The global placer had filled the
+rows under the channels with statistics registers, so their nets
+climbed to the band through the 28.8 um gaps and each sensor's clock
+gate drove registers spread over the die's height. The snapshot and
+bus logic between SRAMs 1 and 2 converged on a logic strip only 265 um
+tall. The band was redesigned in the steps below, each judged at
+global route on a copy of the top's layout.
+
+=====================================================  ================  ==================
+Step                                                   Overflow          clk_smp registers,
+                                                       (tracks)          slow, global route
+=====================================================  ================  ==================
+Release 1.x's band                                     23,825            3.35 ns at the tree
+Routability-driven placement                           9,818             3.37 ns at the tree
+Rows under the channels at 5% density while placing    12,185            3.08 ns
+Less Metal3 held back at global route (0.30)           444
+SRAMs drawn in pairs to the die's ends                 577               2.88 ns
+=====================================================  ================  ==================
+
+Routability-driven placement spread each sensor's registers over the
+whole width and left 466 nets to cross into the channel row through
+443 tracks, so it was dropped. The rows under the channels are kept to
+5% density during global placement only, so that repairs and
+legalization can still use them for the ADC port buffers and the clock
+root. SRAMs 0 and 1 now stand at the west end and SRAMs 2 and 3 at the
+east end of the north edge, which leaves a window of 452 um at the
+band's full height between them for the AHB slave, the bridge and the
+statistics' snapshot. SRAM 0 keeps a lane of 62 um at the west edge for
+the scan pins, and the sequencer and DAC pins on the east edge lie
+beside the logic strip, below SRAM 3. The routed layout has no router
+violation.
+
+11.4 Port budgets
+-----------------
+
+The channel's port budgets are measured on the derivative's built top,
+as in section 8.2, over the four channels and the builds of the top.
+Each corner's window is widened by 0.10 ns on the early side and
+0.20 ns on the late side and rounded outwards to 0.05 ns. The early
+side is kept narrow, because release 1.1 carries 43 channel hold
+buffers that only budget edges 0.18 to 0.33 ns before the built top's
+windows need. The ADC windows cover four builds of the top, because its
+tree reached the channel clock pins up to 0.3 ns later from one build
+to the next. The scan outputs form a group of their own in functional
+mode. The chains of channel 3 end 3.5 mm from the scan_out ports, which
+the port rule also times in functional mode, and inside the outputs
+group that path set the late edge of every output.
+
+=====  =======  ==============  ==============  ===============  ================
+Mode   Corner   ADC             Inputs          Outputs          Scan outputs
+=====  =======  ==============  ==============  ===============  ================
+func   slow     -0.65 to 2.55   0.20 to 6.10    -0.25 to 6.15    -0.20 to 6.60
+func   typical  -0.20 to 2.80   0.05 to 3.65    -0.25 to 3.95    -0.15 to 5.75
+func   fast     0.00 to 2.95    0.00 to 2.30    -0.20 to 2.75    -0.20 to 5.35
+shift  slow     n/a             0.15 to 6.05    -0.15 to 13.50   in outputs
+shift  typical  n/a             0.05 to 3.60    -0.20 to 12.75   in outputs
+shift  fast     n/a             -0.05 to 2.20   -0.20 to 12.25   in outputs
+=====  =======  ==============  ==============  ===============  ================
+
+The channel's timing views left the top's register bus, DAC handshake
+and DAC queue entries up to 0.5 ns of slack on their 3.5 mm routes to
+and from channel 0, and the repairs then left them on chains of the
+smallest buffers. The late edges of the windows moved by up to 0.7 ns
+from one build of the top to the next, and a channel built to the wider
+output windows missed setup at its own output pins. The top's layout
+flow therefore adds constraints of its own, which sign-off does not
+read. Every path from a top register to a channel input pin must take
+at most 5.60 ns at the slow corner, 3.20 ns at the typical and 1.85 ns
+at the fast corner. Every path from the channel's clock pin through an
+output pin to a top register, the channel's clock-to-output included,
+must take at most 7.80, 4.80 and 2.90 ns.
+
+11.5 Scan chains
+----------------
+
+The derivative's chains are stitched as in section 9, and each slice
+walks the flip-flops of one clock gate together, so that neighbours in
+a chain share a branch of the tree and shift-mode hold needs fewer
+buffers. At the top every chain starts and ends on clk_smp's tree. A
+chain that began on an hclk flip-flop of the bus bridge put its
+scan_in port, which is timed against clk_smp in functional mode, under
+the bridge's one-period bound from clk_smp to hclk across 1.9 mm of
+wire. One that ended on hclk entered its channel through an hclk
+lockup latch, which sign-off's crossing check reads as an unlisted
+crossing.
+
+11.6 Sign-off
+-------------
+
+Run 10 signed off both products from one build at commit 62451ce. The
+derivative's main figures are listed below, and the README sets them
+beside release 1.1's.
+
+=========================================  ==================  ==================
+Figure                                     erodium6_channel    erodium6_top
+=========================================  ==================  ==================
+Setup slack, slow corner                   +0.095 ns           +0.155 ns
+Hold slack, worst corner                   +0.045 ns           +0.026 ns
+Static IR drop                             0.072%              0.056%
+Standard-cell area                         688,862 um2         681,191 um2
+Hold buffers, share of cell area           0.17%               0.23%
+Power at the workload, typical corner      29.3 mW             126.4 mW (block)
+Mutants caught, all and control            29/30, 16/20        30/30, 19/20
+=========================================  ==================  ==================
+
+Flat timing of both levels met setup with +0.113 ns and hold with
++0.017 ns over every mode and corner. The clk_smp registers are reached
+2.59 to 2.83 ns after the port at the top and 2.43 to 2.57 ns in the
+channels, at the slow corner, with a skew of 0.398 ns.
+

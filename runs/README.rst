@@ -15,7 +15,12 @@ at the top), so the channel's area does not drop from synthesis to
 placement as the table might suggest. The trial builds of run 06 were
 not signed off and are compared in its record by their hold buffers.
 From run 09 neither level repairs hold before the ECO, so hold at global
-route is negative by design.
+route is negative by design. The 10_band rows are trials of the
+derivative's top band on copies of its layout (specification, section
+11.3), in the order of its table; the second stopped at global route.
+Levels channel6 and top6 are the derivative's. The derivative top's
+flow times its paths to and from the channels against constraints of
+its own, so its slack before sign-off reads lower than sign-off's.
 
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
 Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
@@ -49,4 +54,15 @@ Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 09_release    top       placement     +0.093    0         n/a        n/a       n/a    501,970
 09_release    top       global route  +0.519    0         -0.555     6         n/a    519,884
 09_release    top       sign-off      +0.559    0         +0.028     n/a       0      521,551
+10_band       top6      global route  -1.122    -5.444    n/a        23,825    n/a    684,862
+10_band       top6      global route  n/a       n/a       n/a        9,818     n/a    n/a
+10_band       top6      global route  -0.345    -1.314    n/a        12,185    n/a    664,395
+10_band       top6      global route  -0.539    -1.568    n/a        444       n/a    665,010
+10_band       top6      global route  -0.282    -0.774    n/a        577       n/a    660,128
+10_release    channel6  placement     +0.095    0         n/a        n/a       n/a    668,601
+10_release    channel6  global route  +0.021    0         n/a        45        n/a    687,690
+10_release    channel6  sign-off      +0.095    0         +0.045     n/a       0      688,862
+10_release    top6      placement     -0.051    -0.193    n/a        n/a       n/a    638,674
+10_release    top6      global route  -0.539    -5.864    n/a        351       n/a    679,716
+10_release    top6      sign-off      +0.155    0         +0.026     n/a       0      681,191
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
