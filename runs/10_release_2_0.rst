@@ -154,9 +154,9 @@ neither (4).
 4. Not run or unchecked
 =======================
 
-- ``.ci/run`` on this commit ran from an empty clone beside the writing
-  of this record; its result is given in the README and the closing
-  note of the release, not here.
+- ``.ci/run`` was run once from an empty clone of the commit of this
+  record (9d587f4), with an empty HOME, after it was written, and passed
+  in 25 minutes 37 seconds; the README records that run.
 - The scan hold buffers are compared over single builds. Their count
   moved between 30 and 116 over the derivative's trial builds as the
   layout changed, so the effect of the chain ordering alone is not

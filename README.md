@@ -44,19 +44,24 @@ off, and by the commit that holds its documents and records.
 | Release | Product | Layouts and sign-off | Documents and records | Run | Record |
 |---|---|---|---|---|---|
 | 1.0 | four tones | bf439a0 | ae31206 | 07 | [runs/08_release.rst](runs/08_release.rst) |
-| 1.1 | four tones | c64d1b1, again at 62451ce | 382e44f, the commit of run 10's record | 09, 10 | [runs/09_release_1_1.rst](runs/09_release_1_1.rst) |
-| 2.0 | six tones | 62451ce | the commit of run 10's record | 10 | [runs/10_release_2_0.rst](runs/10_release_2_0.rst) |
+| 1.1 | four tones | c64d1b1, again at 62451ce | 382e44f, 9d587f4 | 09, 10 | [runs/09_release_1_1.rst](runs/09_release_1_1.rst) |
+| 2.0 | six tones | 62451ce | 9d587f4 | 10 | [runs/10_release_2_0.rst](runs/10_release_2_0.rst) |
 
 Run 10 built commit 62451ce from an empty build folder with one `make
 signoff`, which built and signed off the four levels of both products
 and ran `make report-power` and `make checks` on the same layouts. All
-four levels ended SIGNOFF PASS (29 and 30 checks at release 1.1's channel and top, 28 and 30 at release 2.0's, whose channel limits set no goal). Release 1.1's layouts
-of run 10 are byte-identical to those of run 09 (final DEF and GDS of
+four levels ended SIGNOFF PASS, with 29 and 30 checks passed at release
+1.1's channel and top and 28 and 30 at release 2.0's, whose channel
+limits set no goal. Release 1.1's layouts of run 10 are byte-identical to those of run 09 (final DEF and GDS of
 both levels), so release 1.1 keeps its run-09 figures below. The
 commits after 62451ce change documents, run records and
 `runs/signoff.csv`, which sign-off wrote, and no input of the layouts or
-of sign-off's checks. The hold reports are
-[runs/10_hold_buffers.txt](runs/10_hold_buffers.txt) (both products),
+of sign-off's checks. `.ci/run` passed from an empty clone of commit
+9d587f4 (the records of run 10) with an empty HOME in 25 minutes 37
+seconds, for both products. The hold report of
+release 2.0 is [runs/10_hold_buffers.txt](runs/10_hold_buffers.txt)
+(release 1.1's, unchanged, is
+[runs/09_hold_buffers.txt](runs/09_hold_buffers.txt)),
 the power report [runs/10_power.txt](runs/10_power.txt), the port
 windows [runs/10_port_budgets.txt](runs/10_port_budgets.txt), and the
 integration notes for the chip team are
