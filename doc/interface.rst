@@ -229,12 +229,95 @@ codes of its sensors, 8 entries each, addressed to sensor c x TONES + t)
 and one for DAC_WRITE register writes (4 entries, addressed as written).
 The DAC interface serves them round robin in the order channel 0, 1, 2,
 3, register queue, so a queue that has words waits for at most four
-others. Words from one queue are loaded in the order they were
-requested. A DAC_WRITE that finds its queue full waits (the AHB transfer
-is stretched) until it can be queued.
+others and is served at least once in 20 cycles. Words from one queue
+are loaded in the order they were requested.
+
+A DAC_WRITE to a sensor's address (below 4 x TONES) is refused. It ends
+with an ERROR response and queues nothing, so each sensor's address is
+written only through its own channel's queue. A DAC_WRITE to another
+address that finds its queue full waits (the AHB transfer is stretched)
+until it can be queued.
 
 A channel's words are pending from its request until the dac_clk edge
 that loads them. The channel sees this as gate_pending (section 9).
+
+5.3 Words of a channel
+----------------------
+
+A channel sends three kinds of word to the DAC, each addressed to one of
+its sensors:
+
+* step words, the codes of a sweep point (section 6.1),
+* fit words, one for each sensor of the mask at the end of a sweep,
+  carrying GATE_CODE after the fit result (the new code if the fit is
+  accepted, the code from before otherwise),
+* code words, carrying GATE_CODE after a register write to it.
+
+The channel keeps a send flag for each tone. A register write to
+GATE_CODE and a fit result of the tone set the flag. The channel serves
+the flag by requesting the value that GATE_CODE holds in that cycle,
+and clears it unless a new write or fit result sets it in the same
+cycle. At most one code or fit word of a tone therefore waits in the
+channel, and it carries the newest code. If GATE_CODE changes while the
+flag of its tone is set (a register write or an accepted fit, or both
+in one cycle), the code it held is never sent, and CH_STATUS.CODE_REPLACED
+is set.
+
+A swept tone is held from the request of its first step word to its fit
+result. A write to its GATE_CODE then updates the register and sets the
+flag, but no code word is requested. The tone's fit word leaves after
+the fit result and carries the newest code, so step words are never
+replaced. A write that meets an accepted fit this way is replaced by the
+fitted code and sets CODE_REPLACED.
+
+The channel requests its words in this order:
+
+1. fit words, lowest tone first,
+2. step words of the current point, in tone order,
+3. code words, lowest tone first.
+
+While a sweep or a fit round of the channel runs, a code word is
+requested only when no word of the channel is pending at the DAC, so at
+most one code word waits in the channel's queue. The next point's step
+words are requested only once every earlier word of the channel is
+loaded (section 6.1). When the fit round starts, the channel's queue
+therefore holds at most the step words of one point and one code word.
+
+The resulting rules at the DAC port are given below.
+
+=============================================  =================================================
+Rule                                           Reason
+=============================================  =================================================
+Once the queues have drained, the code loaded  Every word of the sensor passes one queue in the
+last at a sensor's address is that sensor's    order of its request and carries GATE_CODE as it
+GATE_CODE                                      was then
+The code loaded last at another address is     Only the register queue writes those addresses
+the last DAC_WRITE to it
+Every step word that a channel requests is     Code words of a swept tone are held, and no word
+loaded, and none is replaced                   is ever removed from a queue
+A fit round takes at most 64 x TONES cycles    At most TONES + 1 older words wait ahead of the
+(section 6.4), whatever the bus writes and     round's fit words, and at most one code word
+whatever a sweep left queued                   comes between two of them
+=============================================  =================================================
+
+5.4 Bus waits
+-------------
+
+No bus write waits for the DAC path, except a DAC_WRITE that finds the
+register queue full. The longest transfers, from the address phase to
+the end of the data phase, are given below.
+
+===============================================  ===========
+Transfer                                         hclk cycles
+===============================================  ===========
+Write to GATE_CODE or another channel register   16
+DAC_WRITE, register queue not full               16
+DAC_WRITE, register queue full                   28
+===============================================  ===========
+
+A full register queue frees an entry at its next turn of the round
+robin, at most 20 cycles (8 hclk cycles) after the transfer reaches
+the sample domain, and the answer then needs up to 4 more hclk cycles.
 
 6. Sweep and fit
 ================
@@ -246,10 +329,10 @@ A sweep measures each sensor of SWEEP_MASK at 40 gate codes and then
 fits a new operating code. It is started by writing CH_SWEEP with
 START = 1.
 
-1. If the channel's previous fit round is still running or its words
-   are still pending, the sweep waits for them. Then the channel
-   requests the code of point 0, SWEEP_START_t, for every sensor in the
-   mask.
+1. If the channel's previous fit round is still running, its words
+   are still pending, or a code word of a tone in the mask still waits,
+   the sweep waits for them. Then the channel requests the code of
+   point 0, SWEEP_START_t, for every sensor in the mask.
 2. The next 40 shots of the channel that open after the channel has
    taken the START write, and close, are sweep points 0 to 39. The
    channel takes the write a few cycles before the AHB transfer ends. When point *p*
@@ -260,10 +343,13 @@ START = 1.
    its point's words have all been loaded and then SETTLE_CYCLES more
    cycles have passed. An early shot still counts as its point, but the
    point is marked invalid for the fit and STATUS.EARLY is set.
-   If a point closes before every word of the previous point has been
-   requested, the words not yet requested are dropped and the requests
-   start again with the new point's codes. Such a point is always early,
-   and the gate moves straight to the newest point.
+   When a point closes, the channel requests the next point's codes
+   once every word that it requested earlier has been loaded. If a
+   point closes before every code of its own point has been requested,
+   the codes not yet requested are never requested, and the channel
+   goes on with the newest point's codes. Such a point is always early,
+   and the gate moves straight to the newest point. A word that has been
+   requested is always loaded.
 4. Each point's I and Q, sat12(SI >>> TRACE_SHIFT) and
    sat12(SQ >>> TRACE_SHIFT), are stored in the filling trace bank.
    After point 39 the banks swap, and the fit round starts.
@@ -277,14 +363,17 @@ START while a sweep is running is ignored and sets STATUS.START_BUSY.
 
 The shortest gap from a sweep point's end strobe to the next point's
 start strobe that avoids an early shot, with all four channels sweeping
-TONES sensors each and R register DAC writes queued, is
+TONES sensors each and R register words queued at the DAC, is
 
     G = 16 x TONES + 4 x R + 20 + SETTLE_CYCLES   cycles
 
-which is 84 + SETTLE_CYCLES at TONES = 4 with no register writes.
-The gap holds in steady state. After early points a channel queue can
-still hold up to 8 words, so the first point after them needs up to
-32 more cycles.
+which is 84 + SETTLE_CYCLES at TONES = 4 with no register words. R
+counts the DAC_WRITE words queued (at most 4) and one code word for
+each channel that has a GATE_CODE write of an unswept tone waiting (at
+most 4). Writes to the GATE_CODE of a swept tone add nothing, because
+their words are held until the fit (section 5.3). The gap holds in
+steady state. After an early point the previous point's words can still
+be pending, and the next point then needs up to 16 x TONES more cycles.
 
 6.2 Flank selection
 -------------------
@@ -337,7 +426,9 @@ a Q of 0 and the operating code that was kept.
 
 From the edge that samples the last sweep point's seq_shot_end to the
 dac_clk edge that loads the channel's last word of the round, a round
-takes at most 64 x TONES cycles, with all four channels fitting at once.
+takes at most 64 x TONES cycles, with all four channels fitting at once,
+with any register traffic on the bus, and with any words left in the
+queues by the sweep.
 
 7. Memories
 ===========
@@ -387,11 +478,12 @@ The top registers are listed below with their offsets.
 =======  ===============  ======  ==============================================
 Offset   Name             Access  Fields
 =======  ===============  ======  ==============================================
-0x0000   ID               RO      31:16 0x4552, 15:8 TONES, 7:0 version 1
+0x0000   ID               RO      31:16 0x4552, 15:8 TONES, 7:0 version 2
 0x0004   CONTROL          RW      3:0 channel enable, 8 RESULT_ENABLE,
                                   9 STATS_ENABLE; reset 0
 0x0008   STATUS           W1C     3:0 result overflow of each channel
-0x000C   DAC_WRITE        WO      15:0 code, 20:16 address
+0x000C   DAC_WRITE        WO      15:0 code, 20:16 address; an address
+                                  below 4 x TONES is refused with ERROR
 0x0010   DAC_STATUS       RO      3:0 channel words pending, 10:8 register
                                   queue level
 0x0020   RESULT_SELECT    RW      1:0 channel
@@ -425,7 +517,7 @@ Offset   Name             Access  Fields
 0x008    CH_SWEEP         RW      6:0 SWEEP_MASK; 31 START (reads 0)
 0x00C    CH_SETTLE        RW      15:0 SETTLE_CYCLES
 0x010    CH_STATUS        W1C     0 sweep running (RO), 1 fit running (RO),
-                                  8 EARLY, 9 START_BUSY,
+                                  8 EARLY, 9 START_BUSY, 10 CODE_REPLACED,
                                   22:16 FIT_REJECTED, one bit a tone
 0x014    CH_POINT         RO      5:0 next sweep point, 40 after a sweep
                                   until the next START
@@ -442,7 +534,7 @@ Offset   Name             Access  Fields
 0x0C     SUB_THRESHOLD    RW      31:0 signed
 0x10     MODE             RW      0 tunneling (0 blockade), 1 SIDE (0 rising)
 0x14     GATE_CODE        RW      15:0 operating code; a write also sends
-                                  the code to the DAC
+                                  the code to the DAC (section 5.3)
 0x18     SWEEP_START      RW      15:0
 0x1C     SWEEP_STEP       RW      15:0 signed
 0x20     FIT_TARGET       RW      11:0 signed
@@ -507,8 +599,8 @@ scan_out          out   4
 
 A register access holds reg_valid, reg_write, reg_addr and reg_wdata
 steady until reg_ready, and drops reg_valid for at least one cycle
-after it. A write to GATE_CODE is answered once its DAC request has
-been taken. outcome is 0 outside a cycle with outcome_valid, and
+after it. A write to GATE_CODE is answered like any other write, and its
+DAC word follows the rules of section 5.3. outcome is 0 outside a cycle with outcome_valid, and
 result_point is 0 when result_sweep is 0. The result stream sends the TONES results of a shot in tone
 order on consecutive cycles, and needs no flow control. gate_pending
 rises at latest in the cycle after an accepted request.
@@ -560,6 +652,15 @@ accepts a transfer in the first address phase after hresetn rises, but
 may hold hreadyout low until the sample domain has finished any access
 from before the reset.
 
+An AHB reset leaves the DAC path running. Words already requested are
+loaded, a fit round under way ends within its budget, and the queues
+then drain to empty. A GATE_CODE write cut off by the reset either took
+effect as a whole, with its send flag, or had no effect.
+
+A reset of the sample domain in the middle of a round empties every DAC
+queue, the holding register, the channels' send flags and request
+registers, and stops the sweep and the round (section 10.1).
+
 10.3 Access outcome
 -------------------
 
@@ -571,6 +672,16 @@ by a RESULT_DATA_LO read that ends with ERROR, and ignores writes. An ERROR take
 the first with hreadyout low, as AMBA requires. Transfers with hsize
 other than 2 are answered ERROR and not performed. IDLE and BUSY
 transfers are answered OKAY at once.
+
+10.4 Start after scan shift
+---------------------------
+
+Scan shift loads every flip-flop, and the resets are held inactive in
+shift mode, so the state after shift is undefined. Queue counts can then
+lie outside their range. Functional operation starts with rst_smp_n held
+low for at least 12 clk_smp cycles after scan_mode falls, and hresetn
+low for at least 2 hclk cycles, as after power-up. After that reset
+every queue is empty and the first fit round meets its budget.
 
 11. Order of requests on shared resources
 =========================================
@@ -584,11 +695,15 @@ Trace and state SRAMs       Sweep capture first, then the fit, then a
                             register read
 Result buffer queue         Write first, then the read
 DAC arbiter                 Round robin, channel 0 to 3 then register queue
+Words of one channel        Fit words, then step words, then code words
+                            (section 5.3)
 Bridge                      One access at a time, in AHB order
 Statistics                  Clear wins over an update in the same cycle
 STATUS overflow bits        A new overflow wins over a W1C write in the
                             same cycle
 GATE_CODE                   An accepted fit and a register write in one
-                            cycle: the register write wins, and both
-                            codes are sent, the fit's first
+                            cycle: the register write wins, one word with
+                            its code is sent, and CODE_REPLACED is set
+DAC address of a sensor     Only its channel writes it. A DAC_WRITE to it
+                            is refused with ERROR
 ==========================  ==================================================

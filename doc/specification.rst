@@ -262,7 +262,7 @@ section 6.1, is made of the terms below.
 Term (cycles)   Cause
 ==============  ===============================================================
 16 x TONES      4 x TONES step words of the four channels, 4 cycles each
-4 x R           R register writes queued at the DAC, 4 cycles each
+4 x R           R register words queued at the DAC, 4 cycles each
 20              End strobe to the request of each channel, arbitration and
                 alignment to clk_dac
 SETTLE_CYCLES   Settling of the gates after the last step word is loaded
@@ -314,21 +314,27 @@ The DAC port keeps up with four channels fitting at once. Each channel
 sends one word about once in 34 cycles, and the four words need 16
 of those cycles at a port that loads one word in 4 cycles.
 
-The budget assumes that the DAC queues are empty when the round starts.
-After a sweep whose last points closed early, step words of those points
-can still wait in the queues and delay the round's first words. In the
-testbench run sweep_end this took one round to 194 cycles at TONES = 3,
-65 cycles a sensor and 2 cycles over the budget, which is a known miss
-of that size. The same run at TONES = 4, the size of release 1.x, took
-53 cycles a sensor, and at TONES = 6 it took 41, because the fit of the
-last sensor ends after the step words have drained.
+The budget holds with any bus traffic and with any words that the sweep
+left in the queues. Releases 1.1 and 2.0 met it only with the queues
+empty at the round's start and with no GATE_CODE write during the round.
+Step words of early last points took the testbench run sweep_end to 65
+cycles a sensor at TONES = 3, and GATE_CODE writes that kept channel 0's
+queue full took the run queues to 72 at TONES = 4 and 58 at TONES = 6.
 
-The budget also assumes that the bus writes no GATE_CODE into a
-channel's DAC queue during its round. The testbench run queues keeps
-channel 0's queue filled over the bus during a round, which then took
-72 cycles a sensor at TONES = 4 and 58 at TONES = 6. The testbench
-reports such rounds on a line of their own and leaves them out of the
-fit_cycles figure.
+Three rules of the channel's DAC words (section 3.7) bound what can wait
+ahead of a fit word. When the round starts, a channel's queue holds at
+most the step words of one point and one code word, because the next
+point's words are requested only after the earlier ones are loaded.
+During the round a code word is requested only while none of the
+channel's words is pending, so at most one comes between two fit words.
+GATE_CODE writes to the swept tones send nothing until their fit words.
+A queue is served at least once in 20 cycles, so TONES + 1 words drain
+in at most 20 x (TONES + 1) cycles. At TONES = 3 that is 80 cycles,
+which is over before the second fit word is requested, and at TONES = 7
+160, before the fifth. After that each fit word waits behind at most one
+code word, 40 cycles against the 34 that separate the fit words.
+
+The testbench figures at every TONES are given in section 3.7.
 
 3.5 Outcome latency
 -------------------
@@ -379,9 +385,7 @@ fit_grant_request    trace_grant is asserted only with            The fit's read
 fit_solve_free       The last point of a sensor is summed only    A sensor's sums arrive at least 30
                      while the solve sequence is idle             cycles apart and the solve takes 25
 control_result_free  A fit result arrives only while the state    Results come at least 30 cycles
-                     writer is idle and the fit slot is empty     apart, the writer is busy for 7 and
-                                                                  the DAC port empties the slot
-                                                                  within 16
+                     writer is idle                               apart and the writer is busy for 7
 ===================  ===========================================  ====================================
 
 Two further assertions check the channel's register port against the
@@ -501,6 +505,55 @@ The checker stays off the bench file lists of the design descriptions,
 because sign-off's design check refuses a bench that binds into the
 design (item bench/inside). Sign-off judges the rules through the
 assertions in the RTL.
+
+3.7 DAC words of a channel
+--------------------------
+
+Channel control requests every DAC word of its sensors through the gate
+request pins, one word a cycle at most. The rules that users see are
+stated in the interface and register reference, section 5.3. This
+section gives the implementation.
+
+A send flag for each tone replaces the fit and register slots of
+release 1.1. The flag is set by a GATE_CODE write and by a fit result of
+the tone, and the word that serves it takes GATE_CODE as it is in the
+cycle of the request. A code is therefore sent at most once, always the
+newest, and the words of one sensor cannot overtake each other, since
+they pass one queue in order. This removes the fault of release 1.1 in
+which a register word waiting in its slot left after a newer fitted
+code of the same tone (design review, E1).
+
+A hold flag for each tone is set when the first step word of a sweep is
+requested for it and cleared by its fit result. While it is set, the
+tone's send flag is not served. A fit-due flag marks the tones whose fit
+result has come and whose word has not yet been requested, and these go
+first.
+
+=====================  ==========================================================
+Condition              Word requested
+=====================  ==========================================================
+Fit due                GATE_CODE of the lowest such tone
+Step walk active       Next step code of the current point
+Send flag, not held    GATE_CODE of the lowest such tone, during a sweep or a round
+                       only while no word of the channel is pending
+=====================  ==========================================================
+
+A GATE_CODE write no longer waits for the request register. It is
+answered like any other register write, so the bus is never held by a
+busy DAC path. The worst waits are stated in the interface and register
+reference, section 5.4.
+
+The walk of a new point starts at a close once no word of the channel is
+pending, where release 1.1 started it at the close. A point that was
+ready at its shot has every word loaded by its close, so the gap of
+section 3.3 is unchanged. After an early point the new point's words
+wait for the old ones, which bounds the step words in a queue to one
+point.
+
+The DAC interface refuses nothing from a channel. A DAC_WRITE to a
+sensor's address is refused by the top's register block, which answers
+ERROR and queues nothing, so each sensor address is written only by its
+own channel (design review, E3).
 
 4. Top level
 ============
