@@ -13,7 +13,7 @@ RELEASE_LEVELS    := erodium_channel erodium_top
 DERIVATIVE_LEVELS := erodium6_channel erodium6_top
 LEVELS  := $(RELEASE_LEVELS) $(DERIVATIVE_LEVELS)
 
-.PHONY: all synth place routed final gds pictures abstract handoff ci-flow signoff check-floorplan early clean FORCE
+.PHONY: all synth place routed final gds pictures abstract handoff ci-flow signoff check-floorplan early frozen-starts clean FORCE
 .DELETE_ON_ERROR:
 
 all: final handoff
@@ -263,6 +263,21 @@ early: $(foreach level,$(LEVELS),build/$(level)/reports/placed.rpt)
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --early build/$$level/7_detail_place.def \
 	    --out build/signoff-early-$$level -j 4 || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Frozen starts
+# ----------------------------------------------------------------------------
+
+# Sign-off's frozen check holds each level to the floorplan of its release,
+# commit 62451ce as built in run 10. The starts are committed, so sign-off
+# never reads that build. They are written again from a build folder of that
+# commit, which is only read: make frozen-starts RELEASE_BUILD=FOLDER.
+frozen-starts:
+	$(if $(RELEASE_BUILD),,$(error RELEASE_BUILD must name a build folder of commit 62451ce))
+	for level in $(LEVELS); do \
+	  python3 scripts/frozen_start.py $(RELEASE_BUILD)/$$level/1_floorplan.def \
+	    signoff/frozen/$$level.start.def || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------

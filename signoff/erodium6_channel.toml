@@ -115,3 +115,11 @@ input_ns = [0.15, 2.20]
 output_ns = [-0.15, 12.25]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Floorplan of release 2.0 (commit 62451ce, run 10). The start holds no
+# standard cell, so placement judges only the macros' places.
+
+[frozen]
+start = "signoff/frozen/erodium6_channel.start.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+reason = "the channel is rebuilt from changed RTL and keeps the outline, pin places, pin order and SRAM places of release 2.0, on which the top's floorplan stands"

@@ -95,3 +95,10 @@ scheme = "reset"
 from = ["u_clocks.u_reset_sample.stage_second"]
 reason = "the sample domain's synchronized reset reaches the hclk side only through erodium_sync, as the bridge's reset status"
 
+# Floorplan of release 1.1 (commit 62451ce, run 10). The start holds no
+# standard cell, so placement judges only the macros' places.
+
+[frozen]
+start = "signoff/frozen/erodium_top.start.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+reason = "the top is rebuilt from changed RTL and keeps the outline, pin places, pin order and the places of its channels and SRAMs of release 1.1, so that the chip's floorplan holds"
