@@ -119,7 +119,7 @@ build/$(1)/$(2).odb: build/$(1)/hash/$(2)
 endef
 
 define level_rules
-$(call stage_rules,$(1),1_floorplan,build/$(1)/synth/synth.v,flow/$(1).floorplan.tcl $($(1)_FLOORPLAN) constraints/$(1).func.sdc $($(1)_BLOCKS))
+$(call stage_rules,$(1),1_floorplan,build/$(1)/synth/synth.v,flow/$(1).floorplan.tcl $($(1)_FLOORPLAN) constraints/$(1).func.sdc $($(1)_BLOCKS) $(wildcard signoff/frozen/$(1).start.def))
 $(call stage_rules,$(1),2_scan_swap,build/$(1)/1_floorplan.odb)
 $(call stage_rules,$(1),3_power_grid,build/$(1)/2_scan_swap.odb)
 $(call stage_rules,$(1),4_taps,build/$(1)/3_power_grid.odb)

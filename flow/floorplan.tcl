@@ -60,6 +60,31 @@ make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
 place_level_macros
 place_level_pins
 
+# A level rebuilt after its release keeps the released pins. Each pin named
+# in the release's floorplan (the frozen check's start) goes back to its
+# place there; the placer above only places pins that the release lacks.
+set released signoff/frozen/$level.start.def
+if {[file exists $released]} {
+  set file [open $released]
+  set text [read $file]
+  close $file
+  regexp {\nPINS \d+ ;(.*)\nEND PINS} $text -> pins
+  set moved 0
+  foreach statement [split $pins ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} continue
+    if {![regexp {LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} \
+          $statement -> layer x1 y1 x2 y2]
+        || ![regexp {PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\M} $statement -> x y]} {
+      error "released pin $name: no layer shape or north-facing place in $released"
+    }
+    set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]]
+    set size   [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+    incr moved
+  }
+  puts "Floorplan: $moved pins placed as released in $released"
+}
+
 cut_rows -halo_width_x $sram_side_halo -halo_width_y $sram_pin_channel
 block_level_rows
 
