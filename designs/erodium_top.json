@@ -75,7 +75,9 @@
       "+test=reset_ahb",
       "+test=bus",
       "+test=queues",
-      "+test=sweep_end"
+      "+test=sweep_end",
+      "+test=gate_codes",
+      "+test=round_resets"
     ]
   },
   "spec": "doc/interface.rst",

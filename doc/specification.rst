@@ -428,6 +428,13 @@ the previous value of reg_ready as $past(reg_ready), where the checker
 holds it in a register that rst_n clears. A failed rule ends the run
 with $fatal in both places.
 
+The two register-port rules also pause from a scan shift. A clock edge
+with scan_en high clears the seen-reset flag of erodium_channel_regs and
+of its checker, and the rules are judged again once rst_n has next been
+seen low. From the shift to the start that the interface and register
+reference requires after it (section 10.4), the top's scan chains drive
+the channel's register bus at random, so no access rule can hold there.
+
 The rules run in the make targets and sign-off checks below. Each make
 target runs every test of its design's bench list in the simulator in
 four states, with the kit's SRAM and cell models, and adds the checker
@@ -445,6 +452,7 @@ Run                     Design under the testbench                  Rules judged
 ``make bench-gates``    Final top netlist of the closure run with   RTL and checker     Pass
                         the channels as RTL beneath it, cells at
                         zero delay
+``make bench-tones``    Top RTL at TONES = 3, 5 and 7               RTL and checker     Pass
 Sign-off bench          Channel RTL, and top RTL                    RTL                 Pass
 Sign-off gate-level     Top's synthesized and final netlists with   RTL                 Pass
 runs of the top         the channels as RTL, three random starts
@@ -457,6 +465,13 @@ Before the rules were placed in the RTL, the checker had passed the
 same make targets and Verilator runs on RTL and on the top's netlists.
 The gate-level target reads the netlist as it stands and never starts
 the layout flow.
+
+The bench now holds twelve runs (section 3.7), and ``make bench-tones``
+runs them at the sizes that no product builds. With the channel's DAC
+words of section 3.7, control_result_free reads as in the table above,
+in the RTL and in the checker alike, because the fit slot no longer
+exists. The fit-slot change in the table below was made on the RTL of
+release 1.1.
 
 Sign-off reads the RTL for its mutants with assertions ignored and
 simulates each mutated channel as one flattened module, so no rule is
@@ -554,6 +569,147 @@ The DAC interface refuses nothing from a channel. A DAC_WRITE to a
 sensor's address is refused by the top's register block, which answers
 ERROR and queues nothing, so each sensor address is written only by its
 own channel (design review, E3).
+
+The testbench checks these rules at the DAC port in every run. Where a
+GATE_CODE write meets its channel's sweep or round at a cycle that the
+reference model cannot place, the model marks the word as one that a
+later write of the same tone may replace. The testbench then accepts any
+of the sensor's written codes that keeps their order, and requires the
+last. A write of the code that GATE_CODE already holds still counts as a
+change, so when two equal codes are written the later one may be the
+word that is loaded, and the words between them need not come. A write
+to a swept tone sends no word of its own, and the fit word must carry
+the newest code. Every run ends with an end check. Once the queues have
+drained and DAC_STATUS reads 0, the code loaded last at each sensor's
+address must equal the sensor's GATE_CODE, read over the bus, and the
+code loaded last at each other address the last DAC_WRITE to it. The rule holds from the last reset of the sample domain, that after
+a scan shift included. That reset clears GATE_CODE and leaves the DAC's
+codes as they were, so the check counts only the words loaded since it,
+and a sensor that has loaded none must read 0.
+
+Every run also checks the rules below, with the sections of the
+interface and register reference that state them.
+
+================================  ==============================================  =======
+Check                             Rule                                            Section
+================================  ==============================================  =======
+Fit round                         At most 64 x TONES cycles, every round          6.4
+Write transfer, address phase to  Channel register 16 hclk cycles, DAC_WRITE 16   5.4
+end of data phase
+Loads after rst_smp_n falls       None later than 11 cycles                       10.1
+Sweep gap                         Where the run gives G, every point loaded and   6.1
+                                  settled within G of the previous end strobe
+CODE_REPLACED                     Read wherever the model knows its value         8.2
+Code word in a sweep or round     Never loaded at the dac_clk edge that follows   5.3
+                                  the load of the channel's word before it
+================================  ==============================================  =======
+
+The last row follows from the rule that a channel which sweeps or fits
+requests a code word only while none of its words is pending. Its word
+before the code word was then loaded before the request, and a word is
+placed on the port one cycle after the dac_clk edge before its own, so
+at least one dac_clk edge without a word of the channel lies between
+them. The port shows the sweep from the channel's first step word, and
+the round up to its last fit word, which is requested within the round.
+A change of the RTL that lets a channel request code words during its
+round with fit words pending (round_active stuck at 0 in code_allowed)
+failed gate_codes with this check at every size, and every other run of
+``make bench`` and ``make bench-channel`` passed. The other words at the
+DAC usually hide such a code word, because a channel is served only once
+in a turn of the round robin, so the check needs a round of one channel
+alone.
+
+Two runs test the DAC words of a channel directly.
+
+==============  ================================================================
+Run             Cases
+==============  ================================================================
+gate_codes      GATE_CODE writes to swept tones between the points of a sweep of
+                all four channels at the stated gap G, with DAC_WRITEs to a swept
+                sensor's address before and after its fit word. E1: a GATE_CODE
+                write of 0x1000 reaches tone 2 of channel 0 four or five cycles
+                before that tone's accepted fit to 0x2345, while the bus writes
+                the channel's unswept tone through the round. A round of all
+                four channels that sweep every sensor, with the last ten points
+                early and the queues full of step words: DAC_WRITEs from before
+                the last close to past the budget, GATE_CODE writes to each
+                channel's last tone before its fit, which are held, and to
+                tone 0 after its fit word. A held write of the code that the
+                tone's accepted fit then gives, which sets CODE_REPLACED. Ten
+                rounds of channel 1 alone, every point after the first early,
+                with GATE_CODE writes to its unswept tone back to back, each
+                code twice, starting at every second cycle of a bus write
+round_resets    An AHB reset in a round of all four channels, which cuts off a
+                GATE_CODE write. A sample reset in a round with step words,
+                register words and held codes waiting, then a new round. A scan
+                shift of 300 scan_clk cycles with random scan_in in a round,
+                the stated start after it, then a new round
+==============  ================================================================
+
+The scan chains are stitched in the layout, so the RTL has none. In RTL
+the shift of round_resets only moves the clocks to scan_clk and opens
+the clock gates, and no flip-flop is loaded from scan_in. The top's
+netlist in ``make bench-gates`` holds the chains, and the shift
+scrambles its flip-flops. There the channels' register ports then see
+random accesses from the top until the reset after the shift, which is
+why the register-port rules pause from the shift to that reset (section
+3.6). A checker that judged them whenever rst_n is high stopped
+round_resets in the shift on a top netlist with the DAC words of this
+section, with register_ready_valid failing in channel 0 at 331,920 ns.
+Run with assertions left out, the top netlist of release 1.1, over the
+channel RTL of this section, meets the budget and the end check of the
+round after the shift and differs only in its ID version.
+
+The fit_cycles figure counts every round, those under bus traffic
+included. Its largest value in each run is given below, in cycles a
+sensor, for the RTL with the DAC words of this section.
+
+==============  =========  =========  =========  =========  =========
+Run             TONES = 3  TONES = 4  TONES = 5  TONES = 6  TONES = 7
+==============  =========  =========  =========  =========  =========
+workload        49         45         43         41         39
+fit             47         43         41         39         38
+sweep           48         45         42         40         39
+reset_smp       37         35         35         34         34
+reset_ahb       47         43         40         39         38
+queues          50         46         43         41         40
+sweep_end       50         46         43         41         39
+gate_codes      54         44         42         40         41
+round_resets    48         43         41         40         39
+==============  =========  =========  =========  =========  =========
+
+On the RTL of releases 1.1 and 2.0 the same testbench gives the figures
+below for the runs that differ. The sweep_end run now also writes 40
+DAC_WRITEs back to back through its first sweep, which takes it past
+the 65 cycles of section 3.4 at TONES = 3.
+
+==============  =========  =========  =========  =========  =========
+Run             TONES = 3  TONES = 4  TONES = 5  TONES = 6  TONES = 7
+==============  =========  =========  =========  =========  =========
+queues          50         72         64         58         55
+sweep_end       69         56         47         43         39
+gate_codes      84         70         59         52         47
+round_resets    48         50         47         42         39
+==============  =========  =========  =========  =========  =========
+
+In gate_codes the round with every sensor swept and the queues full of
+step words took channel 0 of release 2.0 270 cycles at TONES = 4, over
+the budget of 256, and all four channels 223 to 252 cycles at TONES = 3,
+over 192. The release meets the budget in that round at TONES = 5 and
+above. The bus alone cannot fill a queue during a round of all four
+channels, because it brings in one word in 20 cycles at most and the
+DAC loads one in 4. The words that the release's queues hold when the
+round starts therefore make up most of the excess, and the bus adds to
+them.
+
+At the stated gap, gate_codes needed at most 16 x TONES + 4 cycles from
+a point's end strobe to the next point's words being loaded and settled
+(52 to 116 cycles at TONES = 3 to 7), 26 cycles inside G with
+SETTLE_CYCLES = 10. The longest write took 10 hclk cycles, a GATE_CODE
+write of gate_codes, and 9 in every other run at every size, whether to
+GATE_CODE, to another channel register or to DAC_WRITE. At most two register words were written and not yet loaded
+at any time. The bus brings in one DAC_WRITE at most every 8 hclk cycles
+(20 clk_smp cycles) even with no idle cycle between transfers.
 
 4. Top level
 ============
@@ -1163,9 +1319,9 @@ outcome_latency_cycles     Largest count of clk_smp cycles from the edge that   
                            captures the last sample of a shot at the ``adc``
                            ports to the edge at which seq_outcome_valid is
                            sampled high
-fit_cycles                 Cycles per sensor of the slowest fit round over      at most 64
-                           the four channels, counted as in section 3.4 and
-                           divided by TONES
+fit_cycles                 Cycles per sensor of the slowest fit round of the    at most 64
+                           run over the four channels, bus traffic included,
+                           counted as in section 3.4 and divided by TONES
 =========================  ===================================================  =========
 
 The limits of the top also hold the die area to at most 7 mm2.

@@ -18,6 +18,7 @@ SUM_BITS = 40
 TRACE_WORDS = 30
 STATE_WORDS = 36
 INDEX_LIMIT = (SWEEP_POINTS - 1) * 256
+VERSION = 2
 
 
 def wrap(value, bits):
@@ -201,6 +202,10 @@ class Channel:
         self.early = 0
         self.start_busy = 0
         self.fit_rejected = 0
+        self.code_replaced = 0
+        self.replaced_known = True
+        self.hold = 0
+        self.send = 0
         self.shot_number = 0
         self.entries = []
         self.sweep_armed = False
@@ -239,6 +244,13 @@ class Chip:
 
     Entries, outcomes and DAC words are appended to logs that the case
     generator turns into the testbench's expectations.
+
+    The model has no cycles. A GATE_CODE write that meets its channel's
+    sweep or fit round at a time the model cannot place is made with the
+    channel in the concurrent set. Its word may then be merged into a later
+    word of the same tone, and CODE_REPLACED is unknown until it is cleared.
+    A write that a reset may have cut off is made with the channel in the
+    uncertain set, and its word may not come at all.
     """
 
     def __init__(self, tones):
@@ -249,6 +261,8 @@ class Chip:
         self.entry_log = []
         self.unbounded = False
         self.held = 0
+        self.concurrent = set()
+        self.uncertain = set()
         self.reset_sample()
 
     # Sample-domain reset
@@ -271,13 +285,16 @@ class Chip:
     # Register writes
 
     def write(self, address, data):
+        """Perform a register write. False where it is answered ERROR."""
         address &= 0xFFFF
         data = wrap(data, 32)
         if address >= 0x1000:
             channel = (address >> 12) - 1
             if channel < CHANNELS:
                 self.channel_write(channel, address & 0xFFF, data)
-            return
+            return True
+        if address == 0x000C and (data >> 16) & 0x1F < self.sensors:
+            return False
         if address == 0x0004:
             self.control = data & 0x30F
         elif address == 0x0008:
@@ -291,6 +308,7 @@ class Chip:
         elif address == 0x005C:
             if data & 1:
                 self.stats = [[0, 0, 0, 0] for _ in range(self.sensors)]
+        return True
 
     def channel_write(self, index, offset, data):
         channel = self.channels[index]
@@ -306,6 +324,9 @@ class Chip:
             channel.early &= ~(data >> 8) & 1
             channel.start_busy &= ~(data >> 9) & 1
             channel.fit_rejected &= ~(data >> 16) & 0x7F
+            if data >> 10 & 1:
+                channel.code_replaced = 0
+                channel.replaced_known = index not in self.concurrent
         elif 0x100 <= offset < 0x100 + 0x40 * self.tones:
             tone_index = (offset - 0x100) // 0x40
             tone = channel.tones[tone_index]
@@ -321,9 +342,7 @@ class Chip:
             elif field == 0x10:
                 tone.mode = data & 3
             elif field == 0x14:
-                self.set_operating_code(index, tone_index, data & 0xFFFF)
-                self.request_dac(index, self.sensor(index, tone_index),
-                                 data & 0xFFFF, "gate")
+                self.write_gate_code(index, tone_index, data & 0xFFFF)
             elif field == 0x18:
                 tone.sweep_start = data & 0xFFFF
             elif field == 0x1C:
@@ -335,6 +354,27 @@ class Chip:
 
     def sensor(self, channel, tone):
         return channel * self.tones + tone
+
+    def write_gate_code(self, index, tone_index, code):
+        """GATE_CODE write: the send flag of the tone is set, and its word
+        leaves at once unless the tone is held by a sweep or the write meets
+        the channel's sweep or round at an unknown time."""
+        channel = self.channels[index]
+        bit = 1 << tone_index
+        sensor = self.sensor(index, tone_index)
+        self.set_operating_code(index, tone_index, code)
+        if channel.hold & bit:
+            if channel.send & bit:
+                channel.code_replaced = 1
+            channel.send |= bit
+        elif index in self.uncertain:
+            channel.replaced_known = False
+            self.request_dac(index, sensor, code, "optional")
+        elif index in self.concurrent:
+            channel.replaced_known = False
+            self.request_dac(index, sensor, code, "code")
+        else:
+            self.request_dac(index, sensor, code, "gate")
 
     def set_operating_code(self, channel_index, tone_index, code):
         channel = self.channels[channel_index]
@@ -353,7 +393,7 @@ class Chip:
                 return self.channel_read(channel, address & 0xFFF)
             return 0, 0xFFFFFFFF
         if address == 0x0000:
-            return 0x45520000 | self.tones << 8 | 1, 0xFFFFFFFF
+            return 0x45520000 | self.tones << 8 | VERSION, 0xFFFFFFFF
         if address == 0x0004:
             return self.control, 0xFFFFFFFF
         if address == 0x0008:
@@ -402,8 +442,9 @@ class Chip:
             return channel.settle, 0xFFFFFFFF
         if offset == 0x010:
             value = (channel.early << 8 | channel.start_busy << 9
-                     | channel.fit_rejected << 16)
-            return value, 0xFFFFFFFC
+                     | channel.code_replaced << 10 | channel.fit_rejected << 16)
+            known = 0xFFFFFFFC if channel.replaced_known or channel.code_replaced else 0xFFFFFBFC
+            return value, known
         if offset == 0x014:
             return channel.point, 0xFFFFFFFF
         if 0x100 <= offset < 0x100 + 0x40 * self.tones:
@@ -463,6 +504,7 @@ class Chip:
         channel.point = 0
         channel.trace = {}
         channel.valid = {}
+        channel.hold = channel.sweep_mask
         self.request_point(index, 0)
 
     def sweep_point(self, index, sums, early):
@@ -503,11 +545,18 @@ class Chip:
             status, fit_index, code = line_fit(values, valid, low, high, falling,
                                                signed(tone.fit_target, 12),
                                                tone.sweep_start, tone.sweep_step)
+            # A fit result ends the hold. An accepted code replaces a code
+            # that a GATE_CODE write left waiting behind the hold.
+            bit = 1 << tone_index
             if status == 0:
+                if channel.send & bit:
+                    channel.code_replaced = 1
                 self.set_operating_code(index, tone_index, code)
             else:
-                channel.fit_rejected |= 1 << tone_index
+                channel.fit_rejected |= bit
                 code = tone.gate_code
+            channel.hold &= ~bit
+            channel.send &= ~bit
             tone.fit_result = fit_result_word(status, fit_index, code)
             base = STATE_WORDS * tone_index
             number = channel.fits[tone_index]
@@ -520,21 +569,28 @@ class Chip:
 
     # Shots
 
-    def run_phase(self, strobes, levels, table, reset_at=None):
+    def run_phase(self, strobes, levels, table, reset_at=None, events=()):
         """Play one phase of strobes and samples.
 
         strobes: list of (cycle, feedline, start, end, annotation)
         levels:  list of (cycle, feedline, level, noise)
+        events:  list of (cycle, action), each run before the shots that
+                 close at or after its cycle
         Cycles are relative to the phase. Returns the closed shots.
         """
         shots = []
         for feedline in range(CHANNELS):
             shots += self.find_shots(feedline, strobes, reset_at)
         shots.sort(key=lambda shot: (shot.end, shot.feedline))
+        pending = sorted(events, key=lambda event: event[0])
         for shot in shots:
+            while pending and pending[0][0] <= shot.end:
+                pending.pop(0)[1]()
             shot.samples = self.samples(shot.feedline, shot.start + FIRST_SAMPLE_OFFSET,
                                         shot.end, levels, table)
             self.close_shot(shot, reset_at)
+        for _, action in pending:
+            action()
         return shots
 
     def find_shots(self, feedline, strobes, reset_at):

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -39,6 +40,11 @@ OP_DESELECTED = 0x14
 OP_WAIT_ASYNC = 0x15
 OP_SCAN_READ = 0x16
 OP_DROPPED = 0x17
+OP_END_CHECK = 0x18
+OP_SCAN_SHIFT = 0x19
+OP_GAP_RULE = 0x1A
+OP_WRITE_BURST = 0x1B
+OP_BURST_DATA = 0x1C
 
 OKAY = 0
 ERROR = 1
@@ -93,7 +99,6 @@ class Script:
         self.outcomes = []
         self.entries = []
         self.dac = []
-        self.concurrent = False
 
     @property
     def tag(self):
@@ -104,12 +109,10 @@ class Script:
 
     def collect(self, tag, early=frozenset()):
         for record in self.chip.dac_log:
-            kind = {"register": 0, "gate": 0, "point": 1, "fit": 2}[record["kind"]]
+            kind = {"register": 0, "gate": 0, "point": 1, "fit": 2, "code": 4,
+                    "optional": 5}[record["kind"]]
             if kind == 1 and (record["queue"], record["point"]) in early:
                 kind = 3
-            # GATE_CODE written during its channel's sweep or fit round
-            if record["kind"] == "gate" and self.concurrent:
-                kind = 4
             self.dac.append((tag, record["group"], record["queue"], kind, int(record["last"]),
                              record["point"], record["address"], record["code"]))
         self.chip.dac_log = []
@@ -122,10 +125,16 @@ class Script:
 
     # Bus
 
-    def write(self, address, data, response=OKAY, size=2, model_update=True):
+    def write(self, address, data, response=None, size=2, model_update=True):
+        """A bus write. The response is the model's unless one is given."""
         tag = self.tag
-        if model_update and response == OKAY and size == 2:
-            self.chip.write(address, data)
+        if model_update and response in (None, OKAY) and size == 2:
+            performed = self.chip.write(address, data)
+            if response is None:
+                response = OKAY if performed else ERROR
+            assert performed or response == ERROR, hex(address)
+        elif response is None:
+            response = OKAY if size == 2 else ERROR
         self.collect(tag)
         self.emit(OP_WRITE, response | size << 4, address, wrap(data, 32))
 
@@ -137,6 +146,15 @@ class Script:
             known = mask
         self.emit(OP_READ, response | size << 4, address, wrap(value, 32) & known, known)
         return value
+
+    def burst(self, address, values):
+        """Writes to one address back to back, every one answered OKAY."""
+        self.emit(OP_WRITE_BURST, len(values), address)
+        for value in values:
+            tag = self.tag
+            assert self.chip.write(address, value)
+            self.collect(tag)
+            self.emit(OP_BURST_DATA, 0, wrap(value, 32))
 
     def ch_write(self, channel, offset, data, **options):
         self.write(channel_register(channel, offset), data, **options)
@@ -171,9 +189,9 @@ class Script:
 
     # Shots
 
-    def phase(self, strobes, levels, reset_at=None):
+    def phase(self, strobes, levels, reset_at=None, events=()):
         tag = self.tag
-        self.chip.run_phase(strobes, levels, TABLE, reset_at)
+        self.chip.run_phase(strobes, levels, TABLE, reset_at, events)
 
         # An early point may close before all its words were requested, and
         # the rest of them are then dropped
@@ -196,6 +214,11 @@ class Script:
     def figures(self):
         self.emit(OP_FIGURES)
 
+    def end_check(self):
+        """Every GATE_CODE against the code loaded last at its address."""
+        self.wait_dac()
+        self.emit(OP_END_CHECK)
+
     def end(self):
         self.emit(OP_END)
 
@@ -207,12 +230,14 @@ class Script:
             for address in STAT_REGS:
                 self.read(address)
 
-    def check_fit_state(self, channel):
+    def check_fit_state(self, channel, uncertain=()):
         chip_channel = self.chip.channels[channel]
-        self.ch_read(channel, CH_STATUS, mask=0x007F0300)
+        _, known = self.chip.read(channel_register(channel, CH_STATUS))
+        self.ch_read(channel, CH_STATUS, mask=0x007F0700 & known)
         for tone in range(self.tones):
             self.tone_read(channel, tone, FIT_RESULT)
-            self.tone_read(channel, tone, GATE_CODE)
+            if tone not in uncertain:
+                self.tone_read(channel, tone, GATE_CODE)
             if chip_channel.sweep_mask >> tone & 1 or chip_channel.fits[tone]:
                 base = model.STATE_WORDS * tone
                 for word in [0, 1, 2, 4 + (chip_channel.fits[tone] - 1) % 32]:
@@ -332,13 +357,13 @@ def noise_levels(feedlines, cycle=0, level=0):
     return [(cycle, feedline, level, 1) for feedline in feedlines]
 
 
-# After early points the channel queues may still hold 8 words each, which
-# the shortest gap of the interface does not allow for
-QUEUE_BACKLOG = 8 * 4 * CHANNELS
-
-
 def sweep_gap(tones, register_words=0):
     return 16 * tones + 4 * register_words + 20 + SETTLE
+
+
+def early_backlog(tones):
+    """Cycles more that the point after an early point may need."""
+    return 16 * tones
 
 
 def level_for(value):
@@ -347,8 +372,9 @@ def level_for(value):
 
 
 def sweep_train(feedline, first, gap, values=None, early=(), last=True, points=range(SWEEP_POINTS),
-                length=16, last_length=None):
+                length=16, last_length=None, tones=None):
     """Sweep shots of one feedline; values give a constant level per point."""
+    assert tones or not early
     strobes = []
     levels = []
     cycle = first
@@ -365,7 +391,7 @@ def sweep_train(feedline, first, gap, values=None, early=(), last=True, points=r
         if point + 1 in early:
             next_start = end + 1
         elif point in early:
-            next_start = end + gap + QUEUE_BACKLOG
+            next_start = end + gap + early_backlog(tones)
         cycle = next_start
     return strobes, levels, cycle
 
@@ -384,6 +410,12 @@ def quiet_cycle(strobes, cycle):
     while busy(cycle):
         cycle += 1
     return cycle
+
+
+def free_address(tones, index):
+    """DAC address above the sensors, which only DAC_WRITE reaches."""
+    sensors = CHANNELS * tones
+    return sensors + index % (32 - sensors)
 
 
 def enable_all(script, channels=0xF, results=True, stats=True):
@@ -428,11 +460,15 @@ def test_smoke(script):
     script.read(RESULT_HI)
     script.check_stats([0, tones, 2 * tones + 1, 4 * tones - 1])
 
+    # The last sensor's address is refused, the first address above the
+    # sensors is the register queue's
     script.write(DAC_WRITE, (4 * tones - 1) << 16 | 0x2222)
+    script.write(DAC_WRITE, (4 * tones) << 16 | 0x2223)
     script.tone_write(1, 0, GATE_CODE, 0x3456)
     script.wait_dac()
     script.read(DAC_STATUS)
     script.tone_read(1, 0, GATE_CODE)
+    script.ch_read(1, CH_STATUS)
 
     # Sums near zero against SUB_THRESHOLD 0, so that a few counts decide
     # the tunneling outcome of every sub-window
@@ -445,6 +481,7 @@ def test_smoke(script):
     script.wait_phase()
     script.write(RESULT_SELECT, 0)
     script.drain(0, 2 * tones)
+    script.end_check()
     script.figures()
     script.end()
 
@@ -502,6 +539,7 @@ def test_shots(script):
     script.wait_phase()
     script.drain_all()
     script.check_stats()
+    script.end_check()
     script.figures()
     script.end()
 
@@ -593,6 +631,7 @@ def test_fit(script):
         script.check_fit_state(channel)
     script.check_trace(0)
     script.drain_all()
+    script.end_check()
     script.figures()
     script.end()
     verify_profiles(script, assignment)
@@ -672,7 +711,7 @@ def test_sweep(script):
                     if end and feedline == CHANNELS - 1 and note["point"] == 2)
     script.emit(OP_WAIT_REL, point_end)
     for index in range(DAC_BURST):
-        script.write(DAC_WRITE, (5 * index + 2) % (4 * tones) << 16 | 0x0C10 + 0x101 * index)
+        script.write(DAC_WRITE, free_address(tones, 5 * index + 2) << 16 | 0x0C10 + 0x101 * index)
     script.write(channel_register(1, CH_SWEEP), script.chip.channels[1].sweep_mask | START,
                  model_update=False)
     script.chip.channels[1].start_busy = 1
@@ -706,7 +745,7 @@ def test_sweep(script):
     for channel in range(CHANNELS):
         values = [int(scale[channel] * v) for v in FIT_PROFILE_A]
         train, steps, _ = sweep_train(channel, first + 3 * channel, gap, values,
-                                      early=SECOND_SWEEP_EARLY[channel])
+                                      early=SECOND_SWEEP_EARLY[channel], tones=tones)
         strobes += train
         levels += steps
 
@@ -734,6 +773,7 @@ def test_sweep(script):
         script.ch_write(channel, CH_STATUS, 0x100)
         script.ch_read(channel, CH_STATUS, expect=0, mask=0x00000103)
     script.drain_all()
+    script.end_check()
     script.figures()
     script.end()
 
@@ -749,11 +789,11 @@ LEVEL_LEAD = 60
 LEVEL_MARGIN = 30
 
 # Channel 0 ends its sweep with early points while the other channels keep
-# the arbiter busy, so its queue stays full through its fit round. A fit code
-# then goes ahead of a waiting GATE_CODE word, and the next GATE_CODE write
-# finds the register slot still taken. Point 39 lasts long enough for all its
-# codes to be requested before it closes, with about 20 cycles to spare, so
-# that the queue is full of step words when the round starts.
+# the arbiter busy, and the bus writes GATE_CODE of the tone left out of the
+# sweep through the last points and the fit round. Those words go only while
+# nothing of the channel is pending, so most writes merge into later ones,
+# and the round must still meet its budget. Point 39 lasts long enough for
+# all its codes to be requested before it closes.
 GATE_SHOT = 30
 GATE_LAST_SHOT = 230
 GATE_OTHERS_SHOT = 48
@@ -803,22 +843,24 @@ def test_queues(script):
     for channel in range(CHANNELS):
         script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
     strobes, _, _ = sweep_train(0, 40, 0, early=range(1, SWEEP_POINTS), length=GATE_SHOT,
-                                last_length=GATE_LAST_SHOT)
+                                last_length=GATE_LAST_SHOT, tones=tones)
     point_38_end = max(cycle for cycle, _, _, end, note in strobes if end and note["point"] == 38)
     for channel in range(1, CHANNELS):
         train, _, _ = sweep_train(channel, 40 + channel, GATE_OTHERS_GAP, early=range(1, SWEEP_POINTS - 1),
-                                  length=GATE_OTHERS_SHOT)
+                                  length=GATE_OTHERS_SHOT, tones=tones)
         strobes += train
     script.phase(strobes, [(0, feedline, 0, 0) for feedline in range(CHANNELS)])
     script.emit(OP_WAIT_REL, point_38_end - GATE_LEAD)
-    script.concurrent = True
+    script.chip.concurrent = {0}
     for index in range(GATE_WRITES):
         script.tone_write(0, free_tone, GATE_CODE, 0xF000 + index)
-    script.concurrent = False
+    script.chip.concurrent = set()
     script.wait_phase()
     script.wait_dac()
     for channel in range(CHANNELS):
         script.check_fit_state(channel)
+    script.end_check()
+    script.figures()
 
     # A register read in capture mode, every clock tree on scan_clk
     value, known = script.chip.read(ID)
@@ -826,29 +868,38 @@ def test_queues(script):
     script.end()
 
 
-# Every channel sweeps with back-to-back early points, so that its DAC queue
-# stays full and each close cuts the walk over the point's codes short. When
-# point 39 closes that way, the codes it left unrequested are dropped as at
-# any other close, and no code of a point 40 may follow. The second sweep
-# takes part of each channel's sensors and shots of other lengths, so that
-# point 39 closes at other places of the walk. The third sweep has the usual
-# gaps and checks that a sweep after such an end starts cleanly.
+# Every channel sweeps with back-to-back early points, so that its DAC path
+# stays busy and most closes cut the walk over the point's codes short or
+# come before it starts. A new point's walk waits for the earlier words, so
+# whether point 39 still has codes unrequested at its close depends on the
+# DAC's timing, and the testbench reports their count. No code of a point 40
+# may follow, and the round must meet its budget with the step words left in
+# the queues. The second sweep takes part of each channel's sensors and
+# shots of other lengths, so that point 39 closes at other places of the
+# walk. The third sweep has the usual gaps and checks that a sweep after
+# such an end starts cleanly.
 END_SHOT = 16
 END_MASKS = [0b0110, 0b1011, 0b0001, 0b1101]
 END_SHOTS = [8, 12, 20, 10]
 END_FIRST = 80
+END_BURST = 40
 
 
-def end_sweep(script, masks, lengths, first):
+def end_sweep(script, masks, lengths, first, burst=0):
     mark = len(script.dac)
     for channel in range(CHANNELS):
         script.ch_write(channel, CH_SWEEP, masks[channel] | START)
     early = range(1, SWEEP_POINTS)
     strobes = []
     for channel in range(CHANNELS):
-        train, _, _ = sweep_train(channel, first + channel, 0, early=early, length=lengths[channel])
+        train, _, _ = sweep_train(channel, first + channel, 0, early=early, length=lengths[channel],
+                                  tones=script.tones)
         strobes += train
     script.phase(strobes, [(0, feedline, 0, 0) for feedline in range(CHANNELS)])
+    if burst:
+        script.emit(OP_WAIT_REL, first)
+        script.burst(DAC_WRITE, [free_address(script.tones, index) << 16 | 0x0B00 + index
+                                 for index in range(burst)])
     script.wait_phase()
     script.wait_dac()
     check_step_words(script, mark, early)
@@ -885,19 +936,18 @@ def test_sweep_end(script):
     script.wait_dac()
 
     # Every sensor, 16-sample shots. Point 0 opens 10 cycles a sensor into the
-    # phase, once the point-0 codes of all four channels have loaded and settled.
-    end_sweep(script, [every] * CHANNELS, [END_SHOT] * CHANNELS, 10 * tones)
+    # phase, once the point-0 codes of all four channels have loaded and
+    # settled. DAC_WRITEs with no idle bus cycle between them run through
+    # the sweep into the rounds, as fast as the bus takes them.
+    end_sweep(script, [every] * CHANNELS, [END_SHOT] * CHANNELS, 10 * tones, burst=END_BURST)
     for channel in range(CHANNELS):
         script.emit(OP_DROPPED, channel, SWEEP_POINTS - 1)
 
-    # Part of the sensors, other shot lengths. A channel with one sensor in
-    # its mask requests the point's only code before the close, so it has
-    # nothing to drop.
+    # Part of the sensors, other shot lengths
     masks = [mask & every or 1 for mask in END_MASKS]
     end_sweep(script, masks, END_SHOTS, END_FIRST)
     for channel in range(CHANNELS):
-        if bin(masks[channel]).count("1") > 1:
-            script.emit(OP_DROPPED, channel, SWEEP_POINTS - 1)
+        script.emit(OP_DROPPED, channel, SWEEP_POINTS - 1)
 
     # A sweep with the usual gaps after the cut-off ends
     gap = sweep_gap(tones)
@@ -911,6 +961,382 @@ def test_sweep_end(script):
         script.ch_read(channel, CH_POINT)
         script.check_fit_state(channel)
     script.check_trace(1)
+    script.end_check()
+    script.figures()
+    script.end()
+
+
+# GATE_CODE writes to swept tones, one in every second gap between points,
+# while all four channels sweep at the stated gap. The writes send nothing
+# until the fit words, so no point may start early. Channel 2's fits are all
+# rejected and each of its tones is written once, so its CODE_REPLACED stays
+# clear. The other channels write a tone twice or meet an accepted fit.
+HELD_LEAD = 30
+
+
+def held_plan(tones):
+    plan = []
+    for index, point in enumerate(range(1, SWEEP_POINTS - 2, 2)):
+        channel = index % CHANNELS
+        turn = index // CHANNELS
+        tone = {0: turn % tones, 1: 0, 2: turn, 3: turn % 2}[channel]
+        if tone < tones:
+            plan.append((point, channel, tone, 0x7000 + 0x100 * channel + index))
+    return plan
+
+
+# E1: channel 0 ends its sweep with early points while the other channels
+# keep the arbiter busy, and the bus writes GATE_CODE of its unswept tone 0
+# through the last points into the round. A GATE_CODE write to tone 2 then
+# reaches the channel five cycles before that tone's accepted fit, which
+# sets the code to 0x2345. The tone is held by its sweep, so the fit word
+# must carry 0x2345 and no word may carry 0x1000. E1_FIT_TWO is the cycle of
+# tone 2's fit result after the last end strobe and WRITE_LANDS the
+# cycles from the script's wait to the write reaching the channel, both
+# read off the RTL.
+E1_CASE = (0, 50, 30, 75, 0x213F, 37)
+E1_CODE = 0x2345
+E1_LATE_CODE = 0x1000
+E1_POINTS = 30
+E1_FIT_TWO = {3: 100, 4: 101, 5: 102, 6: 103, 7: 104}
+WRITE_LANDS = 11
+E1_AHEAD = 5
+E1_OTHERS_LEAD = 1000
+E1_FILL_LEAD = 300
+E1_FILL_GAP = 23
+
+
+# The last points of start_round are early, so that step words are still
+# queued when the round starts
+TRAFFIC_EARLY = range(SWEEP_POINTS - 3, SWEEP_POINTS)
+
+# Bus traffic through a round of all four channels, every sensor swept. The
+# last ten points are early, which fills the queues of the release 2.0 RTL.
+# DAC_WRITEs queue register words from TRAFFIC_LEAD cycles before the last
+# close to TRAFFIC_TAIL cycles after the budget, one a bus write of
+# BUS_WRITE_CYCLES. GATE_CODE writes to each channel's last tone, one every
+# HELD_PITCH cycles, reach the channel at least HELD_MARGIN cycles before
+# that tone's fit result can come, FIT_READS cycles a sensor after the
+# close, so they are held and their codes leave with the fit words. Writes
+# to tone 0 follow, once its fit word has gone, and send code words.
+BUSY_EARLY = range(SWEEP_POINTS - 10, SWEEP_POINTS)
+TRAFFIC_LEAD = 40
+TRAFFIC_TAIL = 80
+BUS_WRITE_CYCLES = 20
+HELD_PITCH = 24
+HELD_MARGIN = 20
+FIT_READS = 30
+
+# Lone rounds: channel 1 sweeps alone, every point after the first early,
+# and the bus writes GATE_CODE of its unswept tone back to back from
+# LONE_LEAD cycles before the last close through the budget. With no other
+# word at the DAC, a code word queued behind one of the channel's words
+# would load at the next dac_clk edge, which the testbench refuses in a
+# sweep or round. The writes start at every second cycle of a bus write, so
+# that some of them meet a fit word pending.
+LONE_CHANNEL = 1
+LONE_FIRST = 40
+LONE_SHOT = 16
+LONE_LEAD = 20
+LONE_OFFSETS = range(0, BUS_WRITE_CYCLES, 2)
+
+
+def start_round(script, mask_last=True, early=TRAFFIC_EARLY):
+    """Every channel sweeps at the stated gap, the last points early."""
+    tones = script.tones
+    swept = tones - 1 if mask_last else tones
+    for channel in range(CHANNELS):
+        cases = [(0, 45 + 5 * tone, 28, 78, 0x2000 * channel + 0x300 * tone, 40 + 3 * tone)
+                 for tone in range(swept)]
+        configure_fit(script, channel, cases, 0x3000 + 0x1000 * channel)
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+    gap = sweep_gap(tones)
+    strobes = []
+    levels = []
+    for channel, scale in enumerate([1.0, 0.9, 1.1, 0.8]):
+        values = [int(scale * v) for v in FIT_PROFILE_A]
+        train, steps, _ = sweep_train(channel, gap + 3 * channel, gap, values, early=early,
+                                      tones=tones)
+        strobes += train
+        levels += steps
+    return strobes, levels, max(c for c, _, _, stop, _ in strobes if stop)
+
+
+def test_gate_codes(script):
+    tones = script.tones
+    enable_all(script, results=False)
+
+    # Held writes at the stated gap, and DAC_WRITEs to a swept sensor
+    assignment = fit_assignment(tones)
+    for channel, (profile, cases) in enumerate(assignment):
+        configure_fit(script, channel, cases, 0x4000 + 0x1000 * channel)
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+    gap = sweep_gap(tones)
+    script.emit(OP_GAP_RULE, gap)
+    strobes = []
+    levels = []
+    for channel, (profile, _) in enumerate(assignment):
+        train, steps, _ = sweep_train(channel, gap + 5 * channel, gap, profile)
+        strobes += train
+        levels += steps
+    ends = sorted(cycle for cycle, feedline, _, end, _ in strobes if end and feedline == 0)
+    plan = held_plan(tones)
+    events = [(ends[point] + HELD_LEAD,
+               lambda c=channel, t=tone, v=value: script.chip.write(tone_register(c, t, GATE_CODE), v))
+              for point, channel, tone, value in plan]
+    script.phase(strobes, levels, events=events)
+    # DAC_WRITEs to channel 3's first sensor before and after its fit word,
+    # and to both ends of the sensors' range, are refused
+    refused = 3 * tones << 16 | 0x0DD0
+    for point, channel, tone, value in plan:
+        script.emit(OP_WAIT_REL, ends[point] + HELD_LEAD)
+        script.tone_write(channel, tone, GATE_CODE, value, model_update=False)
+        if point == 21:
+            script.write(DAC_WRITE, refused)
+    script.wait_phase(margin=0)
+    script.write(DAC_WRITE, (4 * tones - 1) << 16 | 0x0DD1)
+    script.write(DAC_WRITE, (4 * tones) << 16 | 0x0DD2)
+    script.wait_dac()
+    script.write(DAC_WRITE, refused + 3)
+    script.write(DAC_WRITE, 0x0DD4)
+    assert script.chip.channels[2].code_replaced == 0
+    assert script.chip.channels[0].code_replaced == 1
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel)
+        script.ch_write(channel, CH_STATUS, 0x007F0700)
+    script.emit(OP_GAP_RULE, 0)
+    script.end_check()
+
+    # E1
+    configure_sweeps(script)
+    cases = list(FIT_CASES_A[:tones])
+    cases[2] = E1_CASE
+    configure_fit(script, 0, cases, 0x5000)
+    script.ch_write(0, CH_SWEEP, ((1 << tones) - 1) & ~1)
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+    first = sweep_gap(tones)
+    strobes, levels, _ = sweep_train(0, first, 2 * first, FIT_PROFILE_A, points=range(E1_POINTS),
+                                     last=False)
+    end = max(c for c, _, _, stop, _ in strobes if stop)
+    train, steps, _ = sweep_train(0, end + 1, 0, FIT_PROFILE_A, early=range(E1_POINTS, SWEEP_POINTS),
+                                  points=range(E1_POINTS, SWEEP_POINTS), length=GATE_SHOT, tones=tones)
+    strobes += train
+    levels += steps
+    last_end = max(c for c, feedline, _, stop, _ in strobes if stop and feedline == 0)
+    for channel in range(1, CHANNELS):
+        train, _, _ = sweep_train(channel, last_end - E1_OTHERS_LEAD + channel, GATE_OTHERS_GAP,
+                                  early=range(1, SWEEP_POINTS - 1), length=GATE_OTHERS_SHOT, tones=tones)
+        strobes += train
+    levels += [(0, feedline, 0, 0) for feedline in range(1, CHANNELS)]
+    late = tone_register(0, 2, GATE_CODE)
+    script.phase(strobes, levels,
+                 events=[(last_end, lambda: script.chip.write(late, E1_LATE_CODE))])
+    write_at = last_end + E1_FIT_TWO[tones] - E1_AHEAD - WRITE_LANDS
+    script.chip.concurrent = {0}
+    for index, cycle in enumerate(range(write_at - E1_FILL_GAP, last_end - E1_FILL_LEAD, -E1_FILL_GAP)[::-1]):
+        script.emit(OP_WAIT_REL, cycle)
+        script.tone_write(0, 0, GATE_CODE, 0xD000 + index)
+    script.chip.concurrent = set()
+    script.emit(OP_WAIT_REL, write_at)
+    script.write(late, E1_LATE_CODE, model_update=False)
+    script.wait_phase()
+    script.wait_dac()
+    assert script.chip.channels[0].tones[2].gate_code == E1_CODE
+    assert script.chip.channels[0].code_replaced == 1
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel)
+        script.ch_write(channel, CH_STATUS, 0x007F0700)
+    script.end_check()
+
+    # Bus traffic through a round, with the queues full of step words
+    strobes, levels, last_end = start_round(script, mask_last=False, early=BUSY_EARLY)
+    first_end = min(max(cycle for cycle, feedline, _, stop, _ in strobes if stop and feedline == channel)
+                    for channel in range(CHANNELS))
+    held_count = math.ceil((first_end + FIT_READS * tones - HELD_MARGIN - WRITE_LANDS - last_end) / HELD_PITCH)
+    held = [(index % CHANNELS, 0x9000 + 0x100 * (index % CHANNELS) + index) for index in range(held_count)]
+    events = [(first_end, lambda c=channel, v=value: script.chip.write(tone_register(c, tones - 1, GATE_CODE), v))
+              for channel, value in held]
+    script.phase(strobes, levels, events=events)
+    script.emit(OP_WAIT_REL, last_end - TRAFFIC_LEAD)
+    words = [free_address(tones, index) << 16 | 0x0E00 + index for index in range(64)]
+
+    def register_words(count):
+        script.burst(DAC_WRITE, [words.pop(0) for _ in range(count)])
+
+    register_words(2)
+    for index, (channel, value) in enumerate(held):
+        script.emit(OP_WAIT_REL, last_end + HELD_PITCH * index)
+        script.tone_write(channel, tones - 1, GATE_CODE, value, model_update=False)
+    script.chip.concurrent = set(range(CHANNELS))
+    for channel in range(CHANNELS):
+        register_words(2)
+        script.tone_write(channel, 0, GATE_CODE, 0xE000 + 0x100 * channel)
+    register_words(math.ceil((64 * tones + TRAFFIC_TAIL - HELD_PITCH * held_count) / BUS_WRITE_CYCLES)
+                   - 2 * CHANNELS)
+    script.chip.concurrent = set()
+    script.wait_phase()
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel)
+    script.end_check()
+
+    # A held write of the code that the tone's accepted fit then gives, which
+    # still counts as a change of GATE_CODE
+    cases = [(0, 45 + 5 * tone, 28, 78, 0x300 * tone, 40 + 3 * tone) for tone in range(tones - 1)]
+    configure_fit(script, LONE_CHANNEL, cases, 0x6000)
+    script.wait_dac()
+    script.ch_write(LONE_CHANNEL, CH_SWEEP, script.chip.channels[LONE_CHANNEL].sweep_mask | START)
+    gap = sweep_gap(tones)
+    strobes, levels, _ = sweep_train(LONE_CHANNEL, gap, gap, FIT_PROFILE_A)
+    ends = sorted(cycle for cycle, _, _, stop, _ in strobes if stop)
+    probe = copy.deepcopy(script.chip)
+    probe.run_phase(strobes, levels, TABLE)
+    assert not probe.channels[LONE_CHANNEL].fit_rejected & 1
+    fitted = probe.channels[LONE_CHANNEL].tones[0].gate_code
+    write_at = ends[SWEEP_POINTS // 2] + HELD_LEAD
+    same = tone_register(LONE_CHANNEL, 0, GATE_CODE)
+    script.phase(strobes, levels, events=[(write_at, lambda: script.chip.write(same, fitted))])
+    script.emit(OP_WAIT_REL, write_at)
+    script.write(same, fitted, model_update=False)
+    script.wait_phase()
+    script.wait_dac()
+    assert script.chip.channels[LONE_CHANNEL].code_replaced == 1
+    script.check_fit_state(LONE_CHANNEL)
+    script.ch_write(LONE_CHANNEL, CH_STATUS, 0x007F0700)
+
+    # Code words of lone rounds. Each code is written twice in a row, and the
+    # second write may take the first one's place.
+    for offset in LONE_OFFSETS:
+        script.ch_write(LONE_CHANNEL, CH_SWEEP, script.chip.channels[LONE_CHANNEL].sweep_mask | START)
+        strobes, _, _ = sweep_train(LONE_CHANNEL, LONE_FIRST, 0, early=range(1, SWEEP_POINTS), length=LONE_SHOT,
+                                    tones=tones)
+        last_end = max(cycle for cycle, _, _, stop, _ in strobes if stop)
+        script.phase(strobes, [(0, LONE_CHANNEL, 0, 0)])
+        script.emit(OP_WAIT_REL, last_end - LONE_LEAD + offset)
+        script.chip.concurrent = {LONE_CHANNEL}
+        script.burst(tone_register(LONE_CHANNEL, tones - 1, GATE_CODE),
+                     [0xB000 + 0x100 * offset + index // 2
+                      for index in range(math.ceil((LONE_LEAD + 64 * tones) / BUS_WRITE_CYCLES))])
+        script.chip.concurrent = set()
+        script.wait_phase()
+        script.wait_dac()
+        script.check_fit_state(LONE_CHANNEL)
+        script.ch_write(LONE_CHANNEL, CH_STATUS, 0x007F0700)
+    script.end_check()
+    script.figures()
+    script.end()
+
+
+# Resets and a scan shift in the middle of a round of all four channels.
+# The AHB reset cuts off a GATE_CODE write and must leave the round and the
+# DAC path running. The sample reset comes with step words, register words
+# and held codes waiting, all of which it discards. The scan shift starts
+# with the same state and ends with the stated start: rst_smp_n low for 12
+# clk_smp cycles after scan_mode falls and hresetn low for 2 hclk cycles.
+# The RTL has no scan chains, so there the shift only moves the clocks to
+# scan_clk and opens the clock gates. The top's netlist shifts its chains.
+ROUND_BREAK_AT = 90
+ROUND_AHB_AT = 40
+SCAN_SHIFT_CYCLES = 300
+
+
+def test_round_resets(script):
+    tones = script.tones
+    free_tone = tones - 1
+
+    # AHB reset with a GATE_CODE write under way
+    enable_all(script, results=False)
+    strobes, levels, last_end = start_round(script)
+    script.phase(strobes, levels)
+    script.emit(OP_WAIT_REL, last_end + ROUND_AHB_AT)
+    script.chip.concurrent = set(range(CHANNELS))
+    script.tone_write(1, free_tone, GATE_CODE, 0xC100)
+    script.write(DAC_WRITE, free_address(tones, 0) << 16 | 0x0C01)
+    before = script.chip.channels[2].tones[free_tone].gate_code
+    script.chip.uncertain = {2}
+    script.chip.write(tone_register(2, free_tone, GATE_CODE), 0xC200)
+    script.collect(script.tag)
+    script.emit(OP_WRITE_ASYNC, EITHER | CUT_OFF | WORD, tone_register(2, free_tone, GATE_CODE), 0xC200)
+    script.emit(OP_RESET_AHB, 30, 4)
+    script.chip.uncertain = set()
+    script.chip.reset_ahb()
+    script.emit(OP_WAIT_ASYNC)
+    script.tone_write(0, free_tone, GATE_CODE, 0xC000)
+    script.chip.concurrent = set()
+    script.wait_phase()
+    script.wait_dac()
+    script.read(RESULT_HI)
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel, uncertain={free_tone} if channel == 2 else ())
+    script.emit(OP_READ, TWO_VALUES | WORD, tone_register(2, free_tone, GATE_CODE), before, 0xC200)
+    script.end_check()
+
+    # Sample reset with step words, register words and held codes waiting
+    strobes, levels, last_end = start_round(script, mask_last=False)
+    ends = sorted(cycle for cycle, feedline, _, stop, _ in strobes if stop and feedline == 0)
+    events = [(ends[20] + HELD_LEAD,
+               lambda c=channel: script.chip.write(tone_register(c, free_tone, GATE_CODE), 0xC300 + c))
+              for channel in range(CHANNELS)]
+    reset_at = last_end + ROUND_BREAK_AT
+    script.phase(strobes, levels, reset_at=reset_at, events=events)
+    script.emit(OP_WAIT_REL, ends[20] + HELD_LEAD)
+    for channel in range(CHANNELS):
+        script.tone_write(channel, free_tone, GATE_CODE, 0xC300 + channel, model_update=False)
+    script.emit(OP_WAIT_REL, reset_at - 60)
+    for index in range(2):
+        script.write(DAC_WRITE, free_address(tones, index) << 16 | 0x0C40 + index)
+    script.chip.request_dac(CHANNELS, free_address(tones, 2), 0x0C42, "optional")
+    script.collect(script.tag)
+    script.emit(OP_WRITE_ASYNC, EITHER | WORD, DAC_WRITE, free_address(tones, 2) << 16 | 0x0C42)
+    script.emit(OP_RESET_SMP, reset_at, 12, 1300)
+    script.emit(OP_WAIT_ASYNC)
+    script.wait_phase()
+    script.chip.reset_sample()
+    script.wait(200)
+    script.read(DAC_STATUS)
+    for channel in range(CHANNELS):
+        script.ch_read(channel, CH_STATUS)
+
+    # The round after it
+    enable_all(script, results=False)
+    strobes, levels, last_end = start_round(script, mask_last=False)
+    script.phase(strobes, levels)
+    script.wait_phase()
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel)
+    script.end_check()
+
+    # Scan shift in the next round, then the stated start
+    strobes, levels, last_end = start_round(script, mask_last=False)
+    script.phase(strobes, levels)
+    script.emit(OP_WAIT_REL, last_end + ROUND_BREAK_AT)
+    script.emit(OP_SCAN_SHIFT, SCAN_SHIFT_CYCLES)
+    script.chip.reset_sample()
+    script.chip.reset_ahb()
+    script.read(ID)
+    script.read(CONTROL)
+    script.read(DAC_STATUS)
+    script.read(RESULT_HI)
+    for channel in range(CHANNELS):
+        script.ch_read(channel, CH_STATUS)
+        script.ch_read(channel, CH_POINT)
+
+    # The round after it
+    enable_all(script, results=False)
+    strobes, levels, last_end = start_round(script, mask_last=False)
+    script.phase(strobes, levels)
+    script.wait_phase()
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.check_fit_state(channel)
+    script.end_check()
     script.figures()
     script.end()
 
@@ -932,8 +1358,8 @@ def test_workload(script, shot_length):
         strobes += train
     levels = noise_levels(range(CHANNELS))
     script.phase(strobes, levels)
-    script.write(DAC_WRITE, 0x0003_0100)
-    script.write(DAC_WRITE, 0x0007_0200)
+    script.write(DAC_WRITE, free_address(tones, 0) << 16 | 0x0100)
+    script.write(DAC_WRITE, free_address(tones, 3) << 16 | 0x0200)
     script.wait_phase()
 
     # Sweep and fit on every channel at once
@@ -956,6 +1382,7 @@ def test_workload(script, shot_length):
     for channel in range(CHANNELS):
         script.check_fit_state(channel)
     script.check_stats()
+    script.end_check()
     script.figures()
     script.end()
 
@@ -998,7 +1425,7 @@ def test_reset_smp(script):
     script.phase(strobes, noise_levels(range(CHANNELS)), reset_at=reset_at)
     script.emit(OP_WAIT_REL, reset_at - 160)
     for index in range(4):
-        script.write(DAC_WRITE, (index + 1) << 16 | 0x0A00 + index)
+        script.write(DAC_WRITE, free_address(tones, index) << 16 | 0x0A00 + index)
     script.emit(OP_WAIT_REL, reset_at - 6)
     script.emit(OP_READ_ASYNC, EITHER | WORD, channel_register(0, CH_SETTLE), 0x40, 0xFFFFFFFF)
     script.emit(OP_RESET_SMP, reset_at, 400, 3100)
@@ -1082,6 +1509,7 @@ def test_reset_smp(script):
     script.wait_dac()
     script.check_fit_state(0)
     script.check_trace(0)
+    script.end_check()
     script.figures()
     script.end()
 
@@ -1102,8 +1530,8 @@ def test_reset_ahb(script):
     script.ch_write(2, CH_SETTLE, SETTLE)
     script.wait_dac()
     script.ch_write(2, CH_SWEEP, script.chip.channels[2].sweep_mask | START)
-    script.write(DAC_WRITE, 0x0002_0F00)
-    script.write(DAC_WRITE, 0x0004_0F01)
+    script.write(DAC_WRITE, free_address(tones, 0) << 16 | 0x0F00)
+    script.write(DAC_WRITE, free_address(tones, 1) << 16 | 0x0F01)
 
     # AHB reset in mid-traffic, with a write under way
     strobes = []
@@ -1139,6 +1567,7 @@ def test_reset_ahb(script):
     script.wait_dac()
     script.drain_all()
     script.check_stats([0, tones, 3 * tones + 2])
+    script.end_check()
     script.figures()
     script.end()
 
@@ -1222,11 +1651,15 @@ def test_bus(script):
     script.read(STATUS)
     script.check_stats([0])
 
-    # Register DAC queue: writes beyond its four entries wait
+    # Register DAC queue: writes beyond its four entries wait, and the
+    # sensors' addresses are refused at both ends of their range
     for index in range(7):
-        script.write(DAC_WRITE, (index * 3 % (4 * tones)) << 16 | 0x100 * index + 7)
+        script.write(DAC_WRITE, free_address(tones, 3 * index) << 16 | 0x100 * index + 7)
+    for address in [0, 4 * tones - 1, 4 * tones]:
+        script.write(DAC_WRITE, address << 16 | 0x0BB0 + address)
     script.wait_dac()
     script.read(DAC_STATUS)
+    script.end_check()
     script.figures()
     script.end()
 
@@ -1246,14 +1679,17 @@ TESTS = {
     "bus": test_bus,
     "queues": test_queues,
     "sweep_end": test_sweep_end,
+    "gate_codes": test_gate_codes,
+    "round_resets": test_round_resets,
 }
 
 # A result entry takes 220 ns of bus time (RESULT_DATA_LO and RESULT_DATA_HI
 # at hclk 50 MHz), about 28 clk_smp cycles; 32 leaves room for the selects
 DRAIN_CYCLES_PER_ENTRY = 32
-SIZED_TESTS = ["smoke", "fit", "sweep", "sweep_end"]
 
-# Derivative products, whose own benches run every test at their size
+# Size runs and the derivative's size. Every run is written at each, in
+# tests/cases/tonesN, and the release's size in tests/cases.
+SIZE_TONES = [3, 5, 7]
 DERIVATIVE_TONES = [6]
 
 
@@ -1268,19 +1704,16 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--package", default="rtl/erodium_pkg.sv")
-    parser.add_argument("--tones", type=int, nargs="*", default=[3, 7])
+    parser.add_argument("--tones", type=int, nargs="*", default=SIZE_TONES)
     parser.add_argument("--derivative", type=int, nargs="*", default=DERIVATIVE_TONES)
     options = parser.parse_args()
     release = release_tones(options.package)
-    complete = {release} | set(options.derivative)
     sizes = [release] + [t for t in options.tones + options.derivative if t != release]
     os.makedirs(options.out, exist_ok=True)
     save_table(options.out)
     for tones in dict.fromkeys(sizes):
         folder = options.out if tones == release else os.path.join(options.out, f"tones{tones}")
         for name, build in TESTS.items():
-            if tones not in complete and name not in SIZED_TESTS:
-                continue
             script = Script(tones, seed=sum(map(ord, name)))
             build(script)
             script.save(os.path.join(folder, name), name)

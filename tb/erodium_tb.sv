@@ -42,6 +42,11 @@ module erodium_tb;
   localparam int OP_WAIT_ASYNC   = 'h15;
   localparam int OP_SCAN_READ    = 'h16;
   localparam int OP_DROPPED      = 'h17;
+  localparam int OP_END_CHECK    = 'h18;
+  localparam int OP_SCAN_SHIFT   = 'h19;
+  localparam int OP_GAP_RULE     = 'h1A;
+  localparam int OP_WRITE_BURST  = 'h1B;
+  localparam int OP_BURST_DATA   = 'h1C;
 
   localparam int RESP_OKAY       = 0;
   localparam int RESP_ERROR      = 1;
@@ -53,8 +58,11 @@ module erodium_tb;
   localparam int WORD_POINT      = 1;
   localparam int WORD_FIT        = 2;
   localparam int WORD_EARLY      = 3;
-  localparam int WORD_CONCURRENT = 4;
+  localparam int WORD_CODE       = 4;
+  localparam int WORD_OPTIONAL   = 5;
 
+  localparam logic [31:0] DAC_WRITE     = 'h000C;
+  localparam logic [31:0] DAC_STATUS    = 'h0010;
   localparam logic [31:0] RESULT_SELECT = 'h0020;
   localparam logic [31:0] RESULT_LEVEL  = 'h0024;
   localparam logic [31:0] RESULT_LO     = 'h0028;
@@ -67,6 +75,16 @@ module erodium_tb;
   // Slowest stated read-out of one result entry, RESULT_DATA_LO and
   // RESULT_DATA_HI together, in hclk cycles
   localparam int ENTRY_HCLK_MAX  = 17;
+
+  // Longest stated write transfers in hclk cycles, address phase to the end
+  // of the data phase
+  localparam int CHANNEL_WRITE_HCLK_MAX  = 16;
+  localparam int DAC_WRITE_HCLK_MAX      = 16;
+
+  // Fit round budget a sensor, and the cycles after rst_smp_n falls from
+  // which dac_load stays low
+  localparam int FIT_BUDGET      = 64;
+  localparam int DAC_STOP_CYCLES = 11;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -114,13 +132,17 @@ module erodium_tb;
 
   logic        scan_clk;
   bit          scan_follow = 1'b0;
+  bit          shift_run   = 1'b0;
+  logic        shift_clk   = 1'b0;
   logic        scan_mode = 1'b0;
   logic        scan_en   = 1'b0;
   logic [15:0] scan_in   = '0;
   logic [15:0] scan_out;
 
   assign hready   = hreadyout;
-  assign scan_clk = scan_follow & hclk;
+  assign scan_clk = scan_follow ? hclk : shift_clk;
+
+  always #20.0 shift_clk = shift_run & ~shift_clk;
 
   `ERODIUM_TOP dut (
     .clk_smp           (clk_smp),
@@ -340,18 +362,31 @@ module erodium_tb;
     return count;
   endfunction
 
+  function automatic bit is_code_word(int kind);
+    return kind == WORD_CODE || kind == WORD_OPTIONAL;
+  endfunction
+
   function automatic int dac_head(int queue);
     foreach (dac_list[i])
-      if (dac_list[i].queue == queue && dac_list[i].kind != WORD_CONCURRENT)
+      if (dac_list[i].queue == queue && !is_code_word(dac_list[i].kind))
         return i;
     return -1;
   endfunction
 
-  function automatic int dac_concurrent_head(int queue);
+  function automatic int dac_code_head(int queue);
     foreach (dac_list[i])
-      if (dac_list[i].queue == queue && dac_list[i].kind == WORD_CONCURRENT)
+      if (dac_list[i].queue == queue && is_code_word(dac_list[i].kind))
         return i;
     return -1;
+  endfunction
+
+  function automatic int dac_required();
+    int count;
+    count = 0;
+    foreach (dac_list[i])
+      if (dac_list[i].kind != WORD_OPTIONAL)
+        count++;
+    return count;
   endfunction
 
   int     outcome_ptr = 1;
@@ -369,13 +404,20 @@ module erodium_tb;
   longint step_last_edge [CHANNELS];
   int     queue_wait_max = -1;
   int     fit_cycles_max = -1;
-
-  // The fit budget assumes DAC queues free of bus traffic, so a round that
-  // loads GATE_CODE words written over the bus is reported apart
-  int     round_bus_words [CHANNELS];
-  int     fit_cycles_bus_max = -1;
+  int     fit_rounds     = 0;
   int     latency_max    = -1;
   longint settle_margin_min = 1 << 30;
+
+  // Sweep gaps: end strobe of a point to the cycle at which the next one is
+  // loaded and settled, against the stated gap where the script gives it
+  longint point_end_edge [CHANNELS] = '{default: -1};
+  bit     after_early    [CHANNELS] = '{default: 1'b0};
+  int     gap_rule       = 0;
+  int     gap_stated     = 0;
+  longint gap_needed_max = -1;
+  longint gap_rule_max   = -1;
+  int     gap_points     = 0;
+  int     gap_rule_points = 0;
 
   // Expectations caused by one script command, loaded before it runs
   task automatic load_expectations(int tag, longint base);
@@ -405,8 +447,8 @@ module erodium_tb;
       word.address = dac_mem[dac_ptr][20:16];
       word.code    = dac_mem[dac_ptr][15:0];
 
-      // The words of one sweep point may load in any order; every other word
-      // is a group of its own
+      // The words of one sweep point may load in any order. Every other word
+      // is a group of its own.
       if (word.kind == WORD_POINT || word.kind == WORD_EARLY)
         word.group = tag * 64 + word.point;
       else
@@ -497,10 +539,10 @@ module erodium_tb;
     settle  = int'(event_word[15:0]);
     if (!event_word[29])
       return;
-    if (event_word[30] && event_word[27]) begin
-      fit_reference[channel]   = strobe_edge;
-      round_bus_words[channel] = 0;
-    end
+    if (event_word[30] && event_word[27])
+      fit_reference[channel] = strobe_edge;
+    if (event_word[30])
+      point_end_edge[channel] = strobe_edge;
     if (!event_word[31])
       return;
     ready  = point_expected[channel][point] > 0
@@ -511,12 +553,36 @@ module erodium_tb;
         fail($sformatf("channel %0d sweep point %0d: start strobe at cycle %0d but %0d of %0d DAC words loaded",
                        channel, point, strobe_edge, point_loaded[channel][point],
                        point_expected[channel][point]));
-      else if (margin < settle_margin_min)
-        settle_margin_min = margin;
+      else begin
+        if (margin < settle_margin_min)
+          settle_margin_min = margin;
+        // The point after an early one may need more than the stated gap
+        if (point > 0 && !after_early[channel] && point_end_edge[channel] >= 0)
+          note_sweep_gap(channel, point,
+                         point_edge[channel][point] + longint'(settle) - point_end_edge[channel]);
+      end
+      after_early[channel] = 1'b0;
     end else if (ready && margin >= 0) begin
       fail($sformatf("channel %0d sweep point %0d meant to start early, but its words were loaded at cycle %0d (settle %0d, start %0d)",
                      channel, point, point_edge[channel][point], settle, strobe_edge));
+    end else begin
+      after_early[channel] = 1'b1;
     end
+  endfunction
+
+  function automatic void note_sweep_gap(int channel, int point, longint needed);
+    gap_points++;
+    if (needed > gap_needed_max)
+      gap_needed_max = needed;
+    if (gap_rule > 0) begin
+      gap_stated = gap_rule;
+      gap_rule_points++;
+      if (needed > gap_rule_max)
+        gap_rule_max = needed;
+    end
+    if (gap_rule > 0 && needed > gap_rule)
+      fail($sformatf("channel %0d sweep point %0d: loaded and settled %0d cycles after the previous end strobe, stated gap %0d",
+                     channel, point, needed, gap_rule));
   endfunction
 
   // ==========================================================================
@@ -588,14 +654,59 @@ module erodium_tb;
   real    dac_rise_time   = -1.0;
   real    dac_change_time = -1.0;
   real    smp_release_time = -1.0;
-  int     dac_flush_edges = 0;
+  real    smp_fall_time   = -1.0;
+  real    ahb_release_time = -1.0;
+  bit     dac_flush       = 1'b0;
   int     dac_words       = 0;
   int     dac_dropped     = 0;
   bit     dac_trace       = 1'b0;
   bit     ahb_trace       = 1'b0;
 
+  // Codes loaded and written since the last sample reset, for the end check
+  logic [15:0] loaded_code    [32];
+  bit          loaded_since   [32];
+  logic [15:0] written_code   [32];
+  bit          written_since  [32];
+  int          register_level = 0;
+  int          register_level_max = 0;
+
   function automatic bit in_reset_window();
     return !rst_smp_n || ($realtime - smp_release_time < 16.0 * smp_period && smp_release_time >= 0.0);
+  endfunction
+
+  // A GATE_CODE written while its channel sweeps or fits is requested at a
+  // cycle the model does not know, and a later write of the same tone can
+  // take its place. The loaded code must be one of the sensor's written
+  // codes, and the codes written before it are never sent. A later write of
+  // the same code may be the one loaded, so the words up to it need not come.
+  // Kind of the word that the last load matched
+  int taken_kind;
+  bit taken_last;
+
+  function automatic bit take_code_word(int queue, logic [4:0] address, logic [15:0] code);
+    int found;
+    int latest;
+    found = -1;
+    foreach (dac_list[i])
+      if (found < 0 && dac_list[i].queue == queue && is_code_word(dac_list[i].kind)
+          && dac_list[i].address == address && dac_list[i].code == code)
+        found = i;
+    if (found < 0)
+      return 1'b0;
+    taken_kind = dac_list[found].kind;
+    taken_last = 1'b0;
+    latest = found;
+    foreach (dac_list[i])
+      if (i > found && dac_list[i].queue == queue && is_code_word(dac_list[i].kind)
+          && dac_list[i].address == address && dac_list[i].code == code)
+        latest = i;
+    for (int i = found + 1; i <= latest; i++)
+      if (dac_list[i].queue == queue && is_code_word(dac_list[i].kind) && dac_list[i].address == address)
+        dac_list[i].kind = WORD_OPTIONAL;
+    for (int i = found; i >= 0; i--)
+      if (dac_list[i].queue == queue && is_code_word(dac_list[i].kind) && dac_list[i].address == address)
+        dac_list.delete(i);
+    return 1'b1;
   endfunction
 
   function automatic bit take_dac_word(int queue, logic [4:0] address, logic [15:0] code);
@@ -604,16 +715,8 @@ module erodium_tb;
     int head;
     dac_word_t word;
 
-    // A GATE_CODE written while its channel sweeps or fits is requested at a
-    // cycle the model does not know, so these words keep their order only
-    // among themselves
-    head = dac_concurrent_head(queue);
-    if (head >= 0 && dac_list[head].address == address && dac_list[head].code == code) begin
-      dac_list.delete(head);
-      if (queue < CHANNELS)
-        round_bus_words[queue]++;
+    if (take_code_word(queue, address, code))
       return 1'b1;
-    end
 
     forever begin
       head = dac_head(queue);
@@ -641,23 +744,25 @@ module erodium_tb;
     end
     word = dac_list[found];
     dac_list.delete(found);
+    taken_kind = word.kind;
+    taken_last = word.last;
     if ((word.kind == WORD_POINT || word.kind == WORD_EARLY) && queue < CHANNELS) begin
       point_loaded[queue][word.point]++;
       point_edge[queue][word.point] = smp_edge();
       step_last_edge[queue] = smp_edge();
     end
     if (word.kind == WORD_FIT && word.last && queue < CHANNELS) begin
+      int total;
       int cycles;
       int queue_wait;
-      cycles = (int'(smp_edge() - fit_reference[queue]) + TONES - 1) / TONES;
-      if (round_bus_words[queue] > 0) begin
-        if (cycles > fit_cycles_bus_max)
-          fit_cycles_bus_max = cycles;
-        $display("fit round of channel %0d: %0d cycles a sensor with %0d bus GATE_CODE words loaded during it, outside the budget",
-                 queue, cycles, round_bus_words[queue]);
-      end
-      else if (cycles > fit_cycles_max)
+      total  = int'(smp_edge() - fit_reference[queue]);
+      cycles = (total + TONES - 1) / TONES;
+      fit_rounds++;
+      if (cycles > fit_cycles_max)
         fit_cycles_max = cycles;
+      if (total > FIT_BUDGET * TONES)
+        fail($sformatf("fit round of channel %0d took %0d cycles, budget %0d",
+                       queue, total, FIT_BUDGET * TONES));
 
       // Step words of the sweep still queued when the round started
       queue_wait = int'(step_last_edge[queue] - fit_reference[queue]);
@@ -671,8 +776,35 @@ module erodium_tb;
     return 1'b1;
   endfunction
 
+  // A channel that sweeps or fits requests a code word only once none of
+  // its words is pending, so its word before loads two dac_clk edges or
+  // more ahead of the code word. The port shows the sweep from the first
+  // step word and the round up to the last fit word.
+  longint dac_edges = 0;
+  longint channel_load_edge [CHANNELS] = '{default: -2};
+  bit     channel_busy      [CHANNELS] = '{default: 1'b0};
+  int     code_gap_min = 1 << 30;
+
+  function automatic void check_code_spacing(int channel);
+    bit code_word;
+    code_word = taken_kind == 0 || is_code_word(taken_kind);
+    if (code_word && channel_busy[channel]) begin
+      if (int'(dac_edges - channel_load_edge[channel]) < code_gap_min)
+        code_gap_min = int'(dac_edges - channel_load_edge[channel]);
+      if (dac_edges - channel_load_edge[channel] < 2)
+        fail($sformatf("channel %0d: code word %h to sensor %0d loaded at the dac_clk edge after the channel's previous word, in its sweep or round",
+                       channel, dac_data, dac_addr));
+    end
+    if (taken_kind == WORD_POINT || taken_kind == WORD_EARLY)
+      channel_busy[channel] = 1'b1;
+    else if (taken_kind == WORD_FIT && taken_last)
+      channel_busy[channel] = 1'b0;
+    channel_load_edge[channel] = dac_edges;
+  endfunction
+
   always @(posedge dac_clk) begin
     real period_before;
+    dac_edges++;
     if (checks_on) begin
       if (dac_change_time >= 0.0 && $realtime - dac_change_time < 14.0 - 0.001)
         fail($sformatf("DAC setup: data, address or load changed %0.3f ns before dac_clk rose (14 ns needed)",
@@ -680,26 +812,51 @@ module erodium_tb;
       if ($isunknown(dac_load))
         fail("dac_load unknown at a dac_clk edge");
       else if (dac_load) begin
+        bit taken;
         dac_words++;
         if (dac_trace)
           $display("DAC load at cycle %0d: sensor %0d code %h, queued%s", smp_edge(), dac_addr, dac_data, dac_heads());
-        if (!rst_smp_n && dac_flush_edges == 0)
-          fail($sformatf("DAC word %h to %0d loaded while the sample domain is in reset", dac_data, dac_addr));
-        else if (!((int'(dac_addr) < SENSORS && take_dac_word(int'(dac_addr) / TONES, dac_addr, dac_data))
-                   || take_dac_word(4, dac_addr, dac_data)))
+        taken = int'(dac_addr) < SENSORS && take_dac_word(int'(dac_addr) / TONES, dac_addr, dac_data);
+        if (taken && !dac_flush && rst_smp_n)
+          check_code_spacing(int'(dac_addr) / TONES);
+        taken = taken || take_dac_word(CHANNELS, dac_addr, dac_data);
+
+        // Words already on their way when rst_smp_n falls may still load
+        // for the stated 11 cycles, and are left out of the end check
+        if (!rst_smp_n && !dac_flush)
+          fail($sformatf("DAC word %h to %0d loaded %0.1f cycles after rst_smp_n fell, at most %0d stated",
+                         dac_data, dac_addr, ($realtime - smp_fall_time) / smp_period, DAC_STOP_CYCLES));
+        else if (!dac_flush && !taken)
           fail($sformatf("DAC word %h to sensor %0d not expected next (heads: %s)",
                          dac_data, dac_addr, dac_heads()));
-      end
-      // The word on the port when the reset arrives, and at most one more
-      // already past the reset synchronizer, may still be loaded
-      if (dac_flush_edges > 0) begin
-        dac_flush_edges--;
-        if (dac_flush_edges == 0)
-          dac_list.delete();
+        if (!dac_flush) begin
+          loaded_code[dac_addr]  = dac_data;
+          loaded_since[dac_addr] = 1'b1;
+        end
+        if (int'(dac_addr) >= SENSORS && register_level > 0)
+          register_level--;
       end
     end
     dac_rise_time = $realtime;
   end
+
+  always @(negedge rst_smp_n) begin
+    smp_fall_time  = $realtime;
+    dac_flush      = 1'b1;
+    register_level = 0;
+    channel_busy   = '{default: 1'b0};
+    for (int a = 0; a < 32; a++) begin
+      loaded_since[a]  = 1'b0;
+      written_since[a] = 1'b0;
+    end
+  end
+
+  // Every queued word is discarded once the flush window has passed
+  always @(posedge clk_smp)
+    if (dac_flush && $realtime - smp_fall_time > DAC_STOP_CYCLES * smp_period) begin
+      dac_flush = 1'b0;
+      dac_list.delete();
+    end
 
   function automatic string dac_heads();
     string text;
@@ -710,9 +867,9 @@ module erodium_tb;
       if (head >= 0)
         text = {text, $sformatf(" q%0d:%0d=%h(+%0d)", q, dac_list[head].address, dac_list[head].code,
                                 dac_left(q) - 1)};
-      head = dac_concurrent_head(q);
+      head = dac_code_head(q);
       if (head >= 0)
-        text = {text, $sformatf(" q%0d concurrent:%0d=%h", q, dac_list[head].address, dac_list[head].code)};
+        text = {text, $sformatf(" q%0d code:%0d=%h", q, dac_list[head].address, dac_list[head].code)};
     end
     return text == "" ? " none" : text;
   endfunction
@@ -733,7 +890,9 @@ module erodium_tb;
 
   // dac_clk high two cycles and low two cycles. The divider is reset through
   // a synchronizer, so a phase that starts while rst_smp_n is low or soon
-  // after it rises may be held or cut short, with dac_load low
+  // after it rises may be held or cut short, with dac_load low. A regular
+  // phase near the reset may still end in a load, within the 11 cycles that
+  // the load check allows.
   real dac_edge_time   = -1.0;
   bit  dac_phase_reset = 1'b0;
 
@@ -748,7 +907,7 @@ module erodium_tb;
       if (width - cycles * smp_period > 0.001 || cycles * smp_period - width > 0.001 || cycles < 1)
         fail($sformatf("dac_clk %s phase of %0.3f ns, not a whole number of clk_smp cycles",
                        dac_clk ? "low" : "high", width));
-      else if (dac_phase_reset && dac_load === 1'b1)
+      else if (dac_phase_reset && cycles != 2 && dac_load === 1'b1)
         fail($sformatf("dac_clk %s phase of %0d cycles near a sample reset with dac_load high",
                        dac_clk ? "low" : "high", cycles));
       else if (!dac_phase_reset && cycles != 2)
@@ -858,11 +1017,14 @@ module erodium_tb;
   task automatic ahb_transfer(input bit write, input logic [31:0] address, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata,
                               output bit error, output bit cut);
-    int waits;
+    int  waits;
+    int  cycles;
+    real started;
     rdata = '0;
     error = 1'b0;
     cut   = 1'b0;
     hclk_align();
+    started = $realtime;
     hsel   = 1'b1;
     haddr  = address;
     htrans = 2'b10;
@@ -870,8 +1032,10 @@ module erodium_tb;
     hsize  = size;
 
     // Address phase
+    cycles = 0;
     forever begin
       @(posedge hclk);
+      cycles++;
       if (!hresetn) begin
         cut = 1'b1;
         bus_idle();
@@ -888,6 +1052,7 @@ module erodium_tb;
     waits = 0;
     forever begin
       @(posedge hclk);
+      cycles++;
       if (!hresetn) begin
         cut = 1'b1;
         return;
@@ -900,6 +1065,8 @@ module erodium_tb;
     error = hresp;
     if (waits == 0 && is_register(address))
       fail($sformatf("%s of register %h answered with no wait state", write ? "write" : "read", address));
+    if (write && size == 3'd2)
+      note_write(address, wdata, cycles, started, error);
     if (ahb_trace)
       $display("AHB %s %h %h size %0d: %s at cycle %0d", write ? "write" : "read ", address,
                write ? wdata : rdata, size, response_name(error), smp_edge());
@@ -922,6 +1089,63 @@ module erodium_tb;
            && inside_channel[5:0] <= 6'h28;
   endfunction
 
+  // Longest write transfers by kind, and the register words written since
+  // the last sample reset. Transfers near a reset of either domain wait for
+  // it as section 10 allows and are left out.
+  int gate_write_max    = -1;
+  int channel_write_max = -1;
+  int dac_write_max     = -1;
+
+  function automatic void note_write(logic [31:0] address, logic [31:0] data, int cycles, real started,
+                                     bit error);
+    logic [15:0] offset;
+    logic [11:0] channel_offset;
+    string       what;
+    int          limit;
+    bit          near_reset;
+    offset = address[15:0];
+    channel_offset = offset[11:0];
+    near_reset = !rst_smp_n || smp_fall_time >= started
+                 || (smp_release_time >= 0.0 && started - smp_release_time < 20.0 * smp_period)
+                 || (ahb_release_time >= 0.0 && started - ahb_release_time < 40.0 * hclk_period);
+    if (offset == DAC_WRITE[15:0]) begin
+      if (!error && !near_reset) begin
+        written_code[data[20:16]]  = data[15:0];
+        written_since[data[20:16]] = 1'b1;
+      end
+      if (!error && int'(data[20:16]) >= SENSORS) begin
+        register_level++;
+        if (register_level > register_level_max)
+          register_level_max = register_level;
+      end
+      if (near_reset)
+        return;
+      what  = "DAC_WRITE";
+      limit = DAC_WRITE_HCLK_MAX;
+      if (cycles > dac_write_max)
+        dac_write_max = cycles;
+    end else if (offset >= 16'h1000 && offset < 16'h1000 * (CHANNELS + 1) && !error && !near_reset) begin
+      limit = CHANNEL_WRITE_HCLK_MAX;
+      if (channel_offset >= 12'h100 && channel_offset < 12'h100 + 12'h40 * TONES && channel_offset[5:0] == 6'h14) begin
+        what = "GATE_CODE write";
+        if (cycles > gate_write_max)
+          gate_write_max = cycles;
+      end else begin
+        what = "channel register write";
+        if (cycles > channel_write_max)
+          channel_write_max = cycles;
+      end
+    end else begin
+      return;
+    end
+    if (cycles > limit)
+      fail($sformatf("%s of %h to %h took %0d hclk cycles, at most %0d stated", what, data, address, cycles, limit));
+  endfunction
+
+  function automatic string cycles_text(int cycles);
+    return cycles < 0 ? "none" : $sformatf("%0d", cycles);
+  endfunction
+
   function automatic string response_name(bit error);
     return error ? "ERROR" : "OKAY";
   endfunction
@@ -932,6 +1156,49 @@ module erodium_tb;
     if (expected == RESP_ERROR && !error)
       fail($sformatf("%s answered OKAY, expected ERROR", what));
   endfunction
+
+  // Writes to one address with no idle cycle between them: each address
+  // phase overlaps the data phase before it, as AHB-Lite allows. The data
+  // come from the script entries that follow the burst's own.
+  task automatic burst_write(int count, logic [31:0] address);
+    int  cycles;
+    real accepted;
+    logic [31:0] data;
+    bus_lock();
+    hclk_align();
+    hsel   = 1'b1;
+    haddr  = address;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+    do
+      @(posedge hclk);
+    while (!hready);
+    for (int k = 1; k <= count; k++) begin
+      accepted = $realtime;
+      load_expectations(command_index - 1 + k, phase_base);
+      data = script_mem[4 * (command_index + k) - 2];
+      #1;
+      hwdata = data;
+      if (k == count)
+        bus_idle();
+      cycles = 1;
+      forever begin
+        @(posedge hclk);
+        cycles++;
+        if (hreadyout)
+          break;
+      end
+      if (hresp)
+        fail($sformatf("burst write %0d of %h to %h answered ERROR", k, data, address));
+      if (ahb_trace)
+        $display("AHB burst write %h %h: %0d cycles at cycle %0d", address, data, cycles, smp_edge());
+      note_write(address, data, cycles, accepted - hclk_period, hresp);
+    end
+    #1;
+    bus_unlock();
+    command_index += count;
+  endtask
 
   task automatic bus_write(logic [31:0] address, logic [31:0] data, output bit error);
     logic [31:0] unused;
@@ -1134,12 +1401,14 @@ module erodium_tb;
     end
   endtask
 
+  // Words of writes that may have been cut off by a reset are given a while
+  // longer once the others are loaded, and then forgotten
   task automatic wait_dac(int cycles);
     int waited;
     waited = 0;
     forever begin
       int left;
-      left = dac_list.size();
+      left = dac_required();
       if (left == 0)
         break;
       if (waited >= cycles) begin
@@ -1150,6 +1419,12 @@ module erodium_tb;
       @(posedge clk_smp);
       waited++;
     end
+    repeat (200) begin
+      if (dac_list.size() == 0)
+        break;
+      @(posedge clk_smp);
+    end
+    dac_list.delete();
   endtask
 
   // Sample-domain reset at a cycle of the running phase
@@ -1161,7 +1436,6 @@ module erodium_tb;
       @(posedge clk_smp);
     #(offset_ps / 1000.0);
     rst_smp_n = 1'b0;
-    dac_flush_edges = 2;
     drop_entries();
     fork
       begin
@@ -1182,6 +1456,7 @@ module erodium_tb;
     repeat (cycles) @(posedge hclk);
     #1;
     hresetn = 1'b1;
+    ahb_release_time = $realtime;
   endtask
 
   // Read back a register after a reset pulse, retrying while the domain is busy
@@ -1326,15 +1601,119 @@ module erodium_tb;
     scan_follow = 1'b0;
   endtask
 
-  // A case that ends a sweep with words unrequested checks that it still does
-  function automatic void check_dropped(int channel, int point);
-    if (point_dropped[channel][point] == 0)
-      fail($sformatf("channel %0d sweep point %0d: no word dropped, so the sweep did not end with codes unrequested",
-                     channel, point));
-    else
-      $display("channel %0d sweep point %0d: %0d words dropped before their request",
-               channel, point, point_dropped[channel][point]);
+  // Codes of a point left unrequested at its close, which the timing of the
+  // DAC decides
+  function automatic void report_dropped(int channel, int point);
+    $display("channel %0d sweep point %0d: %0d of %0d words never requested",
+             channel, point, point_dropped[channel][point], point_expected[channel][point]);
   endfunction
+
+  // ==========================================================================
+  // End check
+  // ==========================================================================
+
+  // Once the queues have drained, the code loaded last at each sensor's
+  // address must be its GATE_CODE, and at each other address the last
+  // DAC_WRITE to it. A sample reset clears GATE_CODE and leaves the DAC's
+  // codes, so only words loaded since the last one count, and a sensor with
+  // none must still hold the reset value.
+  bit end_checked = 1'b0;
+
+  task automatic end_check();
+    logic [31:0] data;
+    bit error;
+    int matched;
+    int unloaded;
+    end_checked = 1'b1;
+    repeat (64) @(posedge clk_smp);
+    bus_read(DAC_STATUS, data, error);
+    if (error || data[3:0] != 4'd0 || data[10:8] != 3'd0)
+      fail($sformatf("end check: DAC_STATUS %h (%s) with the queues drained", data, response_name(error)));
+    matched  = 0;
+    unloaded = 0;
+    for (int sensor = 0; sensor < SENSORS; sensor++) begin
+      logic [31:0] address;
+      address = 32'h1000 * (sensor / TONES + 1) + 32'h100 + 32'h40 * (sensor % TONES) + 32'h14;
+      bus_read(address, data, error);
+      if (error)
+        fail($sformatf("end check: GATE_CODE of sensor %0d answered ERROR", sensor));
+      else if (loaded_since[sensor]) begin
+        matched++;
+        if (data[15:0] !== loaded_code[sensor])
+          fail($sformatf("end check: sensor %0d GATE_CODE %h, code loaded last %h",
+                         sensor, data[15:0], loaded_code[sensor]));
+      end else begin
+        unloaded++;
+        if (data[15:0] !== 16'd0)
+          fail($sformatf("end check: sensor %0d GATE_CODE %h, but no word loaded since the sample reset",
+                         sensor, data[15:0]));
+      end
+    end
+    for (int address = SENSORS; address < 32; address++) begin
+      if (written_since[address] && !loaded_since[address])
+        fail($sformatf("end check: DAC_WRITE of %h to %0d never loaded", written_code[address], address));
+      else if (written_since[address] && loaded_code[address] !== written_code[address])
+        fail($sformatf("end check: address %0d loaded %h last, last DAC_WRITE %h",
+                       address, loaded_code[address], written_code[address]));
+      else if (!written_since[address] && loaded_since[address])
+        fail($sformatf("end check: address %0d loaded %h with no DAC_WRITE since the sample reset",
+                       address, loaded_code[address]));
+    end
+    $display("end check: %0d sensors hold the code loaded last, %0d loaded nothing since the sample reset",
+             matched, unloaded);
+  endtask
+
+  // ==========================================================================
+  // Scan shift and the start after it
+  // ==========================================================================
+
+  // Shift at the stated 25 MHz with random bits into every chain, then the
+  // stated start: rst_smp_n low 12 clk_smp cycles after scan_mode falls and
+  // hresetn low 2 hclk cycles. The monitors stay off from the shift until
+  // the DAC port runs again.
+  task automatic scan_shift(int cycles);
+    checks_on = 1'b0;
+    dac_list.delete();
+    drop_entries();
+    bus_lock();
+    @(negedge clk_smp);
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    shift_run = 1'b1;
+    repeat (cycles) begin
+      @(negedge shift_clk);
+      scan_in = 16'($urandom);
+    end
+    @(negedge shift_clk);
+    shift_run = 1'b0;
+    scan_en   = 1'b0;
+    #10;
+    scan_mode = 1'b0;
+    rst_smp_n = 1'b0;
+    hresetn   = 1'b0;
+    fork
+      begin
+        repeat (2) @(posedge hclk);
+        #1;
+        hresetn = 1'b1;
+        ahb_release_time = $realtime;
+      end
+      begin
+        repeat (12) @(posedge clk_smp);
+        #2.9;
+        rst_smp_n = 1'b1;
+        smp_release_time = $realtime;
+      end
+    join
+    repeat (24) @(posedge clk_smp);
+    dac_rise_time   = -1.0;
+    dac_change_time = -1.0;
+    dac_edge_time   = -1.0;
+    dac_previous    = 'x;
+    bus_unlock();
+    checks_on = 1'b1;
+    $display("scan shift of %0d cycles at cycle %0d, both domains reset after it", cycles, smp_edge());
+  endtask
 
   bit figures_printed = 1'b0;
 
@@ -1344,14 +1723,28 @@ module erodium_tb;
       $display("FIGURE outcome_latency_cycles %0d", latency_max);
     if (fit_cycles_max >= 0)
       $display("FIGURE fit_cycles %0d", fit_cycles_max);
-    if (fit_cycles_bus_max >= 0)
-      $display("fit rounds with bus GATE_CODE words in the DAC queue: %0d cycles a sensor at the slowest", fit_cycles_bus_max);
+    if (fit_rounds > 0)
+      $display("fit rounds: %0d measured, %0d cycles a sensor at the slowest, budget %0d", fit_rounds,
+               fit_cycles_max, FIT_BUDGET);
     if (dac_dropped > 0)
       $display("sweep points: %0d words of early points dropped before their request", dac_dropped);
     if (settle_margin_min < (1 << 30))
       $display("sweep points: smallest margin after load and settle %0d cycles", settle_margin_min);
+    if (gap_points > 0)
+      $display("sweep gap: %0d cycles needed at most over %0d points", gap_needed_max, gap_points);
+    if (gap_rule_points > 0)
+      $display("sweep gap at the stated G = %0d: %0d cycles needed at most over %0d points", gap_stated,
+               gap_rule_max, gap_rule_points);
+    $display("bus waits in hclk cycles: GATE_CODE write %s, other channel register write %s, DAC_WRITE %s (at most %0d, %0d and %0d stated)",
+             cycles_text(gate_write_max), cycles_text(channel_write_max), cycles_text(dac_write_max),
+             CHANNEL_WRITE_HCLK_MAX, CHANNEL_WRITE_HCLK_MAX, DAC_WRITE_HCLK_MAX);
+    if (register_level_max > 0)
+      $display("register queue: %0d words written and not yet loaded at the most", register_level_max);
     if (queue_wait_max >= 0)
       $display("fit rounds: step words loaded until cycle %0d of a round at the latest", queue_wait_max);
+    if (code_gap_min < (1 << 30))
+      $display("code words in a sweep or round: %0d dac_clk edges after the channel's previous word at the least",
+               code_gap_min);
     if (drained_entries > 0)
       $display("result drain: %0d entries, %0.1f ns an entry (RESULT_DATA_LO and RESULT_DATA_HI), slowest %0d hclk cycles, largest level %0d",
                drained_entries, drain_time / drained_entries, entry_hclk_max, drain_level_max);
@@ -1443,7 +1836,11 @@ module erodium_tb;
         OP_FIGURES:      print_figures();
         OP_DESELECTED:   deselected_write(b, c);
         OP_SCAN_READ:    scan_read(a, b, c, d);
-        OP_DROPPED:      check_dropped(a, int'(b));
+        OP_DROPPED:      report_dropped(a, int'(b));
+        OP_END_CHECK:    end_check();
+        OP_SCAN_SHIFT:   scan_shift(a);
+        OP_GAP_RULE:     gap_rule = a;
+        OP_WRITE_BURST:  burst_write(a, b);
         default:         fail($sformatf("unknown script operation %h", op));
       endcase
     end
@@ -1462,9 +1859,8 @@ module erodium_tb;
     ahb_trace = $test$plusargs("ahb_trace");
     load_cases();
     for (int c = 0; c < CHANNELS; c++) begin
-      fit_reference[c]   = 0;
-      step_last_edge[c]  = 0;
-      round_bus_words[c] = 0;
+      fit_reference[c]  = 0;
+      step_last_edge[c] = 0;
     end
 
     // Both domains in reset, released apart
@@ -1495,6 +1891,8 @@ module erodium_tb;
         fail($sformatf("feedline %0d: %0d expected outcomes never seen", c, outcomes_left(c)));
     if (dac_list.size() > 0)
       fail($sformatf("%0d expected DAC words never loaded (heads:%s)", dac_list.size(), dac_heads()));
+    if (cases_loaded && !end_checked)
+      fail("run ended without its end check");
     $display("test %s: %0d DAC words, %0d result entries read, %0d mismatches",
              test_name, dac_words, drained_entries, errors);
     if (errors == 0)
