@@ -47,7 +47,7 @@ define bench_runs
 done; exit $$status
 endef
 
-.PHONY: bench bench-channel bench-gates bench6 bench6-channel bench6-gates
+.PHONY: bench bench-channel bench-gates bench6 bench6-channel bench6-gates bench-tones
 
 # ----------------------------------------------------------------------------
 # RTL at both levels
@@ -102,3 +102,22 @@ bench6-gates:
 	$(call bench_runs,$(BENCH_OUT)/bench6-gates,erodium6_top,-nospecify $(call bench_defines,erodium6_top) \
 	  $(call bench_swap,$(DERIVATIVE_NETLIST) $(call rtl_files,erodium6_channel)) $(BENCH_MODELS) \
 	  $(call bench_swap,$(call bench_field,erodium6_top,files)) $(BENCH_CHECKER))
+
+# ----------------------------------------------------------------------------
+# Size runs
+# ----------------------------------------------------------------------------
+
+# Top RTL at the other sizes that the package accepts, each run on its cases
+# in tests/cases/tonesN. Every size runs, and the target fails if one does.
+SIZE_TONES := 3 5 7
+
+bench-tones:
+	@status=0; for tones in $(SIZE_TONES); do \
+	  echo "TONES = $$tones"; \
+	  $(MAKE) --no-print-directory bench-tones$$tones || status=1; \
+	done; exit $$status
+
+bench-tones%:
+	$(call bench_runs,$(BENCH_OUT)/bench-tones$*,erodium_top,-DERODIUM_TONES=$* \
+	  $(call bench_swap,$(call rtl_files,erodium_top)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium_top,files)) $(BENCH_CHECKER))
