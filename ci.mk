@@ -28,9 +28,10 @@ ci-layout: ci-flow final early check-floorplan equivalence-final
 	exit $$status
 
 # Own checks that need no sign-off, for both products: reset and scan
-# simulations, and the bad-input runs of the own checks
+# simulations, the bad-input runs of the own checks, and the testbench at
+# the sizes that no product builds
 ci-checks: check-xprop check-scan checks-selftest check-floorplan-bad \
-           check-xprop6 check-scan6 checks-selftest6 check-floorplan-bad6
+           check-xprop6 check-scan6 checks-selftest6 check-floorplan-bad6 bench-tones
 
 ci:
 	$(MAKE) ci-function & function_job=$$!; \

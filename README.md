@@ -163,15 +163,22 @@ Both products:
 - Sign-off's mutant runs read the RTL without its assertions, so the
   round invariants judge no mutant there, and they are not reached in
   the channel's netlist, where the fit and the control are flattened.
-- At TONES = 3 the sweep_end run takes 65 cycles a sensor for a fit
-  round, one over the goal of 64 (pending list). Both products are built
-  at other sizes, where the same run takes 53 (four tones) and 41 (six).
-- In the queues run, where the bus keeps channel 0's DAC queue filled
-  during a fit round, the round takes 72 cycles a sensor at four tones
-  and 58 at six. The fit budget assumes queues free of bus traffic
-  (specification, section 3.4), so the testbench reports such rounds on
-  their own line and keeps them out of the fit_cycles figure. The bench
-  measured this round for the first time in this release.
+- The RTL of releases 1.1 and 2.0 misses the fit budget where step words
+  or bus writes wait in a channel's DAC queue. With the present testbench
+  it takes the sweep_end run to 69 cycles a sensor at TONES = 3 (pending
+  list) and the queues run to 72 at four tones and 58 at six. The RTL
+  change to the channel's DAC words (specification, section 3.7) meets
+  the budget in every run at TONES = 3 to 7, with 50 cycles a sensor at
+  the most; it is not yet built or signed off.
+- The testbench reaches the register DAC queue at two words at the most.
+  The bus brings one DAC_WRITE in at most every 8 hclk cycles, no faster
+  than the queue's turns, so the stated wait of a DAC_WRITE that finds
+  the queue full is never measured (specification, section 3.7).
+- In a scan shift of the top's netlist, the scrambled top drives random
+  accesses into the channels' register ports, and the register-port
+  rules, which the RTL and the checker judge whenever rst_n is high, stop
+  the round_resets run. In RTL the shift loads no flip-flop, since the
+  chains are stitched in the layout, and the run passes.
 - Sign-off's equivalence of the RTL with the final netlists rests in
   part on random cycles: the next states of 384 of 3,669 registers in release 1.1's channel and 553 of 4,939 in release 2.0's, and 32 registers at each top, rest on 64 random runs of 20,000 cycles. `make equivalence` proved all
   eight netlists of both products equal to the RTL with scan_en held at
@@ -220,8 +227,9 @@ OpenROAD flow's platform files for it.
 |---|---|
 | `make` | The four levels of both products from RTL to routed GDS and pictures, under `build/` |
 | `make handoff` | GDS, netlists, SDC by mode, SPEF and Liberty by corner, LEF and scan chains for each level of both products, under `build/handoff/` |
-| `make bench`, `make bench6` | The ten testbench runs in the simulator, in four states, with the invariant checker, at four and six tones |
+| `make bench`, `make bench6` | The twelve testbench runs in the simulator, in four states, with the invariant checker, at four and six tones |
 | `make bench-channel`, `make bench-gates` and their `bench6` forms | The same runs with the channel as the design, and on the final top netlist |
+| `make bench-tones` | The same runs on the top RTL at three, five and seven tones |
 | `make checks`, `make checks6` | The project's own checks of both products, or of the derivative alone: scan shift, four-state reset, flat timing, clocks, hold buffers by scene and cause, gap and utilization, channel port budgets |
 | `make check-floorplan` | Floorplan and scan settings of the four placed levels, with every channel origin, pin and gap on the top's grid |
 | `make equivalence` | Synthesized and final netlists of the four levels proved equal to the RTL |
@@ -235,7 +243,8 @@ at the four levels, one at a time, beside the flow of both products at
 full size through detailed routing and the final views, then the
 routed-flow check, `signoff run --early` on each placed layout, the
 floorplan and scan check, equivalence of the final netlists, each
-channel's port budgets on its built top, the own reset and scan
+channel's port budgets on its built top, the testbench at the sizes that
+no product builds, the own reset and scan
 simulations and the bad-input runs of the own checks, for both products.
 `.ci/run` installs what it uses and calls it.
 
@@ -244,7 +253,7 @@ simulations and the bad-input runs of the own checks, for both products.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, for both products |
-| `tb/`, `model/`, `tests/cases/` | Testbench, invariant checker, reference model, generated test cases (six tones under `tests/cases/tones6/`) |
+| `tb/`, `model/`, `tests/cases/` | Testbench, invariant checker, reference model, generated test cases (other sizes under `tests/cases/tonesN/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | One Tcl script per layout stage, settings by level, the derivative top's flow constraints, hand-off views, port budgets |
 | `tools/` | Everything that names the team's tools |
