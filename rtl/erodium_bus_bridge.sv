@@ -26,6 +26,7 @@ module erodium_bus_bridge (
   output logic [15:0] bus_addr,
   output logic [31:0] bus_wdata,
   input  logic        bus_done,
+  input  logic        bus_error,
   input  logic [63:0] bus_rdata
 );
 
@@ -223,7 +224,7 @@ module erodium_bus_bridge (
   always_ff @(posedge clk_sample) begin
     acknowledge <= stale | (bus_valid & bus_done) | (acknowledge & request_sample);
     if (stale || (bus_valid && bus_done)) begin
-      response_error <= stale;
+      response_error <= stale | bus_error;
     end
   end
 

@@ -91,8 +91,7 @@ module erodium_channel
   logic [TONES-1:0]              sweep_request_mask;
   logic                          gate_write;
   logic [TONE_BITS-1:0]          gate_write_tone;
-  logic [CODE_BITS-1:0]          gate_write_code;
-  logic                          gate_write_accept;
+  logic                          code_replaced;
   logic [TONES-1:0]              gate_code_loaded;
   logic                          sweep_running;
   logic                          fit_running;
@@ -168,8 +167,7 @@ module erodium_channel
     .sweep_request_mask (sweep_request_mask),
     .gate_write         (gate_write),
     .gate_write_tone    (gate_write_tone),
-    .gate_write_code    (gate_write_code),
-    .gate_write_accept  (gate_write_accept),
+    .code_replaced      (code_replaced),
     .gate_code_loaded   (gate_code_loaded),
     .sweep_running      (sweep_running),
     .fit_running        (fit_running),
@@ -212,8 +210,7 @@ module erodium_channel
     .sweep_request_mask (sweep_request_mask),
     .gate_write         (gate_write),
     .gate_write_tone    (gate_write_tone),
-    .gate_write_code    (gate_write_code),
-    .gate_write_accept  (gate_write_accept),
+    .code_replaced      (code_replaced),
     .gate_code_loaded   (gate_code_loaded),
     .sweep_running      (sweep_running),
     .fit_running        (fit_running),

@@ -36,8 +36,7 @@ module erodium_channel_control
   input  logic [TONES-1:0]              sweep_request_mask,
   input  logic                          gate_write,
   input  logic [TONE_BITS-1:0]          gate_write_tone,
-  input  logic [CODE_BITS-1:0]          gate_write_code,
-  output logic                          gate_write_accept,
+  output logic                          code_replaced,
   input  logic [TONES-1:0]              gate_code_loaded,
 
   // Status
@@ -196,6 +195,8 @@ module erodium_channel_control
   logic                   round_active;
   logic                   round_done;
   logic                   walk_start;
+  logic                   walk_due;
+  logic                   mask_code_waiting;
   logic                   finish_ready;
 
   assign armed        = (sweep_state == SWEEP_WAIT) | (sweep_state == SWEEP_RUN);
@@ -203,8 +204,11 @@ module erodium_channel_control
   assign last_close   = sweep_close & (point_count == LAST_POINT);
   assign finish_ready = (sweep_state == SWEEP_END) & ~round_active & ~capture_busy
                         & ~sums_final & ~shot_done;
-  assign walk_start   = ~last_close & (((sweep_state == SWEEP_WAIT) & ~round_active & dac_idle)
-                                       | ((sweep_state == SWEEP_RUN) & sweep_close));
+  // A new point's walk waits until every earlier word of the channel is
+  // loaded, so that at most one point's step words sit in the DAC queue
+  assign walk_start   = ~last_close & dac_idle
+                        & (((sweep_state == SWEEP_WAIT) & ~round_active & ~mask_code_waiting)
+                           | ((sweep_state == SWEEP_RUN) & (sweep_close | walk_due)));
 
   assign sweep_running = sweep_state != SWEEP_IDLE;
   assign sweep_point   = point_count;
@@ -301,7 +305,7 @@ module erodium_channel_control
   logic [15:0] settle_count;
 
   assign dac_idle    = ~gate_valid & ~accepted_last & ~gate_pending;
-  assign loaded      = (sweep_state == SWEEP_RUN) & ~walk_active & dac_idle;
+  assign loaded      = (sweep_state == SWEEP_RUN) & ~walk_active & ~walk_due & dac_idle;
   assign point_ready = loaded & (settle_count == 16'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -318,10 +322,10 @@ module erodium_channel_control
   // Fit round and bank swap
   // --------------------------------------------------------------------------
 
-  logic writer_idle;
-  logic fit_slot_valid;
+  logic             writer_idle;
+  logic [TONES-1:0] fit_due;
 
-  assign round_done = ~fit_start & ~fit_busy & ~fit_result_valid & writer_idle & ~fit_slot_valid;
+  assign round_done = ~fit_start & ~fit_busy & ~fit_result_valid & writer_idle & (fit_due == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,81 +356,111 @@ module erodium_channel_control
   logic [CODE_BITS-1:0] sweep_code;
   logic                 output_free;
   logic                 take_fit;
-  logic                 take_register;
+  logic                 take_code;
   logic                 take_sweep;
 
   assign walk_wants = walk_active & active_mask[walk_tone[INDEX_BITS-1:0]];
   assign sweep_code = sweep_start[walk_tone] + CODE_BITS'(point_count * sweep_step[walk_tone]);
 
+  // Codes of a point that closes before they are requested are never
+  // requested; the next walk starts from the newest point
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       walk_tone   <= '0;
-    end else if (walk_start) begin
-      walk_active <= 1'b1;
-      walk_tone   <= '0;
-    end else if (last_close) begin
-      // Words of the last point that were not yet requested are dropped, as
-      // at every other close; the point count has moved past the sweep
-      walk_active <= 1'b0;
-    end else if (walk_active & (~walk_wants | take_sweep)) begin
-      if (walk_tone == LAST_TONE) begin
+      walk_due    <= 1'b0;
+    end else begin
+      walk_due <= (walk_due | (sweep_close & ~last_close)) & ~walk_start;
+      if (walk_start) begin
+        walk_active <= 1'b1;
+        walk_tone   <= '0;
+      end else if (sweep_close) begin
         walk_active <= 1'b0;
-      end else begin
-        walk_tone <= walk_tone + 1'b1;
+      end else if (walk_active & (~walk_wants | take_sweep)) begin
+        if (walk_tone == LAST_TONE) begin
+          walk_active <= 1'b0;
+        end else begin
+          walk_tone <= walk_tone + 1'b1;
+        end
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Fit and register slots
+  // Send, hold and fit-due flags
   // --------------------------------------------------------------------------
 
-  logic [TONE_BITS-1:0] fit_slot_tone;
-  logic [CODE_BITS-1:0] fit_slot_code;
-  logic                 register_slot_valid;
-  logic [TONE_BITS-1:0] register_slot_tone;
-  logic [CODE_BITS-1:0] register_slot_code;
+  logic [TONES-1:0]     code_send;
+  logic [TONES-1:0]     code_hold;
+  logic [TONES-1:0]     bus_code;
+  logic [TONES-1:0]     fit_code_new;
+  logic [TONES-1:0]     fit_code_changed;
+  logic [TONES-1:0]     code_ready;
+  logic [TONES-1:0]     fit_first;
+  logic [TONES-1:0]     code_first;
+  logic [TONES-1:0]     fit_taken;
+  logic [TONES-1:0]     code_taken;
+  logic [TONES-1:0]     at_risk;
+  logic [TONE_BITS-1:0] fit_pick;
+  logic [TONE_BITS-1:0] code_pick;
+  logic [TONE_BITS-1:0] request_tone;
+  logic                 want_fit;
+  logic                 want_code;
+  logic                 code_allowed;
+  logic                 risk_fit;
+  logic                 risk_code;
+  logic                 risk_other;
   logic [CODE_BITS-1:0] kept_code;
 
-  assign kept_code         = fit_accepted ? fit_result_code : gate_code[fit_result_tone];
-  assign gate_write_accept = gate_write & ~register_slot_valid;
+  assign kept_code = fit_accepted ? fit_result_code : gate_code[fit_result_tone];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fit_slot_valid      <= 1'b0;
-      fit_slot_tone       <= '0;
-      fit_slot_code       <= '0;
-      register_slot_valid <= 1'b0;
-      register_slot_tone  <= '0;
-      register_slot_code  <= '0;
-    end else begin
-      if (fit_result_valid) begin
-        fit_slot_valid <= 1'b1;
-        fit_slot_tone  <= fit_result_tone;
-        fit_slot_code  <= kept_code;
-      end else if (take_fit) begin
-        fit_slot_valid <= 1'b0;
+  always_comb begin
+    for (int tone = 0; tone < TONES; tone++) begin
+      bus_code[tone]         = gate_write & (gate_write_tone == TONE_BITS'(tone));
+      fit_code_new[tone]     = fit_result_valid & (fit_result_tone == TONE_BITS'(tone));
+      fit_code_changed[tone] = fit_code_new[tone] & fit_accepted;
+    end
+  end
+
+  assign code_ready        = code_send & ~code_hold & ~fit_due;
+  assign mask_code_waiting = (code_send & active_mask) != '0;
+
+  // Lowest waiting tone of each kind, as a bit and as a number
+  assign fit_first  = fit_due & ~(fit_due - 1'b1);
+  assign code_first = code_ready & ~(code_ready - 1'b1);
+
+  always_comb begin
+    fit_pick  = '0;
+    code_pick = '0;
+    for (int tone = TONES - 1; tone >= 0; tone--) begin
+      if (fit_due[tone]) begin
+        fit_pick = TONE_BITS'(tone);
       end
-      if (gate_write_accept) begin
-        register_slot_valid <= 1'b1;
-        register_slot_tone  <= gate_write_tone;
-        register_slot_code  <= gate_write_code;
-      end else if (take_register) begin
-        register_slot_valid <= 1'b0;
+      if (code_ready[tone]) begin
+        code_pick = TONE_BITS'(tone);
       end
     end
   end
+
+  assign want_fit     = fit_due != '0;
+  assign want_code    = ~want_fit & ~walk_wants & (code_ready != '0);
+  assign request_tone = want_fit ? fit_pick : code_pick;
 
   // --------------------------------------------------------------------------
   // Request register
   // --------------------------------------------------------------------------
 
-  // A fit code leaves before a register write of the same cycle
-  assign output_free   = ~gate_valid | gate_ready;
-  assign take_fit      = output_free & fit_slot_valid;
-  assign take_register = output_free & ~fit_slot_valid & register_slot_valid;
-  assign take_sweep    = output_free & ~fit_slot_valid & ~register_slot_valid & walk_wants;
+  // gate_ready and gate_pending arrive late from the top, so every choice
+  // below is made from registers first and the two inputs only enable it.
+  // During a sweep or a round a code word goes only with the DAC path
+  // empty, so that a fit word never waits behind more than one of them.
+  assign output_free  = ~gate_valid | gate_ready;
+  assign code_allowed = ~(sweep_running | round_active) | (dac_idle & ~walk_active & ~walk_start);
+  assign take_fit     = output_free & want_fit;
+  assign take_sweep   = output_free & ~want_fit & walk_wants;
+  assign take_code    = output_free & want_code & code_allowed;
+  assign fit_taken    = fit_first & {TONES{output_free}};
+  assign code_taken   = code_first & {TONES{take_code}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -437,17 +471,44 @@ module erodium_channel_control
     end else begin
       accepted_last <= gate_valid & gate_ready;
       if (output_free) begin
-        gate_valid <= take_fit | take_register | take_sweep;
-        if (fit_slot_valid) begin
-          gate_tone     <= fit_slot_tone;
-          gate_code_out <= fit_slot_code;
-        end else if (register_slot_valid) begin
-          gate_tone     <= register_slot_tone;
-          gate_code_out <= register_slot_code;
-        end else begin
+        gate_valid <= want_fit | walk_wants | (want_code & code_allowed);
+        if (~want_fit & walk_wants) begin
           gate_tone     <= walk_tone;
           gate_code_out <= sweep_code;
+        end else begin
+          gate_tone     <= request_tone;
+          gate_code_out <= gate_code[request_tone];
         end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Flag updates
+  // --------------------------------------------------------------------------
+
+  // A code that changes before its word is requested is never sent. The
+  // tone that may be requested in this cycle is judged apart, with the late
+  // inputs last.
+  assign at_risk       = (bus_code | fit_code_changed) & code_send;
+  assign risk_fit      = (at_risk & fit_first) != '0;
+  assign risk_code     = want_code & ((at_risk & code_first) != '0);
+  assign risk_other    = (at_risk & ~fit_first & ~(code_first & {TONES{want_code}})) != '0;
+  assign code_replaced = ((bus_code & fit_code_changed) != '0) | risk_other
+                         | (risk_fit & ~output_free) | (risk_code & ~(output_free & code_allowed));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_send <= '0;
+      code_hold <= '0;
+      fit_due   <= '0;
+    end else begin
+      code_send <= (code_send & ~fit_taken & ~code_taken) | bus_code | fit_code_new;
+      fit_due   <= (fit_due & ~fit_taken) | fit_code_new;
+      if ((sweep_state == SWEEP_WAIT) & walk_start) begin
+        code_hold <= active_mask;
+      end else begin
+        code_hold <= code_hold & ~fit_code_new;
       end
     end
   end
@@ -621,7 +682,7 @@ module erodium_channel_control
   assign judging = reset_seen & rst_n;
 
   control_result_free : assert property (@(posedge clk)
-                                         !judging | !fit_result_valid | (writer_idle & !fit_slot_valid))
-    else $fatal(1, "fit result while the writer or the fit slot is busy");
+                                         !judging | !fit_result_valid | writer_idle)
+    else $fatal(1, "fit result while the writer is busy");
 
 endmodule

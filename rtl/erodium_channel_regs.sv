@@ -43,9 +43,8 @@ module erodium_channel_regs
   output logic [TONES-1:0]           sweep_request_mask,
   output logic                       gate_write,
   output logic [TONE_BITS-1:0]       gate_write_tone,
-  output logic [CODE_BITS-1:0]       gate_write_code,
-  input  logic                       gate_write_accept,
   output logic [TONES-1:0]           gate_code_loaded,
+  input  logic                       code_replaced,
 
   // Status
   input  logic                       sweep_running,
@@ -136,8 +135,7 @@ module erodium_channel_regs
   // Completion
   // --------------------------------------------------------------------------
 
-  // Memory windows are read through the SRAM port after capture and the fit,
-  // and a gate code write waits until its DAC request has been taken.
+  // Memory windows are read through the SRAM port after capture and the fit
   logic       window_read;
   logic       window_issued;
   logic [1:0] window_delay;
@@ -149,21 +147,17 @@ module erodium_channel_regs
   assign window_state    = access_address[10];
   assign window_address  = access_address[9:2];
 
-  assign gate_write      = access_active & access_write & in_tone & (tone_register == GATE_CODE);
-  assign gate_write_tone = tone_index;
-  assign gate_write_code = reg_wdata[CODE_BITS-1:0];
-
   always_comb begin
     if (window_read) begin
       finish = window_delay[1];
-    end else if (gate_write) begin
-      finish = gate_write_accept;
     end else begin
       finish = access_active;
     end
   end
 
-  assign write_strobe = finish & access_write;
+  assign write_strobe    = finish & access_write;
+  assign gate_write      = write_strobe & in_tone & (tone_register == GATE_CODE);
+  assign gate_write_tone = tone_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -232,6 +226,7 @@ module erodium_channel_regs
 
   logic             early;
   logic             start_busy;
+  logic             replaced_flag;
   logic [TONES-1:0] fit_rejected;
   logic [TONES-1:0] rejected_event;
 
@@ -242,15 +237,17 @@ module erodium_channel_regs
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early        <= 1'b0;
-      start_busy   <= 1'b0;
-      fit_rejected <= '0;
+      early         <= 1'b0;
+      start_busy    <= 1'b0;
+      fit_rejected  <= '0;
+      replaced_flag <= 1'b0;
     end else begin
-      early        <= (early & ~(status_clear & reg_wdata[8])) | early_event;
-      start_busy   <= (start_busy & ~(status_clear & reg_wdata[9]))
-                      | (sweep_write & start_bit & sweep_running);
-      fit_rejected <= (fit_rejected & ~({TONES{status_clear}} & reg_wdata[16 +: TONES]))
-                      | rejected_event;
+      early         <= (early & ~(status_clear & reg_wdata[8])) | early_event;
+      start_busy    <= (start_busy & ~(status_clear & reg_wdata[9]))
+                       | (sweep_write & start_bit & sweep_running);
+      fit_rejected  <= (fit_rejected & ~({TONES{status_clear}} & reg_wdata[16 +: TONES]))
+                       | rejected_event;
+      replaced_flag <= (replaced_flag & ~(status_clear & reg_wdata[10])) | code_replaced;
     end
   end
 
@@ -391,7 +388,7 @@ module erodium_channel_regs
       CH_CONTROL : channel_data = {3'd0, result_shift, 3'd0, trace_shift, subwin_len};
       CH_SWEEP   : channel_data = 32'(sweep_mask);
       CH_SETTLE  : channel_data = {16'd0, settle_cycles};
-      CH_STATUS  : channel_data = {9'd0, 7'(fit_rejected), 6'd0, start_busy, early,
+      CH_STATUS  : channel_data = {9'd0, 7'(fit_rejected), 5'd0, replaced_flag, start_busy, early,
                                    6'd0, fit_running, sweep_running};
       CH_POINT   : channel_data = {26'd0, sweep_point};
       default    : channel_data = '0;
@@ -445,12 +442,16 @@ module erodium_channel_regs
   // a clock edge. The initial value is for simulation and the flag drives no
   // logic, so synthesis drops it. The else arm only holds the flag, because
   // sign-off reads the RTL with Yosys, which needs it to see a flip-flop.
+  // A scan shift clears the flag, because the top's shifted registers drive
+  // the register bus at random until the reset that follows every shift.
   logic reset_seen = 1'b0;
   logic judging;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else if (scan_en) begin
+      reset_seen <= 1'b0;
     end else begin
       reset_seen <= reset_seen;
     end

@@ -14,6 +14,7 @@ module erodium_regs
   input  logic [15:2]                       bus_addr,
   input  logic [20:0]                       bus_wdata,
   output logic                              bus_done,
+  output logic                              bus_error,
   output logic [63:0]                       bus_rdata,
 
   // Control
@@ -69,7 +70,7 @@ module erodium_regs
   localparam logic [9:0] WORD_STAT_SUM_I2_HI = 10'h016;
   localparam logic [9:0] WORD_STAT_CLEAR     = 10'h017;
 
-  localparam logic [31:0] ID_VALUE = {16'h4552, 8'(TONES), 8'd1};
+  localparam logic [31:0] ID_VALUE = {16'h4552, 8'(TONES), 8'd2};
 
   logic                   top_window;
   logic [CHANNELS-1:0]    channel_window;
@@ -82,6 +83,8 @@ module erodium_regs
   logic                   waiting_snapshot;
   logic                   channel_done;
   logic                   top_done;
+  logic                   dac_access;
+  logic                   dac_refused;
   logic [3:0]             overflow;
   logic [1:0]             result_select;
   logic [SENSOR_BITS-1:0] stat_select;
@@ -135,11 +138,16 @@ module erodium_regs
 
   assign read_request  = start_read & (word == WORD_RESULT_DATA_LO);
   assign snapshot_take = start_read & (word == WORD_STAT_SHOTS);
-  assign dac_write     = start_write & (word == WORD_DAC_WRITE) & dac_write_ready;
+  // A sensor's DAC address belongs to its channel, which orders the words
+  // of that address, so a DAC_WRITE to it is answered ERROR and dropped
+  assign dac_access    = start_write & (word == WORD_DAC_WRITE);
+  assign dac_refused   = dac_access & (bus_wdata[20:16] < 5'(SENSORS));
+  assign dac_write     = dac_access & ~dac_refused & dac_write_ready;
+  assign bus_error     = dac_refused;
 
   // Every access that is not held by one of the waits above ends at once
   assign top_done = start & ~|channel_window & ~read_request & ~snapshot_take &
-                    ~(start_write & (word == WORD_DAC_WRITE) & ~dac_write_ready);
+                    ~(dac_access & ~dac_refused & ~dac_write_ready);
 
   assign channel_done = |(reg_valid & reg_ready);
 

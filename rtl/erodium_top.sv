@@ -82,6 +82,7 @@ module erodium_top
   logic [15:0]                          bus_addr;
   logic [31:0]                          bus_wdata;
   logic                                 bus_done;
+  logic                                 bus_error;
   logic [63:0]                          bus_rdata;
 
   // Registers to the units
@@ -205,6 +206,7 @@ module erodium_top
     .bus_addr      (bus_addr),
     .bus_wdata     (bus_wdata),
     .bus_done      (bus_done),
+    .bus_error     (bus_error),
     .bus_rdata     (bus_rdata)
   );
 
@@ -220,6 +222,7 @@ module erodium_top
     .bus_addr          (bus_addr[15:2]),
     .bus_wdata         (bus_wdata[20:0]),
     .bus_done          (bus_done),
+    .bus_error         (bus_error),
     .bus_rdata         (bus_rdata),
     .channel_enable    (channel_enable),
     .result_enable     (result_enable),
