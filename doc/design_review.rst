@@ -162,3 +162,43 @@ release top's design check found no behavioural model of its channel,
 and mutant runs kept the unmutated channel and top ahead of the mutated
 netlist, so that no mutant took effect there. The literal names under
 ERODIUM_DERIVATIVE replaced it before any sign-off of record.
+
+5. Fit words at the DAC
+=======================
+
+The change of releases 1.2 and 2.1 (specification, section 3.7) was
+reviewed against the requirements and the RTL of releases 1.1 and 2.0,
+looking for failures at limits, errors and mode changes. The findings
+are listed below with the test or run that answers each.
+
+====  ============================================  =========  ============================================  ==========================
+ID    Failing case                                  Severity   Fix                                           Covered by
+====  ============================================  =========  ============================================  ==========================
+E1    A bus write of 0x1000 to GATE_CODE of tone 2  Serious    A send flag for each tone replaces the fit    gate_codes (E1 case), and
+      waits in the channel's register slot, and an             and register slots. A word takes GATE_CODE    the end check of every run
+      accepted fit then sets GATE_CODE to 0x2345.              as it is when the word is requested, and all  at TONES = 3 to 7
+      The fit slot leaves first, so the DAC ends               words of a sensor pass one queue in order.
+      at 0x1000, a code that no register shows.
+E2    The request port has no room for a mark of    Serious    The channel alone orders its words and        Sign-off's frozen check at
+      fit and step words (two spare tone codes at              bounds its code words during sweeps and       all four levels against
+      six tones, one at seven), and the released               rounds, so the port and every pin stay as     run 10's floorplans
+      pins are frozen.                                         released.
+E3    A DAC_WRITE to a sensor's address, queued     Serious    A DAC_WRITE to an address below 4 x TONES is  gate_codes (DAC_WRITE
+      before a fit word for the same address, can              refused with ERROR and queues nothing, so     before and after a fit
+      load after it. An existing test wrote                    only the sensor's channel writes its          word), bus
+      0x2222 to address 4 x TONES - 1.                         address.
+E4    Newest-wins per sensor would let a bus        Serious    A swept tone holds its code words from its    gate_codes (writes to a
+      write replace a queued step word, so a point             first step word to its fit word, and step     swept tone between
+      is measured at the bus code and used by the              words are never replaced. The sweep gap is    points, every point's code
+      fit.                                                     unchanged.                                    and the gap measured)
+E5    A scan shift in a round can leave a queue     Serious    Functional operation after a shift starts     round_resets (shift in a
+      count of 9 to 15 against a depth of 8, and               with rst_smp_n low for 12 clk_smp cycles and  round, then the reset and
+      nothing clears dac_run's synchronizer.                   hresetn low for 2 hclk cycles.                a round within budget),
+                                                                                                             also on the top netlist
+====  ============================================  =========  ============================================  ==========================
+
+In RTL the scan chains do not exist yet, so round_resets shifts through
+the clock muxes and clock-gate enables only. On the top's netlist with
+the channels as RTL (make bench-gates) the shift scrambles every top
+flip-flop.
+

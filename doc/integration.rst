@@ -249,6 +249,12 @@ first address phase, but may hold hreadyout low until the sample domain
 has finished any access from before the reset. The rules at the ports
 are given in the interface and register reference, section 10.
 
+Scan shift leaves every flip-flop undefined, queue counts included, and
+the resets are held inactive while scan_mode is high. Before functional
+operation after a shift, rst_smp_n must be held low for at least 12
+clk_smp cycles after scan_mode falls, and hresetn for at least 2 hclk
+cycles, as at power-up.
+
 6. Timing exceptions
 ====================
 
@@ -544,7 +550,8 @@ The chip must provide the following:
 * clk_smp from the converter clock block that clocks the ADCs, so that
   the ADC data keeps its window at the clk_smp pin.
 * hresetn as AMBA requires, released synchronously to hclk.
-* rst_smp_n asserted at power-up and held as stated in section 5.2.
+* rst_smp_n asserted at power-up and held as stated in section 5.2,
+  and again with hresetn after every scan shift.
 * scan_mode and scan_en held low in functional operation.
 * Sequencer, bus and scan registers clocked at the latency of section 4,
   or budgets shifted by the difference.
@@ -664,3 +671,38 @@ Top        PASS     +0.155            +0.026           0.23%
 The hand-off manifests of run 10 name commit 62451ce with one tracked
 file changed, ``runs/signoff.csv``, which sign-off's record option
 wrote during the run.
+
+14. DAC words from releases 1.2 and 2.1
+=======================================
+
+Releases 1.2 and 2.1 change how the channels order their DAC words, so
+that a fit round meets 64 cycles a sensor whatever the bus writes, and
+the code loaded last at each sensor's DAC address is that sensor's
+GATE_CODE. The rules are stated in the interface and register
+reference, sections 5.2 to 5.4. The changes seen by software are listed
+below.
+
+==========================  ==========================================  ==========================================
+Item                        Releases 1.1 and 2.0                        Releases 1.2 and 2.1
+==========================  ==========================================  ==========================================
+ID version                  1                                           2
+DAC_WRITE to a sensor's     Queued and loaded                           Answered ERROR, nothing queued
+address (below 4 x TONES)
+GATE_CODE write             Answered once its DAC word was taken, up    Answered like any register write, at most
+                            to a whole fit round later                  16 hclk cycles
+GATE_CODE written twice     Both codes loaded                           Only the newest is loaded if the first
+before its word leaves                                                  was not yet requested, and
+                                                                        CH_STATUS.CODE_REPLACED is set
+GATE_CODE of a swept tone   Loaded at once, between step words          Held, and sent as the tone's fit word
+                                                                        (the fitted code if the fit is accepted)
+A register write and an     Both loaded, the fit's first                One word with the register's code, and
+accepted fit in one cycle                                               CODE_REPLACED is set
+After scan shift            Not stated                                  rst_smp_n low 12 clk_smp cycles and
+                                                                        hresetn low 2 hclk cycles
+==========================  ==========================================  ==========================================
+
+A DAC_WRITE to an address at or above 4 x TONES is answered within 16
+hclk cycles, like any register write. The pins, their places and
+order, the outlines and the macro places of all four levels are those
+of releases 1.1 and 2.0, so a chip that integrated those releases takes
+these views without a floorplan change.

@@ -261,7 +261,8 @@ cycle. At most one code or fit word of a tone therefore waits in the
 channel, and it carries the newest code. If GATE_CODE changes while the
 flag of its tone is set (a register write or an accepted fit, or both
 in one cycle), the code it held is never sent, and CH_STATUS.CODE_REPLACED
-is set.
+is set. A register write or an accepted fit counts as a change even when
+it gives the code that GATE_CODE already holds.
 
 A swept tone is held from the request of its first step word to its fit
 result. A write to its GATE_CODE then updates the register and sets the
@@ -283,7 +284,9 @@ words are requested only once every earlier word of the channel is
 loaded (section 6.1). When the fit round starts, the channel's queue
 therefore holds at most the step words of one point and one code word.
 
-The resulting rules at the DAC port are given below.
+The resulting rules at the DAC port are given below. They count the
+words loaded since the last reset of the sample domain, which returns
+GATE_CODE to 0 but leaves the DACs at their codes.
 
 =============================================  =================================================
 Rule                                           Reason
@@ -303,21 +306,20 @@ whatever a sweep left queued                   comes between two of them
 5.4 Bus waits
 -------------
 
-No bus write waits for the DAC path, except a DAC_WRITE that finds the
-register queue full. The longest transfers, from the address phase to
-the end of the data phase, are given below.
+No bus write waits for the DAC path. The longest transfers, from the
+address phase to the end of the data phase, are given below.
 
 ===============================================  ===========
 Transfer                                         hclk cycles
 ===============================================  ===========
 Write to GATE_CODE or another channel register   16
-DAC_WRITE, register queue not full               16
-DAC_WRITE, register queue full                   28
+DAC_WRITE                                        16
 ===============================================  ===========
 
-A full register queue frees an entry at its next turn of the round
-robin, at most 20 cycles (8 hclk cycles) after the transfer reaches
-the sample domain, and the answer then needs up to 4 more hclk cycles.
+A DAC_WRITE never finds the register queue full. The bridge carries one
+access at a time, and a write takes at least 8 hclk cycles (20 cycles),
+which is no shorter than the longest wait of the register queue for its
+turn of the round robin. The queue therefore holds at most two words.
 
 6. Sweep and fit
 ================
