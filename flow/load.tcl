@@ -58,8 +58,22 @@ proc read_physical_views {} {
   foreach master $::sram_masters {
     read_lef $::env(SRAM_VIEWS)/lef/$master.lef
   }
+
+  # The channel's abstract gives each input's gate area on the layer that
+  # reaches the gate inside the channel, and sign-off's antenna check counts
+  # that gate on every layer. The flow reads a copy without the layer, so
+  # that its own check and repair judge the channel's gates as sign-off does.
   foreach {master lef stem} $::block_views {
-    read_lef $lef
+    set source [open $lef]
+    set text [read $source]
+    close $source
+    regsub -all {(ANTENNAGATEAREA\s+[0-9.eE+-]+)\s+LAYER\s+\S+} $text {\1} text
+    file mkdir $::build/views
+    set copy $::build/views/[file tail $lef]
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    read_lef $copy
   }
 }
 
