@@ -53,7 +53,8 @@ erodium_top_VIEWS       := $(erodium_top_BLOCKS) \
                            build/erodium_channel/abstract/erodium_channel_typ.lib \
                            build/erodium_channel/abstract/erodium_channel_fast.lib
 
-# The derivative's top adds constraints of its own for the layout flow
+# Each top adds constraints of its own for the layout flow
+erodium_top_FLOW_SDC  := flow/erodium_top.flow.sdc
 erodium6_top_FLOW_SDC := flow/erodium6_top.flow.sdc
 
 # The derivative's floorplan scripts source release 1.x's

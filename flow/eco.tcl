@@ -61,6 +61,7 @@ while {1} {
   if {$hold < $eco_hold_margin} {
     repair_hold -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
   }
+  name_hold_buffers [cell_names]
   detailed_placement
 
   # Nets of every changed cell lose their wires and are routed again

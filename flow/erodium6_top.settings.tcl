@@ -14,7 +14,8 @@ set block_views  [list erodium6_channel \
 set sdc_func     constraints/erodium6_top.func.sdc
 set sdc_shift    constraints/erodium6_top.shift.sdc
 
-# Limits on the paths into the channels, for the layout flow alone
+# Limits on the paths into the channels and a shift-mode input margin, for
+# the layout flow alone
 set flow_constraints flow/erodium6_top.flow.sdc
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,9 @@ set block_views  [list erodium_channel \
 set sdc_func     constraints/erodium_top.func.sdc
 set sdc_shift    constraints/erodium_top.shift.sdc
 
+# Shift-mode input margin, for the layout flow alone
+set flow_constraints flow/erodium_top.flow.sdc
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

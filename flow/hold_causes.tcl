@@ -93,7 +93,13 @@ proc hold_counters {} {
 proc repair_hold {args} {
   set before [cell_names]
   repair_timing -hold {*}$::hold_repair_options {*}$args
+  return [name_hold_buffers $before]
+}
 
+# Buffers added since the cells in before, and any that a repair left under
+# the router's own names (setup repair can add a hold buffer of its own),
+# are named by cause
+proc name_hold_buffers {before} {
   set counters [hold_counters]
   set added [dict create adc 0 scan 0 sram 0 dac 0 level 0 other 0]
   set fresh {}

@@ -96,6 +96,7 @@ proc read_scene_constraints {} {
   foreach mode $::timing_modes {
     foreach corner $::corners {
       set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
+      set ::flow_mode $mode
       read_sdc -mode ${mode}_$corner [set ::sdc_$mode]
       read_flow_constraints ${mode}_$corner
     }
