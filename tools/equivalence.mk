@@ -168,3 +168,120 @@ equivalence-fault: build/erodium_channel/synth/synth.v
 	diff build/erodium_channel/synth/synth.v $(EQ_OUT)/erodium_channel/fault.v || true
 	$(call eq_check,erodium_channel,fault,$(EQ_OUT)/erodium_channel/fault.v,)
 	@test "$$(cat $(call eq_work,erodium_channel,fault)/status)" = 1
+
+# ----------------------------------------------------------------------------
+# Surviving mutants
+# ----------------------------------------------------------------------------
+
+# Each patch of tests/cases/mutants is applied to a copy of the level's RTL,
+# and the copy is synthesized as the level is. The checker wants a netlist on
+# one side, so two jobs stand for one proof: the mutant's netlist against its
+# own RTL, as in equivalence-synth, and the same netlist against the
+# unmutated RTL under mode reset, which compares the designs from the end of
+# a reset. A mutant of MUTANTS_EQUAL passes when both jobs end with exit 0,
+# one of MUTANTS_DIFFER when the first ends with 0 and the second with 1.
+# The budget is short because a budget of 3,000 s gave the fit mutants no
+# answer either.
+MUTANT_CASES   := tests/cases/mutants
+MUTANT_BUDGET  ?= 600
+MUTANT_NAMES   := $(basename $(notdir $(wildcard $(MUTANT_CASES)/*.patch)))
+MUTANTS_EQUAL  ?= fit_result_mask_reset fit_flank_closed fit_result_status fit_point_in_b
+MUTANTS_DIFFER ?= sweep_fill_mask regs_window_issued control_fit_start
+
+mutant_work   = $(EQ_OUT)/$(1)/mutants/$(2)
+mutant_source = $(addprefix $(call mutant_work,$(1),$(2))/source/,$(call rtl_files,$(1)))
+
+# $(1) level, $(2) mutant, $(3) job, $(4) golden sources, $(5) job lines
+define mutant_job
+	mkdir -p $(call mutant_work,$(1),$(2))/$(3)/in
+	gatesyn ref --top $(1) $(foreach lib,$(call eq_libs,$(1)),--lib $(lib)) \
+	  $(foreach define,$(call rtl_defines,$(1)),-D $(define)) \
+	  --findings $(call mutant_work,$(1),$(2))/$(3)/in/ref.findings --threads $(EQ_THREADS) \
+	  -o $(call mutant_work,$(1),$(2))/$(3)/in/ref.v $(4) \
+	  > $(call mutant_work,$(1),$(2))/$(3)/reference.log 2>&1 \
+	  || { tail -20 $(call mutant_work,$(1),$(2))/$(3)/reference.log; exit 1; }
+	cp $(call mutant_work,$(1),$(2))/synth/synth.v $(call mutant_work,$(1),$(2))/$(3)/in/net.v
+	cp -r $(call mutant_work,$(1),$(2))/synth/stages $(call mutant_work,$(1),$(2))/$(3)/in/stages
+	sed -e "s|@TOP@|$(1)|" \
+	    -e "s|@LIBS@|$(call eq_quote,$(call eq_libs,$(1)))|" \
+	    -e "s|@CLOCKS@|$(call eq_quote,$($(1)_EQ_CLOCKS))|" \
+	    -e "s|@GOLDEN_X@|$($(1)_EQ_X)|" \
+	    -e "s|@THREADS@|$(EQ_THREADS)|" \
+	    -e "s|@BUDGET@|$(MUTANT_BUDGET)|" \
+	    -e "/^mode:/d" -e "/^hints:/d" \
+	    $(EQ_TOOLS)/job.yaml > $(call mutant_work,$(1),$(2))/$(3)/job.yaml
+	printf '%s\n' $(5) >> $(call mutant_work,$(1),$(2))/$(3)/job.yaml
+	cd $(call mutant_work,$(1),$(2))/$(3) && start=$$(date +%s) && \
+	  { timeout $$(( $(MUTANT_BUDGET) + 120 )) eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
+	  echo "$(1) $(2), $(3) RTL: exit $$status after $$(( $$(date +%s) - start )) s" > result.txt; \
+	  grep -h 'Verdict:' eqcheck.out | sed 's/^.*\] //' >> result.txt; \
+	  cat result.txt; echo $$status > status
+endef
+
+# Against its own RTL the mutant keeps the level's pulse guard. Against the
+# unmutated RTL the guard is off, since it refused the register that
+# fit_point_in_b moves into a block of its own as a control net unlike its
+# partner, which is a matter of form. scan_mode is held low in the reset,
+# which it would otherwise bypass.
+define mutant_proof
+	rm -rf $(call mutant_work,$(1),$(2))
+	mkdir -p $(call mutant_work,$(1),$(2))/source
+	cp --parents $(call rtl_files,$(1)) $(call mutant_work,$(1),$(2))/source
+	cd $(call mutant_work,$(1),$(2))/source && \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(MUTANT_CASES)/$(2).patch
+	SYNTH_TOP=$(1) SYNTH_OUT=$(call mutant_work,$(1),$(2))/synth \
+	SYNTH_RTL="$(call mutant_source,$(1),$(2))" \
+	SYNTH_DEFINES="$(call rtl_defines,$(1))" \
+	SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_LIBS="$(call eq_libs,$(1))" \
+	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(foreach m,$($(1)_SRAMS),$(call sram_lef,$(m)))" \
+	SYNTH_BLACKBOXES="$($(1)_BOXES)" SYNTH_THREADS=$(EQ_THREADS) \
+	$(SYNTH) > $(call mutant_work,$(1),$(2))/synth.log 2>&1 \
+	  || { tail -20 $(call mutant_work,$(1),$(2))/synth.log; exit 1; }
+	$(call mutant_job,$(1),$(2),own,$(call mutant_source,$(1),$(2)),\
+	  'mode: replace' "hints: ['in/stages']" \
+	  $(if $(word 2,$($(1)_EQ_CLOCKS))$(filter off,$($(1)_EQ_GUARD)),'control_rule: off'))
+	$(call mutant_job,$(1),$(2),unmutated,$(call rtl_files,$(1)),\
+	  'mode: reset' 'reset: {rst_n: 0$(comma) scan_mode: 0}' 'reset_cycles: 3' 'control_rule: off' \
+	  "hints: ['in/stages']")
+endef
+
+define mutant_rule
+%-mutant-$(1):
+	$$(call mutant_proof,$$*,$(1))
+endef
+$(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_rule,$(name))))
+
+# $(1) level
+define mutant_verdicts
+	@failed=0; \
+	for name in $(MUTANTS_EQUAL); do \
+	  own=$$(cat $(EQ_OUT)/$(1)/mutants/$$name/own/status 2>/dev/null); \
+	  unmutated=$$(cat $(EQ_OUT)/$(1)/mutants/$$name/unmutated/status 2>/dev/null); \
+	  case "$$own,$$unmutated" in \
+	    0,0) verdict="proved equal" ;; \
+	    0,1) verdict="FAIL, differs" ; failed=1 ;; \
+	    0,2) verdict="FAIL, undecided" ; failed=1 ;; \
+	    *)   verdict="FAIL, no proof" ; failed=1 ;; \
+	  esac; \
+	  echo "$(1) $$name: own RTL exit $${own:-none}, unmutated RTL exit $${unmutated:-none}: $$verdict"; \
+	done; \
+	for name in $(MUTANTS_DIFFER); do \
+	  own=$$(cat $(EQ_OUT)/$(1)/mutants/$$name/own/status 2>/dev/null); \
+	  unmutated=$$(cat $(EQ_OUT)/$(1)/mutants/$$name/unmutated/status 2>/dev/null); \
+	  case "$$own,$$unmutated" in \
+	    0,1) verdict="differs" ;; \
+	    *)   verdict="FAIL, no difference shown" ; failed=1 ;; \
+	  esac; \
+	  echo "$(1) $$name: own RTL exit $${own:-none}, unmutated RTL exit $${unmutated:-none}: $$verdict"; \
+	done; \
+	test $$failed = 0
+endef
+
+.PHONY: mutant-proofs mutant-proofs6
+
+mutant-proofs: $(foreach name,$(MUTANTS_EQUAL) $(MUTANTS_DIFFER),erodium_channel-mutant-$(name))
+	$(call mutant_verdicts,erodium_channel)
+
+mutant-proofs6: $(foreach name,$(MUTANTS_EQUAL) $(MUTANTS_DIFFER),erodium6_channel-mutant-$(name))
+	$(call mutant_verdicts,erodium6_channel)
