@@ -1350,6 +1350,27 @@ Power by group                        None, a report at the workload activity
 
 A miss stands in the pending list with its figure until it is closed.
 
+From releases 1.2 and 2.1 every level is rebuilt from changed RTL under
+sign-off's frozen check, against a start cut from run 10's floorplan of
+that level (``signoff/frozen``, written by ``make frozen-starts``). The
+start holds the die, the rows, the pins and the macros, and no standard
+cell, so the check keeps the outline, every pin's shape and its order on
+its edge, and the places of the SRAMs and channels. The floorplan puts
+every released pin back at its place, because the pin placer assigns
+pins from the netlist.
+
+The flat timing check takes the budget of the top's inputs in shift mode
+from the mean clock arrival over the registers of both levels, which
+lies later than the top's own reference. Each top's layout flow
+therefore holds those inputs, the ADC inputs apart, 0.15 ns earlier in
+shift mode (``flow/erodium_top.flow.sdc``), so that its hold repair
+leaves the margin that the flat check needs. Sign-off reads no such
+constraint.
+
+``make mutant-proofs`` checks the mutants that survive sign-off's runs
+against the unmutated RTL from reset (tests/cases/mutants). An
+undecided proof fails the target.
+
 11. Six-tone derivative
 =======================
 
