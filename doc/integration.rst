@@ -706,3 +706,26 @@ hclk cycles, like any register write. The pins, their places and
 order, the outlines and the macro places of all four levels are those
 of releases 1.1 and 2.0, so a chip that integrated those releases takes
 these views without a floorplan change.
+
+The views of releases 1.2 and 2.1 come from run 12, which built commit
+f986471 from an empty build folder and signed off all four levels. The
+figures of sections 1 to 13 describe releases 1.1 and 2.0 and stay close
+for these views; the results of run 12 are given below.
+
+=======================  =======  ================  ===============  ============
+Level                    Verdict  Setup slack (ns)  Hold slack (ns)  Hold buffers
+=======================  =======  ================  ===============  ============
+Release 1.2 channel      PASS     +0.410            +0.053           0.35%
+Release 1.2 top          PASS     +0.645            +0.029           0.35%
+Release 2.1 channel      PASS     +0.109            +0.027           0.25%
+Release 2.1 top          PASS     +0.272            +0.037           0.22%
+=======================  =======  ================  ===============  ============
+
+The hand-off manifests of run 12 name commit f986471 with one tracked
+file changed, ``runs/signoff.csv``, which sign-off's record option wrote
+during the run. The channels' abstracts of these releases carry the same
+pins, in the same places, as those of releases 1.1 and 2.0. Each top's
+layout flow now reads a copy of the channel's LEF whose gate areas count
+on every layer, and a chip that places the channels should do the same,
+because sign-off's antenna check counts them so.
+

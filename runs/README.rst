@@ -21,6 +21,11 @@ derivative's top band on copies of its layout (specification, section
 Levels channel6 and top6 are the derivative's. The derivative top's
 flow times its paths to and from the channels against constraints of
 its own, so its slack before sign-off reads lower than sign-off's.
+The first 11_releases row is the trial channel of releases 1.2 and 2.1
+with its released pins, before the request logic was rewritten; its
+area is that of run 11. The other 11_releases rows are run 11, and the
+12_release rows run 12, which also passed the project's checks. Runs 11
+and 12 share one record.
 
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
 Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
@@ -65,4 +70,13 @@ Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 10_release    top6      placement     -0.051    -0.193    n/a        n/a       n/a    638,674
 10_release    top6      global route  -0.539    -5.864    n/a        351       n/a    679,716
 10_release    top6      sign-off      +0.155    0         +0.026     n/a       0      681,191
+11_releases   channel6  sign-off      -0.057    -0.057    +0.040     n/a       0      689,125
+11_releases   channel   sign-off      +0.410    0         +0.053     n/a       0      513,697
+11_releases   top       sign-off      +0.654    0         +0.039     n/a       0      525,165
+11_releases   channel6  sign-off      +0.109    0         +0.027     n/a       0      689,125
+11_releases   top6      sign-off      +0.258    0         +0.022     n/a       0      676,769
+12_release    channel   sign-off      +0.410    0         +0.053     n/a       0      513,697
+12_release    top       sign-off      +0.645    0         +0.029     n/a       0      525,926
+12_release    channel6  sign-off      +0.109    0         +0.027     n/a       0      689,125
+12_release    top6      sign-off      +0.272    0         +0.037     n/a       0      672,398
 ============  ========  ============  ========  ========  =========  ========  =====  ==========

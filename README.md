@@ -13,28 +13,30 @@ result buffer and an AHB-Lite slave. It holds 16 SRAMs.
 
 ## Products
 
-The same RTL is built as two products. Release 1.1 reads four sensors a
+The same RTL is built as two products. Release 1.2 reads four sensors a
 feedline (TONES = 4) and is the build nearest the requirements' estimate
-of 132,000 cells. Release 2.0, the six-tone derivative, reads the 24
+of 132,000 cells. Release 2.1, the six-tone derivative, reads the 24
 sensors that the requirements describe (TONES = 6), under its own level,
 module and view names, so that no view of one product can be linked into
-the other (specification, section 11).
+the other (specification, section 11). Releases 1.2 and 2.1 order each
+channel's DAC words so that a fit round meets its budget under any bus
+traffic (specification, section 3.7); releases 1.1 and 2.0 did not.
 
 | Product | Levels | TONES, sensors | Cells, sign-off's count | Die |
 |---|---|---|---|---|
-| Release 1.1 | `erodium_channel`, `erodium_top` | 4, 16 | 133,506 = 4 x 28,972 + 17,618 | 3,610 x 1,807 um, 6.52 mm2 |
-| Release 2.0 | `erodium6_channel`, `erodium6_top` | 6, 24 | 173,861 = 4 x 38,273 + 20,769 | 3,727 x 1,864 um, 6.95 mm2 |
+| Release 1.2 | `erodium_channel`, `erodium_top` | 4, 16 | 133,568 = 4 x 29,000 + 17,568 | 3,610 x 1,807 um, 6.52 mm2 |
+| Release 2.1 | `erodium6_channel`, `erodium6_top` | 6, 24 | 174,529 = 4 x 38,430 + 20,809 | 3,727 x 1,864 um, 6.95 mm2 |
 
 Sign-off counts the synthesized cells of both levels with buffers and
-ties left out. Against the estimate of 132,000 cells, release 1.1 is
-1.1% over and release 2.0 31.7% over. The estimate was made for
+ties left out. Against the estimate of 132,000 cells, release 1.2 is
+1.2% over and release 2.1 32.2% over. The estimate was made for
 six tones before any synthesis; a tone costs about 4,700 cells in a
 channel and 1,700 at the top, where the plan assumed about 3,500 in all
 (design review, D3).
 
-![Release 2.0: routed top level with its four channels, drawn by make pictures from the GDS of run 10 (commit 62451ce)](doc/erodium6_top.png)
+![Release 2.1: routed top level with its four channels, drawn by make pictures from the GDS of run 12 (commit f986471)](doc/erodium6_top.png)
 
-![Release 1.1: routed top level with its four channels, drawn by make pictures from the GDS of run 09 (commit c64d1b1)](doc/erodium_top.png)
+![Release 1.2: routed top level with its four channels, drawn by make pictures from the GDS of run 12 (commit f986471)](doc/erodium_top.png)
 
 ## Releases
 
@@ -46,64 +48,70 @@ off, and by the commit that holds its documents and records.
 | 1.0 | four tones | bf439a0 | ae31206 | 07 | [runs/08_release.rst](runs/08_release.rst) |
 | 1.1 | four tones | c64d1b1, again at 62451ce | 382e44f, 9d587f4 | 09, 10 | [runs/09_release_1_1.rst](runs/09_release_1_1.rst) |
 | 2.0 | six tones | 62451ce | 9d587f4 | 10 | [runs/10_release_2_0.rst](runs/10_release_2_0.rst) |
+| 1.2 | four tones | f986471 | the commit that adds the record | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
+| 2.1 | six tones | f986471 | the commit that adds the record | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
 
-Run 10 built commit 62451ce from an empty build folder with one `make
-signoff`, which built and signed off the four levels of both products
-and ran `make report-power` and `make checks` on the same layouts. All
-four levels ended SIGNOFF PASS, with 29 and 30 checks passed at release
-1.1's channel and top and 28 and 30 at release 2.0's, whose channel
-limits set no goal. Release 1.1's layouts of run 10 are byte-identical to those of run 09 (final DEF and GDS of
-both levels), so release 1.1 keeps its run-09 figures below. The
-commits after 62451ce change documents, run records and
-`runs/signoff.csv`, which sign-off wrote, and no input of the layouts or
-of sign-off's checks. `.ci/run` passed from an empty clone of commit
-9d587f4 (the records of run 10) with an empty HOME in 25 minutes 37
-seconds, for both products. The hold report of
-release 2.0 is [runs/10_hold_buffers.txt](runs/10_hold_buffers.txt)
-(release 1.1's, unchanged, is
-[runs/09_hold_buffers.txt](runs/09_hold_buffers.txt)),
-the power report [runs/10_power.txt](runs/10_power.txt), the port
-windows [runs/10_port_budgets.txt](runs/10_port_budgets.txt), and the
+Releases 1.1 and 2.0 still build from their commit, 62451ce. Releases
+1.2 and 2.1 were released together from run 12, which built commit
+f986471 from an empty build folder with one `make signoff`: it built and
+signed off the four levels of both products and ran `make report-power`
+and `make checks` on the same layouts. All four levels ended SIGNOFF
+PASS, with 30 and 31 checks passed at release 1.2's channel and top and
+29 and 31 at release 2.1's, whose channel limits set no goal. Sign-off's
+frozen check was judged at every level against run 10's floorplan, and
+found no change of outline, pins, pin order or macro places. Every
+project check of both products passed. Run 11, one commit earlier,
+ended SIGNOFF PASS too but failed flat timing and the hold report, which
+the flow change of f986471 closed. The commits after f986471 add the
+mutant patches and their proof target, documents, run records and
+`runs/signoff.csv`, which sign-off wrote, and change no input of the
+layouts or of sign-off's checks. The hold reports of both products are
+[runs/12_hold_buffers.txt](runs/12_hold_buffers.txt), the power report
+[runs/12_power.txt](runs/12_power.txt), the port windows
+[runs/12_port_budgets.txt](runs/12_port_budgets.txt), the verdicts and
+main figures [runs/12_signoff.txt](runs/12_signoff.txt), and the
 integration notes for the chip team are
-[doc/integration.rst](doc/integration.rst) (section 13 for release 2.0).
+[doc/integration.rst](doc/integration.rst) (section 14 for the changes
+of releases 1.2 and 2.1).
 
-The figures below come from run 10 (commit 62451ce) for release 2.0 and
-from run 09 (commit c64d1b1) for release 1.1.
+The figures below come from run 12 (commit f986471) for both releases.
+Those of releases 1.1 and 2.0 are in the run-10 record, and the two sets
+are compared in the run-11 record.
 
-| Target | Limit | Release 2.0 | Release 1.1 | From |
+| Target | Limit | Release 2.1 | Release 1.2 | From |
 |---|---|---|---|---|
-| Clock | 125 MHz, setup at slow with 5% OCV | setup slack +0.095 ns (channel), +0.155 ns (top) | +0.311 ns, +0.559 ns | sign-off |
-| Hold, slow, typical and fast, func and shift | 0 ns | +0.045 ns (channel), +0.026 ns (top) | +0.041 ns, +0.028 ns | sign-off |
-| Flat timing over both levels, every mode and corner | setup and hold met | setup +0.113 ns, hold +0.017 ns | +0.310 ns, +0.037 ns | `make check-flat-timing` |
-| clk_smp skew over both levels | 0.6 ns | 0.398 ns at slow | 0.246 ns | `make check-clocks` |
-| clk_smp insertion, top and channel registers | 3.0 ns, 5.1 ns | 2.83 ns, 2.57 ns at slow | 2.32 ns, 2.22 ns | `make check-clocks` |
-| Hold buffers, share of standard-cell area | 2% a level | top 0.23%, channel 0.17% | 0.38%, 0.37% | `make check-hold`, [runs/10_hold_buffers.txt](runs/10_hold_buffers.txt) |
-| Scan hold buffers at the top needed only by the ECO margin | none set | 17 of 116 | 72 of 142 | `make check-hold` |
+| Clock | 125 MHz, setup at slow with 5% OCV | setup slack +0.109 ns (channel), +0.272 ns (top) | +0.410 ns, +0.645 ns | sign-off |
+| Hold, slow, typical and fast, func and shift | 0 ns | +0.027 ns (channel), +0.037 ns (top) | +0.053 ns, +0.029 ns | sign-off |
+| Flat timing over both levels, every mode and corner | setup and hold met | setup +0.232 ns, hold +0.042 ns | +0.407 ns, +0.022 ns | `make check-flat-timing` |
+| clk_smp skew over both levels | 0.6 ns | 0.439 ns at slow | 0.278 ns | `make check-clocks` |
+| clk_smp insertion, top and channel registers | 3.0 ns, 5.1 ns | 2.80 ns, 2.52 ns at slow | 2.24 ns, 2.10 ns | `make check-clocks` |
+| Hold buffers, share of standard-cell area | 2% a level | top 0.22%, channel 0.25% | 0.35%, 0.35% | `make check-hold`, [runs/12_hold_buffers.txt](runs/12_hold_buffers.txt) |
+| Scan hold buffers at the top needed only by the ECO margin | none set | 35 of 115 | 32 of 111 | `make check-hold` |
 | Channel port windows on the built top | within the channel's budgets | 72 of 72 windows | 60 of 60 | `make check-budgets` |
+| Outline, pins, pin order and macro places of the release | kept | no change at either level | no change | sign-off's frozen check |
 | Channel starting utilization | 66% | 66.0% | 66.0% | `make check-gap` |
 | Gap between channels | 30 um, with a VDD and a VSS strap | 28.80 um | 30.00 um | `make check-gap` |
 | Channel pitch | whole sites and strap pitches | 928.8 um, 1,935 sites, ten of 92.88 um | 900 um, 1,875 sites, ten of 90 um | `make check-floorplan` |
 | Channel outline | release 1.x only: 964,000 um2 | 1,204,308 um2 (900 x 1,338.12 um) | 963,560 um2 (870 x 1,107.54 um) | sign-off |
 | Die area | 7 mm2 | 6.945 mm2 | 6.52 mm2 | sign-off |
-| Static IR drop | 1.5% a level | channel 0.072%, top 0.056% | 0.079%, 0.157% | sign-off |
-| Power at the workload, typical corner | none set | 126.4 mW over the block | 92.2 mW | sign-off, `make report-power` |
+| Static IR drop | 1.5% a level | channel 0.066%, top 0.048% | 0.055%, 0.178% | sign-off |
+| Power at the workload, typical corner | none set | 126.0 mW over the block | 91.5 mW | sign-off, `make report-power` |
 | Outcome latency | 8 cycles | 7 cycles | 7 cycles | testbench |
-| Fit cycles a sensor | 64 | 41 at most over the runs | 53 at most | testbench |
+| Fit cycles a sensor, every round with any bus traffic | 64 | 41 at most over the runs | 46 at most | testbench |
+| Fit cycles a sensor at TONES = 3, 5 and 7 | 64 | 54, 43 and 41 at most | same RTL | `make bench-tones` |
 | Result read-out, a shot on all feedlines | 4 x TONES x 17 hclk cycles | 330 of 408 | 241 of 272 | testbench, workload run |
-| Cells (estimate 132,000) | nearest TONES for release 1.x | 173,861 at TONES = 6 | 133,506 at TONES = 4 | sign-off |
+| Bus write wait, GATE_CODE and DAC_WRITE | 16 hclk cycles, stated | 8 and 7 | 8 and 7 | testbench, workload run |
+| Cells (estimate 132,000) | nearest TONES for release 1.x | 174,529 at TONES = 6 | 133,568 at TONES = 4 | sign-off |
 | DRC and LVS | clean | clean at both levels | clean | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | channel 29/30, 16/20; top 30/30, 19/20 | same | sign-off |
-| Line and branch coverage | 90% | 99.6% and 99.7% (channel), 99.7% and 99.6% (top) | same | sign-off |
-
-The read-out figure of release 1.1 was measured with the testbench of
-run 10 on the same RTL, since run 09's testbench did not check the rate.
+| Mutants caught, all and control | 26 of 30, 14 of 20 | channel 29/30, 16/20; top 29/30, 19/20 | same | sign-off |
+| Line and branch coverage | 90% | 99.6% and 99.5% (channel), 99.7% and 99.4% (top) | same | sign-off |
 
 Sign-off's report also gives two clock figures that the limits above do
-not cover. Its clock_latency_ns (4.590 ns at release 2.0's top, 3.739 ns
-at release 1.1's) is the largest mean arrival at the registers over
+not cover. Its clock_latency_ns (3.974 ns at release 2.1's top, 3.479 ns
+at release 1.2's) is the largest mean arrival at the registers over
 clocks, modes and corners, which is scan_clk in shift mode at the slow
 corner, counted from the scan_clk port through the shift-mode muxes.
-Its clock_skew_ns (1.403 ns and 1.172 ns) is the spread of the clk_smp
+Its clock_skew_ns (1.419 ns and 1.075 ns) is the spread of the clk_smp
 arrivals over all of the top's clock sinks in func mode at the slow
 corner, the two divider flip-flops included, which are clocked at the
 root of the tree by design (specification, section 2.3). The project's
@@ -113,7 +121,29 @@ registers of both levels, so they are the ones to set against the
 
 ## Closed
 
-Release 2.0, the six-tone derivative:
+Releases 1.2 and 2.1, the DAC words of a channel (specification, section
+3.7; design review, E1 to E5):
+
+- A fit round takes at most 64 cycles a sensor at every TONES from 3 to
+  7, with bus writes to GATE_CODE and DAC_WRITE during the round and with
+  step words left in the queues. The queues and sweep_end runs, which
+  took the RTL of releases 1.1 and 2.0 to 72 cycles at four tones and
+  69 at three, take 50 at the most at any size, and the pending row of
+  TONES = 3 is closed.
+- The code loaded last at each sensor's DAC address is its GATE_CODE,
+  checked at the end of every run at every size. A DAC_WRITE to a
+  sensor's address is refused with ERROR, step words are never replaced,
+  a GATE_CODE write is answered at once, and CH_STATUS.CODE_REPLACED
+  marks a code that was never sent.
+- Functional operation after a scan shift starts with the stated
+  resets, and a shift in the middle of a round, then that reset, then a
+  round within budget passes on RTL and on both tops' netlists.
+- All four levels were rebuilt from the changed RTL under sign-off's
+  frozen check against run 10's floorplans, with every released pin
+  placed back and the router reading the channel's gate areas as
+  sign-off does.
+
+From release 2.0 on, the six-tone derivative:
 
 - Both derivative levels are synthesized at full size from the same RTL
   as release 1.1 with `ERODIUM_DERIVATIVE`, placed, routed with no router
@@ -140,7 +170,7 @@ Release 2.0, the six-tone derivative:
 - The hand-off views of both products are built by `make handoff`
   (integration notes, section 13).
 
-Release 1.1, unchanged from run 09:
+From release 1.1 on:
 
 - Hold is repaired only on the routed layouts, with each corner's
   parasitics and port windows, and only at the ends that miss the
@@ -159,59 +189,69 @@ Both products:
   1.12 and 0.88.
 - Single hold ends read up to 0.020 ns less at sign-off than in the
   flow at the fast corner. The ECO's hold floor of 0.03 ns covers this;
-  the smallest hold slack at sign-off is +0.026 ns (release 2.0's top).
+  the smallest hold slack at sign-off is +0.027 ns (release 2.1's
+  channel).
 - Sign-off's mutant runs read the RTL without its assertions, so the
   round invariants judge no mutant there, and they are not reached in
   the channel's netlist, where the fit and the control are flattened.
-- The RTL of releases 1.1 and 2.0 misses the fit budget where step words
-  or bus writes wait in a channel's DAC queue. With the present testbench
-  it takes the sweep_end run to 69 cycles a sensor at TONES = 3 (pending
-  list) and the queues run to 72 at four tones and 58 at six. The RTL
-  change to the channel's DAC words (specification, section 3.7) meets
-  the budget in every run at TONES = 3 to 7, with 50 cycles a sensor at
-  the most; it is not yet built or signed off.
-- The testbench reaches the register DAC queue at two words at the most.
-  The bus brings one DAC_WRITE in at most every 8 hclk cycles, no faster
-  than the queue's turns, so the stated wait of a DAC_WRITE that finds
-  the queue full is never measured (specification, section 3.7).
-- In a scan shift of the top's netlist, the scrambled top drives random
-  accesses into the channels' register ports, and the register-port
-  rules, which the RTL and the checker judge whenever rst_n is high, stop
-  the round_resets run. In RTL the shift loads no flip-flop, since the
-  chains are stitched in the layout, and the run passes.
+- The testbench hits neither a GATE_CODE write in the same cycle as an
+  accepted fit of its tone, which the bus cannot place, nor a full
+  register DAC queue, which the bus cannot fill. Case d of gate_codes
+  shows the fault of release 1.1's RTL only at three and four tones, and
+  the E1 case relies on the fit's and the bus's timing.
+- In RTL the scan shift of round_resets loads no flip-flop, since the
+  chains are stitched in the layout; the top netlists of `make
+  bench-gates` hold them.
 - Sign-off's equivalence of the RTL with the final netlists rests in
-  part on random cycles: the next states of 384 of 3,669 registers in release 1.1's channel and 553 of 4,939 in release 2.0's, and 32 registers at each top, rest on 64 random runs of 20,000 cycles. `make equivalence` proved all
-  eight netlists of both products equal to the RTL with scan_en held at
-  0. The six-tone channel is proved without the checker's pulse guard,
-  which gave no answer after 758 s with it (tools notes), so glitches on
-  its clock and reset nets are not looked for there.
-- Six mutants survive sign-off's run at each product, the same six as in
-  run 07. Four were argued unreachable from the ports by reading the
-  RTL, and no simulation or proof backs these arguments. Two can be
-  reached, but change no value at the top's ports that the interface
-  and register reference defines. The run-09 record describes each.
+  part on random cycles: 389 compare points in release 1.2's channel,
+  556 in release 2.1's and 32 at each top rest on 20,000 random cycles.
+  `make equivalence-final` proves the four final netlists equal to the
+  RTL with scan_en held at 0 in CI. The six-tone channel is proved
+  without the checker's pulse guard, which gave no answer after 758 s
+  with it (tools notes), so glitches on its clock and reset nets are not
+  looked for there.
+- Seven mutants survive sign-off's run at each product: five in the
+  channel and one in the top's fit, as in run 10, and one in the top's
+  channel control, where want_code held at 0 is covered by the next term
+  of CODE_REPLACED (read from the RTL, not proved). `make mutant-proofs`
+  left the four fit survivors undecided after 600 s, so the target fails
+  and none of them is settled. The other two differ at SRAM pins: one
+  writes a trace byte that a sample reset leaves undefined, and one
+  lengthens reg_ready on a trace-window read, which only the
+  register-port assertions see, while sign-off's mutant runs read the
+  RTL without them (run-11 record).
 
-Release 2.0:
+Release 2.1:
 
-- The top's clk_smp registers are reached up to 2.83 ns after the port at
-  the slow corner, against the limit of 3.0 ns, which is 0.17 ns of
-  margin; release 1.1's are at 2.32 ns.
+- The top's clk_smp registers are reached up to 2.80 ns after the port at
+  the slow corner, against the limit of 3.0 ns, which is 0.20 ns of
+  margin; release 1.2's are at 2.24 ns.
 - The top's layout flow reads constraints of its own on the paths to
   and from the channels, which sign-off does not read. They keep the
   built top inside the channel's budgets; a new top must still be
   measured against them (`make check-budgets6`).
-- The scan hold buffers at the derivative's top moved between 30 and 78
-  over the trial builds as the layout changed, more than with the
-  ordering of the chains, so the ordering's own effect is not separated
-  from the rest. Run 10 has 116, of which 17 are needed only by the ECO margin.
+- The scan hold buffers at the derivative's top moved between 30 and 116
+  over the builds as the layout changed, so the effect of the chains'
+  ordering alone is not separated. Run 12 has 115, of which 35 are
+  needed only by the ECO margin. In the channel, 24 hold buffers on port
+  paths are needed by no scene of the assembled chip, only by the early
+  edges of the budgets.
 
-Release 1.1:
+Both tops:
 
-- In the channel, 43 hold buffers on port paths are needed by the early
+- Each top's flow holds its inputs 0.15 ns earlier in shift mode, a
+  constraint that sign-off does not read, so that flat timing, which
+  takes the inputs' budget from the mean clock arrival over both levels,
+  keeps its hold margin (specification, section 10).
+
+Release 1.2:
+
+- In the channel, 84 hold buffers on port paths are needed by the early
   edges of the channel's port budgets and by no scene of the assembled
   chip, because the budgets were set over two earlier builds and
-  widened (specification, sections 8.2 and 8.5). The derivative's
-  budgets avoid this; release 1.1 keeps its signed-off layouts.
+  widened (specification, sections 8.2 and 8.5); release 1.1's channel
+  had 43. The budgets were kept as released, since the frozen pins and
+  the chip's integration rest on them.
 - The proof against release 1.0's RTL needed the DAC queue entries of a
   netlist copy renamed to their release names.
 
