@@ -185,6 +185,10 @@ those of run 10.
 5. Not run or unchecked
 =======================
 
+- ``.ci/run`` was run once from an empty clone of commit e938080, with
+  an empty HOME, beside the hand-off of run 12, and passed in 24 minutes
+  48 seconds. The commit of this record adds documents and records only.
+
 - ``make mutant-proofs`` ran on commit b6cc93f's RTL and failed: the
   checker left all four fit survivors undecided after 600 s (one after
   3,000 s) at four and at six tones, so none of them is settled. The two

@@ -48,8 +48,8 @@ off, and by the commit that holds its documents and records.
 | 1.0 | four tones | bf439a0 | ae31206 | 07 | [runs/08_release.rst](runs/08_release.rst) |
 | 1.1 | four tones | c64d1b1, again at 62451ce | 382e44f, 9d587f4 | 09, 10 | [runs/09_release_1_1.rst](runs/09_release_1_1.rst) |
 | 2.0 | six tones | 62451ce | 9d587f4 | 10 | [runs/10_release_2_0.rst](runs/10_release_2_0.rst) |
-| 1.2 | four tones | f986471 | the commit that adds the record | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
-| 2.1 | six tones | f986471 | the commit that adds the record | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
+| 1.2 | four tones | f986471 | 7fa6a0b | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
+| 2.1 | six tones | f986471 | 7fa6a0b | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
 
 Releases 1.1 and 2.0 still build from their commit, 62451ce. Releases
 1.2 and 2.1 were released together from run 12, which built commit
@@ -65,7 +65,9 @@ ended SIGNOFF PASS too but failed flat timing and the hold report, which
 the flow change of f986471 closed. The commits after f986471 add the
 mutant patches and their proof target, documents, run records and
 `runs/signoff.csv`, which sign-off wrote, and change no input of the
-layouts or of sign-off's checks. The hold reports of both products are
+layouts or of sign-off's checks. `.ci/run` passed from an empty clone of commit
+e938080, the last before the records, with an empty HOME in 24 minutes
+48 seconds, for both products. The hold reports of both products are
 [runs/12_hold_buffers.txt](runs/12_hold_buffers.txt), the power report
 [runs/12_power.txt](runs/12_power.txt), the port windows
 [runs/12_port_budgets.txt](runs/12_port_budgets.txt), the verdicts and
