@@ -13,6 +13,7 @@
     "rtl/erodium_result_stream.sv",
     "rtl/erodium_sweep_capture.sv",
     "rtl/erodium_channel_control.sv",
+    "rtl/erodium_metal_rev.sv",
     "rtl/erodium_channel_regs.sv",
     "rtl/erodium_fit.sv",
     "rtl/erodium_sram_256x32.sv",

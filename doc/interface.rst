@@ -480,7 +480,7 @@ The top registers are listed below with their offsets.
 =======  ===============  ======  ==============================================
 Offset   Name             Access  Fields
 =======  ===============  ======  ==============================================
-0x0000   ID               RO      31:16 0x4552, 15:8 TONES, 7:0 version 2
+0x0000   ID               RO      31:16 0x4552, 15:8 TONES, 7:0 version 3
 0x0004   CONTROL          RW      3:0 channel enable, 8 RESULT_ENABLE,
                                   9 STATS_ENABLE; reset 0
 0x0008   STATUS           W1C     3:0 result overflow of each channel
@@ -488,6 +488,7 @@ Offset   Name             Access  Fields
                                   below 4 x TONES is refused with ERROR
 0x0010   DAC_STATUS       RO      3:0 channel words pending, 10:8 register
                                   queue level
+0x0014   REVISION         RO      3:0 METAL_REV of the top (section 8.3)
 0x0020   RESULT_SELECT    RW      1:0 channel
 0x0024   RESULT_LEVEL     RO      9:0 entries in the selected queue
 0x0028   RESULT_DATA_LO   RO      Takes the oldest entry; bits 31:0
@@ -513,7 +514,8 @@ Each channel has the registers below, at offsets inside its window.
 =======  ===============  ======  ==============================================
 Offset   Name             Access  Fields
 =======  ===============  ======  ==============================================
-0x000    CH_INFO          RO      3:0 TONES
+0x000    CH_INFO          RO      3:0 TONES, 11:8 METAL_REV of the channel
+                                  (section 8.3)
 0x004    CH_CONTROL       RW      15:0 SUBWIN_LEN, 20:16 TRACE_SHIFT,
                                   28:24 RESULT_SHIFT
 0x008    CH_SWEEP         RW      6:0 SWEEP_MASK; 31 START (reads 0)
@@ -554,6 +556,30 @@ A register write takes effect for the next shot whose start strobe
 arrives after the write has been answered. A write to a tone's
 registers while a sweep or fit round of that channel is running is
 allowed, and the round uses the value it reads when it needs it.
+
+8.3 Metal revision
+------------------
+
+Each level, the top and the channel, holds a 4-bit METAL_REV that only
+the metal layers set: each bit is joined to one of a pair of tie cells,
+one high and one low, that stand side by side in the layout. The top's
+is read in REVISION bits 3:0 and each channel's in its CH_INFO bits
+11:8; the four channels of a top are copies of one layout and read the
+same value. The base layers of releases 1.3 and 2.2 give 0 at every
+level, and every later metal-only change of a level adds 1 to that
+level's value. The ID register's version field (7:0) counts the base
+layers' register map; it is 3 from releases 1.3 and 2.2 on, and a
+metal-only change leaves it as it is.
+
+Before releases 1.3 and 2.2, offset 0x0014 mapped no register and
+CH_INFO bits 11:8 were reserved, so both read 0, as they do at the base
+layers: software written for releases 1.2 and 2.1 reads the same words.
+
+A metal revision is read as follows: ID gives the register map (version
+3 or later means that REVISION and the channel field exist), REVISION
+bits 3:0 the top's metal revision, and CH_INFO bits 11:8 of any channel
+the channel's. A part whose version is 3 and whose fields read 0 is the
+base release.
 
 9. Channel pins
 ===============

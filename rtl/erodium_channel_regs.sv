@@ -382,9 +382,16 @@ module erodium_channel_regs
   logic [31:0] tone_data;
   logic [31:0] read_data;
 
+  // The channel's metal revision, set by the metal layers alone
+  logic [3:0]  metal_rev;
+
+  erodium_metal_rev #(.WIDTH(4), .VALUE(4'd0)) u_metal_rev (
+    .metal_rev (metal_rev)
+  );
+
   always_comb begin
     case (channel_register)
-      CH_INFO    : channel_data = 32'(TONES);
+      CH_INFO    : channel_data = {20'd0, metal_rev, 4'(TONES)};
       CH_CONTROL : channel_data = {3'd0, result_shift, 3'd0, trace_shift, subwin_len};
       CH_SWEEP   : channel_data = 32'(sweep_mask);
       CH_SETTLE  : channel_data = {16'd0, settle_cycles};

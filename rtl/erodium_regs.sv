@@ -58,6 +58,7 @@ module erodium_regs
   localparam logic [9:0] WORD_STATUS         = 10'h002;
   localparam logic [9:0] WORD_DAC_WRITE      = 10'h003;
   localparam logic [9:0] WORD_DAC_STATUS     = 10'h004;
+  localparam logic [9:0] WORD_REVISION       = 10'h005;
   localparam logic [9:0] WORD_RESULT_SELECT  = 10'h008;
   localparam logic [9:0] WORD_RESULT_LEVEL   = 10'h009;
   localparam logic [9:0] WORD_RESULT_DATA_LO = 10'h00A;
@@ -70,7 +71,7 @@ module erodium_regs
   localparam logic [9:0] WORD_STAT_SUM_I2_HI = 10'h016;
   localparam logic [9:0] WORD_STAT_CLEAR     = 10'h017;
 
-  localparam logic [31:0] ID_VALUE = {16'h4552, 8'(TONES), 8'd2};
+  localparam logic [31:0] ID_VALUE = {16'h4552, 8'(TONES), 8'd3};
 
   logic                   top_window;
   logic [CHANNELS-1:0]    channel_window;
@@ -198,6 +199,13 @@ module erodium_regs
   // Read data
   // --------------------------------------------------------------------------
 
+  // The top's metal revision, set by the metal layers alone
+  logic [3:0] metal_rev;
+
+  erodium_metal_rev #(.WIDTH(4), .VALUE(4'd0)) u_metal_rev (
+    .metal_rev (metal_rev)
+  );
+
   always_comb begin
     top_rdata = '0;
     case (word)
@@ -205,6 +213,7 @@ module erodium_regs
       WORD_CONTROL:        top_rdata = {22'd0, stats_enable, result_enable, 4'd0, channel_enable};
       WORD_STATUS:         top_rdata = {28'd0, overflow};
       WORD_DAC_STATUS:     top_rdata = {21'd0, dac_level, 4'd0, dac_pending};
+      WORD_REVISION:       top_rdata = {28'd0, metal_rev};
       WORD_RESULT_SELECT:  top_rdata = {30'd0, result_select};
       WORD_RESULT_LEVEL:   top_rdata = {22'd0, result_level[result_select]};
       WORD_STAT_SELECT:    top_rdata = {{(32-SENSOR_BITS){1'b0}}, stat_select};
