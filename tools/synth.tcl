@@ -71,6 +71,14 @@ if {[llength $kept]} {
 }
 puts "Kept clock gates and muxes: [llength $kept]"
 
+# Both tie cells of every metal revision bit stay, the one that drives
+# nothing too, so that a metal-only change can join the bit to either
+set ties [get_cells -quiet -hierarchical {*u_metal_rev*u_tiehi *u_metal_rev*u_tielo}]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+puts "Kept metal revision ties: [llength $ties]"
+
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
