@@ -484,6 +484,28 @@ and the control are flattened into the channel's netlist. At that level
 the channel's netlist is judged only by the outputs that the testbench
 compares, in sign-off's gate-level runs.
 
+No test at the ports of sign-off's bench catches that mutant or the
+capture mutant of the same draw (the case match of fill_mask stuck, in
+erodium_sweep_capture), so both stay survivors. The register-window
+mutant adds two reg_ready pulses after the one that ends a trace-window
+read. The top's register block has dropped reg_valid of the channel by
+then and ignores them, and the bridge's handshake cannot start the
+channel's next access within those cycles. The channel pins would allow
+a new access two cycles after reg_ready (interface and register
+reference, section 9), but the top never issues one that early. The
+extra SRAM reads take only cycles that neither capture nor the fit
+uses. The capture mutant writes bits 31:24 of a point's first trace
+word with the point's own I, and the next point of the same group
+overwrites them in every complete sweep. Only a sweep cut by a sample
+reset leaves that byte in a bank, and the interface and register
+reference declares the SRAM contents after that reset not meaningful
+(section 10.1), so no rule covers it. Scratch cases with trace-window
+reads after a sweep cut after point 8, and with window reads alternating
+with register writes and reads of the same channel, passed on both
+mutants at TONES = 4 and 6 without the checker. With the checker, the
+register-window mutant failed both cases at TONES = 4, at
+register_ready_pulse.
+
 Each rule was shown to fail on a changed copy of the RTL, with the
 assertions in the RTL alone. The copy was swapped into ``make
 bench-channel`` with the checker left out (``BENCH_REPLACE=FILE=COPY
@@ -602,6 +624,9 @@ Sweep gap                         Where the run gives G, every point loaded and 
 CODE_REPLACED                     Read wherever the model knows its value         8.2
 Code word in a sweep or round     Never loaded at the dac_clk edge that follows   5.3
                                   the load of the channel's word before it
+Revision reads                    ID, REVISION and the CH_INFO of every channel   8.3
+                                  read as whole words at the end of the run, as
+                                  the model gives them (version 3, METAL_REV 0)
 ================================  ==============================================  =======
 
 The last row follows from the rule that a channel which sweeps or fits

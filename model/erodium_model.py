@@ -18,7 +18,11 @@ SUM_BITS = 40
 TRACE_WORDS = 30
 STATE_WORDS = 36
 INDEX_LIMIT = (SWEEP_POINTS - 1) * 256
-VERSION = 2
+VERSION = 3
+
+# Metal revisions of the base layers, the top's and every channel's
+TOP_METAL_REV = 0
+CHANNEL_METAL_REV = 0
 
 
 def wrap(value, bits):
@@ -400,6 +404,8 @@ class Chip:
             return self.overflow, 0xFFFFFFFF
         if address == 0x000C:
             return 0, 0xFFFFFFFF
+        if address == 0x0014:
+            return TOP_METAL_REV, 0xFFFFFFFF
         if address == 0x0020:
             return self.result_select, 0xFFFFFFFF
         if address == 0x0024:
@@ -433,7 +439,7 @@ class Chip:
     def channel_read(self, index, offset):
         channel = self.channels[index]
         if offset == 0x000:
-            return self.tones, 0xFFFFFFFF
+            return CHANNEL_METAL_REV << 8 | self.tones, 0xFFFFFFFF
         if offset == 0x004:
             return channel.control, 0xFFFFFFFF
         if offset == 0x008:

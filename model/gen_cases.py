@@ -54,7 +54,7 @@ TWO_VALUES = 8
 WORD = 2 << 4
 
 # Register offsets
-ID, CONTROL, STATUS, DAC_WRITE, DAC_STATUS = 0x00, 0x04, 0x08, 0x0C, 0x10
+ID, CONTROL, STATUS, DAC_WRITE, DAC_STATUS, REVISION = 0x00, 0x04, 0x08, 0x0C, 0x10, 0x14
 RESULT_SELECT, RESULT_LEVEL, RESULT_LO, RESULT_HI = 0x20, 0x24, 0x28, 0x2C
 STAT_SELECT, STAT_SHOTS, STAT_CLEAR = 0x40, 0x44, 0x5C
 STAT_REGS = [0x44, 0x48, 0x4C, 0x50, 0x54, 0x58]
@@ -219,7 +219,16 @@ class Script:
         self.wait_dac()
         self.emit(OP_END_CHECK)
 
+    def read_revision(self):
+        """ID, REVISION and the CH_INFO of every channel, whole words."""
+        self.read(ID)
+        self.read(REVISION)
+        for channel in range(CHANNELS):
+            self.ch_read(channel, CH_INFO)
+
+    # Every run ends with the revision reads, which the testbench requires
     def end(self):
+        self.read_revision()
         self.emit(OP_END)
 
     # Checks
@@ -1587,7 +1596,7 @@ def test_bus(script):
     script.ch_read(0, CH_SETTLE)
 
     # Unmapped addresses, address bits above 15 and reserved bits
-    for address in [0x0014, 0x0030, 0x0060, 0x0FFC, 0x5000, 0x8F00,
+    for address in [0x0018, 0x0030, 0x0060, 0x0FFC, 0x5000, 0x8F00,
                     channel_register(0, 0x018), channel_register(0, 0x0FC),
                     channel_register(2, 0x7FC)]:
         script.read(address)
@@ -1596,6 +1605,11 @@ def test_bus(script):
     if tones < 7:
         script.read(tone_register(0, tones, FTW))
     script.read(0xABCD_0000 | ID)
+
+    # Read-only identity registers ignore writes
+    for address in [ID, REVISION, channel_register(3, CH_INFO)]:
+        script.write(address, 0xFFFF_FFFF)
+        script.read(address)
     script.write(0x0001_0000 | STAT_SELECT, 0xFFFF_FFE5)
     script.read(STAT_SELECT)
     script.write(RESULT_HI, 0x1234_5678)

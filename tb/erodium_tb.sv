@@ -1079,7 +1079,7 @@ module erodium_tb;
     offset = address[15:0];
     inside_channel = offset[11:0];
     if (offset < 16'h1000)
-      return offset inside {16'h00, 16'h04, 16'h08, 16'h0C, 16'h10, 16'h20, 16'h24, 16'h28, 16'h2C,
+      return offset inside {16'h00, 16'h04, 16'h08, 16'h0C, 16'h10, 16'h14, 16'h20, 16'h24, 16'h28, 16'h2C,
                             16'h40, 16'h44, 16'h48, 16'h4C, 16'h50, 16'h54, 16'h58, 16'h5C};
     if (offset >= 16'h1000 * (CHANNELS + 1) || inside_channel[1:0] != 2'b00)
       return 1'b0;
@@ -1334,6 +1334,23 @@ module erodium_tb;
 
   bit async_busy = 1'b0;
 
+  // Revision reads seen: ID, REVISION, then CH_INFO of each channel
+  logic [CHANNELS+1:0] revision_read = '0;
+
+  function automatic void note_revision_read(logic [31:0] address, logic [31:0] mask);
+    logic [15:0] offset;
+    offset = address[15:0];
+    if (mask != '1)
+      return;
+    if (offset == 16'h0000)
+      revision_read[0] = 1'b1;
+    if (offset == 16'h0014)
+      revision_read[1] = 1'b1;
+    for (int c = 0; c < CHANNELS; c++)
+      if (offset == 16'h1000 * (c + 1))
+        revision_read[2 + c] = 1'b1;
+  endfunction
+
   task automatic run_read(int flags, logic [31:0] address, logic [31:0] expected,
                           logic [31:0] mask);
     logic [31:0] data;
@@ -1357,6 +1374,8 @@ module erodium_tb;
         fail($sformatf("read of %h gave %h, expected %h or %h", address, data, expected, mask));
     end else if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, expected, mask));
+    end else if (flags >> 4 == 2) begin
+      note_revision_read(address, mask);
     end
   endtask
 
@@ -1893,6 +1912,9 @@ module erodium_tb;
       fail($sformatf("%0d expected DAC words never loaded (heads:%s)", dac_list.size(), dac_heads()));
     if (cases_loaded && !end_checked)
       fail("run ended without its end check");
+    if (cases_loaded && revision_read != '1)
+      fail($sformatf("run ended without matching reads of ID, REVISION and every CH_INFO (seen %b)",
+                     revision_read));
     $display("test %s: %0d DAC words, %0d result entries read, %0d mismatches",
              test_name, dac_words, drained_entries, errors);
     if (errors == 0)
