@@ -101,7 +101,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 place: $(foreach level,$(LEVELS),build/$(level)/reports/placed.rpt)
 
-flow_common := flow/load.tcl flow/scale_spef.py flow/extract.tcl tools/tools.mk $(PNR_HOOKS)
+flow_common := flow/load.tcl flow/spares.tcl flow/scale_spef.py flow/extract.tcl tools/tools.mk $(PNR_HOOKS)
 
 # Stages from the clock tree on time both modes at every corner
 timing_inputs = constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/hold_causes.tcl $($(1)_VIEWS) $($(1)_FLOW_SDC)

@@ -1592,3 +1592,137 @@ Flat timing of both levels met setup with +0.113 ns and hold with
 2.59 to 2.83 ns after the port at the top and 2.43 to 2.57 ns in the
 channels, at the slow corner, with a skew of 0.398 ns.
 
+
+12. Spare cells and metal revision
+==================================
+
+Releases 1.3 and 2.2 add spare cells and a metal revision field to every
+level, so that a change of a few gates can be made in the metal layers
+alone. Apart from the revision fields (interface and register reference,
+section 8.3) their function is that of releases 1.2 and 2.1.
+
+12.1 Spare set
+--------------
+
+Spares come in sets of the cells below. The flip-flop is the scan
+flip-flop with asynchronous reset that the design's registers become.
+
+==================  =====  ===============  ==========
+Kind                Count  Cell             Area (um2)
+==================  =====  ===============  ==========
+NAND2               2      sg13g2_nand2_1   14.52
+NOR2                2      sg13g2_nor2_1    14.52
+Inverter            2      sg13g2_inv_1     10.89
+Buffer, drive 2     1      sg13g2_buf_2     9.07
+MUX2                1      sg13g2_mux2_1    18.14
+A21OI               1      sg13g2_a21oi_1   9.07
+O21AI               1      sg13g2_o21ai_1   9.07
+XOR2                1      sg13g2_xor2_1    14.52
+Flip-flop           1      sg13g2_sdfrbpq_1 63.50
+Tie low             1      sg13g2_tielo     7.26
+Tie high            1      sg13g2_tiehi     7.26
+Set                 14                      177.81
+==================  =====  ===============  ==========
+
+A set stands in four rows, 16.8 um wide: the flip-flop, then the MUX2,
+the XOR2 and both ties, then the NAND2, NOR2 and inverter pairs, then
+the buffer, A21OI and O21AI. The set fits in the 30 um gaps between a
+top's channels.
+
+Every gate input of a set is tied to the set's tie-low cell, and every
+gate output is open, so the spares never switch. The flip-flop's D, SCD
+and SCE pins are tied low as well. Its clock pin is an ordinary sink of
+the level's clk_smp tree and its reset pin is on the level's sample
+reset, so timing sees a clocked register with a constant input, and a
+metal-only change needs no new clock buffer. The flip-flop is on no scan
+chain. The tie-high cell drives nothing until a change needs a 1.
+
+12.2 Amount and grid
+--------------------
+
+Each level holds at least 1% of its standard-cell area in whole sets:
+the area of the level in its last release (run 12) over the set's area,
+rounded up. The sets stand on a regular square grid, and the flow takes
+the largest pitch at which the grid places at least that many sets.
+
+=================  ======================  ======  ==========  ===========
+Level              Area at run 12 (um2)    Sets    Pitch (um)  Sets placed
+=================  ======================  ======  ==========  ===========
+erodium_channel    513,700                 29      143.64      33
+erodium6_channel   689,100                 39      147.42      42
+erodium_top        525,900                 30      223.02      32
+erodium6_top       672,400                 38      166.32      46
+=================  ======================  ======  ==========  ===========
+
+A grid point takes a set only where all four rows of the set lie on
+free rows, and the grid is centred in the core with a pitch of a whole
+number of rows. Sets keep 20 um from the core's edges, where the port
+buffers and their hold buffers stand. In a channel they keep 15 um from
+the SRAMs. At a top they keep 6 um from the sides of the channels and
+SRAMs and 30 um from their north and south edges, where their pins are,
+and the grid covers the band and the SRAM ends. The rows in the gaps
+between a top's channels are 8.6 um wide, narrower than the spare
+flip-flop, so no set stands there, and the repeaters in the gaps can be
+more than a pitch from the nearest set. The rows under the channels
+hold only the ADC port buffers and are left out too.
+
+12.3 Stage of insertion
+-----------------------
+
+The spares are inserted in the detailed placement stage, after the scan
+chains are stitched and before any repair or legalization, and are
+fixed there. Repair then buffers the reset nets that the spare
+flip-flops join, and legalization moves the logic around the spares.
+The scan stitcher never sees a spare. Every spare gate and tie and
+every revision tie is marked dont_touch. The spare flip-flops are not,
+since a dont_touch flip-flop stops the clock tree builder.
+
+After insertion the flow writes a census of the spares and revision
+ties: names, cells, places, orientations and the nets on their pins.
+Every later stage (clock tree, global route, detailed route, the ECO
+round with its fill and the final layout) compares its own census with
+it at the end and stops on any difference.
+
+12.4 Names
+----------
+
+A spare is named spare_sNN_KIND, where NN is the set's number and KIND
+one of dff, mux2, xor2, tielo, tiehi, nand2_0, nand2_1, nor2_0, nor2_1,
+inv_0, inv_1, buf, a21oi and o21ai. The set's tie-low net is
+spare_sNN_low. The revision ties keep the names that synthesis gives
+them in the module erodium_metal_rev (u_regs.u_metal_rev.g_bit[B].u_tiehi
+and u_tielo in each level).
+
+12.5 Metal revision ties
+------------------------
+
+The four bits of each level's METAL_REV come from four pairs of tie
+cells inside the register block. Synthesis keeps both cells of a pair,
+and the floorplan marks them dont_touch, since repair removes a tie
+cell that drives nothing. At insertion each pair is placed side by
+side in the row of the gate that reads its bit, at the first free place
+from that gate outwards, and fixed. The base layers join every bit to
+its tie-low cell.
+
+12.6 Views
+----------
+
+The spares are not in the synthesized netlist, so sign-off's cell count
+and its comparison of that netlist with the RTL are unchanged. They are
+in the final netlist, the layout, the GDS, LVS and the hand-off views.
+The revision ties are in every netlist. The channel's starting
+utilization stays that of release 1.1 (66%, the synthesized cell area
+over the core at the floorplan), and the floorplan check gives the
+utilization with spares beside it.
+
+12.7 Checks
+-----------
+
+The spare report of each level (``make report-spares``) gives the sets,
+cells and area by kind, their share of the level's standard-cell area
+(at least 1%), the grid's pitch, the largest distance from a logic cell
+to the nearest spare of each kind, and each revision pair with its
+value and its distance from the gate that reads it. At a top it names
+the spare flip-flop and the six spare gates nearest the register block,
+which must lie within one grid pitch of it. The scan check fails if a
+spare flip-flop is on a chain.

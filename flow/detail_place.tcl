@@ -9,6 +9,15 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Spare sets and the revision ties are fixed before any repair, so that
+# repair buffers the nets that the spare flip-flops join and legalization
+# moves the logic around them
+insert_spares
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -40,6 +40,19 @@ set south_pin_span   {370.0 530.0}
 set north_pin_span   {20.0 445.0}
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# 1% of the level's standard-cell area at its last release over a set's
+# 177.8 um2, rounded up. The grid's pitch is a whole number of rows.
+set spare_sets_min        39
+set spare_clock           {port clk_smp}
+set spare_reset_sync      u_reset_sync
+set spare_region_ymin     0.0
+set spare_edge_margin     20.0
+set spare_macro_clearance {15.0 15.0}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -15,6 +15,7 @@ set reports $build/reports
 # Layout and netlist
 # ----------------------------------------------------------------------------
 
+check_spare_census final
 write_db  $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v

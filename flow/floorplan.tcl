@@ -9,6 +9,14 @@ read_verilog $build/synth/synth.v
 link_design $top_module
 read_timing
 
+# Half of the revision ties drive nothing until a metal change joins them,
+# and repair would take those out
+set ties [revision_ties]
+foreach tie $ties {
+  $tie setDoNotTouch 1
+}
+puts "Floorplan: [llength $ties] revision ties kept"
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

@@ -50,6 +50,8 @@ if {[info exists timing_modes]} {
 # Checkpoints
 # ----------------------------------------------------------------------------
 
+source flow/spares.tcl
+
 # Only the floorplan reads LEF; later stages take the technology from the
 # database of the stage before
 proc read_physical_views {} {
@@ -79,6 +81,7 @@ proc read_physical_views {} {
 
 # The database serves the next stage, the DEF the open tools and sign-off
 proc save_stage {name} {
+  check_spare_census $name
   write_db  $::build/$name.odb
   write_def $::build/$name.def
   stage_summary $name

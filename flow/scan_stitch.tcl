@@ -257,9 +257,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # Clean-up
 # ----------------------------------------------------------------------------
 
-# Tie cells that held the scan outputs low, and nets left without pins
+# Tie cells that held the scan outputs low, and nets left without pins. The
+# revision ties stay, since one of each pair drives nothing until a metal
+# change joins it.
 foreach inst [$block getInsts] {
   if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  if {[string match *u_metal_rev.* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
