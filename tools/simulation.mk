@@ -121,3 +121,32 @@ bench-tones%:
 	$(call bench_runs,$(BENCH_OUT)/bench-tones$*,erodium_top,-DERODIUM_TONES=$* \
 	  $(call bench_swap,$(call rtl_files,erodium_top)) $(BENCH_MODELS) \
 	  $(call bench_swap,$(call bench_field,erodium_top,files)) $(BENCH_CHECKER))
+
+# ----------------------------------------------------------------------------
+# Channel register port
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-channel-port bench6-channel-port
+
+# The channel RTL alone under its own testbench, which drives the register
+# port at the pins and needs no cases. One run, judged as in bench_runs.
+PORT_BENCH := tb/erodium_channel_tb.sv
+
+# $(1) log folder, $(2) channel design
+define port_run
+@mkdir -p $(1)
+@$(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top erodium_channel_tb --seed 1 $(call bench_defines,$(2)) \
+  $(call bench_swap,$(call rtl_files,$(2))) $(BENCH_MODELS) $(call bench_swap,$(PORT_BENCH)) $(BENCH_CHECKER) \
+  +period_ns=8 > $(1)/port.log 2>&1; \
+code=$$?; \
+result=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/port.log | tail -n 1); \
+first=$$(grep -m 1 -E '^(FATAL|ERROR)' $(1)/port.log); \
+echo "port: $${result:-no BENCH line}, exit $$code$${first:+, $$first}"; \
+[ $$code -eq 0 ] && [ "$$result" = "BENCH PASS" ]
+endef
+
+bench-channel-port:
+	$(call port_run,$(BENCH_OUT)/bench-channel-port,erodium_channel)
+
+bench6-channel-port:
+	$(call port_run,$(BENCH_OUT)/bench6-channel-port,erodium6_channel)
