@@ -7,7 +7,7 @@
 # Function checks of all four levels: lock, design, bench, coverage, mutants.
 # They run one level at a time at -j 4, beside the layout flow at 8 threads,
 # so that both stay within 15 cores.
-ci-function:
+ci-function: bench-channel-port bench6-channel-port
 	@mkdir -p build/ci
 	@status=0; \
 	for level in $(LEVELS); do \

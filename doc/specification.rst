@@ -443,21 +443,27 @@ which a failed assertion causes, or when its log has no BENCH PASS line.
 Sign-off's bench builds the design's own bench in Verilator, without
 the checker.
 
-======================  ==========================================  ==================  ======
-Run                     Design under the testbench                  Rules judged by     Result
-======================  ==========================================  ==================  ======
-``make bench``          Top RTL                                     RTL and checker     Pass
-``make bench-channel``  Channel RTL, with the rest of the top RTL   RTL and checker     Pass
-                        as its bench
-``make bench-gates``    Final top netlist of the closure run with   RTL and checker     Pass
-                        the channels as RTL beneath it, cells at
-                        zero delay
-``make bench-tones``    Top RTL at TONES = 3, 5 and 7               RTL and checker     Pass
-Sign-off bench          Channel RTL, and top RTL                    RTL                 Pass
-Sign-off gate-level     Top's synthesized and final netlists with   RTL                 Pass
-runs of the top         the channels as RTL, three random starts
-                        and all ones
-======================  ==========================================  ==================  ======
+============================  ==========================================  ==================  ======
+Run                           Design under the testbench                  Rules judged by     Result
+============================  ==========================================  ==================  ======
+``make bench``                Top RTL                                     RTL and checker     Pass
+``make bench-channel``        Channel RTL, with the rest of the top RTL   RTL and checker     Pass
+                              as its bench
+``make bench-gates``          Final top netlist of the closure run with   RTL and checker     Pass
+                              the channels as RTL beneath it, cells at
+                              zero delay
+``make bench-tones``          Top RTL at TONES = 3, 5 and 7               RTL and checker     Pass
+``make bench-channel-port``   Channel RTL alone under the channel-port    RTL and checker     Pass
+                              bench
+``make bench6-channel-port``  Six-tone channel RTL alone under the        RTL and checker     Pass
+                              channel-port bench
+Sign-off bench                Channel RTL, and top RTL                    RTL                 Pass
+Sign-off coverage,            Channel RTL alone under the channel-port    RTL                 Pass
+extra bench                   bench, at TONES = 4 and 6
+Sign-off gate-level           Top's synthesized and final netlists with   RTL                 Pass
+runs of the top               the channels as RTL, three random starts
+                              and all ones
+============================  ==========================================  ==================  ======
 
 Every run passed all ten tests, the sign-off gate-level runs from every
 start on both netlists, which are those of the closure run (run 07).
@@ -478,32 +484,45 @@ simulates each mutated channel as one flattened module, so no rule is
 judged in the mutant runs. The register-window mutant of sign-off's
 draw (the issue flag's ~finish inverted, in erodium_channel_regs) is the
 same change as the fifth row below, on which register_ready_pulse fails
-in sign-off's bench, but it still survives the mutant runs. The rules
+in sign-off's bench, but the top-level bench lets it survive the mutant
+runs. The rules
 cannot be reached at gate level in the channel either, because the fit
 and the control are flattened into the channel's netlist. At that level
 the channel's netlist is judged only by the outputs that the testbench
 compares, in sign-off's gate-level runs.
 
-No test at the ports of sign-off's bench catches that mutant or the
-capture mutant of the same draw (the case match of fill_mask stuck, in
-erodium_sweep_capture), so both stay survivors. The register-window
-mutant adds two reg_ready pulses after the one that ends a trace-window
-read. The top's register block has dropped reg_valid of the channel by
-then and ignores them, and the bridge's handshake cannot start the
-channel's next access within those cycles. The channel pins would allow
-a new access two cycles after reg_ready (interface and register
-reference, section 9), but the top never issues one that early. The
-extra SRAM reads take only cycles that neither capture nor the fit
-uses. The capture mutant writes bits 31:24 of a point's first trace
-word with the point's own I, and the next point of the same group
-overwrites them in every complete sweep. Only a sweep cut by a sample
-reset leaves that byte in a bank, and the interface and register
-reference declares the SRAM contents after that reset not meaningful
-(section 10.1), so no rule covers it. Scratch cases with trace-window
-reads after a sweep cut after point 8, and with window reads alternating
-with register writes and reads of the same channel, passed on both
-mutants at TONES = 4 and 6 without the checker. With the checker, the
-register-window mutant failed both cases at TONES = 4, at
+The register-window mutant adds two reg_ready pulses after the one that
+ends a window read. The top never meets them, because its register block
+has dropped reg_valid by then and starts no access that early, but the
+channel pins allow a new access two cycles after reg_ready (interface
+and register reference, section 9). The channel-port bench
+(erodium_channel_tb.sv) drives the channel alone at that rate. It reads
+CH_INFO, CH_STATUS and unmapped words, writes and reads back every
+writable register but GATE_CODE with random data, and follows each kind
+of access (trace-window read, state-window read, register read, register
+write, window write) at once by each kind. A register read must return
+the register's value with reserved bits 0. Only the answer to a window
+access is judged, because the SRAM contents after reset are not defined.
+A monitor on the pins requires exactly one reg_ready pulse for each
+access, always with reg_valid high. ``make bench-channel-port`` and
+``make bench6-channel-port`` run it once, and sign-off runs it as an
+extra bench in its coverage and mutant checks. On the mutant the bench
+fails at the first window read that is followed by another access
+(4,716 ns at TONES = 4, 6,444 ns at TONES = 6), in the simulator and in
+Verilator built with assertions off.
+
+No test at the ports of sign-off's top-level bench catches the capture
+mutant of the same draw (the case match of fill_mask stuck, in
+erodium_sweep_capture), so it stays a survivor. It writes bits 31:24 of
+a point's first trace word with the point's own I, and the next point of
+the same group overwrites them in every complete sweep. Only a sweep cut
+by a sample reset leaves that byte in a bank, and the interface and
+register reference declares the SRAM contents after that reset not
+meaningful (section 10.1), so no rule covers it. Scratch cases with
+trace-window reads after a sweep cut after point 8, and with window
+reads alternating with register writes and reads of the same channel,
+passed on both mutants at TONES = 4 and 6 without the checker. With the
+checker, the register-window mutant failed both cases at TONES = 4, at
 register_ready_pulse.
 
 Each rule was shown to fail on a changed copy of the RTL, with the

@@ -29,6 +29,16 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Benches
+
+# The channel alone under a bench of its own, which drives the register
+# port as early as the channel pins allow
+[[extra_bench]]
+top = "erodium_channel_tb"
+files = ["tb/erodium_channel_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=port"]
+
 # Scan
 
 [[inserted]]
