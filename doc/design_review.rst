@@ -202,3 +202,42 @@ the clock muxes and clock-gate enables only. On the top's netlist with
 the channels as RTL (make bench-gates) the shift scrambles every top
 flip-flop.
 
+
+6. Spare cells and metal revision
+=================================
+
+The plan for releases 1.3 and 2.2 (specification, section 12) was read
+against the requirements, the released flow and sign-off's notes,
+looking for failures in operation, at limits and at mode changes, and
+against the budgets. The findings are listed below with the test or run
+that answers each.
+
+====  ============================================  =========  ============================================  ==========================
+ID    Failing case                                  Severity   Fix                                           Covered by
+====  ============================================  =========  ============================================  ==========================
+S1    A spare flip-flop with its clock tied low is  Serious    The spare flip-flop's clock pin is an         Sign-off's constrained and
+      an unclocked register, so the constrained                ordinary sink of the level's clk_smp tree,    clocks checks on the
+      check fails at every level, and a change                 its reset is the sample reset, its data and   final layouts and the
+      would have to join it to a clock leaf at its             scan inputs are tied low, and it is fixed,    early check on the placed
+      fanout limit, which metal alone cannot                   not dont_touch, on no chain.                  ones; spare sinks in the
+      buffer.                                                                                                clock report
+S2    Spares inserted after global placement        Serious    Spares are inserted in detailed placement     Per-stage census in the
+      reach the scan stitcher, which would chain               after stitching, the stitcher's clean-up      flow logs, from insertion
+      the spare flip-flops and delete every                    skips the revision ties, synthesis and the    to the final layout; the
+      buffer that drives nothing and every unused              floorplan keep the ties, and every stage      scan check's chain lengths
+      revision tie.                                            stops on a changed census.
+S3    Port budgets re-measured on a top whose tree  Serious    The channels' port budgets stay as released   make check-budgets and
+      moved the channel clock pins by 0.2 to                   for releases 1.3 and 2.2.                     check-budgets6 on the
+      0.3 ns would leave the ADC hold edge near                                                              rebuilt tops
+      -0.30 ns without margin.
+S4    The first counts of sets (27, 36, 30, 30)     Minor      Each level's count is 1% of its standard-     Spare report of each
+      gave 0.79% to 1.01% of run 12's standard-                cell area at run 12 over the set's 177.81     level, share at least 1%
+      cell areas.                                              um2, rounded up (29, 39, 30 and 38).
+====  ============================================  =========  ============================================  ==========================
+
+Two further points came up while the flow was built. The repair in
+global placement removed the revision ties that drive nothing, although
+synthesis had kept them, because the dont_touch mark of synthesis is
+not in the netlist; the floorplan now marks them. The rows in the gaps
+between a top's channels are 8.6 um wide, so no set stands there, and
+the gap repeaters are farther than a pitch from a set.
