@@ -48,9 +48,10 @@ set north_pin_span   {20.0 445.0}
 set spare_sets_min        39
 set spare_clock           {port clk_smp}
 set spare_reset_sync      u_reset_sync
-set spare_region_ymin     0.0
+set spare_above_blocks    0
 set spare_edge_margin     20.0
-set spare_macro_clearance {15.0 15.0}
+set spare_sram_clearance  {4.0 8.0}
+set spare_block_clearance {0.0 0.0}
 
 # ----------------------------------------------------------------------------
 # Scan

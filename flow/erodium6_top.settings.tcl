@@ -89,13 +89,14 @@ set scan_pin_span    {4.0 60.0}
 
 # 1% of the level's standard-cell area at its last release over a set's
 # 177.8 um2, rounded up. Sets keep 30 um from the pins on the channels'
-# and SRAMs' north and south edges.
+# north and south edges.
 set spare_sets_min        38
 set spare_clock           {pin u_clocks.u_mux_smp.u_mux X}
 set spare_reset_sync      u_clocks.u_reset_sample
-set spare_region_ymin     [lindex $channel_origin 1]
+set spare_above_blocks    1
 set spare_edge_margin     20.0
-set spare_macro_clearance {6.0 30.0}
+set spare_sram_clearance  {6.0 10.0}
+set spare_block_clearance {6.0 30.0}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -50,19 +50,23 @@ proc spare_row_width {row} {
 # Free row space
 # ----------------------------------------------------------------------------
 
-# Boxes where no spare may stand: macros with a clearance, hard placement
-# blockages, the strip along the core's edge where the port buffers and
-# their hold buffers go, and rows below the level's spare region
+# Boxes where no spare may stand: SRAMs and channels with a clearance,
+# hard placement blockages, the strip along the core's edge where the port
+# buffers and their hold buffers go, and rows below the spare region
 proc spare_keepouts {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
-  lassign $::spare_macro_clearance clear_x clear_y
-  set clear_x [expr {int($clear_x * $dbu)}]
-  set clear_y [expr {int($clear_y * $dbu)}]
   set keepouts {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] in $::sram_masters} {
+      lassign $::spare_sram_clearance clear_x clear_y
+    } else {
+      lassign $::spare_block_clearance clear_x clear_y
+    }
+    set clear_x [expr {int($clear_x * $dbu)}]
+    set clear_y [expr {int($clear_y * $dbu)}]
     set box [$inst getBBox]
     lappend keepouts [list [expr {[$box xMin] - $clear_x}] [expr {[$box yMin] - $clear_y}] \
                            [expr {[$box xMax] + $clear_x}] [expr {[$box yMax] + $clear_y}]]
@@ -73,7 +77,7 @@ proc spare_keepouts {} {
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set edge [expr {int($::spare_edge_margin * $dbu)}]
-  set bottom [expr {max([$core yMin] + $edge, int($::spare_region_ymin * $dbu))}]
+  set bottom [expr {max([$core yMin] + $edge, $::spare_ymin)}]
   lappend keepouts [list [$core xMin] [$core yMin] [$core xMax] $bottom]
   lappend keepouts [list [$core xMin] [expr {[$core yMax] - $edge}] [$core xMax] [$core yMax]]
   lappend keepouts [list [$core xMin] [$core yMin] [expr {[$core xMin] + $edge}] [$core yMax]]
@@ -85,6 +89,18 @@ proc boxes_overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# A box wholly inside one keep-out
+proc box_is_covered {box keepouts} {
+  lassign $box x0 y0 x1 y1
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$kx0 <= $x0 && $ky0 <= $y0 && $x1 <= $kx1 && $y1 <= $ky1} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc box_is_free {box keepouts} {
@@ -142,25 +158,125 @@ proc spare_footprint {x y rows keepouts widths} {
   return $result
 }
 
-# Grid points of one pitch, centred in the core, that take a whole set
+# Grid points of one pitch, centred in the core. A point whose set doesn't
+# fit moves to the nearest place within half a pitch where it does, and a
+# point with no such place is left out.
 proc spare_grid {pitch rows keepouts widths} {
   set core [[ord::get_db_block] getCoreArea]
   set columns [expr {int([$core dx] / $pitch)}]
   set lines [expr {int([$core dy] / $pitch)}]
   set x_start [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
   set y_start [expr {[$core yMin] + ([$core dy] - ($lines - 1) * $pitch) / 2}]
+  set height [lindex [lindex $rows 0] 5]
+  set half [expr {$pitch / 2}]
+  set offsets [spare_offsets $half $rows]
   set points {}
   for {set j 0} {$j < $lines} {incr j} {
     for {set i 0} {$i < $columns} {incr i} {
       set x [expr {int($x_start + $i * $pitch)}]
       set y [expr {int($y_start + $j * $pitch)}]
-      set footprint [spare_footprint $x $y $rows $keepouts $widths]
-      if {[llength $footprint]} {
-        lappend points [list $x $y $footprint]
+      set window [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      if {[box_is_covered $window $keepouts]} continue
+      set point [spare_near $x $y $offsets $rows $keepouts $widths]
+      if {[llength $point]} {
+        lappend points $point
+        lappend keepouts [spare_box $point $widths $height]
       }
     }
   }
   return $points
+}
+
+# Offsets within a square of half-width reach, nearest first, on rows and
+# on steps of ten sites
+proc spare_offsets {reach rows} {
+  lassign [lindex $rows 0] row_y row_x0 row_x1 orient site height
+  set step [expr {10 * $site}]
+  set offsets {}
+  for {set dy [expr {-($reach / $height) * $height}]} {$dy <= $reach} {incr dy $height} {
+    for {set dx [expr {-($reach / $step) * $step}]} {$dx <= $reach} {incr dx $step} {
+      lappend offsets [list [expr {$dx * $dx + $dy * $dy}] $dx $dy]
+    }
+  }
+  return [lsort -integer -index 0 $offsets]
+}
+
+# The set nearest a point that fits, as {x y footprint}, or {}
+proc spare_near {x y offsets rows keepouts widths} {
+  foreach offset $offsets {
+    lassign $offset distance dx dy
+    set footprint [spare_footprint [expr {$x + $dx}] [expr {$y + $dy}] $rows $keepouts $widths]
+    if {[llength $footprint]} {
+      return [list [expr {$x + $dx}] [lindex $footprint 0 0] $footprint]
+    }
+  }
+  return {}
+}
+
+# A set's outline with room for its widest row on either side of its column
+proc spare_box {point widths height} {
+  lassign $point x y
+  set width [tcl::mathfunc::max {*}$widths]
+  return [list [expr {$x - $width}] $y [expr {$x + $width}] [expr {$y + [llength $widths] * $height}]]
+}
+
+# Centres of the 10 um squares that hold a logic cell of the spare region.
+# Cells that global placement left over a macro are moved off it later, so
+# they are left out.
+proc logic_raster {ymin} {
+  set block [ord::get_db_block]
+  set step [expr {10 * [$block getDefUnits]}]
+  set squares [dict create]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[string match spare_* [$inst getName]]} continue
+    if {[regexp {fill|decap|antenna|tap} [$master getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $ymin || ![box_is_free [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $macros]} continue
+    dict set squares [expr {$x / $step}],[expr {$y / $step}] 1
+  }
+  set raster {}
+  foreach key [dict keys $squares] {
+    lassign [split $key ,] i j
+    lappend raster [list [expr {$i * $step + $step / 2}] [expr {$j * $step + $step / 2}]]
+  }
+  return $raster
+}
+
+# Squares of the raster farther than the reach from every set's centre
+proc uncovered_squares {points reach raster height} {
+  set centres {}
+  foreach point $points {
+    lassign $point x y
+    lappend centres [list $x [expr {$y + 2 * $height}]]
+  }
+  set far {}
+  set limit [expr {double($reach) * $reach}]
+  foreach square $raster {
+    lassign $square sx sy
+    set near 0
+    foreach centre $centres {
+      lassign $centre cx cy
+      if {($sx - $cx) * double($sx - $cx) + ($sy - $cy) * double($sy - $cy) <= $limit} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend far $square
+    }
+  }
+  return $far
 }
 
 # ----------------------------------------------------------------------------
@@ -323,6 +439,14 @@ proc insert_spares {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDefUnits]
+
+  # At a top the spares cover the band, above the channels
+  set ::spare_ymin [[$block getCoreArea] yMin]
+  if {$::spare_above_blocks} {
+    foreach inst [find_macros $::block_masters] {
+      set ::spare_ymin [expr {max($::spare_ymin, [[$inst getBBox] yMax])}]
+    }
+  }
   set rows [spare_row_list]
   set keepouts [spare_keepouts]
   foreach inst [$block getInsts] {
@@ -353,6 +477,29 @@ proc insert_spares {} {
     error "Spares: [llength $points] places, $::spare_sets_min sets needed"
   }
   set ::spare_pitch_um [expr {double($pitch) / $dbu}]
+  set grid_sets [llength $points]
+
+  # Logic that the grid leaves out of reach, in pockets between macros and
+  # edges, gets a set of its own at the nearest place that takes one. The
+  # reach to a set's centre is a pitch less 16 um, for the cells' places
+  # in a set and the 10 um squares of the raster.
+  foreach point $points {
+    lappend keepouts [spare_box $point $widths $row_height]
+  }
+  set reach [expr {$pitch - 16 * $dbu}]
+  set far [uncovered_squares $points $reach [logic_raster $::spare_ymin] $row_height]
+  set offsets [spare_offsets $reach $rows]
+  while {[llength $far]} {
+    lassign [lindex $far 0] x y
+    set point [spare_near $x $y $offsets $rows $keepouts $widths]
+    if {![llength $point]} {
+      error "Spares: no set fits within reach of the logic at [lindex $far 0]"
+    }
+    lappend points $point
+    lappend keepouts [spare_box $point $widths $row_height]
+    set far [uncovered_squares [list $point] $reach $far $row_height]
+  }
+  puts [format "Spares: %d sets on the grid and %d in pockets beside it" $grid_sets [expr {[llength $points] - $grid_sets}]]
 
   # Flip-flops on the sample reset, for the spare flip-flops' reset
   set reset_pins {}
@@ -416,7 +563,8 @@ proc insert_spares {} {
   puts [format "Spares: %d sets on a grid of %.2f um (%d needed)" $set_index $::spare_pitch_um $::spare_sets_min]
   write_spare_census $::build/reports/spares.census
   set out [open $::build/reports/spares.grid w]
-  puts $out [format "pitch_um %.2f\nsets %d\nsets_needed %d" $::spare_pitch_um $set_index $::spare_sets_min]
+  puts $out [format "pitch_um %.2f\nsets %d\nsets_needed %d\nregion_ymin_um %.2f" \
+    $::spare_pitch_um $set_index $::spare_sets_min [expr {double($::spare_ymin) / $dbu}]]
   close $out
 }
 

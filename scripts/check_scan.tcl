@@ -106,6 +106,50 @@ foreach netlist $netlists {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flip-flops
+# ----------------------------------------------------------------------------
+
+# No spare flip-flop may stand on a chain. None may be listed, and each must
+# keep its scan data and scan enable on its set's low net and its output
+# open, as the layout flow inserts it.
+set spare_problems {}
+foreach {path list} [concat [list $channel_chains $channel_list] \
+                            [expr {$is_top ? [list $top_chains $top_list] : {}}]] {
+  dict for {index chain} $list {
+    foreach name [lsearch -all -inline -regexp [lindex $chain 2] {(^|[./])spare_s[0-9]+_}] {
+      lappend spare_problems "$name in chain $index of $path"
+    }
+  }
+}
+
+set spare_flops 0
+foreach netlist $netlists {
+  set channel [open $netlist]
+  set text [read $channel]
+  close $channel
+  foreach {match name set pins} [regexp -all -inline {\m(spare_s([0-9]+)_dff)\s*\(([^;]*)\);} $text] {
+    incr spare_flops
+    set low spare_s${set}_low
+    set nets [dict create]
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+      dict set nets $pin [string trim $net]
+    }
+    foreach pin {SCD SCE} {
+      if {![dict exists $nets $pin] || [dict get $nets $pin] ne $low} {
+        lappend spare_problems "$name $pin on [expr {[dict exists $nets $pin] ? [dict get $nets $pin] : "nothing"}] in $netlist"
+      }
+    }
+    if {[dict exists $nets Q] && [dict get $nets Q] ne ""} {
+      set output [dict get $nets Q]
+      set quoted [regsub -all {[][{}()*+?.\\^$|]} $output {\\&}]
+      if {[regexp -all "\\(\\s*$quoted\\s*\\)" $text] > 1} {
+        lappend spare_problems "$name drives $output in $netlist"
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
@@ -179,8 +223,21 @@ dict for {index length} $lengths {
 }
 
 puts ""
-if {$failures} {
-  puts "FAIL scan $level: $failures of [dict size $lengths] chains do not shift through, $cycles cycles"
+foreach problem [lrange $spare_problems 0 19] {
+  puts "SPARE $problem"
+}
+if {[llength $spare_problems]} {
+  set named [lsort -unique [lmap problem $spare_problems { lindex [split $problem] 0 }]]
+  puts "FAIL spares $level: [llength $named] spare flip-flops on a chain or fed from one, $spare_flops in the netlists"
+} else {
+  puts "PASS spares $level: none of $spare_flops spare flip-flops is on a chain"
+}
+if {$failures || [llength $spare_problems]} {
+  set summary "$failures of [dict size $lengths] chains do not shift through, $cycles cycles"
+  if {[llength $spare_problems]} {
+    append summary ", spare flip-flops on a chain"
+  }
+  puts "FAIL scan $level: $summary"
   exit 1
 }
 puts "PASS scan $level: all [dict size $lengths] chains shift through in exactly their length, $cycles cycles"

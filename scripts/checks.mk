@@ -8,6 +8,7 @@ include tools/checks_tools.mk
 .PHONY: check-budgets report-power report-power6 report-power-product
 .PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad
 .PHONY: check-floorplan-bad FORCE
+.PHONY: report-spares report-spares6 report-spares-product report-spares-bad check-scan-spare-bad
 
 # ----------------------------------------------------------------------------
 # Products
@@ -53,7 +54,7 @@ export CELL_MODELS SRAM_MODELS
 # last. Release 1.x goes first, then the derivative, each into its folder.
 checks-product:
 	@failed=""; \
-	for target in check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets; do \
+	for target in check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets report-spares-product; do \
 	  echo "==== $(TOP_LEVEL) $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -70,7 +71,8 @@ checks6:
 	@$(MAKE) --no-print-directory checks-product $(DERIVATIVE_CHECKS)
 
 DERIVATIVE_TARGETS := check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets \
-                      checks-selftest check-scan-bad check-xprop-bad check-budgets-bad check-floorplan-bad
+                      checks-selftest check-scan-bad check-xprop-bad check-budgets-bad check-floorplan-bad \
+                      report-spares-bad check-scan-spare-bad
 
 .PHONY: $(DERIVATIVE_TARGETS:%=%6)
 $(DERIVATIVE_TARGETS:%=%6):
@@ -234,12 +236,42 @@ report-power6:
 	@$(MAKE) --no-print-directory report-power-product $(DERIVATIVE_CHECKS)
 
 # ----------------------------------------------------------------------------
+# Spare cells and revision ties
+# ----------------------------------------------------------------------------
+
+# The routed layouts by default, each with the spare grid and the starting
+# figures that its flow wrote. A trial on other layouts names the folder
+# that holds them by level and the DEF in each, and its reports go there.
+SPARES_BUILD ?= build
+SPARES_DEF   ?= final.def
+
+spare_lefs   = $(foreach master,$($(1)_SRAMS),$(call sram_lef,$(master))) \
+               $(patsubst build/%,$(SPARES_BUILD)/%,$(filter %.lef,$($(1)_BLOCKS)))
+spare_report = python3 scripts/spare_report.py $(1) --build $(SPARES_BUILD) \
+               $(addprefix --lef ,$(call spare_lefs,$(1)))
+
+report-spares-product:
+	@status=0; \
+	$(call spare_report,$(CHANNEL_LEVEL)) --def $(SPARES_BUILD)/$(CHANNEL_LEVEL)/$(SPARES_DEF) || status=1; \
+	$(call spare_report,$(TOP_LEVEL)) --def $(SPARES_BUILD)/$(TOP_LEVEL)/$(SPARES_DEF) || status=1; \
+	exit $$status
+
+report-spares:
+	@status=0; \
+	$(MAKE) --no-print-directory report-spares-product || status=1; \
+	$(MAKE) --no-print-directory report-spares-product $(DERIVATIVE_CHECKS) || status=1; \
+	exit $$status
+
+report-spares6:
+	@$(MAKE) --no-print-directory report-spares-product $(DERIVATIVE_CHECKS)
+
+# ----------------------------------------------------------------------------
 # Checks seen to fail
 # ----------------------------------------------------------------------------
 
 # Each target feeds a check an input that must fail it, and passes only when
 # the check fails for that reason
-checks-selftest: check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad
+checks-selftest: check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad report-spares-bad
 
 # Windows just inside every budget must pass; the ADC window of channel 2 at
 # the fast corner, pushed 0.05 ns early, must fail
@@ -257,6 +289,35 @@ check-budgets-bad:
 	@grep '^FAIL func fast u_channel_2 adc' $(CHECKS)/bad/budgets/verdict.txt
 	@echo "PASS check-budgets fails on a window outside its budget"
 
+# The channel's layout with spare_s05_buf taken out and the TIELO of
+# revision bit 1 one tie width east of its TIEHI must fail for exactly these
+# two, which its original must not
+SPARES_BAD := $(CHECKS)/bad/spares
+
+report-spares-bad:
+	@rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	@[ -f $(SPARES_BUILD)/$(CHANNEL_LEVEL)/$(SPARES_DEF) ] \
+	  || { echo "FAIL report-spares-bad: no $(SPARES_BUILD)/$(CHANNEL_LEVEL)/$(SPARES_DEF)"; exit 1; }
+	awk '$$1 == "-" && $$2 == "spare_s05_buf" { next } \
+	     $$1 == "-" && $$2 ~ /u_metal_rev\.g_bit\\\[1\\\]\.u_tielo$$/ && $$4 == "+" && $$6 == "(" { $$7 += 1920; print "   ", $$0; next } \
+	     { print }' $(SPARES_BUILD)/$(CHANNEL_LEVEL)/$(SPARES_DEF) > $(SPARES_BAD)/bad.def
+	@grep -F 'u_metal_rev.g_bit\[1\].u_tielo sg13g2_tielo ' $(SPARES_BAD)/bad.def
+	@$(call spare_report,$(CHANNEL_LEVEL)) --def $(SPARES_BUILD)/$(CHANNEL_LEVEL)/$(SPARES_DEF) \
+	  --out $(SPARES_BAD)/original.rpt > /dev/null || true
+	@if $(call spare_report,$(CHANNEL_LEVEL)) --def $(SPARES_BAD)/bad.def --out $(SPARES_BAD)/bad.rpt \
+	     > $(SPARES_BAD)/verdict.txt; then \
+	  echo "FAIL report-spares passed a missing spare and a split revision pair"; exit 1; fi
+	@tail -1 $(SPARES_BAD)/bad.rpt
+	@grep -q '^FAIL spares .*incomplete sets: s05 lacks buf' $(SPARES_BAD)/bad.rpt \
+	  || { echo "FAIL report-spares did not miss spare_s05_buf"; exit 1; }
+	@grep -q '^FAIL spares .*revision bit 1 pair not side by side' $(SPARES_BAD)/bad.rpt \
+	  || { echo "FAIL report-spares did not find revision bit 1 apart"; exit 1; }
+	@! grep -E '^(PASS|FAIL) spares .*(incomplete sets|revision bit 1 pair)' $(SPARES_BAD)/original.rpt \
+	  || { echo "FAIL report-spares fails the original layout for the same reasons"; exit 1; }
+	@grep -qE '^(PASS|FAIL) spares ' $(SPARES_BAD)/original.rpt \
+	  || { echo "FAIL report-spares gave no verdict on the original layout"; exit 1; }
+	@echo "PASS report-spares fails on a missing spare and a split revision pair"
+
 # Channel chain 1 with one flip-flop bypassed, which shifts one cycle short
 check-scan-bad:
 	@mkdir -p $(CHECKS)/bad
@@ -266,6 +327,22 @@ check-scan-bad:
 	  echo "FAIL check-scan passed a bypassed flip-flop"; exit 1; fi
 	@grep -E '^1 .* FAIL$$' $(CHECKS)/bad/scan.txt
 	@echo "PASS check-scan fails on a chain one flip-flop short"
+
+# Channel spare flip-flop s03 with its scan data taken from scan_in[0]. No
+# chain passes through it, so every chain must still shift and the spare
+# rule alone must fail.
+check-scan-spare-bad:
+	@mkdir -p $(CHECKS)/bad
+	sed '/ spare_s03_dff /,/;/ s/\.SCD(spare_s03_low)/.SCD(scan_in[0])/' $(CHANNEL_NETLIST) > $(CHECKS)/bad/channel_spare.v
+	@grep -A5 ' spare_s03_dff ' $(CHECKS)/bad/channel_spare.v | grep -F '.SCD(scan_in[0])'
+	@if tclsh scripts/check_scan.tcl $(CHANNEL_LEVEL) $(CHECKS)/bad/scan_spare $(CHECKS)/bad/channel_spare.v \
+	     $(CHANNEL_CHAINS) > $(CHECKS)/bad/scan_spare.txt; then \
+	  echo "FAIL check-scan passed a spare flip-flop fed from a scan input"; exit 1; fi
+	@grep -F 'SPARE spare_s03_dff SCD on scan_in[0] ' $(CHECKS)/bad/scan_spare.txt
+	@grep '^FAIL spares $(CHANNEL_LEVEL): ' $(CHECKS)/bad/scan_spare.txt
+	@! grep -E '^[0-9]+ .* FAIL$$' $(CHECKS)/bad/scan_spare.txt \
+	  || { echo "FAIL check-scan failed chains that the spare leaves alone"; exit 1; }
+	@echo "PASS check-scan fails on a spare flip-flop fed from a scan input"
 
 # The AHB slave's hreadyout loses its reset value
 check-xprop-bad:
