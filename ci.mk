@@ -30,7 +30,7 @@ ci-layout: ci-flow final early check-floorplan equivalence-final
 # Own checks that need no sign-off, for both products: reset and scan
 # simulations, the bad-input runs of the own checks, and the testbench at
 # the sizes that no product builds
-ci-checks: check-xprop check-scan checks-selftest check-floorplan-bad \
+ci-checks: check-xprop check-scan checks-selftest check-floorplan-bad report-spares check-scan-spare-bad \
            check-xprop6 check-scan6 checks-selftest6 check-floorplan-bad6 bench-tones
 
 ci:
