@@ -310,6 +310,8 @@ signoff:
 	$(MAKE) report-power
 	$(MAKE) checks
 
+include metal_trial.mk
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
