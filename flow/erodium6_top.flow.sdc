@@ -48,4 +48,16 @@ if {[info exists ::flow_mode] && $::flow_mode eq "shift"} {
     }
   }
   set_input_delay {*}[at_mean_arrival scan_clk] -min -0.150 $shift_inputs
+
+  # The channels' scan outputs run to the top's scan_out ports, whose 10 ns
+  # output delay leaves these paths tens of ns of slack, so repair left a
+  # chain of small inverters on one of them in release 2.2's first build.
+  # Its window at the channel pin then ended 0.012 ns past the late edge of
+  # the channel's shift budget. The bounds count from the channel's clock
+  # pin, its clock-to-output of up to 2.3 ns (slow corner) included, and
+  # keep the windows about 0.5 ns inside that edge. A bound to a port
+  # counts its output delay too.
+  set flow_scan_delays {slow 4.20 typical 2.70 fast 1.70}
+  set_max_delay [expr {[dict get $flow_scan_delays $role] + 10.0}] -ignore_clock_latency \
+    -through [get_pins u_channel_*/scan_out*] -to [all_outputs]
 }
