@@ -606,7 +606,6 @@ proc write_spare_census {file} {
 proc check_spare_census {stage} {
   set reference $::build/reports/spares.census
   if {[regexp {^[1-6]_} $stage]} {
-    file delete $reference
     return
   }
   if {![file exists $reference]} {

@@ -8,7 +8,7 @@ include tools/checks_tools.mk
 .PHONY: check-budgets report-power report-power6 report-power-product
 .PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad
 .PHONY: check-floorplan-bad FORCE
-.PHONY: report-spares report-spares6 report-spares-product report-spares-bad check-scan-spare-bad
+.PHONY: report-spares report-spares6 report-spares-product report-spares-bad check-scan-spare-bad check-census-bad
 
 # ----------------------------------------------------------------------------
 # Products
@@ -72,7 +72,7 @@ checks6:
 
 DERIVATIVE_TARGETS := check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets \
                       checks-selftest check-scan-bad check-xprop-bad check-budgets-bad check-floorplan-bad \
-                      report-spares-bad check-scan-spare-bad
+                      report-spares-bad check-scan-spare-bad check-census-bad
 
 .PHONY: $(DERIVATIVE_TARGETS:%=%6)
 $(DERIVATIVE_TARGETS:%=%6):
@@ -271,7 +271,7 @@ report-spares6:
 
 # Each target feeds a check an input that must fail it, and passes only when
 # the check fails for that reason
-checks-selftest: check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad report-spares-bad
+checks-selftest: check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad report-spares-bad check-census-bad
 
 # Windows just inside every budget must pass; the ADC window of channel 2 at
 # the fast corner, pushed 0.05 ns early, must fail
@@ -293,6 +293,15 @@ check-budgets-bad:
 # revision bit 1 one tie width east of its TIEHI must fail for exactly these
 # two, which its original must not
 SPARES_BAD := $(CHECKS)/bad/spares
+
+# The flow's census of spares and revision ties, run on the routed channel
+# with one spare gate moved by a site
+check-census-bad:
+	@[ -f build/$(CHANNEL_LEVEL)/11_eco.odb ] \
+	  || { echo "FAIL check-census-bad: no build/$(CHANNEL_LEVEL)/11_eco.odb"; exit 1; }
+	@FLOW_LEVEL=$(CHANNEL_LEVEL) FLOW_BUILD=build/$(CHANNEL_LEVEL) \
+	  $(PNR) scripts/census_bad.tcl 2>&1 | grep -E '^(PASS|FAIL) census-bad' | tee build/$(CHANNEL_LEVEL)/reports/census_bad.txt
+	@grep -q '^PASS census-bad' build/$(CHANNEL_LEVEL)/reports/census_bad.txt
 
 report-spares-bad:
 	@rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
