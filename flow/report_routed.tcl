@@ -145,9 +145,11 @@ foreach list {unmatched unconstrained illegal unconnected unrouted} {
 }
 flush $out
 
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $build/11_eco.spef
-read_spef $build/11_eco.spef
+# Each corner's parasitics from OpenROAD's extraction of the layout's DEF,
+# as the ECO round and sign-off read them. The router's own extraction,
+# read for every corner, put release 1.3's top 0.076 ns under sign-off's
+# hold slack at the slow corner.
+read_corner_parasitics $build/11_eco
 
 foreach scene [sta::scenes] {
   lassign [split [$scene name] _] mode corner
