@@ -182,11 +182,19 @@ equivalence-fault: build/erodium_channel/synth/synth.v
 # one of MUTANTS_DIFFER when the first ends with 0 and the second with 1.
 # The budget is short because a budget of 3,000 s gave the fit mutants no
 # answer either.
-MUTANT_CASES   := tests/cases/mutants
-MUTANT_BUDGET  ?= 600
-MUTANT_NAMES   := $(basename $(notdir $(wildcard $(MUTANT_CASES)/*.patch)))
-MUTANTS_EQUAL  ?= fit_result_mask_reset fit_flank_closed fit_result_status fit_point_in_b
-MUTANTS_DIFFER ?= sweep_fill_mask regs_window_issued control_fit_start
+#
+# Where eqcheck ends undecided (exit 2 or a time-out), the open-tool proof of
+# scripts/proofs.mk may stand in for the second job, and the verdict names
+# the tool that decided. MUTANTS_STANDIN lists the mutants that eqcheck was
+# seen to leave undecided, whose open-tool proofs run with the target.
+MUTANT_CASES     := tests/cases/mutants
+MUTANT_BUDGET    ?= 600
+MUTANT_NAMES     := $(basename $(notdir $(wildcard $(MUTANT_CASES)/*.patch)))
+MUTANTS_EQUAL    ?= fit_result_mask_reset fit_flank_closed fit_result_status fit_point_in_b
+MUTANTS_DIFFER   ?= sweep_fill_mask regs_window_issued control_risk_code control_fit_start
+MUTANTS_STANDIN  ?= fit_result_mask_reset fit_flank_closed fit_result_status fit_point_in_b
+MUTANTS_STANDIN6 ?= $(MUTANTS_STANDIN) control_risk_code
+PROOF_OUT        ?= $(EQ_OUT)/proofs
 
 mutant_work   = $(EQ_OUT)/$(1)/mutants/$(2)
 mutant_source = $(addprefix $(call mutant_work,$(1),$(2))/source/,$(call rtl_files,$(1)))
@@ -252,36 +260,35 @@ define mutant_rule
 endef
 $(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_rule,$(name))))
 
-# $(1) level
+# $(1) level. The open tool's status: 0 equal, 1 differs, other undecided.
 define mutant_verdicts
 	@failed=0; \
-	for name in $(MUTANTS_EQUAL); do \
+	for name in $(MUTANTS_EQUAL) $(MUTANTS_DIFFER); do \
 	  own=$$(cat $(EQ_OUT)/$(1)/mutants/$$name/own/status 2>/dev/null); \
 	  unmutated=$$(cat $(EQ_OUT)/$(1)/mutants/$$name/unmutated/status 2>/dev/null); \
-	  case "$$own,$$unmutated" in \
-	    0,0) verdict="proved equal" ;; \
-	    0,1) verdict="FAIL, differs" ; failed=1 ;; \
-	    0,2) verdict="FAIL, undecided" ; failed=1 ;; \
-	    *)   verdict="FAIL, no proof" ; failed=1 ;; \
-	  esac; \
-	  echo "$(1) $$name: own RTL exit $${own:-none}, unmutated RTL exit $${unmutated:-none}: $$verdict"; \
-	done; \
-	for name in $(MUTANTS_DIFFER); do \
-	  own=$$(cat $(EQ_OUT)/$(1)/mutants/$$name/own/status 2>/dev/null); \
-	  unmutated=$$(cat $(EQ_OUT)/$(1)/mutants/$$name/unmutated/status 2>/dev/null); \
-	  case "$$own,$$unmutated" in \
-	    0,1) verdict="differs" ;; \
-	    *)   verdict="FAIL, no difference shown" ; failed=1 ;; \
-	  esac; \
-	  echo "$(1) $$name: own RTL exit $${own:-none}, unmutated RTL exit $${unmutated:-none}: $$verdict"; \
+	  open=$$(cat $(PROOF_OUT)/$(1)/$$name/status 2>/dev/null); \
+	  case " $(MUTANTS_EQUAL) " in *" $$name "*) want=0 ;; *) want=1 ;; esac; \
+	  if [ -z "$$own" ]; then verdict="FAIL, not run"; \
+	  elif [ "$$own" != 0 ]; then verdict="FAIL, the netlist against its own RTL"; \
+	  elif [ "$$unmutated" = "$$want" ]; then verdict="decided by eqcheck"; \
+	  elif [ "$$unmutated" = 0 ] || [ "$$unmutated" = 1 ]; then verdict="FAIL, eqcheck gives the other answer"; \
+	  elif [ "$$open" = "$$want" ]; then verdict="eqcheck undecided, decided by the open tools"; \
+	  elif [ -n "$$open" ]; then verdict="FAIL, eqcheck undecided, open tools status $$open"; \
+	  else verdict="FAIL, eqcheck undecided, no open-tool proof"; fi; \
+	  case "$$verdict" in FAIL*) failed=1 ;; esac; \
+	  [ "$$want" = 0 ] && group=equal || group=differ; \
+	  echo "$(1) $$name ($$group): own RTL exit $${own:-none}, unmutated RTL exit $${unmutated:-none}, open tools $${open:-none}: $$verdict"; \
 	done; \
 	test $$failed = 0
 endef
 
 .PHONY: mutant-proofs mutant-proofs6
 
-mutant-proofs: $(foreach name,$(MUTANTS_EQUAL) $(MUTANTS_DIFFER),erodium_channel-mutant-$(name))
+# The open-tool rules come from scripts/proofs.mk
+mutant-proofs: $(foreach name,$(MUTANTS_EQUAL) $(MUTANTS_DIFFER),erodium_channel-mutant-$(name)) \
+               $(foreach name,$(MUTANTS_STANDIN),erodium_channel-miter-$(name))
 	$(call mutant_verdicts,erodium_channel)
 
-mutant-proofs6: $(foreach name,$(MUTANTS_EQUAL) $(MUTANTS_DIFFER),erodium6_channel-mutant-$(name))
+mutant-proofs6: $(foreach name,$(MUTANTS_EQUAL) $(MUTANTS_DIFFER),erodium6_channel-mutant-$(name)) \
+                $(foreach name,$(MUTANTS_STANDIN6),erodium6_channel-miter-$(name))
 	$(call mutant_verdicts,erodium6_channel)
