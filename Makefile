@@ -315,6 +315,7 @@ include metal_trial.mk
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
+include scripts/proofs.mk
 include tools/equivalence.mk
 include tools/simulation.mk
 include ci.mk
