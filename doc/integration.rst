@@ -729,3 +729,46 @@ layout flow now reads a copy of the channel's LEF whose gate areas count
 on every layer, and a chip that places the channels should do the same,
 because sign-off's antenna check counts them so.
 
+
+15. Spare cells and metal revision from releases 1.3 and 2.2
+============================================================
+
+Releases 1.3 and 2.2 hold spare cells and a metal revision field at
+every level, so that a later fix of a few gates can be made in the metal
+layers alone (specification, section 12). The function, the pins, their
+places and order, the outlines and the macro places are those of
+releases 1.2 and 2.1. The changes seen by the chip team are listed
+below.
+
+==========================  ==========================================  ==========================================
+Item                        Releases 1.2 and 2.1                        Releases 1.3 and 2.2
+==========================  ==========================================  ==========================================
+ID version                  2                                           3
+Offset 0x0014               Unmapped, reads 0                           REVISION, bits 3:0 the top's METAL_REV
+CH_INFO bits 11:8           Reserved, read 0                            The channel's METAL_REV
+Spare cells                 None                                        Sets of 14 cells on a grid at every level
+Netlists                    Synthesized cells only                      Spares in the final and hand-off netlists,
+                                                                        not in the synthesized ones
+==========================  ==========================================  ==========================================
+
+Both revision fields read 0 at the base layers, so software written for
+releases 1.2 and 2.1 reads the same words (interface and register
+reference, section 8.3). A metal-only change of a level sets that
+level's field, and the four channels of a top always read the same
+value.
+
+The spares never switch: their inputs are tied low and their outputs
+are open. Each spare flip-flop is clocked by the level's clk_smp tree
+and reset by its sample reset, so it counts among the clock sinks and
+adds a little clock power. A chip that links the hand-off netlists
+sees the spares as ordinary cells with unconnected outputs, and its
+equivalence with the RTL holds, since nothing observes them. The spares
+stand on no scan chain, and the chains keep the lengths of releases 1.2
+and 2.1.
+
+A metal-only change is made on the routed database of a level by a
+scripted stage that only reconnects spares and revision ties, and is
+judged by sign-off's frozen check with keep = ["base_layers"] against
+the base release's final layout. The channel is placed four times in a
+top, so a change of the channel changes all four copies, and the top's
+own views must then be written again from the changed channel.

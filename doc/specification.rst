@@ -1662,15 +1662,19 @@ chain. The tie-high cell drives nothing until a change needs a 1.
 Each level holds at least 1% of its standard-cell area in whole sets:
 the area of the level in its last release (run 12) over the set's area,
 rounded up. The sets stand on a regular square grid, and the flow takes
-the largest pitch at which the grid places at least that many sets.
+the largest pitch at which the grid places at least that many sets. A
+grid point whose set does not fit moves to the nearest place within half
+a pitch, and logic left out of reach of the grid (a pitch less 16 um
+from a set's centre) gets a set of its own at the nearest free place.
+The last column below counts both, from run 13.
 
 =================  ======================  ======  ==========  ===========
 Level              Area at run 12 (um2)    Sets    Pitch (um)  Sets placed
 =================  ======================  ======  ==========  ===========
-erodium_channel    513,700                 29      143.64      33
-erodium6_channel   689,100                 39      147.42      42
-erodium_top        525,900                 30      223.02      32
-erodium6_top       672,400                 38      166.32      46
+erodium_channel    513,700                 29      154.98      35
+erodium6_channel   689,100                 39      162.54      40
+erodium_top        525,900                 30      298.62      37
+erodium6_top       672,400                 38      204.12      41
 =================  ======================  ======  ==========  ===========
 
 A grid point takes a set only where all four rows of the set lie on

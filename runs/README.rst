@@ -79,4 +79,8 @@ Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 12_release    top       sign-off      +0.645    0         +0.029     n/a       0      525,926
 12_release    channel6  sign-off      +0.109    0         +0.027     n/a       0      689,125
 12_release    top6      sign-off      +0.272    0         +0.037     n/a       0      672,398
+13_release    channel   sign-off      +0.109    0         +0.033     n/a       0      523,351
+13_release    top       sign-off      +0.547    0         +0.046     n/a       0      526,599
+13_release    channel6  sign-off      +0.045    0         +0.043     n/a       0      697,864
+13_release    top6      sign-off      +0.189    0         +0.031     n/a       0      672,284
 ============  ========  ============  ========  ========  =========  ========  =====  ==========

@@ -1,0 +1,146 @@
+==============================================
+Run 13: releases 1.3 and 2.2, spares and METAL_REV
+==============================================
+
+1. Change
+=========
+
+Releases 1.3 and 2.2 add spare cell sets and a 4-bit metal revision
+field to every level (specification, section 12; interface and register
+reference, section 8.3), built from releases 1.2 and 2.1 with no other
+change of function. The ID register's version goes to 3. Run 13 built
+commit 211ac96 with ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder. It built and signed off the four levels of both
+products and ran ``make report-power`` and ``make checks``, the spare
+reports included, on the same layouts. All four levels ended SIGNOFF
+PASS, and every project check of both products passed
+(runs/13_signoff.txt).
+
+2. Figures
+==========
+
+The main figures of run 13 are set against run 12 (releases 1.2 and
+2.1) below. Slack, IR drop, power and cells come from sign-off, the
+clock figures and hold buffers from ``make checks``.
+
+=================================  ================  ================  ================  ================
+Figure                             1.3 channel       1.3 top           2.2 channel       2.2 top
+=================================  ================  ================  ================  ================
+Verdict                            PASS (30)         PASS (31)         PASS (29)         PASS (31)
+Setup slack, run 12                +0.410 ns         +0.645 ns         +0.109 ns         +0.272 ns
+Setup slack, run 13                +0.109 ns         +0.547 ns         +0.045 ns         +0.189 ns
+Hold slack, run 12                 +0.053 ns         +0.029 ns         +0.027 ns         +0.037 ns
+Hold slack, run 13                 +0.033 ns         +0.046 ns         +0.043 ns         +0.031 ns
+Hold buffers, run 12               0.35%             0.35%             0.25%             0.22%
+Hold buffers, run 13               0.36%             0.52%             0.20%             0.21%
+clk_smp insertion, run 12          2.10 ns           2.24 ns           2.52 ns           2.80 ns
+clk_smp insertion, run 13          2.20 ns           2.31 ns           2.39 ns           2.57 ns
+Skew over both levels, run 12      0.278 ns                            0.439 ns
+Skew over both levels, run 13      0.303 ns                            0.363 ns
+Static IR drop, run 13             0.055%            0.170%            0.056%            0.055%
+Power at the workload, run 12      20.7 mW           91.5 mW (block)   29.3 mW           126.0 mW (block)
+Power at the workload, run 13      20.9 mW           92.7 mW (block)   29.8 mW           128.6 mW (block)
+Cells (sign-off's count), run 12   29,000            133,568 (all)     38,430            174,529 (all)
+Cells (sign-off's count), run 13   28,926            133,220 (all)     38,486            174,771 (all)
+Utilization, start / with spares   65.9% / 70.4%     75.6% / 76.7%     66.1% / 70.8%     86.6% / 88.1%
+Spare sets (needed)                35 (29)           37 (30)           40 (39)           41 (38)
+Grid pitch                         154.98 um         298.62 um         162.54 um         204.12 um
+Spare area over logic              1.20%             1.28%             1.03%             1.10%
+Mutants, all and control           29/30, 17/20      29/30, 19/20      29/30, 17/20      29/30, 19/20
+=================================  ================  ================  ================  ================
+
+Flat timing over both levels met setup and hold in both modes at every
+corner, and the port windows of both built tops (60 and 72) lie inside
+the channels' released budgets. Sign-off's frozen check found no change
+of outline, pins, pin order or macro places against run 10's floorplans
+at any level. The scan chains keep the lengths of run 12, and no spare
+flip-flop is on a chain.
+
+The spares cost the four-tone channel 0.30 ns of setup slack at
+sign-off (+0.109 ns). The channel's worst path was +0.348 ns in the flow
+at run 12 and is +0.085 ns with the spares in the same flow, at about
+4.5 points more utilization where the sets stand; the grid was not moved
+for it, since every level met timing. The top of release 1.3 has 200
+hold buffers (0.52%) against 145; both products stay under a quarter of
+the 2% limit.
+
+3. Spares and revision ties
+===========================
+
+The flow's census of the spares and revision ties was equal at the end
+of every stage from detailed placement to the final layout at all four
+levels. Each level's spare report passed: every logic cell of the spare
+region lies within one pitch of a spare of every kind (farthest 0.73 to
+0.96 of the pitch), every revision pair stands side by side with its
+TIELO joined (METAL_REV 0), 3.4 to 7.7 um from the gate that reads it,
+and at each top the nearest spare flip-flop and six spare gates lie
+inside the register block's outline. At the tops the region is the band
+above the channels; 88 and 79 cells below it, in the rows under the
+channels and in the gaps, are left out.
+
+The first build of release 2.2's top (trial at 6d0edcf) passed sign-off
+but not the port windows: channel 2's shift-mode outputs ended 0.012 ns
+past the budget, on a path to a scan_out port that repair had left on
+small inverters. The top's flow now bounds those paths (35830ca), and
+the windows end 1.0 ns inside the budget.
+
+4. Metal-only trial
+===================
+
+``make metal-trial`` moves bit 0 of METAL_REV from its TIELO to its
+TIEHI by routing alone on copies of release 1.3's channel and release
+2.2's top, and runs sign-off's frozen check with keep = ["base_layers"]
+against each level's final layout, with DRC, LVS, antennas and routing.
+It ran on run 13's layouts after the run, at commit 6fae213, whose
+inputs to the layouts are those of 211ac96.
+
+======================  ========================  ========================
+Item                    Release 1.3 channel       Release 2.2 top
+======================  ========================  ========================
+Pin moved               _41007_/A2                _18085_/A2
+Nets rerouted           2 (the TIELO's and the    2 (_02664_ and _16185_)
+                        TIEHI's nets)
+Wire length change      -2.09 um                  +0.56 um
+Router violations       0                         0
+Cells added, removed,   0, 0, 0, 0                0, 0, 0, 0
+moved, resized
+frozen (base_layers)    PASS                      PASS
+antenna                 PASS                      PASS
+routing                 PASS                      PASS
+lvs                     PASS                      see below
+drc                     PASS                      see below
+======================  ========================  ========================
+
+The router touched only the two nets of the bit. The top's LVS and DRC
+were still running when this record was committed; the closing note of
+the session gives their result.
+
+5. Mutants
+==========
+
+Each channel has four survivors: three in the fit (result_mask never
+reset, flank_closed, result_status) and the capture mutant of fill_mask.
+The register-window mutant of run 12 was not drawn this time; the
+channel-port bench kills it at both sizes when it is applied. Each top
+has two: want_code held at 0 in the risk_code term of CODE_REPLACED, and
+the fit's point_in_b. The mutant proofs show the risk_code mutant to
+differ (a counterexample from reset with an armed sweep and two
+GATE_CODE writes), so it needs a test in the top's bench, which was not
+written. The four fit mutants remain undecided by the equivalence
+checker and by the open-tool miter. The capture mutant differs only in a
+trace byte that the interface reference leaves undefined after a sample
+reset.
+
+6. Not run or unchecked
+=======================
+
+- ``make handoff`` passed on run 13's layouts after the run (four
+  manifests). The metal-only trial's top LVS and DRC had not finished
+  when this record was committed.
+- ``make mutant-proofs`` was not run as a whole; its parts were run one
+  by one (tests/cases/mutants/README.rst).
+- ``make equivalence`` on the final netlists with spares was run only
+  inside CI's ``equivalence-final``.
+- The trial builds ran beside other jobs; the run of record used 8
+  threads a flow stage, as CI does, and its layouts equal the trial's
+  and CI's where the inputs were the same (compared by DEF).

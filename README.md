@@ -13,30 +13,34 @@ result buffer and an AHB-Lite slave. It holds 16 SRAMs.
 
 ## Products
 
-The same RTL is built as two products. Release 1.2 reads four sensors a
+The same RTL is built as two products. Release 1.3 reads four sensors a
 feedline (TONES = 4) and is the build nearest the requirements' estimate
-of 132,000 cells. Release 2.1, the six-tone derivative, reads the 24
+of 132,000 cells. Release 2.2, the six-tone derivative, reads the 24
 sensors that the requirements describe (TONES = 6), under its own level,
 module and view names, so that no view of one product can be linked into
 the other (specification, section 11). Releases 1.2 and 2.1 order each
 channel's DAC words so that a fit round meets its budget under any bus
 traffic (specification, section 3.7); releases 1.1 and 2.0 did not.
+Releases 1.3 and 2.2 add spare cells and a metal revision field to every
+level, so that a later fix of a few gates can be made in the metal
+layers alone (specification, section 12).
 
 | Product | Levels | TONES, sensors | Cells, sign-off's count | Die |
 |---|---|---|---|---|
-| Release 1.2 | `erodium_channel`, `erodium_top` | 4, 16 | 133,568 = 4 x 29,000 + 17,568 | 3,610 x 1,807 um, 6.52 mm2 |
-| Release 2.1 | `erodium6_channel`, `erodium6_top` | 6, 24 | 174,529 = 4 x 38,430 + 20,809 | 3,727 x 1,864 um, 6.95 mm2 |
+| Release 1.3 | `erodium_channel`, `erodium_top` | 4, 16 | 133,220 = 4 x 28,926 + 17,516 | 3,610 x 1,807 um, 6.52 mm2 |
+| Release 2.2 | `erodium6_channel`, `erodium6_top` | 6, 24 | 174,771 = 4 x 38,486 + 20,827 | 3,727 x 1,864 um, 6.95 mm2 |
 
 Sign-off counts the synthesized cells of both levels with buffers and
-ties left out. Against the estimate of 132,000 cells, release 1.2 is
-1.2% over and release 2.1 32.2% over. The estimate was made for
+ties left out, and without the spares, which synthesis does not see.
+Against the estimate of 132,000 cells, release 1.3 is 0.9% over and
+release 2.2 32.4% over. The estimate was made for
 six tones before any synthesis; a tone costs about 4,700 cells in a
 channel and 1,700 at the top, where the plan assumed about 3,500 in all
 (design review, D3).
 
-![Release 2.1: routed top level with its four channels, drawn by make pictures from the GDS of run 12 (commit f986471)](doc/erodium6_top.png)
+![Release 2.2: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96)](doc/erodium6_top.png)
 
-![Release 1.2: routed top level with its four channels, drawn by make pictures from the GDS of run 12 (commit f986471)](doc/erodium_top.png)
+![Release 1.3: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96)](doc/erodium_top.png)
 
 ## Releases
 
@@ -50,70 +54,61 @@ off, and by the commit that holds its documents and records.
 | 2.0 | six tones | 62451ce | 9d587f4 | 10 | [runs/10_release_2_0.rst](runs/10_release_2_0.rst) |
 | 1.2 | four tones | f986471 | 7fa6a0b | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
 | 2.1 | six tones | f986471 | 7fa6a0b | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
+| 1.3 | four tones | 211ac96 | the commit of run 13's record | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
+| 2.2 | six tones | 211ac96 | the commit of run 13's record | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
 
-Releases 1.1 and 2.0 still build from their commit, 62451ce. Releases
-1.2 and 2.1 were released together from run 12, which built commit
-f986471 from an empty build folder with one `make signoff`: it built and
+Releases 1.1 and 2.0 still build from their commit, 62451ce, and
+releases 1.2 and 2.1 from f986471. Releases 1.3 and 2.2 were released
+together from run 13, which built commit 211ac96 from an empty build
+folder with one `make signoff SIGNOFF_FLAGS=--record`: it built and
 signed off the four levels of both products and ran `make report-power`
-and `make checks` on the same layouts. All four levels ended SIGNOFF
-PASS, with 30 and 31 checks passed at release 1.2's channel and top and
-29 and 31 at release 2.1's, whose channel limits set no goal. Sign-off's
-frozen check was judged at every level against run 10's floorplan, and
-found no change of outline, pins, pin order or macro places. Every
-project check of both products passed. Run 11, one commit earlier,
-ended SIGNOFF PASS too but failed flat timing and the hold report, which
-the flow change of f986471 closed. The commits after f986471 add the
-mutant patches and their proof target, documents, run records and
-`runs/signoff.csv`, which sign-off wrote, and change no input of the
-layouts or of sign-off's checks. `.ci/run` passed from an empty clone of commit
-e938080, the last before the records, with an empty HOME in 24 minutes
-48 seconds, for both products. The hold reports of both products are
-[runs/12_hold_buffers.txt](runs/12_hold_buffers.txt), the power report
-[runs/12_power.txt](runs/12_power.txt), the port windows
-[runs/12_port_budgets.txt](runs/12_port_budgets.txt), the verdicts and
-main figures [runs/12_signoff.txt](runs/12_signoff.txt), and the
-integration notes for the chip team are
-[doc/integration.rst](doc/integration.rst) (section 14 for the changes
-of releases 1.2 and 2.1).
+and `make checks`, the spare reports included, on the same layouts. All
+four levels ended SIGNOFF PASS, with 30 and 31 checks passed at release
+1.3's channel and top and 29 and 31 at release 2.2's. Sign-off's frozen
+check was judged at every level against run 10's floorplan and found no
+change of outline, pins, pin order or macro places. Every project check
+of both products passed. `make handoff` then passed on the same layouts.
+The commits after 211ac96 change the routed-flow check of CI, the mutant
+proofs, documents and records, and `runs/signoff.csv`, which sign-off
+wrote; they change no input of the layouts or of sign-off's checks. The
+verdicts and checks are [runs/13_signoff.txt](runs/13_signoff.txt), and
+the integration notes for the chip team are
+[doc/integration.rst](doc/integration.rst) (section 15 for releases 1.3
+and 2.2).
 
-The figures below come from run 12 (commit f986471) for both releases.
-Those of releases 1.1 and 2.0 are in the run-10 record, and the two sets
-are compared in the run-11 record.
+The figures below come from run 13 (commit 211ac96) for both releases.
+Those of releases 1.2 and 2.1 (run 12) are set beside them in the run-13
+record.
 
-| Target | Limit | Release 2.1 | Release 1.2 | From |
+| Target | Limit | Release 2.2 | Release 1.3 | From |
 |---|---|---|---|---|
-| Clock | 125 MHz, setup at slow with 5% OCV | setup slack +0.109 ns (channel), +0.272 ns (top) | +0.410 ns, +0.645 ns | sign-off |
-| Hold, slow, typical and fast, func and shift | 0 ns | +0.027 ns (channel), +0.037 ns (top) | +0.053 ns, +0.029 ns | sign-off |
-| Flat timing over both levels, every mode and corner | setup and hold met | setup +0.232 ns, hold +0.042 ns | +0.407 ns, +0.022 ns | `make check-flat-timing` |
-| clk_smp skew over both levels | 0.6 ns | 0.439 ns at slow | 0.278 ns | `make check-clocks` |
-| clk_smp insertion, top and channel registers | 3.0 ns, 5.1 ns | 2.80 ns, 2.52 ns at slow | 2.24 ns, 2.10 ns | `make check-clocks` |
-| Hold buffers, share of standard-cell area | 2% a level | top 0.22%, channel 0.25% | 0.35%, 0.35% | `make check-hold`, [runs/12_hold_buffers.txt](runs/12_hold_buffers.txt) |
-| Scan hold buffers at the top needed only by the ECO margin | none set | 35 of 115 | 32 of 111 | `make check-hold` |
-| Channel port windows on the built top | within the channel's budgets | 72 of 72 windows | 60 of 60 | `make check-budgets` |
+| Clock | 125 MHz, setup at slow with 5% OCV | setup slack +0.045 ns (channel), +0.189 ns (top) | +0.109 ns, +0.547 ns | sign-off |
+| Hold, slow, typical and fast, func and shift | 0 ns | +0.043 ns (channel), +0.031 ns (top) | +0.033 ns, +0.046 ns | sign-off |
+| Flat timing over both levels, every mode and corner | setup and hold met | met | met | `make check-flat-timing` |
+| clk_smp skew over both levels | 0.6 ns | 0.363 ns at slow | 0.303 ns | `make check-clocks` |
+| clk_smp insertion, top and channel registers | 3.0 ns, 5.1 ns | 2.57 ns, 2.39 ns at slow | 2.31 ns, 2.20 ns | `make check-clocks` |
+| Hold buffers, share of standard-cell area | 2% a level | top 0.21%, channel 0.20% | 0.52%, 0.36% | `make check-hold` |
+| Channel port windows on the built top | within the channel's released budgets | 72 of 72 windows | 60 of 60 | `make check-budgets` |
 | Outline, pins, pin order and macro places of the release | kept | no change at either level | no change | sign-off's frozen check |
-| Channel starting utilization | 66% | 66.0% | 66.0% | `make check-gap` |
-| Gap between channels | 30 um, with a VDD and a VSS strap | 28.80 um | 30.00 um | `make check-gap` |
-| Channel pitch | whole sites and strap pitches | 928.8 um, 1,935 sites, ten of 92.88 um | 900 um, 1,875 sites, ten of 90 um | `make check-floorplan` |
-| Channel outline | release 1.x only: 964,000 um2 | 1,204,308 um2 (900 x 1,338.12 um) | 963,560 um2 (870 x 1,107.54 um) | sign-off |
+| Spare sets, share of the logic area | at least 1% | channel 40 (1.03%), top 41 (1.10%) | 35 (1.20%), 37 (1.28%) | `make report-spares` |
+| Logic within one grid pitch of a spare of every kind | every cell of the spare region | met | met | `make report-spares` |
+| Channel utilization, start and with spares | start 66% | 66.1%, 70.8% | 65.9%, 70.4% | `make check-gap`, `make report-spares` |
 | Die area | 7 mm2 | 6.945 mm2 | 6.52 mm2 | sign-off |
-| Static IR drop | 1.5% a level | channel 0.066%, top 0.048% | 0.055%, 0.178% | sign-off |
-| Power at the workload, typical corner | none set | 126.0 mW over the block | 91.5 mW | sign-off, `make report-power` |
+| Static IR drop | 1.5% a level | channel 0.056%, top 0.055% | 0.055%, 0.170% | sign-off |
+| Power at the workload, typical corner | none set | 128.6 mW over the block | 92.7 mW | sign-off, `make report-power` |
 | Outcome latency | 8 cycles | 7 cycles | 7 cycles | testbench |
-| Fit cycles a sensor, every round with any bus traffic | 64 | 41 at most over the runs | 46 at most | testbench |
-| Fit cycles a sensor at TONES = 3, 5 and 7 | 64 | 54, 43 and 41 at most | same RTL | `make bench-tones` |
-| Result read-out, a shot on all feedlines | 4 x TONES x 17 hclk cycles | 330 of 408 | 241 of 272 | testbench, workload run |
-| Bus write wait, GATE_CODE and DAC_WRITE | 16 hclk cycles, stated | 8 and 7 | 8 and 7 | testbench, workload run |
-| Cells (estimate 132,000) | nearest TONES for release 1.x | 174,529 at TONES = 6 | 133,568 at TONES = 4 | sign-off |
+| Fit cycles a sensor, every round with any bus traffic | 64 | 41 at most | 46 at most | testbench |
+| Cells (estimate 132,000) | nearest TONES for release 1.x | 174,771 at TONES = 6 | 133,220 at TONES = 4 | sign-off |
 | DRC and LVS | clean | clean at both levels | clean | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | channel 29/30, 16/20; top 29/30, 19/20 | same | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | channel 29/30, 17/20; top 29/30, 19/20 | same | sign-off |
 | Line and branch coverage | 90% | 99.6% and 99.5% (channel), 99.7% and 99.4% (top) | same | sign-off |
 
 Sign-off's report also gives two clock figures that the limits above do
-not cover. Its clock_latency_ns (3.974 ns at release 2.1's top, 3.479 ns
-at release 1.2's) is the largest mean arrival at the registers over
+not cover. Its clock_latency_ns (3.646 ns at release 2.2's top, 3.902 ns
+at release 1.3's) is the largest mean arrival at the registers over
 clocks, modes and corners, which is scan_clk in shift mode at the slow
 corner, counted from the scan_clk port through the shift-mode muxes.
-Its clock_skew_ns (1.419 ns and 1.075 ns) is the spread of the clk_smp
+Its clock_skew_ns (1.238 ns and 1.148 ns) is the spread of the clk_smp
 arrivals over all of the top's clock sinks in func mode at the slow
 corner, the two divider flip-flops included, which are clocked at the
 root of the tree by design (specification, section 2.3). The project's
@@ -122,6 +117,27 @@ registers of both levels, so they are the ones to set against the
 3.0 ns and 0.6 ns limits.
 
 ## Closed
+
+Releases 1.3 and 2.2, spares and metal revision (specification, section
+12; design review, S1 to S4):
+
+- Every level holds at least 1% of its standard-cell area in spare sets
+  on a grid, with every logic cell of its spare region within one pitch
+  of a spare of every kind, and a 4-bit METAL_REV read at REVISION (top)
+  and CH_INFO bits 11:8 (channel), each bit on a pair of ties side by
+  side. ID reads version 3; every testbench run reads and checks ID,
+  REVISION and every CH_INFO at both sizes and at TONES 3, 5 and 7.
+- The flow's census of spares and revision ties is equal at the end of
+  every stage from insertion to the final layout, and stops a stage that
+  changes one (`make check-census-bad` shows it).
+- Spare flip-flops are clock sinks on the clk_smp tree and on no scan
+  chain; sign-off's constrained and clock checks pass on the layouts
+  that hold them.
+- The channels' port budgets stay as released; both rebuilt tops meet
+  them.
+- A trial of a metal-only change (`make metal-trial`) moves bit 0 of
+  METAL_REV by routing alone and is judged by sign-off's frozen check
+  with keep = base_layers (run-13 record).
 
 Releases 1.2 and 2.1, the DAC words of a channel (specification, section
 3.7; design review, E1 to E5):
@@ -212,24 +228,38 @@ Both products:
   without the checker's pulse guard, which gave no answer after 758 s
   with it (tools notes), so glitches on its clock and reset nets are not
   looked for there.
-- Seven mutants survive sign-off's run at each product: five in the
-  channel and one in the top's fit, as in run 10, and one in the top's
-  channel control, where want_code held at 0 is covered by the next term
-  of CODE_REPLACED (read from the RTL, not proved). `make mutant-proofs`
-  left the four fit survivors undecided after 600 s, so the target fails
-  and none of them is settled. The other two differ at SRAM pins: one
-  writes a trace byte that a sample reset leaves undefined, and one
-  lengthens reg_ready on a trace-window read, which only the
-  register-port assertions see, while sign-off's mutant runs read the
-  RTL without them (run-11 record).
+- Six mutants survive sign-off's run 13 at each product: four in the
+  channel (three in the fit and the capture mutant of fill_mask) and two
+  in the top (the fit's point_in_b, and want_code held at 0 in the
+  risk_code term of CODE_REPLACED). The mutant proofs show the risk_code
+  mutant to differ, with a counterexample from reset (an armed sweep and
+  two GATE_CODE writes to one tone while the DAC path is busy), but no
+  test in the top's bench catches it yet: a listed miss. The four fit
+  mutants stay undecided by the equivalence checker and by the open-tool
+  miter that stands in for it, so `make mutant-proofs` fails. The capture
+  mutant differs only in a trace byte that the interface reference
+  leaves undefined after a sample reset. The register-window mutant of
+  run 12 is killed by the channel-port bench, which sign-off counts as
+  an extra bench of both channels but not at a release
+  (tests/cases/mutants/README.rst).
+- At each top the rows in the gaps between the channels are narrower
+  than a spare set, so the gap repeaters and the ADC port buffers under
+  the channels are farther than a pitch from a spare (specification,
+  section 12.2). The spares cost release 1.3's channel 0.30 ns of setup
+  slack at sign-off, and the four-tone top has 200 hold buffers against
+  run 12's 145; both stay within their limits, and the grid was not
+  moved for them.
+- The metal-only trial changes one tie joint; a change that uses spare
+  gates and the spare flip-flop has not been tried.
 
-Release 2.1:
+Release 2.2:
 
-- The top's clk_smp registers are reached up to 2.80 ns after the port at
-  the slow corner, against the limit of 3.0 ns, which is 0.20 ns of
-  margin; release 1.2's are at 2.24 ns.
+- The top's clk_smp registers are reached up to 2.57 ns after the port at
+  the slow corner, against the limit of 3.0 ns; release 1.3's are at
+  2.31 ns.
 - The top's layout flow reads constraints of its own on the paths to
-  and from the channels, which sign-off does not read. They keep the
+  and from the channels, the scan outputs in shift mode included, which
+  sign-off does not read. They keep the
   built top inside the channel's budgets; a new top must still be
   measured against them (`make check-budgets6`).
 - The scan hold buffers at the derivative's top moved between 30 and 116
@@ -251,8 +281,8 @@ Release 1.2:
 - In the channel, 84 hold buffers on port paths are needed by the early
   edges of the channel's port budgets and by no scene of the assembled
   chip, because the budgets were set over two earlier builds and
-  widened (specification, sections 8.2 and 8.5); release 1.1's channel
-  had 43. The budgets were kept as released, since the frozen pins and
+  widened (specification, sections 8.2 and 8.5); release 1.2's channel
+  had 84 and release 1.1's 43. The budgets were kept as released, since the frozen pins and
   the chip's integration rest on them.
 - The proof against release 1.0's RTL needed the DAC queue entries of a
   netlist copy renamed to their release names.
@@ -275,6 +305,8 @@ OpenROAD flow's platform files for it.
 | `make checks`, `make checks6` | The project's own checks of both products, or of the derivative alone: scan shift, four-state reset, flat timing, clocks, hold buffers by scene and cause, gap and utilization, channel port budgets |
 | `make check-floorplan` | Floorplan and scan settings of the four placed levels, with every channel origin, pin and gap on the top's grid |
 | `make equivalence` | Synthesized and final netlists of the four levels proved equal to the RTL |
+| `make report-spares` | Spare report of each level of both products: sets, share of the area, reach, revision pairs |
+| `make metal-trial` | Bit 0 of METAL_REV moved by routing alone on release 1.3's channel and release 2.2's top, judged by sign-off's frozen check with keep = base_layers |
 | `make erodium_top-equivalence-release` | The synthesized top proved equal to the RTL of release 1.0, with scan_en held at 0 |
 | `make report-power` | Power of each level of both products by group of cells, at the activity of sign-off's power check, after `make signoff` |
 | `make signoff` | The four levels built to GDS, then the whole sign-off of each level, the two products side by side, the power report and the own checks |
