@@ -54,8 +54,8 @@ off, and by the commit that holds its documents and records.
 | 2.0 | six tones | 62451ce | 9d587f4 | 10 | [runs/10_release_2_0.rst](runs/10_release_2_0.rst) |
 | 1.2 | four tones | f986471 | 7fa6a0b | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
 | 2.1 | six tones | f986471 | 7fa6a0b | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
-| 1.3 | four tones | 211ac96 | the commit of run 13's record | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
-| 2.2 | six tones | 211ac96 | the commit of run 13's record | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
+| 1.3 | four tones | 211ac96 | f74ffcb | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
+| 2.2 | six tones | 211ac96 | f74ffcb | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
 
 Releases 1.1 and 2.0 still build from their commit, 62451ce, and
 releases 1.2 and 2.1 from f986471. Releases 1.3 and 2.2 were released
