@@ -255,6 +255,12 @@ class Chip:
     word of the same tone, and CODE_REPLACED is unknown until it is cleared.
     A write that a reset may have cut off is made with the channel in the
     uncertain set, and its word may not come at all.
+
+    A GATE_CODE write to an unswept tone that the script places where its
+    channel's sweep keeps a word pending at the DAC is made with the channel
+    in the waiting set. It only sets the tone's send flag. A second write in
+    that time replaces the first code, which is never sent, and the newest
+    code is requested when the script ends the wait.
     """
 
     def __init__(self, tones):
@@ -267,6 +273,7 @@ class Chip:
         self.held = 0
         self.concurrent = set()
         self.uncertain = set()
+        self.waiting = set()
         self.reset_sample()
 
     # Sample-domain reset
@@ -361,8 +368,9 @@ class Chip:
 
     def write_gate_code(self, index, tone_index, code):
         """GATE_CODE write: the send flag of the tone is set, and its word
-        leaves at once unless the tone is held by a sweep or the write meets
-        the channel's sweep or round at an unknown time."""
+        leaves at once unless the tone is held by a sweep, the channel's DAC
+        path is busy, or the write meets the channel's sweep or round at an
+        unknown time."""
         channel = self.channels[index]
         bit = 1 << tone_index
         sensor = self.sensor(index, tone_index)
@@ -377,8 +385,25 @@ class Chip:
         elif index in self.concurrent:
             channel.replaced_known = False
             self.request_dac(index, sensor, code, "code")
+        elif index in self.waiting:
+            if channel.send & bit:
+                channel.code_replaced = 1
+            channel.send |= bit
         else:
             self.request_dac(index, sensor, code, "gate")
+
+    def end_waiting(self):
+        """The waiting channels' DAC paths empty: each unswept tone whose
+        send flag is set requests its newest code, at a cycle the model
+        does not know."""
+        for index in sorted(self.waiting):
+            channel = self.channels[index]
+            for tone_index, tone in enumerate(channel.tones):
+                bit = 1 << tone_index
+                if channel.send & ~channel.hold & bit:
+                    channel.send &= ~bit
+                    self.request_dac(index, self.sensor(index, tone_index), tone.gate_code, "code")
+        self.waiting = set()
 
     def set_operating_code(self, channel_index, tone_index, code):
         channel = self.channels[channel_index]

@@ -1049,6 +1049,18 @@ LONE_SHOT = 16
 LONE_LEAD = 20
 LONE_OFFSETS = range(0, BUS_WRITE_CYCLES, 2)
 
+# Unswept tones behind a busy DAC path: every channel sweeps all but its last
+# tone with back-to-back early points of the shortest shot, which close 11
+# cycles apart. The words that a close requests wait behind the other
+# channels' words for longer than that, so from the close of point 0 to that
+# of point 39 each channel has a word pending or step words due, and the code
+# word of its last tone waits. Two GATE_CODE writes to that tone in this time
+# leave the first code unsent and set CODE_REPLACED. At the stated 16 hclk
+# cycles (40 clk_smp cycles) a write, the writes end before the last close.
+BACKLOG_LEAD = 4
+WRITE_CYCLES_MAX = 40
+BACKLOG_CODES = (0x1234, 0x5678)
+
 
 def start_round(script, mask_last=True, early=TRAFFIC_EARLY):
     """Every channel sweeps at the stated gap, the last points early."""
@@ -1237,6 +1249,34 @@ def test_gate_codes(script):
         script.wait_dac()
         script.check_fit_state(LONE_CHANNEL)
         script.ch_write(LONE_CHANNEL, CH_STATUS, 0x007F0700)
+
+    # Unswept tones behind a busy DAC path
+    free_tone = tones - 1
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_STATUS, 0x007F0700)
+        script.ch_write(channel, CH_SWEEP, (1 << free_tone) - 1 | START)
+    first = sweep_gap(tones)
+    strobes = []
+    for channel in range(CHANNELS):
+        train, _, _ = sweep_train(channel, first + channel, 0, early=range(1, SWEEP_POINTS),
+                                  length=model.MIN_SHOT, tones=tones)
+        strobes += train
+    ends = sorted(cycle for cycle, feedline, _, stop, _ in strobes if stop and feedline == 0)
+    assert ends[BACKLOG_LEAD] + 2 * CHANNELS * WRITE_CYCLES_MAX < ends[-1]
+    script.phase(strobes, [(0, feedline, 0, 0) for feedline in range(CHANNELS)])
+    script.emit(OP_WAIT_REL, ends[BACKLOG_LEAD])
+    script.chip.waiting = set(range(CHANNELS))
+    for channel in range(CHANNELS):
+        script.burst(tone_register(channel, free_tone, GATE_CODE),
+                     [code + 0x100 * channel for code in BACKLOG_CODES])
+    script.chip.end_waiting()
+    script.collect(script.tag)
+    script.wait_phase()
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        assert script.chip.channels[channel].code_replaced == 1
+        script.check_fit_state(channel)
+        script.ch_write(channel, CH_STATUS, 0x007F0700)
     script.end_check()
     script.figures()
     script.end()
