@@ -228,20 +228,25 @@ Both products:
   without the checker's pulse guard, which gave no answer after 758 s
   with it (tools notes), so glitches on its clock and reset nets are not
   looked for there.
-- Six mutants survive sign-off's run 13 at each product: four in the
-  channel (three in the fit and the capture mutant of fill_mask) and two
-  in the top (the fit's point_in_b, and want_code held at 0 in the
-  risk_code term of CODE_REPLACED). The mutant proofs show the risk_code
-  mutant to differ, with a counterexample from reset (an armed sweep and
-  two GATE_CODE writes to one tone while the DAC path is busy), but no
-  test in the top's bench catches it yet: a listed miss. The four fit
-  mutants stay undecided by the equivalence checker and by the open-tool
-  miter that stands in for it, so `make mutant-proofs` fails. The capture
-  mutant differs only in a trace byte that the interface reference
-  leaves undefined after a sample reset. The register-window mutant of
-  run 12 is killed by the channel-port bench, which sign-off counts as
-  an extra bench of both channels but not at a release
-  (tests/cases/mutants/README.rst).
+- Sign-off's run 13 left four mutant survivors in each channel (three
+  in the fit and the capture mutant of fill_mask) and two in each top
+  (the fit's point_in_b, and want_code held at 0 in the risk_code term
+  of CODE_REPLACED). Run gate_codes now writes a tone's GATE_CODE twice
+  while its code word waits behind a busy DAC path, and sign-off's
+  mutant runs of both tops at commit 1615444 report the risk_code mutant
+  caught by it, leaving point_in_b. The four fit mutants stay undecided
+  by the equivalence checker and by the open-tool miter that stands in
+  for it, so `make mutant-proofs` fails. The capture mutant differs only
+  in a trace byte that the interface reference leaves undefined after a
+  sample reset. The register-window mutant of run 12 is killed by the
+  channel-port bench, which sign-off counts as an extra bench of both
+  channels but not at a release (tests/cases/mutants/README.rst).
+- The reference model holds a swept tone from the START write, where the
+  interface reference (section 5.3) holds it from its first step word.
+  If START lands while the channel still has a word pending at the DAC,
+  the RTL sends a code word for a masked tone before point 0, which the
+  model folds into the fit word. No run writes GATE_CODE in that window,
+  and a new case must not, or its expected DAC words will be wrong.
 - At each top the rows in the gaps between the channels are narrower
   than a spare set, so the gap repeaters and the ADC port buffers under
   the channels are farther than a pitch from a spare (specification,
