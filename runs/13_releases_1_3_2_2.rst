@@ -107,13 +107,14 @@ moved, resized
 frozen (base_layers)    PASS                      PASS
 antenna                 PASS                      PASS
 routing                 PASS                      PASS
-lvs                     PASS                      see below
-drc                     PASS                      see below
+lvs                     PASS                      PASS (section 7)
+drc                     PASS                      PASS (section 7)
 ======================  ========================  ========================
 
 The router touched only the two nets of the bit. The top's LVS and DRC
-were still running when this record was committed; the closing note of
-the session gives their result.
+were still running when this record was first committed. They were run
+again with the whole trial on the repeat's layouts (section 7), where
+both passed.
 
 5. Mutants
 ==========
@@ -125,8 +126,8 @@ channel-port bench kills it at both sizes when it is applied. Each top
 has two: want_code held at 0 in the risk_code term of CODE_REPLACED, and
 the fit's point_in_b. The mutant proofs show the risk_code mutant to
 differ (a counterexample from reset with an armed sweep and two
-GATE_CODE writes), so it needs a test in the top's bench, which was not
-written. The four fit mutants remain undecided by the equivalence
+GATE_CODE writes), so it needed a test in the top's bench, which was
+added after the run (section 7). The four fit mutants remain undecided by the equivalence
 checker and by the open-tool miter. The capture mutant differs only in a
 trace byte that the interface reference leaves undefined after a sample
 reset.
@@ -135,12 +136,59 @@ reset.
 =======================
 
 - ``make handoff`` passed on run 13's layouts after the run (four
-  manifests). The metal-only trial's top LVS and DRC had not finished
-  when this record was committed.
-- ``make mutant-proofs`` was not run as a whole; its parts were run one
-  by one (tests/cases/mutants/README.rst).
+  manifests). It was not run on the repeat's layouts.
+- The metal-only trial's top LVS and DRC had not finished when this
+  record was first committed; they passed in the repeat (section 7).
+- ``make mutant-proofs`` was not run as a whole with run 13; its parts
+  were run one by one (tests/cases/mutants/README.rst). Section 7 gives
+  the whole target's result.
 - ``make equivalence`` on the final netlists with spares was run only
-  inside CI's ``equivalence-final``.
+  inside CI's ``equivalence-final`` with run 13, and in full on the
+  repeat's netlists (section 7).
 - The trial builds ran beside other jobs; the run of record used 8
   threads a flow stage, as CI does, and its layouts equal the trial's
   and CI's where the inputs were the same (compared by DEF).
+
+7. Repeat and added test
+========================
+
+The build folders of run 13 were lost with the machine's cache, so
+``make signoff`` was run again from an empty build folder at commit
+657ca01, whose inputs to the layouts are those of 211ac96, at the same
+8 threads a flow stage. It took 74 minutes and ran the project's checks
+of both products as part of the target. All four levels ended SIGNOFF
+PASS, with every figure of section 2 equal to run 13's: setup and hold
+slack, cells, IR drop, power, hold buffers, clock insertion and skew,
+scan lengths and the port windows (runs/13_repeat.txt). The counts of
+passed checks are one higher at each level (31, 32, 30, 32), because
+the record check was judged here and was not applicable under run 13's
+``--record``.
+
+On the repeat's layouts ``make metal-trial`` gave the result of section
+4 at both levels, with the same nets, pins and wire length changes, and
+this time the top's LVS (11 of 11) and DRC (3 of 3, 2,154 s) passed as
+well. ``make equivalence`` proved all eight netlists equal to the RTL,
+the four synthesized ones and the four final ones with spares and
+revision ties (scan_en held at 0 for the final ones).
+
+Run gate_codes of the top's bench now writes the last tone's GATE_CODE
+twice while every channel sweeps its other tones with back-to-back early
+points, so that the code word waits behind a busy DAC path, and reads
+CH_STATUS.CODE_REPLACED in each channel at TONES 3 to 7 (commit 1615444).
+Sign-off's function checks (design, bench and mutants, with coverage at
+the channels) were then run at that commit, each level with its own
+output folder. The table below gives the survivors.
+
+================  =========================  ===========================
+Level             Run 13                     Commit 1615444
+================  =========================  ===========================
+erodium_channel   25, 94, 96, 101            25, 94, 96, 101
+erodium_top       28 (risk_code), 110        110
+erodium6_channel  25, 95, 96, 102            25, 95, 96, 102
+erodium6_top      28 (risk_code), 110        110
+================  =========================  ===========================
+
+Mutant 28 is caught by gate_codes at both tops. The channels' survivors
+are unchanged. These function checks were not part of a whole sign-off
+run at commit 1615444, whose layouts are those of run 13.
+

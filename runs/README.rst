@@ -25,7 +25,8 @@ The first 11_releases row is the trial channel of releases 1.2 and 2.1
 with its released pins, before the request logic was rewritten; its
 area is that of run 11. The other 11_releases rows are run 11, and the
 12_release rows run 12, which also passed the project's checks. Runs 11
-and 12 share one record.
+and 12 share one record. Run 13 was repeated at commit 657ca01 with
+figures equal to its rows (its record, section 7).
 
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
 Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)

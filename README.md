@@ -70,8 +70,13 @@ change of outline, pins, pin order or macro places. Every project check
 of both products passed. `make handoff` then passed on the same layouts.
 The commits after 211ac96 change the routed-flow check of CI, the mutant
 proofs, documents and records, and `runs/signoff.csv`, which sign-off
-wrote; they change no input of the layouts or of sign-off's checks. The
-verdicts and checks are [runs/13_signoff.txt](runs/13_signoff.txt), and
+wrote; they change no input of the layouts. Commit 1615444 adds a test to
+the testbench, which sign-off's function checks read, and those checks
+were run again at that commit (run-13 record, section 7). A repeat of
+run 13 at 657ca01 from an empty build folder gave the same verdicts and
+figures. The verdicts and checks are
+[runs/13_signoff.txt](runs/13_signoff.txt) and
+[runs/13_repeat.txt](runs/13_repeat.txt), and
 the integration notes for the chip team are
 [doc/integration.rst](doc/integration.rst) (section 15 for releases 1.3
 and 2.2).
@@ -137,7 +142,9 @@ Releases 1.3 and 2.2, spares and metal revision (specification, section
   them.
 - A trial of a metal-only change (`make metal-trial`) moves bit 0 of
   METAL_REV by routing alone and is judged by sign-off's frozen check
-  with keep = base_layers (run-13 record).
+  with keep = base_layers. It passed the frozen check, DRC, LVS,
+  antennas and routing at release 1.3's channel and release 2.2's top
+  (run-13 record, sections 4 and 7).
 
 Releases 1.2 and 2.1, the DAC words of a channel (specification, section
 3.7; design review, E1 to E5):
