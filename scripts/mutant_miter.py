@@ -111,7 +111,9 @@ def hold(module, port):
 
 
 # Undefined bits, such as reads past the end of the tone arrays, are zero.
-# Flip-flops without a start value start free.
+# Flip-flops without a start value start free. A flip-flop that starts
+# free leaves undefined constants after opt, which the AIGER writer
+# refuses, so they are set to zero once more after mapping.
 def lower(design):
     run(design, "async2sync")
     run(design, "techmap")
@@ -120,6 +122,7 @@ def lower(design):
     run(design, "opt -fast")
     run(design, "dffunmap")
     run(design, "aigmap")
+    run(design, "setundef -zero")
     run(design, "opt_clean")
 
 

@@ -81,6 +81,15 @@ fi
 timeout $((budget_s + 60)) stdbuf -oL yosys-abc -c "miter $out/gold.aig $out/gate.aig; dprove -v -T $budget_s" \
   > "$out/prove.log" 2>&1
 status=$?
+
+# A flip-flop that starts free is an extra input of its side, so the two
+# sides no longer pair. The miter of both, which shares the other inputs,
+# is proved instead.
+if grep -q "different number of primary inputs" "$out/prove.log"; then
+  timeout $((budget_s + 60)) stdbuf -oL yosys-abc -c "read_aiger $out/miter.aig; strash; dprove -v -T $budget_s" \
+    > "$out/prove.log" 2>&1
+  status=$?
+fi
 elapsed=$(( $(date +%s) - start ))
 if grep -q "Networks are equivalent" "$out/prove.log"; then
   finish "proved equal, $elapsed s" 0
