@@ -1,6 +1,6 @@
-==============================================
+==================================================
 Run 13: releases 1.3 and 2.2, spares and METAL_REV
-==============================================
+==================================================
 
 1. Change
 =========
@@ -141,7 +141,7 @@ reset.
   record was first committed; they passed in the repeat (section 7).
 - ``make mutant-proofs`` was not run as a whole with run 13; its parts
   were run one by one (tests/cases/mutants/README.rst). Section 7 gives
-  the whole target's result.
+  the whole target's result, which fails on the four fit mutants.
 - ``make equivalence`` on the final netlists with spares was run only
   inside CI's ``equivalence-final`` with run 13, and in full on the
   repeat's netlists (section 7).
@@ -191,4 +191,14 @@ erodium6_top      28 (risk_code), 110        110
 Mutant 28 is caught by gate_codes at both tops. The channels' survivors
 are unchanged. These function checks were not part of a whole sign-off
 run at commit 1615444, whose layouts are those of run 13.
+
+``make mutant-proofs`` was run as a whole at commit ff5a147 (four tones,
+two threads a checker job, four jobs at a time). The checker showed the
+four mutants of the group differ to differ, control_risk_code included
+(495 s), and left the four fit mutants undecided after about 530 s. The
+open-tool proof timed out on three of them after about 1,330 s and
+stopped on fit_result_mask_reset before its models were built, because
+that mutant's result_mask starts free. The proof script was fixed
+(a915d17), and the proof of that mutant then ran to its time-out as
+well (1,328 s). The target fails, as the README lists.
 

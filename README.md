@@ -243,7 +243,8 @@ Both products:
   mutant runs of both tops at commit 1615444 report the risk_code mutant
   caught by it, leaving point_in_b. The four fit mutants stay undecided
   by the equivalence checker and by the open-tool miter that stands in
-  for it, so `make mutant-proofs` fails. The capture mutant differs only
+  for it, so `make mutant-proofs` fails (run whole at ff5a147, run-13
+  record, section 7). The capture mutant differs only
   in a trace byte that the interface reference leaves undefined after a
   sample reset. The register-window mutant of run 12 is killed by the
   channel-port bench, which sign-off counts as an extra bench of both
