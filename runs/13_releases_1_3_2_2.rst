@@ -136,7 +136,7 @@ reset.
 =======================
 
 - ``make handoff`` passed on run 13's layouts after the run (four
-  manifests). It was not run on the repeat's layouts.
+  manifests), and again on the repeat's layouts at commit ff5a147.
 - The metal-only trial's top LVS and DRC had not finished when this
   record was first committed; they passed in the repeat (section 7).
 - ``make mutant-proofs`` was not run as a whole with run 13; its parts
@@ -201,4 +201,8 @@ stopped on fit_result_mask_reset before its models were built, because
 that mutant's result_mask starts free. The proof script was fixed
 (a915d17), and the proof of that mutant then ran to its time-out as
 well (1,328 s). The target fails, as the README lists.
+
+``.ci/run`` passed from an empty clone with an empty HOME at commit
+1d5c7c6 in 35 minutes 4 seconds, and again at 56d369f, after the fix of
+the proof script, in 31 minutes 39 seconds.
 

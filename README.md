@@ -74,7 +74,8 @@ wrote; they change no input of the layouts. Commit 1615444 adds a test to
 the testbench, which sign-off's function checks read, and those checks
 were run again at that commit (run-13 record, section 7). A repeat of
 run 13 at 657ca01 from an empty build folder gave the same verdicts and
-figures. The verdicts and checks are
+figures, and `.ci/run` passed from an empty clone of 56d369f with an
+empty HOME in 32 minutes. The verdicts and checks are
 [runs/13_signoff.txt](runs/13_signoff.txt) and
 [runs/13_repeat.txt](runs/13_repeat.txt), and
 the integration notes for the chip team are
