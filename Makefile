@@ -311,6 +311,7 @@ signoff:
 	$(MAKE) checks
 
 include metal_trial.mk
+include eco.mk
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

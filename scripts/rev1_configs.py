@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+# ============================================================================
+# rev1_configs.py : sign-off configurations of the metal revision 1 levels
+# ============================================================================
+
+import re
+import sys
+
+LEVELS = ['erodium_channel', 'erodium_top', 'erodium6_channel', 'erodium6_top']
+RELEASE = {'erodium_channel': '1.4', 'erodium_top': '1.4', 'erodium6_channel': '2.3', 'erodium6_top': '2.3'}
+BASE = {'1.4': '1.3', '2.3': '2.2'}
+
+FROZEN = '''# Metal revision 1 on the final layout of release {base}, as make builds it
+# from the same commit and as the committed manifest of that release holds it
+
+[frozen]
+start = "build/{level}/final.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "release {release} changes release {base} in the metal and via layers alone, so every cell, fill included, keeps its master and place, and the pins and outline stay"
+'''
+
+
+def changed(level):
+    release = RELEASE[level]
+    text = open(f'signoff/{level}.toml').read()
+    name = f'{level}_rev1'
+    text = re.sub(r'^# [a-z0-9_]+\.toml : .*$', f'# {name}.toml : release {release}, metal change of {level}', text, count=1, flags=re.M)
+    text = text.replace(f'include = "signoff/{level}.limits.toml"', f'include = "signoff/{name}.limits.toml"')
+    text = text.replace(f'design = "designs/{level}.json"', f'design = "build/eco/rev1/designs/{name}.json"')
+    text = re.sub(r'"build/(erodium6?_channel)"', r'"build/\1_rev1"', text)
+    text = text.replace(f'"build/{level}/', f'"build/{name}/')
+    text = re.sub(r'"tb/', '"build/eco/rev1/tb/', text)
+    start = text.index('\n[frozen]')
+    comment = text.rfind('\n\n', 0, start)
+    text = text[:comment + 2] + FROZEN.format(level=level, release=release, base=BASE[release])
+    return name, text
+
+
+for level in LEVELS:
+    name, text = changed(level)
+    with open(f'signoff/{name}.toml', 'w') as out:
+        out.write(text)
+    print(f'signoff/{name}.toml')

@@ -1,0 +1,136 @@
+# ============================================================================
+# erodium6_channel_rev1.toml : release 2.3, metal change of erodium6_channel
+# ============================================================================
+
+include = "signoff/erodium6_channel_rev1.limits.toml"
+design = "build/eco/rev1/designs/erodium6_channel_rev1.json"
+
+[files]
+synth = "build/erodium6_channel_rev1/synth/synth.v"
+def = "build/erodium6_channel_rev1/final.def"
+gds = "build/erodium6_channel_rev1/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/erodium6_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/erodium6_channel.shift.sdc"]
+
+# Macros
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The bench runs the channel inside the whole chip
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Benches
+
+# The channel alone under a bench of its own, which drives the register
+# port as early as the channel pins allow
+[[extra_bench]]
+top = "erodium_channel_tb"
+files = ["build/eco/rev1/tb/erodium_channel_tb.sv"]
+defines = { ERODIUM_DERIVATIVE = "1" }
+timescale = "1ns/1ps"
+plusargs = ["+test=port"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops and are stitched into chains in the layout flow; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register bus addresses 32-bit words, so its two lowest address bits select nothing"
+
+# Port budgets, measured on the derivative's built top over the four
+# channels and the three corners; the constraints hold a window for each
+# corner, and each limit below is the one that every corner's window covers
+
+[[timing.port]]
+name = "adc*"
+modes = ["func"]
+input_ns = [0.00, 2.55]
+against = "pin"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "clk_smp"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.20, 2.30]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "shot*"
+modes = ["func"]
+input_ns = [0.20, 2.30]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "reg*"
+modes = ["func"]
+input_ns = [0.20, 2.30]
+output_ns = [-0.20, 2.75]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "gate*"
+modes = ["func"]
+input_ns = [0.20, 2.30]
+output_ns = [-0.20, 2.75]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "outcome*"
+modes = ["func"]
+output_ns = [-0.20, 2.75]
+load_ff = 20
+
+[[timing.port]]
+name = "result*"
+modes = ["func"]
+output_ns = [-0.20, 2.75]
+load_ff = 20
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.20, 2.30]
+output_ns = [-0.15, 5.35]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# In shift mode every pin faces top registers or lockup latches on scan_clk
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.15, 2.20]
+output_ns = [-0.15, 12.25]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Metal revision 1 on the final layout of release 2.2, as make builds it
+# from the same commit and as the committed manifest of that release holds it
+
+[frozen]
+start = "build/erodium6_channel/final.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "release 2.3 changes release 2.2 in the metal and via layers alone, so every cell, fill included, keeps its master and place, and the pins and outline stay"

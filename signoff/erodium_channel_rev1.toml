@@ -1,0 +1,135 @@
+# ============================================================================
+# erodium_channel_rev1.toml : release 1.4, metal change of erodium_channel
+# ============================================================================
+
+include = "signoff/erodium_channel_rev1.limits.toml"
+design = "build/eco/rev1/designs/erodium_channel_rev1.json"
+
+[files]
+synth = "build/erodium_channel_rev1/synth/synth.v"
+def = "build/erodium_channel_rev1/final.def"
+gds = "build/erodium_channel_rev1/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/erodium_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/erodium_channel.shift.sdc"]
+
+# Macros
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The bench runs the channel inside the whole chip
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Benches
+
+# The channel alone under a bench of its own, which drives the register
+# port as early as the channel pins allow
+[[extra_bench]]
+top = "erodium_channel_tb"
+files = ["build/eco/rev1/tb/erodium_channel_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=port"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops and are stitched into chains in the layout flow; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register bus addresses 32-bit words, so its two lowest address bits select nothing"
+
+# Port budgets, measured on the built top over the four channels and the
+# three corners; the constraints hold a window for each corner, and each
+# limit below is the one that every corner's window covers
+
+[[timing.port]]
+name = "adc*"
+modes = ["func"]
+input_ns = [0.05, 2.65]
+against = "pin"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "clk_smp"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.10, 2.25]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "shot*"
+modes = ["func"]
+input_ns = [0.10, 2.25]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "reg*"
+modes = ["func"]
+input_ns = [0.10, 2.25]
+output_ns = [-0.25, 5.00]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "gate*"
+modes = ["func"]
+input_ns = [0.10, 2.25]
+output_ns = [-0.25, 5.00]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "outcome*"
+modes = ["func"]
+output_ns = [-0.25, 5.00]
+load_ff = 20
+
+[[timing.port]]
+name = "result*"
+modes = ["func"]
+output_ns = [-0.25, 5.00]
+load_ff = 20
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.10, 2.25]
+output_ns = [-0.25, 5.00]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# In shift mode every pin faces top registers or lockup latches on scan_clk
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.00, 2.10]
+output_ns = [-0.20, 12.00]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Metal revision 1 on the final layout of release 1.3, as make builds it
+# from the same commit and as the committed manifest of that release holds it
+
+[frozen]
+start = "build/erodium_channel/final.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "release 1.4 changes release 1.3 in the metal and via layers alone, so every cell, fill included, keeps its master and place, and the pins and outline stay"
