@@ -317,6 +317,7 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
 include scripts/proofs.mk
+include scripts/lockstep.mk
 include tools/equivalence.mk
 include tools/simulation.mk
 include ci.mk
