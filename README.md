@@ -245,7 +245,12 @@ Both products:
   caught by it, leaving point_in_b. The four fit mutants stay undecided
   by the equivalence checker and by the open-tool miter that stands in
   for it, so `make mutant-proofs` fails (run whole at ff5a147, run-13
-  record, section 7). The capture mutant differs only
+  record, section 7). None of the four can be caught at the pins, since
+  each changes a fit register only in cycles in which no pin depends
+  on it. `make mutant-lockstep` runs them beside the RTL under every
+  bench with equal pins, and sign-off's mutant runs at 4db8e41 still
+  list them (tests/cases/mutants/README.rst, section 5). The capture
+  mutant differs only
   in a trace byte that the interface reference leaves undefined after a
   sample reset. The register-window mutant of run 12 is killed by the
   channel-port bench, which sign-off counts as an extra bench of both
