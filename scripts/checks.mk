@@ -9,6 +9,7 @@ include tools/checks_tools.mk
 .PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad
 .PHONY: check-floorplan-bad FORCE
 .PHONY: report-spares report-spares6 report-spares-product report-spares-bad check-scan-spare-bad check-census-bad
+.PHONY: check-manifest check-manifest-bad mask-xor-bad
 
 # ----------------------------------------------------------------------------
 # Products
@@ -72,7 +73,7 @@ checks6:
 
 DERIVATIVE_TARGETS := check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets \
                       checks-selftest check-scan-bad check-xprop-bad check-budgets-bad check-floorplan-bad \
-                      report-spares-bad check-scan-spare-bad check-census-bad
+                      report-spares-bad check-scan-spare-bad check-census-bad check-manifest check-manifest-bad mask-xor-bad
 
 .PHONY: $(DERIVATIVE_TARGETS:%=%6)
 $(DERIVATIVE_TARGETS:%=%6):
@@ -266,6 +267,23 @@ report-spares6:
 	@$(MAKE) --no-print-directory report-spares-product $(DERIVATIVE_CHECKS)
 
 # ----------------------------------------------------------------------------
+# Base layers of the released levels
+# ----------------------------------------------------------------------------
+
+# A metal-only change starts from the base layouts that make rebuilds, which
+# must equal the committed manifests of the release in every cell's place and
+# in the front-end layers of the GDS
+MANIFESTS ?= eco/manifest
+
+check-manifest:
+	@status=0; \
+	for level in $(CHANNEL_LEVEL) $(TOP_LEVEL); do \
+	  python3 scripts/base_manifest.py check $$level build/$$level/final.def build/$$level/final.gds \
+	    $(MANIFESTS)/$$level.manifest || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Checks seen to fail
 # ----------------------------------------------------------------------------
 
@@ -326,6 +344,62 @@ report-spares-bad:
 	@grep -qE '^(PASS|FAIL) spares ' $(SPARES_BAD)/original.rpt \
 	  || { echo "FAIL report-spares gave no verdict on the original layout"; exit 1; }
 	@echo "PASS report-spares fails on a missing spare and a split revision pair"
+
+# A manifest of the channel as built must pass it. A copy with spare gate
+# s05_nand2_0 one site east, and a GDS with one Activ box added, must each
+# fail it for exactly that difference.
+MANIFEST_BAD := $(CHECKS)/bad/manifest
+
+check-manifest-bad:
+	@rm -rf $(MANIFEST_BAD) && mkdir -p $(MANIFEST_BAD)
+	@for file in final.def final.gds; do \
+	  [ -f build/$(CHANNEL_LEVEL)/$$file ] || { echo "FAIL check-manifest-bad: no build/$(CHANNEL_LEVEL)/$$file"; exit 1; }; \
+	done
+	python3 scripts/base_manifest.py write $(CHANNEL_LEVEL) build/$(CHANNEL_LEVEL)/final.def \
+	  build/$(CHANNEL_LEVEL)/final.gds $(MANIFEST_BAD)/built.manifest --commit $$(git rev-parse --short HEAD)
+	@python3 scripts/base_manifest.py check $(CHANNEL_LEVEL) build/$(CHANNEL_LEVEL)/final.def \
+	  build/$(CHANNEL_LEVEL)/final.gds $(MANIFEST_BAD)/built.manifest \
+	  || { echo "FAIL check-manifest fails the layout that its manifest was taken from"; exit 1; }
+	awk '$$1 == "-" && $$2 == "spare_s05_nand2_0" && $$4 == "+" && $$6 == "(" { $$7 += 480; print "   ", $$0; next } \
+	     { print }' build/$(CHANNEL_LEVEL)/final.def > $(MANIFEST_BAD)/moved.def
+	@grep -E '^ +- spare_s05_nand2_0 ' $(MANIFEST_BAD)/moved.def
+	@if python3 scripts/base_manifest.py check $(CHANNEL_LEVEL) $(MANIFEST_BAD)/moved.def \
+	     build/$(CHANNEL_LEVEL)/final.gds $(MANIFEST_BAD)/built.manifest > $(MANIFEST_BAD)/moved.txt; then \
+	  echo "FAIL check-manifest passed a start with one cell moved"; exit 1; fi
+	@cat $(MANIFEST_BAD)/moved.txt
+	@grep -q '^DIFF component spare_s05_nand2_0: manifest sg13g2_nand2_1 \([0-9]*\) \([0-9]*\) FS, layout sg13g2_nand2_1 [0-9]* \2 FS$$' \
+	  $(MANIFEST_BAD)/moved.txt && grep -q '^FAIL manifest .*: 1 differences' $(MANIFEST_BAD)/moved.txt \
+	  || { echo "FAIL check-manifest did not find exactly the moved cell"; exit 1; }
+	python3 scripts/gds_add_box.py build/$(CHANNEL_LEVEL)/final.gds 1/0 100,100,100.5,100.5 $(MANIFEST_BAD)/activ.gds
+	@if python3 scripts/base_manifest.py check $(CHANNEL_LEVEL) build/$(CHANNEL_LEVEL)/final.def \
+	     $(MANIFEST_BAD)/activ.gds $(MANIFEST_BAD)/built.manifest > $(MANIFEST_BAD)/activ.txt; then \
+	  echo "FAIL check-manifest passed a GDS with an Activ box added"; exit 1; fi
+	@cat $(MANIFEST_BAD)/activ.txt
+	@grep -q '^DIFF gds_top: ' $(MANIFEST_BAD)/activ.txt && grep -q '^FAIL manifest .*: 1 differences' $(MANIFEST_BAD)/activ.txt \
+	  || { echo "FAIL check-manifest did not find exactly the front-end change"; exit 1; }
+	@echo "PASS check-manifest fails on a start with one cell moved and on an Activ box added"
+
+# The channel's GDS against itself must pass the XOR, and against a copy with
+# one Activ box added must fail on that layer alone
+XOR_BAD := $(CHECKS)/bad/mask_xor
+
+mask-xor-bad:
+	@rm -rf $(XOR_BAD) && mkdir -p $(XOR_BAD)
+	@[ -f build/$(CHANNEL_LEVEL)/final.gds ] || { echo "FAIL mask-xor-bad: no build/$(CHANNEL_LEVEL)/final.gds"; exit 1; }
+	@python3 scripts/mask_xor.py $(CHANNEL_LEVEL) build/$(CHANNEL_LEVEL)/final.gds build/$(CHANNEL_LEVEL)/final.gds \
+	  $(XOR_BAD)/same.rpt > $(XOR_BAD)/same.txt \
+	  || { cat $(XOR_BAD)/same.txt; echo "FAIL mask-xor fails a GDS against itself"; exit 1; }
+	@grep -q '^Layers that differ: none$$' $(XOR_BAD)/same.rpt \
+	  || { echo "FAIL mask-xor finds layers that differ in a GDS against itself"; exit 1; }
+	python3 scripts/gds_add_box.py build/$(CHANNEL_LEVEL)/final.gds 1/0 100,100,100.5,100.5 $(XOR_BAD)/activ.gds
+	@if python3 scripts/mask_xor.py $(CHANNEL_LEVEL) build/$(CHANNEL_LEVEL)/final.gds $(XOR_BAD)/activ.gds \
+	     $(XOR_BAD)/activ.rpt > $(XOR_BAD)/activ.txt; then \
+	  echo "FAIL mask-xor passed an Activ box added"; exit 1; fi
+	@grep -E '^ +1/0 +Activ.drawing +base +differs +1 ' $(XOR_BAD)/activ.rpt
+	@grep '^FAIL mask xor' $(XOR_BAD)/activ.rpt
+	@grep -q '^Layers that differ: Activ.drawing$$' $(XOR_BAD)/activ.rpt \
+	  || { echo "FAIL mask-xor finds other layers that differ"; exit 1; }
+	@echo "PASS mask-xor fails on an Activ box added"
 
 # Channel chain 1 with one flip-flop bypassed, which shifts one cycle short
 check-scan-bad:
