@@ -4,15 +4,32 @@
 
 package require json
 
-# A top's run names both netlists and chain lists, a channel's only its own
-lassign $argv level out channel_netlist channel_chains top_netlist top_chains
-set is_top [expr {[llength $argv] == 6}]
-file mkdir $out
-
 proc fail {message} {
   puts "FAIL $message"
   exit 1
 }
+
+# A top's run names both netlists and chain lists, a channel's only its own.
+# Either level may add the list of spares that a metal change uses in it.
+set used_lists [dict create]
+set arguments {}
+for {set index 0} {$index < [llength $argv]} {incr index} {
+  set word [lindex $argv $index]
+  if {$word in {-channel_used -top_used}} {
+    if {$index + 1 >= [llength $argv]} {
+      fail "$word names no file"
+    }
+    dict set used_lists [lindex [split [string range $word 1 end] _] 0] [lindex $argv [incr index]]
+  } else {
+    lappend arguments $word
+  }
+}
+lassign $arguments level out channel_netlist channel_chains top_netlist top_chains
+set is_top [expr {[llength $arguments] == 6}]
+if {!$is_top && [dict exists $used_lists top]} {
+  fail "a list of used top spares without a top netlist"
+}
+file mkdir $out
 
 # ----------------------------------------------------------------------------
 # Chain lists
@@ -109,24 +126,55 @@ foreach netlist $netlists {
 # Spare flip-flops
 # ----------------------------------------------------------------------------
 
+# Spares that a metal change uses, one instance name a line, are logic and
+# keep none of the spare rules below
+set used [dict create channel {} top {}]
+dict for {part path} $used_lists {
+  if {![file exists $path]} {
+    fail "no list of used spares $path"
+  }
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[llength $words] > 1} {
+      fail "unread line in $path: $line"
+    }
+    dict lappend used $part {*}[string map {\\ {}} $words]
+  }
+  close $channel
+}
+
+proc is_used {part name} {
+  expr {[lsearch -exact [dict get $::used $part] $name] >= 0}
+}
+
 # No spare flip-flop may stand on a chain. None may be listed, and each must
 # keep its scan data and scan enable on its set's low net and its output
 # open, as the layout flow inserts it.
 set spare_problems {}
-foreach {path list} [concat [list $channel_chains $channel_list] \
-                            [expr {$is_top ? [list $top_chains $top_list] : {}}]] {
+foreach {part path list} [concat [list channel $channel_chains $channel_list] \
+                                 [expr {$is_top ? [list top $top_chains $top_list] : {}}]] {
   dict for {index chain} $list {
     foreach name [lsearch -all -inline -regexp [lindex $chain 2] {(^|[./])spare_s[0-9]+_}] {
+      if {[regexp {^u_channel_[0-3][/.](.*)$} $name -> local] ? [is_used channel $local] : [is_used $part $name]} {
+        continue
+      }
       lappend spare_problems "$name in chain $index of $path"
     }
   }
 }
 
 set spare_flops 0
-foreach netlist $netlists {
+set used_flops {}
+foreach netlist $netlists part [expr {$is_top ? {channel top} : {channel}}] {
   set channel [open $netlist]
   set text [read $channel]
   close $channel
+  foreach name [dict get $used $part] {
+    if {![regexp "\\m[regsub -all {[][{}()*+?.\\^$|]} $name {\\&}]\\s*\\(" $text]} {
+      lappend spare_problems "$name listed as used but in no instance of $netlist"
+    }
+  }
   foreach {match name set pins} [regexp -all -inline {\m(spare_s([0-9]+)_dff)\s*\(([^;]*)\);} $text] {
     incr spare_flops
     set low spare_s${set}_low
@@ -134,17 +182,26 @@ foreach netlist $netlists {
     foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
       dict set nets $pin [string trim $net]
     }
+    set drives 0
+    if {[dict exists $nets Q] && [dict get $nets Q] ne ""} {
+      set output [dict get $nets Q]
+      set quoted [regsub -all {[][{}()*+?.\\^$|]} $output {\\&}]
+      set drives [expr {[regexp -all "\\(\\s*$quoted\\s*\\)" $text] > 1}]
+    }
+    if {[is_used $part $name]} {
+      lappend used_flops $name
+      if {!$drives} {
+        lappend spare_problems "$name listed as used but drives nothing in $netlist"
+      }
+      continue
+    }
     foreach pin {SCD SCE} {
       if {![dict exists $nets $pin] || [dict get $nets $pin] ne $low} {
         lappend spare_problems "$name $pin on [expr {[dict exists $nets $pin] ? [dict get $nets $pin] : "nothing"}] in $netlist"
       }
     }
-    if {[dict exists $nets Q] && [dict get $nets Q] ne ""} {
-      set output [dict get $nets Q]
-      set quoted [regsub -all {[][{}()*+?.\\^$|]} $output {\\&}]
-      if {[regexp -all "\\(\\s*$quoted\\s*\\)" $text] > 1} {
-        lappend spare_problems "$name drives $output in $netlist"
-      }
+    if {$drives} {
+      lappend spare_problems "$name drives $output in $netlist"
     }
   }
 }
@@ -229,6 +286,9 @@ foreach problem [lrange $spare_problems 0 19] {
 if {[llength $spare_problems]} {
   set named [lsort -unique [lmap problem $spare_problems { lindex [split $problem] 0 }]]
   puts "FAIL spares $level: [llength $named] spare flip-flops on a chain or fed from one, $spare_flops in the netlists"
+} elseif {[dict size $used_lists]} {
+  puts "PASS spares $level: none of $spare_flops spare flip-flops is on a chain, [llength $used_flops] used as logic\
+    ([expr {[llength $used_flops] ? [join $used_flops] : "none"}])"
 } else {
   puts "PASS spares $level: none of $spare_flops spare flip-flops is on a chain"
 }

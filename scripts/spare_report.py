@@ -319,6 +319,17 @@ def read_start(path):
     return {name: figures[index] for index, name in enumerate(head) if index < len(figures)}
 
 
+def read_used(path):
+    """Instance names, one a line, with # comments"""
+    names = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if len(words) > 1:
+            raise ValueError("%s line %d holds more than one name: %s" % (path, number, line.strip()))
+        names.extend(plain(word) for word in words)
+    return names
+
+
 def read_target(path):
     if not path.exists():
         return None
@@ -343,6 +354,7 @@ def main():
     parser.add_argument("--start", help="stage summary of the starting netlist")
     parser.add_argument("--out", help="report file, reports/spares.rpt of the level unless given")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros, repeated")
+    parser.add_argument("--used", help="spares that a metal change uses as logic, one a line")
     options = parser.parse_args()
 
     level = options.level
@@ -375,19 +387,30 @@ def main():
     say("  grid           %s" % grid_path)
     say("  start figures  %s" % start_path)
     say("  LEF            %s" % " ".join(lefs))
+    if options.used:
+        say("  used spares    %s" % options.used)
     say()
 
     # ------------------------------------------------------------------------
     # Inputs
     # ------------------------------------------------------------------------
 
-    missing = [str(path) for path in [layout] + [Path(lef) for lef in lefs] if not path.is_file()]
+    used_path = [Path(options.used)] if options.used else []
+    missing = [str(path) for path in [layout] + used_path + [Path(lef) for lef in lefs] if not path.is_file()]
     if not lefs[0]:
         failures.append("no CELL_LEF in the environment")
         return finish()
     if missing:
         failures.append("no " + " ".join(missing))
         return finish()
+
+    used = []
+    if options.used:
+        try:
+            used = read_used(options.used)
+        except ValueError as problem:
+            failures.append(str(problem))
+            return finish()
 
     masters = {}
     sites = {}
@@ -510,12 +533,23 @@ def main():
         failures.append("no spare cells")
 
     # Gate inputs and the flip-flop's data and scan pins on the set's own low
-    # net, outputs open, the clock and reset joined
+    # net, outputs open, the clock and reset joined. Spares that a metal change
+    # uses are logic and keep none of these rules, but one listed and still
+    # wired as inserted means a wrong list.
+    by_plain = {plain(name): name for name in spares}
+    unknown_used = sorted(name for name in set(used) if name not in by_plain)
+    if unknown_used:
+        failures.append("used spares that are no spare cell of the layout: " + " ".join(unknown_used[:5]))
+    used = {by_plain[name] for name in used if name in by_plain}
+    used_lows = {"spare_s%02d_low" % spares[name][0] for name in used if spares[name][1] == "tielo"}
+
     miswired = []
+    idle = []
     for name, (index, kind, cell) in sorted(spares.items()):
         if kind not in MASTER_OF:
             continue
         low = "spare_s%02d_low" % index
+        wrong = []
         for pin, info in masters[cell.master].pins.items():
             if info["use"] in ("POWER", "GROUND"):
                 continue
@@ -529,19 +563,52 @@ def main():
             else:
                 good = net == low
             if not good:
-                miswired.append("%s/%s" % (plain(name), pin))
+                wrong.append("%s/%s" % (plain(name), pin))
+        if name not in used:
+            miswired.extend(wrong)
+            continue
+        if kind == "tielo":
+            wrong = [inst for inst, pin in nets.get(low, [])
+                     if inst != name and (inst in used or not inst.startswith("spare_s%02d_" % index))]
+        if not wrong:
+            idle.append(plain(name))
     for index in sorted(sets):
         low = "spare_s%02d_low" % index
+        if low in used_lows:
+            continue
         strangers = [plain(inst) for inst, pin in nets.get(low, [])
                      if not inst.startswith("spare_s%02d_" % index)]
         miswired.extend("%s on %s" % (stranger, low) for stranger in strangers)
+    if idle:
+        failures.append("used spares wired as inserted: " + " ".join(idle[:5]))
     say()
     if miswired:
         say("Spare pins wired otherwise than inserted: %s" % " ".join(miswired[:20]))
         failures.append("%d spare pins wired otherwise (%s)" % (len(miswired), " ".join(miswired[:3])))
     else:
-        say("Every spare input is on its set's low net and every spare output is open.")
+        say("Every spare input is on its set's low net and every spare output is open%s."
+            % (", the used spares excepted" if used else ""))
     say()
+
+    # Used spares, with the nets that their outputs drive
+    if options.used:
+        if not used:
+            say("The list of used spares names none.")
+        else:
+            say("A metal change uses %d spares as logic. Their pins keep no spare rule, and the sets and" % len(used))
+            say("distances below still count them as placed.")
+            say()
+            say("  %-22s %-8s %20s  %s" % ("cell", "kind", "centre_um", "outputs"))
+            for name in sorted(used, key=plain):
+                index, kind, cell = spares[name]
+                outputs = []
+                for pin, info in masters[cell.master].pins.items():
+                    if info["direction"] == "OUTPUT" and info["use"] not in ("POWER", "GROUND"):
+                        net = pin_net.get((name, pin))
+                        loads = len(nets[net]) - 1 if net else 0
+                        outputs.append("%s %s (%d load%s)" % (pin, plain(net) if net else "open", loads, "" if loads == 1 else "s"))
+                say("  %-22s %-8s %20s  %s" % (plain(name), kind, location(cell), ", ".join(outputs)))
+        say()
 
     # ------------------------------------------------------------------------
     # 2. Share of the logic area
@@ -559,6 +626,10 @@ def main():
     say("  %-28s %8d cells %12.2f um2" % ("fill, decap and antenna", len(spacers), spacer_area))
     say("  %-28s %8d cells %12.2f um2" % ("spares", len(spares), spare_area))
     say("  %-28s %14.2f %%   (at least %.2f %%)" % ("spares over logic", share, SHARE_MIN))
+    if used:
+        used_area = sum(masters[spares[name][2].master].area for name in used)
+        say("  %-28s %14.2f %%   (the used spares counted as logic)" % (
+            "unused spares over logic", 100.0 * (spare_area - used_area) / (logic_area + used_area)))
     say()
     if round(share, 2) < SHARE_MIN:
         failures.append("spare area %.2f%% of the logic, under %.2f%%" % (share, SHARE_MIN))
@@ -752,9 +823,11 @@ def main():
             gates = [entry for entry in ranked if entry[1] in GATES][:6]
             say("  %-5s %-8s %-22s %20s %12s" % ("rank", "kind", "cell", "centre_um", "distance_um"))
             for rank, (distance, kind, cell) in enumerate(flops, 1):
-                say("  %-5s %-8s %-22s %20s %12.2f" % ("ff%d" % rank, kind, plain(cell.name), location(cell), distance))
+                say("  %-5s %-8s %-22s %20s %12.2f%s" % ("ff%d" % rank, kind, plain(cell.name), location(cell), distance,
+                                                       "  used" if cell.name in used else ""))
             for rank, (distance, kind, cell) in enumerate(gates, 1):
-                say("  %-5s %-8s %-22s %20s %12.2f" % ("g%d" % rank, kind, plain(cell.name), location(cell), distance))
+                say("  %-5s %-8s %-22s %20s %12.2f%s" % ("g%d" % rank, kind, plain(cell.name), location(cell), distance,
+                                                       "  used" if cell.name in used else ""))
             say()
             if not flops:
                 failures.append("no spare flip-flop near the register block")
