@@ -10,6 +10,8 @@ include tools/checks_tools.mk
 .PHONY: check-floorplan-bad FORCE
 .PHONY: report-spares report-spares6 report-spares-product report-spares-bad check-scan-spare-bad check-census-bad
 .PHONY: check-manifest check-manifest-bad mask-xor-bad
+.PHONY: checks-rev1 checks-product-rev1 report-power-rev1 check-hold-count check-hold-count-bad
+.PHONY: check-used-spares-bad checks-rev1-bad checks-product-rev1-bad
 
 # ----------------------------------------------------------------------------
 # Products
@@ -29,15 +31,22 @@ DERIVATIVE_CHECKS = CHANNEL_LEVEL=erodium6_channel TOP_LEVEL=erodium6_top CHECKS
 # Inputs
 # ----------------------------------------------------------------------------
 
-# The routed layouts by default. A run on other netlists, such as those
-# written from the placed layouts, sets these on the command line, for one
-# product at a time.
-CHANNEL_NETLIST ?= build/$(CHANNEL_LEVEL)/final.v
-TOP_NETLIST     ?= build/$(TOP_LEVEL)/final.v
-CHANNEL_CHAINS  ?= build/$(CHANNEL_LEVEL)/reports/chains.txt
-TOP_CHAINS      ?= build/$(TOP_LEVEL)/reports/chains.txt
-CHANNEL_SPEF    ?= build/$(CHANNEL_LEVEL)/final_%.spef
-TOP_SPEF        ?= build/$(TOP_LEVEL)/final_%.spef
+# The routed layouts by default, each in the folder of its level. A run on
+# other netlists, such as those written from the placed layouts, sets these
+# on the command line, for one product at a time.
+CHANNEL_BUILD   ?= build/$(CHANNEL_LEVEL)
+TOP_BUILD       ?= build/$(TOP_LEVEL)
+CHANNEL_NETLIST ?= $(CHANNEL_BUILD)/final.v
+TOP_NETLIST     ?= $(TOP_BUILD)/final.v
+CHANNEL_CHAINS  ?= $(CHANNEL_BUILD)/reports/chains.txt
+TOP_CHAINS      ?= $(TOP_BUILD)/reports/chains.txt
+CHANNEL_SPEF    ?= $(CHANNEL_BUILD)/final_%.spef
+TOP_SPEF        ?= $(TOP_BUILD)/final_%.spef
+
+# Spares that a metal change uses as logic, one list a level. A base layout
+# has none.
+CHANNEL_USED ?=
+TOP_USED     ?=
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -53,14 +62,18 @@ export CELL_MODELS SRAM_MODELS
 
 # Every check of a product runs, and the list of those that failed comes
 # last. Release 1.x goes first, then the derivative, each into its folder.
+PRODUCT_CHECKS ?= check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets \
+                  report-spares-product
+PRODUCT_NAME   ?= $(TOP_LEVEL)
+
 checks-product:
 	@failed=""; \
-	for target in check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets report-spares-product; do \
-	  echo "==== $(TOP_LEVEL) $$target"; \
+	for target in $(PRODUCT_CHECKS); do \
+	  echo "==== $(PRODUCT_NAME) $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAIL checks of $(TOP_LEVEL):$$failed"; exit 1; fi; \
-	echo "PASS checks of $(TOP_LEVEL)"
+	if [ -n "$$failed" ]; then echo "FAIL checks of $(PRODUCT_NAME):$$failed"; exit 1; fi; \
+	echo "PASS checks of $(PRODUCT_NAME)"
 
 checks:
 	@status=0; \
@@ -84,12 +97,14 @@ $(DERIVATIVE_TARGETS:%=%6):
 # ----------------------------------------------------------------------------
 
 # The top's run takes both netlists and its 16 chains through the channels
+scan_used = $(if $(CHANNEL_USED),-channel_used $(CHANNEL_USED)) $(if $(1),-top_used $(1))
+
 check-scan:
 	@status=0; \
 	tclsh scripts/check_scan.tcl $(CHANNEL_LEVEL) $(CHECKS)/scan/$(CHANNEL_LEVEL) \
-	  $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) || status=1; \
+	  $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) $(call scan_used) || status=1; \
 	tclsh scripts/check_scan.tcl $(TOP_LEVEL) $(CHECKS)/scan/$(TOP_LEVEL) \
-	  $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) $(TOP_NETLIST) $(TOP_CHAINS) || status=1; \
+	  $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) $(TOP_NETLIST) $(TOP_CHAINS) $(call scan_used,$(TOP_USED)) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -159,23 +174,23 @@ BUDGETS     := $(CHECKS)/budgets
 
 $(BUDGETS)/register_latency_%.txt: FORCE
 	@mkdir -p $(@D)
-	@for file in build/$(CHANNEL_LEVEL)/final.odb build/$(CHANNEL_LEVEL)/final_$*.spef \
-	             build/$(CHANNEL_LEVEL)/abstract/$(CHANNEL_LEVEL).views.sdc; do \
+	@for file in $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/final_$*.spef \
+	             $(CHANNEL_BUILD)/abstract/$(CHANNEL_LEVEL).views.sdc; do \
 	  [ -f $$file ] || { echo "FAIL budget session $*: no $$file"; exit 1; }; \
 	done
 	@rm -f $@
-	@FLOW_LEVEL=$(CHANNEL_LEVEL) FLOW_BUILD=build/$(CHANNEL_LEVEL) FLOW_CORNER=$* BUDGET_MODE=func \
+	@FLOW_LEVEL=$(CHANNEL_LEVEL) FLOW_BUILD=$(CHANNEL_BUILD) FLOW_CORNER=$* BUDGET_MODE=func \
 	BUDGET_OUT=$(BUDGETS) timeout 600 $(FLAT_STA) flow/port_budgets.tcl > $(BUDGETS)/latency_$*.log 2>&1 \
 	  && [ -s $@ ] || { tail -20 $(BUDGETS)/latency_$*.log; echo "FAIL budget session $*"; exit 1; }
 
 $(BUDGETS)/port_budgets_%.txt: FORCE
 	@mkdir -p $(@D)
 	@corner=$(call flat_corner,$*); \
-	for file in build/$(TOP_LEVEL)/final.odb build/$(TOP_LEVEL)/final_$$corner.spef; do \
+	for file in $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_$$corner.spef; do \
 	  [ -f $$file ] || { echo "FAIL budget session $*: no $$file"; exit 1; }; \
 	done; \
 	$(MAKE) --no-print-directory $(BUDGETS)/register_latency_$$corner.txt && \
-	FLOW_LEVEL=$(TOP_LEVEL) FLOW_BUILD=build/$(TOP_LEVEL) FLOW_CORNER=$$corner BUDGET_MODE=$(call flat_mode,$*) \
+	FLOW_LEVEL=$(TOP_LEVEL) FLOW_BUILD=$(TOP_BUILD) FLOW_CORNER=$$corner BUDGET_MODE=$(call flat_mode,$*) \
 	BUDGET_OUT=$(BUDGETS) timeout 600 $(FLAT_STA) flow/port_budgets.tcl > $(BUDGETS)/$*.log 2>&1 \
 	  || { tail -20 $(BUDGETS)/$*.log; echo "FAIL budget session $*"; exit 1; }
 
@@ -189,7 +204,8 @@ check-budgets: $(BUDGET_RUNS:%=$(BUDGETS)/port_budgets_%.txt)
 # check_floorplan.tcl already measures both, each gap between the channels
 # at the top with the straps in it, and the channel's utilization at the
 # start. It runs here on the placed layouts as they stand, without the flow
-# behind them.
+# behind them. A metal change has no placed layout of its own and keeps its
+# base's, so it is judged on that.
 GAP_RULES := channel_gaps gap/u_channel_0-u_channel_1 gap/u_channel_1-u_channel_2 gap/u_channel_2-u_channel_3
 
 check-gap:
@@ -215,15 +231,17 @@ check-gap:
 # run, so this runs after sign-off. OpenROAD reads the DEF here, because the
 # router's own power of the registers came out a third below sign-off's on
 # the same activity.
+# Sign-off's folder of each layout is named as the layout's folder.
 report-power-product:
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	for level in $(CHANNEL_LEVEL) $(TOP_LEVEL); do \
-	  POWER_LEVEL=$$level POWER_BUILD=build/$$level POWER_OUT=$(CHECKS)/power_$$level.txt \
-	  POWER_ACTIVITY=build/signoff/$$level/activity/activity.tcl \
-	  timeout 900 openroad -no_init -no_splash -exit scripts/power_groups.tcl > $(CHECKS)/power_$$level.log 2>&1 \
-	    && { echo "==== $$level"; cat $(CHECKS)/power_$$level.txt; } \
-	    || { tail -5 $(CHECKS)/power_$$level.log; echo "FAIL power $$level"; status=1; }; \
+	for pair in $(CHANNEL_LEVEL):$(CHANNEL_BUILD) $(TOP_LEVEL):$(TOP_BUILD); do \
+	  level=$${pair%%:*}; build=$${pair#*:}; name=$$(basename $$build); \
+	  POWER_LEVEL=$$level POWER_BUILD=$$build POWER_OUT=$(CHECKS)/power_$$name.txt \
+	  POWER_ACTIVITY=build/signoff/$$name/activity/activity.tcl \
+	  timeout 900 openroad -no_init -no_splash -exit scripts/power_groups.tcl > $(CHECKS)/power_$$name.log 2>&1 \
+	    && { echo "==== $$name"; cat $(CHECKS)/power_$$name.txt; } \
+	    || { tail -5 $(CHECKS)/power_$$name.log; echo "FAIL power $$name"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -246,15 +264,20 @@ report-power6:
 SPARES_BUILD ?= build
 SPARES_DEF   ?= final.def
 
+# A metal change's layout is read from its own folder, with the grid and
+# starting figures of its base and the list of spares that it uses.
+spare_folder = $(patsubst build/%,$(SPARES_BUILD)/%,$(1))
 spare_lefs   = $(foreach master,$($(1)_SRAMS),$(call sram_lef,$(master))) \
-               $(patsubst build/%,$(SPARES_BUILD)/%,$(filter %.lef,$($(1)_BLOCKS)))
+               $(call spare_folder,$(patsubst build/$(CHANNEL_LEVEL)/%,$(CHANNEL_BUILD)/%,$(filter %.lef,$($(1)_BLOCKS))))
 spare_report = python3 scripts/spare_report.py $(1) --build $(SPARES_BUILD) \
                $(addprefix --lef ,$(call spare_lefs,$(1)))
+spare_layout = --def $(call spare_folder,$(1))/$(SPARES_DEF) --out $(call spare_folder,$(1))/reports/spares.rpt \
+               $(if $(2),--used $(2))
 
 report-spares-product:
 	@status=0; \
-	$(call spare_report,$(CHANNEL_LEVEL)) --def $(SPARES_BUILD)/$(CHANNEL_LEVEL)/$(SPARES_DEF) || status=1; \
-	$(call spare_report,$(TOP_LEVEL)) --def $(SPARES_BUILD)/$(TOP_LEVEL)/$(SPARES_DEF) || status=1; \
+	$(call spare_report,$(CHANNEL_LEVEL)) $(call spare_layout,$(CHANNEL_BUILD),$(CHANNEL_USED)) || status=1; \
+	$(call spare_report,$(TOP_LEVEL)) $(call spare_layout,$(TOP_BUILD),$(TOP_USED)) || status=1; \
 	exit $$status
 
 report-spares:
@@ -280,6 +303,71 @@ check-manifest:
 	for level in $(CHANNEL_LEVEL) $(TOP_LEVEL); do \
 	  python3 scripts/base_manifest.py check $$level build/$$level/final.def build/$$level/final.gds \
 	    $(MANIFESTS)/$$level.manifest || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Metal change of both products
+# ----------------------------------------------------------------------------
+
+# The changed levels keep their base level's name, constraints, settings and
+# channel view names, and stand in folders of their own. Scan chains are held
+# to the base's lists, and each level must keep its base's hold buffers.
+CHECKS_REV1  ?= build/checks_rev1
+CHECKS6_REV1 ?= build/checks6_rev1
+
+REV1_CHECKS = CHANNEL_BUILD=build/$(CHANNEL_LEVEL)_rev1 TOP_BUILD=build/$(TOP_LEVEL)_rev1 \
+              CHANNEL_CHAINS=build/$(CHANNEL_LEVEL)/reports/chains.txt \
+              TOP_CHAINS=build/$(TOP_LEVEL)/reports/chains.txt \
+              CHANNEL_USED=build/$(CHANNEL_LEVEL)_rev1/reports/used_spares.txt \
+              TOP_USED=build/$(TOP_LEVEL)_rev1/reports/used_spares.txt \
+              PRODUCT_NAME=$(TOP_LEVEL)_rev1
+
+DERIVATIVE_REV1 = CHANNEL_LEVEL=erodium6_channel TOP_LEVEL=erodium6_top CHECKS=$(CHECKS6_REV1)
+
+checks-product-rev1:
+	@$(MAKE) --no-print-directory checks-product $(REV1_CHECKS) \
+	  PRODUCT_CHECKS="$(PRODUCT_CHECKS) check-hold-count"
+
+checks-rev1:
+	@status=0; \
+	$(MAKE) --no-print-directory checks-product-rev1 CHECKS=$(CHECKS_REV1) || status=1; \
+	$(MAKE) --no-print-directory checks-product-rev1 $(DERIVATIVE_REV1) || status=1; \
+	exit $$status
+
+report-power-rev1:
+	@status=0; \
+	$(MAKE) --no-print-directory report-power-product-rev1 CHECKS=$(CHECKS_REV1) || status=1; \
+	$(MAKE) --no-print-directory report-power-product-rev1 $(DERIVATIVE_REV1) || status=1; \
+	exit $$status
+
+.PHONY: report-power-product-rev1
+report-power-product-rev1:
+	@$(MAKE) --no-print-directory report-power-product $(REV1_CHECKS)
+
+# Hold buffers by name and master in the final DEF of the base and of the
+# layout checked, named as the flat sessions name them
+list_hold_buffers_def = awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+                          inside && $$1 == "-" && $$2 ~ /^hold(_[a-z]+_)?[0-9]+$$/ { print $$2, $$3 }' $(1) | sort
+
+check-hold-count:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for pair in $(CHANNEL_LEVEL):$(CHANNEL_BUILD) $(TOP_LEVEL):$(TOP_BUILD); do \
+	  level=$${pair%%:*}; build=$${pair#*:}; name=$$(basename $$build); \
+	  if [ ! -f build/$$level/final.def ] || [ ! -f $$build/final.def ]; then \
+	    echo "FAIL hold buffers of $$name: no build/$$level/final.def or $$build/final.def"; status=1; continue; fi; \
+	  $(call list_hold_buffers_def,build/$$level/final.def) > $(CHECKS)/hold_names_$$level.base; \
+	  $(call list_hold_buffers_def,$$build/final.def) > $(CHECKS)/hold_names_$$name.txt; \
+	  base=$$(wc -l < $(CHECKS)/hold_names_$$level.base); found=$$(wc -l < $(CHECKS)/hold_names_$$name.txt); \
+	  if [ $$base -eq 0 ]; then \
+	    echo "FAIL hold buffers of $$name: none found in build/$$level/final.def"; status=1; \
+	  elif cmp -s $(CHECKS)/hold_names_$$level.base $(CHECKS)/hold_names_$$name.txt; then \
+	    echo "PASS hold buffers of $$name: $$found, the base's by name and master"; \
+	  else \
+	    diff $(CHECKS)/hold_names_$$level.base $(CHECKS)/hold_names_$$name.txt | grep '^[<>]' | head -5; \
+	    echo "FAIL hold buffers of $$name: $$found against the base's $$base, or other names or masters"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
 
@@ -400,6 +488,74 @@ mask-xor-bad:
 	@grep -q '^Layers that differ: Activ.drawing$$' $(XOR_BAD)/activ.rpt \
 	  || { echo "FAIL mask-xor finds other layers that differ"; exit 1; }
 	@echo "PASS mask-xor fails on an Activ box added"
+
+# Both changed tops with the first used spare flip-flop left out of their
+# list, and the channel's hold-buffer count one short
+checks-rev1-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory checks-product-rev1-bad CHECKS=$(CHECKS_REV1) || status=1; \
+	$(MAKE) --no-print-directory checks-product-rev1-bad $(DERIVATIVE_REV1) || status=1; \
+	exit $$status
+
+checks-product-rev1-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory check-used-spares-bad $(REV1_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-hold-count-bad $(REV1_CHECKS) || status=1; \
+	exit $$status
+
+# A changed top's list of used spares without its first flip-flop must fail
+# the scan check's spare rule and the spare report for that cell, and the
+# whole list must fail neither for it
+USED_BAD := $(CHECKS)/bad/used_spares
+
+check-used-spares-bad:
+	@rm -rf $(USED_BAD) && mkdir -p $(USED_BAD)
+	@for file in $(TOP_USED) $(TOP_NETLIST) $(TOP_CHAINS) $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) \
+	             $(TOP_BUILD)/$(SPARES_DEF) $(CHANNEL_USED); do \
+	  [ -f $$file ] || { echo "FAIL check-used-spares-bad: no $$file"; exit 1; }; \
+	done
+	@[ -n "$(TOP_USED)" ] || { echo "FAIL check-used-spares-bad: no list of used spares given"; exit 1; }
+	@sed 's/#.*//' $(TOP_USED) | tr -d ' \t' | grep -m1 -E '^spare_s[0-9]+_dff$$' > $(USED_BAD)/omitted.txt \
+	  || { echo "FAIL check-used-spares-bad: $(TOP_USED) names no spare flip-flop"; exit 1; }
+	@omitted=$$(cat $(USED_BAD)/omitted.txt); \
+	sed 's/#.*//' $(TOP_USED) | tr -d ' \t' | grep -v -x -e "$$omitted" -e '' > $(USED_BAD)/short.txt; \
+	echo "Left out of $(TOP_USED): $$omitted"; \
+	tclsh scripts/check_scan.tcl $(TOP_LEVEL) $(USED_BAD)/scan_whole $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) \
+	  $(TOP_NETLIST) $(TOP_CHAINS) $(call scan_used,$(TOP_USED)) > $(USED_BAD)/scan_whole.txt; \
+	if grep -q "^SPARE $$omitted " $(USED_BAD)/scan_whole.txt; then \
+	  echo "FAIL check-scan fails $$omitted with the whole list"; exit 1; fi; \
+	if tclsh scripts/check_scan.tcl $(TOP_LEVEL) $(USED_BAD)/scan_short $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) \
+	     $(TOP_NETLIST) $(TOP_CHAINS) $(call scan_used,$(USED_BAD)/short.txt) > $(USED_BAD)/scan_short.txt; then \
+	  echo "FAIL check-scan passed a used spare left out of the list"; exit 1; fi; \
+	grep "^SPARE $$omitted drives " $(USED_BAD)/scan_short.txt \
+	  && grep '^FAIL spares $(TOP_LEVEL): ' $(USED_BAD)/scan_short.txt \
+	  || { echo "FAIL check-scan did not fail $$omitted"; exit 1; }; \
+	$(call spare_report,$(TOP_LEVEL)) --def $(call spare_folder,$(TOP_BUILD))/$(SPARES_DEF) \
+	  --out $(USED_BAD)/whole.rpt --used $(TOP_USED) > /dev/null; \
+	if grep -q "^FAIL spares .*[ (]$$omitted/" $(USED_BAD)/whole.rpt; then \
+	  echo "FAIL report-spares fails $$omitted with the whole list"; exit 1; fi; \
+	if $(call spare_report,$(TOP_LEVEL)) --def $(call spare_folder,$(TOP_BUILD))/$(SPARES_DEF) \
+	     --out $(USED_BAD)/short.rpt --used $(USED_BAD)/short.txt > /dev/null; then \
+	  echo "FAIL report-spares passed a used spare left out of the list"; exit 1; fi; \
+	grep "^Spare pins wired otherwise than inserted: .*$$omitted/" $(USED_BAD)/short.rpt | cut -c1-160; \
+	tail -1 $(USED_BAD)/short.rpt; \
+	grep -q "^Spare pins wired otherwise than inserted: .*$$omitted/" $(USED_BAD)/short.rpt \
+	  || { echo "FAIL report-spares did not fail $$omitted"; exit 1; }
+	@echo "PASS check-scan and report-spares fail on a used spare left out of the list"
+
+# The channel's layout with one hold buffer taken out must fail the count
+check-hold-count-bad:
+	@rm -rf $(CHECKS)/bad/hold_count && mkdir -p $(CHECKS)/bad/hold_count
+	@[ -f $(CHANNEL_BUILD)/final.def ] || { echo "FAIL check-hold-count-bad: no $(CHANNEL_BUILD)/final.def"; exit 1; }
+	@awk '!done && $$1 == "-" && $$2 ~ /^hold(_[a-z]+_)?[0-9]+$$/ { done = 1; next } { print }' \
+	  $(CHANNEL_BUILD)/final.def > $(CHECKS)/bad/hold_count/final.def
+	@if $(MAKE) --no-print-directory check-hold-count CHANNEL_BUILD=$(CHECKS)/bad/hold_count \
+	     CHECKS=$(CHECKS)/bad/hold_count > $(CHECKS)/bad/hold_count/verdict.txt 2>&1; then \
+	  echo "FAIL check-hold-count passed a layout one hold buffer short"; exit 1; fi
+	@grep '^FAIL hold buffers of hold_count: ' $(CHECKS)/bad/hold_count/verdict.txt
+	@! grep '^FAIL hold buffers of $(notdir $(TOP_BUILD)):' $(CHECKS)/bad/hold_count/verdict.txt \
+	  || { echo "FAIL check-hold-count failed the top, which keeps its buffers"; exit 1; }
+	@echo "PASS check-hold-count fails on a layout one hold buffer short"
 
 # Channel chain 1 with one flip-flop bypassed, which shifts one cycle short
 check-scan-bad:
