@@ -12,6 +12,7 @@ include tools/checks_tools.mk
 .PHONY: check-manifest check-manifest-bad mask-xor-bad
 .PHONY: checks-rev1 checks-product-rev1 report-power-rev1 check-hold-count check-hold-count-bad
 .PHONY: check-used-spares-bad checks-rev1-bad checks-product-rev1-bad
+.PHONY: mask-xor-product mask-xor-rev1 mask-xor-product-rev1
 
 # ----------------------------------------------------------------------------
 # Products
@@ -334,6 +335,28 @@ checks-rev1:
 	$(MAKE) --no-print-directory checks-product-rev1 CHECKS=$(CHECKS_REV1) || status=1; \
 	$(MAKE) --no-print-directory checks-product-rev1 $(DERIVATIVE_REV1) || status=1; \
 	exit $$status
+
+# XOR by layer of each changed level's GDS against its base, after the base
+# is checked against the release's manifest
+mask-xor-product:
+	@mkdir -p $(CHECKS)
+	@$(MAKE) --no-print-directory check-manifest
+	@status=0; \
+	for pair in $(CHANNEL_LEVEL):$(CHANNEL_BUILD) $(TOP_LEVEL):$(TOP_BUILD); do \
+	  level=$${pair%%:*}; build=$${pair#*:}; name=$$(basename $$build); \
+	  python3 scripts/mask_xor.py $$name build/$$level/final.gds $$build/final.gds $(CHECKS)/mask_xor_$$name.rpt \
+	    || status=1; \
+	done; \
+	exit $$status
+
+mask-xor-rev1:
+	@status=0; \
+	$(MAKE) --no-print-directory mask-xor-product-rev1 CHECKS=$(CHECKS_REV1) || status=1; \
+	$(MAKE) --no-print-directory mask-xor-product-rev1 $(DERIVATIVE_REV1) || status=1; \
+	exit $$status
+
+mask-xor-product-rev1:
+	@$(MAKE) --no-print-directory mask-xor-product $(REV1_CHECKS)
 
 report-power-rev1:
 	@status=0; \
