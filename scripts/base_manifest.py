@@ -226,10 +226,10 @@ def check(options):
             words = line.split()
             if words[0] == "gds_cell" and len(words) == 3:
                 cells[words[1]] = words[2]
-            elif words[0] in ("level", "metal_layers", "dbu", "gds_top", "components"):
-                head[words[0]] = " ".join(words[1:])
             elif len(words) == 5:
                 components[words[0]] = " ".join(words[1:])
+            elif words[0] in ("level", "metal_layers", "dbu", "gds_top", "components"):
+                head[words[0]] = " ".join(words[1:])
             else:
                 raise Failure("unread manifest line: %s" % line[:80])
         return head, cells, components
