@@ -400,7 +400,8 @@ check-hold-count:
 
 # Each target feeds a check an input that must fail it, and passes only when
 # the check fails for that reason
-checks-selftest: check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad report-spares-bad check-census-bad
+checks-selftest: check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad report-spares-bad check-census-bad \
+                 check-manifest-bad mask-xor-bad check-hold-count-bad
 
 # Windows just inside every budget must pass; the ADC window of channel 2 at
 # the fast corner, pushed 0.05 ns early, must fail
