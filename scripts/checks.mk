@@ -87,7 +87,8 @@ checks6:
 
 DERIVATIVE_TARGETS := check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets \
                       checks-selftest check-scan-bad check-xprop-bad check-budgets-bad check-floorplan-bad \
-                      report-spares-bad check-scan-spare-bad check-census-bad check-manifest check-manifest-bad mask-xor-bad
+                      report-spares-bad check-scan-spare-bad check-census-bad check-manifest check-manifest-bad mask-xor-bad \
+                      check-hold-count check-hold-count-bad
 
 .PHONY: $(DERIVATIVE_TARGETS:%=%6)
 $(DERIVATIVE_TARGETS:%=%6):
@@ -479,7 +480,7 @@ check-manifest-bad:
 	     build/$(CHANNEL_LEVEL)/final.gds $(MANIFEST_BAD)/built.manifest > $(MANIFEST_BAD)/moved.txt; then \
 	  echo "FAIL check-manifest passed a start with one cell moved"; exit 1; fi
 	@cat $(MANIFEST_BAD)/moved.txt
-	@grep -q '^DIFF component spare_s05_nand2_0: manifest sg13g2_nand2_1 \([0-9]*\) \([0-9]*\) FS, layout sg13g2_nand2_1 [0-9]* \2 FS$$' \
+	@grep -q '^DIFF component spare_s05_nand2_0: manifest sg13g2_nand2_1 \([0-9]*\) \([0-9]*\) \([NSEWF]*\), layout sg13g2_nand2_1 [0-9]* \2 \3$$' \
 	  $(MANIFEST_BAD)/moved.txt && grep -q '^FAIL manifest .*: 1 differences' $(MANIFEST_BAD)/moved.txt \
 	  || { echo "FAIL check-manifest did not find exactly the moved cell"; exit 1; }
 	python3 scripts/gds_add_box.py build/$(CHANNEL_LEVEL)/final.gds 1/0 100,100,100.5,100.5 $(MANIFEST_BAD)/activ.gds
