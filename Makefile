@@ -303,12 +303,20 @@ signoff-$(1): $(foreach level,$(call signoff_levels,$(1)),build/$(level)/final.g
 endef
 $(foreach product,release derivative,$(eval $(call signoff_rules,$(product))))
 
-# The layouts of the two products are also built side by side
+# The layouts of the two products are also built side by side, then the
+# metal change of each (releases 1.4 and 2.3) on them. The changed levels
+# are signed off after their bases, whose layouts they are judged against.
 signoff:
 	$(MAKE) -j 2 final abstract
+	$(MAKE) -j 4 rev1
 	$(MAKE) -j 2 signoff-release signoff-derivative
+	$(MAKE) -j 2 signoff-rev1-release signoff-rev1-derivative
 	$(MAKE) report-power
+	$(MAKE) report-power-rev1
 	$(MAKE) checks
+	$(MAKE) checks-rev1
+	$(MAKE) mask-xor-rev1
+	$(MAKE) handoff-rev1
 
 include metal_trial.mk
 include eco.mk

@@ -35,6 +35,6 @@ ci-checks: check-xprop check-scan checks-selftest check-floorplan-bad report-spa
 
 ci:
 	$(MAKE) ci-function & function_job=$$!; \
-	$(MAKE) ci-layout ci-checks; layout_status=$$?; \
+	$(MAKE) ci-layout ci-checks ci-rev1; layout_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	test $$layout_status -eq 0 -a $$function_status -eq 0

@@ -2,7 +2,7 @@
 # eco.mk : metal revision 1 of both products (releases 1.4 and 2.3)
 # ============================================================================
 
-.PHONY: rev1 rev1-sources signoff-rev1 mask-xor rev1-release check-manifest-start
+.PHONY: rev1 rev1-sources signoff-rev1
 
 # Each changed level is named for its base level and built beside it
 REV1_LEVELS   := $(addsuffix _rev1,$(LEVELS))
@@ -133,13 +133,7 @@ $(foreach c,slow typ fast,build/$(1)/abstract/$(2)_$(c).lib) build/$(1)/abstract
 	    || { tail -30 build/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
 
-# The changed nets' share of the masks: each layer of the changed GDS
-# against the base's
-build/$(1)/reports/mask_xor.txt: build/$(1)/final.gds build/$(2)/final.gds scripts/mask_xor.py
-	python3 scripts/mask_xor.py build/$(2)/final.gds build/$(1)/final.gds $$@ \
-	  > build/$(1)/logs/mask_xor.log 2>&1 || (tail -20 build/$(1)/logs/mask_xor.log; exit 1)
-
-$(1): build/$(1)/final.gds build/$(1)/$(1).png build/$(1)/abstract/$(2).lef build/$(1)/reports/mask_xor.txt
+$(1): build/$(1)/final.gds build/$(1)/$(1).png build/$(1)/abstract/$(2).lef
 .PHONY: $(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call rev1_change_rules,$(level)_rev1,$(level))))
@@ -155,9 +149,6 @@ erodium_top_rev1_LEF      := $(filter-out build/%,$(erodium_top_LEF)) build/erod
 erodium6_top_rev1_LEF     := $(filter-out build/%,$(erodium6_top_LEF)) build/erodium6_channel_rev1/abstract/erodium6_channel.lef
 
 rev1: $(REV1_LEVELS) $(foreach level,$(REV1_LEVELS),build/$(level)/synth/synth.v) rev1-sources
-
-mask-xor: $(foreach level,$(REV1_LEVELS),build/$(level)/reports/mask_xor.txt)
-	@for level in $(REV1_LEVELS); do echo "==== $$level"; sed -n '1,/^$$/p' build/$$level/reports/mask_xor.txt; done
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -216,3 +207,21 @@ $(HANDOFF)/$(1)/files.txt: $(foreach file,$(call rev1_handoff_files,$(1),$(2)),$
 	  $(HANDOFF)/$(1) $(call rev1_handoff_files,$(1),$(2))
 endef
 $(foreach level,$(LEVELS),$(eval $(call rev1_handoff_rules,$(level)_rev1,$(level))))
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# The change of both products on CI's own routed layouts, then sign-off's
+# lock, design and patched bench, and the frozen check and equivalence of
+# each changed netlist
+.PHONY: ci-rev1
+ci-rev1: rev1
+	@mkdir -p build/ci
+	@status=0; \
+	for level in $(REV1_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,frozen,equiv \
+	    --out build/ci/rev1-$$level -j 4 > build/ci/rev1-$$level.log 2>&1 || status=1; \
+	  tail -n 12 build/ci/rev1-$$level.log; \
+	done; \
+	exit $$status
