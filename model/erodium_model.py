@@ -21,8 +21,16 @@ INDEX_LIMIT = (SWEEP_POINTS - 1) * 256
 VERSION = 3
 
 # Metal revisions of the base layers, the top's and every channel's
+# (releases 1.3 and 2.2). Metal revision 1 (releases 1.4 and 2.3, section 14
+# of the architecture) sets both to 1 and adds STATUS bit 4,
+# DAC_WRITE_REFUSED; Chip(tones, metal_rev=1) models it.
 TOP_METAL_REV = 0
 CHANNEL_METAL_REV = 0
+METAL_REVS = (0, 1)
+
+# STATUS bit 4 from metal revision 1 on: set by a refused DAC_WRITE, cleared
+# by a STATUS write with bit 4 = 1 and by the sample reset
+STATUS_REFUSED = 1 << 4
 
 
 def wrap(value, bits):
@@ -263,8 +271,12 @@ class Chip:
     code is requested when the script ends the wait.
     """
 
-    def __init__(self, tones):
+    def __init__(self, tones, metal_rev=0):
+        assert metal_rev in METAL_REVS, metal_rev
         self.tones = tones
+        self.metal_rev = metal_rev
+        self.top_metal_rev = TOP_METAL_REV + metal_rev
+        self.channel_metal_rev = CHANNEL_METAL_REV + metal_rev
         self.sensors = CHANNELS * tones
         self.dac_log = []
         self.outcome_log = []
@@ -281,6 +293,7 @@ class Chip:
     def reset_sample(self):
         self.control = 0
         self.overflow = 0
+        self.refused = 0
         self.result_select = 0
         self.stat_select = 0
         self.snapshot = None
@@ -305,11 +318,17 @@ class Chip:
                 self.channel_write(channel, address & 0xFFF, data)
             return True
         if address == 0x000C and (data >> 16) & 0x1F < self.sensors:
+            # From metal revision 1 on, STATUS.DAC_WRITE_REFUSED keeps the
+            # refusal for software that masks bus errors
+            if self.metal_rev >= 1:
+                self.refused = 1
             return False
         if address == 0x0004:
             self.control = data & 0x30F
         elif address == 0x0008:
             self.overflow &= ~data & 0xF
+            if self.metal_rev >= 1 and data & STATUS_REFUSED:
+                self.refused = 0
         elif address == 0x000C:
             self.request_dac(4, (data >> 16) & 0x1F, data & 0xFFFF, "register")
         elif address == 0x0020:
@@ -426,11 +445,11 @@ class Chip:
         if address == 0x0004:
             return self.control, 0xFFFFFFFF
         if address == 0x0008:
-            return self.overflow, 0xFFFFFFFF
+            return self.overflow | (self.refused << 4 if self.metal_rev >= 1 else 0), 0xFFFFFFFF
         if address == 0x000C:
             return 0, 0xFFFFFFFF
         if address == 0x0014:
-            return TOP_METAL_REV, 0xFFFFFFFF
+            return self.top_metal_rev, 0xFFFFFFFF
         if address == 0x0020:
             return self.result_select, 0xFFFFFFFF
         if address == 0x0024:
@@ -464,7 +483,7 @@ class Chip:
     def channel_read(self, index, offset):
         channel = self.channels[index]
         if offset == 0x000:
-            return CHANNEL_METAL_REV << 8 | self.tones, 0xFFFFFFFF
+            return self.channel_metal_rev << 8 | self.tones, 0xFFFFFFFF
         if offset == 0x004:
             return channel.control, 0xFFFFFFFF
         if offset == 0x008:
