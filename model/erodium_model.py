@@ -221,6 +221,7 @@ class Channel:
         self.shot_number = 0
         self.entries = []
         self.sweep_armed = False
+        self.starting = False
         self.point = 0
         self.trace = {}
         self.valid = {}
@@ -269,6 +270,14 @@ class Chip:
     in the waiting set. It only sets the tone's send flag. A second write in
     that time replaces the first code, which is never sent, and the newest
     code is requested when the script ends the wait.
+
+    A swept tone is held from the request of its first step word, not from
+    START. A START that the script places where the channel's previous fit
+    round or words still run is made with the channel in the deferred set:
+    the sweep is armed, but its first step words wait until the script ends
+    the deferral. A GATE_CODE write to a tone of the new mask in that time
+    meets no hold and requests its code word, at a cycle the model does not
+    know against the round's fit words but before the first step words.
     """
 
     def __init__(self, tones, metal_rev=0):
@@ -286,6 +295,7 @@ class Chip:
         self.concurrent = set()
         self.uncertain = set()
         self.waiting = set()
+        self.deferred = set()
         self.reset_sample()
 
     # Sample-domain reset
@@ -408,6 +418,8 @@ class Chip:
             if channel.send & bit:
                 channel.code_replaced = 1
             channel.send |= bit
+        elif channel.starting:
+            self.request_dac(index, sensor, code, "code")
         else:
             self.request_dac(index, sensor, code, "gate")
 
@@ -554,8 +566,32 @@ class Chip:
         channel.point = 0
         channel.trace = {}
         channel.valid = {}
+        if index in self.deferred:
+            channel.starting = True
+        else:
+            self.first_step(index)
+
+    def first_step(self, index):
+        """The sweep requests its first step words. A code word of a tone in
+        the mask that still waits goes before them, and each tone of the mask
+        is held from here to its fit result (interface section 5.3)."""
+        channel = self.channels[index]
+        channel.starting = False
+        for tone_index, tone in enumerate(channel.tones):
+            bit = 1 << tone_index
+            if channel.send & ~channel.hold & channel.sweep_mask & bit:
+                channel.send &= ~bit
+                self.request_dac(index, self.sensor(index, tone_index), tone.gate_code, "code")
         channel.hold = channel.sweep_mask
         self.request_point(index, 0)
+
+    def end_deferred(self):
+        """The deferred channels' previous rounds and words are done: each
+        armed sweep requests its first step words."""
+        for index in sorted(self.deferred):
+            if self.channels[index].starting:
+                self.first_step(index)
+        self.deferred = set()
 
     def sweep_point(self, index, sums, early):
         channel = self.channels[index]

@@ -1087,6 +1087,20 @@ WRITE_CYCLES_MAX = 40
 BACKLOG_CODES = (0x1234, 0x5678)
 
 
+# A tone is held from the request of its first step word, not from START
+# (interface section 5.3). Channel START_CHANNEL sweeps all but its last
+# tone, and START of a sweep of every tone is written START_LEAD cycles after
+# the last end strobe, once its fit round has begun, so that the new sweep
+# waits for the round. The round's fits take some 30 cycles a sensor, so a
+# GATE_CODE write to the last tone right after START meets the window. The
+# tone is not held yet, so its code word must leave at once and before the
+# first step words, and not wait for the fit word; the fit then replaces no
+# waiting code, and CODE_REPLACED stays clear.
+START_CHANNEL = 3
+START_LEAD = 20
+START_CODE = 0x7A50
+
+
 def start_round(script, mask_last=True, early=TRAFFIC_EARLY):
     """Every channel sweeps at the stated gap, the last points early."""
     tones = script.tones
@@ -1307,8 +1321,46 @@ def test_gate_codes(script):
         script.check_fit_state(channel)
         script.ch_write(channel, CH_STATUS, 0x007F0700)
     script.end_check()
+    gate_code_before_first_step(script)
     script.figures()
     script.end()
+
+
+def gate_code_before_first_step(script):
+    """GATE_CODE written between START and the sweep's first step word."""
+    tones = script.tones
+    channel = START_CHANNEL
+    every = (1 << tones) - 1
+    last = tones - 1
+    cases = [(0, 45 + 5 * tone, 28, 78, 0x2400 + 0x300 * tone, 40 + 3 * tone) for tone in range(tones)]
+    configure_fit(script, channel, cases, 0x7000)
+    script.ch_write(channel, CH_SWEEP, every & ~(1 << last))
+    script.wait_dac()
+    script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+    gap = sweep_gap(tones)
+    strobes, levels, _ = sweep_train(channel, gap, gap, FIT_PROFILE_A)
+    last_end = max(cycle for cycle, _, _, stop, _ in strobes if stop)
+    script.phase(strobes, levels)
+    script.emit(OP_WAIT_REL, last_end + START_LEAD)
+    script.chip.deferred = {channel}
+    script.ch_write(channel, CH_SWEEP, every | START)
+    script.tone_write(channel, last, GATE_CODE, START_CODE)
+    assert script.chip.channels[channel].send == 0
+    script.chip.end_deferred()
+    script.collect(script.tag)
+
+    # The new sweep opens once the round has ended within its budget and
+    # point 0 has loaded and settled
+    strobes, levels, _ = sweep_train(channel, 64 * tones + gap, gap, FIT_PROFILE_A)
+    script.phase(strobes, levels)
+    script.wait_phase()
+    script.wait_dac()
+    chip_channel = script.chip.channels[channel]
+    assert chip_channel.code_replaced == 0 and chip_channel.replaced_known
+    assert not chip_channel.fit_rejected >> last & 1
+    script.check_fit_state(channel)
+    script.ch_write(channel, CH_STATUS, 0x007F0700)
+    script.end_check()
 
 
 # Resets and a scan shift in the middle of a round of all four channels.
