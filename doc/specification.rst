@@ -1626,22 +1626,22 @@ section 8.3) their function is that of releases 1.2 and 2.1.
 Spares come in sets of the cells below. The flip-flop is the scan
 flip-flop with asynchronous reset that the design's registers become.
 
-==================  =====  ===============  ==========
-Kind                Count  Cell             Area (um2)
-==================  =====  ===============  ==========
-NAND2               2      sg13g2_nand2_1   14.52
-NOR2                2      sg13g2_nor2_1    14.52
-Inverter            2      sg13g2_inv_1     10.89
-Buffer, drive 2     1      sg13g2_buf_2     9.07
-MUX2                1      sg13g2_mux2_1    18.14
-A21OI               1      sg13g2_a21oi_1   9.07
-O21AI               1      sg13g2_o21ai_1   9.07
-XOR2                1      sg13g2_xor2_1    14.52
-Flip-flop           1      sg13g2_sdfrbpq_1 63.50
-Tie low             1      sg13g2_tielo     7.26
-Tie high            1      sg13g2_tiehi     7.26
-Set                 14                      177.81
-==================  =====  ===============  ==========
+==================  =====  ================  ==========
+Kind                Count  Cell              Area (um2)
+==================  =====  ================  ==========
+NAND2               2      sg13g2_nand2_1    14.52
+NOR2                2      sg13g2_nor2_1     14.52
+Inverter            2      sg13g2_inv_1      10.89
+Buffer, drive 2     1      sg13g2_buf_2      9.07
+MUX2                1      sg13g2_mux2_1     18.14
+A21OI               1      sg13g2_a21oi_1    9.07
+O21AI               1      sg13g2_o21ai_1    9.07
+XOR2                1      sg13g2_xor2_1     14.52
+Flip-flop           1      sg13g2_sdfrbpq_1  63.50
+Tie low             1      sg13g2_tielo      7.26
+Tie high            1      sg13g2_tiehi      7.26
+Set                 14                       177.81
+==================  =====  ================  ==========
 
 A set stands in four rows, 16.8 um wide: the flip-flop, then the MUX2,
 the XOR2 and both ties, then the NAND2, NOR2 and inverter pairs, then
@@ -1749,3 +1749,203 @@ value and its distance from the gate that reads it. At a top it names
 the spare flip-flop and the six spare gates nearest the register block,
 which must lie within one grid pitch of it. The scan check fails if a
 spare flip-flop is on a chain.
+
+
+13. Metal-only change of releases 1.4 and 2.3
+=============================================
+
+Releases 1.4 (four tones) and 2.3 (six tones) add a sticky status bit
+for a refused DAC_WRITE at the top and set the metal revision of both
+levels to 1. Before them, software that masks bus errors could not tell
+that a DAC_WRITE to a sensor's address had been refused. The change is
+made in the metal and via layers alone, on the final layouts of
+releases 1.3 and 2.2, with the spare cells and revision ties of
+section 12. Every cell, the pins, the outline and the macro places stay
+those of the base release, so only metal masks are made again.
+
+13.1 Function
+-------------
+
+The top's register block gains one register, write_refused, which is
+read as STATUS bit 4 (DAC_WRITE_REFUSED). Its next state is
+
+    write_refused <= dac_refused | (write_refused & ~(status_write & bus_wdata[4]))
+
+where dac_refused is the net that drives the register block's bus error
+for a DAC_WRITE to a sensor's address, and status_write is the strobe
+of a STATUS write (start_write at the STATUS word), which already clears
+the overflow bits. The sample reset clears the register. A refusal and
+a STATUS write never fall in one cycle, since the bridge carries one
+access at a time, and if they did the refusal would win, as a new
+overflow does. Bits 3:0 keep their meaning, and one write can clear
+both kinds. The rules at the bus are given in the interface and
+register reference, section 8.4.
+
+The revision module of both levels takes VALUE 1, so REVISION and
+CH_INFO bits 11:8 of every channel read 1. The channel is one master,
+so its four copies change together. ID keeps version 3, because it
+counts the base layers' register map (interface and register reference,
+section 8.3). Software therefore tells release 1.4 from 1.3, and 2.3
+from 2.2, by REVISION or CH_INFO bits 11:8, and the two products apart
+by the TONES field of ID.
+
+The flag's flip-flop is a spare cell and stays on no scan chain, with
+its scan enable and scan data tied low. It cannot be loaded or observed
+through the chains, so the flip-flop and the three gates of its next
+state (section 13.4) are not covered by scan test. Every other register
+keeps its place on the chains of the base release.
+
+13.2 Base and patch
+-------------------
+
+The RTL, testbench, constraints and flow scripts of releases 1.3 and
+2.2 are kept as they are, so that make still rebuilds their final
+layouts, and these layouts are the change's start. A committed manifest
+of each level's base layers ties the rebuilt start to the release. It
+is taken from a build of commit 211ac96, the commit of releases 1.3 and
+2.2, and holds every cell's name, master, place and orientation and a
+digest of the GDS's front-end layers (every layer but the metal and via
+layers). The change stops if the rebuilt start differs from the
+manifest, because new metal masks must fit the base layers that the
+wafers carry.
+
+The RTL and testbench change is a patch in ``eco/rev1``, which make
+applies to a copy in the build folder. The patched RTL is synthesized
+as usual for both products. Its netlist is the reference for sign-off's
+equivalence of the changed layouts and the guide for the wiring of
+section 13.4.
+
+13.3 Change stage
+-----------------
+
+The change is a scripted stage that works on each level's final routed
+database. It disconnects the spare inputs and tie pins that it needs
+from their tie nets, connects the chosen cells, removes the wiring of
+every net whose pins changed and routes those nets again. No cell is
+added, removed, moved or resized, and the filler cells stay. Antenna
+rules are met by routing alone, because a diode would be a new cell.
+
+Only the nets that the stage names are routed. Every other net, the
+clock nets above all, keeps its wiring, and the stage stops if the
+wiring of any other net changed. An incremental route otherwise rips up
+neighbours and clock trunks, and a clk_smp leaf moved by 30 ps can turn
+an existing hold path negative where no hold buffer may be added. The
+stage also stops if its census of the unused spares and revision ties
+differs from the base's in anything but the cells that it used.
+
+The stage writes the changed level's final database, DEF, netlist,
+parasitics by corner and GDS, and a report of the spares used, the nets
+changed, the wire added and each used spare's distance from its loads.
+It also writes the list of the spares used, which the scan check and
+the spare report read. Both checks treat the listed cells as logic and
+hold every other spare to the tie rules of section 12.7.
+
+13.4 Cells and nets
+-------------------
+
+The change of each level is listed below. The revision ties keep the
+names of section 12.4, and the tie-low cell of bit 0 stays in place,
+driving nothing.
+
+================  ==========================  ===================================  ========================
+Level             Change                      Cells used                           Nets changed
+================  ==========================  ===================================  ========================
+erodium_channel   METAL_REV bit 0 moved from  u_regs.u_metal_rev.g_bit[0].u_tiehi  2, the nets of the bit's
+                  its tie-low to its                                               two tie cells
+                  tie-high cell
+erodium6_channel  As erodium_channel          As erodium_channel                   As erodium_channel
+erodium_top       Bit 0 as in the channels,   The bit's tie-high cell and the      FIGURE-PENDING(erodium_top_rev1: count of nets changed, from the change report)
+                  and DAC_WRITE_REFUSED       five spares of the flag
+erodium6_top      As erodium_top              As erodium_top                       FIGURE-PENDING(erodium6_top_rev1: count of nets changed, from the change report)
+================  ==========================  ===================================  ========================
+
+At each top the flag is built from the spare flip-flop and four spare
+gates of the set nearest the register block, wired as below. The NAND2,
+the A21OI and the inverter form the next state of section 13.1, and the
+MUX2 joins the flag to bit 4 of the read data.
+
+==========  ==============================================================
+Spare       Inputs and output
+==========  ==============================================================
+NAND2       status_write and bus_wdata[4] in, the clear term out (low on
+            a clear)
+A21OI       The flag (A1) and the clear term (A2), dac_refused (B1), the
+            inverted next state out
+Inverter    The inverted next state in, the next state out
+Flip-flop   The next state at D, clock and reset as placed (a clk_smp leaf
+            and the sample reset), SCD and SCE still tied low, the flag at Q
+MUX2        Bit 4 of the top's read data (A0), the flag (A1) and the read
+            select (S) in, bit 4 of the read-data register's input out
+==========  ==============================================================
+
+The read select is the net under which overflow bit 0 reaches the
+bridge's read-data register (response_data) in the patched RTL, with
+the same priority below the waits for results and snapshots and the
+channel windows. A select decoded from the STATUS address alone would
+fail sign-off's equivalence, which compares each register's next state
+from any matching state. Under that select bit 4 of the base read data
+is 0. A wanted net that exists only inside a merged gate is rebuilt
+from nets that exist, with gates of the same set or, if they run out,
+of the second nearest set, and the change report names them.
+
+The cells and nets that each top uses are given below, from the change
+report.
+
+============  ================================================  ==================================================
+Top           Spares used                                       Nets of the base netlist used
+============  ================================================  ==================================================
+erodium_top   FIGURE-PENDING(erodium_top_rev1: set number and   FIGURE-PENDING(erodium_top_rev1: names of the
+              instance names of the flip-flop, NAND2, A21OI,    nets dac_refused, status_write, bus_wdata[4], the
+              inverter and MUX2, and of any spare used for      read select and bit 4 of the read-data register's
+              hold)                                             input)
+erodium6_top  FIGURE-PENDING(erodium6_top_rev1: set number and  FIGURE-PENDING(erodium6_top_rev1: names of the
+              instance names of the flip-flop, NAND2, A21OI,    nets dac_refused, status_write, bus_wdata[4], the
+              inverter and MUX2, and of any spare used for      read select and bit 4 of the read-data register's
+              hold)                                             input)
+============  ================================================  ==================================================
+
+13.5 Timing without new cells
+-----------------------------
+
+The new paths all run from clk_smp to clk_smp inside the register
+block: the refusal and the STATUS strobe into the flag, and the flag
+into the read-data register. They must meet setup at the slow corner
+and hold at every corner in both modes. In shift mode the flag is
+clocked by scan_clk through the clock muxes and its D cone is driven by
+shifting flip-flops, so its hold is checked there too. No hold buffer
+can be added, so a hold miss on a new path is met by routing through
+the set's spare buffer or a spare gate wired as a buffer. Each level
+keeps the hold-buffer count of its base release.
+
+13.6 Masks
+----------
+
+Only the metal and via layers may change (Metal1 to Metal5, TopMetal1
+and TopMetal2, Via1 to Via4, TopVia1 and TopVia2). An XOR by layer of
+each changed level's GDS against the base release's, which the
+manifest ties to commit 211ac96, lists the layers that differ. That list is the chip team's
+report for the mask order, and the integration notes give it (section
+16.3). Sign-off's frozen check stays the judge of the base layers.
+
+13.7 Sign-off
+-------------
+
+Each changed level has a sign-off configuration named for its locked
+limits (erodium_channel_rev1, erodium_top_rev1, erodium6_channel_rev1
+and erodium6_top_rev1), which hold the limits of its base level. It has
+an output folder and rows in the run table apart from the base level's,
+reads the patched RTL and testbench, and holds a frozen table with
+keep = ["base_layers", "pins", "outline"] against the base release's
+final layout as make builds it. The changed top reads the changed
+channel's views and sign-off run. The change's targets stand in the
+project's configuration and checks, not in the locked limits:
+
+* no cell added, removed, moved or resized,
+* the hold-buffer count of the base release,
+* the nets changed equal to the stage's list.
+
+The project's checks of releases 1.3 and 2.2 run on the changed layouts
+as well. Both products are changed and released from one make target
+at one commit, from which the base releases still build. CI runs the
+change of both products on its own routed layouts, then the frozen
+check and the equivalence of the changed netlists.
