@@ -234,7 +234,8 @@ are loaded in the order they were requested.
 
 A DAC_WRITE to a sensor's address (below 4 x TONES) is refused. It ends
 with an ERROR response and queues nothing, so each sensor's address is
-written only through its own channel's queue. A DAC_WRITE to another
+written only through its own channel's queue. From releases 1.4 and 2.3
+the refusal also sets STATUS bit 4 (section 8.4). A DAC_WRITE to another
 address that finds its queue full waits (the AHB transfer is stretched)
 until it can be queued.
 
@@ -483,7 +484,9 @@ Offset   Name             Access  Fields
 0x0000   ID               RO      31:16 0x4552, 15:8 TONES, 7:0 version 3
 0x0004   CONTROL          RW      3:0 channel enable, 8 RESULT_ENABLE,
                                   9 STATS_ENABLE; reset 0
-0x0008   STATUS           W1C     3:0 result overflow of each channel
+0x0008   STATUS           W1C     3:0 result overflow of each channel,
+                                  4 DAC_WRITE_REFUSED from releases 1.4
+                                  and 2.3 (section 8.4)
 0x000C   DAC_WRITE        WO      15:0 code, 20:16 address; an address
                                   below 4 x TONES is refused with ERROR
 0x0010   DAC_STATUS       RO      3:0 channel words pending, 10:8 register
@@ -580,6 +583,50 @@ A metal revision is read as follows: ID gives the register map (version
 bits 3:0 the top's metal revision, and CH_INFO bits 11:8 of any channel
 the channel's. A part whose version is 3 and whose fields read 0 is the
 base release.
+
+The fields read as below in each release. ID bits 15:8 give TONES (4 or
+6), which tells the two products apart.
+
+==============  ==========  =============  ============  ==============
+Releases        ID version  REVISION 3:0   CH_INFO 11:8  STATUS bit 4
+==============  ==========  =============  ============  ==============
+1.2 and 2.1     2           0 (unmapped)   0 (reserved)  0 (reserved)
+1.3 and 2.2     3           0              0             0 (reserved)
+1.4 and 2.3     3           1              1             DAC_WRITE_REFUSED
+==============  ==========  =============  ============  ==============
+
+Releases 1.4 and 2.3 are a metal-only change of releases 1.3 and 2.2 and
+keep their ID version, so software tells release 1.4 from 1.3, and 2.3
+from 2.2, by REVISION or CH_INFO bits 11:8 reading 1. Software that must
+know whether STATUS bit 4 exists reads REVISION, since bit 4 reads 0 in
+the base releases whether or not a DAC_WRITE was refused.
+
+8.4 Refused DAC_WRITE
+---------------------
+
+From releases 1.4 and 2.3, STATUS bit 4 (DAC_WRITE_REFUSED) records that
+a DAC_WRITE was refused, so that software which masks bus errors can
+still see it. The bit is sticky and changes as below.
+
+=================================================  =================
+Event                                              Bit 4 afterwards
+=================================================  =================
+DAC_WRITE to an address below 4 x TONES, answered  1
+ERROR (section 5.2)
+STATUS write with bit 4 = 1                        0
+STATUS write with bit 4 = 0                        Unchanged
+ERROR for another cause (sample domain in reset,   Unchanged
+stale request, hsize other than 2)
+Sample-domain reset                                0
+AHB reset                                          Unchanged
+=================================================  =================
+
+A STATUS read that starts after the ERROR response of the refused
+DAC_WRITE returns bit 4 set. Bits 3:0 keep their meaning, and one STATUS
+write can clear bit 4 and any overflow bits together. A DAC_WRITE to an
+address at or above 4 x TONES leaves the bit unchanged, whether it is
+queued at once or waits. The order against a clear in the same cycle is
+given in section 11.
 
 9. Channel pins
 ===============
@@ -729,6 +776,9 @@ Bridge                      One access at a time, in AHB order
 Statistics                  Clear wins over an update in the same cycle
 STATUS overflow bits        A new overflow wins over a W1C write in the
                             same cycle
+STATUS DAC_WRITE_REFUSED    A refused DAC_WRITE wins over a W1C write in
+                            the same cycle. The bridge carries one access
+                            at a time, so the two never meet
 GATE_CODE                   An accepted fit and a register write in one
                             cycle: the register write wins, one word with
                             its code is sent, and CODE_REPLACED is set
