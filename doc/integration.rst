@@ -768,7 +768,90 @@ and 2.1.
 
 A metal-only change is made on the routed database of a level by a
 scripted stage that only reconnects spares and revision ties, and is
-judged by sign-off's frozen check with keep = ["base_layers"] against
-the base release's final layout. The channel is placed four times in a
+judged by sign-off's frozen check against the base release's final
+layout (section 16). The channel is placed four times in a
 top, so a change of the channel changes all four copies, and the top's
 own views must then be written again from the changed channel.
+
+
+16. Metal-only change of releases 1.4 and 2.3
+=============================================
+
+Releases 1.4 (four tones) and 2.3 (six tones) change releases 1.3 and
+2.2 in the metal and via layers alone (specification, section 13). The
+top gains STATUS bit 4, DAC_WRITE_REFUSED, and both levels read metal
+revision 1. Every cell, the front-end layers, the pins with their places
+and order, the outlines and the macro places are those of releases 1.3
+and 2.2. A chip that integrated those releases therefore takes the new
+views without a floorplan change, and only the masks of section 16.3
+are made again.
+
+The views come from run FIGURE-PENDING(run number and commit that signed off releases 1.4 and 2.3), whose
+hand-off manifests name the commit.
+
+16.1 Software
+-------------
+
+The changes seen by software are listed below. Every other register,
+port and timing rule is that of releases 1.3 and 2.2.
+
+=====================  ======================  =========================================
+Item                   Releases 1.3 and 2.2    Releases 1.4 and 2.3
+=====================  ======================  =========================================
+ID version             3                       3
+REVISION bits 3:0      0                       1
+CH_INFO bits 11:8      0 in every channel      1 in every channel
+STATUS bit 4           Reads 0                 DAC_WRITE_REFUSED, set by a refused
+                                               DAC_WRITE, cleared by writing 1, 0 after
+                                               the sample reset
+=====================  ======================  =========================================
+
+Software tells release 1.4 from 1.3, and 2.3 from 2.2, by REVISION,
+because the ID version is 3 in both (interface and register reference,
+section 8.3). Software that masks bus errors can read STATUS after its
+DAC_WRITEs to learn whether one was refused. A STATUS write clears
+every bit written as 1, so a write that clears bit 4 must carry 0 in
+bits 3:0 unless the overflow bits are to be cleared as well. The rules
+of the bit are given in the interface and register reference, section
+8.4.
+
+16.2 Hand-off views
+-------------------
+
+``make handoff`` writes the views of the changed levels from their
+changed final layouts, with the files of section 2. The netlists, the
+parasitics, the Liberty models and the GDS are written again, and the
+top's GDS contains the changed channel's. The final and physical
+netlists hold the spares that the change used as ordinary logic, and
+the other spares as before.
+
+The pins of every LEF abstract keep their shapes, layers, places and
+order, and the outlines stay those of releases 1.3 and 2.2, because
+sign-off's frozen check holds the pins and the outline at each changed
+level. The abstracts' obstructions follow the routed shapes, so they
+can differ from the base's where the change added wire. The comparison
+of each changed level's LEF with its base release's gave
+FIGURE-PENDING(LEF comparison of the four changed levels against releases 1.3 and 2.2: pins equal, and any obstruction that differs).
+
+16.3 Mask order
+---------------
+
+Only metal and via layers may differ from the base release. An XOR by
+layer of each changed level's GDS against the GDS of its base release,
+built from commit 211ac96 and tied to it by the manifest of the base
+layers, gave the layers below.
+
+=======  ================  ==============================================
+Release  Level             Layers that differ
+=======  ================  ==============================================
+1.4      erodium_channel   FIGURE-PENDING(XOR report of erodium_channel_rev1 against release 1.3: layers that differ)
+1.4      erodium_top       FIGURE-PENDING(XOR report of erodium_top_rev1 against release 1.3: layers that differ)
+2.3      erodium6_channel  FIGURE-PENDING(XOR report of erodium6_channel_rev1 against release 2.2: layers that differ)
+2.3      erodium6_top      FIGURE-PENDING(XOR report of erodium6_top_rev1 against release 2.2: layers that differ)
+=======  ================  ==============================================
+
+The new masks of a release are the layers listed for its channel or its
+top, since the top's GDS contains the channel's. Every other layer, the
+front-end layers and every metal or via layer not listed, keeps the
+mask of release 1.3 or 2.2. The XOR report serves the mask order only.
+Sign-off's frozen check is the judge of the base layers.
