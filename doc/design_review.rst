@@ -241,3 +241,80 @@ synthesis had kept them, because the dont_touch mark of synthesis is
 not in the netlist; the floorplan now marks them. The rows in the gaps
 between a top's channels are 8.6 um wide, so no set stands there, and
 the gap repeaters are farther than a pitch from a set.
+
+
+7. Metal-only change
+====================
+
+The plan for releases 1.4 and 2.3 (specification, section 13) was read
+against the requirements, the released RTL, flow and checks, and
+sign-off's notes, looking for failures in operation, at limits and at
+mode changes, and against the budgets. The findings are listed below
+with the test or run that answers each.
+
+====  ============================================  =========  ============================================  ==========================
+ID    Failing case                                  Severity   Fix                                           Covered by
+====  ============================================  =========  ============================================  ==========================
+M1    The top's change routes about eight nets      Serious    Only the named nets are routed. Every other   The stage's report of nets
+      through the register block, where release                net, the clock nets above all, keeps its      changed equal to its list
+      2.2's top stands at 88% utilization with                 wiring, and the stage stops if the wiring of  at all four levels, and
+      +0.031 ns of hold slack. An incremental                  any other net changed.                        sign-off's hold at every
+      route also rips up neighbours and clock                                                                corner and mode on the
+      trunks, and a clk_smp leaf moved by 30 ps                                                              changed layouts
+      turns an existing hold path negative where
+      no hold buffer may be added.
+M2    The flip-flop taken for DAC_WRITE_REFUSED     Serious    The stage writes the list of the spares that  Scan check and spare
+      drives logic and its gates leave the set's               it used. Both checks read it, treat those     report on the changed
+      tie-low net. The scan check, which wants                 cells as logic and hold every other spare to  tops, and each seen to
+      every spare flip-flop tied and unloaded, and             its tie rules.                                fail on a changed top
+      the spare report, which wants every spare                                                              whose list omits one used
+      pin as inserted, then fail at both changed                                                             spare
+      tops.
+M3    Sign-off's lock check wants each              Serious    Locked limits erodium_channel_rev1,           Sign-off's lock check for
+      configuration to include the locked limits               erodium_top_rev1, erodium6_channel_rev1 and   the four changed and the
+      of its own name. A configuration named for               erodium6_top_rev1, each with its base         four base levels
+      the change that includes its base level's                level's limits. Each changed level's
+      limits fails it, and one that takes the base             configuration is named for its limits, with
+      level's name shares its output folder and                an output folder and rows apart from its
+      run-table rows with the base judged in the               base's. The change's targets stay in the
+      same run.                                                project's configuration.
+M4    The frozen start and the mask XOR both take   Serious    A committed manifest of each level's base     The change stopping on a
+      the base as make rebuilds it at the change's             layers (cells, masters, places, orientations  start with one cell moved,
+      commit. A changed tool or thread count that              and a digest of the GDS's front-end layers)   and running on the rebuilt
+      places one hold buffer elsewhere passes                  from a build of commit 211ac96. The change    release
+      both, and the new metal masks then fit base              stops if the rebuilt start differs from it.
+      layers that the wafers do not carry.
+M5    A read select decoded from the STATUS         Minor      The select is the net under which overflow    Sign-off's equivalence of
+      address in the top window differs from the               bit 0 reaches the read-data register in the   each changed top's final
+      RTL, where the top's read data ranks below               patched RTL, with the same priority.          netlist with the patched
+      the waits for results and snapshots and the                                                            RTL and its netlist
+      channel windows. With a result wait pending
+      at the STATUS address the read-data
+      register's next state differs, and
+      equivalence compares from any matching
+      state.
+M6    If CI leaves the change out, the released     Minor      CI runs the change of both products on its    ``.ci/run`` from an empty
+      netlists are never built or proved there. If             own routed layouts, then the frozen check     clone with an empty HOME,
+      it runs the change, each incremental route               and the equivalence of the changed netlists,  its time in the run record
+      repeats the router's first passes, 6 to 12               within its time limit.
+      minutes at 40,000 cells.
+====  ============================================  =========  ============================================  ==========================
+
+The tests gave the results below.
+
+====  ==========================================================================
+ID    Result
+====  ==========================================================================
+M1    FIGURE-PENDING(nets changed against the stage's list at the four changed levels, and sign-off's worst hold slack over every corner and mode of each, with the run that gave them)
+M2    FIGURE-PENDING(scan check and spare report on both changed tops, and the failure of each on a changed top whose list leaves out one used spare, with the run)
+M3    FIGURE-PENDING(sign-off's lock check at the four changed and the four base levels, with the run)
+M4    FIGURE-PENDING(the change stopping on a start with one cell moved and running on the rebuilt release, with the run)
+M5    FIGURE-PENDING(equivalence of the final netlists of erodium_top_rev1 and erodium6_top_rev1 with the patched RTL and its netlist, with the run)
+M6    FIGURE-PENDING(.ci/run from an empty clone with an empty HOME: result, commit and time)
+====  ==========================================================================
+
+The spare flip-flop that holds DAC_WRITE_REFUSED stays on no scan chain,
+so it and the three gates of its next state are not covered by scan
+test (specification, section 13.1). This loss stays with releases 1.4
+and 2.3, because stitching the flip-flop in metal would lengthen a
+chain of the base release.
