@@ -588,20 +588,20 @@ Sensor *s* is tone *t* of channel *c*, with s = 6c + t, so that channel
 and ports that follow TONES are listed below. The interface and
 register reference states them for any TONES.
 
-=============================  ==============================================
-Item                           Six tones
-=============================  ==============================================
-seq_outcome, seq_outcome_valid 24 bits each, bit *s* for sensor *s*
-CH_INFO                        Reads 6
-Tone registers of a channel    0x100 + 0x40 x t for t = 0 to 5, so 0x100 to
-                               0x27F of the channel's window
-CH_SWEEP SWEEP_MASK            Bits 5:0, one a tone
-CH_STATUS FIT_REJECTED         Bits 21:16, one a tone
-STAT_SELECT                    0 to 23; 24 to 31 read zeros
-DAC address (dac_addr)         The sensor number, 0 to 23; 24 to 31 are
-                               never sent
-Trace and state banks          180 and 216 of their 256 words
-=============================  ==============================================
+==============================  ==============================================
+Item                            Six tones
+==============================  ==============================================
+seq_outcome, seq_outcome_valid  24 bits each, bit *s* for sensor *s*
+CH_INFO                         Reads 6
+Tone registers of a channel     0x100 + 0x40 x t for t = 0 to 5, so 0x100 to
+                                0x27F of the channel's window
+CH_SWEEP SWEEP_MASK             Bits 5:0, one a tone
+CH_STATUS FIT_REJECTED          Bits 21:16, one a tone
+STAT_SELECT                     0 to 23; 24 to 31 read zeros
+DAC address (dac_addr)          The sensor number, 0 to 23; 24 to 31 are
+                                never sent
+Trace and state banks           180 and 216 of their 256 words
+==============================  ==============================================
 
 13.3 Pins
 ---------

@@ -402,8 +402,8 @@ Over the *n* points of the flank, with k the point index:
 where T is FIT_TARGET. The fit is accepted when n >= 2, N > 0 for a
 rising fit or N < 0 for a falling fit, and the fractional index
 Q = floor(X / Z) lies in 0 .. 9984 (39 x 256). The division is exact
-integer division of |X| by |Z| with the sign rules of the real quotient;
-a negative quotient is out of range. The new code is then
+integer division of abs(X) by abs(Z) with the sign rules of the real
+quotient; a negative quotient is out of range. The new code is then
 
     code = ((SWEEP_START x 256 + Q x SWEEP_STEP + 128) >>> 8) mod 2^16
 
