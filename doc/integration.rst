@@ -592,7 +592,7 @@ register reference states them for any TONES.
 Item                            Six tones
 ==============================  ==============================================
 seq_outcome, seq_outcome_valid  24 bits each, bit *s* for sensor *s*
-CH_INFO                         Reads 6
+CH_INFO                         Bits 3:0 read 6
 Tone registers of a channel     0x100 + 0x40 x t for t = 0 to 5, so 0x100 to
                                 0x27F of the channel's window
 CH_SWEEP SWEEP_MASK             Bits 5:0, one a tone
