@@ -851,7 +851,7 @@ Release  Level             Layers that differ
 =======  ================  ==============================================
 
 The new masks of a release are the layers listed for its channel or its
-top, since the top's GDS contains the channel's. Every other layer, the
-front-end layers and every metal or via layer not listed, keeps the
-mask of release 1.3 or 2.2. The XOR report serves the mask order only.
-Sign-off's frozen check is the judge of the base layers.
+top, since the top's GDS contains the channel's. Every layer that is
+not listed, front-end layers included, keeps the mask of release 1.3 or
+2.2. The XOR report serves the mask order only, and sign-off's frozen
+check is the judge of the base layers.

@@ -622,11 +622,12 @@ AHB reset                                          Unchanged
 =================================================  =================
 
 A STATUS read that starts after the ERROR response of the refused
-DAC_WRITE returns bit 4 set. Bits 3:0 keep their meaning, and one STATUS
-write can clear bit 4 and any overflow bits together. A DAC_WRITE to an
-address at or above 4 x TONES leaves the bit unchanged, whether it is
-queued at once or waits. The order against a clear in the same cycle is
-given in section 11.
+DAC_WRITE returns bit 4 set, until a clear or a sample-domain reset.
+Bits 3:0 keep their meaning, and one STATUS write can clear bit 4 and
+any overflow bits together. A DAC_WRITE to an address at or above
+4 x TONES leaves the bit unchanged, whether it is queued at once or
+waits.
+The order against a clear in the same cycle is given in section 11.
 
 9. Channel pins
 ===============

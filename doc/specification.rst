@@ -1819,11 +1819,12 @@ section 13.4.
 -----------------
 
 The change is a scripted stage that works on each level's final routed
-database. It disconnects the spare inputs and tie pins that it needs
-from their tie nets, connects the chosen cells, removes the wiring of
-every net whose pins changed and routes those nets again. No cell is
-added, removed, moved or resized, and the filler cells stay. Antenna
-rules are met by routing alone, because a diode would be a new cell.
+database. It takes the spare inputs that it needs, and the gate input of
+the revision bit, off their tie nets, connects the chosen cells, removes
+the wiring of every net whose pins changed and routes those nets again.
+No cell is added, removed, moved or resized, and the filler cells stay.
+Antenna rules are met by routing alone, because a diode would be a new
+cell.
 
 Only the nets that the stage names are routed. Every other net, the
 clock nets above all, keeps its wiring, and the stage stops if the
