@@ -102,8 +102,16 @@ proc join_pin {inst_name pin_name net_name} {
     $iterm disconnect
     $old setDoNotTouch $old_keep
   }
+  set net_keep [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $net_keep
   $inst setDoNotTouch $keep
+
+  # A logic pin on a set's low net makes that set's tie-low cell logic
+  if {[regexp {^(spare_s[0-9]+)_low$} $net_name -> set]} {
+    lappend ::used_cells ${set}_tielo
+  }
   if {!$logic && $inst_name ni $::used_cells} {
     lappend ::used_cells $inst_name
   }
@@ -146,6 +154,7 @@ proc raise_revision_bit {bit} {
 
 set revision_high [expr {[info exists revision_high] ? $revision_high : {}}]
 
+
 set logic_pins_taken [lmap connection $connections { lindex $connection 0 }]
 set logic_pins_taken [lsearch -all -inline -not -glob $logic_pins_taken spare_*]
 foreach bit $revision_bits {
@@ -187,6 +196,7 @@ close $out
 set out [open $build/metal_change_base.tcl w]
 puts $out [list set used_cells $used_cells]
 puts $out [list set changed_nets $changed_nets]
+puts $out [list set revision_joints [expr {[info exists revision_joints] ? $revision_joints : {}}]]
 puts $out [list set lengths_before [dict filter $lengths_before script {name length} { expr {$name in $changed_nets} }]]
 puts $out [list set total_length_before [tcl::mathop::+ {*}[dict values $lengths_before]]]
 close $out

@@ -270,19 +270,20 @@ proc load_distance {inst} {
   return $far
 }
 
-# Spares and ties whose pins changed, by their names in the netlist, for
-# the scan check and the spare report
-set logic_spares {}
-foreach name $used_cells {
-  set now [lsearch -inline -exact -index 0 $census_after $name]
-  if {[lsearch -exact $census_before $now] < 0} {
-    lappend logic_spares $name
-  }
-}
+# Spares that now drive or read logic, by their names in the netlist, for
+# the scan check and the spare report, and the revision bits joined to a
+# spare tie rather than to their own pair
+set logic_spares [lsearch -all -inline -glob $used_cells spare_*]
 set out [open $reports/used_spares.txt w]
-puts $out "# Spares and revision ties that the metal change of $level uses as logic"
+puts $out "# Spares that the metal change of $level uses as logic"
 foreach name $logic_spares {
   puts $out [string map {\\ ""} $name]
+}
+close $out
+set out [open $reports/revision_joints.txt w]
+puts $out "# Revision bits of $level joined to a spare tie: bit, cell"
+dict for {bit cell} $revision_joints {
+  puts $out "$bit $cell"
 }
 close $out
 
@@ -314,7 +315,7 @@ puts $out [format "%-26s %d" census_changes [llength $census_changes]]
 puts $out [format "%-26s %d" timing_misses [llength $timing_misses]]
 puts $out ""
 puts $out [format "%-38s %-18s %18s %16s" cell master centre_um load_distance_um]
-foreach name $logic_spares {
+foreach name $used_cells {
   set inst [$block findInst $name]
   puts $out [format "%-38s %-18s %18s %16.2f" [string map {\\ ""} $name] [[$inst getMaster] getName] \
     [format "(%.1f, %.1f)" {*}[centre $inst]] [load_distance $inst]]

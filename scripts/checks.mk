@@ -274,7 +274,7 @@ spare_lefs   = $(foreach master,$($(1)_SRAMS),$(call sram_lef,$(master))) \
 spare_report = python3 scripts/spare_report.py $(1) --build $(SPARES_BUILD) \
                $(addprefix --lef ,$(call spare_lefs,$(1)))
 spare_layout = --def $(call spare_folder,$(1))/$(SPARES_DEF) --out $(call spare_folder,$(1))/reports/spares.rpt \
-               $(if $(2),--used $(2))
+               $(if $(2),--used $(2) --revision-joints $(dir $(2))revision_joints.txt)
 
 report-spares-product:
 	@status=0; \

@@ -87,7 +87,7 @@ class Netlist:
     def simulate(self, values, width):
         ones = (1 << width) - 1
         known = dict(values)
-        pending = list(self.gates)
+        pending = [gate for gate in self.gates if gate[0] not in values]
         while pending:
             rest = []
             for net, code, pins, name, master in pending:
@@ -128,11 +128,38 @@ WIDTH = 8192
 BRIDGE = 'u_bus_bridge.'
 
 
+def channel_nets(netlist, rng, ones, bits):
+    """The condition under which METAL_REV bit 0 reaches the read-data
+    register, found by flipping the bit's tie net, and the nets that carry it"""
+    register = {name.lstrip('\\'): pins for master, name, pins in netlist.instances}
+    tie = register['u_regs.u_metal_rev.g_bit[0].u_tielo']['L_LO']
+    values = {}
+    free = set(netlist.cut) | {net for net in netlist.loads if net not in netlist.driver}
+    for net in sorted(free):
+        values[net] = bits(0.5)
+    zero = bits(0.5)
+    for bit in range(2, 12):
+        values[f'u_regs.access_address[{bit}]'] &= ~zero & ones
+    values['u_regs.access_active'] = bits(0.8)
+    values['u_regs.access_write'] = bits(0.3)
+    data_in = {bit: register[f'u_regs.reg_rdata[{bit}]$_DFFE_PP0P_']['D'] for bit in (4, 8)}
+    low = netlist.simulate(dict(values, **{tie: 0}), WIDTH)
+    high = netlist.simulate(dict(values, **{tie: ones}), WIDTH)
+    reach = low[data_in[4]] ^ high[data_in[4]]
+    found = [f'{net}{"" if value == reach else " (inverted)"}' for net, value in sorted(low.items())
+             if value == reach or value == (~reach & ones)]
+    print(f'metal_rev bit 0   {tie} reaches {data_in[4]} in {bin(reach).count("1")} of {WIDTH} runs')
+    print(f'select           {", ".join(found) if found else "none"}')
+    print(f'read data bit 8  {data_in[8]}, 1 in {bin(low[data_in[8]] & reach).count("1")} runs of the select')
+    return 0 if found else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('netlist')
     parser.add_argument('--liberty', required=True)
-    parser.add_argument('--sensors', type=int, required=True)
+    parser.add_argument('--sensors', type=int)
+    parser.add_argument('--channel', action='store_true', help='a channel netlist')
     args = parser.parse_args()
 
     netlist = Netlist(args.liberty, args.netlist)
@@ -145,6 +172,9 @@ def main():
             if rng.random() < probability:
                 value |= 1 << run
         return value
+
+    if args.channel:
+        return channel_nets(netlist, rng, ones, bits)
 
     values = {}
     free = set(netlist.cut) | {net for net in netlist.loads if net not in netlist.driver}

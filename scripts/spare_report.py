@@ -355,6 +355,8 @@ def main():
     parser.add_argument("--out", help="report file, reports/spares.rpt of the level unless given")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros, repeated")
     parser.add_argument("--used", help="spares that a metal change uses as logic, one a line")
+    parser.add_argument("--revision-joints",
+                        help="revision bits that a metal change joins to a spare tie, as BIT CELL lines")
     options = parser.parse_args()
 
     level = options.level
@@ -729,6 +731,12 @@ def main():
     for position, bit in enumerate(sorted(bits)):
         found = re.search(r"\[(\d+)\]$", plain(bit))
         numbered.append((int(found.group(1)) if found else position, bit))
+    joints = {}
+    if options.revision_joints:
+        for line in open(options.revision_joints):
+            words = line.split("#", 1)[0].split()
+            if words:
+                joints[int(words[0])] = plain(words[1])
     value = 0
     readable = True
     for number, bit in sorted(numbered):
@@ -763,6 +771,13 @@ def main():
                     direction = masters[target.master].pins.get(load, {}).get("direction")
                     if direction == "INPUT":
                         readers.append(target)
+        spare_joint = joints.get(number)
+        if spare_joint and not joined:
+            joined = [cells[by_plain[spare_joint]]] if spare_joint in by_plain else []
+            if not joined:
+                problems.append("joined to %s, no cell of the layout" % spare_joint)
+        elif spare_joint:
+            problems.append("joined to its pair and to %s" % spare_joint)
         if len(joined) != 1:
             problems.append("joined to %d ties" % len(joined))
             readable = False

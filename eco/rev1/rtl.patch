@@ -1,7 +1,7 @@
 diff -ru a/rtl/erodium_channel_regs.sv b/rtl/erodium_channel_regs.sv
 --- a/rtl/erodium_channel_regs.sv
 +++ b/rtl/erodium_channel_regs.sv
-@@ -385,7 +385,7 @@
+@@ -385,13 +385,13 @@
    // The channel's metal revision, set by the metal layers alone
    logic [3:0]  metal_rev;
  
@@ -10,6 +10,13 @@ diff -ru a/rtl/erodium_channel_regs.sv b/rtl/erodium_channel_regs.sv
      .metal_rev (metal_rev)
    );
  
+   always_comb begin
+     case (channel_register)
+-      CH_INFO    : channel_data = {20'd0, metal_rev, 4'(TONES)};
++      CH_INFO    : channel_data = {20'd0, metal_rev, 4'd0, 4'(TONES)};
+       CH_CONTROL : channel_data = {3'd0, result_shift, 3'd0, trace_shift, subwin_len};
+       CH_SWEEP   : channel_data = 32'(sweep_mask);
+       CH_SETTLE  : channel_data = {16'd0, settle_cycles};
 diff -ru a/rtl/erodium_regs.sv b/rtl/erodium_regs.sv
 --- a/rtl/erodium_regs.sv
 +++ b/rtl/erodium_regs.sv
