@@ -173,8 +173,20 @@ signoff-rev1: signoff-rev1-release signoff-rev1-derivative
 
 # The changed levels' folders hold the same files as their base levels',
 # under the base names, since the chip places the same masters
-.PHONY: handoff-rev1
+.PHONY: handoff-rev1 check-lef-pins-bad
 handoff-rev1: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)_rev1/files.txt)
+
+# The pin check must fail on a copy of the changed channel's LEF with one
+# pin shape moved by a track
+check-lef-pins-bad: build/erodium_channel_rev1/abstract/erodium_channel.lef build/erodium_channel/abstract/erodium_channel.lef
+	@mkdir -p build/checks/bad
+	awk '/^  PIN / { pin = 1 } pin && !done && $$1 == "RECT" { $$2 = $$2 + 0.48; done = 1; print "      " $$0; next } { print }' \
+	  $< > build/checks/bad/erodium_channel.lef
+	@if python3 scripts/compare_lef_pins.py build/erodium_channel/abstract/erodium_channel.lef build/checks/bad/erodium_channel.lef; then \
+	  echo "FAIL check-lef-pins-bad: a moved pin passed"; exit 1; \
+	else \
+	  echo "PASS check-lef-pins-bad: the moved pin was found"; \
+	fi
 
 rev1_handoff_views = $(foreach file,$(2).v $(2).physical.v $(if $($(2)_BOXES),$(2).lef),build/$(1)/views/$(file))
 rev1_handoff_lef   = $(if $($(2)_BOXES),build/$(1)/views/$(2).lef,build/$(1)/abstract/$(2).lef)
@@ -197,7 +209,9 @@ $(call rev1_handoff_views,$(1),$(2)) &: build/$(1)/hash/handoff_views
 	$(PNR) -log build/$(1)/logs/handoff_views.log flow/handoff_views.tcl > /dev/null 2>&1 \
 	  || (tail -30 build/$(1)/logs/handoff_views.log; exit 1)
 
-$(HANDOFF)/$(1)/files.txt: $(foreach file,$(call rev1_handoff_files,$(1),$(2)),$(lastword $(subst =, ,$(file)))) scripts/handoff_list.py
+$(HANDOFF)/$(1)/files.txt: $(foreach file,$(call rev1_handoff_files,$(1),$(2)),$(lastword $(subst =, ,$(file)))) scripts/handoff_list.py \
+                           $(call handoff_lef,$(2)) scripts/compare_lef_pins.py
+	python3 scripts/compare_lef_pins.py $(call handoff_lef,$(2)) $(call rev1_handoff_lef,$(1),$(2))
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	for file in $(call rev1_handoff_files,$(1),$(2)); do \
@@ -216,7 +230,7 @@ $(foreach level,$(LEVELS),$(eval $(call rev1_handoff_rules,$(level)_rev1,$(level
 # lock, design and patched bench, and the frozen check and equivalence of
 # each changed netlist
 .PHONY: ci-rev1
-ci-rev1: rev1
+ci-rev1: rev1 check-lef-pins-bad
 	@mkdir -p build/ci
 	@status=0; \
 	for level in $(REV1_LEVELS); do \

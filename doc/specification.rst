@@ -1791,8 +1791,8 @@ by the TONES field of ID.
 
 The flag's flip-flop is a spare cell and stays on no scan chain, with
 its scan enable and scan data tied low. It cannot be loaded or observed
-through the chains, so the flip-flop and the three gates of its next
-state (section 13.4) are not covered by scan test. Every other register
+through the chains, so the flip-flop and the gates of its next state
+(section 13.4) are not covered by scan test. Every other register
 keeps its place on the chains of the base release.
 
 13.2 Base and patch
@@ -1844,66 +1844,79 @@ hold every other spare to the tie rules of section 12.7.
 13.4 Cells and nets
 -------------------
 
-The change of each level is listed below. The revision ties keep the
-names of section 12.4, and the tie-low cell of bit 0 stays in place,
-driving nothing.
+The base RTL of releases 1.3 and 2.2 packs CH_INFO as 20 zeros, the
+four METAL_REV bits and TONES, which is 28 bits wide, so the base layers
+put the channel's METAL_REV in bits 7:4 and not in bits 11:8, where the
+interface and register reference has it. The base value 0 hides the
+difference. The patched RTL reads the field in bits 11:8, and the
+channels' change moves it there: METAL_REV bit 0 is taken high to bit 8
+of the read-data register through a spare MUX2 under the CH_INFO
+select, and the gate that read the bit into bit 4 is tied low from a
+spare set, so bit 4 reads 0 again. Bits 11:9 read 0, as METAL_REV bits
+3:1 do.
 
-================  ==========================  ===================================  ========================
-Level             Change                      Cells used                           Nets changed
-================  ==========================  ===================================  ========================
-erodium_channel   METAL_REV bit 0 moved from  u_regs.u_metal_rev.g_bit[0].u_tiehi  2, the nets of the bit's
-                  its tie-low to its                                               two tie cells
-                  tie-high cell
-erodium6_channel  As erodium_channel          As erodium_channel                   As erodium_channel
-erodium_top       Bit 0 as in the channels,   The bit's tie-high cell and the      FIGURE-PENDING(erodium_top_rev1: count of nets changed, from the change report)
-                  and DAC_WRITE_REFUSED       five spares of the flag
-erodium6_top      As erodium_top              As erodium_top                       FIGURE-PENDING(erodium6_top_rev1: count of nets changed, from the change report)
-================  ==========================  ===================================  ========================
+Each level's change is listed below. The nets were found by simulating
+the base level's final netlist (scripts/find_eco_nets.py), and the
+change of each level is written in ``eco/rev1/LEVEL.tcl``.
 
-At each top the flag is built from the spare flip-flop and four spare
-gates of the set nearest the register block, wired as below. The NAND2,
-the A21OI and the inverter form the next state of section 13.1, and the
-MUX2 joins the flag to bit 4 of the read data.
+================  =====================================  =============================  ============
+Level             Change                                 Spares used                    Nets changed
+================  =====================================  =============================  ============
+erodium_channel   METAL_REV to bits 11:8, bit 0 high     spare_s19 NAND2, MUX2 and      8
+                  through its own TIEHI                  TIELO
+erodium6_channel  As erodium_channel, bit 0 high         spare_s26 NOR2, MUX2, TIEHI    8
+                  through the TIEHI of set s26           and TIELO
+erodium_top       REVISION bit 0 to its TIEHI, and       spare_s05 flip-flop,           16
+                  DAC_WRITE_REFUSED                      spare_s17 NAND2 (2), A21OI,
+                                                         inverter and MUX2
+erodium6_top      As erodium_top                         spare_s13 flip-flop, NAND2,    20
+                                                         inverters (2) and O21AI,
+                                                         spare_s14 NAND2, spare_s39
+                                                         A21OI and MUX2
+================  =====================================  =============================  ============
+
+Three pins that the nearest choice would have used are shut in by the
+wiring of other nets, which the change must keep: the Q pin of the
+flip-flop of set s17 at the four-tone top, the output of the MUX2 of set
+s20 in the four-tone channel, and the pin of bit 0's own TIEHI in the
+six-tone channel (and those of sets s25, s20 and s21). The next spare of
+the kind is taken instead, and the six-tone channel's revision bit 0 is
+joined to a spare TIEHI, which the change lists for the spare report.
+
+At the four-tone top the flag is built as the sketch below. The read
+select is the net under which overflow bit 0 reaches the bridge's
+read-data register (response_data) in the patched RTL, with the same
+priority below the waits for results and snapshots and the channel
+windows. A select decoded from the STATUS address alone would fail
+sign-off's equivalence, which compares each register's next state from
+any matching state. The base netlist has no single net for it, so it is
+the NAND2 of the STATUS word decode and the net of the top window with
+no wait pending. Under that select bit 4 of the base read data is 0.
 
 ==========  ==============================================================
 Spare       Inputs and output
 ==========  ==============================================================
 NAND2       status_write and bus_wdata[4] in, the clear term out (low on
             a clear)
-A21OI       The flag (A1) and the clear term (A2), dac_refused (B1), the
-            inverted next state out
+A21OI       The flag (A1), the clear term (A2) and dac_refused (B1) in,
+            the inverted next state out
 Inverter    The inverted next state in, the next state out
 Flip-flop   The next state at D, clock and reset as placed (a clk_smp leaf
             and the sample reset), SCD and SCE still tied low, the flag at Q
-MUX2        Bit 4 of the top's read data (A0), the flag (A1) and the read
-            select (S) in, bit 4 of the read-data register's input out
+NAND2       The STATUS word decode and the top window with no wait
+            pending in, the inverted read select out
+MUX2        The inverted read select (S), the flag (A0) and bit 4 of the
+            base read data (A1) in, bit 4 of the read-data register's
+            input out
 ==========  ==============================================================
 
-The read select is the net under which overflow bit 0 reaches the
-bridge's read-data register (response_data) in the patched RTL, with
-the same priority below the waits for results and snapshots and the
-channel windows. A select decoded from the STATUS address alone would
-fail sign-off's equivalence, which compares each register's next state
-from any matching state. Under that select bit 4 of the base read data
-is 0. A wanted net that exists only inside a merged gate is rebuilt
-from nets that exist, with gates of the same set or, if they run out,
-of the second nearest set, and the change report names them.
-
-The cells and nets that each top uses are given below, from the change
-report.
-
-============  ================================================  ==================================================
-Top           Spares used                                       Nets of the base netlist used
-============  ================================================  ==================================================
-erodium_top   FIGURE-PENDING(erodium_top_rev1: set number and   FIGURE-PENDING(erodium_top_rev1: names of the
-              instance names of the flip-flop, NAND2, A21OI,    nets dac_refused, status_write, bus_wdata[4], the
-              inverter and MUX2, and of any spare used for      read select and bit 4 of the read-data register's
-              hold)                                             input)
-erodium6_top  FIGURE-PENDING(erodium6_top_rev1: set number and  FIGURE-PENDING(erodium6_top_rev1: names of the
-              instance names of the flip-flop, NAND2, A21OI,    nets dac_refused, status_write, bus_wdata[4], the
-              inverter and MUX2, and of any spare used for      read select and bit 4 of the read-data register's
-              hold)                                             input)
-============  ================================================  ==================================================
+At 24 sensors the six-tone top has no net for the refusal alone, and
+its sensor-address test arrives late, so the next state is built in two
+levels from it as O21AI(not flag, clear, NAND2(DAC access, sensor
+address)), with the NAND2 of set s14 beside that test's driver. Its
+read-data register stands 1.1 mm from the register block, so the read
+select (an A21OI with B1 left on its tie) and the MUX2 come from set
+s39 beside that register, where the MUX2 drives a short wire.
 
 13.5 Timing without new cells
 -----------------------------
