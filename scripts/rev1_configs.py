@@ -10,6 +10,9 @@ LEVELS = ['erodium_channel', 'erodium_top', 'erodium6_channel', 'erodium6_top']
 RELEASE = {'erodium_channel': '1.4', 'erodium_top': '1.4', 'erodium6_channel': '2.3', 'erodium6_top': '2.3'}
 BASE = {'1.4': '1.3', '2.3': '2.2'}
 
+# Nets whose pins the change of each level joins anew (eco/rev1/LEVEL.tcl)
+NETS_CHANGED = {'erodium_channel': 8, 'erodium_top': 16, 'erodium6_channel': 8, 'erodium6_top': 20}
+
 FROZEN = '''# Metal revision 1 on the final layout of release {base}, as make builds it
 # from the same commit and as the committed manifest of that release holds it
 
@@ -17,6 +20,30 @@ FROZEN = '''# Metal revision 1 on the final layout of release {base}, as make bu
 start = "build/{level}/final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "release {release} changes release {base} in the metal and via layers alone, so every cell, fill included, keeps its master and place, and the pins and outline stay"
+
+# The change's own targets: no cell added, removed, resized or moved, and
+# exactly the nets that the change names rerouted
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = {nets}
+max = {nets}
 '''
 
 
@@ -32,7 +59,7 @@ def changed(level):
     text = re.sub(r'"tb/', '"build/eco/rev1/tb/', text)
     start = text.index('\n[frozen]')
     comment = text.rfind('\n\n', 0, start)
-    text = text[:comment + 2] + FROZEN.format(level=level, release=release, base=BASE[release])
+    text = text[:comment + 2] + FROZEN.format(level=level, release=release, base=BASE[release], nets=NETS_CHANGED[level])
     return name, text
 
 

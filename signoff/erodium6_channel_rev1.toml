@@ -134,3 +134,27 @@ load_ff = 20
 start = "build/erodium6_channel/final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "release 2.3 changes release 2.2 in the metal and via layers alone, so every cell, fill included, keeps its master and place, and the pins and outline stay"
+
+# The change's own targets: no cell added, removed, resized or moved, and
+# exactly the nets that the change names rerouted
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 8
+max = 8

@@ -102,3 +102,27 @@ reason = "the sample domain's synchronized reset reaches the hclk side only thro
 start = "build/erodium6_top/final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "release 2.3 changes release 2.2 in the metal and via layers alone, so every cell, fill included, keeps its master and place, and the pins and outline stay"
+
+# The change's own targets: no cell added, removed, resized or moved, and
+# exactly the nets that the change names rerouted
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 20
+max = 20
