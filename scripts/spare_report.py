@@ -539,9 +539,13 @@ def main():
     # uses are logic and keep none of these rules, but one listed and still
     # wired as inserted means a wrong list.
     by_plain = {plain(name): name for name in spares}
-    unknown_used = sorted(name for name in set(used) if name not in by_plain)
+    revision_ties = {plain(cell.name) for cell in cells.values()
+                     if REVISION_NAME in cell.name and cell.master.startswith("sg13g2_tie")}
+    used_ties = sorted(name for name in set(used) if name in revision_ties)
+    unknown_used = sorted(name for name in set(used) if name not in by_plain and name not in revision_ties)
     if unknown_used:
-        failures.append("used spares that are no spare cell of the layout: " + " ".join(unknown_used[:5]))
+        failures.append("used spares that are no spare cell or revision tie of the layout: "
+                        + " ".join(unknown_used[:5]))
     used = {by_plain[name] for name in used if name in by_plain}
     used_lows = {"spare_s%02d_low" % spares[name][0] for name in used if spares[name][1] == "tielo"}
 
@@ -594,6 +598,9 @@ def main():
 
     # Used spares, with the nets that their outputs drive
     if options.used:
+        if used_ties:
+            say("The list names the revision ties %s, which section 4 holds to their places only."
+                % " ".join(used_ties))
         if not used:
             say("The list of used spares names none.")
         else:
@@ -739,8 +746,12 @@ def main():
                 joints[int(words[0])] = plain(words[1])
     value = 0
     readable = True
+    used_bits = []
     for number, bit in sorted(numbered):
         pair = sorted(bits[bit], key=lambda cell: (cell.y, cell.x))
+        in_use = any(plain(cell.name) in used_ties for cell in pair)
+        if in_use:
+            used_bits.append(number)
         names = "%s.{%s}" % (plain(bit), ",".join(plain(cell.name)[len(plain(bit)) + 1:] for cell in pair))
         problems = []
         if sorted(cell.master for cell in pair) != ["sg13g2_tiehi", "sg13g2_tielo"]:
@@ -779,7 +790,8 @@ def main():
         elif spare_joint:
             problems.append("joined to its pair and to %s" % spare_joint)
         if len(joined) != 1:
-            problems.append("joined to %d ties" % len(joined))
+            if not in_use:
+                problems.append("joined to %d ties" % len(joined))
             readable = False
             bit_value = "-"
         else:
@@ -795,12 +807,13 @@ def main():
         else:
             read_by = "-"
             distance = "-"
-            if len(joined) == 1:
+            if len(joined) == 1 and not in_use:
                 problems.append("feeds no gate")
 
         say("  %-4d %-48s %-18s %-13s %-7s %5s  %-20s %11s" % (
             number, names, "(%.2f, %.2f)" % (pair[0].x, pair[0].y), side_by_side,
-            " ".join(cell.master[7:].upper() for cell in joined) or "none", bit_value, read_by, distance))
+            (" ".join(cell.master[7:].upper() for cell in joined) or "none") + (", used" if in_use else ""),
+            bit_value, read_by, distance))
         for problem in problems:
             failures.append("revision bit %d %s" % (number, problem))
     if bits:
@@ -808,6 +821,9 @@ def main():
         if readable:
             say("METAL_REV reads %d (%d'b%s) from the joined ties." % (
                 value, len(bits), format(value, "0%db" % len(bits))))
+        elif used_bits:
+            say("METAL_REV can't be read from the ties alone, since the metal change uses bit %s as logic."
+                % ", ".join(str(number) for number in used_bits))
         else:
             say("METAL_REV can't be read, since a bit is not joined to exactly one tie.")
     say()
