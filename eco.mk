@@ -230,7 +230,7 @@ $(foreach level,$(LEVELS),$(eval $(call rev1_handoff_rules,$(level)_rev1,$(level
 # lock, design and patched bench, and the frozen check and equivalence of
 # each changed netlist
 .PHONY: ci-rev1
-ci-rev1: rev1 check-lef-pins-bad
+ci-rev1: rev1 check-lef-pins-bad checks-rev1-bad mask-xor-rev1
 	@mkdir -p build/ci
 	@status=0; \
 	for level in $(REV1_LEVELS); do \

@@ -787,6 +787,15 @@ def main():
             joined = [cells[by_plain[spare_joint]]] if spare_joint in by_plain else []
             if not joined:
                 problems.append("joined to %s, no cell of the layout" % spare_joint)
+            for cell in joined:
+                for pin, info in masters[cell.master].pins.items():
+                    if info["direction"] != "OUTPUT" or is_open(cell.name, pin):
+                        continue
+                    for inst, load in nets[pin_net[(cell.name, pin)]]:
+                        target = cells.get(inst)
+                        if target is not None and inst != cell.name and \
+                                masters[target.master].pins.get(load, {}).get("direction") == "INPUT":
+                            readers.append(target)
         elif spare_joint:
             problems.append("joined to its pair and to %s" % spare_joint)
         if len(joined) != 1:
