@@ -113,8 +113,12 @@ check-scan:
 # Four-state reset simulation
 # ----------------------------------------------------------------------------
 
+# A changed product's check reads the patched copies of the files that the
+# change's patch touches
+XPROP_REPLACE = $(if $(XPROP_PATCHED),$(foreach file,$(shell sed -n 's|^+++ b/||p' eco/rev1/rtl.patch),$(file)=build/eco/rev1/$(file)))
+
 check-xprop:
-	@tclsh scripts/check_xprop.tcl $(CHECKS)/xprop $(TOP_LEVEL)
+	@$(if $(XPROP_REPLACE),XCHECK_REPLACE="$(XPROP_REPLACE)") tclsh scripts/check_xprop.tcl $(CHECKS)/xprop $(TOP_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Flat timing, clocks and hold buffers
@@ -323,7 +327,7 @@ REV1_CHECKS = CHANNEL_BUILD=build/$(CHANNEL_LEVEL)_rev1 TOP_BUILD=build/$(TOP_LE
               TOP_CHAINS=build/$(TOP_LEVEL)/reports/chains.txt \
               CHANNEL_USED=build/$(CHANNEL_LEVEL)_rev1/reports/used_spares.txt \
               TOP_USED=build/$(TOP_LEVEL)_rev1/reports/used_spares.txt \
-              PRODUCT_NAME=$(TOP_LEVEL)_rev1
+              PRODUCT_NAME=$(TOP_LEVEL)_rev1 XPROP_PATCHED=1
 
 DERIVATIVE_REV1 = CHANNEL_LEVEL=erodium6_channel TOP_LEVEL=erodium6_top CHECKS=$(CHECKS6_REV1)
 
