@@ -304,13 +304,12 @@ endef
 $(foreach product,release derivative,$(eval $(call signoff_rules,$(product))))
 
 # The layouts of the two products are also built side by side, then the
-# metal change of each (releases 1.4 and 2.3) on them. The changed levels
-# are signed off after their bases, whose layouts they are judged against.
+# metal change of each (releases 1.4 and 2.3) on them. The four products'
+# sign-off runs go side by side at 4 threads each.
 signoff:
 	$(MAKE) -j 2 final abstract
 	$(MAKE) -j 4 rev1
-	$(MAKE) -j 2 signoff-release signoff-derivative
-	$(MAKE) -j 2 signoff-rev1-release signoff-rev1-derivative
+	$(MAKE) -j 4 signoff-release signoff-derivative signoff-rev1-release signoff-rev1-derivative SIGNOFF_THREADS=4
 	$(MAKE) report-power
 	$(MAKE) report-power-rev1
 	$(MAKE) checks

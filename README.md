@@ -23,7 +23,11 @@ channel's DAC words so that a fit round meets its budget under any bus
 traffic (specification, section 3.7); releases 1.1 and 2.0 did not.
 Releases 1.3 and 2.2 add spare cells and a metal revision field to every
 level, so that a later fix of a few gates can be made in the metal
-layers alone (specification, section 12).
+layers alone (specification, section 12). Releases 1.4 and 2.3 are that
+fix: STATUS bit 4 (DAC_WRITE_REFUSED) at the top and METAL_REV 1 at both
+levels, made on the final layouts of releases 1.3 and 2.2 in the metal
+and via layers alone, from spare cells and the revision ties
+(specification, section 13).
 
 | Product | Levels | TONES, sensors | Cells, sign-off's count | Die |
 |---|---|---|---|---|
@@ -328,7 +332,13 @@ OpenROAD flow's platform files for it.
 | `make metal-trial` | Bit 0 of METAL_REV moved by routing alone on release 1.3's channel and release 2.2's top, judged by sign-off's frozen check with keep = base_layers |
 | `make erodium_top-equivalence-release` | The synthesized top proved equal to the RTL of release 1.0, with scan_en held at 0 |
 | `make report-power` | Power of each level of both products by group of cells, at the activity of sign-off's power check, after `make signoff` |
-| `make signoff` | The four levels built to GDS, then the whole sign-off of each level, the two products side by side, the power report and the own checks |
+| `make signoff` | The four levels built to GDS and changed in metal into releases 1.4 and 2.3, then the whole sign-off of all eight levels, the two products side by side, the power reports, the own checks of both releases of each product, the mask XOR and the changed levels' hand-off |
+| `make rev1` | The metal change of the four levels on their final layouts, under `build/LEVEL_rev1/`, with the patched RTL under `build/eco/rev1/` and its synthesis |
+| `make signoff-rev1` | The whole sign-off of the four changed levels |
+| `make checks-rev1`, `make report-power-rev1`, `make mask-xor-rev1` | The own checks and power report of both products on the changed layouts, and the XOR by layer of each changed GDS against its base |
+| `make handoff-rev1` | Hand-off views of the four changed levels, with each LEF's pins held to the base level's |
+| `make check-manifest` | The rebuilt base layouts against the committed manifests of releases 1.3 and 2.2 |
+| `make mutant-lockstep` | Each fit mutant of the channel run beside the RTL under every bench, pins compared |
 | `make ci` | The test command: what CI runs at every landing |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`
@@ -346,7 +356,8 @@ simulations and the bad-input runs of the own checks, for both products.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, for both products |
-| `tb/`, `model/`, `tests/cases/` | Testbench, invariant checker, reference model, generated test cases (other sizes under `tests/cases/tonesN/`) |
+| `tb/`, `model/`, `tests/cases/` | Testbench, invariant checker, reference model, generated test cases (other sizes under `tests/cases/tonesN/`; those of metal revision 1 under `tests/cases_rev1/`) |
+| `eco/` | The metal change: the RTL and testbench patch and the change of each level (`eco/rev1/`), and the manifests of the base layers of releases 1.3 and 2.2 (`eco/manifest/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | One Tcl script per layout stage, settings by level, the derivative top's flow constraints, hand-off views, port budgets |
 | `tools/` | Everything that names the team's tools |
