@@ -303,13 +303,36 @@ signoff-$(1): $(foreach level,$(call signoff_levels,$(1)),build/$(level)/final.g
 endef
 $(foreach product,release derivative,$(eval $(call signoff_rules,$(product))))
 
+# One run a level, four at a time at 4 threads each. A top waits for its
+# channel's run, which it reads, and a changed channel for its base
+# channel's, so that the four tops' decks, which take the most memory, do
+# not all run at once.
+define signoff_level_rules
+build/signoff/$(1).done: FORCE $(if $(2),build/signoff/$(2).done)
+	@mkdir -p build/signoff
+	rm -f $$@
+	signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	touch $$@
+endef
+$(eval $(call signoff_level_rules,erodium_channel,))
+$(eval $(call signoff_level_rules,erodium6_channel,))
+$(eval $(call signoff_level_rules,erodium_top,erodium_channel))
+$(eval $(call signoff_level_rules,erodium6_top,erodium6_channel))
+$(eval $(call signoff_level_rules,erodium_channel_rev1,erodium_channel))
+$(eval $(call signoff_level_rules,erodium6_channel_rev1,erodium6_channel))
+$(eval $(call signoff_level_rules,erodium_top_rev1,erodium_channel_rev1))
+$(eval $(call signoff_level_rules,erodium6_top_rev1,erodium6_channel_rev1))
+
+.PHONY: signoff-levels
+signoff-levels: $(foreach level,$(LEVELS),build/signoff/$(level).done build/signoff/$(level)_rev1.done)
+
 # The layouts of the two products are also built side by side, then the
-# metal change of each (releases 1.4 and 2.3) on them. The four products'
-# sign-off runs go side by side at 4 threads each.
+# metal change of each (releases 1.4 and 2.3) on them, then the eight
+# sign-off runs
 signoff:
 	$(MAKE) -j 2 final abstract
 	$(MAKE) -j 4 rev1
-	$(MAKE) -j 4 signoff-release signoff-derivative signoff-rev1-release signoff-rev1-derivative SIGNOFF_THREADS=4
+	$(MAKE) -k -j 4 signoff-levels SIGNOFF_THREADS=4
 	$(MAKE) report-power
 	$(MAKE) report-power-rev1
 	$(MAKE) checks
