@@ -305,16 +305,16 @@ The tests gave the results below.
 ====  ==========================================================================
 ID    Result
 ====  ==========================================================================
-M1    FIGURE-PENDING(nets changed against the stage's list at the four changed levels, and sign-off's worst hold slack over every corner and mode of each, with the run that gave them)
-M2    FIGURE-PENDING(scan check and spare report on both changed tops, and the failure of each on a changed top whose list leaves out one used spare, with the run)
-M3    FIGURE-PENDING(sign-off's lock check at the four changed and the four base levels, with the run)
-M4    FIGURE-PENDING(the change stopping on a start with one cell moved and running on the rebuilt release, with the run)
-M5    FIGURE-PENDING(equivalence of the final netlists of erodium_top_rev1 and erodium6_top_rev1 with the patched RTL and its netlist, with the run)
-M6    FIGURE-PENDING(.ci/run from an empty clone with an empty HOME: result, commit and time)
+M1    In run 14 the change report's nets rerouted equal its list at all four levels (8, 16, 8 and 20 nets) with no other net rerouted, and sign-off's frozen check counts the same. Sign-off's hold passes at every corner in both modes (worst +0.033, +0.046, +0.043 and +0.031 ns, as run 13). A trial that let the router reroute in the base database moved three other nets at the four-tone top.
+M2    In run 14 the scan check and the spare report pass on both changed tops with their lists. ``make checks-rev1-bad`` makes them fail on a changed top whose list leaves out its spare flip-flop (2 spare pins wired otherwise).
+M3    Sign-off's lock check passes in run 14 at the four changed and the four base levels, each changed level with its own folder and rows in the run table.
+M4    ``make check-manifest-bad`` moves one spare gate by a site in a copy of the channel's DEF and the check stops on it. In run 14 the rebuilt bases match the manifests of the 211ac96 build at all four levels, and the change runs on them.
+M5    In run 14 sign-off proves each changed top's final netlist equal to the patched RTL's synthesized netlist (every register's next state) and to the patched RTL.
+M6    ``make ci`` runs the change of both products on CI's own layouts, then sign-off's lock, design, patched bench, frozen check and equivalence of each changed level. ``.ci/run`` passed from an empty clone of 84dbbb5 with an empty HOME in 3,219 s (run-14 record, section 6).
 ====  ==========================================================================
 
 The spare flip-flop that holds DAC_WRITE_REFUSED stays on no scan chain,
-so it and the three gates of its next state are not covered by scan
+so it and the gates of its next state are not covered by scan
 test (specification, section 13.1). This loss stays with releases 1.4
 and 2.3, because stitching the flip-flop in metal would lengthen a
 chain of the base release.

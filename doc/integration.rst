@@ -786,8 +786,8 @@ and 2.2. A chip that integrated those releases therefore takes the new
 views without a floorplan change, and only the masks of section 16.3
 are made again.
 
-The views come from run FIGURE-PENDING(run number and commit that signed off releases 1.4 and 2.3), whose
-hand-off manifests name the commit.
+The views come from run 14, which built and signed off both releases
+at commit 84dbbb5, and their hand-off file lists name that commit.
 
 16.1 Software
 -------------
@@ -801,10 +801,17 @@ Item                   Releases 1.3 and 2.2    Releases 1.4 and 2.3
 ID version             3                       3
 REVISION bits 3:0      0                       1
 CH_INFO bits 11:8      0 in every channel      1 in every channel
+CH_INFO bits 7:4       0 (METAL_REV, see       0
+                       below)
 STATUS bit 4           Reads 0                 DAC_WRITE_REFUSED, set by a refused
                                                DAC_WRITE, cleared by writing 1, 0 after
                                                the sample reset
 =====================  ======================  =========================================
+
+In releases 1.3 and 2.2 the channel's METAL_REV is read in CH_INFO bits
+7:4 and not in bits 11:8 as documented, a packing fault of their RTL.
+Both fields read 0 there, so software sees no difference. Releases 1.4
+and 2.3 read the field in bits 11:8 (specification, section 13.4).
 
 Software tells release 1.4 from 1.3, and 2.3 from 2.2, by REVISION,
 because the ID version is 3 in both (interface and register reference,
@@ -818,7 +825,7 @@ of the bit are given in the interface and register reference, section
 16.2 Hand-off views
 -------------------
 
-``make handoff`` writes the views of the changed levels from their
+``make handoff-rev1`` writes the views of the changed levels from their
 changed final layouts, with the files of section 2. The netlists, the
 parasitics, the Liberty models and the GDS are written again, and the
 top's GDS contains the changed channel's. The final and physical
@@ -829,9 +836,10 @@ The pins of every LEF abstract keep their shapes, layers, places and
 order, and the outlines stay those of releases 1.3 and 2.2, because
 sign-off's frozen check holds the pins and the outline at each changed
 level. The abstracts' obstructions follow the routed shapes, so they
-can differ from the base's where the change added wire. The comparison
-of each changed level's LEF with its base release's gave
-FIGURE-PENDING(LEF comparison of the four changed levels against releases 1.3 and 2.2: pins equal, and any obstruction that differs).
+can differ from the base's where the change added wire. The hand-off
+stops if a changed level's LEF differs from its base level's in its size
+or in any pin. In run 14 the sizes and all pins were equal at the four
+levels (181, 258, 185 and 274 pins).
 
 16.3 Mask order
 ---------------
@@ -839,15 +847,16 @@ FIGURE-PENDING(LEF comparison of the four changed levels against releases 1.3 an
 Only metal and via layers may differ from the base release. An XOR by
 layer of each changed level's GDS against the GDS of its base release,
 built from commit 211ac96 and tied to it by the manifest of the base
-layers, gave the layers below.
+layers, gave the layers below in run 14. Metal1, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 are equal at every level.
 
 =======  ================  ==============================================
 Release  Level             Layers that differ
 =======  ================  ==============================================
-1.4      erodium_channel   FIGURE-PENDING(XOR report of erodium_channel_rev1 against release 1.3: layers that differ)
-1.4      erodium_top       FIGURE-PENDING(XOR report of erodium_top_rev1 against release 1.3: layers that differ)
-2.3      erodium6_channel  FIGURE-PENDING(XOR report of erodium6_channel_rev1 against release 2.2: layers that differ)
-2.3      erodium6_top      FIGURE-PENDING(XOR report of erodium6_top_rev1 against release 2.2: layers that differ)
+1.4      erodium_channel   Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+1.4      erodium_top       Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+2.3      erodium6_channel  Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+2.3      erodium6_top      Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
 =======  ================  ==============================================
 
 The new masks of a release are the layers listed for its channel or its

@@ -26,7 +26,9 @@ with its released pins, before the request logic was rewritten; its
 area is that of run 11. The other 11_releases rows are run 11, and the
 12_release rows run 12, which also passed the project's checks. Runs 11
 and 12 share one record. Run 13 was repeated at commit 657ca01 with
-figures equal to its rows (its record, section 7).
+figures equal to its rows (its record, section 7). Run 14 added the rows
+of the four changed levels of releases 1.4 and 2.3 (LEVEL_rev1) to
+runs/signoff.csv and left the base levels' rows as they were.
 
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
 Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)

@@ -42,9 +42,9 @@ six tones before any synthesis; a tone costs about 4,700 cells in a
 channel and 1,700 at the top, where the plan assumed about 3,500 in all
 (design review, D3).
 
-![Release 2.2: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96)](doc/erodium6_top.png)
+![Release 2.2: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96); run 14 rebuilt the same layout, and release 2.3 differs from it in a few wires only](doc/erodium6_top.png)
 
-![Release 1.3: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96)](doc/erodium_top.png)
+![Release 1.3: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96); run 14 rebuilt the same layout, and release 1.4 differs from it in a few wires only](doc/erodium_top.png)
 
 ## Releases
 
@@ -60,6 +60,8 @@ off, and by the commit that holds its documents and records.
 | 2.1 | six tones | f986471 | 7fa6a0b | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
 | 1.3 | four tones | 211ac96 | f74ffcb | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
 | 2.2 | six tones | 211ac96 | f74ffcb | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
+| 1.4 | four tones | 84dbbb5 (metal change of 211ac96's layouts) | the commit after 84dbbb5 that adds run 14's record | 14 | [runs/14_releases_1_4_2_3.rst](runs/14_releases_1_4_2_3.rst) |
+| 2.3 | six tones | 84dbbb5 (metal change of 211ac96's layouts) | as 1.4 | 14 | [runs/14_releases_1_4_2_3.rst](runs/14_releases_1_4_2_3.rst) |
 
 Releases 1.1 and 2.0 still build from their commit, 62451ce, and
 releases 1.2 and 2.1 from f986471. Releases 1.3 and 2.2 were released
@@ -85,6 +87,24 @@ empty HOME in 32 minutes. The verdicts and checks are
 the integration notes for the chip team are
 [doc/integration.rst](doc/integration.rst) (section 15 for releases 1.3
 and 2.2).
+
+Releases 1.4 and 2.3 were released together from run 14, one `make
+signoff SIGNOFF_FLAGS=--record` at commit 84dbbb5 from an empty build
+folder. It rebuilt the base layouts, found them equal to the committed
+manifests of releases 1.3 and 2.2 (a build of 211ac96) cell for cell and
+in every front-end layer, made the metal change of all four levels on
+them and signed off all eight levels: every one ended SIGNOFF PASS,
+with the frozen check judged at the four changed levels. The same run
+passed the power reports, every project check of both releases of both
+products, the mask XOR (Via1 to Via4 and Metal2 to Metal5 changed, no
+other layer) and the changed levels' hand-off with their LEF pins
+unchanged. `.ci/run` passed from an empty clone of 84dbbb5 with an
+empty HOME in 54 minutes. The verdicts are
+[runs/14_signoff.txt](runs/14_signoff.txt), and the integration notes
+give the software view and the mask order (section 16). The base levels'
+figures in run 14 equal run 13's, and the changed levels' figures are
+set against them in the run-14 record; they differ only at release
+2.3's top, whose setup slack falls from +0.189 ns to +0.071 ns.
 
 The figures below come from run 13 (commit 211ac96) for both releases.
 Those of releases 1.2 and 2.1 (run 12) are set beside them in the run-13
@@ -127,6 +147,34 @@ registers of both levels, so they are the ones to set against the
 3.0 ns and 0.6 ns limits.
 
 ## Closed
+
+Releases 1.4 and 2.3, the metal-only change (specification, section 13;
+design review, M1 to M6):
+
+- The change is a scripted stage on each level's final routed database
+  (`make rev1`), which uses only spare cells and the revision ties. It
+  routes the nets whose pins it changes in a session where every other
+  net's wiring is held FIXED, imports those wires, and stops if any
+  other net's wiring, any cell or any line of the spare census differs
+  from the base. At every level exactly the named nets changed (8, 16, 8
+  and 20), with no cell added, removed, moved or resized, and sign-off's
+  frozen check with keep = base_layers, pins and outline found no change.
+- The rebuilt bases equal the committed manifests of releases 1.3 and
+  2.2, taken from a build of 211ac96, cell for cell and in every
+  front-end layer, and the change stops otherwise (`make
+  check-manifest-bad` shows it). An XOR by layer finds Via1 to Via4 and
+  Metal2 to Metal5 changed at every level and no other layer.
+- The patched RTL is synthesized as usual, and sign-off proves each
+  changed netlist equal to it. The patched testbench checks STATUS bit
+  4, REVISION and every CH_INFO at both sizes and at TONES 3, 5 and 7,
+  on RTL and on each changed top's netlists.
+- The scan check and the spare report read the change's list of used
+  spares, and fail on a changed top whose list leaves one out (`make
+  checks-rev1-bad`). Each changed level keeps its base's hold buffers by
+  name and master.
+- The reference model holds a swept tone from its first step word, as
+  the interface reference does, and run gate_codes writes GATE_CODE in
+  that window on both testbenches.
 
 Releases 1.3 and 2.2, spares and metal revision (specification, section
 12; design review, S1 to S4):
@@ -259,12 +307,10 @@ Both products:
   sample reset. The register-window mutant of run 12 is killed by the
   channel-port bench, which sign-off counts as an extra bench of both
   channels but not at a release (tests/cases/mutants/README.rst).
-- The reference model holds a swept tone from the START write, where the
-  interface reference (section 5.3) holds it from its first step word.
-  If START lands while the channel still has a word pending at the DAC,
-  the RTL sends a code word for a masked tone before point 0, which the
-  model folds into the fit word. No run writes GATE_CODE in that window,
-  and a new case must not, or its expected DAC words will be wrong.
+- The RTL holds every swept tone from the start of a sweep's first walk,
+  up to about TONES cycles before that tone's own first step word, where
+  the interface reference holds it from the tone's own first step word.
+  No access over the bus can fall in that gap, so no run shows it.
 - At each top the rows in the gaps between the channels are narrower
   than a spare set, so the gap repeaters and the ADC port buffers under
   the channels are farther than a pitch from a spare (specification,
@@ -272,8 +318,35 @@ Both products:
   slack at sign-off, and the four-tone top has 200 hold buffers against
   run 12's 145; both stay within their limits, and the grid was not
   moved for them.
-- The metal-only trial changes one tie joint; a change that uses spare
-  gates and the spare flip-flop has not been tried.
+- The metal-only trial changes one tie joint (`make metal-trial`); the
+  change of releases 1.4 and 2.3 uses spare gates and a spare flip-flop.
+
+Releases 1.4 and 2.3:
+
+- The flag's flip-flop is a spare on no scan chain, with its scan enable
+  and scan data tied low, so it and the gates of its next state are not
+  covered by scan test.
+- Releases 1.3 and 2.2 read the channel's METAL_REV in CH_INFO bits 7:4,
+  a packing fault of their RTL that the interface reference does not
+  show; both fields read 0 there. The change moves the field to bits
+  11:8 in metal.
+- Three pins of the spares nearest the logic are shut in by wiring that
+  the change must keep: the Q pin of the flip-flop of set s17 at the
+  four-tone top, the output of the MUX2 of set s20 in the four-tone
+  channel, and bit 0's own TIEHI (and those of sets s25, s20 and s21) in
+  the six-tone channel. The next spares were taken, and the six-tone
+  channel's bit 0 is joined to the TIEHI of set s26. At the six-tone top
+  the flag's logic spans three sets and about 1 mm of wire, since its
+  read-data register stands far from the register block.
+- A refusal and a STATUS write in the same cycle cannot be placed over
+  the bus, so the refusal's priority over a clear rests on sign-off's
+  equivalence alone. The testbench clears both kinds of STATUS bit in
+  one write only with the flag alone set.
+- The change's own timing reports read the base channel's timing views
+  at the tops, and `make check-budgets` on the changed tops reads them
+  too; sign-off times the changed tops with the changed channel's views.
+  `make check-gap` reads the base's placed layout, since the change has
+  none of its own.
 
 Release 2.2:
 
