@@ -60,8 +60,8 @@ off, and by the commit that holds its documents and records.
 | 2.1 | six tones | f986471 | 7fa6a0b | 12 | [runs/11_releases_1_2_2_1.rst](runs/11_releases_1_2_2_1.rst) |
 | 1.3 | four tones | 211ac96 | f74ffcb | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
 | 2.2 | six tones | 211ac96 | f74ffcb | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
-| 1.4 | four tones | 84dbbb5 (metal change of 211ac96's layouts) | the commit after 84dbbb5 that adds run 14's record | 14 | [runs/14_releases_1_4_2_3.rst](runs/14_releases_1_4_2_3.rst) |
-| 2.3 | six tones | 84dbbb5 (metal change of 211ac96's layouts) | as 1.4 | 14 | [runs/14_releases_1_4_2_3.rst](runs/14_releases_1_4_2_3.rst) |
+| 1.4 | four tones | 84dbbb5 (metal change of 211ac96's layouts) | c5d5da7 | 14 | [runs/14_releases_1_4_2_3.rst](runs/14_releases_1_4_2_3.rst) |
+| 2.3 | six tones | 84dbbb5 (metal change of 211ac96's layouts) | c5d5da7 | 14 | [runs/14_releases_1_4_2_3.rst](runs/14_releases_1_4_2_3.rst) |
 
 Releases 1.1 and 2.0 still build from their commit, 62451ce, and
 releases 1.2 and 2.1 from f986471. Releases 1.3 and 2.2 were released
