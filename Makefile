@@ -243,9 +243,9 @@ include handoff.mk
 # ----------------------------------------------------------------------------
 
 # Both levels through detailed routing and the ECO round, then the routed
-# counts and slack against signoff/pending
+# counts and slack against the pending list, tb/pending
 ci-flow: $(foreach level,$(LEVELS),build/$(level)/reports/routed_checks.rpt)
-	tclsh flow/check_flow.tcl signoff/pending $(foreach level,$(LEVELS),$(level)=build/$(level)/reports/routed_checks.rpt)
+	tclsh flow/check_flow.tcl tb/pending $(foreach level,$(LEVELS),$(level)=build/$(level)/reports/routed_checks.rpt)
 
 # ----------------------------------------------------------------------------
 # Own checks

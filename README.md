@@ -435,6 +435,6 @@ simulations and the bad-input runs of the own checks, for both products.
 | `flow/` | One Tcl script per layout stage, settings by level, the derivative top's flow constraints, hand-off views, port budgets |
 | `tools/` | Everything that names the team's tools |
 | `scripts/` | The own checks, the floorplan check and the hand-off file lists |
-| `signoff/`, `designs/` | Sign-off configurations, locked limits, pending list, design descriptions of the four levels |
+| `signoff/`, `designs/` | Sign-off configurations, locked limits, design descriptions of the levels |
 | `doc/` | Specification, interface and register reference, integration notes, review table, layout pictures |
 | `runs/` | Table and records of the runs that decided something |
