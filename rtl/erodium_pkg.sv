@@ -4,6 +4,8 @@
 
 // Release 1.x by default. ERODIUM_DERIVATIVE builds the six-tone derivative,
 // which also names the channel and the top erodium6_channel and erodium6_top.
+// ERODIUM_GRADE150 builds release 3.0, the four-tone product at 150 MHz,
+// under release 1.x's module names.
 `ifndef ERODIUM_TONES
 `ifndef ERODIUM_DERIVATIVE
 `define ERODIUM_TONES 4
@@ -16,6 +18,13 @@ package erodium_pkg;
 
   // Sizing parameter: sensors (tones) per channel, 3 to 7
   localparam int TONES         = `ERODIUM_TONES;
+
+  // Speed grade: 0 for 125 MHz (releases 1.x and 2.x), 1 for 150 MHz
+`ifdef ERODIUM_GRADE150
+  localparam bit GRADE150      = 1'b1;
+`else
+  localparam bit GRADE150      = 1'b0;
+`endif
 
   // Derived sizes
   localparam int CHANNELS      = 4;
