@@ -7,11 +7,14 @@ include tools/checks_tools.mk
 include scripts/checks.mk
 
 SHELL   := /bin/bash
-# Two products, each a hardened channel placed four times and a top: release
-# 1.x at four tones, and the six-tone derivative under its own names
+# Three products, each a hardened channel placed four times and a top:
+# release 1.x at four tones, the six-tone derivative under its own names, and
+# the four-tone product at 150 MHz (release 3.0), whose levels have names of
+# their own and keep release 1.x's module names
 RELEASE_LEVELS    := erodium_channel erodium_top
 DERIVATIVE_LEVELS := erodium6_channel erodium6_top
-LEVELS  := $(RELEASE_LEVELS) $(DERIVATIVE_LEVELS)
+GRADE_LEVELS      := erodium150_channel erodium150_top
+LEVELS  := $(RELEASE_LEVELS) $(DERIVATIVE_LEVELS) $(GRADE_LEVELS)
 
 .PHONY: all synth place routed final gds pictures abstract handoff ci-flow signoff check-floorplan early frozen-starts clean FORCE
 .DELETE_ON_ERROR:
@@ -35,6 +38,8 @@ endef
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # The product's defines (TONES and the module names) as NAME=VALUE words
+level_module = $(or $($(1)_MODULE),$(1))
+
 rtl_defines = $(shell python3 -c 'import json,sys; print(" ".join(k + "=" + str(v) for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' designs/$(1).json)
 
 # ----------------------------------------------------------------------------
@@ -73,6 +78,23 @@ erodium6_top_VIEWS      := $(erodium6_top_BLOCKS) \
                            build/erodium6_channel/abstract/erodium6_channel_typ.lib \
                            build/erodium6_channel/abstract/erodium6_channel_fast.lib
 
+erodium150_channel_MODULE := erodium_channel
+erodium150_channel_SRAMS  := RM_IHPSG13_1P_256x32_c2_bm_bist
+erodium150_channel_BOXES  :=
+erodium150_channel_BLOCKS :=
+erodium150_channel_FLOORPLAN := flow/erodium_channel.floorplan.tcl
+
+erodium150_top_MODULE     := erodium_top
+erodium150_top_SRAMS      := RM_IHPSG13_1P_512x64_c2_bm_bist
+erodium150_top_BOXES      := erodium_channel
+erodium150_top_BLOCKS     := build/erodium150_channel/abstract/erodium150_channel.lef \
+                             build/erodium150_channel/abstract/erodium150_channel_slow.lib
+erodium150_top_VIEWS      := $(erodium150_top_BLOCKS) \
+                             build/erodium150_channel/abstract/erodium150_channel_typ.lib \
+                             build/erodium150_channel/abstract/erodium150_channel_fast.lib
+erodium150_top_FLOW_SDC   := flow/erodium150_top.flow.sdc
+erodium150_top_FLOORPLAN  := flow/erodium_top.floorplan.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -84,7 +106,7 @@ $(eval $(call hash_rule,build/$(1)/hash/synth,$(call rtl_files,$(1)) designs/$(1
 
 build/$(1)/synth/synth.v: build/$(1)/hash/synth
 	@mkdir -p $$(@D)
-	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) \
+	SYNTH_TOP=$(call level_module,$(1)) SYNTH_OUT=$$(@D) \
 	SYNTH_RTL="$(call rtl_files,$(1))" \
 	SYNTH_DEFINES="$(call rtl_defines,$(1))" \
 	SYNTH_SDC=constraints/$(1).func.sdc \
@@ -157,6 +179,7 @@ pictures: $(foreach level,$(LEVELS),build/$(level)/$(level).png)
 # The top's chain list takes each channel's part from the channel's own
 erodium_top_CHAINS  := build/erodium_channel/reports/chains.txt
 erodium6_top_CHAINS := build/erodium6_channel/reports/chains.txt
+erodium150_top_CHAINS := build/erodium150_channel/reports/chains.txt
 
 # Layout cells by level, and the SRAM bit-cell cells that have no layout
 erodium_channel_GDS := $(CELL_GDS) $(foreach m,$(erodium_channel_SRAMS),$(call sram_gds,$(m)))
@@ -171,6 +194,12 @@ erodium6_top_GDS     := $(CELL_GDS) $(foreach m,$(erodium_top_SRAMS) $(erodium_c
 erodium6_channel_LEF := $(erodium_channel_LEF)
 erodium6_top_LEF     := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(erodium_top_SRAMS),$(call sram_lef,$(m))) \
                         build/erodium6_channel/abstract/erodium6_channel.lef
+erodium150_channel_GDS := $(erodium_channel_GDS)
+erodium150_top_GDS     := $(CELL_GDS) $(foreach m,$(erodium_top_SRAMS) $(erodium_channel_SRAMS),$(call sram_gds,$(m))) \
+                          build/erodium150_channel/final.gds
+erodium150_channel_LEF := $(erodium_channel_LEF)
+erodium150_top_LEF     := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(erodium_top_SRAMS),$(call sram_lef,$(m))) \
+                          build/erodium150_channel/abstract/erodium150_channel.lef
 GDS_EMPTY_CELLS     := RM_IHPSG13_1P_BITKIT_16x2_.*
 
 # Picture sizes in pixels, near each outline's aspect
@@ -178,6 +207,8 @@ erodium_channel_PICTURE := 400 510
 erodium_top_PICTURE     := 800 400
 erodium6_channel_PICTURE := 400 594
 erodium6_top_PICTURE     := 800 400
+erodium150_channel_PICTURE := 400 510
+erodium150_top_PICTURE     := 800 400
 
 final_outputs = $(foreach f,final.def final.v final.odb final.func.sdc final.shift.sdc $(foreach c,slow typ fast,final_$(c).spef) reports/chains.txt reports/final_hold_need.txt,build/$(1)/$(f))
 
@@ -190,7 +221,7 @@ $(call final_outputs,$(1)) &: build/$(1)/hash/final
 	  || (tail -30 build/$(1)/logs/final.log; exit 1)
 
 build/$(1)/final.gds: build/$(1)/final.def flow/merge_gds.py $$($(1)_GDS)
-	klayout -zz -r flow/merge_gds.py -rd design=$(1) -rd def_file=$$< -rd lyt=$(LAYOUT_TECH) \
+	klayout -zz -r flow/merge_gds.py -rd design=$(call level_module,$(1)) -rd def_file=$$< -rd lyt=$(LAYOUT_TECH) \
 	  -rd lefs="$$($(1)_LEF)" -rd gds_files="$$($(1)_GDS)" -rd allow_empty='$(GDS_EMPTY_CELLS)' \
 	  -rd out=$$@ > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; exit 1)
 

@@ -28,8 +28,10 @@ read_sdc $views/$top_module.views.sdc
 source $::env(WIRE_RC)
 read_spef $build/final_$corner.spef
 
+# Views are named by level and hold the module's name as their cell, so that
+# a product's Liberty library cannot be taken for another's
 if {$corner eq "slow"} {
-  write_abstract_lef $views/$top_module.lef
+  write_abstract_lef $views/$level.lef
 }
-write_timing_model -cell_name $top_module -library_name ${top_module}_$corner \
-  $views/${top_module}_$corner.lib
+write_timing_model -cell_name $top_module -library_name ${level}_$corner \
+  $views/${level}_$corner.lib

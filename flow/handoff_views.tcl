@@ -30,8 +30,8 @@ foreach library [[ord::get_db] getLibs] {
 set physical_cells [lsort -unique $physical_cells]
 puts "Views: physical-only cells [join $physical_cells {, }]"
 
-write_verilog -include_pwr_gnd $views/$top_module.physical.v
-write_verilog -remove_cells $physical_cells $views/$top_module.v
+write_verilog -include_pwr_gnd $views/$level.physical.v
+write_verilog -remove_cells $physical_cells $views/$level.v
 
 # ----------------------------------------------------------------------------
 # Supply pins over hardened blocks
@@ -62,5 +62,5 @@ if {[llength $block_masters]} {
     }
   }
   puts "Views: $added TopMetal1 shapes of the blocks added to the supply pins"
-  write_abstract_lef $views/$top_module.lef
+  write_abstract_lef $views/$level.lef
 }

@@ -5,10 +5,10 @@
 include tools/checks_tools.mk
 
 .PHONY: checks checks6 checks-product check-scan check-xprop check-flat-timing check-clocks check-hold check-gap
-.PHONY: check-budgets report-power report-power6 report-power-product
+.PHONY: check-budgets report-power report-power6 report-power150 report-power-product
 .PHONY: checks-selftest check-scan-bad check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad
 .PHONY: check-floorplan-bad FORCE
-.PHONY: report-spares report-spares6 report-spares-product report-spares-bad check-scan-spare-bad check-census-bad
+.PHONY: report-spares report-spares6 report-spares150 report-spares-product report-spares-bad check-scan-spare-bad check-census-bad
 .PHONY: check-manifest check-manifest-bad mask-xor-bad
 .PHONY: checks-rev1 checks-product-rev1 report-power-rev1 check-hold-count check-hold-count-bad
 .PHONY: check-used-spares-bad checks-rev1-bad checks-product-rev1-bad
@@ -25,8 +25,10 @@ CHANNEL_LEVEL ?= erodium_channel
 TOP_LEVEL     ?= erodium_top
 CHECKS        ?= build/checks
 CHECKS6       ?= build/checks6
+CHECKS150     ?= build/checks150
 
 DERIVATIVE_CHECKS = CHANNEL_LEVEL=erodium6_channel TOP_LEVEL=erodium6_top CHECKS=$(CHECKS6)
+GRADE_CHECKS      = CHANNEL_LEVEL=erodium150_channel TOP_LEVEL=erodium150_top CHECKS=$(CHECKS150)
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -80,10 +82,14 @@ checks:
 	@status=0; \
 	$(MAKE) --no-print-directory checks-product || status=1; \
 	$(MAKE) --no-print-directory checks-product $(DERIVATIVE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks-product $(GRADE_CHECKS) || status=1; \
 	exit $$status
 
 checks6:
 	@$(MAKE) --no-print-directory checks-product $(DERIVATIVE_CHECKS)
+
+checks150:
+	@$(MAKE) --no-print-directory checks-product $(GRADE_CHECKS)
 
 DERIVATIVE_TARGETS := check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets \
                       checks-selftest check-scan-bad check-xprop-bad check-budgets-bad check-floorplan-bad \
@@ -93,6 +99,11 @@ DERIVATIVE_TARGETS := check-scan check-xprop check-flat-timing check-clocks chec
 .PHONY: $(DERIVATIVE_TARGETS:%=%6)
 $(DERIVATIVE_TARGETS:%=%6):
 	@$(MAKE) --no-print-directory $(@:6=) $(DERIVATIVE_CHECKS)
+
+# The 150 MHz grade's targets end in 150
+.PHONY: checks150 $(DERIVATIVE_TARGETS:%=%150)
+$(DERIVATIVE_TARGETS:%=%150):
+	@$(MAKE) --no-print-directory $(@:150=) $(GRADE_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
@@ -255,10 +266,14 @@ report-power:
 	@status=0; \
 	$(MAKE) --no-print-directory report-power-product || status=1; \
 	$(MAKE) --no-print-directory report-power-product $(DERIVATIVE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory report-power-product $(GRADE_CHECKS) || status=1; \
 	exit $$status
 
 report-power6:
 	@$(MAKE) --no-print-directory report-power-product $(DERIVATIVE_CHECKS)
+
+report-power150:
+	@$(MAKE) --no-print-directory report-power-product $(GRADE_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Spare cells and revision ties
@@ -290,10 +305,14 @@ report-spares:
 	@status=0; \
 	$(MAKE) --no-print-directory report-spares-product || status=1; \
 	$(MAKE) --no-print-directory report-spares-product $(DERIVATIVE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory report-spares-product $(GRADE_CHECKS) || status=1; \
 	exit $$status
 
 report-spares6:
 	@$(MAKE) --no-print-directory report-spares-product $(DERIVATIVE_CHECKS)
+
+report-spares150:
+	@$(MAKE) --no-print-directory report-spares-product $(GRADE_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Base layers of the released levels
