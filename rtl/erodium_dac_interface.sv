@@ -6,6 +6,7 @@ module erodium_dac_interface
   import erodium_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                rst_n,
   input  logic                                clk_dac,
   input  logic                                scan_en,
   input  logic                                dac_run,
@@ -52,6 +53,7 @@ module erodium_dac_interface
   logic [1:0]                                            reg_read_pointer;
   logic [2:0]                                            reg_count;
   logic [CHANNELS-1:0]                                   accept;
+  logic [CHANNELS-1:0]                                   gate_ready_q;
   logic [CHANNELS-1:0][CHANNEL_DEPTH-1:0]                channel_load;
   logic [CHANNELS-1:0][CHANNEL_DEPTH-1:0]                clk_channel_entry;
   logic [REG_DEPTH-1:0]                                  reg_load;
@@ -80,7 +82,7 @@ module erodium_dac_interface
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      gate_ready[c] = dac_run & ~channel_count[c][3];
+      gate_ready[c] = GRADE150 ? gate_ready_q[c] : dac_run & ~channel_count[c][3];
       accept[c]     = gate_valid[c] & gate_ready[c];
     end
   end
@@ -123,6 +125,55 @@ module erodium_dac_interface
         channel_read_pointer[c]  <= channel_read_pointer[c] + 3'(pop[c]);
         channel_count[c]         <= channel_count[c] + 4'(accept[c]) - 4'(pop[c]);
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready registers
+  // --------------------------------------------------------------------------
+
+  // At 150 MHz gate_ready leaves from a register beside each channel. It is
+  // loaded from the next count and the next dac_run, so that it equals
+  // dac_run & ~count[3] in every cycle and a word is still accepted in the
+  // cycle of gate_valid & gate_ready. dac_run_ahead repeats the first stage
+  // of the dac_run synchronizer, whose input is the sample reset.
+  if (GRADE150) begin : g_ready_register
+    logic                     dac_run_ahead;
+    logic [CHANNELS-1:0][3:0] count_next;
+
+    always_ff @(posedge clk) begin
+      dac_run_ahead <= rst_n;
+    end
+
+    always_comb begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        count_next[c] = dac_run ? channel_count[c] + 4'(accept[c]) - 4'(pop[c]) : 4'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        gate_ready_q[c] <= dac_run_ahead & ~count_next[c][3];
+      end
+    end
+
+    // Checked from the first sample reset on, in every cycle and through
+    // later resets. The flag drives no logic, and the else arm only holds
+    // it so that it is read as a flip-flop.
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end else begin
+        reset_seen <= reset_seen;
+      end
+    end
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_check
+      gate_ready_exact : assert property (@(posedge clk)
+                                          !reset_seen | (gate_ready_q[c] === (dac_run & ~channel_count[c][3])))
+        else $fatal(1, "gate_ready register differs from dac_run & ~count[3] for channel %0d", c);
     end
   end
 

@@ -316,6 +316,7 @@ module erodium_top
 
   erodium_dac_interface u_dac_interface (
     .clk           (clk_sample),
+    .rst_n         (rst_sample_n),
     .clk_dac       (clk_dac),
     .scan_en       (scan_en),
     .dac_run       (dac_run),
