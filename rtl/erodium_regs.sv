@@ -82,6 +82,7 @@ module erodium_regs
   logic                   start_write;
   logic                   waiting_result;
   logic                   waiting_snapshot;
+  logic                   rdata_wait;
   logic                   channel_done;
   logic                   top_done;
   logic                   dac_access;
@@ -105,7 +106,7 @@ module erodium_regs
     end
   end
 
-  assign idle        = ~|reg_valid & ~waiting_result & ~waiting_snapshot;
+  assign idle        = ~|reg_valid & ~waiting_result & ~waiting_snapshot & ~rdata_wait;
   assign start       = bus_valid & idle;
   assign start_read  = start & ~bus_write & top_window;
   assign start_write = start & bus_write & top_window;
@@ -126,6 +127,21 @@ module erodium_regs
       waiting_result   <= read_request | (waiting_result & ~read_done);
       waiting_snapshot <= snapshot_take;
     end
+  end
+
+  // At 150 MHz a channel access ends one cycle after reg_ready, when the
+  // top's arrival register holds the read data. The bridge still drives the
+  // access in that cycle, so it must not start again.
+  if (GRADE150) begin : g_rdata_wait
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rdata_wait <= 1'b0;
+      end else begin
+        rdata_wait <= |(reg_valid & reg_ready);
+      end
+    end
+  end else begin : g_rdata_direct
+    assign rdata_wait = 1'b0;
   end
 
   // Registered, since the clear reaches every statistics register
@@ -150,7 +166,7 @@ module erodium_regs
   assign top_done = start & ~|channel_window & ~read_request & ~snapshot_take &
                     ~(dac_access & ~dac_refused & ~dac_write_ready);
 
-  assign channel_done = |(reg_valid & reg_ready);
+  assign channel_done = GRADE150 ? rdata_wait : |(reg_valid & reg_ready);
 
   assign bus_done = top_done | channel_done | (waiting_result & read_done) | waiting_snapshot;
 
@@ -232,7 +248,7 @@ module erodium_regs
   always_comb begin
     channel_rdata = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (reg_valid[c]) begin
+      if (GRADE150 ? channel_window[c] : reg_valid[c]) begin
         channel_rdata = reg_rdata[c];
       end
     end
@@ -243,7 +259,7 @@ module erodium_regs
       bus_rdata = read_entry;
     end else if (waiting_snapshot) begin
       bus_rdata = {32'd0, snapshot_shots};
-    end else if (|reg_valid) begin
+    end else if (|reg_valid | rdata_wait) begin
       bus_rdata = {32'd0, channel_rdata};
     end else begin
       bus_rdata = {32'd0, top_rdata};

@@ -130,6 +130,24 @@ module erodium_top
   logic [CHANNELS-1:0]                  gate_ready;
   logic [CHANNELS-1:0]                  gate_pending;
 
+  // Result stream and read data as the band uses them
+  logic [CHANNELS-1:0]                  result_arrival_valid;
+  logic [CHANNELS-1:0][TONE_BITS-1:0]   result_arrival_tone;
+  logic [CHANNELS-1:0]                  result_arrival_outcome;
+  logic [CHANNELS-1:0]                  result_arrival_sweep;
+  logic [CHANNELS-1:0][5:0]             result_arrival_point;
+  logic [CHANNELS-1:0][RESULT_BITS-1:0] result_arrival_i;
+  logic [CHANNELS-1:0][RESULT_BITS-1:0] result_arrival_q;
+  logic [CHANNELS-1:0][31:0]            rdata_arrival;
+  logic [CHANNELS-1:0]                  band_valid;
+  logic [CHANNELS-1:0][TONE_BITS-1:0]   band_tone;
+  logic [CHANNELS-1:0]                  band_outcome;
+  logic [CHANNELS-1:0]                  band_sweep;
+  logic [CHANNELS-1:0][5:0]             band_point;
+  logic [CHANNELS-1:0][RESULT_BITS-1:0] band_i;
+  logic [CHANNELS-1:0][RESULT_BITS-1:0] band_q;
+  logic [CHANNELS-1:0][31:0]            band_rdata;
+
   // Channel scan outputs are left open until the layout flow stitches chains
   /* verilator lint_off UNUSEDSIGNAL */
   logic [CHANNELS-1:0][3:0]             channel_scan_out;
@@ -247,7 +265,7 @@ module erodium_top
     .dac_level         (dac_level),
     .reg_valid         (reg_valid),
     .reg_ready         (reg_ready),
-    .reg_rdata         (reg_rdata)
+    .reg_rdata         (band_rdata)
   );
 
   // --------------------------------------------------------------------------
@@ -266,8 +284,8 @@ module erodium_top
     .shot_end          (shot_end),
     .outcome           (outcome),
     .outcome_valid     (outcome_valid),
-    .result_valid      (result_valid),
-    .result_tone       (result_tone),
+    .result_valid      (band_valid),
+    .result_tone       (band_tone),
     .shot_number       (shot_number)
   );
 
@@ -276,13 +294,13 @@ module erodium_top
     .rst_n          (rst_sample_n),
     .scan_en        (scan_en),
     .result_enable  (result_enable),
-    .result_valid   (result_valid),
-    .result_tone    (result_tone),
-    .result_outcome (result_outcome),
-    .result_sweep   (result_sweep),
-    .result_point   (result_point),
-    .result_i       (result_i),
-    .result_q       (result_q),
+    .result_valid   (band_valid),
+    .result_tone    (band_tone),
+    .result_outcome (band_outcome),
+    .result_sweep   (band_sweep),
+    .result_point   (band_point),
+    .result_i       (band_i),
+    .result_q       (band_q),
     .shot_number    (shot_number),
     .level          (result_level),
     .overflow       (result_overflow),
@@ -298,10 +316,10 @@ module erodium_top
     .scan_en           (scan_en),
     .stats_enable      (stats_enable),
     .clear             (stats_clear),
-    .result_valid      (result_valid),
-    .result_tone       (result_tone),
-    .result_outcome    (result_outcome),
-    .result_i          (result_i),
+    .result_valid      (band_valid),
+    .result_tone       (band_tone),
+    .result_outcome    (band_outcome),
+    .result_i          (band_i),
     .snapshot_take     (snapshot_take),
     .snapshot_sensor   (snapshot_sensor),
     .snapshot_shots    (snapshot_shots),
@@ -488,6 +506,52 @@ module erodium_top
     .scan_in        (scan_in[15:12]),
     .scan_out       (channel_scan_out[3])
   );
+
+  // --------------------------------------------------------------------------
+  // Arrival registers in the band
+  // --------------------------------------------------------------------------
+
+  // At 150 MHz the result stream and the register read data are registered
+  // where they reach the band, so that neither the crossing from a channel
+  // nor the result-buffer SRAM inputs share a cycle with the other. The
+  // outcome path to the sequencer stays direct, because its latency is
+  // fixed at 7 cycles.
+  if (GRADE150) begin : g_result_arrival
+    always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+      if (!rst_sample_n) begin
+        result_arrival_valid <= '0;
+        result_arrival_tone  <= '0;
+      end else begin
+        result_arrival_valid <= result_valid;
+        result_arrival_tone  <= result_tone;
+      end
+    end
+
+    always_ff @(posedge clk_sample) begin
+      result_arrival_outcome <= result_outcome;
+      result_arrival_sweep   <= result_sweep;
+      result_arrival_point   <= result_point;
+      result_arrival_i       <= result_i;
+      result_arrival_q       <= result_q;
+    end
+  end
+
+  if (GRADE150) begin : g_rdata_arrival
+    always_ff @(posedge clk_sample) begin
+      rdata_arrival <= reg_rdata;
+    end
+  end
+
+  // The shot numbers count the stream that the buffer writes, so the
+  // sequencer takes the registered stream too
+  assign band_valid   = GRADE150 ? result_arrival_valid   : result_valid;
+  assign band_tone    = GRADE150 ? result_arrival_tone    : result_tone;
+  assign band_outcome = GRADE150 ? result_arrival_outcome : result_outcome;
+  assign band_sweep   = GRADE150 ? result_arrival_sweep   : result_sweep;
+  assign band_point   = GRADE150 ? result_arrival_point   : result_point;
+  assign band_i       = GRADE150 ? result_arrival_i       : result_i;
+  assign band_q       = GRADE150 ? result_arrival_q       : result_q;
+  assign band_rdata   = GRADE150 ? rdata_arrival          : reg_rdata;
 
   // --------------------------------------------------------------------------
   // Scan
