@@ -21,6 +21,8 @@ erodium_channel_EQ_CLOCKS  := clk_smp
 erodium_top_EQ_CLOCKS      := clk_smp hclk scan_clk
 erodium6_channel_EQ_CLOCKS := $(erodium_channel_EQ_CLOCKS)
 erodium6_top_EQ_CLOCKS     := $(erodium_top_EQ_CLOCKS)
+erodium150_channel_EQ_CLOCKS := $(erodium_channel_EQ_CLOCKS)
+erodium150_top_EQ_CLOCKS     := $(erodium_top_EQ_CLOCKS)
 
 # The channel reads past the end of its tone arrays, which is x in the RTL,
 # so an x of the RTL may take any value there. Under free the channel check
@@ -29,6 +31,8 @@ erodium_channel_EQ_X       := dont_care
 erodium_top_EQ_X           := free
 erodium6_channel_EQ_X      := $(erodium_channel_EQ_X)
 erodium6_top_EQ_X          := $(erodium_top_EQ_X)
+erodium150_channel_EQ_X    := $(erodium_channel_EQ_X)
+erodium150_top_EQ_X        := $(erodium_top_EQ_X)
 
 # The pulse guard left six clock and reset pins of the six-tone channel
 # undecided after 758 s, where the four-tone channel's are decided in 17 s,
@@ -66,7 +70,7 @@ comma := ,
 define eq_check
 	rm -rf $(call eq_work,$(1),$(2))
 	mkdir -p $(call eq_work,$(1),$(2))/in
-	gatesyn ref --top $(1) $(foreach lib,$(call eq_libs,$(1)),--lib $(lib)) \
+	gatesyn ref --top $(call level_module,$(1)) $(foreach lib,$(call eq_libs,$(1)),--lib $(lib)) \
 	  $(if $(5),,$(foreach define,$(call rtl_defines,$(1)),-D $(define))) \
 	  $(foreach box,$($(1)_BOXES),--blackbox $(box)) $(if $(4),--remove-port scan_out) \
 	  --findings $(call eq_work,$(1),$(2))/in/ref.findings --threads $(EQ_THREADS) \
@@ -79,7 +83,7 @@ define eq_check
 	python3 $(EQ_TOOLS)/prepare_netlist.py $(3) $(call eq_work,$(1),$(2))/in/net.v \
 	  $(if $(4),--drop-output scan_out $(foreach box,$($(1)_BOXES),--open-pins $(box):scan_in$(comma)scan_out))
 	cp -r build/$(1)/synth/stages $(call eq_work,$(1),$(2))/in/stages
-	sed -e "s|@TOP@|$(1)|" \
+	sed -e "s|@TOP@|$(call level_module,$(1))|" \
 	    -e "s|@LIBS@|$(call eq_quote,$(call eq_libs,$(1)))|" \
 	    -e "s|@CLOCKS@|$(call eq_quote,$($(1)_EQ_CLOCKS))|" \
 	    -e "s|@GOLDEN_X@|$($(1)_EQ_X)|" \
