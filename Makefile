@@ -323,7 +323,7 @@ frozen-starts:
 SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS ?= 7
 
-signoff_levels = $(if $(filter release,$(1)),$(RELEASE_LEVELS),$(DERIVATIVE_LEVELS))
+signoff_levels = $(if $(filter release,$(1)),$(RELEASE_LEVELS),$(if $(filter grade,$(1)),$(GRADE_LEVELS),$(DERIVATIVE_LEVELS)))
 
 define signoff_rules
 signoff-$(1): $(foreach level,$(call signoff_levels,$(1)),build/$(level)/final.gds build/$(level)/abstract/$(level).lef)
@@ -332,14 +332,14 @@ signoff-$(1): $(foreach level,$(call signoff_levels,$(1)),build/$(level)/final.g
 	done
 .PHONY: signoff-$(1)
 endef
-$(foreach product,release derivative,$(eval $(call signoff_rules,$(product))))
+$(foreach product,release derivative grade,$(eval $(call signoff_rules,$(product))))
 
 # One run a level, four at a time at 4 threads each. A top waits for its
 # channel's run, which it reads, and a changed channel for its base
 # channel's, so that the four tops' decks, which take the most memory, do
 # not all run at once.
 define signoff_level_rules
-build/signoff/$(1).done: FORCE $(if $(2),build/signoff/$(2).done)
+build/signoff/$(1).done: FORCE $(foreach level,$(2),build/signoff/$(level).done)
 	@mkdir -p build/signoff
 	rm -f $$@
 	signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -353,9 +353,12 @@ $(eval $(call signoff_level_rules,erodium_channel_rev1,erodium_channel))
 $(eval $(call signoff_level_rules,erodium6_channel_rev1,erodium6_channel))
 $(eval $(call signoff_level_rules,erodium_top_rev1,erodium_channel_rev1))
 $(eval $(call signoff_level_rules,erodium6_top_rev1,erodium6_channel_rev1))
+$(eval $(call signoff_level_rules,erodium150_channel,))
+$(eval $(call signoff_level_rules,erodium150_top,erodium150_channel erodium_top))
 
 .PHONY: signoff-levels
-signoff-levels: $(foreach level,$(LEVELS),build/signoff/$(level).done build/signoff/$(level)_rev1.done)
+signoff-levels: $(foreach level,$(RELEASE_LEVELS) $(DERIVATIVE_LEVELS),build/signoff/$(level).done build/signoff/$(level)_rev1.done) \
+                $(foreach level,$(GRADE_LEVELS),build/signoff/$(level).done)
 
 # The layouts of the two products are also built side by side, then the
 # metal change of each (releases 1.4 and 2.3) on them, then the eight

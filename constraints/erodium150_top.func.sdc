@@ -95,9 +95,10 @@ set_output_delay {*}$bus_registers -min  0.000 $ahb_outputs
 # Scan ports, held idle
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$sample_registers -max 4.000 [get_ports scan_in*]
+# Half the period, the least that the port rule takes
+set_input_delay  {*}$sample_registers -max 3.333 [get_ports scan_in*]
 set_input_delay  {*}$sample_registers -min 0.000 [get_ports scan_in*]
-set_output_delay {*}$sample_registers -max 4.000 [get_ports scan_out*]
+set_output_delay {*}$sample_registers -max 3.333 [get_ports scan_out*]
 set_output_delay {*}$sample_registers -min 0.000 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
