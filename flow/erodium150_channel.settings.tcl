@@ -16,11 +16,12 @@ set sdc_shift    constraints/erodium150_channel.shift.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Width follows the channel pitch of 900 um less the 30 um gap. The height
-# was frozen with the RTL at 291 rows, which the scan-swapped netlist then
-# filled to 66%; the utilization stays as the floorplan check's record.
+# Width follows the channel pitch of 900 um less the 30 um gap, 1,875 sites
+# and ten strap pitches, as in release 1.x. The height is set in whole rows
+# from the grade's synthesis (483,069 um2 with scan, 148,465 um2 of SRAM):
+# 292 rows fill the core to 65.9%, the nearest to 66%.
 set die_width        870.0
-set die_height       1107.54
+set die_height       1111.32
 set core_margin      {0.96 3.78}
 set utilization      0.66
 set pin_layer_h      Metal3
@@ -42,9 +43,10 @@ set north_pin_span   {20.0 430.0}
 # Spares
 # ----------------------------------------------------------------------------
 
-# 1% of the level's standard-cell area at its last release over a set's
-# 177.8 um2, rounded up. The grid's pitch is a whole number of rows.
-set spare_sets_min        29
+# 1% of the level's standard-cell area, 528,743 um2 routed in the grade's
+# trial, over a set's 177.8 um2, rounded up. The grid's pitch is a whole
+# number of rows.
+set spare_sets_min        30
 set spare_clock           {port clk_smp}
 set spare_reset_sync      u_reset_sync
 set spare_above_blocks    0
