@@ -95,6 +95,11 @@ erodium150_top_VIEWS      := $(erodium150_top_BLOCKS) \
 erodium150_top_FLOW_SDC   := flow/erodium150_top.flow.sdc
 erodium150_top_FLOORPLAN  := flow/erodium_top.floorplan.tcl
 
+# Every view of the grade names the product and its clock, since its
+# module, LEF macro and GDS cell names are release 1.x's
+erodium150_channel_PRODUCT := Erodium-RDO release 3.0 erodium150_channel, clk_smp 150 MHz (6.666 ns)
+erodium150_top_PRODUCT     := Erodium-RDO release 3.0 erodium150_top, clk_smp 150 MHz (6.666 ns)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -223,6 +228,7 @@ $(call final_outputs,$(1)) &: build/$(1)/hash/final
 build/$(1)/final.gds: build/$(1)/final.def flow/merge_gds.py $$($(1)_GDS)
 	klayout -zz -r flow/merge_gds.py -rd design=$(call level_module,$(1)) -rd def_file=$$< -rd lyt=$(LAYOUT_TECH) \
 	  -rd lefs="$$($(1)_LEF)" -rd gds_files="$$($(1)_GDS)" -rd allow_empty='$(GDS_EMPTY_CELLS)' \
+	  $(if $($(1)_PRODUCT),-rd libname='$($(1)_PRODUCT)') \
 	  -rd out=$$@ > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; exit 1)
 
 build/$(1)/$(1).png: build/$(1)/final.gds flow/picture.py

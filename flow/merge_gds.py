@@ -55,5 +55,12 @@ merged.dbu = layout.dbu
 merged.create_cell(design).copy_tree(top)
 save = pya.SaveLayoutOptions()
 save.gds2_write_timestamps = False
+
+# A product whose levels share another's cell names names itself in the
+# library name
+try:
+    save.gds2_libname = libname
+except NameError:
+    pass
 merged.write(out, save)
 print("merge_gds: %s with %d cells" % (out, merged.cells()))

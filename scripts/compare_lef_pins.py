@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare_lef_pins.py : a changed level's LEF pins against its base's
+# compare_lef_pins.py : a level's LEF pins against another's
 # ============================================================================
 
 import re
@@ -16,19 +16,37 @@ def macro(path):
     return size.group(1), pins
 
 
-base_path, changed_path = sys.argv[1:3]
+# With --names, another product of the same cell keeps the macro name and
+# each pin's name, direction and use, and may move the pins
+names_only = sys.argv[1] == '--names'
+base_path, changed_path = sys.argv[2:4] if names_only else sys.argv[1:3]
 base_size, base_pins = macro(base_path)
 changed_size, changed_pins = macro(changed_path)
 
+
+def role(text):
+    return sorted(re.findall(r'^\s*(DIRECTION|USE)\s+(\S+)', text, re.M))
+
+
+def macro_name(path):
+    found = re.search(r'^MACRO (\S+)', open(path).read(), re.M)
+    return found.group(1) if found else None
+
+
 problems = []
-if base_size != changed_size:
+if names_only:
+    if macro_name(base_path) is None or macro_name(base_path) != macro_name(changed_path):
+        problems.append(f'macro {macro_name(changed_path)}, base {macro_name(base_path)}')
+elif base_size != changed_size:
     problems.append(f'size {changed_size}, base {base_size}')
 for name in sorted(set(base_pins) | set(changed_pins)):
     if name not in changed_pins:
         problems.append(f'pin {name} missing')
     elif name not in base_pins:
         problems.append(f'pin {name} added')
-    elif base_pins[name] != changed_pins[name]:
+    elif names_only and role(base_pins[name]) != role(changed_pins[name]):
+        problems.append(f'pin {name} direction or use differs')
+    elif not names_only and base_pins[name] != changed_pins[name]:
         problems.append(f'pin {name} differs')
 
 if problems:
@@ -36,4 +54,7 @@ if problems:
         print(f'  {problem}')
     print(f'FAIL LEF pins {changed_path}: {len(problems)} differences from {base_path}')
     sys.exit(1)
-print(f'PASS LEF pins {changed_path}: size and {len(base_pins)} pins equal to {base_path}')
+if names_only:
+    print(f'PASS LEF pins {changed_path}: macro and {len(base_pins)} pin names, directions and uses equal to {base_path}')
+else:
+    print(f'PASS LEF pins {changed_path}: size and {len(base_pins)} pins equal to {base_path}')

@@ -126,6 +126,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the file list of a hand-off folder.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--blocks", default="", help="hardened blocks merged into the GDS")
+    parser.add_argument("--product", default="", help="product and clock, where the level shares cell names")
     parser.add_argument("folder", type=Path)
     parser.add_argument("files", nargs="+", metavar="NAME=SOURCE")
     arguments = parser.parse_args()
@@ -143,7 +144,10 @@ def main():
     title = f"{arguments.level} hand-off views"
     lines = [title, "=" * len(title), "",
              f"Commit  {commit_line()}",
-             f"Source  final layout in build/{arguments.level} (final.odb, final.def)", ""]
+             f"Source  final layout in build/{arguments.level} (final.odb, final.def)"]
+    if arguments.product:
+        lines.append(f"Product {arguments.product}")
+    lines.append("")
 
     widths = [max(len(row[column]) for row in rows) for column in range(3)]
     widths = [max(width, len(head)) for width, head in zip(widths, ("File", "View", "Corner or mode"))]
