@@ -1659,6 +1659,75 @@ def test_reset_smp(script):
     script.end()
 
 
+# Sample resets that stop the DAC clock divider in each of its four states,
+# each while the point words of a sweep on every channel stream to the DAC.
+# The divider counts on from the release of the reset before, and each phase
+# of the script starts a fixed number of cycles after that release, so the
+# first reset only aligns the divider. Each later phase starts one cycle
+# later than the one before, and its reset meets the next divider state at
+# the same place in the stream. The last one finds the divider entering
+# state 10 as dac_run falls, where the released stop raises dac_clk two
+# cycles after the clk_dac edge that clears dac_load.
+#
+# The testbench does not flag a wait that is reached late, so a phase starts
+# 2,000 cycles after the reset before it, against about 1,100 that the bus
+# writes take at 6.666 ns. No bus access may come between that wait and the
+# phase, or the bus would decide the cycle at which the phase starts.
+STOP_ALIGN_AT = 40
+STOP_WIDTH = 16
+STOP_BUS_WAIT = 40
+STOP_NEXT_PHASE = 2000
+STOP_FIRST_SHOT = 20
+STOP_AFTER_END = 24
+STOP_STATES = 4
+STOP_OFFSET_PS = 1300
+
+
+def stop_sweeps(script, stop):
+    tones = script.tones
+    enable_all(script, results=False, stats=False)
+    for channel in range(CHANNELS):
+        for tone in range(tones):
+            script.tone_write(channel, tone, SWEEP_START, 0x4000 * stop + 0x400 * channel + 0x40 * tone)
+            script.tone_write(channel, tone, SWEEP_STEP, 1 + channel + tone)
+        script.ch_write(channel, CH_SETTLE, SETTLE)
+        script.ch_write(channel, CH_SWEEP, (1 << tones) - 1 | START)
+
+
+def test_dac_stop(script):
+    script.phase([], [])
+    reset_at = STOP_ALIGN_AT
+    script.emit(OP_RESET_SMP, reset_at, STOP_WIDTH, STOP_OFFSET_PS)
+    script.chip.reset_sample()
+
+    for stop in range(STOP_STATES):
+        script.emit(OP_WAIT_REL, reset_at + STOP_WIDTH + STOP_BUS_WAIT)
+        stop_sweeps(script, stop)
+        script.wait_dac()
+        script.emit(OP_WAIT_REL, reset_at + STOP_NEXT_PHASE + stop)
+
+        strobes = []
+        for channel in range(CHANNELS):
+            train, _, _ = sweep_train(channel, STOP_FIRST_SHOT, 0, points=range(1))
+            strobes += train
+        last_end = max(cycle for cycle, _, _, end, _ in strobes if end)
+        reset_at = last_end + STOP_AFTER_END
+        script.phase(strobes, noise_levels(range(CHANNELS)), reset_at=reset_at)
+        script.emit(OP_RESET_SMP, reset_at, STOP_WIDTH, STOP_OFFSET_PS)
+        script.chip.reset_sample()
+
+    # Register words after the last reset
+    script.emit(OP_WAIT_REL, reset_at + STOP_WIDTH + STOP_BUS_WAIT)
+    for index in range(4):
+        script.write(DAC_WRITE, free_address(script.tones, index) << 16 | 0x0DF0 + index)
+    script.wait_dac()
+    script.read(DAC_STATUS)
+    script.read(CONTROL)
+    script.end_check()
+    script.figures()
+    script.end()
+
+
 def test_reset_ahb(script):
     tones = script.tones
     gap = sweep_gap(tones)
@@ -1850,6 +1919,7 @@ TESTS = {
     "sweep_end": test_sweep_end,
     "gate_codes": test_gate_codes,
     "round_resets": test_round_resets,
+    "dac_stop": test_dac_stop,
 }
 
 # A result entry takes 220 ns of bus time (RESULT_DATA_LO and RESULT_DATA_HI
