@@ -9,6 +9,10 @@
 bench_field   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' designs/$(1).json $(2))
 bench_tests   = $(patsubst +test=%,%,$(filter +test=%,$(call bench_field,$(1),plusargs)))
 
+# The clk_smp period of the design, as the testbench takes it (8, 6.666).
+# Empty unless the first clock is clk_smp.
+bench_period  = $(shell python3 -c 'import json,sys; c = json.load(open(sys.argv[1]))["clocks"][0]; print("%g" % c["period_ns"] if c["port"] == "clk_smp" else "")' designs/$(1).json)
+
 # The product's defines as -D options: the design's, then the bench's
 bench_defines = $(shell python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); v = dict(d.get("defines") or {}); v.update(d["bench"].get("defines") or {}); print(" ".join(f"-D{k}={x}" for k, x in v.items()))' designs/$(1).json)
 
@@ -33,12 +37,16 @@ bench_swap    = $(foreach file,$(1),$(or $(patsubst $(file)=%,%,$(filter $(file)
 # A run passes only when the simulator exits 0 and the last BENCH line is
 # BENCH PASS. The testbench ends with $finish on a mismatch too, and a
 # failed assertion can leave BENCH PASS in the log, so both are read.
-# $(1) log folder, $(2) design whose tests run, $(3) options and files
+# A description that can't be read gives no tests or no period, and the
+# testbench would then run nothing or fall back to 8 ns, so both must be set.
+# $(1) log folder, $(2) design whose tests run at its period, $(3) options and files
 define bench_runs
 @mkdir -p $(1)
+@[ -n "$(call bench_tests,$(2))" ] && [ -n "$(call bench_period,$(2))" ] || \
+  { echo "FAIL: no tests or clk_smp period in designs/$(2).json"; exit 1; }
 @status=0; for test in $(call bench_tests,$(2)); do \
   $(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top erodium_tb --seed 1 \
-    $(3) +test=$$test +period_ns=8 > $(1)/$$test.log 2>&1; \
+    $(3) +test=$$test +period_ns=$(call bench_period,$(2)) > $(1)/$$test.log 2>&1; \
   code=$$?; \
   result=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$$test.log | tail -n 1); \
   first=$$(grep -m 1 -E '^(FATAL|ERROR)' $(1)/$$test.log); \
@@ -47,7 +55,8 @@ define bench_runs
 done; exit $$status
 endef
 
-.PHONY: bench bench-channel bench-gates bench6 bench6-channel bench6-gates bench-tones
+.PHONY: bench bench-channel bench-gates bench6 bench6-channel bench6-gates bench-tones \
+        bench150 bench150-channel bench150-gates bench150-dac-stop-released
 
 # ----------------------------------------------------------------------------
 # RTL at both levels
@@ -104,6 +113,52 @@ bench6-gates:
 	  $(call bench_swap,$(call bench_field,erodium6_top,files)) $(BENCH_CHECKER))
 
 # ----------------------------------------------------------------------------
+# 150 MHz grade
+# ----------------------------------------------------------------------------
+
+# The same runs on the grade's levels, at the period and with the defines of
+# their design descriptions
+GRADE_NETLIST ?= build/erodium150_top/final.v
+
+bench150:
+	$(call bench_runs,$(BENCH_OUT)/bench150,erodium150_top,$(call bench_defines,erodium150_top) \
+	  $(call bench_swap,$(call rtl_files,erodium150_top)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium150_top,files)) $(BENCH_CHECKER))
+
+bench150-channel:
+	$(call bench_runs,$(BENCH_OUT)/bench150-channel,erodium150_channel,$(call bench_defines,erodium150_channel) \
+	  $(call bench_swap,$(call rtl_files,erodium150_channel)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium150_channel,files)) $(BENCH_CHECKER))
+
+bench150-gates:
+	@[ -f $(GRADE_NETLIST) ] || { echo "FAIL bench150-gates: no $(GRADE_NETLIST)"; exit 1; }
+	$(call bench_runs,$(BENCH_OUT)/bench150-gates,erodium150_top,-nospecify $(call bench_defines,erodium150_top) \
+	  $(call bench_swap,$(GRADE_NETLIST) $(call rtl_files,erodium150_channel)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium150_top,files)) $(BENCH_CHECKER))
+
+# The released top's RTL, without the grade's defines, on the dac_stop case
+# at the grade's period. Its stop at a sample reset raises dac_clk 13.3 ns
+# after dac_load falls, so the run must fail, and only on the DAC setup
+# check. A pass here means that the case no longer meets that divider state.
+DAC_STOP_LOG := $(BENCH_OUT)/bench150-dac-stop-released/dac_stop.log
+
+bench150-dac-stop-released:
+	@mkdir -p $(dir $(DAC_STOP_LOG))
+	@[ -n "$(call bench_period,erodium150_top)" ] || \
+	  { echo "FAIL: no clk_smp period in designs/erodium150_top.json"; exit 1; }
+	@$(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top erodium_tb --seed 1 \
+	  $(call bench_swap,$(call rtl_files,erodium_top)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium_top,files)) $(BENCH_CHECKER) \
+	  +test=dac_stop +period_ns=$(call bench_period,erodium150_top) > $(DAC_STOP_LOG) 2>&1; \
+	code=$$?; \
+	result=$$(grep -E '^BENCH (PASS|FAIL)' $(DAC_STOP_LOG) | tail -n 1); \
+	setup=$$(grep -c '^MISMATCH .*DAC setup: ' $(DAC_STOP_LOG)); \
+	other=$$(grep '^MISMATCH' $(DAC_STOP_LOG) | grep -vc 'DAC setup: '); \
+	echo "dac_stop, released RTL: $${result:-no BENCH line}, exit $$code, $$setup DAC setup and $$other other mismatches"; \
+	[ "$$result" = "BENCH FAIL" ] && [ $$setup -gt 0 ] && [ $$other -eq 0 ] || \
+	  { echo "FAIL bench150-dac-stop-released: expected a fail on the DAC setup check alone"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Size runs
 # ----------------------------------------------------------------------------
 
@@ -135,9 +190,10 @@ PORT_BENCH := tb/erodium_channel_tb.sv
 # $(1) log folder, $(2) channel design
 define port_run
 @mkdir -p $(1)
+@[ -n "$(call bench_period,$(2))" ] || { echo "FAIL: no clk_smp period in designs/$(2).json"; exit 1; }
 @$(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top erodium_channel_tb --seed 1 $(call bench_defines,$(2)) \
   $(call bench_swap,$(call rtl_files,$(2))) $(BENCH_MODELS) $(call bench_swap,$(PORT_BENCH)) $(BENCH_CHECKER) \
-  +period_ns=8 > $(1)/port.log 2>&1; \
+  +period_ns=$(call bench_period,$(2)) > $(1)/port.log 2>&1; \
 code=$$?; \
 result=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/port.log | tail -n 1); \
 first=$$(grep -m 1 -E '^(FATAL|ERROR)' $(1)/port.log); \
