@@ -39,6 +39,28 @@ files = ["tb/erodium_channel_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=port"]
 
+# The DAC clock's stop at a sample reset, met at each of the four divider
+# phases with a word loading, with the rest of the chip around the channel
+# as in the design's bench, which already has twelve runs
+[[extra_bench]]
+top = "erodium_tb"
+files = ["rtl/erodium_clock_mux.sv",
+         "rtl/erodium_sync.sv",
+         "rtl/erodium_reset_sync.sv",
+         "rtl/erodium_clocks.sv",
+         "rtl/erodium_ahb_slave.sv",
+         "rtl/erodium_bus_bridge.sv",
+         "rtl/erodium_regs.sv",
+         "rtl/erodium_shot_sequencer.sv",
+         "rtl/erodium_sram_512x64.sv",
+         "rtl/erodium_result_buffer.sv",
+         "rtl/erodium_statistics.sv",
+         "rtl/erodium_dac_interface.sv",
+         "rtl/erodium_top.sv",
+         "tb/erodium_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=dac_stop"]
+
 # Scan
 
 [[inserted]]

@@ -38,6 +38,14 @@ lef = "$channel/abstract/erodium150_channel.lef"
 gds = "$channel/final.gds"
 lib = { slow = "$channel/abstract/erodium150_channel_slow.lib", typical = "$channel/abstract/erodium150_channel_typ.lib", fast = "$channel/abstract/erodium150_channel_fast.lib" }
 
+# The DAC clock's stop at a sample reset, met at each of the four divider
+# phases with a word loading; the design's bench already has twelve runs
+[[extra_bench]]
+top = "erodium_tb"
+files = ["tb/erodium_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=dac_stop"]
+
 # Scan
 
 [[inserted]]
