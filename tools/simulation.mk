@@ -7,7 +7,12 @@
 # ----------------------------------------------------------------------------
 
 bench_field   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' designs/$(1).json $(2))
-bench_tests   = $(patsubst +test=%,%,$(filter +test=%,$(call bench_field,$(1),plusargs)))
+bench_tests   = $(patsubst +test=%,%,$(filter +test=%,$(call bench_field,$(1),plusargs))) $($(1)_EXTRA_TESTS)
+
+# The grade's DAC stop case runs beside the design's twelve runs, as sign-off's
+# extra bench run
+erodium150_top_EXTRA_TESTS     := dac_stop
+erodium150_channel_EXTRA_TESTS := dac_stop
 
 # The clk_smp period of the design, as the testbench takes it (8, 6.666).
 # Empty unless the first clock is clk_smp.
