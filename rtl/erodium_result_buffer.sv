@@ -39,6 +39,7 @@ module erodium_result_buffer
   logic [CHANNELS-1:0]       write;
   logic [CHANNELS-1:0]       read;
   logic [CHANNELS-1:0]       fetched;
+  logic [CHANNELS-1:0]       settling;
   logic [CHANNELS-1:0][63:0] entry;
   logic [CHANNELS-1:0][63:0] sram_data;
   logic [CHANNELS-1:0][63:0] bank_data;
@@ -92,7 +93,7 @@ module erodium_result_buffer
       if (read_request) begin
         read_bank <= read_channel;
       end
-      fetched    <= read;
+      fetched    <= GRADE150 ? settling : read;
       empty_done <= read_issue & ~|read;
       bank_done  <= |fetched;
     end
@@ -100,6 +101,51 @@ module erodium_result_buffer
 
   assign read_done  = empty_done | bank_done;
   assign read_entry = bank_done ? bank_data[read_bank] : '0;
+
+  // --------------------------------------------------------------------------
+  // Two-cycle read at 150 MHz
+  // --------------------------------------------------------------------------
+
+  // At 150 MHz the SRAM output is loaded two edges after the read edge, not
+  // one, and read_done follows a cycle later. The path from A_DOUT to
+  // g_bank_data[*].data is then constrained as a two-cycle path. A read of
+  // the same bank in the cycle between would relaunch A_DOUT. None is made,
+  // because the register block starts the next read only after read_done.
+  // A result write may take the bank in that cycle, since a write leaves
+  // A_DOUT unchanged.
+  if (GRADE150) begin : g_read_wait
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        settling <= '0;
+      end else begin
+        settling <= read;
+      end
+    end
+
+    // Judged from the first sample reset on. The flag drives no logic, and
+    // its else arm only holds it, so that it is read as a flip-flop.
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end else begin
+        reset_seen <= reset_seen;
+      end
+    end
+
+    // The multicycle path from each bank's A_DOUT to its data register holds
+    // only while the bank is not read in the cycle after its read edge and
+    // its data register loads two edges after that edge, never one
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_check
+      dout_multicycle_path : assert property (@(posedge clk)
+                                              !reset_seen |
+                                              (!(read[c] & $past(read[c])) &
+                                               (!fetched[c] | (!$past(read[c]) & $past(read[c], 2)))))
+        else $fatal(1, "bank %0d read or loaded in the cycle after its read edge, which breaks the multicycle path from A_DOUT to g_bank_data[%0d].data",
+                    c, c);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Queue pointers
