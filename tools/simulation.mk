@@ -150,3 +150,34 @@ bench-channel-port:
 
 bench6-channel-port:
 	$(call port_run,$(BENCH_OUT)/bench6-channel-port,erodium6_channel)
+
+# ----------------------------------------------------------------------------
+# Two-cycle result read at 150 MHz, on a bad input
+# ----------------------------------------------------------------------------
+
+.PHONY: bench150-read-bad
+
+# The grade's RTL with a result buffer that reads a bank again in the cycle
+# after its read edge, at the grade's clk_smp period. The run must stop on
+# the buffer's dout_multicycle_path assertion. The target fails when the run
+# passes or ends for any other reason.
+READ_BAD_OUT    = $(BENCH_OUT)/bench150-read-bad
+READ_BAD_COPY   = $(READ_BAD_OUT)/erodium_result_buffer.sv
+READ_BAD_TEST  ?= smoke
+READ_BAD_PERIOD = $(shell python3 -c 'import json,sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_smp"))' designs/erodium150_top.json)
+
+bench150-read-bad:
+	@mkdir -p $(READ_BAD_OUT)
+	@python3 scripts/result_read_bad.py rtl/erodium_result_buffer.sv $(READ_BAD_COPY)
+	@$(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top erodium_tb --seed 1 $(call bench_defines,erodium150_top) \
+	  $(patsubst rtl/erodium_result_buffer.sv,$(READ_BAD_COPY),$(call rtl_files,erodium150_top)) $(BENCH_MODELS) \
+	  $(call bench_field,erodium150_top,files) $(BENCH_CHECKER) \
+	  +test=$(READ_BAD_TEST) +period_ns=$(READ_BAD_PERIOD) > $(READ_BAD_OUT)/$(READ_BAD_TEST).log 2>&1; \
+	code=$$?; \
+	first=$$(grep -m 1 -E '^(FATAL|ERROR)' $(READ_BAD_OUT)/$(READ_BAD_TEST).log); \
+	if [ $$code -ne 0 ] && grep -q 'dout_multicycle_path' $(READ_BAD_OUT)/$(READ_BAD_TEST).log; then \
+	  echo "bench150-read-bad: failed as expected, exit $$code, $$first"; \
+	else \
+	  echo "FAIL bench150-read-bad: the bad result buffer was not stopped by dout_multicycle_path (exit $$code$${first:+, $$first})"; \
+	  exit 1; \
+	fi
