@@ -102,6 +102,40 @@ set_output_delay {*}$sample_registers -max 3.333 [get_ports scan_out*]
 set_output_delay {*}$sample_registers -min 0.000 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
+# Result-buffer reads
+# ----------------------------------------------------------------------------
+
+# Each bank's data register loads two edges after the macro's read edge, and
+# the bank is not read in the cycle between, so A_DOUT holds for two periods.
+# The RTL assertion dout_multicycle_path in erodium_result_buffer holds both
+# in every bench run.
+
+# Bank 0: two periods from A_DOUT to its data register
+set_multicycle_path -setup 2 -through [get_pins u_result_buffer.u_result_bank_0.u_memory/A_DOUT*] \
+  -to [get_cells {u_result_buffer.g_bank_data\[0\].data*}]
+# Bank 0's data register samples the launch edge's A_DOUT at hold
+set_multicycle_path -hold 1 -through [get_pins u_result_buffer.u_result_bank_0.u_memory/A_DOUT*] \
+  -to [get_cells {u_result_buffer.g_bank_data\[0\].data*}]
+# Bank 1: two periods from A_DOUT to its data register
+set_multicycle_path -setup 2 -through [get_pins u_result_buffer.u_result_bank_1.u_memory/A_DOUT*] \
+  -to [get_cells {u_result_buffer.g_bank_data\[1\].data*}]
+# Bank 1's data register samples the launch edge's A_DOUT at hold
+set_multicycle_path -hold 1 -through [get_pins u_result_buffer.u_result_bank_1.u_memory/A_DOUT*] \
+  -to [get_cells {u_result_buffer.g_bank_data\[1\].data*}]
+# Bank 2: two periods from A_DOUT to its data register
+set_multicycle_path -setup 2 -through [get_pins u_result_buffer.u_result_bank_2.u_memory/A_DOUT*] \
+  -to [get_cells {u_result_buffer.g_bank_data\[2\].data*}]
+# Bank 2's data register samples the launch edge's A_DOUT at hold
+set_multicycle_path -hold 1 -through [get_pins u_result_buffer.u_result_bank_2.u_memory/A_DOUT*] \
+  -to [get_cells {u_result_buffer.g_bank_data\[2\].data*}]
+# Bank 3: two periods from A_DOUT to its data register
+set_multicycle_path -setup 2 -through [get_pins u_result_buffer.u_result_bank_3.u_memory/A_DOUT*] \
+  -to [get_cells {u_result_buffer.g_bank_data\[3\].data*}]
+# Bank 3's data register samples the launch edge's A_DOUT at hold
+set_multicycle_path -hold 1 -through [get_pins u_result_buffer.u_result_bank_3.u_memory/A_DOUT*] \
+  -to [get_cells {u_result_buffer.g_bank_data\[3\].data*}]
+
+# ----------------------------------------------------------------------------
 # Sample reset
 # ----------------------------------------------------------------------------
 
