@@ -101,6 +101,17 @@ module erodium_clocks (
   // holding register, so dac_load is defined during a power-up reset too.
   // Leaving reset, the count goes on from 11, and dac_clk next rises three
   // clk_smp periods after that.
+  //
+  // At the 150 MHz grade two clk_smp periods are 13.3 ns, under the DAC's
+  // 14 ns setup. There the hold keeps dac_clk high only where it already is
+  // (10 stays, 11 goes to 10), and elsewhere takes the count's own next step:
+  // 00 rises to 10, and 01 goes to 00 and rises one edge later, so the stop
+  // can come one edge later. dac_load changes only as the count enters 11,
+  // and every dac_clk rise comes from 00, which the count reaches from 11
+  // only through 01, so no dac_clk rise comes within three clk_smp periods
+  // (20 ns) of a dac_load change, stopped or running. Any two held edges end
+  // in 10, so the last clk_dac rise still starts from dac_clk high and loads
+  // the empty holding register as before.
   always_ff @(posedge clk_sample) begin
     stop_delay[0] <= ~dac_run;
     for (int i = 1; i < 8; i++) begin
@@ -117,7 +128,7 @@ module erodium_clocks (
       phase_fwd <= 1'b1;
       phase_dac <= 1'b1;
     end else if (divider_hold) begin
-      phase_fwd <= 1'b1;
+      phase_fwd <= erodium_pkg::GRADE150 ? phase_fwd | ~phase_dac : 1'b1;
       phase_dac <= 1'b0;
     end else begin
       phase_fwd <= ~phase_dac;
