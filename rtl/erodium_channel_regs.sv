@@ -159,6 +159,9 @@ module erodium_channel_regs
   assign gate_write      = write_strobe & in_tone & (tone_register == GATE_CODE);
   assign gate_write_tone = tone_index;
 
+  // At 150 MHz a write is answered as it starts, since every write lands at
+  // the end of its one active cycle, and the top acknowledges it then. A
+  // channel write then takes 7 hclk cycles, 21 clk_smp cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_active <= 1'b0;
@@ -169,7 +172,8 @@ module erodium_channel_regs
       access_active <= (reg_valid & ~access_active & ~reg_ready) | (access_active & ~finish);
       window_issued <= (window_issued | window_grant) & ~finish;
       window_delay  <= {window_delay[0], window_grant};
-      reg_ready     <= finish;
+      reg_ready     <= GRADE150 ? (finish & ~access_write) | (reg_valid & ~access_active & ~reg_ready & reg_write)
+                                : finish;
     end
   end
 

@@ -129,15 +129,15 @@ module erodium_regs
     end
   end
 
-  // At 150 MHz a channel access ends one cycle after reg_ready, when the
-  // top's arrival register holds the read data. The bridge still drives the
-  // access in that cycle, so it must not start again.
+  // At 150 MHz a channel read ends one cycle after reg_ready, when the top's
+  // arrival register holds the read data. The bridge still drives the access
+  // in that cycle, so it must not start again. A write ends with reg_ready.
   if (GRADE150) begin : g_rdata_wait
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         rdata_wait <= 1'b0;
       end else begin
-        rdata_wait <= |(reg_valid & reg_ready);
+        rdata_wait <= |(reg_valid & reg_ready) & ~bus_write;
       end
     end
   end else begin : g_rdata_direct
@@ -166,7 +166,8 @@ module erodium_regs
   assign top_done = start & ~|channel_window & ~read_request & ~snapshot_take &
                     ~(dac_access & ~dac_refused & ~dac_write_ready);
 
-  assign channel_done = GRADE150 ? rdata_wait : |(reg_valid & reg_ready);
+  assign channel_done = GRADE150 ? rdata_wait | (|(reg_valid & reg_ready) & bus_write)
+                                 : |(reg_valid & reg_ready);
 
   assign bus_done = top_done | channel_done | (waiting_result & read_done) | waiting_snapshot;
 
