@@ -186,7 +186,7 @@ bench-tones%:
 # Channel register port
 # ----------------------------------------------------------------------------
 
-.PHONY: bench-channel-port bench6-channel-port
+.PHONY: bench-channel-port bench6-channel-port bench150-channel-port
 
 # The channel RTL alone under its own testbench, which drives the register
 # port at the pins and needs no cases. One run, judged as in bench_runs.
@@ -211,6 +211,9 @@ bench-channel-port:
 
 bench6-channel-port:
 	$(call port_run,$(BENCH_OUT)/bench6-channel-port,erodium6_channel)
+
+bench150-channel-port:
+	$(call port_run,$(BENCH_OUT)/bench150-channel-port,erodium150_channel)
 
 # ----------------------------------------------------------------------------
 # Two-cycle result read at 150 MHz, on a bad input
