@@ -24,7 +24,9 @@ register reference and is not repeated here.
 The design is built as two levels, in two products: release 1.x at
 four tones, described here, and the six-tone derivative of section 11,
 which reads the 24 sensors of the chip under the level names
-erodium6_channel and erodium6_top.
+erodium6_channel and erodium6_top. Release 3.0, the four-tone product at
+150 MHz, is built under the level names erodium150_channel and
+erodium150_top (section 14).
 
 ===============  ========================  =========================================
 Level            Instances                 Content
@@ -1963,3 +1965,301 @@ as well. Both products are changed and released from one make target
 at one commit, from which the base releases still build. CI runs the
 change of both products on its own routed layouts, then the frozen
 check and the equivalence of the changed netlists.
+
+
+14. Speed grade: 150 MHz (release 3.0)
+======================================
+
+Release 3.0 is the four-tone product (TONES = 4, 16 sensors) built again
+for clk_smp at 150 MHz, for converters at 150 MS/s. It has the function
+of release 1.3: the same register map and values (ID version 3,
+REVISION and every METAL_REV 0), ports, SRAMs, modes, resets, scan
+chains, spare cells and revision ties. At the sequencer, ADC and DAC
+ports it runs cycle for cycle as release 1.3, apart from the DAC clock's
+stop at a sample reset (section 14.7), and the outcome still comes 7
+cycles after the last sample. The metal-only change of release 1.4 is
+not in it.
+
+14.1 Levels and names
+---------------------
+
+The grade is built as two levels of its own, erodium150_channel and
+erodium150_top. These names are used for the design descriptions,
+sign-off configurations, locked limits, build, report and hand-off
+folders and the rows of the run table. The modules, LEF macros and GDS
+cells keep release 1.x's names, because the testbench instantiates
+erodium_top and the pins are those of release 1.x. The names are
+compared below.
+
+===============================  ===========================  ===========================
+Item                             Release 1.3                  Release 3.0
+===============================  ===========================  ===========================
+Levels                           erodium_channel,             erodium150_channel,
+                                 erodium_top                  erodium150_top
+Modules, LEF macros, GDS cells   erodium_channel,             erodium_channel,
+                                 erodium_top                  erodium_top
+Liberty libraries                erodium_channel_CORNER,      erodium150_channel_CORNER,
+                                 erodium_top_CORNER           erodium150_top_CORNER
+===============================  ===========================  ===========================
+
+CORNER is slow, typ or fast. The GDS library name and the first line of
+every LEF, Liberty, netlist and SPEF view name the product and its
+clock, as in "Erodium-RDO release 3.0 erodium150_channel, clk_smp
+150 MHz (6.666 ns)", so a view of the grade cannot be taken for
+release 1.x's although its cell names are the same. The hand-off views
+are described in the integration notes, section 17.
+
+14.2 Clocks
+-----------
+
+The grade's clocks are listed below. The setup uncertainty is 3% of
+each period, as in release 1.x, and the derates are unchanged. A period
+of 6.666 ns is 150.02 MHz.
+
+=========  ===========  ======================  =====================
+Clock      Period (ns)  Setup uncertainty (ns)  Hold uncertainty (ns)
+=========  ===========  ======================  =====================
+clk_smp    6.666        0.20                    0.05
+clk_dac    26.664       0.80                    0.05
+dac_clk    26.664       0.80                    0.05
+hclk       20.000       0.60                    0.05
+scan_clk   40.000       1.20                    0.05
+=========  ===========  ======================  =====================
+
+hclk stays at 50 MHz, so an hclk cycle is 3 clk_smp cycles, where it is
+2.5 at 125 MHz. In steady running the divider and the forwarded clock
+work as in section 2.3, and the window at the DAC becomes the one below.
+
+=============================================  ======================
+Quantity                                       Value (ns)
+=============================================  ======================
+Word change after the DAC's sampling edge      6.666
+Word stable before the next sampling edge      26.664 - 6.666 = 19.998
+DAC setup                                      14
+Setup margin                                   19.998 - 14 = 5.998
+DAC hold                                       2
+Hold margin                                    6.666 - 2 = 4.666
+=============================================  ======================
+
+14.3 Grade define
+-----------------
+
+The grade's differences in the RTL are chosen by the define
+ERODIUM_GRADE150, which both grade design descriptions set. It sets the
+constant GRADE150 of ``erodium_pkg`` to 1, and every difference is
+written under that constant. Without the define GRADE150 is 0, and the
+RTL synthesizes to the netlists of releases 1.3 and 2.2 (run 14) byte
+for byte.
+
+14.4 Added registers
+--------------------
+
+A register was added only where a path at 6.666 ns called for one,
+judged from placed timing at the slow corner. The added registers are
+listed below with that path.
+
+================================  ====  ==============================================
+Register                          Bits  Path that called for it
+================================  ====  ==============================================
+result_arrival_valid, _tone,      176   Channel result outputs into the statistics,
+_outcome, _sweep, _point, _i            which met 6.666 ns by only 0.03 to 0.13 ns
+and _q, one set a channel               when placed with ideal clocks
+rdata_arrival                     128   Channel read data into the register block,
+                                        registered with the result stream
+u_regs.rdata_wait                 1     Holds a channel read for one cycle while
+                                        rdata_arrival loads
+u_dac_interface.gate_ready_q      4     gate_ready to each channel, which came from
+                                        logic on the queue counts
+u_dac_interface.dac_run_ahead     1     Copy of the first stage of the dac_run
+                                        synchronizer, which gate_ready_q is loaded from
+u_result_buffer.settling          4     512x64 SRAM output into each bank's data
+                                        register (section 14.5)
+================================  ====  ==============================================
+
+Apart from settling, these registers add 310 flip-flops to the top.
+The result stream and the read data are registered where they reach
+the band, ahead of the result-buffer SRAMs, the statistics and the
+sequencer's shot count. After they were added, every crossing between the channels
+and the top met 6.666 ns by at least 1.3 ns at placement. The outcome
+path to the sequencer stays direct, so the latency of section 3.5 is
+kept.
+
+gate_ready_q is loaded from the next queue count and from dac_run_ahead,
+so it equals release 1.3's dac_run & ~count[3] in every cycle, and a
+word is still accepted in the cycle in which gate_valid and gate_ready
+are high. The RTL assertion gate_ready_exact compares the two in every
+RTL bench run of the grade. A formal proof of the equality was run on a
+scratch copy only and is not among the project's checks. gate_pending
+already came from a register.
+
+The channel has no added register. With release 1.3's RTL it placed at
++0.289 ns and routed at +0.243 ns of setup slack at 6.666 ns, and its
+worst path runs from the 256x32 SRAM to trace_output_data. The NCO
+restart therefore stays combinational from the shot-start strobe, and
+the look-ahead that a register in the NCO would have needed (design
+review, G3) is not built.
+
+14.5 Result-buffer read
+-----------------------
+
+The 512x64 SRAM's clock-to-output is 6.42 to 6.73 ns at the slow
+corner, about 7.07 ns with the 5% late derate, against a period of
+6.666 ns. Placed with ideal clocks, the 256 ends at the banks' data
+registers missed by up to 1.19 ns. An earlier SRAM clock (section 8.3)
+cannot close them, because the clock branches of banks 0 and 3 run
+about 2.9 mm and gave only 0.2 to 0.8 ns of advance at 125 MHz.
+
+At the grade a bank's read therefore takes two cycles. The register
+settling delays fetched by one cycle, so the bank's data register loads
+two edges after the macro's read edge. The register block starts the
+next read only after read_done, so no read of that bank is made in the
+cycle between. A result write may take the bank in that cycle, because
+the macro changes A_DOUT only on a read. The steps of a read in cycle t
+are compared below, where E1 is the edge that ends cycle t.
+
+===================  ===========  ===========
+Step                 Release 1.3  Release 3.0
+===================  ===========  ===========
+Read of the bank     Cycle t      Cycle t
+A_DOUT changes       After E1     After E1
+Data register loads  E2           E3
+read_done high       Cycle t + 2  Cycle t + 3
+===================  ===========  ===========
+
+The RTL assertion dout_multicycle_path holds both conditions in every
+RTL bench run of the grade: no read of a bank in the cycle after its read,
+and no load of its data register one edge after the read edge. The
+top's functional SDC sets a multicycle path of setup 2 and hold 1 from
+each bank's A_DOUT to its data register and cites the assertion.
+``make bench150-read-bad`` runs the grade's top with a copy of the
+buffer that reads the bank again in the second cycle, and passes only
+when the assertion stops the run. The channel's 256x32 SRAMs keep
+single-cycle reads, since the fit reads one word a cycle.
+
+14.6 Channel register writes
+----------------------------
+
+At 6.666 ns a channel write of 8 hclk cycles takes 24 clk_smp cycles.
+Part E1 of the gate_codes run writes GATE_CODE 23 cycles apart, so its
+writes fell behind, and the last landed 14 cycles after the fit of
+tone 2 instead of 5 cycles before it. Every channel write lands at the
+end of its one active cycle. At the grade the channel therefore raises
+reg_ready as a write starts, and the top ends a write with reg_ready,
+without the cycle in which read data arrives. The write lands in the
+same clk_smp cycle as before, and a channel write takes 7 hclk cycles
+(21 clk_smp cycles).
+
+14.7 DAC clock stop at a sample reset
+-------------------------------------
+
+Release 1.3 forces the divider to dac_clk high two clk_smp cycles after
+the clk_dac edge that clears dac_load. That is 16 ns at 125 MHz but
+13.3 ns at 150 MHz, under the DAC's setup of 14 ns, and timing cannot
+see it because dac_clk is declared with fixed edges (design review,
+G2). The grade's stop in ``erodium_clocks`` follows the rules below.
+
+The clk_smp edges are counted from edge 0, the last edge at which the
+DAC interface sees dac_run high, which is the second edge after
+rst_smp_n falls. A divider state is written as dac_clk then clk_dac, so
+the count runs 00, 10, 11, 01. dac_load, dac_data and dac_addr change
+only on a clk_dac rise, as the divider enters 11, and dac_clk rises only
+from 00 to 10.
+
+* From edge 7, while dac_run stays low, the divider is held. State 10
+  stays, 11 goes to 10, 00 goes to 10 (its own next step), and 01 goes
+  to 00 and rises one edge later.
+* At edge 9 the divider is forced to 11, from 10 at every phase. That
+  clk_dac rise loads the empty holding register, so dac_load stays low.
+
+Every dac_clk rise therefore comes at least 3 clk_smp cycles (20.0 ns)
+after the last change of a DAC signal, at every phase. dac_clk is high
+from edge 8 at the latest, where release 1.3 has it high from edge 7,
+and dac_load is low from 11 cycles after rst_smp_n falls. The four
+phases are compared below by the divider state after edge 0, with the
+edges counted as above.
+
+=====  ===============  ========================  =======================
+State  Last DAC change  Next dac_clk rise,        Next dac_clk rise,
+                        release 1.3               release 3.0
+=====  ===============  ========================  =======================
+00     6                None                      None
+10     5                7 (2 cycles, 13.33 ns)    8 (3 cycles, 20.0 ns)
+11     4                7                         7
+01     3                6                         6
+=====  ===============  ========================  =======================
+
+The dac_stop case, which the reference model's generator writes, resets
+the sample domain at each of the four phases with a word loading. At
+6.666 ns it passes on the grade's RTL and fails on release 1.3's
+divider with one mismatch, "DAC setup: data, address or load changed
+13.332 ns before dac_clk rose (14 ns needed)". ``make
+bench150-dac-stop-released`` repeats that run.
+
+14.8 Latency and cycles that move
+---------------------------------
+
+The last-sample path of section 3.5 keeps its edges 0 to 6, with the
+outcome sampled at edge 7, and no edge is added (design review, G1).
+Every RTL bench run of the grade prints FIGURE outcome_latency_cycles 7.
+
+The cycles below move inside the block.
+
+* Result entries, statistics, the result queue level and overflow are
+  updated one cycle later, behind the arrival registers.
+* Channel register reads take one clk_smp cycle more.
+* Channel register writes end one clk_smp cycle earlier at the top
+  (section 14.6).
+* Result-buffer reads (RESULT_DATA_LO) take one clk_smp cycle more.
+
+The bus bounds of the interface and register reference are stated in
+hclk cycles and are checked in every bench run. The workload run gives
+fit_cycles 45 at the grade, within the goal of 64 a sensor.
+
+14.9 Channel port budgets
+-------------------------
+
+The channel's functional budgets were set from the grade's registered
+crossings. The top registers the result stream, the read data and
+gate_ready beside each channel, so at the slow corner the channel keeps
+about 3.4 ns from an input pin to its register and 3.0 ns from its clock
+to an output pin. The ADC window is release 1.x's, because it counts
+from the clock at the channel's pin, and the shift-mode budgets are
+those of section 8.2. The functional budgets are listed below, in ns
+after the clock.
+
+=======  ==============  ==============  ===============
+Corner   ADC             Inputs          Outputs
+=======  ==============  ==============  ===============
+slow     -0.50 to 2.65   0.10 to 3.30    -0.45 to 3.60
+typical  -0.15 to 2.90   0.00 to 2.40    -0.30 to 3.20
+fast     0.05 to 3.05    -0.05 to 1.80   -0.25 to 3.00
+=======  ==============  ==============  ===============
+
+``make check-budgets150`` checks these budgets against the built grade
+top.
+
+14.10 Floorplan and area
+------------------------
+
+The channel's height follows from the grade's synthesis, 483,069 um2 of
+cells after the scan swap and 148,465 um2 of SRAM. On 292 rows the
+core is 867.84 x 1,103.76 um (957,887 um2), which these fill to 65.9%,
+the nearest to the starting utilization of 66%. The outline is
+870 x 1,111.32 um, one row taller than release 1.3's. The width keeps
+the channel pitch of 900 um, which is 1,875 placement sites and ten
+TopMetal1 strap pitches of 90 um, with 30 um gaps that each carry a VDD
+and a VSS strap.
+
+The channel holds 30 spare sets, 1% of the 528,743 um2 of routed cells
+in the grade's trial over the set's 177.8 um2, rounded up. The die is
+3,610.32 x 1,806.84 um (6.523 mm2), as release 1.3's, within 7 mm2 at
+2:1, and the top keeps release 1.3's data-flow placement (section 6.3).
+
+14.11 Scan ports
+----------------
+
+In functional mode the grade top's scan ports are timed with 3.333 ns
+each way, half the period and the least that the port rule takes. With
+4.0 ns, as in release 1.x, the chain ends of channel 3 missed by
+0.64 ns at placement. As in section 10, the top's layout flow holds its
+shift-mode inputs 0.15 ns earlier than its SDC.
