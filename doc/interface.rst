@@ -8,6 +8,9 @@ what is seen at the ports and registers of both levels, and is the
 reference from which the testbench and the reference model are written.
 TONES is the sizing parameter of the package ``erodium_pkg`` (4 in this
 release, 3 to 7 accepted), and every rule below holds over that range.
+Release 3.0 is the four-tone part rated at clk_smp 150 MHz (6.666 ns),
+with hclk still at 50 MHz. It follows the rules below, and sections
+5.1, 5.4 and 10.1 state where it differs.
 
 Sensor *s* is tone *t* of channel *c*, with s = c x TONES + t. Numbers in
 the form 0x1F are hexadecimal. "Cycle" means a clk_smp cycle unless
@@ -22,7 +25,8 @@ SENSORS = 4 x TONES.
 =====================  ====  =========  ======================================
 Port                   Dir   Width      Function
 =====================  ====  =========  ======================================
-clk_smp                in    1          Sample clock, 125 MHz
+clk_smp                in    1          Sample clock, 125 MHz (150 MHz in
+                                           release 3.0)
 rst_smp_n              in    1          Sample-domain reset, active low
 adc0_data..adc3_data   in    12 each    ADC samples, two's complement
 seq_shot_start         in    4          Shot start strobe, one bit a feedline
@@ -219,7 +223,8 @@ after dac_clk rises, so each value is stable from 8 ns after one rising
 edge of dac_clk to 8 ns after the next (DAC needs 14 ns setup and 2 ns
 hold). One word is loaded at most every dac_clk period (4 cycles).
 Between loads dac_load is low and dac_data and dac_addr keep their last
-values.
+values. In release 3.0 at 150 MHz each value is stable from 6.666 ns
+after one rising edge of dac_clk to 6.666 ns after the next.
 
 5.2 Requests and arbitration
 ----------------------------
@@ -321,6 +326,19 @@ A DAC_WRITE never finds the register queue full. The bridge carries one
 access at a time, and a write takes at least 8 hclk cycles (20 cycles),
 which is no shorter than the longest wait of the register queue for its
 turn of the round robin. The queue therefore holds at most two words.
+
+The bound of 8 hclk cycles is a known fault of the text for releases
+1.x and 2.x. At 125 MHz they end some DAC_WRITEs and top-register
+writes in 7 hclk cycles (17.5 cycles), and 8 of the 22 DAC_WRITEs in the
+gate_codes and bus runs took 7 hclk cycles. The argument above
+therefore does not cover those releases, and their figures are left as
+released.
+
+In release 3.0 at 150 MHz a channel register write takes at least
+7 hclk cycles, which are 21 cycles and still no shorter than the wait
+of 20 cycles that the argument needs. Reads of channel registers and
+of RESULT_DATA_LO take one cycle more than in release 1.3. The limits
+in the table above hold for release 3.0 as well.
 
 6. Sweep and fit
 ================
@@ -701,10 +719,13 @@ rst_smp_n is low:
   reset is synchronized before it reaches the DAC port, so no DAC
   signal changes except on its regular schedule. Within 7 cycles the
   divider stops with dac_clk high, and it gives no dac_clk rising edge
-  within 16 ns of a change of dac_load. dac_load is low from 11 cycles
-  after rst_smp_n falls, also at power-up. When the sample domain leaves
-  reset, dac_clk falls and next rises 3 cycles later. dac_data and
-  dac_addr are unknown from power-up until the first word is loaded.
+  within 16 ns of a change of dac_load. In release 3.0 the divider
+  stops within 8 cycles, and there is no dac_clk rising edge within
+  3 clk_smp cycles (20 ns) of a change of dac_load. dac_load is low
+  from 11 cycles after rst_smp_n falls, also at power-up. When the
+  sample domain leaves reset, dac_clk falls and next rises 3 cycles
+  later. dac_data and dac_addr are unknown from power-up until the
+  first word is loaded.
 * Every AHB access to a register outside the AHB domain ends with an
   ERROR response and has no effect. RESULT_DATA_HI still answers OKAY.
 * Registers, queues, sweeps and statistics return to their reset
