@@ -864,3 +864,98 @@ top, since the top's GDS contains the channel's. Every layer that is
 not listed, front-end layers included, keeps the mask of release 1.3 or
 2.2. The XOR report serves the mask order only, and sign-off's frozen
 check is the judge of the base layers.
+
+
+17. Release 3.0 at 150 MHz
+==========================
+
+Release 3.0 is the four-tone block built again for clk_smp at 150 MHz
+(specification, section 14). It is handed to the chip as the hard block
+``erodium_top`` with four placements of ``erodium_channel``, and has the
+function, register map and ports of release 1.3. Everything in sections
+3 to 12 holds for it unless this section states otherwise. The outline
+is 3,610.32 x 1,806.84 um for the top, as in release 1.3, and
+870 x 1,111.32 um (292 rows) for the channel, one row taller than
+release 1.3's.
+
+17.1 Names and views
+--------------------
+
+The views keep release 1.x's module, LEF macro and GDS cell names and
+its pin names, directions and uses. ``make handoff150`` writes the views
+into ``build/handoff/erodium150_channel/`` and
+``build/handoff/erodium150_top/``, with the files of section 2 named by
+level (for example ``erodium150_top_slow.lib``) and each level's hold
+report ``<level>.hold.txt``. It then compares the macro name and every
+pin's name, direction and use in each grade LEF with release 1.x's. It
+does not compare the places of the pins, so the chip must take them
+from the grade's own LEF.
+
+Each view names the product and its clock, as in "Erodium-RDO release
+3.0 erodium150_channel, clk_smp 150 MHz (6.666 ns)" and the same line
+with erodium150_top. The places of that line are listed below.
+
+=============================  =================================================
+View                           Product and clock
+=============================  =================================================
+LEF                            First line, a comment
+Liberty                        First line, a comment. The libraries are named
+                               erodium150_channel_slow, _typ and _fast and
+                               erodium150_top_slow, _typ and _fast
+Netlists, with and without     First line, a comment
+physical cells
+SPEF                           First line, a comment
+GDS                            Library name
+``files.txt``                  Product line after the commit and source
+=============================  =================================================
+
+The cell names are shared with release 1.x, so a view of one product
+can be linked into the other without an error. A chip takes all views of one
+product and never mixes them, and it must check the first line or the
+library name of each view it reads.
+
+17.2 Clocks and timing
+----------------------
+
+The clocks are those of section 4 at the periods below, with the setup
+uncertainty at 3% of each period.
+
+=========  ===========  ======================
+Clock      Period (ns)  Setup uncertainty (ns)
+=========  ===========  ======================
+clk_smp    6.666        0.20
+clk_dac    26.664       0.80
+dac_clk    26.664       0.80
+hclk       20.000       0.60
+scan_clk   40.000       1.20
+=========  ===========  ======================
+
+The exceptions of section 6 take the new period: one clk_smp period
+(6.666 ns) from rst_smp_n and between hclk and clk_smp, and 16.666 ns
+from hresetn to clk_smp. The top's functional SDC adds a multicycle path
+of setup 2 and hold 1 from each result-buffer SRAM's A_DOUT to its data
+register. It rests on the RTL assertion dout_multicycle_path, which
+holds the read of that bank for two cycles. In functional mode the scan
+ports are timed with 3.333 ns each way, where section 7.1 gives 4 ns.
+The other top budgets of section 7.1, those of shift mode included,
+are unchanged in ns.
+
+At the DAC each word changes 6.666 ns after the DAC's sampling edge and
+is stable 19.998 ns before the next one, which leaves 5.998 ns of setup
+margin and 4.666 ns of hold margin before the chip's routes. The slacks
+of section 8 were measured on release 1.1 at 8 ns.
+
+17.3 Requirements on the chip
+-----------------------------
+
+The requirements of section 12 hold, with the following changes:
+
+* clk_smp at 150 MHz (6.666 ns) from the converter clock block, and
+  hclk at 50 MHz.
+* The DAC stop at a sample reset of the interface and register
+  reference, section 10.1. No dac_clk rising edge comes within 3 clk_smp
+  cycles (20 ns) of a change of dac_load, the divider stops within
+  8 cycles with dac_clk high, and dac_load is low from 11 cycles after
+  rst_smp_n falls.
+* The views of release 3.0 only, checked by their first line or
+  library name.
