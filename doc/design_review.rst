@@ -318,3 +318,72 @@ so it and the gates of its next state are not covered by scan
 test (specification, section 13.1). This loss stays with releases 1.4
 and 2.3, because stitching the flip-flop in metal would lengthen a
 chain of the base release.
+
+
+8. Speed grade
+==============
+
+The plan for release 3.0 at 150 MHz (specification, section 14) was
+read once against the requirements, the released project and the SRAM
+timing views, looking for failures in operation, at limits and mode
+changes, and against the budgets. No flow or simulation was run for
+that reading. Five serious faults were found and the plan was changed.
+The findings are listed below with the test or run that answers each.
+
+====  ============================================  =========  ============================================  ==========================
+ID    Failing case                                  Severity   Fix                                           Covered by
+====  ============================================  =========  ============================================  ==========================
+G1    The plan let the grade spend the spare edge   Serious    The grade keeps edges 0 to 6, with the        The testbench at 6.666 ns
+      8 of the last-sample path. The testbench                 outcome sampled at edge 7. Logic is retimed   on the RTL and on both
+      fixes the outcome at 7 cycles after the last             between edges and no edge is added.           grade netlists, with
+      sample and fails a shot whose outcome comes                                                            outcome_latency_cycles 7
+      at 8, and the gate-level and mutant runs of
+      both grade levels use the same bench.
+G2    After dac_run falls, the divider forced       Serious    The stop holds the divider only where         dac_stop (a sample reset
+      dac_clk high two clk_smp cycles after                    dac_clk is already high, or lets the count    at each divider phase
+      clk_dac cleared dac_load, which is 13.3 ns               run on to its next rise, so no dac_clk rise   with a word loading) on
+      at 150 MHz against the DAC's 14 ns setup.                comes within 3 clk_smp cycles (20 ns) of a    the grade RTL, and
+      Timing cannot see it, because dac_clk is                 dac_load change. The specification states     bench150-dac-stop-released
+      declared with fixed edges.                               the rule in cycles.                           on the released divider
+G3    A register in the NCO makes sample j meet     Serious    A register in the NCO keeps phase(j) by       The testbench's result and
+      phase(j - 1), so a shot's first sample                   look-ahead, and the sample is never delayed   outcome comparisons at
+      takes the previous shot's phase. The NCO                 to match.                                     6.666 ns
+      restart was the worst path at 8 ns (run 07),
+      the first that the grade would cut.
+G4    The plan's assertion held the SRAM's          Serious    The second cycle makes no read of that bank   dout_multicycle_path in
+      address and read enable over both cycles.                (a result write may take it), the data        every bench run, and
+      The wrapper then reads again at the second               register loads only then, and the RTL         bench150-read-bad, where
+      edge and relaunches A_DOUT one period before             assertion dout_multicycle_path holds both.    it must fail
+      the register loads, the very path that the               The multicycle path in the SDC cites it.
+      multicycle exception hides.
+G5    The channel's budgets from the built top at   Serious    The result stream and reg_rdata are           Flat timing over both
+      8 ns left 0.57 ns from the clock to an                   registered where they reach the band,         grade levels, the budget
+      output pin and 1.02 ns from an input pin to              gate_ready comes from a register beside each  check on the built grade
+      a register at 6.666 ns, where release 1.3                channel, and the channel's budgets are set    top, and the testbench
+      uses about 1.8 and 2.3 ns. The result stream             from those registers.
+      ended on the 512x64 SRAM's inputs with no
+      register at the top.
+====  ============================================  =========  ============================================  ==========================
+
+The tests gave the results below.
+
+====  ==========================================================================
+ID    Result
+====  ==========================================================================
+G1    All 13 RTL runs of the grade pass at both levels, and each prints
+      outcome_latency_cycles 7.
+G2    dac_stop passes on the grade's RTL. On the released divider at 6.666 ns
+      it fails with one mismatch, a DAC word that changed 13.332 ns before
+      dac_clk rose, which ``make bench150-dac-stop-released`` repeats.
+G3    No register was needed in the NCO. The channel with release 1.3's RTL
+      routed at +0.243 ns of setup slack at 6.666 ns, so the comparisons of
+      G1's runs answer it with the released NCO, and the look-ahead is not
+      built.
+G4    dout_multicycle_path held in every RTL bench run of the grade.
+      ``make bench150-read-bad`` stops on it with a buffer that reads the bank
+      again in the second cycle.
+G5    The arrival registers and the gate_ready register are in the grade's
+      RTL (specification, section 14.4), and every crossing met 6.666 ns by
+      at least 1.3 ns at placement. Flat timing and the budget check on the
+      built grade top are given in the run record of release 3.0.
+====  ==========================================================================
