@@ -112,28 +112,28 @@ set_output_delay {*}$sample_registers -min 0.000 [get_ports scan_out*]
 
 # Bank 0: two periods from A_DOUT to its data register
 set_multicycle_path -setup 2 -through [get_pins u_result_buffer.u_result_bank_0.u_memory/A_DOUT*] \
-  -to [get_cells {u_result_buffer.g_bank_data\[0\].data*}]
+  -to [get_cells u_result_buffer.g_bank_data?0?.data*]
 # Bank 0's data register samples the launch edge's A_DOUT at hold
 set_multicycle_path -hold 1 -through [get_pins u_result_buffer.u_result_bank_0.u_memory/A_DOUT*] \
-  -to [get_cells {u_result_buffer.g_bank_data\[0\].data*}]
+  -to [get_cells u_result_buffer.g_bank_data?0?.data*]
 # Bank 1: two periods from A_DOUT to its data register
 set_multicycle_path -setup 2 -through [get_pins u_result_buffer.u_result_bank_1.u_memory/A_DOUT*] \
-  -to [get_cells {u_result_buffer.g_bank_data\[1\].data*}]
+  -to [get_cells u_result_buffer.g_bank_data?1?.data*]
 # Bank 1's data register samples the launch edge's A_DOUT at hold
 set_multicycle_path -hold 1 -through [get_pins u_result_buffer.u_result_bank_1.u_memory/A_DOUT*] \
-  -to [get_cells {u_result_buffer.g_bank_data\[1\].data*}]
+  -to [get_cells u_result_buffer.g_bank_data?1?.data*]
 # Bank 2: two periods from A_DOUT to its data register
 set_multicycle_path -setup 2 -through [get_pins u_result_buffer.u_result_bank_2.u_memory/A_DOUT*] \
-  -to [get_cells {u_result_buffer.g_bank_data\[2\].data*}]
+  -to [get_cells u_result_buffer.g_bank_data?2?.data*]
 # Bank 2's data register samples the launch edge's A_DOUT at hold
 set_multicycle_path -hold 1 -through [get_pins u_result_buffer.u_result_bank_2.u_memory/A_DOUT*] \
-  -to [get_cells {u_result_buffer.g_bank_data\[2\].data*}]
+  -to [get_cells u_result_buffer.g_bank_data?2?.data*]
 # Bank 3: two periods from A_DOUT to its data register
 set_multicycle_path -setup 2 -through [get_pins u_result_buffer.u_result_bank_3.u_memory/A_DOUT*] \
-  -to [get_cells {u_result_buffer.g_bank_data\[3\].data*}]
+  -to [get_cells u_result_buffer.g_bank_data?3?.data*]
 # Bank 3's data register samples the launch edge's A_DOUT at hold
 set_multicycle_path -hold 1 -through [get_pins u_result_buffer.u_result_bank_3.u_memory/A_DOUT*] \
-  -to [get_cells {u_result_buffer.g_bank_data\[3\].data*}]
+  -to [get_cells u_result_buffer.g_bank_data?3?.data*]
 
 # ----------------------------------------------------------------------------
 # Sample reset

@@ -88,6 +88,14 @@ set sync_first_stage *stage_first*
 set block_masters    {erodium_channel}
 set block_chains     4
 
+# Neighbours in a chain share a clock gate's branch where they can, so that
+# shift-mode hold needs fewer buffers, and every chain starts and ends on
+# clk_smp's tree. A chain that started on an hclk register timed its
+# scan_in port against the 6.666 ns bound of the clk_smp to hclk crossing in
+# functional mode, and missed it by 0.015 ns.
+set scan_order_by_gate 1
+set scan_first_tree    u_clocks.u_mux_smp.u_mux
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
