@@ -61,7 +61,7 @@ done; exit $$status
 endef
 
 .PHONY: bench bench-channel bench-gates bench6 bench6-channel bench6-gates bench-tones \
-        bench150 bench150-channel bench150-gates bench150-dac-stop-released
+        bench150 bench150-channel bench150-gates bench150-dac-stop-released bench150-tones
 
 # ----------------------------------------------------------------------------
 # RTL at both levels
@@ -181,6 +181,19 @@ bench-tones%:
 	$(call bench_runs,$(BENCH_OUT)/bench-tones$*,erodium_top,-DERODIUM_TONES=$* \
 	  $(call bench_swap,$(call rtl_files,erodium_top)) $(BENCH_MODELS) \
 	  $(call bench_swap,$(call bench_field,erodium_top,files)) $(BENCH_CHECKER))
+
+# The same sizes on the grade's RTL at its own period, where bus accesses
+# take more clk_smp cycles against the fit's budget
+bench150-tones:
+	@status=0; for tones in $(SIZE_TONES); do \
+	  echo "TONES = $$tones"; \
+	  $(MAKE) --no-print-directory bench150-tones$$tones || status=1; \
+	done; exit $$status
+
+bench150-tones%:
+	$(call bench_runs,$(BENCH_OUT)/bench150-tones$*,erodium150_top,$(call bench_defines,erodium150_top) -DERODIUM_TONES=$* \
+	  $(call bench_swap,$(call rtl_files,erodium150_top)) $(BENCH_MODELS) \
+	  $(call bench_swap,$(call bench_field,erodium150_top,files)) $(BENCH_CHECKER))
 
 # ----------------------------------------------------------------------------
 # Channel register port
