@@ -342,8 +342,8 @@ $(foreach product,release derivative grade,$(eval $(call signoff_rules,$(product
 
 # One run a level, four at a time at 4 threads each. A top waits for its
 # channel's run, which it reads, and a changed channel for its base
-# channel's, so that the four tops' decks, which take the most memory, do
-# not all run at once.
+# channel's, and the grade's top for both released tops, so that the five
+# tops' decks, which take the most memory, do not all run at once.
 define signoff_level_rules
 build/signoff/$(1).done: FORCE $(foreach level,$(2),build/signoff/$(level).done)
 	@mkdir -p build/signoff
@@ -360,15 +360,16 @@ $(eval $(call signoff_level_rules,erodium6_channel_rev1,erodium6_channel))
 $(eval $(call signoff_level_rules,erodium_top_rev1,erodium_channel_rev1))
 $(eval $(call signoff_level_rules,erodium6_top_rev1,erodium6_channel_rev1))
 $(eval $(call signoff_level_rules,erodium150_channel,))
-$(eval $(call signoff_level_rules,erodium150_top,erodium150_channel erodium_top))
+$(eval $(call signoff_level_rules,erodium150_top,erodium150_channel erodium_top erodium6_top))
 
 .PHONY: signoff-levels
 signoff-levels: $(foreach level,$(RELEASE_LEVELS) $(DERIVATIVE_LEVELS),build/signoff/$(level).done build/signoff/$(level)_rev1.done) \
                 $(foreach level,$(GRADE_LEVELS),build/signoff/$(level).done)
 
-# The layouts of the two products are also built side by side, then the
-# metal change of each (releases 1.4 and 2.3) on them, then the eight
-# sign-off runs
+# The layouts of the three products are built two at a time, then the metal
+# change of releases 1.3 and 2.2 (releases 1.4 and 2.3) on theirs, then the
+# ten sign-off runs, the power reports, the own checks and the hand-off of
+# the changed levels and of the 150 MHz grade
 signoff:
 	$(MAKE) -j 2 final abstract
 	$(MAKE) -j 4 rev1
@@ -379,6 +380,7 @@ signoff:
 	$(MAKE) checks-rev1
 	$(MAKE) mask-xor-rev1
 	$(MAKE) handoff-rev1
+	$(MAKE) handoff150
 
 include metal_trial.mk
 include eco.mk

@@ -14,7 +14,7 @@ file mkdir $views
 # drivers, which the top's own cells replace; with them every arc would
 # carry the driver's delay
 set source [open $sdc_func]
-set copy [open $views/$top_module.views.sdc w]
+set copy [open $views/$level.views.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* [string trim $line]]} {
     puts $copy $line
@@ -24,7 +24,7 @@ close $source
 close $copy
 
 set clock_tree_built 1
-read_sdc $views/$top_module.views.sdc
+read_sdc $views/$level.views.sdc
 source $::env(WIRE_RC)
 read_spef $build/final_$corner.spef
 

@@ -80,7 +80,7 @@ proc chain_steps {net} {
 
 set block_chains_of [dict create]
 if {[llength $block_views]} {
-  set list [open build/[lindex $block_views 0]/reports/chains.txt]
+  set list [open [file dirname [file dirname [lindex $block_views 1]]]/reports/chains.txt]
   foreach line [split [string trim [read $list]] \n] {
     dict set block_chains_of [lindex $line 1] [list [lindex $line 3] [lrange $line 4 end]]
   }

@@ -156,7 +156,8 @@ $(CHECKS)/flat/%.rpt: FORCE
 	done; \
 	[ $$stale -eq 0 ] && exit 0; \
 	echo "Flat session $*"; \
-	FLAT_TOP=$(TOP_LEVEL) FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_OUT=$(CHECKS)/flat/$* \
+	FLAT_TOP=$(call level_module,$(TOP_LEVEL)) FLAT_SDC=constraints/$(TOP_LEVEL).$(call flat_mode,$*).sdc \
+	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_OUT=$(CHECKS)/flat/$* \
 	FLAT_CHANNEL_NETLIST=$(CHANNEL_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
 	FLAT_CHANNEL_SPEF=$(subst %,$(call flat_corner,$*),$(CHANNEL_SPEF)) \
 	FLAT_TOP_SPEF=$(subst %,$(call flat_corner,$*),$(TOP_SPEF)) \

@@ -40,7 +40,7 @@ link_design -hier $top
 # The SDC takes its port budgets from a reference pin once the tree is built,
 # so it is read before the parasitics and stays right at every corner
 set ::clock_tree_built 1
-read_sdc constraints/$top.$mode.sdc
+read_sdc $::env(FLAT_SDC)
 
 read_spef $::env(FLAT_TOP_SPEF)
 foreach instance $channel_instances {

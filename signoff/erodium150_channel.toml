@@ -148,3 +148,10 @@ input_ns = [0.00, 2.10]
 output_ns = [-0.20, 12.00]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Outline at the grade's RTL freeze: 870 um wide and 292 rows, 1111.32 um
+# tall, from the synthesized area at 66% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 966849
