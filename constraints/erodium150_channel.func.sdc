@@ -39,18 +39,23 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Windows in which the grade's top delivers and takes the data at this
-# level's pins, by corner. The top registers the result stream, the
-# register read data and the gate handshake beside each channel, so the
-# channel keeps about 3.4 ns from an input pin to its register and 3.0 ns
-# from its clock to an output pin at the slow corner. The ADC window is
-# release 1.x's, since it counts from the clock at this pin. Sign-off times
-# one corner a session and names it in SIGNOFF_ROLE, and so does each of the
-# flow's scenes from the clock trees on. Synthesis and placement time the
-# slow corner without a role and take the widest window.
+# level's pins, by corner, measured over the four channels on a built top
+# whose chains start and end on clk_smp's tree, widened by 0.2 to 0.25 ns on
+# the late side. The top registers the result stream, the read data and
+# the gate handshake where they arrive, yet gate_valid and reg_ready still
+# reach its bus and queue logic, so the channel keeps about 2.2 ns from its
+# clock to an output pin and 2.6 ns from an input pin to its register at
+# the slow corner, as release 1.x does at 8 ns. The scan outputs have a
+# window of their own, since their hold buffers for shift mode lie on the
+# top's side. The ADC window is release 1.x's, since it counts from the
+# clock at this pin. Sign-off times one corner a session and names it in
+# SIGNOFF_ROLE, and so does each of the flow's scenes from the clock trees
+# on. Synthesis and placement time the slow corner without a role and take
+# the widest window.
 set port_budgets {
-  slow    {adc {-0.50 2.65} inputs { 0.10 3.30} outputs {-0.45 3.60}}
-  typical {adc {-0.15 2.90} inputs { 0.00 2.40} outputs {-0.30 3.20}}
-  fast    {adc { 0.05 3.05} inputs {-0.05 1.80} outputs {-0.25 3.00}}
+  slow    {adc {-0.50 2.65} inputs { 0.10 4.10} outputs {-0.45 4.50} scan_outputs {-0.45 4.95}}
+  typical {adc {-0.15 2.90} inputs { 0.00 2.60} outputs {-0.30 3.20} scan_outputs {-0.30 4.50}}
+  fast    {adc { 0.05 3.05} inputs {-0.05 1.80} outputs {-0.25 3.00} scan_outputs {-0.25 4.20}}
 }
 
 proc port_budget {budgets group} {
@@ -87,7 +92,7 @@ set top_registers [at_mean_arrival clk_smp]
 set north_inputs [get_ports {rst_n shot_* reg_valid reg_write reg_addr* reg_wdata*
                              gate_ready gate_pending scan_in*}]
 set north_outputs [get_ports {reg_ready reg_rdata* outcome* result_* gate_valid
-                              gate_tone* gate_code* scan_out*}]
+                              gate_tone* gate_code*}]
 
 lassign [port_budget $port_budgets inputs] earliest latest
 set_input_delay  {*}$top_registers -max $latest   $north_inputs
@@ -96,3 +101,7 @@ set_input_delay  {*}$top_registers -min $earliest $north_inputs
 lassign [port_budget $port_budgets outputs] earliest latest
 set_output_delay {*}$top_registers -max $latest   $north_outputs
 set_output_delay {*}$top_registers -min $earliest $north_outputs
+
+lassign [port_budget $port_budgets scan_outputs] earliest latest
+set_output_delay {*}$top_registers -max $latest   [get_ports scan_out*]
+set_output_delay {*}$top_registers -min $earliest [get_ports scan_out*]

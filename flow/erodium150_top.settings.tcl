@@ -39,6 +39,17 @@ set channel_origin   {20.16 22.68}
 set channel_pitch    900.0
 set gap_density      20
 
+# Channel pin groups whose windows set the channel's port budgets in
+# functional mode. The scan outputs have a group of their own, since the
+# shift-mode hold buffers on their way to the top's chains set their late
+# edge.
+set budget_groups {
+  adc          {adc_data*}
+  inputs       {rst_n shot_* reg_valid reg_write reg_addr* reg_wdata* gate_ready gate_pending scan_in*}
+  outputs      {reg_ready reg_rdata* outcome* result_* gate_valid gate_tone* gate_code*}
+  scan_outputs {scan_out*}
+}
+
 # Result-buffer SRAMs against the north edge, each above its own channel,
 # pins to the south; SRAMs 1 and 2 stand 40 um apart from their channels'
 # centres to leave room for the AHB slave and its pins between them

@@ -74,10 +74,9 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register bus addresses 32-bit words, so its two lowest address bits select nothing"
 
-# Port budgets of the grade's top, which registers the result stream, the
-# read data and the gate handshake where they arrive; the constraints hold
-# a window for each corner, and each limit below is the one that every
-# corner's window covers
+# Port budgets measured on the grade's built top over the four channels and
+# the three corners; the constraints hold a window for each corner, and
+# each limit below is the one that every corner's window covers
 
 [[timing.port]]
 name = "adc*"
@@ -135,7 +134,7 @@ load_ff = 20
 name = "scan*"
 modes = ["func"]
 input_ns = [0.10, 1.80]
-output_ns = [-0.25, 3.00]
+output_ns = [-0.25, 4.20]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
