@@ -2218,25 +2218,35 @@ fit_cycles 45 at the grade, within the goal of 64 a sensor.
 14.9 Channel port budgets
 -------------------------
 
-The channel's functional budgets were set from the grade's registered
-crossings. The top registers the result stream, the read data and
-gate_ready beside each channel, so at the slow corner the channel keeps
-about 3.4 ns from an input pin to its register and 3.0 ns from its clock
-to an output pin. The ADC window is release 1.x's, because it counts
-from the clock at the channel's pin, and the shift-mode budgets are
-those of section 8.2. The functional budgets are listed below, in ns
-after the clock.
+The channel's functional budgets were measured on a built grade top over
+the four channels and the three corners, and widened by 0.2 to 0.25 ns
+on the late side. A first guess from the registered crossings (3.30 ns
+for inputs and 3.60 ns for outputs at the slow corner) was too tight on
+the top's side, because gate_valid and reg_ready still reach the top's
+queue and bus logic, reg_wdata runs 3.5 mm to the far channels, and the
+scan outputs carry the top's shift-mode hold buffers. At the slow corner
+the channel keeps about 2.6 ns from an input pin to its register and
+2.2 ns from its clock to an output pin, release 1.x's figures at 8 ns.
+The scan outputs have a window of their own, as in the derivative. The
+ADC window is release 1.x's, because it counts from the clock at the
+channel's pin, and the shift-mode budgets are those of section 8.2. The
+functional budgets are listed below, in ns after the clock.
 
-=======  ==============  ==============  ===============
-Corner   ADC             Inputs          Outputs
-=======  ==============  ==============  ===============
-slow     -0.50 to 2.65   0.10 to 3.30    -0.45 to 3.60
-typical  -0.15 to 2.90   0.00 to 2.40    -0.30 to 3.20
-fast     0.05 to 3.05    -0.05 to 1.80   -0.25 to 3.00
-=======  ==============  ==============  ===============
+=======  ==============  ==============  ===============  ===============
+Corner   ADC             Inputs          Outputs          Scan outputs
+=======  ==============  ==============  ===============  ===============
+slow     -0.50 to 2.65   0.10 to 4.10    -0.45 to 4.50    -0.45 to 4.95
+typical  -0.15 to 2.90   0.00 to 2.60    -0.30 to 3.20    -0.30 to 4.50
+fast     0.05 to 3.05    -0.05 to 1.80   -0.25 to 3.00    -0.25 to 4.20
+=======  ==============  ==============  ===============  ===============
 
-``make check-budgets150`` checks these budgets against the built grade
-top.
+The top's layout flow holds the data paths from its registers to the
+channels' input pins within 3.65, 2.15 and 1.35 ns at the slow, typical
+and fast corners, about 0.45 ns inside the late edges of the input
+budgets, because the channels' timing views leave those nets slack that
+repair would not spend. The first rebuilt top delivered reg_wdata to
+channel 0 at 4.18 ns. Sign-off does not read these limits. ``make
+check-budgets150`` checks the budgets against the built grade top.
 
 14.10 Floorplan and area
 ------------------------
