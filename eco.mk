@@ -4,8 +4,10 @@
 
 .PHONY: rev1 rev1-sources signoff-rev1
 
-# Each changed level is named for its base level and built beside it
-REV1_LEVELS   := $(addsuffix _rev1,$(LEVELS))
+# Each changed level is named for its base level and built beside it. The
+# change is made on releases 1.3 and 2.2 alone, not on the 150 MHz grade.
+BASE_LEVELS   := $(RELEASE_LEVELS) $(DERIVATIVE_LEVELS)
+REV1_LEVELS   := $(addsuffix _rev1,$(BASE_LEVELS))
 REV1          := build/eco/rev1
 REV1_CASES    := tests/cases_rev1
 REV1_PATCHES  := eco/rev1/rtl.patch $(wildcard eco/rev1/bench.patch)
@@ -18,7 +20,7 @@ rev1_base = $(patsubst %_rev1,%,$(1))
 
 # The RTL and testbench of the base releases, copied and patched; each
 # changed level's design description names the copies
-$(eval $(call hash_rule,$(REV1)/hash/sources,$(wildcard rtl/*.sv tb/*.sv) $(REV1_PATCHES) $(foreach level,$(LEVELS),designs/$(level).json) scripts/eco_design.py))
+$(eval $(call hash_rule,$(REV1)/hash/sources,$(wildcard rtl/*.sv tb/*.sv) $(REV1_PATCHES) $(foreach level,$(BASE_LEVELS),designs/$(level).json) scripts/eco_design.py))
 
 $(REV1)/sources.done: $(REV1)/hash/sources
 	rm -rf $(REV1)/rtl $(REV1)/tb $(REV1)/designs
@@ -27,7 +29,7 @@ $(REV1)/sources.done: $(REV1)/hash/sources
 	for patch in $(REV1_PATCHES); do \
 	  patch -d $(REV1) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	for level in $(LEVELS); do \
+	for level in $(BASE_LEVELS); do \
 	  python3 scripts/eco_design.py designs/$$level.json $(REV1) $(REV1_CASES) $(REV1)/designs/$${level}_rev1.json || exit 1; \
 	done
 	touch $@
@@ -64,7 +66,7 @@ build/$(1)/synth/synth.v: build/$(1)/hash/synth
 	SYNTH_BLACKBOXES="$($(2)_BOXES)" \
 	$(SYNTH) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call rev1_synth_rules,$(level)_rev1,$(level))))
+$(foreach level,$(BASE_LEVELS),$(eval $(call rev1_synth_rules,$(level)_rev1,$(level))))
 
 # ----------------------------------------------------------------------------
 # Change on the routed base
@@ -79,7 +81,7 @@ build/$(1)_rev1/reports/manifest.txt: build/$(1)/final.def build/$(1)/final.gds 
 	  eco/manifest/$(1).manifest > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call rev1_manifest_rules,$(level))))
+$(foreach level,$(BASE_LEVELS),$(eval $(call rev1_manifest_rules,$(level))))
 
 # Three sessions: the connections on the base database, the route of the
 # changed nets around every other net's wiring held FIXED, and the import of
@@ -136,7 +138,7 @@ $(foreach c,slow typ fast,build/$(1)/abstract/$(2)_$(c).lib) build/$(1)/abstract
 $(1): build/$(1)/final.gds build/$(1)/$(1).png build/$(1)/abstract/$(2).lef
 .PHONY: $(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call rev1_change_rules,$(level)_rev1,$(level))))
+$(foreach level,$(BASE_LEVELS),$(eval $(call rev1_change_rules,$(level)_rev1,$(level))))
 
 # Layout cells by level: the changed top holds the changed channel
 erodium_channel_rev1_GDS  := $(erodium_channel_GDS)
@@ -174,7 +176,7 @@ signoff-rev1: signoff-rev1-release signoff-rev1-derivative
 # The changed levels' folders hold the same files as their base levels',
 # under the base names, since the chip places the same masters
 .PHONY: handoff-rev1 check-lef-pins-bad
-handoff-rev1: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)_rev1/files.txt)
+handoff-rev1: $(foreach level,$(BASE_LEVELS),$(HANDOFF)/$(level)_rev1/files.txt)
 
 # The pin check must fail on a copy of the changed channel's LEF with one
 # pin shape moved by a track
@@ -220,7 +222,7 @@ $(HANDOFF)/$(1)/files.txt: $(foreach file,$(call rev1_handoff_files,$(1),$(2)),$
 	python3 scripts/handoff_list.py --level $(1) --blocks "$($(2)_BOXES)" \
 	  $(HANDOFF)/$(1) $(call rev1_handoff_files,$(1),$(2))
 endef
-$(foreach level,$(LEVELS),$(eval $(call rev1_handoff_rules,$(level)_rev1,$(level))))
+$(foreach level,$(BASE_LEVELS),$(eval $(call rev1_handoff_rules,$(level)_rev1,$(level))))
 
 # ----------------------------------------------------------------------------
 # CI
