@@ -22,7 +22,7 @@ file mkdir $reports
 # The views' SDC has no driving cell on the clock port, as the top's
 # Liberty view of the channel has none
 if {![llength $block_views]} {
-  read_sdc $build/abstract/$top_module.views.sdc
+  read_sdc $build/abstract/$level.views.sdc
   source $::env(WIRE_RC)
   read_spef $build/final_$corner.spef
   set latencies [dict values [lindex [::clock_arrival::sinks clk_smp] 1]]
