@@ -2260,8 +2260,10 @@ the channel pitch of 900 um, which is 1,875 placement sites and ten
 TopMetal1 strap pitches of 90 um, with 30 um gaps that each carry a VDD
 and a VSS strap.
 
-The channel holds 30 spare sets, 1% of the 528,743 um2 of routed cells
-in the grade's trial over the set's 177.8 um2, rounded up. The die is
+Each level needs at least 30 spare sets, 1% of the 528,743 um2 of
+routed cells in the grade's trial channel over the set's 177.8 um2,
+rounded up. On their grids the flow placed 36 sets in the channel and 37
+at the top, 1.23% and 1.20% of each level's logic area. The die is
 3,610.32 x 1,806.84 um (6.523 mm2), as release 1.3's, within 7 mm2 at
 2:1, and the top keeps release 1.3's data-flow placement (section 6.3).
 
