@@ -28,7 +28,10 @@ area is that of run 11. The other 11_releases rows are run 11, and the
 and 12 share one record. Run 13 was repeated at commit 657ca01 with
 figures equal to its rows (its record, section 7). Run 14 added the rows
 of the four changed levels of releases 1.4 and 2.3 (LEVEL_rev1) to
-runs/signoff.csv and left the base levels' rows as they were.
+runs/signoff.csv and left the base levels' rows as they were. Run 15 added
+the rows of release 3.0's levels (erodium150_channel and erodium150_top,
+chan150 and top150 below), whose placement and route rows are those
+of the flow at the released commit, and left every other row as it was.
 
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
 Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
@@ -86,4 +89,10 @@ Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 13_release    top       sign-off      +0.547    0         +0.046     n/a       0      526,599
 13_release    channel6  sign-off      +0.045    0         +0.043     n/a       0      697,864
 13_release    top6      sign-off      +0.189    0         +0.031     n/a       0      672,284
+15_release    chan150   placement     +0.310    0         n/a        n/a       n/a    510,919
+15_release    chan150   routed        +0.156    0         +0.039     n/a       0      525,038
+15_release    chan150   sign-off      +0.204    0         +0.024     n/a       0      525,038
+15_release    top150    placement     +0.150    0         n/a        n/a       n/a    529,035
+15_release    top150    routed        +0.385    0         +0.034     n/a       0      557,828
+15_release    top150    sign-off      +0.321    0         +0.031     n/a       0      557,828
 ============  ========  ============  ========  ========  =========  ========  =====  ==========

@@ -1,4 +1,34 @@
 name,figure,value
+erodium150_channel,bench_fit_cycles,45
+erodium150_channel,bench_outcome_latency_cycles,7
+erodium150_channel,cell_area_um2,525038
+erodium150_channel,core_area_um2,957887
+erodium150_channel,die_area_um2,966848
+erodium150_channel,excepted_endpoints,0
+erodium150_channel,exceptions,4
+erodium150_channel,hold_slack_ns,0.023834
+erodium150_channel,period_ns,6.666
+erodium150_channel,power_mw,24.9361
+erodium150_channel,setup_slack_ns,0.20389
+erodium150_channel,synth_cells,30612
+erodium150_channel,timed_endpoints,18961
+erodium150_channel,wire_length_um,1.56019e+06
+erodium150_top,bench_fit_cycles,45
+erodium150_top,bench_outcome_latency_cycles,7
+erodium150_top,cell_area_um2,557828
+erodium150_top,core_area_um2,6.49209e+06
+erodium150_top,die_area_um2,6.52327e+06
+erodium150_top,excepted_endpoints,782
+erodium150_top,exceptions,19
+erodium150_top,hold_slack_ns,0.031229
+erodium150_top,max_delays_ns,23.332
+erodium150_top,multicycles,3
+erodium150_top,period_ns,6.666
+erodium150_top,power_mw,113.021
+erodium150_top,setup_slack_ns,0.32129
+erodium150_top,synth_cells,18891
+erodium150_top,timed_endpoints,26742
+erodium150_top,wire_length_um,2.51525e+06
 erodium6_channel,bench_fit_cycles,41
 erodium6_channel,bench_outcome_latency_cycles,7
 erodium6_channel,cell_area_um2,697864
