@@ -2,7 +2,7 @@
 
 Erodium-RDO is the frequency-multiplexed charge-sensor readout of a
 spin-qubit control chip, taken from SystemVerilog to GDS on IHP SG13G2
-at 125 MHz. It reads four RF feedlines, each sampled by a 12-bit ADC at
+at 125 MHz, and in release 3.0 at 150 MHz. It reads four RF feedlines, each sampled by a 12-bit ADC at
 125 MS/s, mixes every sample against one NCO for each sensor,
 integrates and thresholds each shot into one outcome bit per sensor,
 and between shots fits each sensor's Coulomb-peak flank from a 40-point
@@ -13,7 +13,7 @@ result buffer and an AHB-Lite slave. It holds 16 SRAMs.
 
 ## Products
 
-The same RTL is built as two products. Release 1.3 reads four sensors a
+The same RTL is built as three products. Release 1.3 reads four sensors a
 feedline (TONES = 4) and is the build nearest the requirements' estimate
 of 132,000 cells. Release 2.2, the six-tone derivative, reads the 24
 sensors that the requirements describe (TONES = 6), under its own level,
@@ -27,20 +27,27 @@ layers alone (specification, section 12). Releases 1.4 and 2.3 are that
 fix: STATUS bit 4 (DAC_WRITE_REFUSED) at the top and METAL_REV 1 at both
 levels, made on the final layouts of releases 1.3 and 2.2 in the metal
 and via layers alone, from spare cells and the revision ties
-(specification, section 13).
+(specification, section 13). Release 3.0 is the four-tone product
+re-implemented with clk_smp at 150 MHz (6.666 ns), cycle for cycle
+release 1.3 at its sequencer, ADC and DAC ports, under level names of
+its own and release 1.x's module, macro and cell names, with every
+view naming the product and its clock (specification, section 14).
 
 | Product | Levels | TONES, sensors | Cells, sign-off's count | Die |
 |---|---|---|---|---|
 | Release 1.3 | `erodium_channel`, `erodium_top` | 4, 16 | 133,220 = 4 x 28,926 + 17,516 | 3,610 x 1,807 um, 6.52 mm2 |
 | Release 2.2 | `erodium6_channel`, `erodium6_top` | 6, 24 | 174,771 = 4 x 38,486 + 20,827 | 3,727 x 1,864 um, 6.95 mm2 |
+| Release 3.0, 150 MHz | `erodium150_channel`, `erodium150_top` | 4, 16 | 137,284 = 4 x 29,788 + 18,132 | 3,610 x 1,807 um, 6.52 mm2 |
 
 Sign-off counts the synthesized cells of both levels with buffers and
 ties left out, and without the spares, which synthesis does not see.
-Against the estimate of 132,000 cells, release 1.3 is 0.9% over and
-release 2.2 32.4% over. The estimate was made for
+Against the estimate of 132,000 cells, release 1.3 is 0.9% over,
+release 2.2 32.4% over and release 3.0 4.0% over. The estimate was made for
 six tones before any synthesis; a tone costs about 4,700 cells in a
 channel and 1,700 at the top, where the plan assumed about 3,500 in all
 (design review, D3).
+
+![Release 3.0: routed top level at 150 MHz with its four channels, drawn by make pictures from the GDS of run 15 (commit 66b44a2)](doc/erodium150_top.png)
 
 ![Release 2.2: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96); run 14 rebuilt the same layout, and release 2.3 differs from it in a few wires only](doc/erodium6_top.png)
 
@@ -62,6 +69,7 @@ off, and by the commit that holds its documents and records.
 | 2.2 | six tones | 211ac96 | f74ffcb | 13 | [runs/13_releases_1_3_2_2.rst](runs/13_releases_1_3_2_2.rst) |
 | 1.4 | four tones | 84dbbb5 (metal change of 211ac96's layouts) | c5d5da7 | 14 | [runs/14_releases_1_4_2_3.rst](runs/14_releases_1_4_2_3.rst) |
 | 2.3 | six tones | 84dbbb5 (metal change of 211ac96's layouts) | c5d5da7 | 14 | [runs/14_releases_1_4_2_3.rst](runs/14_releases_1_4_2_3.rst) |
+| 3.0 | four tones at 150 MHz | 66b44a2 | 8c73f08 | 15 | [runs/15_release_3_0.rst](runs/15_release_3_0.rst) |
 
 Releases 1.1 and 2.0 still build from their commit, 62451ce, and
 releases 1.2 and 2.1 from f986471. Releases 1.3 and 2.2 were released
@@ -106,6 +114,46 @@ figures in run 14 equal run 13's, and the changed levels' figures are
 set against them in the run-14 record; they differ only at release
 2.3's top, whose setup slack falls from +0.189 ns to +0.071 ns.
 
+Release 3.0 was released from run 15, one `make signoff
+SIGNOFF_FLAGS=--record` at commit 66b44a2 from an empty build folder,
+which built all six levels and signed off all ten: releases 1.3 and 2.2,
+their metal changes 1.4 and 2.3, and release 3.0's two levels. Every one
+ended SIGNOFF PASS, 29 and 30 checks passed at release 3.0's channel and
+top. The rebuilt bases of releases 1.3 and 2.2 equal their committed
+manifests, so the grade's RTL leaves them as released, and the eight
+released levels keep run 14's figures. The same run passed the power
+reports, every project check of every product and release, the mask XOR,
+and the hand-off of the changed levels and of release 3.0, whose views
+name the product and its clock and keep release 1.x's macro and pin
+names. The verdicts are [runs/15_signoff.txt](runs/15_signoff.txt), and
+the integration notes give the views and the chip's clocks (section 17).
+The commits after 66b44a2 change documents and records only.
+
+The figures of release 3.0 are set beside release 1.3's below, both
+from run 15.
+
+| Target | Limit | Release 3.0 | Release 1.3 | From |
+|---|---|---|---|---|
+| Clock | 150 MHz (1.3: 125 MHz), setup at slow with 5% OCV | setup slack +0.204 ns (channel), +0.321 ns (top) | +0.109 ns, +0.547 ns | sign-off |
+| Hold, slow, typical and fast, func and shift | 0 ns | +0.024 ns (channel), +0.031 ns (top) | +0.033 ns, +0.046 ns | sign-off |
+| Flat timing over both levels, every mode and corner | setup and hold met | met | met | `make check-flat-timing` |
+| clk_smp skew over both levels | 0.6 ns | 0.298 ns at slow | 0.303 ns | `make check-clocks` |
+| clk_smp insertion, top and channel registers | 3.0 ns, 5.1 ns | 2.37 ns, 2.28 ns at slow | 2.31 ns, 2.20 ns | `make check-clocks` |
+| Hold buffers, share of standard-cell area | 2% a level | top 0.37%, channel 0.37% | 0.52%, 0.36% | `make check-hold` |
+| Channel port windows on the built top | within the channel's budgets | 72 of 72 windows | 60 of 60 | `make check-budgets` |
+| Spare sets, share of the logic area | at least 1% | channel 36 (1.23%), top 37 (1.20%) | 35 (1.20%), 37 (1.28%) | `make report-spares` |
+| Channel utilization, start and with spares | start 66% | 65.9%, 70.3% | 65.9%, 70.4% | `make check-gap`, `make report-spares` |
+| Channel outline | from the synthesized area at 66% | 870 x 1,111.32 um (goal met) | 870 x 1,107.54 um | sign-off |
+| Die area | 7 mm2 | 6.52 mm2 | 6.52 mm2 | sign-off |
+| Static IR drop | 1.5% a level | channel 0.120%, top 0.203% | 0.055%, 0.170% | sign-off |
+| Power at the workload, typical corner | none set | 113.0 mW over the block | 92.7 mW | sign-off, `make report-power` |
+| Outcome latency | exactly 7 cycles | 7 cycles | 7 cycles | testbench |
+| Fit cycles a sensor, every round with any bus traffic | 64 | 47 at most (also at TONES 3, 5 and 7) | 46 at most | testbench |
+| Cells (estimate 132,000) | nearest TONES | 137,284 at TONES = 4 | 133,220 | sign-off |
+| DRC and LVS | clean | clean at both levels | clean | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | channel 29/30, 17/20; top 28/30, 17/20 | channel 29/30, 17/20; top 30/30, 19/20 | sign-off |
+| Line and branch coverage | 90% | 99.6% and 99.5% (channel), 99.7% and 99.5% (top) | 99.6% and 99.5%, 99.7% and 99.4% | sign-off |
+
 The figures below come from run 13 (commit 211ac96) for both releases.
 Those of releases 1.2 and 2.1 (run 12) are set beside them in the run-13
 record.
@@ -147,6 +195,46 @@ registers of both levels, so they are the ones to set against the
 3.0 ns and 0.6 ns limits.
 
 ## Closed
+
+Release 3.0, the four-tone product at 150 MHz (specification, section
+14; design review, G1 to G5):
+
+- Both levels are built under names of their own, with release 1.x's
+  module, macro and cell names and pins; every hand-off view's first
+  line, the GDS library name and the file list name the product and its
+  clock, and the Liberty libraries are erodium150_channel_CORNER and
+  erodium150_top_CORNER (`make handoff150` compares the LEFs' macro and
+  pin names with release 1.x's, and `make check-lef-names-bad` shows
+  that comparison fail).
+- The grade's RTL hangs on GRADE150. At the default the four base
+  levels synthesize to run 14's netlists byte for byte, and run 15's
+  rebuilt bases equal the manifests of releases 1.3 and 2.2.
+- The locked testbench passes at 6.666 ns on the RTL at both levels
+  (`make bench150`, `make bench150-channel`, also at TONES 3, 5 and 7),
+  and in sign-off's bench, gate-level and mutant runs of both grade
+  levels: outcome latency 7 cycles (G1) and every result and outcome as
+  release 1.3's.
+- The DAC clock's stop at a sample reset holds the divider only where
+  dac_clk is high, so no dac_clk rise comes within 3 clk_smp cycles
+  (20 ns) of a dac_load change; the dac_stop case meets all four divider
+  phases and fails on the released divider (G2,
+  `make bench150-dac-stop-released`).
+- No register was needed in the channel, so the NCO restart stays
+  combinational (G3).
+- The result-buffer read takes two cycles with a multicycle path that
+  rests on the assertion dout_multicycle_path, which holds in every run
+  and fails on a read in the second cycle (G4, `make bench150-read-bad`).
+- The result stream and reg_rdata are registered where they reach the
+  band, and gate_ready comes from a register equal every cycle to
+  release 1.3's value (assertion gate_ready_exact). The channel's
+  budgets were measured on the built top and `make check-budgets150`
+  finds all 72 windows inside them (G5).
+- A channel write is answered as it starts at the grade, so it takes 7
+  hclk cycles (21 clk_smp cycles) and the locked gate_codes case passes.
+- Sign-off passed at both levels with every project check: flat timing,
+  skew and insertion, hold buffers by cause, scan shift through all 20
+  chains, four-state reset, spares (36 and 37 sets), budgets and IR
+  drop, as the table above gives.
 
 Releases 1.4 and 2.3, the metal-only change (specification, section 13;
 design review, M1 to M6):
@@ -260,7 +348,37 @@ From release 1.1 on:
 
 ## Open and known weaknesses
 
-Both products:
+Release 3.0:
+
+- The grade top's mutant runs leave five survivors (28 of 30 and 17 of
+  20 caught, against bars of 26 and 14), four more than release 1.3's
+  top: bank 2's write held low in the SRAM wrapper's read enable, bit 1
+  of the register DAC queue's count held low, and two in the channel's
+  register port that duplicate a read. No better test was written for
+  them yet (run-15 record, section 6). The channel keeps release 1.3's
+  four survivors.
+- gate_ready_exact judges outside reset only, and the copy of the
+  dac_run synchronizer's first stage that feeds the ready register can
+  resolve a cycle apart from it when a reset is asserted, while the
+  channels are held in reset; this is argued, not simulated. The formal
+  proof of the register's equality ran in a scratch folder only.
+- A result write to a bank in the cycle between its read and the data
+  register's load occurs only twice in all bench runs.
+- The grade top's layout flow bounds the register paths into the
+  channels, as the derivative's does; sign-off does not read these
+  flow-only limits.
+- Sign-off's equivalence of the RTL with the grade's final netlists rests
+  in part on random cycles: 394 compare points in the channel and 32 at
+  the top rest on 20,000 random cycles, as for the released levels.
+- The corner parasitics are the nominal extraction scaled, as for every
+  release.
+- The released interface reference states that a write takes at least 8
+  hclk cycles, but releases 1.x and 2.x end some DAC_WRITEs in 7 (17.5
+  clk_smp cycles at 125 MHz), under the 20 cycles on which the register
+  queue's argument rests (interface reference, section 5.4). No run
+  fills that queue.
+
+Releases 1.x and 2.x:
 
 - The kit's extraction rules hold one nominal model. The slow and fast
   parasitics of the flow and of sign-off are that extraction scaled by
@@ -393,19 +511,22 @@ OpenROAD flow's platform files for it.
 
 | Command | Result |
 |---|---|
-| `make` | The four levels of both products from RTL to routed GDS and pictures, under `build/` |
-| `make handoff` | GDS, netlists, SDC by mode, SPEF and Liberty by corner, LEF and scan chains for each level of both products, under `build/handoff/` |
+| `make` | The six levels of the three products from RTL to routed GDS and pictures, with their hand-off views, under `build/` |
+| `make handoff` | GDS, netlists, SDC by mode, SPEF and Liberty by corner, LEF and scan chains for each level of the three products, under `build/handoff/` |
 | `make bench`, `make bench6` | The twelve testbench runs in the simulator, in four states, with the invariant checker, at four and six tones |
 | `make bench-channel`, `make bench-gates` and their `bench6` forms | The same runs with the channel as the design, and on the final top netlist |
 | `make bench-tones` | The same runs on the top RTL at three, five and seven tones |
-| `make checks`, `make checks6` | The project's own checks of both products, or of the derivative alone: scan shift, four-state reset, flat timing, clocks, hold buffers by scene and cause, gap and utilization, channel port budgets |
+| `make bench150`, `make bench150-channel`, `make bench150-gates`, `make bench150-tones`, `make bench150-channel-port` | The testbench runs of release 3.0 at its period of 6.666 ns with the DAC stop case added, at both levels, on the final top netlist, at three, five and seven tones, and the channel's port bench |
+| `make bench150-dac-stop-released`, `make bench150-read-bad`, `make check-lef-names-bad` | Bad inputs that must fail: the released divider on the DAC stop case, a result-buffer read in the second cycle, and the six-tone channel's LEF against release 1.x's names |
+| `make checks150`, `make report-power150`, `make report-spares150`, `make handoff150` | The own checks, power report, spare report and hand-off views of release 3.0 |
+| `make checks`, `make checks6` | The project's own checks of the three products, or of the derivative alone: scan shift, four-state reset, flat timing, clocks, hold buffers by scene and cause, gap and utilization, channel port budgets |
 | `make check-floorplan` | Floorplan and scan settings of the four placed levels, with every channel origin, pin and gap on the top's grid |
-| `make equivalence` | Synthesized and final netlists of the four levels proved equal to the RTL |
-| `make report-spares` | Spare report of each level of both products: sets, share of the area, reach, revision pairs |
+| `make equivalence` | Synthesized and final netlists of the six levels proved equal to the RTL |
+| `make report-spares` | Spare report of each level of the three products: sets, share of the area, reach, revision pairs |
 | `make metal-trial` | Bit 0 of METAL_REV moved by routing alone on release 1.3's channel and release 2.2's top, judged by sign-off's frozen check with keep = base_layers |
 | `make erodium_top-equivalence-release` | The synthesized top proved equal to the RTL of release 1.0, with scan_en held at 0 |
-| `make report-power` | Power of each level of both products by group of cells, at the activity of sign-off's power check, after `make signoff` |
-| `make signoff` | The four levels built to GDS and changed in metal into releases 1.4 and 2.3, then the whole sign-off of all eight levels, the two products side by side, the power reports, the own checks of both releases of each product, the mask XOR and the changed levels' hand-off |
+| `make report-power` | Power of each level of the three products by group of cells, at the activity of sign-off's power check, after `make signoff` |
+| `make signoff` | The six levels of the three products built to GDS, the four of releases 1.3 and 2.2 changed in metal into releases 1.4 and 2.3, then the whole sign-off of all ten levels, the power reports, the own checks of every product and release, the mask XOR, and the hand-off of the changed levels and of release 3.0 |
 | `make rev1` | The metal change of the four levels on their final layouts, under `build/LEVEL_rev1/`, with the patched RTL under `build/eco/rev1/` and its synthesis |
 | `make signoff-rev1` | The whole sign-off of the four changed levels |
 | `make checks-rev1`, `make report-power-rev1`, `make mask-xor-rev1` | The own checks and power report of both products on the changed layouts, and the XOR by layer of each changed GDS against its base |
@@ -415,20 +536,20 @@ OpenROAD flow's platform files for it.
 | `make ci` | The test command: what CI runs at every landing |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`
-at the four levels, one at a time, beside the flow of both products at
-full size through detailed routing and the final views, then the
+at the six levels, one at a time, beside the flow of the three products
+at full size through detailed routing and the final views, then the
 routed-flow check, `signoff run --early` on each placed layout, the
 floorplan and scan check, equivalence of the final netlists, each
 channel's port budgets on its built top, the testbench at the sizes that
-no product builds, the own reset and scan
-simulations and the bad-input runs of the own checks, for both products.
-`.ci/run` installs what it uses and calls it.
+no product builds, the own reset and scan simulations and the bad-input
+runs of the own checks, for the three products, and the metal change of
+releases 1.4 and 2.3. `.ci/run` installs what it uses and calls it.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, for both products |
+| `rtl/` | SystemVerilog, one module per file, for the three products |
 | `tb/`, `model/`, `tests/cases/` | Testbench, invariant checker, reference model, generated test cases (other sizes under `tests/cases/tonesN/`; those of metal revision 1 under `tests/cases_rev1/`) |
 | `eco/` | The metal change: the RTL and testbench patch and the change of each level (`eco/rev1/`), and the manifests of the base layers of releases 1.3 and 2.2 (`eco/manifest/`) |
 | `constraints/` | SDC by level and mode |
@@ -436,5 +557,6 @@ simulations and the bad-input runs of the own checks, for both products.
 | `tools/` | Everything that names the team's tools |
 | `scripts/` | The own checks, the floorplan check and the hand-off file lists |
 | `signoff/`, `designs/` | Sign-off configurations, locked limits, design descriptions of the levels |
+| `tb/pending` | The list of open sign-off items, empty while nothing is open |
 | `doc/` | Specification, interface and register reference, integration notes, review table, layout pictures |
 | `runs/` | Table and records of the runs that decided something |
