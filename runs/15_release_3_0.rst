@@ -179,7 +179,23 @@ runs/15_handoff_erodium150_channel.txt and
 runs/15_handoff_erodium150_top.txt (written by scripts/handoff_list.py);
 the views themselves are built, not committed.
 
-6. Not run or left open
+6. CI
+=====
+
+``.ci/run`` passed from an empty clone of 66b44a2 with an empty HOME in
+3,696 s (62 minutes), within its 180-minute limit, most of it while run
+15 ran on the same machine. It ran sign-off's lock, design, bench,
+coverage and mutants at all six levels, the flow of the three products
+through the final views with its routed check, the early sign-off, the
+floorplan check, equivalence of the final netlists, the three products'
+budget checks, the reset and scan simulations, the bad-input runs of
+the project's checks and of the grade (released divider, second-cycle
+read, LEF names), and the metal change of releases 1.4 and 2.3 with its
+checks. An earlier CI run at 66781c7 failed the grade's budget check,
+which read the channel's view SDC under the module's name; 66b44a2 reads
+it under the level's.
+
+7. Not run or left open
 =======================
 
 - The grade top's sign-off left two more mutant survivors than release

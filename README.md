@@ -127,7 +127,8 @@ and the hand-off of the changed levels and of release 3.0, whose views
 name the product and its clock and keep release 1.x's macro and pin
 names. The verdicts are [runs/15_signoff.txt](runs/15_signoff.txt), and
 the integration notes give the views and the chip's clocks (section 17).
-The commits after 66b44a2 change documents and records only.
+`.ci/run` passed from an empty clone of 66b44a2 with an empty HOME in
+62 minutes. The commits after 66b44a2 change documents and records only.
 
 The figures of release 3.0 are set beside release 1.3's below, both
 from run 15.
