@@ -165,15 +165,25 @@ module erodium_bus_bridge (
     .gated_clk (clk_request)
   );
 
-  always_ff @(posedge clk_request or negedge rst_bus_n) begin
-    if (!rst_bus_n) begin
-      request_write <= 1'b0;
-      request_addr  <= '0;
-      request_wdata <= '0;
-    end else begin
+  // The sample side can still take the request's data for a few clk_smp
+  // edges after hresetn falls, so the reset must leave them as they are
+  if (erodium_pkg::PORT_FIX) begin : g_request_held
+    always_ff @(posedge clk_request) begin
       request_write <= access_write;
       request_addr  <= access_addr;
       request_wdata <= access_wdata;
+    end
+  end else begin : g_request_reset
+    always_ff @(posedge clk_request or negedge rst_bus_n) begin
+      if (!rst_bus_n) begin
+        request_write <= 1'b0;
+        request_addr  <= '0;
+        request_wdata <= '0;
+      end else begin
+        request_write <= access_write;
+        request_addr  <= access_addr;
+        request_wdata <= access_wdata;
+      end
     end
   end
 

@@ -196,6 +196,8 @@ module erodium_channel_control
   logic                   round_done;
   logic                   walk_start;
   logic                   walk_due;
+  logic                   walk_wants;
+  logic                   want_fit;
   logic                   mask_code_waiting;
   logic                   finish_ready;
 
@@ -205,8 +207,11 @@ module erodium_channel_control
   assign finish_ready = (sweep_state == SWEEP_END) & ~round_active & ~capture_busy
                         & ~sums_final & ~shot_done;
   // A new point's walk waits until every earlier word of the channel is
-  // loaded, so that at most one point's step words sit in the DAC queue
-  assign walk_start   = ~last_close & dac_idle
+  // loaded, so that at most one point's step words sit in the DAC queue.
+  // With the path idle a step word is taken whenever the walk wants one, and
+  // dac_idle sees it only a cycle later, so the walk's own request holds the
+  // start off too.
+  assign walk_start   = ~last_close & dac_idle & ~(PORT_FIX & walk_wants & ~want_fit)
                         & (((sweep_state == SWEEP_WAIT) & ~round_active & ~mask_code_waiting)
                            | ((sweep_state == SWEEP_RUN) & (sweep_close | walk_due)));
 
@@ -301,12 +306,33 @@ module erodium_channel_control
   // trusted only from the second cycle after the last one.
   logic        accepted_last;
   logic        walk_active;
+  logic        step_busy;
+  logic        steps_loaded;
   logic        loaded;
   logic [15:0] settle_count;
 
   assign dac_idle    = ~gate_valid & ~accepted_last & ~gate_pending;
-  assign loaded      = (sweep_state == SWEEP_RUN) & ~walk_active & ~walk_due & dac_idle;
+  assign loaded      = (sweep_state == SWEEP_RUN) & ~walk_active & ~walk_due & steps_loaded;
   assign point_ready = loaded & (settle_count == 16'd0);
+
+  // An unswept tone's code word may be sent while the point settles. It
+  // leaves the point loaded, since the count follows the step words alone.
+  // Words of a walk are in the path until it is idle again, and a code word
+  // is requested only with the path idle.
+  if (PORT_FIX) begin : g_step_busy
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_busy <= 1'b0;
+      end else begin
+        step_busy <= walk_active | (step_busy & ~dac_idle);
+      end
+    end
+
+    assign steps_loaded = dac_idle | ~step_busy;
+  end else begin : g_path_idle
+    assign step_busy    = 1'b0;
+    assign steps_loaded = dac_idle;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,7 +378,6 @@ module erodium_channel_control
   // --------------------------------------------------------------------------
 
   logic [TONE_BITS-1:0] walk_tone;
-  logic                 walk_wants;
   logic [CODE_BITS-1:0] sweep_code;
   logic                 output_free;
   logic                 take_fit;
@@ -404,7 +429,6 @@ module erodium_channel_control
   logic [TONE_BITS-1:0] fit_pick;
   logic [TONE_BITS-1:0] code_pick;
   logic [TONE_BITS-1:0] request_tone;
-  logic                 want_fit;
   logic                 want_code;
   logic                 code_allowed;
   logic                 risk_fit;

@@ -21,6 +21,7 @@ module erodium_clocks (
   output logic       dac_run,
   output logic       divider_hold,
   output logic [1:0] divider_state,
+  input  logic       dac_loading,
 
   // AHB domain reset
   output logic       rst_bus_n,
@@ -123,8 +124,19 @@ module erodium_clocks (
 
   // Johnson count 00, 10, 11, 01: the forwarded clock leads clk_dac by one
   // clk_smp period
+  // The stop delay and the divider start at random at power-up. Where they
+  // start already stopped, with clk_dac high, the holding register is
+  // emptied by the hold below but no clk_dac rise would load it. The stop
+  // therefore gives way to the hold while dac_load is still high, so that
+  // clk_dac falls once and rises again with dac_clk held high. A stop
+  // reached through the hold finds clk_dac low or dac_load low and is
+  // unchanged.
+  logic stop_now;
+
+  assign stop_now = stop_delay[7] & ~(erodium_pkg::PORT_FIX & phase_dac & dac_loading);
+
   always_ff @(posedge clk_sample) begin
-    if (stop_delay[7]) begin
+    if (stop_now) begin
       phase_fwd <= 1'b1;
       phase_dac <= 1'b1;
     end else if (divider_hold) begin

@@ -5,7 +5,9 @@
 // Release 1.x by default. ERODIUM_DERIVATIVE builds the six-tone derivative,
 // which also names the channel and the top erodium6_channel and erodium6_top.
 // ERODIUM_GRADE150 builds release 3.0, the four-tone product at 150 MHz,
-// under release 1.x's module names.
+// under release 1.x's module names. ERODIUM_PORT_FIX builds releases 1.5,
+// 2.4 and 3.1, which mend five faults at the ports of releases 1.4, 2.3 and
+// 3.0; without it the RTL builds those releases as they were taped out.
 `ifndef ERODIUM_TONES
 `ifndef ERODIUM_DERIVATIVE
 `define ERODIUM_TONES 4
@@ -24,6 +26,13 @@ package erodium_pkg;
   localparam bit GRADE150      = 1'b1;
 `else
   localparam bit GRADE150      = 1'b0;
+`endif
+
+  // Port faults mended: 0 for releases up to 1.4, 2.3 and 3.0, 1 after them
+`ifdef ERODIUM_PORT_FIX
+  localparam bit PORT_FIX      = 1'b1;
+`else
+  localparam bit PORT_FIX      = 1'b0;
 `endif
 
   // Derived sizes

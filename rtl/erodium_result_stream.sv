@@ -79,6 +79,27 @@ module erodium_result_stream
     .value     (held_decision)
   );
 
+  // A register write that lands during the walk must leave the closed
+  // shot's scaling as it was, so the shifts are held with its sums
+  logic [4:0] shot_result_shift;
+  logic [4:0] shot_trace_shift;
+
+  if (PORT_FIX) begin : g_shot_shifts
+    erodium_gated_register #(
+      .WIDTH (10)
+    ) u_shifts (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .load      (sums_final),
+      .load_data ({result_shift, trace_shift}),
+      .value     ({shot_result_shift, shot_trace_shift})
+    );
+  end else begin : g_live_shifts
+    assign shot_result_shift = result_shift;
+    assign shot_trace_shift  = trace_shift;
+  end
+
   // --------------------------------------------------------------------------
   // Walk over the tones
   // --------------------------------------------------------------------------
@@ -120,25 +141,25 @@ module erodium_result_stream
 
   erodium_shift_saturate #(.OUT_BITS (RESULT_BITS)) u_result_i (
     .value  (selected_i),
-    .shift  (result_shift),
+    .shift  (shot_result_shift),
     .result (scaled_i)
   );
 
   erodium_shift_saturate #(.OUT_BITS (RESULT_BITS)) u_result_q (
     .value  (selected_q),
-    .shift  (result_shift),
+    .shift  (shot_result_shift),
     .result (scaled_q)
   );
 
   erodium_shift_saturate #(.OUT_BITS (TRACE_BITS)) u_trace_i (
     .value  (selected_i),
-    .shift  (trace_shift),
+    .shift  (shot_trace_shift),
     .result (trace_i)
   );
 
   erodium_shift_saturate #(.OUT_BITS (TRACE_BITS)) u_trace_q (
     .value  (selected_q),
-    .shift  (trace_shift),
+    .shift  (shot_trace_shift),
     .result (trace_q)
   );
 

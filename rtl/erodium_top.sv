@@ -172,6 +172,7 @@ module erodium_top
     .dac_run           (dac_run),
     .divider_hold      (divider_hold),
     .divider_state     (divider_state),
+    .dac_loading       (dac_load),
     .rst_bus_n         (rst_bus_n),
     .bus_active_sample (bus_active_sample),
     .sample_active_bus (sample_active_bus)
