@@ -243,11 +243,12 @@ rst_smp_n must be asserted at power-up and held low for at least 12
 clk_smp cycles with clk_smp running, so that the synchronized copy
 reaches the DAC interface. dac_load is low from 11 cycles after the
 reset arrives, also from the power-up state, and dac_clk gives no rising
-edge in reset. The sample domain leaves reset within 6 cycles after
-rst_smp_n rises. After hresetn rises the slave accepts a transfer in the
-first address phase, but may hold hreadyout low until the sample domain
-has finished any access from before the reset. The rules at the ports
-are given in the interface and register reference, section 10.
+edge from 9 cycles after the reset arrives until its release. The sample
+domain leaves reset within 6 cycles after rst_smp_n rises. After hresetn
+rises the slave accepts a transfer in the first address phase, but may
+hold hreadyout low until the sample domain has finished any access from
+before the reset. The rules at the ports are given in the interface and
+register reference, section 10.
 
 Scan shift leaves every flip-flop undefined, queue counts included, and
 the resets are held inactive while scan_mode is high. Before functional
@@ -955,7 +956,7 @@ The requirements of section 12 hold, with the following changes:
 * The DAC stop at a sample reset of the interface and register
   reference, section 10.1. No dac_clk rising edge comes within 3 clk_smp
   cycles (20 ns) of a change of dac_load, the divider stops within
-  8 cycles with dac_clk high, and dac_load is low from 11 cycles after
-  rst_smp_n falls.
+  10 cycles after rst_smp_n falls with dac_clk high, and dac_load is
+  low from 11 cycles after rst_smp_n falls.
 * The views of release 3.0 only, checked by their first line or
   library name.

@@ -360,10 +360,11 @@ START = 1.
    closes (p < 39), the channel requests the code of
    point p + 1, (SWEEP_START_t + (p + 1) x SWEEP_STEP_t) mod 2^16, for
    every sensor in the mask.
-3. A sweep shot counts as early when its start strobe arrives before
-   its point's words have all been loaded and then SETTLE_CYCLES more
-   cycles have passed. An early shot still counts as its point, but the
-   point is marked invalid for the fit and STATUS.EARLY is set.
+3. A sweep shot counts as early when its start strobe comes before
+   edge L + SETTLE_CYCLES - 2, where L is the dac_clk edge that loads
+   the last step word of its point. An early shot still counts as its
+   point, but the point is marked invalid for the fit and STATUS.EARLY
+   is set.
    When a point closes, the channel requests the next point's codes
    once every word that it requested earlier has been loaded. If a
    point closes before every code of its own point has been requested,
@@ -379,8 +380,12 @@ START = 1.
    operating code from before the sweep if it is rejected, so the gate
    always returns to an operating point.
 
-Shots that open while no sweep is running are ordinary shots. A write of
-START while a sweep is running is ignored and sets STATUS.START_BUSY.
+Shots that are not points of a sweep are ordinary shots. A sweep runs,
+with CH_STATUS bit 0 set, until its fit round starts, 7 + TONES cycles
+after the edge that samples point 39's end strobe (11 at four tones, 13
+at six). At seven tones a shot of 8 samples whose start strobe comes
+with that end strobe delays the start to 23 cycles. A write of START
+while a sweep is running is ignored and sets STATUS.START_BUSY.
 
 The shortest gap from a sweep point's end strobe to the next point's
 start strobe that avoids an early shot, with all four channels sweeping
@@ -717,15 +722,15 @@ rst_smp_n is low:
 * dac_load goes low at the next dac_clk period and stays low, dac_data
   and dac_addr keep their values, and queued words are discarded. The
   reset is synchronized before it reaches the DAC port, so no DAC
-  signal changes except on its regular schedule. Within 7 cycles the
-  divider stops with dac_clk high, and it gives no dac_clk rising edge
-  within 16 ns of a change of dac_load. In release 3.0 the divider
-  stops within 8 cycles, and there is no dac_clk rising edge within
-  3 clk_smp cycles (20 ns) of a change of dac_load. dac_load is low
-  from 11 cycles after rst_smp_n falls, also at power-up. When the
-  sample domain leaves reset, dac_clk falls and next rises 3 cycles
-  later. dac_data and dac_addr are unknown from power-up until the
-  first word is loaded.
+  signal changes except on its regular schedule. Within 9 cycles after
+  rst_smp_n falls the divider stops with dac_clk high, and it gives no
+  dac_clk rising edge within 16 ns of a change of dac_load. In release
+  3.0 the divider stops within 10 cycles, and there is no dac_clk
+  rising edge within 3 clk_smp cycles (20 ns) of a change of dac_load.
+  dac_load is low from 11 cycles after rst_smp_n falls, also at
+  power-up. When the sample domain leaves reset, dac_clk falls and
+  rises again 2 cycles later. dac_data and dac_addr are unknown from
+  power-up until the first word is loaded.
 * Every AHB access to a register outside the AHB domain ends with an
   ERROR response and has no effect. RESULT_DATA_HI still answers OKAY.
 * Registers, queues, sweeps and statistics return to their reset
