@@ -10,7 +10,7 @@ TONES is the sizing parameter of the package ``erodium_pkg`` (4 in this
 release, 3 to 7 accepted), and every rule below holds over that range.
 Release 3.0 is the four-tone part rated at clk_smp 150 MHz (6.666 ns),
 with hclk still at 50 MHz. It follows the rules below, and sections
-5.1, 5.4 and 10.1 state where it differs.
+3, 4, 5.1, 5.4 and 10.1 state where it differs.
 
 Sensor *s* is tone *t* of channel *c*, with s = c x TONES + t. Numbers in
 the form 0x1F are hexadecimal. "Cycle" means a clk_smp cycle unless
@@ -77,7 +77,9 @@ high and closed by a later cycle in which seq_shot_end[c] is high.
 * A shot may be at most 65,536 samples long. The sums wrap modulo 2^40
   beyond that.
 * Strobes are ignored while the channel is disabled (CONTROL register)
-  or the sample domain is in reset.
+  or the sample domain is in reset. Disabling a channel masks its
+  strobes only. An open shot stays open, sums every sample and is
+  closed by the first end strobe after the channel is enabled again.
 
 2.2 Demodulation
 ----------------
@@ -159,9 +161,12 @@ sat16 clips to -32768 .. 32767.
 
 The result buffer holds 512 entries for each channel in a circular
 queue. Every closed shot of an enabled channel writes TONES entries,
-tone 0 first, when RESULT_ENABLE is set. An entry that finds its
-channel's queue full is dropped and sets that channel's overflow bit in
-STATUS. The 64-bit entry has the following fields.
+tone 0 first, when RESULT_ENABLE is set. The entry of tone *t* is
+written at the edge 7 + t cycles after the edge that samples the shot's
+end strobe (8 + t in release 3.0), and RESULT_ENABLE is read for it at
+that edge. An entry that finds its channel's queue full is dropped and
+sets that channel's overflow bit in STATUS. The 64-bit entry has the
+following fields.
 
 =========  ======  ====================================================
 Bits       Width   Field
@@ -202,6 +207,11 @@ OUTCOMES       32      + outcome
 SUM_I          48      + I (signed)
 SUM_I2         64      + I x I
 =============  ======  =================================================
+
+For tone *t* of a closed shot, STATS_ENABLE is read at the edge 7 + t
+cycles after the edge that samples the shot's end strobe, and the
+sensor's statistics change at the edge 9 + t cycles after it (8 + t and
+10 + t in release 3.0).
 
 All counters wrap. A write of 1 to STAT_CLEAR clears every sensor's
 statistics, and drops the updates of results that reached the top up to
@@ -348,7 +358,7 @@ in the table above hold for release 3.0 as well.
 
 A sweep measures each sensor of SWEEP_MASK at 40 gate codes and then
 fits a new operating code. It is started by writing CH_SWEEP with
-START = 1.
+START = 1. A sweep keeps the mask written with its START.
 
 1. If the channel's previous fit round is still running, its words
    are still pending, or a code word of a tone in the mask still waits,
@@ -373,7 +383,8 @@ START = 1.
    and the gate moves straight to the newest point. A word that has been
    requested is always loaded.
 4. Each point's I and Q, sat12(SI >>> TRACE_SHIFT) and
-   sat12(SQ >>> TRACE_SHIFT), are stored in the filling trace bank.
+   sat12(SQ >>> TRACE_SHIFT), are stored in the filling trace bank for
+   every tone, swept or not.
    After point 39 the banks swap, and the fit round starts.
 5. The fit round fits every sensor of the mask in tone order. For each
    it requests one word: the new code if the fit is accepted, or the
@@ -385,7 +396,9 @@ with CH_STATUS bit 0 set, until its fit round starts, 7 + TONES cycles
 after the edge that samples point 39's end strobe (11 at four tones, 13
 at six). At seven tones a shot of 8 samples whose start strobe comes
 with that end strobe delays the start to 23 cycles. A write of START
-while a sweep is running is ignored and sets STATUS.START_BUSY.
+while a sweep is running is ignored and sets STATUS.START_BUSY. A START
+with SWEEP_MASK 0 sends no word, and whether its points count as early
+is not specified.
 
 The shortest gap from a sweep point's end strobe to the next point's
 start strobe that avoids an early shot, with all four channels sweeping
@@ -464,11 +477,11 @@ queues by the sweep.
 
 The two trace banks of a channel are 256 x 32 SRAMs used as a ping-pong
 pair: one fills during a sweep while the other holds the last complete
-sweep. Sensor *t* takes words 30t to 30t + 29. Points are packed four in
-three words: point *p* lies in group g = p / 4, words 30t + 3g to
-30t + 3g + 2, read as one 96-bit value with the lowest word in bits 31:0.
-Point p mod 4 = m takes bits 24m + 23 to 24m, with I in the lower 12
-bits and Q in the upper 12.
+sweep. Every tone is recorded, swept or not, and sensor *t* takes words
+30t to 30t + 29. Points are packed four in three words: point *p* lies
+in group g = p / 4, words 30t + 3g to 30t + 3g + 2, read as one 96-bit
+value with the lowest word in bits 31:0. Point p mod 4 = m takes bits
+24m + 23 to 24m, with I in the lower 12 bits and Q in the upper 12.
 
 7.2 State bank
 --------------
@@ -529,6 +542,9 @@ Offset   Name             Access  Fields
 0x005C   STAT_CLEAR       WO      0 clears all statistics
 =======  ===============  ======  ==============================================
 
+DAC_WRITE and STAT_CLEAR read 0, and a STAT_CLEAR write with bit 0 = 0
+clears nothing.
+
 Channel *c* occupies offsets 0x1000 x (c + 1) to 0x1000 x (c + 1) + 0xFFF,
 and its registers are reached through the register bus.
 
@@ -544,7 +560,9 @@ Offset   Name             Access  Fields
                                   (section 8.3)
 0x004    CH_CONTROL       RW      15:0 SUBWIN_LEN, 20:16 TRACE_SHIFT,
                                   28:24 RESULT_SHIFT
-0x008    CH_SWEEP         RW      6:0 SWEEP_MASK; 31 START (reads 0)
+0x008    CH_SWEEP         RW      SWEEP_MASK, bits TONES - 1 to 0; the
+                                  bits above read 0 and are ignored;
+                                  31 START (reads 0)
 0x00C    CH_SETTLE        RW      15:0 SETTLE_CYCLES
 0x010    CH_STATUS        W1C     0 sweep running (RO), 1 fit running (RO),
                                   8 EARLY, 9 START_BUSY, 10 CODE_REPLACED,
@@ -579,9 +597,11 @@ writes. A register access that meets sweep capture or the fit on one
 SRAM waits for them, so the datapath is never delayed.
 
 A register write takes effect for the next shot whose start strobe
-arrives after the write has been answered. A write to a tone's
-registers while a sweep or fit round of that channel is running is
-allowed, and the round uses the value it reads when it needs it.
+arrives after the write has been answered. A write that lands while a
+shot is open may change that shot's sums, outcome and results. A write
+to a tone's registers while a sweep or fit round of that channel is
+running is allowed, and the round uses the value it reads when it needs
+it. A sweep keeps the mask written with its START.
 
 8.3 Metal revision
 ------------------
