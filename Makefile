@@ -9,7 +9,7 @@ include scripts/checks.mk
 SHELL   := /bin/bash
 # Three products, each a hardened channel placed four times and a top:
 # release 1.x at four tones, the six-tone derivative under its own names, and
-# the four-tone product at 150 MHz (release 3.0), whose levels have names of
+# the four-tone product at 150 MHz (release 3.x), whose levels have names of
 # their own and keep release 1.x's module names
 RELEASE_LEVELS    := erodium_channel erodium_top
 DERIVATIVE_LEVELS := erodium6_channel erodium6_top
@@ -39,6 +39,11 @@ rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(s
 
 # The product's defines (TONES and the module names) as NAME=VALUE words
 level_module = $(or $($(1)_MODULE),$(1))
+
+# A level laid out in a folder of its own with another level's settings,
+# floorplan, constraints and view names
+flow_level   = $(or $($(1)_FLOW_LEVEL),$(1))
+flow_env     = FLOW_LEVEL=$(call flow_level,$(1)) FLOW_BUILD=build/$(1) $(if $($(1)_BLOCK_BUILD),FLOW_BLOCK_BUILD=$($(1)_BLOCK_BUILD))
 
 rtl_defines = $(shell python3 -c 'import json,sys; print(" ".join(k + "=" + str(v) for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' designs/$(1).json)
 
@@ -97,8 +102,8 @@ erodium150_top_FLOORPLAN  := flow/erodium_top.floorplan.tcl
 
 # Every view of the grade names the product and its clock, since its
 # module, LEF macro and GDS cell names are release 1.x's
-erodium150_channel_PRODUCT := Erodium-RDO release 3.0 erodium150_channel, clk_smp 150 MHz (6.666 ns)
-erodium150_top_PRODUCT     := Erodium-RDO release 3.0 erodium150_top, clk_smp 150 MHz (6.666 ns)
+erodium150_channel_PRODUCT := Erodium-RDO release 3.1 erodium150_channel, clk_smp 150 MHz (6.666 ns)
+erodium150_top_PRODUCT     := Erodium-RDO release 3.1 erodium150_top, clk_smp 150 MHz (6.666 ns)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -131,38 +136,40 @@ place: $(foreach level,$(LEVELS),build/$(level)/reports/placed.rpt)
 flow_common := flow/load.tcl flow/spares.tcl flow/scale_spef.py flow/extract.tcl tools/tools.mk $(PNR_HOOKS)
 
 # Stages from the clock tree on time both modes at every corner
-timing_inputs = constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/hold_causes.tcl $($(1)_VIEWS) $($(1)_FLOW_SDC)
+timing_inputs = constraints/$(call flow_level,$(1)).func.sdc constraints/$(call flow_level,$(1)).shift.sdc flow/hold_causes.tcl \
+                $($(1)_VIEWS) $($(call flow_level,$(1))_FLOW_SDC)
 
 stage_script = flow/$(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word 3,$(subst _, ,$(1)))).tcl
 
 # $(1) level, $(2) stage, $(3) stage before it or the netlist, $(4) extra inputs
 define stage_rules
-$(eval $(call hash_rule,build/$(1)/hash/$(2),$(3) $(call stage_script,$(2)) flow/$(1).settings.tcl $(flow_common) $(4)))
+$(eval $(call hash_rule,build/$(1)/hash/$(2),$(3) $(call stage_script,$(2)) flow/$(call flow_level,$(1)).settings.tcl $(flow_common) $(4)))
 
 build/$(1)/$(2).odb: build/$(1)/hash/$(2)
 	@mkdir -p build/$(1)/logs
-	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
+	$(call flow_env,$(1)) \
 	$(PNR) -log build/$(1)/logs/$(2).log $(call stage_script,$(2)) > /dev/null 2>&1 \
 	  || (tail -30 build/$(1)/logs/$(2).log; exit 1)
 endef
 
 define level_rules
-$(call stage_rules,$(1),1_floorplan,build/$(1)/synth/synth.v,flow/$(1).floorplan.tcl $($(1)_FLOORPLAN) constraints/$(1).func.sdc $($(1)_BLOCKS) $(wildcard signoff/frozen/$(1).start.def))
+$(call stage_rules,$(1),1_floorplan,build/$(1)/synth/synth.v,flow/$(call flow_level,$(1)).floorplan.tcl $($(call flow_level,$(1))_FLOORPLAN) \
+  constraints/$(call flow_level,$(1)).func.sdc $($(1)_BLOCKS) $(wildcard signoff/frozen/$(call flow_level,$(1)).start.def))
 $(call stage_rules,$(1),2_scan_swap,build/$(1)/1_floorplan.odb)
 $(call stage_rules,$(1),3_power_grid,build/$(1)/2_scan_swap.odb)
 $(call stage_rules,$(1),4_taps,build/$(1)/3_power_grid.odb)
-$(call stage_rules,$(1),5_global_place,build/$(1)/4_taps.odb,constraints/$(1).func.sdc $($(1)_FLOW_SDC))
+$(call stage_rules,$(1),5_global_place,build/$(1)/4_taps.odb,constraints/$(call flow_level,$(1)).func.sdc $($(call flow_level,$(1))_FLOW_SDC))
 $(call stage_rules,$(1),6_scan_stitch,build/$(1)/5_global_place.odb)
 $(call stage_rules,$(1),7_detail_place,build/$(1)/6_scan_stitch.odb)
 $(call stage_rules,$(1),8_clock_tree,build/$(1)/7_detail_place.odb,$(timing_inputs))
 $(call stage_rules,$(1),9_global_route,build/$(1)/8_clock_tree.odb,$(timing_inputs))
 $(call stage_rules,$(1),10_detail_route,build/$(1)/9_global_route.odb,$(timing_inputs))
 $(call stage_rules,$(1),11_eco,build/$(1)/10_detail_route.odb,$(timing_inputs))
-$(eval $(call hash_rule,build/$(1)/hash/report_placed,build/$(1)/7_detail_place.odb flow/report_placed.tcl flow/$(1).settings.tcl $(flow_common) constraints/$(1).func.sdc))
+$(eval $(call hash_rule,build/$(1)/hash/report_placed,build/$(1)/7_detail_place.odb flow/report_placed.tcl flow/$(call flow_level,$(1)).settings.tcl $(flow_common) constraints/$(call flow_level,$(1)).func.sdc))
 
 build/$(1)/reports/placed.rpt: build/$(1)/hash/report_placed
 	@mkdir -p build/$(1)/reports build/$(1)/logs
-	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
+	$(call flow_env,$(1)) \
 	$(PNR) -log build/$(1)/logs/report_placed.log flow/report_placed.tcl > /dev/null 2>&1 \
 	  || (tail -30 build/$(1)/logs/report_placed.log; exit 1)
 
@@ -218,29 +225,29 @@ erodium150_top_PICTURE     := 800 400
 final_outputs = $(foreach f,final.def final.v final.odb final.func.sdc final.shift.sdc $(foreach c,slow typ fast,final_$(c).spef) reports/chains.txt reports/final_hold_need.txt,build/$(1)/$(f))
 
 define final_rules
-$(eval $(call hash_rule,build/$(1)/hash/final,build/$(1)/11_eco.odb flow/final.tcl flow/scale_spef.py flow/$(1).settings.tcl $(flow_common) $(timing_inputs) $($(1)_CHAINS)))
+$(eval $(call hash_rule,build/$(1)/hash/final,build/$(1)/11_eco.odb flow/final.tcl flow/scale_spef.py flow/$(call flow_level,$(1)).settings.tcl $(flow_common) $(timing_inputs) $($(1)_CHAINS)))
 
 $(call final_outputs,$(1)) &: build/$(1)/hash/final
-	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
+	$(call flow_env,$(1)) \
 	$(PNR) -log build/$(1)/logs/final.log flow/final.tcl > /dev/null 2>&1 \
 	  || (tail -30 build/$(1)/logs/final.log; exit 1)
 
 build/$(1)/final.gds: build/$(1)/final.def flow/merge_gds.py $$($(1)_GDS)
-	klayout -zz -r flow/merge_gds.py -rd design=$(call level_module,$(1)) -rd def_file=$$< -rd lyt=$(LAYOUT_TECH) \
+	klayout -zz -r flow/merge_gds.py -rd design=$(call level_module,$(call flow_level,$(1))) -rd def_file=$$< -rd lyt=$(LAYOUT_TECH) \
 	  -rd lefs="$$($(1)_LEF)" -rd gds_files="$$($(1)_GDS)" -rd allow_empty='$(GDS_EMPTY_CELLS)' \
 	  $(if $($(1)_PRODUCT),-rd libname='$($(1)_PRODUCT)') \
 	  -rd out=$$@ > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; exit 1)
 
 build/$(1)/$(1).png: build/$(1)/final.gds flow/picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd gds=$$< -rd lyp=$(LAYOUT_COLOURS) \
-	  -rd width=$(word 1,$($(1)_PICTURE)) -rd height=$(word 2,$($(1)_PICTURE)) -rd out=$$@ \
+	  -rd width=$(word 1,$($(call flow_level,$(1))_PICTURE)) -rd height=$(word 2,$($(call flow_level,$(1))_PICTURE)) -rd out=$$@ \
 	  > build/$(1)/logs/picture.log 2>&1 || (tail -20 build/$(1)/logs/picture.log; exit 1)
 
 # Counts and slack of the last routed layout, which the CI check reads
-$(eval $(call hash_rule,build/$(1)/hash/routed_checks,build/$(1)/11_eco.odb flow/report_routed.tcl flow/$(1).settings.tcl $(flow_common) $(timing_inputs)))
+$(eval $(call hash_rule,build/$(1)/hash/routed_checks,build/$(1)/11_eco.odb flow/report_routed.tcl flow/$(call flow_level,$(1)).settings.tcl $(flow_common) $(timing_inputs)))
 
 build/$(1)/reports/routed_checks.rpt: build/$(1)/hash/routed_checks
-	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) \
+	$(call flow_env,$(1)) \
 	$(PNR) -log build/$(1)/logs/report_routed.log flow/report_routed.tcl > /dev/null 2>&1 \
 	  || (tail -30 build/$(1)/logs/report_routed.log; exit 1)
 
@@ -258,15 +265,16 @@ $(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 # session of its own. The top is synthesized and laid out on the channel's.
 abstract: $(foreach level,$(LEVELS),build/$(level)/abstract/$(level).lef)
 
-abstract_views = build/$(1)/abstract/$(1).lef $(foreach c,slow typ fast,build/$(1)/abstract/$(1)_$(c).lib)
+abstract_views = build/$(1)/abstract/$(call flow_level,$(1)).lef $(foreach c,slow typ fast,build/$(1)/abstract/$(call flow_level,$(1))_$(c).lib)
 
 define abstract_rules
-$(eval $(call hash_rule,build/$(1)/hash/abstract,build/$(1)/final.odb $(foreach c,slow typ fast,build/$(1)/final_$(c).spef) flow/abstract.tcl flow/$(1).settings.tcl $(flow_common) constraints/$(1).func.sdc))
+$(eval $(call hash_rule,build/$(1)/hash/abstract,build/$(1)/final.odb $(foreach c,slow typ fast,build/$(1)/final_$(c).spef) flow/abstract.tcl \
+  flow/$(call flow_level,$(1)).settings.tcl $(flow_common) constraints/$(call flow_level,$(1)).func.sdc))
 
 $(call abstract_views,$(1)) &: build/$(1)/hash/abstract
 	@mkdir -p build/$(1)/abstract build/$(1)/logs
 	for corner in slow typ fast; do \
-	  FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_CORNER=$$$$corner \
+	  $(call flow_env,$(1)) FLOW_CORNER=$$$$corner \
 	  $(PNR) -log build/$(1)/logs/abstract_$$$$corner.log flow/abstract.tcl > /dev/null 2>&1 \
 	    || { tail -30 build/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
@@ -366,19 +374,18 @@ $(eval $(call signoff_level_rules,erodium150_top,erodium150_channel erodium_top 
 signoff-levels: $(foreach level,$(RELEASE_LEVELS) $(DERIVATIVE_LEVELS),build/signoff/$(level).done build/signoff/$(level)_rev1.done) \
                 $(foreach level,$(GRADE_LEVELS),build/signoff/$(level).done)
 
-# The layouts of the three products are built two at a time, then the metal
-# change of releases 1.3 and 2.2 (releases 1.4 and 2.3) on theirs, then the
-# ten sign-off runs, the power reports, the own checks and the hand-off of
-# the changed levels and of the 150 MHz grade
+# The layouts of the three products and of metal revision 1 are built three
+# at a time, then the ten sign-off runs, the power reports, the own checks,
+# the base layouts of releases 1.3 and 2.2 against their manifests, and the
+# hand-off of the levels of releases 1.5, 2.4 and 3.1
 signoff:
-	$(MAKE) -j 2 final abstract
-	$(MAKE) -j 4 rev1
+	$(MAKE) -j 3 final abstract rev1
 	$(MAKE) -k -j 4 signoff-levels SIGNOFF_THREADS=4
 	$(MAKE) report-power
 	$(MAKE) report-power-rev1
 	$(MAKE) checks
 	$(MAKE) checks-rev1
-	$(MAKE) mask-xor-rev1
+	$(MAKE) check-manifest check-manifest6
 	$(MAKE) handoff-rev1
 	$(MAKE) handoff150
 

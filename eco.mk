@@ -1,16 +1,19 @@
 # ============================================================================
-# eco.mk : metal revision 1 of both products (releases 1.4 and 2.3)
+# eco.mk : metal revision 1 levels, releases 1.5 and 2.4
 # ============================================================================
 
 .PHONY: rev1 rev1-sources signoff-rev1
 
-# Each changed level is named for its base level and built beside it. The
-# change is made on releases 1.3 and 2.2 alone, not on the 150 MHz grade.
+# Each level of metal revision 1 is named for its base level and built beside
+# it, from the base RTL with the revision's patch and the port mends.
+# Releases 1.4 and 2.3 made the revision in metal on the layouts of releases
+# 1.3 and 2.2; releases 1.5 and 2.4 lay it out whole, with the mends.
 BASE_LEVELS   := $(RELEASE_LEVELS) $(DERIVATIVE_LEVELS)
 REV1_LEVELS   := $(addsuffix _rev1,$(BASE_LEVELS))
 REV1          := build/eco/rev1
 REV1_CASES    := tests/cases_rev1
 REV1_PATCHES  := eco/rev1/rtl.patch $(wildcard eco/rev1/bench.patch)
+REV1_DEFINES  := ERODIUM_PORT_FIX=1
 
 rev1_base = $(patsubst %_rev1,%,$(1))
 
@@ -20,7 +23,7 @@ rev1_base = $(patsubst %_rev1,%,$(1))
 
 # The RTL and testbench of the base releases, copied and patched; each
 # changed level's design description names the copies
-$(eval $(call hash_rule,$(REV1)/hash/sources,$(wildcard rtl/*.sv tb/*.sv) $(REV1_PATCHES) $(foreach level,$(BASE_LEVELS),designs/$(level).json) scripts/eco_design.py))
+$(eval $(call hash_rule,$(REV1)/hash/sources,$(wildcard rtl/*.sv tb/*.sv) $(REV1_PATCHES) $(foreach level,$(BASE_LEVELS),designs/$(level).json) scripts/eco_design.py eco.mk))
 
 $(REV1)/sources.done: $(REV1)/hash/sources
 	rm -rf $(REV1)/rtl $(REV1)/tb $(REV1)/designs
@@ -30,7 +33,8 @@ $(REV1)/sources.done: $(REV1)/hash/sources
 	  patch -d $(REV1) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	for level in $(BASE_LEVELS); do \
-	  python3 scripts/eco_design.py designs/$$level.json $(REV1) $(REV1_CASES) $(REV1)/designs/$${level}_rev1.json || exit 1; \
+	  python3 scripts/eco_design.py designs/$$level.json $(REV1) $(REV1_CASES) $(REV1)/designs/$${level}_rev1.json \
+	    $(addprefix --define ,$(REV1_DEFINES)) || exit 1; \
 	done
 	touch $@
 
@@ -45,21 +49,20 @@ rev1_rtl     = $(patsubst rtl/%,$(REV1)/rtl/%,$(call rtl_files,$(call rev1_base,
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
-# The reference for sign-off's equivalence of each changed layout. The top
-# is synthesized on the changed channel's views.
+# The top is synthesized on the changed channel's views.
 erodium_top_rev1_BLOCKS  := build/erodium_channel_rev1/abstract/erodium_channel.lef \
                             build/erodium_channel_rev1/abstract/erodium_channel_slow.lib
 erodium6_top_rev1_BLOCKS := build/erodium6_channel_rev1/abstract/erodium6_channel.lef \
                             build/erodium6_channel_rev1/abstract/erodium6_channel_slow.lib
 
 define rev1_synth_rules
-$(eval $(call hash_rule,build/$(1)/hash/synth,$(REV1)/sources.done $(call rev1_rtl,$(1)) constraints/$(2).func.sdc tools/synth.tcl tools/tools.mk $($(1)_BLOCKS)))
+$(eval $(call hash_rule,build/$(1)/hash/synth,$(REV1)/hash/sources $(call rev1_rtl,$(1)) constraints/$(2).func.sdc tools/synth.tcl tools/tools.mk $($(1)_BLOCKS)))
 
 build/$(1)/synth/synth.v: build/$(1)/hash/synth
 	@mkdir -p $$(@D)
 	SYNTH_TOP=$(2) SYNTH_OUT=$$(@D) \
 	SYNTH_RTL="$(call rev1_rtl,$(1))" \
-	SYNTH_DEFINES="$(call rtl_defines,$(2))" \
+	SYNTH_DEFINES="$(call rtl_defines,$(2)) $(REV1_DEFINES)" \
 	SYNTH_SDC=constraints/$(2).func.sdc \
 	SYNTH_LIBS="$(SLOW_LIB) $(foreach m,$($(2)_SRAMS),$(call sram_lib,$(m),slow_1p08V_125C)) $(filter %.lib,$($(1)_BLOCKS))" \
 	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(foreach m,$($(2)_SRAMS),$(call sram_lef,$(m))) $(filter %.lef,$($(1)_BLOCKS))" \
@@ -69,76 +72,27 @@ endef
 $(foreach level,$(BASE_LEVELS),$(eval $(call rev1_synth_rules,$(level)_rev1,$(level))))
 
 # ----------------------------------------------------------------------------
-# Change on the routed base
+# Layout
 # ----------------------------------------------------------------------------
 
-# The base layout as make rebuilds it must be the released one, cell for
-# cell and in every front-end layer, before new metal is drawn over it
-define rev1_manifest_rules
-build/$(1)_rev1/reports/manifest.txt: build/$(1)/final.def build/$(1)/final.gds eco/manifest/$(1).manifest scripts/base_manifest.py
-	@mkdir -p $$(@D)
-	python3 scripts/base_manifest.py check $(1) build/$(1)/final.def build/$(1)/final.gds \
-	  eco/manifest/$(1).manifest > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
-	mv $$@.new $$@
-endef
-$(foreach level,$(BASE_LEVELS),$(eval $(call rev1_manifest_rules,$(level))))
+# Each level is laid out in its own folder with its base level's settings,
+# floorplan, frozen pins, constraints and view names, so that the chip places
+# the same masters. The top reads the changed channel's views.
+erodium_channel_rev1_FLOW_LEVEL  := erodium_channel
+erodium6_channel_rev1_FLOW_LEVEL := erodium6_channel
+erodium_top_rev1_FLOW_LEVEL      := erodium_top
+erodium6_top_rev1_FLOW_LEVEL     := erodium6_top
 
-# Three sessions: the connections on the base database, the route of the
-# changed nets around every other net's wiring held FIXED, and the import of
-# those wires into the changed database with its checks against the base
-rev1_outputs = $(foreach f,final.odb final.def final.v final.func.sdc final.shift.sdc \
-                 $(foreach c,slow typ fast,final_$(c).spef) reports/used_spares.txt reports/metal_change.rpt,build/$(1)/$(f))
-
-metal_change_scripts := flow/metal_change.tcl flow/hold_wires.py flow/metal_route.tcl flow/metal_finish.tcl
-
-define rev1_change_rules
-$(eval $(call hash_rule,build/$(1)/hash/change,build/$(1)/reports/manifest.txt build/$(2)/final.odb build/$(2)/final.def \
-  build/$(2)/reports/spares.census eco/rev1/$(2).tcl $(metal_change_scripts) flow/$(2).settings.tcl $(flow_common) \
-  $(call timing_inputs,$(2))))
-
-$(call rev1_outputs,$(1)) &: build/$(1)/hash/change
-	@mkdir -p build/$(1)/logs build/$(1)/reports
-	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(1) FLOW_BASE=build/$(2) FLOW_CHANGE=eco/rev1/$(2).tcl \
-	$(PNR) -log build/$(1)/logs/metal_change.log flow/metal_change.tcl > /dev/null 2>&1 \
-	  || (tail -30 build/$(1)/logs/metal_change.log; exit 1)
-	python3 flow/hold_wires.py build/$(1)/metal_change_start.def build/$(1)/metal_change_nets.txt \
-	  build/$(1)/metal_change_held.def
-	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(1) \
-	$(PNR) -log build/$(1)/logs/metal_route.log flow/metal_route.tcl > /dev/null 2>&1 \
-	  || (tail -30 build/$(1)/logs/metal_route.log; exit 1)
-	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(1) FLOW_BASE=build/$(2) \
-	$(PNR) -log build/$(1)/logs/metal_finish.log flow/metal_finish.tcl > /dev/null 2>&1 \
-	  || (tail -30 build/$(1)/logs/metal_finish.log; exit 1)
-	cp build/$(2)/reports/chains.txt build/$(2)/reports/spares.census build/$(2)/reports/spares.grid \
-	  build/$(2)/reports/final_hold_need.txt build/$(1)/reports/
-	@sed -n '1,/^$$$$/p' build/$(1)/reports/metal_change.rpt
-
-build/$(1)/final.gds: build/$(1)/final.def flow/merge_gds.py $$($(1)_GDS)
-	klayout -zz -r flow/merge_gds.py -rd design=$(2) -rd def_file=$$< -rd lyt=$(LAYOUT_TECH) \
-	  -rd lefs="$$($(1)_LEF)" -rd gds_files="$$($(1)_GDS)" -rd allow_empty='$(GDS_EMPTY_CELLS)' \
-	  -rd out=$$@ > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; exit 1)
-
-build/$(1)/$(1).png: build/$(1)/final.gds flow/picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd gds=$$< -rd lyp=$(LAYOUT_COLOURS) \
-	  -rd width=$(word 1,$($(2)_PICTURE)) -rd height=$(word 2,$($(2)_PICTURE)) -rd out=$$@ \
-	  > build/$(1)/logs/picture.log 2>&1 || (tail -20 build/$(1)/logs/picture.log; exit 1)
-
-# Timing views keep the base level's names, so that the top's macro stays
-# the channel that it places
-$(eval $(call hash_rule,build/$(1)/hash/abstract,build/$(1)/final.odb $(foreach c,slow typ fast,build/$(1)/final_$(c).spef) flow/abstract.tcl flow/$(2).settings.tcl $(flow_common) constraints/$(2).func.sdc))
-
-$(foreach c,slow typ fast,build/$(1)/abstract/$(2)_$(c).lib) build/$(1)/abstract/$(2).lef &: build/$(1)/hash/abstract
-	@mkdir -p build/$(1)/abstract build/$(1)/logs
-	for corner in slow typ fast; do \
-	  FLOW_LEVEL=$(2) FLOW_BUILD=build/$(1) FLOW_CORNER=$$$$corner \
-	  $(PNR) -log build/$(1)/logs/abstract_$$$$corner.log flow/abstract.tcl > /dev/null 2>&1 \
-	    || { tail -30 build/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
-	done
-
-$(1): build/$(1)/final.gds build/$(1)/$(1).png build/$(1)/abstract/$(2).lef
-.PHONY: $(1)
-endef
-$(foreach level,$(BASE_LEVELS),$(eval $(call rev1_change_rules,$(level)_rev1,$(level))))
+erodium_top_rev1_BLOCK_BUILD  := build/erodium_channel_rev1
+erodium6_top_rev1_BLOCK_BUILD := build/erodium6_channel_rev1
+erodium_top_rev1_VIEWS        := $(erodium_top_rev1_BLOCKS) \
+                                 build/erodium_channel_rev1/abstract/erodium_channel_typ.lib \
+                                 build/erodium_channel_rev1/abstract/erodium_channel_fast.lib
+erodium6_top_rev1_VIEWS       := $(erodium6_top_rev1_BLOCKS) \
+                                 build/erodium6_channel_rev1/abstract/erodium6_channel_typ.lib \
+                                 build/erodium6_channel_rev1/abstract/erodium6_channel_fast.lib
+erodium_top_rev1_CHAINS       := build/erodium_channel_rev1/reports/chains.txt
+erodium6_top_rev1_CHAINS      := build/erodium6_channel_rev1/reports/chains.txt
 
 # Layout cells by level: the changed top holds the changed channel
 erodium_channel_rev1_GDS  := $(erodium_channel_GDS)
@@ -150,7 +104,17 @@ erodium6_channel_rev1_LEF := $(erodium6_channel_LEF)
 erodium_top_rev1_LEF      := $(filter-out build/%,$(erodium_top_LEF)) build/erodium_channel_rev1/abstract/erodium_channel.lef
 erodium6_top_rev1_LEF     := $(filter-out build/%,$(erodium6_top_LEF)) build/erodium6_channel_rev1/abstract/erodium6_channel.lef
 
-rev1: $(REV1_LEVELS) $(foreach level,$(REV1_LEVELS),build/$(level)/synth/synth.v) rev1-sources
+$(foreach level,$(REV1_LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(REV1_LEVELS),$(eval $(call final_rules,$(level))))
+$(foreach level,$(REV1_LEVELS),$(eval $(call abstract_rules,$(level))))
+
+define rev1_level_rules
+$(1): build/$(1)/final.gds build/$(1)/$(1).png $(call abstract_views,$(1))
+.PHONY: $(1)
+endef
+$(foreach level,$(REV1_LEVELS),$(eval $(call rev1_level_rules,$(level))))
+
+rev1: $(REV1_LEVELS) rev1-sources
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -173,7 +137,7 @@ signoff-rev1: signoff-rev1-release signoff-rev1-derivative
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# The changed levels' folders hold the same files as their base levels',
+# The folders of metal revision 1 hold the same files as their base levels',
 # under the base names, since the chip places the same masters
 .PHONY: handoff-rev1 check-lef-pins-bad
 handoff-rev1: $(foreach level,$(BASE_LEVELS),$(HANDOFF)/$(level)_rev1/files.txt)
@@ -203,11 +167,11 @@ rev1_handoff_files = $(2).gds=build/$(1)/final.gds \
                      $(if $(filter $(2),$(DERIVATIVE_LEVELS)),$(2).hold.txt=build/$(1)/reports/final_hold_need.txt)
 
 define rev1_handoff_rules
-$(eval $(call hash_rule,build/$(1)/hash/handoff_views,build/$(1)/final.odb flow/handoff_views.tcl flow/$(2).settings.tcl $(flow_common) $($(2)_BLOCKS)))
+$(eval $(call hash_rule,build/$(1)/hash/handoff_views,build/$(1)/final.odb flow/handoff_views.tcl flow/$(2).settings.tcl $(flow_common) $($(1)_BLOCKS)))
 
 $(call rev1_handoff_views,$(1),$(2)) &: build/$(1)/hash/handoff_views
 	@mkdir -p build/$(1)/views build/$(1)/logs
-	FLOW_LEVEL=$(2) FLOW_BUILD=build/$(1) \
+	$(call flow_env,$(1)) \
 	$(PNR) -log build/$(1)/logs/handoff_views.log flow/handoff_views.tcl > /dev/null 2>&1 \
 	  || (tail -30 build/$(1)/logs/handoff_views.log; exit 1)
 
@@ -228,11 +192,12 @@ $(foreach level,$(BASE_LEVELS),$(eval $(call rev1_handoff_rules,$(level)_rev1,$(
 # CI
 # ----------------------------------------------------------------------------
 
-# The change of both products on CI's own routed layouts, then sign-off's
-# lock, design and patched bench, and the frozen check and equivalence of
-# each changed netlist
+# Both products' levels of metal revision 1 laid out on CI's own build,
+# their routed counts and slack against the pending list, then sign-off's
+# lock, design, patched bench, frozen check and equivalence of each
 .PHONY: ci-rev1
-ci-rev1: rev1 check-lef-pins-bad checks-rev1-bad mask-xor-rev1
+ci-rev1: rev1 check-lef-pins-bad $(foreach level,$(REV1_LEVELS),build/$(level)/reports/routed_checks.rpt)
+	tclsh flow/check_flow.tcl tb/pending $(foreach level,$(REV1_LEVELS),$(level)=build/$(level)/reports/routed_checks.rpt)
 	@mkdir -p build/ci
 	@status=0; \
 	for level in $(REV1_LEVELS); do \

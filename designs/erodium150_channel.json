@@ -22,7 +22,8 @@
   ],
   "inc": [],
   "defines": {
-    "ERODIUM_GRADE150": "1"
+    "ERODIUM_GRADE150": "1",
+    "ERODIUM_PORT_FIX": "1"
   },
   "clocks": [
     {
@@ -74,7 +75,8 @@
       "tests/cases"
     ],
     "defines": {
-      "ERODIUM_GRADE150": "1"
+      "ERODIUM_GRADE150": "1",
+      "ERODIUM_PORT_FIX": "1"
     }
   },
   "spec": "doc/interface.rst",

@@ -34,7 +34,8 @@
   ],
   "inc": [],
   "defines": {
-    "ERODIUM_GRADE150": "1"
+    "ERODIUM_GRADE150": "1",
+    "ERODIUM_PORT_FIX": "1"
   },
   "clocks": [
     {
@@ -84,7 +85,8 @@
       "+test=round_resets"
     ],
     "defines": {
-      "ERODIUM_GRADE150": "1"
+      "ERODIUM_GRADE150": "1",
+      "ERODIUM_PORT_FIX": "1"
     }
   },
   "spec": "doc/interface.rst",

@@ -8,9 +8,12 @@
 
 set top_module   erodium_top
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+# A level laid out with these settings in a folder of its own, such as a
+# later release on the same floorplan, names its channel's folder
+set block_build  [expr {[info exists ::env(FLOW_BLOCK_BUILD)] ? $::env(FLOW_BLOCK_BUILD) : "build/erodium_channel"}]
 set block_views  [list erodium_channel \
-                   build/erodium_channel/abstract/erodium_channel.lef \
-                   build/erodium_channel/abstract/erodium_channel]
+                   $block_build/abstract/erodium_channel.lef \
+                   $block_build/abstract/erodium_channel]
 set sdc_func     constraints/erodium_top.func.sdc
 set sdc_shift    constraints/erodium_top.shift.sdc
 

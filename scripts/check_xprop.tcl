@@ -26,10 +26,17 @@ close $channel
 
 # The product's defines (tone count and module names) lead the file list.
 # Release 1.x has none and runs with the defaults of the sources.
+# A later release of the same level adds defines of its own, as NAME=VALUE
+# words in XCHECK_DEFINES.
+set defines [expr {[dict exists $design defines] ? [dict get $design defines] : [dict create]}]
+foreach word [expr {[info exists ::env(XCHECK_DEFINES)] ? $::env(XCHECK_DEFINES) : ""}] {
+  lassign [split $word =] name value
+  dict set defines $name [expr {$value eq "" ? 1 : $value}]
+}
 set files {}
-if {[dict exists $design defines] && [dict size [dict get $design defines]]} {
+if {[dict size $defines]} {
   set header [open $out/defines.svh w]
-  dict for {name value} [dict get $design defines] {
+  dict for {name value} $defines {
     puts $header "`define $name $value"
   }
   close $header

@@ -10,9 +10,7 @@ include tools/checks_tools.mk
 .PHONY: check-floorplan-bad FORCE
 .PHONY: report-spares report-spares6 report-spares150 report-spares-product report-spares-bad check-scan-spare-bad check-census-bad
 .PHONY: check-manifest check-manifest-bad mask-xor-bad
-.PHONY: checks-rev1 checks-product-rev1 report-power-rev1 check-hold-count check-hold-count-bad
-.PHONY: check-used-spares-bad checks-rev1-bad checks-product-rev1-bad
-.PHONY: mask-xor-product mask-xor-rev1 mask-xor-product-rev1
+.PHONY: checks-rev1 checks-product-rev1 report-power-rev1
 
 # ----------------------------------------------------------------------------
 # Products
@@ -93,8 +91,7 @@ checks150:
 
 DERIVATIVE_TARGETS := check-scan check-xprop check-flat-timing check-clocks check-hold check-gap check-budgets \
                       checks-selftest check-scan-bad check-xprop-bad check-budgets-bad check-floorplan-bad \
-                      report-spares-bad check-scan-spare-bad check-census-bad check-manifest check-manifest-bad mask-xor-bad \
-                      check-hold-count check-hold-count-bad
+                      report-spares-bad check-scan-spare-bad check-census-bad check-manifest check-manifest-bad mask-xor-bad
 
 .PHONY: $(DERIVATIVE_TARGETS:%=%6)
 $(DERIVATIVE_TARGETS:%=%6):
@@ -129,7 +126,8 @@ check-scan:
 XPROP_REPLACE = $(if $(XPROP_PATCHED),$(foreach file,$(shell sed -n 's|^+++ b/||p' eco/rev1/rtl.patch),$(file)=build/eco/rev1/$(file)))
 
 check-xprop:
-	@$(if $(XPROP_REPLACE),XCHECK_REPLACE="$(XPROP_REPLACE)") tclsh scripts/check_xprop.tcl $(CHECKS)/xprop $(TOP_LEVEL)
+	@$(if $(XPROP_REPLACE),XCHECK_REPLACE="$(XPROP_REPLACE)") $(if $(XPROP_DEFINES),XCHECK_DEFINES="$(XPROP_DEFINES)") \
+	  tclsh scripts/check_xprop.tcl $(CHECKS)/xprop $(TOP_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Flat timing, clocks and hold buffers
@@ -222,15 +220,15 @@ check-budgets: $(BUDGET_RUNS:%=$(BUDGETS)/port_budgets_%.txt)
 # check_floorplan.tcl already measures both, each gap between the channels
 # at the top with the straps in it, and the channel's utilization at the
 # start. It runs here on the placed layouts as they stand, without the flow
-# behind them. A metal change has no placed layout of its own and keeps its
-# base's, so it is judged on that.
+# behind them.
 GAP_RULES := channel_gaps gap/u_channel_0-u_channel_1 gap/u_channel_1-u_channel_2 gap/u_channel_2-u_channel_3
 
 check-gap:
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	for level in $(CHANNEL_LEVEL) $(TOP_LEVEL); do \
-	  CHECK_LEVEL=$$level CHECK_BUILD=build/$$level \
+	for pair in $(CHANNEL_LEVEL):$(CHANNEL_BUILD) $(TOP_LEVEL):$(TOP_BUILD); do \
+	  level=$${pair%%:*}; build=$${pair#*:}; \
+	  CHECK_LEVEL=$$level CHECK_BUILD=$$build FLOW_BLOCK_BUILD=$(CHANNEL_BUILD) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/floorplan_$$level.txt 2>&1; \
 	  rules=$$([ $$level = $(CHANNEL_LEVEL) ] && echo utilization || echo $(GAP_RULES)); \
 	  for rule in $$rules; do \
@@ -255,7 +253,7 @@ report-power-product:
 	@status=0; \
 	for pair in $(CHANNEL_LEVEL):$(CHANNEL_BUILD) $(TOP_LEVEL):$(TOP_BUILD); do \
 	  level=$${pair%%:*}; build=$${pair#*:}; name=$$(basename $$build); \
-	  POWER_LEVEL=$$level POWER_BUILD=$$build POWER_OUT=$(CHECKS)/power_$$name.txt \
+	  POWER_LEVEL=$$level POWER_BUILD=$$build POWER_OUT=$(CHECKS)/power_$$name.txt FLOW_BLOCK_BUILD=$(CHANNEL_BUILD) \
 	  POWER_ACTIVITY=build/signoff/$$name/activity/activity.tcl \
 	  timeout 900 openroad -no_init -no_splash -exit scripts/power_groups.tcl > $(CHECKS)/power_$$name.log 2>&1 \
 	    && { echo "==== $$name"; cat $(CHECKS)/power_$$name.txt; } \
@@ -333,55 +331,28 @@ check-manifest:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Metal change of both products
+# Metal revision 1 of both products
 # ----------------------------------------------------------------------------
 
-# The changed levels keep their base level's name, constraints, settings and
-# channel view names, and stand in folders of their own. Scan chains are held
-# to the base's lists, and each level must keep its base's hold buffers.
+# The levels of metal revision 1 keep their base level's name, constraints,
+# settings and channel view names, and stand in folders of their own. Their
+# four-state reset check reads the patched RTL with the port mends.
 CHECKS_REV1  ?= build/checks_rev1
 CHECKS6_REV1 ?= build/checks6_rev1
 
 REV1_CHECKS = CHANNEL_BUILD=build/$(CHANNEL_LEVEL)_rev1 TOP_BUILD=build/$(TOP_LEVEL)_rev1 \
-              CHANNEL_CHAINS=build/$(CHANNEL_LEVEL)/reports/chains.txt \
-              TOP_CHAINS=build/$(TOP_LEVEL)/reports/chains.txt \
-              CHANNEL_USED=build/$(CHANNEL_LEVEL)_rev1/reports/used_spares.txt \
-              TOP_USED=build/$(TOP_LEVEL)_rev1/reports/used_spares.txt \
-              PRODUCT_NAME=$(TOP_LEVEL)_rev1 XPROP_PATCHED=1
+              PRODUCT_NAME=$(TOP_LEVEL)_rev1 XPROP_PATCHED=1 XPROP_DEFINES="$(REV1_DEFINES)"
 
 DERIVATIVE_REV1 = CHANNEL_LEVEL=erodium6_channel TOP_LEVEL=erodium6_top CHECKS=$(CHECKS6_REV1)
 
 checks-product-rev1:
-	@$(MAKE) --no-print-directory checks-product $(REV1_CHECKS) \
-	  PRODUCT_CHECKS="$(PRODUCT_CHECKS) check-hold-count"
+	@$(MAKE) --no-print-directory checks-product $(REV1_CHECKS)
 
 checks-rev1:
 	@status=0; \
 	$(MAKE) --no-print-directory checks-product-rev1 CHECKS=$(CHECKS_REV1) || status=1; \
 	$(MAKE) --no-print-directory checks-product-rev1 $(DERIVATIVE_REV1) || status=1; \
 	exit $$status
-
-# XOR by layer of each changed level's GDS against its base, after the base
-# is checked against the release's manifest
-mask-xor-product:
-	@mkdir -p $(CHECKS)
-	@$(MAKE) --no-print-directory check-manifest
-	@status=0; \
-	for pair in $(CHANNEL_LEVEL):$(CHANNEL_BUILD) $(TOP_LEVEL):$(TOP_BUILD); do \
-	  level=$${pair%%:*}; build=$${pair#*:}; name=$$(basename $$build); \
-	  python3 scripts/mask_xor.py $$name build/$$level/final.gds $$build/final.gds $(CHECKS)/mask_xor_$$name.rpt \
-	    || status=1; \
-	done; \
-	exit $$status
-
-mask-xor-rev1:
-	@status=0; \
-	$(MAKE) --no-print-directory mask-xor-product-rev1 CHECKS=$(CHECKS_REV1) || status=1; \
-	$(MAKE) --no-print-directory mask-xor-product-rev1 $(DERIVATIVE_REV1) || status=1; \
-	exit $$status
-
-mask-xor-product-rev1:
-	@$(MAKE) --no-print-directory mask-xor-product $(REV1_CHECKS)
 
 report-power-rev1:
 	@status=0; \
@@ -393,32 +364,6 @@ report-power-rev1:
 report-power-product-rev1:
 	@$(MAKE) --no-print-directory report-power-product $(REV1_CHECKS)
 
-# Hold buffers by name and master in the final DEF of the base and of the
-# layout checked, named as the flat sessions name them
-list_hold_buffers_def = awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-                          inside && $$1 == "-" && $$2 ~ /^hold(_[a-z]+_)?[0-9]+$$/ { print $$2, $$3 }' $(1) | sort
-
-check-hold-count:
-	@mkdir -p $(CHECKS)
-	@status=0; \
-	for pair in $(CHANNEL_LEVEL):$(CHANNEL_BUILD) $(TOP_LEVEL):$(TOP_BUILD); do \
-	  level=$${pair%%:*}; build=$${pair#*:}; name=$$(basename $$build); \
-	  if [ ! -f build/$$level/final.def ] || [ ! -f $$build/final.def ]; then \
-	    echo "FAIL hold buffers of $$name: no build/$$level/final.def or $$build/final.def"; status=1; continue; fi; \
-	  $(call list_hold_buffers_def,build/$$level/final.def) > $(CHECKS)/hold_names_$$level.base; \
-	  $(call list_hold_buffers_def,$$build/final.def) > $(CHECKS)/hold_names_$$name.txt; \
-	  base=$$(wc -l < $(CHECKS)/hold_names_$$level.base); found=$$(wc -l < $(CHECKS)/hold_names_$$name.txt); \
-	  if [ $$base -eq 0 ]; then \
-	    echo "FAIL hold buffers of $$name: none found in build/$$level/final.def"; status=1; \
-	  elif cmp -s $(CHECKS)/hold_names_$$level.base $(CHECKS)/hold_names_$$name.txt; then \
-	    echo "PASS hold buffers of $$name: $$found, the base's by name and master"; \
-	  else \
-	    diff $(CHECKS)/hold_names_$$level.base $(CHECKS)/hold_names_$$name.txt | grep '^[<>]' | head -5; \
-	    echo "FAIL hold buffers of $$name: $$found against the base's $$base, or other names or masters"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
-
 # ----------------------------------------------------------------------------
 # Checks seen to fail
 # ----------------------------------------------------------------------------
@@ -426,7 +371,7 @@ check-hold-count:
 # Each target feeds a check an input that must fail it, and passes only when
 # the check fails for that reason
 checks-selftest: check-xprop-bad check-limits-bad check-hold-bad check-budgets-bad report-spares-bad check-census-bad \
-                 check-manifest-bad mask-xor-bad check-hold-count-bad
+                 check-manifest-bad mask-xor-bad
 
 # Windows just inside every budget must pass; the ADC window of channel 2 at
 # the fast corner, pushed 0.05 ns early, must fail
@@ -537,74 +482,6 @@ mask-xor-bad:
 	@grep -q '^Layers that differ: Activ.drawing$$' $(XOR_BAD)/activ.rpt \
 	  || { echo "FAIL mask-xor finds other layers that differ"; exit 1; }
 	@echo "PASS mask-xor fails on an Activ box added"
-
-# Both changed tops with the first used spare flip-flop left out of their
-# list, and the channel's hold-buffer count one short
-checks-rev1-bad:
-	@status=0; \
-	$(MAKE) --no-print-directory checks-product-rev1-bad CHECKS=$(CHECKS_REV1) || status=1; \
-	$(MAKE) --no-print-directory checks-product-rev1-bad $(DERIVATIVE_REV1) || status=1; \
-	exit $$status
-
-checks-product-rev1-bad:
-	@status=0; \
-	$(MAKE) --no-print-directory check-used-spares-bad $(REV1_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-hold-count-bad $(REV1_CHECKS) || status=1; \
-	exit $$status
-
-# A changed top's list of used spares without its first flip-flop must fail
-# the scan check's spare rule and the spare report for that cell, and the
-# whole list must fail neither for it
-USED_BAD := $(CHECKS)/bad/used_spares
-
-check-used-spares-bad:
-	@rm -rf $(USED_BAD) && mkdir -p $(USED_BAD)
-	@for file in $(TOP_USED) $(TOP_NETLIST) $(TOP_CHAINS) $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) \
-	             $(TOP_BUILD)/$(SPARES_DEF) $(CHANNEL_USED); do \
-	  [ -f $$file ] || { echo "FAIL check-used-spares-bad: no $$file"; exit 1; }; \
-	done
-	@[ -n "$(TOP_USED)" ] || { echo "FAIL check-used-spares-bad: no list of used spares given"; exit 1; }
-	@sed 's/#.*//' $(TOP_USED) | tr -d ' \t' | grep -m1 -E '^spare_s[0-9]+_dff$$' > $(USED_BAD)/omitted.txt \
-	  || { echo "FAIL check-used-spares-bad: $(TOP_USED) names no spare flip-flop"; exit 1; }
-	@omitted=$$(cat $(USED_BAD)/omitted.txt); \
-	sed 's/#.*//' $(TOP_USED) | tr -d ' \t' | grep -v -x -e "$$omitted" -e '' > $(USED_BAD)/short.txt; \
-	echo "Left out of $(TOP_USED): $$omitted"; \
-	tclsh scripts/check_scan.tcl $(TOP_LEVEL) $(USED_BAD)/scan_whole $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) \
-	  $(TOP_NETLIST) $(TOP_CHAINS) $(call scan_used,$(TOP_USED)) > $(USED_BAD)/scan_whole.txt; \
-	if grep -q "^SPARE $$omitted " $(USED_BAD)/scan_whole.txt; then \
-	  echo "FAIL check-scan fails $$omitted with the whole list"; exit 1; fi; \
-	if tclsh scripts/check_scan.tcl $(TOP_LEVEL) $(USED_BAD)/scan_short $(CHANNEL_NETLIST) $(CHANNEL_CHAINS) \
-	     $(TOP_NETLIST) $(TOP_CHAINS) $(call scan_used,$(USED_BAD)/short.txt) > $(USED_BAD)/scan_short.txt; then \
-	  echo "FAIL check-scan passed a used spare left out of the list"; exit 1; fi; \
-	grep "^SPARE $$omitted drives " $(USED_BAD)/scan_short.txt \
-	  && grep '^FAIL spares $(TOP_LEVEL): ' $(USED_BAD)/scan_short.txt \
-	  || { echo "FAIL check-scan did not fail $$omitted"; exit 1; }; \
-	$(call spare_report,$(TOP_LEVEL)) --def $(call spare_folder,$(TOP_BUILD))/$(SPARES_DEF) \
-	  --out $(USED_BAD)/whole.rpt --used $(TOP_USED) > /dev/null; \
-	if grep -q "^FAIL spares .*[ (]$$omitted/" $(USED_BAD)/whole.rpt; then \
-	  echo "FAIL report-spares fails $$omitted with the whole list"; exit 1; fi; \
-	if $(call spare_report,$(TOP_LEVEL)) --def $(call spare_folder,$(TOP_BUILD))/$(SPARES_DEF) \
-	     --out $(USED_BAD)/short.rpt --used $(USED_BAD)/short.txt > /dev/null; then \
-	  echo "FAIL report-spares passed a used spare left out of the list"; exit 1; fi; \
-	grep "^Spare pins wired otherwise than inserted: .*$$omitted/" $(USED_BAD)/short.rpt | cut -c1-160; \
-	tail -1 $(USED_BAD)/short.rpt; \
-	grep -q "^Spare pins wired otherwise than inserted: .*$$omitted/" $(USED_BAD)/short.rpt \
-	  || { echo "FAIL report-spares did not fail $$omitted"; exit 1; }
-	@echo "PASS check-scan and report-spares fail on a used spare left out of the list"
-
-# The channel's layout with one hold buffer taken out must fail the count
-check-hold-count-bad:
-	@rm -rf $(CHECKS)/bad/hold_count && mkdir -p $(CHECKS)/bad/hold_count
-	@[ -f $(CHANNEL_BUILD)/final.def ] || { echo "FAIL check-hold-count-bad: no $(CHANNEL_BUILD)/final.def"; exit 1; }
-	@awk '!done && $$1 == "-" && $$2 ~ /^hold(_[a-z]+_)?[0-9]+$$/ { done = 1; next } { print }' \
-	  $(CHANNEL_BUILD)/final.def > $(CHECKS)/bad/hold_count/final.def
-	@if $(MAKE) --no-print-directory check-hold-count CHANNEL_BUILD=$(CHECKS)/bad/hold_count \
-	     CHECKS=$(CHECKS)/bad/hold_count > $(CHECKS)/bad/hold_count/verdict.txt 2>&1; then \
-	  echo "FAIL check-hold-count passed a layout one hold buffer short"; exit 1; fi
-	@grep '^FAIL hold buffers of hold_count: ' $(CHECKS)/bad/hold_count/verdict.txt
-	@! grep '^FAIL hold buffers of $(notdir $(TOP_BUILD)):' $(CHECKS)/bad/hold_count/verdict.txt \
-	  || { echo "FAIL check-hold-count failed the top, which keeps its buffers"; exit 1; }
-	@echo "PASS check-hold-count fails on a layout one hold buffer short"
 
 # Channel chain 1 with one flip-flop bypassed, which shifts one cycle short
 check-scan-bad:

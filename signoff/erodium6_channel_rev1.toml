@@ -1,5 +1,5 @@
 # ============================================================================
-# erodium6_channel_rev1.toml : release 2.3, metal change of erodium6_channel
+# erodium6_channel_rev1.toml : release 2.4, metal revision 1 of erodium6_channel laid out
 # ============================================================================
 
 include = "signoff/erodium6_channel_rev1.limits.toml"
@@ -127,34 +127,10 @@ output_ns = [-0.15, 12.25]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Metal revision 1 on the final layout of release 2.2, as make builds it
-# from the same commit and as the committed manifest of that release holds it
+# Floorplan of release 2.0 (commit 62451ce, run 10). The start holds no
+# standard cell, so placement judges only the macros' places.
 
 [frozen]
-start = "build/erodium6_channel/final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 2.3 changes release 2.2 in the metal and via layers alone, so every cell, fill included, keeps its master and place, and the pins and outline stay"
-
-# The change's own targets: no cell added, removed, resized or moved, and
-# exactly the nets that the change names rerouted
-
-# No goal on cells_added: sign-off counts spare_s26_tiehi, whose only pin
-# was open in the base, as added, while base_layers finds the same cells in
-# the same places. The change's own check holds added cells to 0.
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-min = 8
-max = 8
+start = "signoff/frozen/erodium6_channel.start.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+reason = "the channel is rebuilt from changed RTL and keeps the outline, pin places, pin order and SRAM places of release 2.0, on which the top's floorplan stands"

@@ -1,5 +1,5 @@
 # ============================================================================
-# erodium6_top_rev1.toml : release 2.3, metal change of erodium6_top
+# erodium6_top_rev1.toml : release 2.4, metal revision 1 of erodium6_top laid out
 # ============================================================================
 
 include = "signoff/erodium6_top_rev1.limits.toml"
@@ -95,34 +95,10 @@ scheme = "reset"
 from = ["u_clocks.u_reset_sample.stage_second"]
 reason = "the sample domain's synchronized reset reaches the hclk side only through erodium_sync, as the bridge's reset status"
 
-# Metal revision 1 on the final layout of release 2.2, as make builds it
-# from the same commit and as the committed manifest of that release holds it
+# Floorplan of release 2.0 (commit 62451ce, run 10). The start holds no
+# standard cell, so placement judges only the macros' places.
 
 [frozen]
-start = "build/erodium6_top/final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 2.3 changes release 2.2 in the metal and via layers alone, so every cell, fill included, keeps its master and place, and the pins and outline stay"
-
-# The change's own targets: no cell added, removed, resized or moved, and
-# exactly the nets that the change names rerouted
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-min = 20
-max = 20
+start = "signoff/frozen/erodium6_top.start.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+reason = "the top is rebuilt from changed RTL and keeps the outline, pin places, pin order and the places of its channels and SRAMs of release 2.0, so that the chip's floorplan holds"

@@ -1,5 +1,5 @@
 # ============================================================================
-# erodium_channel_rev1.toml : release 1.4, metal change of erodium_channel
+# erodium_channel_rev1.toml : release 1.5, metal revision 1 of erodium_channel laid out
 # ============================================================================
 
 include = "signoff/erodium_channel_rev1.limits.toml"
@@ -126,34 +126,10 @@ output_ns = [-0.20, 12.00]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Metal revision 1 on the final layout of release 1.3, as make builds it
-# from the same commit and as the committed manifest of that release holds it
+# Floorplan of release 1.1 (commit 62451ce, run 10). The start holds no
+# standard cell, so placement judges only the macros' places.
 
 [frozen]
-start = "build/erodium_channel/final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 1.4 changes release 1.3 in the metal and via layers alone, so every cell, fill included, keeps its master and place, and the pins and outline stay"
-
-# The change's own targets: no cell added, removed, resized or moved, and
-# exactly the nets that the change names rerouted
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-min = 8
-max = 8
+start = "signoff/frozen/erodium_channel.start.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+reason = "the channel is rebuilt from changed RTL and keeps the outline, pin places, pin order and SRAM places of release 1.1, on which the top's floorplan stands"
