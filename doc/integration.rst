@@ -788,7 +788,11 @@ views without a floorplan change, and only the masks of section 16.3
 are made again.
 
 The views come from run 14, which built and signed off both releases
-at commit 84dbbb5, and their hand-off file lists name that commit.
+at commit 84dbbb5, and their hand-off file lists name that commit. The
+metal change, its hand-off and the XOR of section 16.3 are built by
+``make rev1``, ``make handoff-rev1`` and ``make mask-xor-rev1`` up to
+commit baf250d. Later commits build releases 1.5 and 2.4 under the same
+level names and targets (section 18).
 
 16.1 Software
 -------------
@@ -893,8 +897,8 @@ does not compare the places of the pins, so the chip must take them
 from the grade's own LEF.
 
 Each view names the product and its clock, as in "Erodium-RDO release
-3.0 erodium150_channel, clk_smp 150 MHz (6.666 ns)" and the same line
-with erodium150_top. The places of that line are listed below.
+3.1 erodium150_channel, clk_smp 150 MHz (6.666 ns)" and the same line
+with erodium150_top (release 3.0 in the views of that release). The places of that line are listed below.
 
 =============================  =================================================
 View                           Product and clock
@@ -958,5 +962,50 @@ The requirements of section 12 hold, with the following changes:
   cycles (20 ns) of a change of dac_load, the divider stops within
   10 cycles after rst_smp_n falls with dac_clk high, and dac_load is
   low from 11 cycles after rst_smp_n falls.
-* The views of release 3.0 only, checked by their first line or
+* The views of one release only, checked by their first line or
   library name.
+
+18. Releases 1.5, 2.4 and 3.1
+=============================
+
+Releases 1.5 (four tones), 2.4 (six tones) and 3.1 (four tones at
+150 MHz) are releases 1.4, 2.3 and 3.0 with five faults at the ports
+mended (interface and register reference, section 12; specification,
+section 15). Each level is laid out again from its RTL on the floorplan
+of its release, so the pins with their places and order, the outline
+and the macro places stay, and sign-off's frozen check holds each level
+to them. The module, LEF macro, GDS cell and pin names are those of the
+release it replaces. A chip that integrated releases 1.4, 2.3 or 3.0
+therefore takes the new views without a floorplan change.
+
+18.1 Software
+-------------
+
+The register map, ID, REVISION and CH_INFO read as in releases 1.4, 2.3
+and 3.0, so software cannot tell the new releases from the ones they
+replace. Software written for the earlier releases runs unchanged. The
+five rules that the earlier releases break are listed in the interface
+and register reference, section 12.
+
+18.2 Hand-off views
+-------------------
+
+``make handoff-rev1`` writes the views of releases 1.5 and 2.4 under the
+level names of metal revision 1 (``erodium_channel_rev1`` and so on),
+with the base level's file names, and checks each LEF's pins against
+the base level's. ``make handoff150`` writes those of release 3.1, as
+section 17.1 gives. Every layer of the layouts is new, so the masks are
+made again as a full set.
+
+18.3 Requirements on the chip
+-----------------------------
+
+The requirements of sections 12, 16 and 17.3 hold, with this addition:
+
+* In the first cycles of a power-up reset the DAC port starts from the
+  flip-flops' power-up states, so dac_clk can rise with dac_load high
+  before the divider stops. From 11 cycles after rst_smp_n falls
+  dac_load is low, from any power-up state, and stays low until the
+  first word requested after the release. A DAC that must ignore those
+  first cycles is held in its own reset for at least 11 clk_smp cycles
+  of the power-up reset.

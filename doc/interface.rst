@@ -8,9 +8,11 @@ what is seen at the ports and registers of both levels, and is the
 reference from which the testbench and the reference model are written.
 TONES is the sizing parameter of the package ``erodium_pkg`` (4 in this
 release, 3 to 7 accepted), and every rule below holds over that range.
-Release 3.0 is the four-tone part rated at clk_smp 150 MHz (6.666 ns),
-with hclk still at 50 MHz. It follows the rules below, and sections
-3, 4, 5.1, 5.4 and 10.1 state where it differs.
+Releases 3.0 and 3.1 are the four-tone part rated at clk_smp 150 MHz
+(6.666 ns), with hclk still at 50 MHz. They follow the rules below, and
+sections 3, 4, 5.1, 5.4 and 10.1 state where they differ. Releases 1.5,
+2.4 and 3.1 meet every rule of this document. The earlier releases
+break five of them, as section 12 gives.
 
 Sensor *s* is tone *t* of channel *c*, with s = c x TONES + t. Numbers in
 the form 0x1F are hexadecimal. "Cycle" means a clk_smp cycle unless
@@ -26,7 +28,7 @@ SENSORS = 4 x TONES.
 Port                   Dir   Width      Function
 =====================  ====  =========  ======================================
 clk_smp                in    1          Sample clock, 125 MHz (150 MHz in
-                                           release 3.0)
+                                           releases 3.0 and 3.1)
 rst_smp_n              in    1          Sample-domain reset, active low
 adc0_data..adc3_data   in    12 each    ADC samples, two's complement
 seq_shot_start         in    4          Shot start strobe, one bit a feedline
@@ -163,8 +165,8 @@ The result buffer holds 512 entries for each channel in a circular
 queue. Every closed shot of an enabled channel writes TONES entries,
 tone 0 first, when RESULT_ENABLE is set. The entry of tone *t* is
 written at the edge 7 + t cycles after the edge that samples the shot's
-end strobe (8 + t in release 3.0), and RESULT_ENABLE is read for it at
-that edge. An entry that finds its channel's queue full is dropped and
+end strobe (8 + t in releases 3.0 and 3.1), and RESULT_ENABLE is read
+for it at that edge. An entry that finds its channel's queue full is dropped and
 sets that channel's overflow bit in STATUS. The 64-bit entry has the
 following fields.
 
@@ -211,7 +213,7 @@ SUM_I2         64      + I x I
 For tone *t* of a closed shot, STATS_ENABLE is read at the edge 7 + t
 cycles after the edge that samples the shot's end strobe, and the
 sensor's statistics change at the edge 9 + t cycles after it (8 + t and
-10 + t in release 3.0).
+10 + t in releases 3.0 and 3.1).
 
 All counters wrap. A write of 1 to STAT_CLEAR clears every sensor's
 statistics, and drops the updates of results that reached the top up to
@@ -233,7 +235,8 @@ after dac_clk rises, so each value is stable from 8 ns after one rising
 edge of dac_clk to 8 ns after the next (DAC needs 14 ns setup and 2 ns
 hold). One word is loaded at most every dac_clk period (4 cycles).
 Between loads dac_load is low and dac_data and dac_addr keep their last
-values. In release 3.0 at 150 MHz each value is stable from 6.666 ns
+values. In releases 3.0 and 3.1 at 150 MHz each value is stable from
+6.666 ns
 after one rising edge of dac_clk to 6.666 ns after the next.
 
 5.2 Requests and arbitration
@@ -344,11 +347,11 @@ gate_codes and bus runs took 7 hclk cycles. The argument above
 therefore does not cover those releases, and their figures are left as
 released.
 
-In release 3.0 at 150 MHz a channel register write takes at least
-7 hclk cycles, which are 21 cycles and still no shorter than the wait
+In releases 3.0 and 3.1 at 150 MHz a channel register write takes at
+least 7 hclk cycles, which are 21 cycles and still no shorter than the wait
 of 20 cycles that the argument needs. Reads of channel registers and
 of RESULT_DATA_LO take one cycle more than in release 1.3. The limits
-in the table above hold for release 3.0 as well.
+in the table above hold for releases 3.0 and 3.1 as well.
 
 6. Sweep and fit
 ================
@@ -636,6 +639,8 @@ Releases        ID version  REVISION 3:0   CH_INFO 11:8  STATUS bit 4
 1.2 and 2.1     2           0 (unmapped)   0 (reserved)  0 (reserved)
 1.3 and 2.2     3           0              0             0 (reserved)
 1.4 and 2.3     3           1              1             DAC_WRITE_REFUSED
+1.5 and 2.4     3           1              1             DAC_WRITE_REFUSED
+3.0 and 3.1     3           0              0             0 (reserved)
 ==============  ==========  =============  ============  ==============
 
 Releases 1.4 and 2.3 are a metal-only change of releases 1.3 and 2.2 and
@@ -643,6 +648,10 @@ keep their ID version, so software tells release 1.4 from 1.3, and 2.3
 from 2.2, by REVISION or CH_INFO bits 11:8 reading 1. Software that must
 know whether STATUS bit 4 exists reads REVISION, since bit 4 reads 0 in
 the base releases whether or not a DAC_WRITE was refused.
+
+Releases 1.5 and 2.4 are laid out again from the register map and metal
+revision of releases 1.4 and 2.3, and release 3.1 from that of release
+3.0, so no register tells them apart. Section 12 gives what differs.
 
 8.4 Refused DAC_WRITE
 ---------------------
@@ -831,4 +840,38 @@ GATE_CODE                   An accepted fit and a register write in one
                             its code is sent, and CODE_REPLACED is set
 DAC address of a sensor     Only its channel writes it. A DAC_WRITE to it
                             is refused with ERROR
+==========================  ==================================================
+
+12. Releases before 1.5, 2.4 and 3.1
+====================================
+
+Releases 1.5, 2.4 and 3.1 are releases 1.4, 2.3 and 3.0 laid out again
+with five faults mended, and keep their pins, outlines and register
+maps. The earlier releases 1.3, 1.4, 2.2, 2.3 and 3.0 break the rules
+below as the table gives.
+
+==========================  ==================================================
+Rule                        Releases 1.3, 1.4, 2.2, 2.3 and 3.0
+==========================  ==================================================
+Early shot (6.1 (3))        A code word of an unswept tone that is loaded
+                            while a point settles restarts the count at its
+                            own load, so a shot that starts after the stated
+                            edge can count as early
+Next point's step words     A point that closes in the cycle in which its
+(5.3, 6.1 (3))              walk requests its first step word starts the
+                            next point's walk at once, so that point's words
+                            can be requested before the earlier word is
+                            loaded
+Register write after a      RESULT_SHIFT and TRACE_SHIFT are read while the
+close (8.2)                 shot's entries are written, up to TONES + 6
+                            cycles after the end strobe, so a CH_CONTROL
+                            write that starts after the close can scale the
+                            later tones' entries, statistics and trace point
+dac_load at power-up        From some power-up states dac_load stays high
+(10.1)                      through the reset with a power-up word, which
+                            the DAC loads at the first dac_clk rise after
+                            the release
+Write cut by hresetn        A register write whose request has reached the
+(10.2)                      sample domain when hresetn falls can be performed
+                            with part of its address and data cleared
 ==========================  ==================================================

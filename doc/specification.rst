@@ -2275,3 +2275,108 @@ each way, half the period and the least that the port rule takes. With
 4.0 ns, as in release 1.x, the chain ends of channel 3 missed by
 0.64 ns at placement. As in section 10, the top's layout flow holds its
 shift-mode inputs 0.15 ns earlier than its SDC.
+
+15. Port mends (releases 1.5, 2.4 and 3.1)
+==========================================
+
+Releases 1.4, 2.3 and 3.0 break five rules of the interface and
+register reference at their ports (interface and register reference,
+section 12). The modules that hold the faults are shared by every
+product. Releases 1.5, 2.4 and 3.1 mend them and change nothing else:
+the register map and values, the pins, the outlines and the cycles of
+every other rule stay as in the releases they replace.
+
+15.1 Define and levels
+----------------------
+
+Every mend is written under the constant PORT_FIX of ``erodium_pkg``,
+which the define ERODIUM_PORT_FIX sets to 1. Without the define the RTL
+synthesizes to the netlists of releases 1.3 and 2.2 byte for byte, so
+the base levels still build as released and equal their manifests
+(section 13.2). The levels are listed below.
+
+===================================  ===========================  ==========================
+Levels                               Release                      Defines
+===================================  ===========================  ==========================
+erodium_channel, erodium_top         1.3                          none
+erodium6_channel, erodium6_top       2.2                          ERODIUM_DERIVATIVE
+erodium_channel_rev1,                1.5                          ERODIUM_PORT_FIX, and the
+erodium_top_rev1                                                  patch of metal revision 1
+erodium6_channel_rev1,               2.4                          ERODIUM_DERIVATIVE,
+erodium6_top_rev1                                                 ERODIUM_PORT_FIX, and the
+                                                                  patch of metal revision 1
+erodium150_channel, erodium150_top   3.1                          ERODIUM_GRADE150,
+                                                                  ERODIUM_PORT_FIX
+===================================  ===========================  ==========================
+
+The levels of metal revision 1 are no longer a metal change of the base
+layouts (section 13). Each is laid out whole from its patched RTL with
+its base level's settings, floorplan, frozen pins, constraints and view
+names, in a build folder of its own, and its top reads the changed
+channel's views.
+
+15.2 Settling time
+------------------
+
+A point is loaded when its walk has ended and the DAC path of the
+channel is idle, and SETTLE_CYCLES are counted from then (section 3.3).
+During a sweep a code word of an unswept tone may be requested once the
+path is idle. In the earlier releases that word lowered dac_idle, the
+point read as not loaded, and the count started again at the word's
+load. A register, step_busy, now marks the words of a walk from the
+walk's start until the path is idle again, and the point stays loaded
+while the path carries a code word alone. A sweep without that code
+word keeps every cycle of the earlier releases.
+
+15.3 Start of the next point's walk
+-----------------------------------
+
+A new walk starts only with the DAC path idle. With the path idle a step
+word is taken in the cycle the walk wants it, and dac_idle sees it only
+one cycle later. In the earlier releases a point that closed in that
+cycle therefore started the next point's walk at once. The walk's own
+request now holds the start off as well, so the next walk waits, as
+walk_due, until the word is loaded.
+
+15.4 Scaling of a closed shot
+-----------------------------
+
+The result stream holds a closed shot's sums from sums_final, one cycle
+after the close, and writes the entries one tone a cycle from the next
+cycle on. RESULT_SHIFT and TRACE_SHIFT are now held with the sums, in a
+gated register loaded at sums_final. A register write whose address
+phase starts after the edge that samples the end strobe lands later
+than sums_final, since its data phase, one hclk cycle, and the two-stage
+request synchronizer alone take longer, so it never reaches the shot's
+results.
+
+15.5 DAC port at power-up
+-------------------------
+
+The DAC stop of section 2.3 assumes that the stop delay and the divider
+start from a running state. At power-up they start at random, and from
+a state already stopped, with stop_delay[7] set, clk_dac high and
+dac_load high, no clk_dac rise came to load the holding register that
+the hold had emptied. The stop now gives way to the hold while both
+clk_dac (phase_dac) and dac_load are high: clk_dac falls for one cycle
+and rises again while dac_clk stays high, and that rise clears
+dac_load. A stop reached through the hold finds clk_dac low at its first
+edge and dac_load low after it, so it keeps every cycle of the earlier
+releases. dac_load is a clk_dac register and the phase registers are
+clocked by clk_smp, whose edges also make clk_dac, so the new path is
+timed as an ordinary path between the two clocks.
+
+15.6 Bridge request under an AHB reset
+--------------------------------------
+
+The bridge's request registers (request_write, request_addr and
+request_wdata) are loaded by the AHB side before the request rises and
+read by the sample side for a few clk_smp edges after it, until the
+acknowledge. They no longer have a reset, so hresetn cannot change them
+while the sample side may capture them, and a write cut by the reset is
+performed whole or not at all, as the crossing's exception and the
+sign-off waiver state. They are written only through a clock gate
+enabled by a new access, so they hold their value until the next one.
+The other crossings hold their data already: the response registers and
+the acknowledge have no reset, and the sample side's captured request
+is reset only by the sample domain's own reset.
