@@ -19,7 +19,7 @@ LEVELS  := $(RELEASE_LEVELS) $(DERIVATIVE_LEVELS) $(GRADE_LEVELS)
 .PHONY: all synth place routed final gds pictures abstract handoff ci-flow signoff check-floorplan early frozen-starts clean FORCE
 .DELETE_ON_ERROR:
 
-all: final handoff
+all: final handoff rev1 handoff-rev1
 
 # ----------------------------------------------------------------------------
 # Inputs by content

@@ -206,7 +206,7 @@ $(BUDGETS)/port_budgets_%.txt: FORCE
 	  [ -f $$file ] || { echo "FAIL budget session $*: no $$file"; exit 1; }; \
 	done; \
 	$(MAKE) --no-print-directory $(BUDGETS)/register_latency_$$corner.txt && \
-	FLOW_LEVEL=$(TOP_LEVEL) FLOW_BUILD=$(TOP_BUILD) FLOW_CORNER=$$corner BUDGET_MODE=$(call flat_mode,$*) \
+	FLOW_LEVEL=$(TOP_LEVEL) FLOW_BUILD=$(TOP_BUILD) FLOW_BLOCK_BUILD=$(CHANNEL_BUILD) FLOW_CORNER=$$corner BUDGET_MODE=$(call flat_mode,$*) \
 	BUDGET_OUT=$(BUDGETS) timeout 600 $(FLAT_STA) flow/port_budgets.tcl > $(BUDGETS)/$*.log 2>&1 \
 	  || { tail -20 $(BUDGETS)/$*.log; echo "FAIL budget session $*"; exit 1; }
 
@@ -292,6 +292,7 @@ spare_lefs   = $(foreach master,$($(1)_SRAMS),$(call sram_lef,$(master))) \
 spare_report = python3 scripts/spare_report.py $(1) --build $(SPARES_BUILD) \
                $(addprefix --lef ,$(call spare_lefs,$(1)))
 spare_layout = --def $(call spare_folder,$(1))/$(SPARES_DEF) --out $(call spare_folder,$(1))/reports/spares.rpt \
+               --grid $(call spare_folder,$(1))/reports/spares.grid --start $(call spare_folder,$(1))/reports/2_scan_swap.summary \
                $(if $(2),--used $(2) --revision-joints $(dir $(2))revision_joints.txt)
 
 report-spares-product:
