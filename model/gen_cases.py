@@ -404,7 +404,7 @@ def level_for(value):
 
 
 def sweep_train(feedline, first, gap, values=None, early=(), last=True, points=range(SWEEP_POINTS),
-                length=16, last_length=None, tones=None):
+                length=16, last_length=None, tones=None, settle=SETTLE):
     """Sweep shots of one feedline; values give a constant level per point."""
     assert tones or not early
     strobes = []
@@ -413,7 +413,7 @@ def sweep_train(feedline, first, gap, values=None, early=(), last=True, points=r
     for point in points:
         shot = last_length if last_length and point == SWEEP_POINTS - 1 else length
         end = cycle + model.FIRST_SAMPLE_OFFSET + shot - 1
-        note = dict(sweep=True, point=point, early=point in early, settle=SETTLE)
+        note = dict(sweep=True, point=point, early=point in early, settle=settle)
         strobes.append((cycle, feedline, 1, 0, note))
         end_note = dict(sweep=True, point=point, last=last and point == SWEEP_POINTS - 1)
         strobes.append((end, feedline, 0, 1, end_note))
@@ -1903,6 +1903,148 @@ def test_bus(script):
 
 
 # -----------------------------------------------------------------------------
+# Settling, point walks and late register writes
+# -----------------------------------------------------------------------------
+
+# Each channel sweeps tone 0 alone and settles SETTLE_LONG cycles, and each
+# point opens SETTLE_ROOM + SETTLE_LONG cycles after the previous one closes.
+# Its step word has loaded by SETTLE_ROOM, so the point is ready in time. A
+# GATE_CODE write to the unswept tone 1 of one channel starts at SETTLE_ROOM
+# and its code word loads while the point settles. The count follows the
+# step words alone (specification section 3.3), so no point is early, EARLY
+# stays clear and every point is valid for the fit.
+SETTLE_LONG = 200
+SETTLE_ROOM = 60
+
+
+def test_settle_codes(script):
+    tones = script.tones
+    enable_all(script, results=False)
+    for channel in range(CHANNELS):
+        cases = [(channel % 2, 50, 30, 75, 0x1000 + 0x2000 * channel, 37 - 4 * channel)]
+        configure_fit(script, channel, cases, 0x4000 + 0x1000 * channel)
+        script.ch_write(channel, CH_SETTLE, SETTLE_LONG)
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+
+    gap = SETTLE_ROOM + SETTLE_LONG
+    strobes = []
+    levels = []
+    ends = []
+    for channel in range(CHANNELS):
+        train, steps, _ = sweep_train(channel, gap + channel, gap, FIT_PROFILE_A, settle=SETTLE_LONG)
+        strobes += train
+        levels += steps
+        ends.append(sorted(cycle for cycle, _, _, stop, _ in train if stop))
+    writes = [(ends[point % CHANNELS][point] + SETTLE_ROOM, tone_register(point % CHANNELS, 1, GATE_CODE),
+               0xC000 + 0x100 * (point % CHANNELS) + point)
+              for point in range(SWEEP_POINTS - 1)]
+    events = [(cycle, lambda a=address, v=value: script.chip.write(a, v)) for cycle, address, value in writes]
+    script.phase(strobes, levels, events=events)
+    for cycle, address, value in writes:
+        script.emit(OP_WAIT_REL, cycle)
+        script.write(address, value, model_update=False)
+    script.wait_phase()
+    script.wait_dac()
+    for channel in range(CHANNELS):
+        assert script.chip.channels[channel].early == 0
+        script.check_fit_state(channel)
+    script.end_check()
+    script.figures()
+    script.end()
+
+
+# Every channel sweeps tone 0 alone with no settling time, in back-to-back
+# early points, so that points close at every cycle of their walk, also in
+# the cycle of its first request. Each round gives the feedlines shots of
+# other lengths, so that the closes meet the DAC at other phases. Point 39
+# lasts long enough for its step word to load before the round starts. The
+# order of the requests at the channel's gate pins is judged by the request
+# order checker in tb/erodium_request_order.sv.
+WALK_LENGTHS = [(8, 9, 10, 11), (11, 8, 9, 10), (12, 13, 8, 9), (10, 12, 11, 8)]
+WALK_FIRST = 40
+WALK_LAST_SHOT = 64
+
+
+def test_walk_close(script):
+    enable_all(script, results=False)
+    for channel in range(CHANNELS):
+        cases = [(0, 50, 30, 75, 0x2000 + 0x2000 * channel, 11 + channel)]
+        configure_fit(script, channel, cases, 0x6000 + 0x1000 * channel)
+        script.ch_write(channel, CH_SETTLE, 0)
+    script.wait_dac()
+
+    early = range(1, SWEEP_POINTS)
+    for lengths in WALK_LENGTHS:
+        mark = len(script.dac)
+        for channel in range(CHANNELS):
+            script.ch_write(channel, CH_SWEEP, script.chip.channels[channel].sweep_mask | START)
+        strobes = []
+        for channel in range(CHANNELS):
+            train, _, _ = sweep_train(channel, WALK_FIRST + channel, 0, early=early, length=lengths[channel],
+                                      last_length=WALK_LAST_SHOT, tones=script.tones, settle=0)
+            strobes += train
+        script.phase(strobes, [(0, feedline, 0, 0) for feedline in range(CHANNELS)])
+        script.wait_phase()
+        script.wait_dac()
+        check_step_words(script, mark, early)
+        for channel in range(CHANNELS):
+            script.ch_read(channel, CH_POINT)
+            script.check_fit_state(channel)
+            script.ch_write(channel, CH_STATUS, 0x007F0700)
+    script.end_check()
+    script.figures()
+    script.end()
+
+
+# CH_CONTROL writes that reach the channel after a shot has closed, while
+# the result stream still sends its results. A write takes 85 to 95 ns from
+# its address phase to the register, so one that starts after the edge that
+# samples the end strobe lands after the last result. Each write therefore
+# starts LATE_LEAD cycles before that edge, which lands it after the sums
+# are final and inside the walk over the tones. The ends step through
+# LATE_PHASES cycles, which meets every phase of the bus clock at 8 ns and
+# 6.666 ns. Every write is answered after its shot's start strobe and before
+# the next one (interface section 8.2), so each shot keeps its own shift in
+# all its results and statistics.
+LATE_CHANNEL = 2
+LATE_SHOT = 40
+LATE_LEAD = 5
+LATE_PHASES = 15
+LATE_PITCH = 121
+LATE_SHIFTS = (10, 18)
+
+
+def test_late_shift(script):
+    tones = script.tones
+    enable_all(script)
+    configure_tones(script, channels=[LATE_CHANNEL])
+    control = [control_word(result_shift=shift) for shift in LATE_SHIFTS]
+    script.ch_write(LATE_CHANNEL, CH_CONTROL, control[0])
+
+    strobes = []
+    writes = []
+    for shot in range(2 * LATE_PHASES):
+        start = LATE_PITCH * (shot + 1)
+        end = start + model.FIRST_SAMPLE_OFFSET + LATE_SHOT - 1
+        strobes += [(start, LATE_CHANNEL, 1, 0, None), (end, LATE_CHANNEL, 0, 1, None)]
+        writes.append((end, control[(shot + 1) % 2]))
+    address = channel_register(LATE_CHANNEL, CH_CONTROL)
+    events = [(end + 1, lambda v=value: script.chip.write(address, v)) for end, value in writes]
+    script.phase(strobes, noise_levels([LATE_CHANNEL]), events=events)
+    for end, value in writes:
+        script.emit(OP_WAIT_REL, end - LATE_LEAD)
+        script.write(address, value, model_update=False)
+    script.wait_phase()
+    script.drain_all()
+    script.check_stats(range(LATE_CHANNEL * tones, (LATE_CHANNEL + 1) * tones))
+    script.end_check()
+    script.figures()
+    script.end()
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -1920,6 +2062,9 @@ TESTS = {
     "gate_codes": test_gate_codes,
     "round_resets": test_round_resets,
     "dac_stop": test_dac_stop,
+    "settle_codes": test_settle_codes,
+    "walk_close": test_walk_close,
+    "late_shift": test_late_shift,
 }
 
 # A result entry takes 220 ns of bus time (RESULT_DATA_LO and RESULT_DATA_HI
