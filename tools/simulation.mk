@@ -44,12 +44,13 @@ bench_swap    = $(foreach file,$(1),$(or $(patsubst $(file)=%,%,$(filter $(file)
 # failed assertion can leave BENCH PASS in the log, so both are read.
 # A description that can't be read gives no tests or no period, and the
 # testbench would then run nothing or fall back to 8 ns, so both must be set.
-# $(1) log folder, $(2) design whose tests run at its period, $(3) options and files
+# $(1) log folder, $(2) design whose tests run at its period, $(3) options and
+# files, $(4) tests if not the design's own
 define bench_runs
 @mkdir -p $(1)
-@[ -n "$(call bench_tests,$(2))" ] && [ -n "$(call bench_period,$(2))" ] || \
+@[ -n "$(or $(4),$(call bench_tests,$(2)))" ] && [ -n "$(call bench_period,$(2))" ] || \
   { echo "FAIL: no tests or clk_smp period in designs/$(2).json"; exit 1; }
-@status=0; for test in $(call bench_tests,$(2)); do \
+@status=0; for test in $(or $(4),$(call bench_tests,$(2))); do \
   $(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top erodium_tb --seed 1 \
     $(3) +test=$$test +period_ns=$(call bench_period,$(2)) > $(1)/$$test.log 2>&1; \
   code=$$?; \
@@ -258,3 +259,61 @@ bench150-read-bad:
 	  echo "FAIL bench150-read-bad: the bad result buffer was not stopped by dout_multicycle_path (exit $$code$${first:+, $$first})"; \
 	  exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Port faults mended by ERODIUM_PORT_FIX
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-port-fix bench-port-fix-level bench-port-fix-released bench-port-fix-released-run
+
+# Three cases on each product's top RTL at its own period, with the request
+# order checker beside the testbench's own
+PORT_FIX_TESTS   := settle_codes walk_close late_shift
+PORT_FIX_LEVELS  := erodium_top erodium6_top erodium150_top
+PORT_FIX_CHECKER := tb/erodium_request_order.sv
+
+port_fix_files = $(call bench_defines,$(1)) $(call bench_swap,$(call rtl_files,$(1))) $(BENCH_MODELS) \
+                 $(call bench_swap,$(call bench_field,$(1),files)) $(BENCH_CHECKER) $(PORT_FIX_CHECKER)
+
+# With the mends every run must pass. Every level runs, and the target fails
+# if one does.
+bench-port-fix:
+	@status=0; for level in $(PORT_FIX_LEVELS); do \
+	  echo "$$level, ERODIUM_PORT_FIX"; \
+	  $(MAKE) --no-print-directory PORT_FIX_LEVEL=$$level bench-port-fix-level || status=1; \
+	done; exit $$status
+
+bench-port-fix-level:
+	$(call bench_runs,$(BENCH_OUT)/bench-port-fix/$(PORT_FIX_LEVEL),$(PORT_FIX_LEVEL),\
+	  -DERODIUM_PORT_FIX=1 $(call port_fix_files,$(PORT_FIX_LEVEL)),$(PORT_FIX_TESTS))
+
+# The RTL as released, without the mends. Each run must fail and show its
+# own fault: EARLY in a CH_STATUS read for settle_codes, the checker's stop
+# for walk_close and a wrong result entry for late_shift. The target fails
+# when any run passes or fails for another reason alone.
+PORT_FIX_FAULT_settle_codes := ^MISMATCH .*read of 0000[1-4]010 gave [0-9a-f]{5}[13579bdf][0-9a-f]{2},
+PORT_FIX_FAULT_walk_close   := requested in a sweep before the earlier words
+PORT_FIX_FAULT_late_shift   := ^MISMATCH .*result entry
+
+PORT_FIX_RELEASED_LOG = $(BENCH_OUT)/bench-port-fix-released/$(PORT_FIX_LEVEL)/$(PORT_FIX_TEST).log
+
+bench-port-fix-released:
+	@status=0; for level in $(PORT_FIX_LEVELS); do \
+	  for test in $(PORT_FIX_TESTS); do \
+	    $(MAKE) --no-print-directory PORT_FIX_LEVEL=$$level PORT_FIX_TEST=$$test \
+	      bench-port-fix-released-run || status=1; \
+	  done; \
+	done; exit $$status
+
+bench-port-fix-released-run:
+	@mkdir -p $(dir $(PORT_FIX_RELEASED_LOG))
+	@[ -n "$(call bench_period,$(PORT_FIX_LEVEL))" ] && [ -n '$(PORT_FIX_FAULT_$(PORT_FIX_TEST))' ] || \
+	  { echo "FAIL: no clk_smp period in designs/$(PORT_FIX_LEVEL).json or no fault text for $(PORT_FIX_TEST)"; exit 1; }
+	@$(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top erodium_tb --seed 1 $(call port_fix_files,$(PORT_FIX_LEVEL)) \
+	  +test=$(PORT_FIX_TEST) +period_ns=$(call bench_period,$(PORT_FIX_LEVEL)) > $(PORT_FIX_RELEASED_LOG) 2>&1; \
+	code=$$?; \
+	result=$$(grep -E '^BENCH (PASS|FAIL)' $(PORT_FIX_RELEASED_LOG) | tail -n 1); \
+	seen=$$(grep -cE '$(PORT_FIX_FAULT_$(PORT_FIX_TEST))' $(PORT_FIX_RELEASED_LOG)); \
+	echo "$(PORT_FIX_LEVEL) $(PORT_FIX_TEST), released RTL: $${result:-no BENCH line}, exit $$code, $$seen lines of its fault"; \
+	{ [ $$code -ne 0 ] || [ "$$result" != "BENCH PASS" ]; } && [ $$seen -gt 0 ] || \
+	  { echo "FAIL bench-port-fix-released: $(PORT_FIX_TEST) on $(PORT_FIX_LEVEL) did not fail on its fault"; exit 1; }
