@@ -40,8 +40,9 @@ timescale = "1ns/1ps"
 plusargs = ["+test=port"]
 
 # The DAC clock's stop at a sample reset, met at each of the four divider
-# phases with a word loading, with the rest of the chip around the channel
-# as in the design's bench, which already has twelve runs
+# phases with a word loading, and the cases of three port faults with the
+# channel's request order checked, with the rest of the chip around the
+# channel as in the design's bench, which already has twelve runs
 [[extra_bench]]
 top = "erodium_tb"
 files = ["rtl/erodium_clock_mux.sv",
@@ -57,9 +58,10 @@ files = ["rtl/erodium_clock_mux.sv",
          "rtl/erodium_statistics.sv",
          "rtl/erodium_dac_interface.sv",
          "rtl/erodium_top.sv",
-         "tb/erodium_tb.sv"]
+         "tb/erodium_tb.sv",
+         "tb/erodium_request_order.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=dac_stop"]
+plusargs = ["+test=dac_stop", "+test=settle_codes", "+test=walk_close", "+test=late_shift"]
 
 # Scan
 

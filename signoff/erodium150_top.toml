@@ -39,12 +39,14 @@ gds = "$channel/final.gds"
 lib = { slow = "$channel/abstract/erodium150_channel_slow.lib", typical = "$channel/abstract/erodium150_channel_typ.lib", fast = "$channel/abstract/erodium150_channel_fast.lib" }
 
 # The DAC clock's stop at a sample reset, met at each of the four divider
-# phases with a word loading; the design's bench already has twelve runs
+# phases with a word loading, and the cases of three port faults with the
+# channels' request order checked; the design's bench already has twelve
+# runs
 [[extra_bench]]
 top = "erodium_tb"
-files = ["tb/erodium_tb.sv"]
+files = ["tb/erodium_tb.sv", "tb/erodium_request_order.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=dac_stop"]
+plusargs = ["+test=dac_stop", "+test=settle_codes", "+test=walk_close", "+test=late_shift"]
 
 # Scan
 

@@ -40,6 +40,30 @@ defines = { ERODIUM_DERIVATIVE = "1" }
 timescale = "1ns/1ps"
 plusargs = ["+test=port"]
 
+# The cases of three port faults, with the channel's request order
+# checked, with the rest of the chip around the channel as in the design's
+# bench
+[[extra_bench]]
+top = "erodium_tb"
+files = ["build/eco/rev1/rtl/erodium_clock_mux.sv",
+         "build/eco/rev1/rtl/erodium_sync.sv",
+         "build/eco/rev1/rtl/erodium_reset_sync.sv",
+         "build/eco/rev1/rtl/erodium_clocks.sv",
+         "build/eco/rev1/rtl/erodium_ahb_slave.sv",
+         "build/eco/rev1/rtl/erodium_bus_bridge.sv",
+         "build/eco/rev1/rtl/erodium_regs.sv",
+         "build/eco/rev1/rtl/erodium_shot_sequencer.sv",
+         "build/eco/rev1/rtl/erodium_sram_512x64.sv",
+         "build/eco/rev1/rtl/erodium_result_buffer.sv",
+         "build/eco/rev1/rtl/erodium_statistics.sv",
+         "build/eco/rev1/rtl/erodium_dac_interface.sv",
+         "build/eco/rev1/rtl/erodium_top.sv",
+         "build/eco/rev1/tb/erodium_tb.sv",
+         "tb/erodium_request_order.sv"]
+defines = { ERODIUM_DERIVATIVE = "1" }
+timescale = "1ns/1ps"
+plusargs = ["+test=settle_codes", "+test=walk_close", "+test=late_shift"]
+
 # Scan
 
 [[inserted]]

@@ -38,6 +38,13 @@ lef = "$channel/abstract/erodium_channel.lef"
 gds = "$channel/final.gds"
 lib = { slow = "$channel/abstract/erodium_channel_slow.lib", typical = "$channel/abstract/erodium_channel_typ.lib", fast = "$channel/abstract/erodium_channel_fast.lib" }
 
+# The cases of three port faults, with the channels' request order checked
+[[extra_bench]]
+top = "erodium_tb"
+files = ["build/eco/rev1/tb/erodium_tb.sv", "tb/erodium_request_order.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=settle_codes", "+test=walk_close", "+test=late_shift"]
+
 # Scan
 
 [[inserted]]
