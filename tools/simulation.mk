@@ -258,3 +258,91 @@ bench150-read-bad:
 	  echo "FAIL bench150-read-bad: the bad result buffer was not stopped by dout_multicycle_path (exit $$code$${first:+, $$first})"; \
 	  exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Reset faults at the ports, mended and released
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-port-fix bench-port-fix-released
+
+# Two testbenches at each size: GATE_CODE and DAC_WRITE writes cut by
+# hresetn (bridge_reset), and the DAC port through the power-up reset from
+# random two-state starts (dac_power_up). bench-port-fix runs them on the
+# RTL with ERODIUM_PORT_FIX and must pass. bench-port-fix-released runs them
+# on the released RTL and passes only where each run fails on its own check.
+#
+# The power-up testbench draws a new state of the whole top before each
+# start. Start k of a run with seed S takes the simulator's draw S + k, so
+# the runs of one size take seeds PORT_STARTS + 1 apart and never repeat a
+# start. Each run also begins with the targeted stuck start.
+PORT_OUT      = $(BENCH_OUT)/port-fix
+PORT_DESIGNS := erodium_top erodium6_top erodium150_top
+PORT_STARTS  ?= 6000
+PORT_RUNS    ?= 4
+PORT_JOBS    ?= 4
+
+design_module = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' designs/$(1).json)
+
+PORT_MENDED_LOGS   = $(foreach design,$(PORT_DESIGNS),$(PORT_OUT)/mended/$(design)/bridge_reset.log \
+                       $(foreach run,$(shell seq 1 $(PORT_RUNS)),$(PORT_OUT)/mended/$(design)/dac_power_up-$(run).log))
+PORT_RELEASED_LOGS = $(foreach design,$(PORT_DESIGNS),$(PORT_OUT)/released/$(design)/bridge_reset.log \
+                       $(PORT_OUT)/released/$(design)/dac_power_up-1.log)
+
+# $(1) mended or released, $(2) design, $(3) bridge_reset or dac_power_up-RUN.
+# The exit code is appended to the log, which the judging step reads.
+port_fix_define = $(if $(filter mended,$(1)),-DERODIUM_PORT_FIX)
+port_run_bridge = $(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top bridge_reset_tb --seed 1 \
+  $(call bench_defines,$(2)) $(call port_fix_define,$(1)) $(call rtl_files,$(2)) $(BENCH_MODELS) \
+  tb/bridge_reset_tb.sv +period_ns=$(call bench_period,$(2))
+port_run_power = seed=$$(( 1 + ($(4) - 1) * ($(PORT_STARTS) + 1) )); \
+  $(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top dac_power_up_tb --seed $$seed \
+  --two-state=random:$$seed --two-state-module $(call design_module,$(2)) --two-state-untimed \
+  '-DDRAW_RANDOM_STATE=$$poppy_redraw' \
+  $(call bench_defines,$(2)) $(call port_fix_define,$(1)) $(call rtl_files,$(2)) $(BENCH_MODELS) \
+  tb/dac_power_up_tb.sv +period_ns=$(call bench_period,$(2)) +starts=$(PORT_STARTS)
+
+port_log_parts = $(subst /, ,$(patsubst $(PORT_OUT)/%.log,%,$(1)))
+
+$(PORT_OUT)/%.log: FORCE
+	@mkdir -p $(@D)
+	@[ -n "$(call bench_period,$(word 2,$(call port_log_parts,$@)))" ] || \
+	  { echo "FAIL: no clk_smp period in designs/$(word 2,$(call port_log_parts,$@)).json" > $@; exit 0; }
+	@$(if $(filter bridge_reset,$(word 3,$(call port_log_parts,$@))),\
+	  $(call port_run_bridge,$(word 1,$(call port_log_parts,$@)),$(word 2,$(call port_log_parts,$@))),\
+	  $(call port_run_power,$(word 1,$(call port_log_parts,$@)),$(word 2,$(call port_log_parts,$@)),,$(lastword $(subst -, ,$(word 3,$(call port_log_parts,$@)))))) \
+	  > $@ 2>&1; echo "EXIT $$?" >> $@
+
+# One line a run: the BENCH line, the exit code and the testbench's summary
+define port_judge_line
+result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+code=$$(sed -n 's/^EXIT //p' $$log); \
+summary=$$(grep -E '^(BRIDGE|POWER-UP) ' $$log | tr '\n' ' '); \
+echo "$$log: $${result:-no BENCH line}, exit $${code:-none}; $$summary"
+endef
+
+bench-port-fix:
+	@$(MAKE) --no-print-directory -j $(PORT_JOBS) $(PORT_MENDED_LOGS)
+	@status=0; for log in $(PORT_MENDED_LOGS); do \
+	  $(port_judge_line); \
+	  [ "$$code" = 0 ] && [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS bench-port-fix" || echo "FAIL bench-port-fix"; exit $$status
+
+# The bridge run must fail on accesses that differ from the request alone,
+# and the power-up run on its targeted start and on at least one random one
+bench-port-fix-released:
+	@$(MAKE) --no-print-directory -j $(PORT_JOBS) $(PORT_RELEASED_LOGS)
+	@status=0; for log in $(PORT_RELEASED_LOGS); do \
+	  $(port_judge_line); \
+	  [ "$$code" = 0 ] && [ "$$result" = "BENCH FAIL" ] || { status=1; continue; }; \
+	  case $$log in \
+	    */bridge_reset.log) \
+	      set -- $$(sed -n 's/^BRIDGE mismatches \([0-9]*\), accesses not requested \([0-9]*\)$$/\1 \2/p' $$log); \
+	      [ -n "$$2" ] && [ "$$2" -gt 0 ] && [ "$$2" -eq "$$1" ] || status=1 ;; \
+	    *) \
+	      random=$$(sed -n 's/^POWER-UP random starts [0-9]* failed \([0-9]*\),.*/\1/p' $$log); \
+	      grep -q '^POWER-UP .*targeted start failed' $$log && [ -n "$$random" ] && [ "$$random" -gt 0 ] || status=1 ;; \
+	  esac; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS bench-port-fix-released: every run failed on its check" || \
+	  { echo "FAIL bench-port-fix-released: a run passed or failed otherwise"; exit 1; }
