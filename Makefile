@@ -376,8 +376,9 @@ signoff-levels: $(foreach level,$(RELEASE_LEVELS) $(DERIVATIVE_LEVELS),build/sig
 
 # The layouts of the three products and of metal revision 1 are built three
 # at a time, then the ten sign-off runs, the power reports, the own checks,
-# the base layouts of releases 1.3 and 2.2 against their manifests, and the
-# hand-off of the levels of releases 1.5, 2.4 and 3.1
+# the base layouts of releases 1.3 and 2.2 against their manifests, the
+# port-fault cases with and without the mends, and the hand-off of the
+# levels of releases 1.5, 2.4 and 3.1
 signoff:
 	$(MAKE) -j 3 final abstract rev1
 	$(MAKE) -k -j 4 signoff-levels SIGNOFF_THREADS=4
@@ -386,6 +387,7 @@ signoff:
 	$(MAKE) checks
 	$(MAKE) checks-rev1
 	$(MAKE) check-manifest check-manifest6
+	$(MAKE) bench-port-fix bench-port-fix-released bench-port-resets bench-port-resets-released
 	$(MAKE) handoff-rev1
 	$(MAKE) handoff150
 

@@ -30,11 +30,13 @@ ci-layout: ci-flow final early check-floorplan equivalence-final
 
 # Own checks that need no sign-off, for the three products: reset and scan
 # simulations, the bad-input runs of the own checks, the testbench at the
-# sizes that no product builds, and the grade's own bad-input runs
+# sizes that no product builds, the grade's own bad-input runs, and the
+# port-fault cases with and without the mends
 ci-checks: check-xprop check-scan checks-selftest check-floorplan-bad report-spares check-scan-spare-bad \
            check-xprop6 check-scan6 checks-selftest6 check-floorplan-bad6 bench-tones \
            check-xprop150 check-scan150 check-floorplan-bad150 \
-           bench150-dac-stop-released bench150-read-bad check-lef-names-bad
+           bench150-dac-stop-released bench150-read-bad check-lef-names-bad \
+           bench-port-fix bench-port-fix-released bench-port-resets bench-port-resets-released
 
 ci:
 	$(MAKE) ci-function & function_job=$$!; \
