@@ -387,3 +387,47 @@ G5    The arrival registers and the gate_ready register are in the grade's
       at least 1.3 ns at placement. Flat timing and the budget check on the
       built grade top are given in the run record of release 3.0.
 ====  ==========================================================================
+
+
+9. Port faults
+==============
+
+Five faults were reported at the ports of releases 1.4, 2.3 and 3.0
+(interface and register reference, section 12). Each was traced to its
+cause in the RTL and mended under ERODIUM_PORT_FIX (specification,
+section 15). Each has a test that fails on the released RTL and passes
+on the mended RTL at four and six tones and at 150 MHz. The tests were
+written apart from the mends, from the interface reference and the
+fault reports. The findings are listed below with the test that answers
+each.
+
+====  ============================================  =========  ============================================  ==========================
+ID    Failing case                                  Severity   Fix                                           Covered by
+====  ============================================  =========  ============================================  ==========================
+P1    A code word of an unswept tone, requested     Serious    The settling count follows the point's step   settle_codes (model case),
+      while a point settles, lowered dac_idle and              words alone: step_busy marks the words of a   in sign-off's extra bench
+      restarted SETTLE_CYCLES at its load, so a                walk until the path is idle, and a code word  of the mended levels and
+      shot started in time counted as early and                sent later leaves the point loaded.           in ``make bench-port-fix``
+      the fit lost its point.
+P2    A point that closed in the cycle in which     Serious    The walk's own request holds the next walk's  walk_close (model case)
+      its walk took its first step word restarted              start off, so it waits for the word's load.   with the request order
+      the walk at once, since dac_idle sees the                                                              checker bound into each
+      word a cycle late, and the next point's                                                                channel
+      words were requested before that word was
+      loaded.
+P3    The result stream scaled a closed shot's      Moderate   RESULT_SHIFT and TRACE_SHIFT are held with    late_shift (model case)
+      sums with the live RESULT_SHIFT and                      the sums at sums_final.
+      TRACE_SHIFT, so a CH_CONTROL write that
+      started after the close scaled its later
+      tones.
+P4    From a power-up state already stopped, with   Serious    The stop gives way to the hold while clk_dac  dac_power_up_tb: a
+      clk_dac and dac_load high, no clk_dac rise               and dac_load are high, so clk_dac falls once  targeted stuck start and
+      cleared dac_load, and the DAC loaded a                   and rises again with dac_clk held high.       6,000 random two-state
+      power-up word in and after the reset.                                                                  starts a run, in
+                                                                                                             ``make bench-port-resets``
+P5    The bridge's request data were cleared by     Serious    The request data have no reset, so a write    bridge_reset_tb: hresetn
+      hresetn while the sample side could still                cut by hresetn is performed whole or not at   falls at 0.5 ns steps
+      capture them, so a write cut by the reset                all.                                          through a write's address
+      could be performed with part of its address                                                            phase, 402 cut writes
+      and data cleared.
+====  ============================================  =========  ============================================  ==========================

@@ -2380,3 +2380,33 @@ enabled by a new access, so they hold their value until the next one.
 The other crossings hold their data already: the response registers and
 the acknowledge have no reset, and the sample side's captured request
 is reset only by the sample domain's own reset.
+
+15.7 Verification
+-----------------
+
+Each mend has a test that fails on the RTL without the define and
+passes with it, at four and six tones at 8 ns and at 150 MHz. The tests
+are listed below.
+
+=====  ==========================================  ===============================================
+Mend   Test                                        Run by
+=====  ==========================================  ===============================================
+15.2   settle_codes, a model case: GATE_CODE       Sign-off's extra bench of the six mended
+       writes to an unswept tone while every       levels, ``make bench-port-fix``, and without
+       channel's point settles                     the define ``make bench-port-fix-released``
+15.3   walk_close, a model case of back-to-back    As above, with the request order checker
+       8-sample points, and the request order      (tb/erodium_request_order.sv) bound into each
+       checker at each channel's DAC request pins  channel
+15.4   late_shift, a model case of CH_CONTROL      As above
+       writes around shot ends at every hclk
+       phase
+15.5   dac_power_up_tb: a targeted stuck start     ``make bench-port-resets`` and
+       and 6,000 random two-state starts a run,    ``make bench-port-resets-released``
+       four runs a size
+15.6   bridge_reset_tb: hresetn falls at 0.5 ns    As above
+       steps through the address phase of
+       GATE_CODE and DAC_WRITE writes
+=====  ==========================================  ===============================================
+
+The model cases are written by the reference model for every size, and
+for metal revision 1 into the cases of its patched testbench.
