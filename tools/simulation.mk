@@ -266,13 +266,17 @@ bench150-read-bad:
 
 .PHONY: bench-port-fix bench-port-fix-level bench-port-fix-released bench-port-fix-released-run
 
+# A design's defines without ERODIUM_PORT_FIX, which the grade's design
+# descriptions set, so that a run without the mends is one
+released_defines = $(filter-out -DERODIUM_PORT_FIX%,$(call bench_defines,$(1)))
+
 # Three cases on each product's top RTL at its own period, with the request
 # order checker beside the testbench's own
 PORT_FIX_TESTS   := settle_codes walk_close late_shift
 PORT_FIX_LEVELS  := erodium_top erodium6_top erodium150_top
 PORT_FIX_CHECKER := tb/erodium_request_order.sv
 
-port_fix_files = $(call bench_defines,$(1)) $(call bench_swap,$(call rtl_files,$(1))) $(BENCH_MODELS) \
+port_fix_files = $(call released_defines,$(1)) $(call bench_swap,$(call rtl_files,$(1))) $(BENCH_MODELS) \
                  $(call bench_swap,$(call bench_field,$(1),files)) $(BENCH_CHECKER) $(PORT_FIX_CHECKER)
 
 # With the mends every run must pass. Every level runs, and the target fails
@@ -351,13 +355,13 @@ PORT_RELEASED_LOGS = $(foreach design,$(PORT_DESIGNS),$(PORT_OUT)/released/$(des
 # The exit code is appended to the log, which the judging step reads.
 port_fix_define = $(if $(filter mended,$(1)),-DERODIUM_PORT_FIX)
 port_run_bridge = $(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top bridge_reset_tb --seed 1 \
-  $(call bench_defines,$(2)) $(call port_fix_define,$(1)) $(call rtl_files,$(2)) $(BENCH_MODELS) \
+  $(call released_defines,$(2)) $(call port_fix_define,$(1)) $(call rtl_files,$(2)) $(BENCH_MODELS) \
   tb/bridge_reset_tb.sv +period_ns=$(call bench_period,$(2))
 port_run_power = seed=$$(( 1 + ($(4) - 1) * ($(PORT_STARTS) + 1) )); \
   $(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top dac_power_up_tb --seed $$seed \
   --two-state=random:$$seed --two-state-module $(call design_module,$(2)) --two-state-untimed \
   '-DDRAW_RANDOM_STATE=$$poppy_redraw' \
-  $(call bench_defines,$(2)) $(call port_fix_define,$(1)) $(call rtl_files,$(2)) $(BENCH_MODELS) \
+  $(call released_defines,$(2)) $(call port_fix_define,$(1)) $(call rtl_files,$(2)) $(BENCH_MODELS) \
   tb/dac_power_up_tb.sv +period_ns=$(call bench_period,$(2)) +starts=$(PORT_STARTS)
 
 port_log_parts = $(subst /, ,$(patsubst $(PORT_OUT)/%.log,%,$(1)))
