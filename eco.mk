@@ -138,7 +138,9 @@ signoff-rev1: signoff-rev1-release signoff-rev1-derivative
 # ----------------------------------------------------------------------------
 
 # The folders of metal revision 1 hold the same files as their base levels',
-# under the base names, since the chip places the same masters
+# under the base names, since the chip places the same masters. Each LEF
+# must keep its base level's size and pins, all but their antenna figures,
+# which follow the new wiring.
 .PHONY: handoff-rev1 check-lef-pins-bad
 handoff-rev1: $(foreach level,$(BASE_LEVELS),$(HANDOFF)/$(level)_rev1/files.txt)
 
@@ -148,7 +150,7 @@ check-lef-pins-bad: build/erodium_channel_rev1/abstract/erodium_channel.lef buil
 	@mkdir -p build/checks/bad
 	awk '/^  PIN / { pin = 1 } pin && !done && $$1 == "RECT" { $$2 = $$2 + 0.48; done = 1; print "      " $$0; next } { print }' \
 	  $< > build/checks/bad/erodium_channel.lef
-	@if python3 scripts/compare_lef_pins.py build/erodium_channel/abstract/erodium_channel.lef build/checks/bad/erodium_channel.lef; then \
+	@if python3 scripts/compare_lef_pins.py --geometry build/erodium_channel/abstract/erodium_channel.lef build/checks/bad/erodium_channel.lef; then \
 	  echo "FAIL check-lef-pins-bad: a moved pin passed"; exit 1; \
 	else \
 	  echo "PASS check-lef-pins-bad: the moved pin was found"; \
@@ -177,7 +179,7 @@ $(call rev1_handoff_views,$(1),$(2)) &: build/$(1)/hash/handoff_views
 
 $(HANDOFF)/$(1)/files.txt: $(foreach file,$(call rev1_handoff_files,$(1),$(2)),$(lastword $(subst =, ,$(file)))) scripts/handoff_list.py \
                            $(call handoff_lef,$(2)) scripts/compare_lef_pins.py
-	python3 scripts/compare_lef_pins.py $(call handoff_lef,$(2)) $(call rev1_handoff_lef,$(1),$(2))
+	python3 scripts/compare_lef_pins.py --geometry $(call handoff_lef,$(2)) $(call rev1_handoff_lef,$(1),$(2))
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	for file in $(call rev1_handoff_files,$(1),$(2)); do \

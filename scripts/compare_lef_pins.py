@@ -18,10 +18,18 @@ def macro(path):
 
 # With --names, another product of the same cell keeps the macro name and
 # each pin's name, direction and use, and may move the pins
+# --names compares names, directions and uses alone. --geometry compares
+# every pin line but the antenna figures, which follow the level's own
+# wiring, so that a level laid out again on the same pins passes.
 names_only = sys.argv[1] == '--names'
-base_path, changed_path = sys.argv[2:4] if names_only else sys.argv[1:3]
+geometry = sys.argv[1] == '--geometry'
+base_path, changed_path = sys.argv[2:4] if names_only or geometry else sys.argv[1:3]
 base_size, base_pins = macro(base_path)
 changed_size, changed_pins = macro(changed_path)
+
+
+def shapes(text):
+    return [line for line in text.split('\n') if not line.strip().startswith('ANTENNA')]
 
 
 def role(text):
@@ -46,7 +54,9 @@ for name in sorted(set(base_pins) | set(changed_pins)):
         problems.append(f'pin {name} added')
     elif names_only and role(base_pins[name]) != role(changed_pins[name]):
         problems.append(f'pin {name} direction or use differs')
-    elif not names_only and base_pins[name] != changed_pins[name]:
+    elif geometry and shapes(base_pins[name]) != shapes(changed_pins[name]):
+        problems.append(f'pin {name} differs')
+    elif not names_only and not geometry and base_pins[name] != changed_pins[name]:
         problems.append(f'pin {name} differs')
 
 if problems:
@@ -56,5 +66,7 @@ if problems:
     sys.exit(1)
 if names_only:
     print(f'PASS LEF pins {changed_path}: macro and {len(base_pins)} pin names, directions and uses equal to {base_path}')
+elif geometry:
+    print(f'PASS LEF pins {changed_path}: size and {len(base_pins)} pins equal to {base_path} but for antenna figures')
 else:
     print(f'PASS LEF pins {changed_path}: size and {len(base_pins)} pins equal to {base_path}')
