@@ -992,10 +992,14 @@ and register reference, section 12.
 
 ``make handoff-rev1`` writes the views of releases 1.5 and 2.4 under the
 level names of metal revision 1 (``erodium_channel_rev1`` and so on),
-with the base level's file names, and checks each LEF's pins against
-the base level's. ``make handoff150`` writes those of release 3.1, as
-section 17.1 gives. Every layer of the layouts is new, so the masks are
-made again as a full set.
+with the base level's file names, and stops unless each LEF keeps the
+base level's size and every pin's shapes, direction and use. The
+antenna figures of the pins follow each level's own wiring and are
+taken from the new LEF. ``make handoff150`` writes those of release
+3.1, as section 17.1 gives. Every layer of the layouts is new, so the
+masks are made again as a full set. The views come from run 16, which
+built the layouts at commit 458f528, and their hand-off file lists name
+commit 41ed09e, at which the hand-off ran on them.
 
 18.3 Requirements on the chip
 -----------------------------

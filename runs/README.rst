@@ -32,6 +32,11 @@ runs/signoff.csv and left the base levels' rows as they were. Run 15 added
 the rows of release 3.0's levels (erodium150_channel and erodium150_top,
 chan150 and top150 below), whose placement and route rows are those
 of the flow at the released commit, and left every other row as it was.
+Run 16 laid out the levels of metal revision 1 whole (releases 1.5 and
+2.4, chan_r1, top_r1, chan6_r1 and top6_r1 below) and release 3.1 at
+the grade's levels, and replaced those levels' rows of runs/signoff.csv.
+Its routed rows are the flow's slack after the ECO round, and the base
+levels' rows stayed as they were.
 
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
 Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
@@ -95,4 +100,16 @@ Record        Level     Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  D
 15_release    top150    placement     +0.150    0         n/a        n/a       n/a    529,035
 15_release    top150    routed        +0.385    0         +0.034     n/a       0      557,828
 15_release    top150    sign-off      +0.321    0         +0.031     n/a       0      557,828
+16_releases   chan150   routed        +0.015    0         +0.041     n/a       0      529,346
+16_releases   chan150   sign-off      +0.034    0         +0.019     n/a       0      529,346
+16_releases   top150    routed        +0.248    0         +0.031     n/a       0      561,526
+16_releases   top150    sign-off      +0.157    0         +0.033     n/a       0      561,526
+16_releases   chan_r1   routed        +0.260    0         +0.042     n/a       0      523,315
+16_releases   chan_r1   sign-off      +0.303    0         +0.034     n/a       0      523,315
+16_releases   top_r1    routed        +0.419    0         +0.041     n/a       0      528,727
+16_releases   top_r1    sign-off      +0.447    0         +0.029     n/a       0      528,727
+16_releases   chan6_r1  routed        +0.025    0         +0.041     n/a       0      707,144
+16_releases   chan6_r1  sign-off      +0.076    0         +0.031     n/a       0      707,144
+16_releases   top6_r1   routed        +0.078    0         +0.040     n/a       0      680,859
+16_releases   top6_r1   sign-off      +0.186    0         +0.040     n/a       0      680,859
 ============  ========  ============  ========  ========  =========  ========  =====  ==========
