@@ -30,7 +30,9 @@ the metal change, which compared antenna figures too. Commit 41ed09e
 leaves the ANTENNA lines out of that compare, and the hand-off of the
 six levels then passed with every pin shape, direction and use equal to
 the base level's. Neither commit changes an input of a layout or of a
-sign-off run.
+sign-off run. ``.ci/run`` passed from an empty clone of 41ed09e with an
+empty HOME in 6,057 s (101 minutes), within its 180-minute limit,
+laying out the four levels of metal revision 1 one after another.
 
 2. RTL
 ======

@@ -2,7 +2,7 @@
 
 Erodium-RDO is the frequency-multiplexed charge-sensor readout of a
 spin-qubit control chip, taken from SystemVerilog to GDS on IHP SG13G2
-at 125 MHz, and in release 3.0 at 150 MHz. It reads four RF feedlines, each sampled by a 12-bit ADC at
+at 125 MHz, and in releases 3.0 and 3.1 at 150 MHz. It reads four RF feedlines, each sampled by a 12-bit ADC at
 125 MS/s, mixes every sample against one NCO for each sensor,
 integrates and thresholds each shot into one outcome bit per sensor,
 and between shots fits each sensor's Coulomb-peak flank from a 40-point
@@ -32,26 +32,40 @@ re-implemented with clk_smp at 150 MHz (6.666 ns), cycle for cycle
 release 1.3 at its sequencer, ADC and DAC ports, under level names of
 its own and release 1.x's module, macro and cell names, with every
 view naming the product and its clock (specification, section 14).
+Releases 1.5, 2.4 and 3.1 are releases 1.4, 2.3 and 3.0 with five faults
+at their ports mended and nothing else changed (interface and register
+reference, section 12; specification, section 15). The mends need new
+registers and resets, so the levels of metal revision 1 and the grade's
+levels were laid out again on their releases' floorplans and pins.
+Releases 1.3 and 2.2 are still built as taped out, and the metal change
+of releases 1.4 and 2.3 is built at commit baf250d.
 
 | Product | Levels | TONES, sensors | Cells, sign-off's count | Die |
 |---|---|---|---|---|
 | Release 1.3 | `erodium_channel`, `erodium_top` | 4, 16 | 133,220 = 4 x 28,926 + 17,516 | 3,610 x 1,807 um, 6.52 mm2 |
 | Release 2.2 | `erodium6_channel`, `erodium6_top` | 6, 24 | 174,771 = 4 x 38,486 + 20,827 | 3,727 x 1,864 um, 6.95 mm2 |
-| Release 3.0, 150 MHz | `erodium150_channel`, `erodium150_top` | 4, 16 | 137,284 = 4 x 29,788 + 18,132 | 3,610 x 1,807 um, 6.52 mm2 |
+| Release 1.5 | `erodium_channel_rev1`, `erodium_top_rev1` | 4, 16 | 133,852 = 4 x 29,058 + 17,620 | 3,610 x 1,807 um, 6.52 mm2 |
+| Release 2.4 | `erodium6_channel_rev1`, `erodium6_top_rev1` | 6, 24 | 174,693 = 4 x 38,467 + 20,825 | 3,727 x 1,864 um, 6.95 mm2 |
+| Release 3.1, 150 MHz | `erodium150_channel`, `erodium150_top` | 4, 16 | 137,021 = 4 x 29,735 + 18,081 | 3,610 x 1,807 um, 6.52 mm2 |
 
 Sign-off counts the synthesized cells of both levels with buffers and
 ties left out, and without the spares, which synthesis does not see.
 Against the estimate of 132,000 cells, release 1.3 is 0.9% over,
-release 2.2 32.4% over and release 3.0 4.0% over. The estimate was made for
+release 1.5 1.4% over, release 2.2 32.4% and release 2.4 32.3% over, and
+release 3.1 3.8% over. The estimate was made for
 six tones before any synthesis; a tone costs about 4,700 cells in a
 channel and 1,700 at the top, where the plan assumed about 3,500 in all
 (design review, D3).
 
-![Release 3.0: routed top level at 150 MHz with its four channels, drawn by make pictures from the GDS of run 15 (commit 66b44a2)](doc/erodium150_top.png)
+![Release 3.1: routed top level at 150 MHz with its four channels, drawn by make pictures from the GDS of run 16 (commit 458f528)](doc/erodium150_top.png)
 
-![Release 2.2: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96); run 14 rebuilt the same layout, and release 2.3 differs from it in a few wires only](doc/erodium6_top.png)
+![Release 1.5: routed top level of metal revision 1 with its four channels, laid out again, drawn by make pictures from the GDS of run 16 (commit 458f528)](doc/erodium_top_rev1.png)
 
-![Release 1.3: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96); run 14 rebuilt the same layout, and release 1.4 differs from it in a few wires only](doc/erodium_top.png)
+![Release 2.4: routed top level of the six-tone metal revision 1 with its four channels, laid out again, drawn by make pictures from the GDS of run 16 (commit 458f528)](doc/erodium6_top_rev1.png)
+
+![Release 2.2: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96); runs 14 to 16 rebuilt the same layout, and release 2.3 differs from it in a few wires only](doc/erodium6_top.png)
+
+![Release 1.3: routed top level with its four channels, drawn by make pictures from the GDS of run 13 (commit 211ac96); runs 14 to 16 rebuilt the same layout, and release 1.4 differs from it in a few wires only](doc/erodium_top.png)
 
 ## Releases
 
@@ -70,6 +84,9 @@ off, and by the commit that holds its documents and records.
 | 1.4 | four tones | 84dbbb5 (metal change of 211ac96's layouts) | c5d5da7 | 14 | [runs/14_releases_1_4_2_3.rst](runs/14_releases_1_4_2_3.rst) |
 | 2.3 | six tones | 84dbbb5 (metal change of 211ac96's layouts) | c5d5da7 | 14 | [runs/14_releases_1_4_2_3.rst](runs/14_releases_1_4_2_3.rst) |
 | 3.0 | four tones at 150 MHz | 66b44a2 | 8c73f08 | 15 | [runs/15_release_3_0.rst](runs/15_release_3_0.rst) |
+| 1.5 | four tones | 458f528, hand-off at 41ed09e | 284c40a | 16 | [runs/16_releases_1_5_2_4_3_1.rst](runs/16_releases_1_5_2_4_3_1.rst) |
+| 2.4 | six tones | 458f528, hand-off at 41ed09e | 284c40a | 16 | [runs/16_releases_1_5_2_4_3_1.rst](runs/16_releases_1_5_2_4_3_1.rst) |
+| 3.1 | four tones at 150 MHz | 458f528, hand-off at 41ed09e | 284c40a | 16 | [runs/16_releases_1_5_2_4_3_1.rst](runs/16_releases_1_5_2_4_3_1.rst) |
 
 Releases 1.1 and 2.0 still build from their commit, 62451ce, and
 releases 1.2 and 2.1 from f986471. Releases 1.3 and 2.2 were released
@@ -128,32 +145,56 @@ name the product and its clock and keep release 1.x's macro and pin
 names. The verdicts are [runs/15_signoff.txt](runs/15_signoff.txt), and
 the integration notes give the views and the chip's clocks (section 17).
 `.ci/run` passed from an empty clone of 66b44a2 with an empty HOME in
-62 minutes. The commits after 66b44a2 change documents and records only.
+62 minutes. The commits after 66b44a2 up to baf250d change documents and
+records only, and releases 1.4, 2.3 and 3.0 build at baf250d.
 
-The figures of release 3.0 are set beside release 1.3's below, both
-from run 15.
+Releases 1.5, 2.4 and 3.1 were released from run 16, one `make signoff
+SIGNOFF_FLAGS=--record` at commit 458f528 from an empty build folder,
+which built all ten levels, the six changed ones laid out whole, and
+signed them off. Every one ended SIGNOFF PASS: 30 and 31 checks passed
+at release 1.5's channel and top, 29 and 31 at release 2.4's and 29 and
+30 at release 3.1's, and the rebuilt bases of releases 1.3 and 2.2 equal
+their manifests and keep run 14's figures. The same run passed the power
+reports, every project check of every product and release and the
+mended port-fault cases. It then stopped at the released form of those
+cases, which passed on the grade because they took the grade's
+ERODIUM_PORT_FIX, a fault of that target. With that mended (20cade3) and
+the hand-off's LEF compare made to leave antenna figures out (41ed09e),
+the rest of the run passed in the same build folder: both released
+targets failed on every run as they must, the reset faults' tests
+passed, and the hand-off of the six levels kept every pin of the
+releases they replace. Neither commit changes an input of a layout or a
+sign-off run. The verdicts are [runs/16_signoff.txt](runs/16_signoff.txt),
+and the integration notes give the views (section 18). `.ci/run`
+passed from an empty clone of 41ed09e with an empty HOME in 101
+minutes, the four layouts of metal revision 1 included. The commits
+after 41ed09e change documents and records only.
 
-| Target | Limit | Release 3.0 | Release 1.3 | From |
-|---|---|---|---|---|
-| Clock | 150 MHz (1.3: 125 MHz), setup at slow with 5% OCV | setup slack +0.204 ns (channel), +0.321 ns (top) | +0.109 ns, +0.547 ns | sign-off |
-| Hold, slow, typical and fast, func and shift | 0 ns | +0.024 ns (channel), +0.031 ns (top) | +0.033 ns, +0.046 ns | sign-off |
-| Flat timing over both levels, every mode and corner | setup and hold met | met | met | `make check-flat-timing` |
-| clk_smp skew over both levels | 0.6 ns | 0.298 ns at slow | 0.303 ns | `make check-clocks` |
-| clk_smp insertion, top and channel registers | 3.0 ns, 5.1 ns | 2.37 ns, 2.28 ns at slow | 2.31 ns, 2.20 ns | `make check-clocks` |
-| Hold buffers, share of standard-cell area | 2% a level | top 0.37%, channel 0.37% | 0.52%, 0.36% | `make check-hold` |
-| Channel port windows on the built top | within the channel's budgets | 72 of 72 windows | 60 of 60 | `make check-budgets` |
-| Spare sets, share of the logic area | at least 1% | channel 36 (1.23%), top 37 (1.20%) | 35 (1.20%), 37 (1.28%) | `make report-spares` |
-| Channel utilization, start and with spares | start 66% | 65.9%, 70.3% | 65.9%, 70.4% | `make check-gap`, `make report-spares` |
-| Channel outline | from the synthesized area at 66% | 870 x 1,111.32 um (goal met) | 870 x 1,107.54 um | sign-off |
-| Die area | 7 mm2 | 6.52 mm2 | 6.52 mm2 | sign-off |
-| Static IR drop | 1.5% a level | channel 0.120%, top 0.203% | 0.055%, 0.170% | sign-off |
-| Power at the workload, typical corner | none set | 113.0 mW over the block | 92.7 mW | sign-off, `make report-power` |
-| Outcome latency | exactly 7 cycles | 7 cycles | 7 cycles | testbench |
-| Fit cycles a sensor, every round with any bus traffic | 64 | 47 at most (also at TONES 3, 5 and 7) | 46 at most | testbench |
-| Cells (estimate 132,000) | nearest TONES | 137,284 at TONES = 4 | 133,220 | sign-off |
-| DRC and LVS | clean | clean at both levels | clean | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | channel 29/30, 17/20; top 28/30, 17/20 | channel 29/30, 17/20; top 30/30, 19/20 | sign-off |
-| Line and branch coverage | 90% | 99.6% and 99.5% (channel), 99.7% and 99.5% (top) | 99.6% and 99.5%, 99.7% and 99.4% | sign-off |
+The figures of releases 3.1, 1.5 and 2.4 are set beside each other
+below, all from run 16. Release 3.0's are in the run-15 record, and
+those of releases 1.4 and 2.3 in the run-14 record.
+
+| Target | Limit | Release 3.1 | Release 1.5 | Release 2.4 | From |
+|---|---|---|---|---|---|
+| Clock | 150 MHz for 3.1, else 125 MHz, setup at slow with 5% OCV | setup slack +0.034 ns (channel), +0.157 ns (top) | +0.303 ns, +0.447 ns | +0.076 ns, +0.186 ns | sign-off |
+| Hold, slow, typical and fast, func and shift | 0 ns | +0.019 ns (channel), +0.033 ns (top) | +0.034 ns, +0.029 ns | +0.031 ns, +0.040 ns | sign-off |
+| Flat timing over both levels, every mode and corner | setup and hold met | met | met | met | `make check-flat-timing` |
+| clk_smp skew over both levels | 0.6 ns | 0.278 ns at slow | 0.357 ns | 0.440 ns | `make check-clocks` |
+| clk_smp insertion, top and channel registers | 3.0 ns, 5.1 ns | 2.29 ns, 2.19 ns at slow | 2.42 ns, 2.30 ns | 2.71 ns, 2.45 ns | `make check-clocks` |
+| Hold buffers, share of standard-cell area | 2% a level | top 0.48%, channel 0.36% | 0.30%, 0.43% | 0.42%, 0.21% | `make check-hold` |
+| Channel port windows on the built top | within the channel's budgets | 72 of 72 | 60 of 60 | 72 of 72 | `make check-budgets` |
+| Spare sets, channel and top | at least 1% of the logic area | 36, 37 | 37, 37 | 40, 41 | `make report-spares` |
+| Outline, pins, pin order and macro places | kept | grade outline goal met | no change | no change | sign-off's frozen check and goal |
+| Die area | 7 mm2 | 6.52 mm2 | 6.52 mm2 | 6.945 mm2 | sign-off |
+| Static IR drop | 1.5% a level | channel 0.082%, top 0.181% | 0.088%, 0.163% | 0.095%, 0.159% | sign-off |
+| Power at the workload, typical corner | none set | 115.7 mW over the block | 92.8 mW | 129.5 mW | sign-off, `make report-power` |
+| Outcome latency | exactly 7 cycles (8 for 2.x) | 7 cycles | 7 cycles | 7 cycles | testbench |
+| Fit cycles a sensor, every round with any bus traffic | 64 | 47 at most | 46 at most | 41 at most | testbench |
+| Cells (estimate 132,000) | nearest TONES | 137,021 at TONES = 4 | 133,852 | 174,693 at TONES = 6 | sign-off |
+| DRC and LVS | clean | clean at both levels | clean | clean | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | channel 29/30, 17/20; top 27/30, 17/20 | channel 29/30, 17/20; top 29/30, 19/20 | same as 1.5 | sign-off |
+| Line and branch coverage | 90% | 99.6% and 99.5% (channel), 99.7% and 99.5% (top) | 99.6% and 99.5%, 99.7% and 99.5% | same as 1.5 | sign-off |
+| The five port rules | met | met | met | met | `make bench-port-fix`, `make bench-port-resets`, sign-off's extra bench |
 
 The figures below come from run 13 (commit 211ac96) for both releases.
 Those of releases 1.2 and 2.1 (run 12) are set beside them in the run-13
@@ -197,8 +238,37 @@ registers of both levels, so they are the ones to set against the
 
 ## Closed
 
-Release 3.0, the four-tone product at 150 MHz (specification, section
-14; design review, G1 to G5):
+Releases 1.5, 2.4 and 3.1, the five port faults mended (interface and
+register reference, section 12; specification, section 15; design
+review, P1 to P5):
+
+- A code word of an unswept tone no longer restarts a point's settling
+  time, a point that closes as its walk takes its first word no longer
+  starts the next walk before that word is loaded, a closed shot keeps
+  its RESULT_SHIFT and TRACE_SHIFT, dac_load is low from 11 cycles after
+  rst_smp_n falls from any power-up state, and a register write cut by
+  hresetn is performed whole or not at all.
+- Each mend hangs on ERODIUM_PORT_FIX. Without it the base channel and
+  top synthesize byte for byte to their netlists at baf250d, and run
+  16's rebuilt bases of releases 1.3 and 2.2 equal their manifests.
+- Each fault has a test that fails on the released RTL and passes on
+  the mended RTL at four and six tones and at 150 MHz: settle_codes,
+  walk_close with the request order checker and late_shift (also
+  sign-off's extra bench of the six mended levels), and
+  dac_power_up_tb (a targeted stuck start and 24,000 random two-state
+  starts a size) and bridge_reset_tb (402 cut writes). `make
+  bench-port-fix-released` and `make bench-port-resets-released` fail
+  the released RTL on every run.
+- The four levels of metal revision 1 are laid out whole with their base
+  levels' settings, floorplans and view names, held by sign-off's frozen
+  check to the release floorplan, and their LEFs keep every pin shape,
+  direction and use of the release they replace (`make handoff-rev1`).
+  The grade's levels keep release 3.0's outline.
+- All ten levels ended SIGNOFF PASS in run 16, with every own check of
+  the five products passed, as the table above gives.
+
+Release 3.0, the four-tone product at 150 MHz, and release 3.1 after it
+(specification, section 14; design review, G1 to G5):
 
 - Both levels are built under names of their own, with release 1.x's
   module, macro and cell names and pins; every hand-off view's first
@@ -237,7 +307,7 @@ Release 3.0, the four-tone product at 150 MHz (specification, section
   chains, four-state reset, spares (36 and 37 sets), budgets and IR
   drop, as the table above gives.
 
-Releases 1.4 and 2.3, the metal-only change (specification, section 13;
+Releases 1.4 and 2.3, the metal-only change, built at commit baf250d (specification, section 13;
 design review, M1 to M6):
 
 - The change is a scripted stage on each level's final routed database
@@ -349,15 +419,41 @@ From release 1.1 on:
 
 ## Open and known weaknesses
 
-Release 3.0:
+Releases 1.5, 2.4 and 3.1:
 
-- The grade top's mutant runs leave five survivors (28 of 30 and 17 of
-  20 caught, against bars of 26 and 14), four more than release 1.3's
-  top: bank 2's write held low in the SRAM wrapper's read enable, bit 1
-  of the register DAC queue's count held low, and two in the channel's
-  register port that duplicate a read. No better test was written for
-  them yet (run-15 record, section 6). The channel keeps release 1.3's
-  four survivors.
+- Each mended top keeps one new mutant survivor, dac_load held at 0 in
+  the DAC stop's new term, which restores the released stop. Sign-off's
+  benches may not reach inside the design, so none starts from a
+  power-up state, and only `make bench-port-resets-released` shows that
+  logic failing (run-16 record, section 6).
+- The power-up test finds the released fault in 1 of 3,000 random
+  starts, where the report gave 1 in 1,200, and draws the same states at
+  every size. The bridge test sees the fault only at the sample side's
+  access in zero-delay simulation, where the cut write becomes a read;
+  the partial clear of silicon is not modelled. late_shift checks
+  RESULT_SHIFT alone, not the trace point through TRACE_SHIFT, and
+  settle_codes uses a long settling time, not four channels sweeping
+  at exactly the gap G.
+- The releases read ID, REVISION and CH_INFO as the releases they
+  replace, so software cannot tell them apart (interface and register
+  reference, section 8.3).
+- Run 16 stopped at the released form of the port-fault cases, which
+  took the grade's define; the steps after it ran in the same build
+  folder at commits 20cade3 and 41ed09e, which change no input of a
+  layout or a sign-off run.
+- The grade channel's setup slack at sign-off is +0.034 ns, against
+  +0.204 ns in run 15, on a register-bus input path through a hold
+  buffer at the pin.
+
+Releases 3.0 and 3.1:
+
+- The grade top's mutant runs leave six survivors in run 16 (27 of 30
+  and 17 of 20 caught, against bars of 26 and 14): the DAC stop's new
+  term above, bank 2's write held low in the SRAM wrapper's read enable,
+  bit 1 of the register DAC queue's count held low, two in the channel's
+  register port that duplicate a read, and the fit's point_in_b. No
+  better test was written for the four of run 15 (run-15 record,
+  section 6). The channel keeps release 1.3's four survivors.
 - gate_ready_exact judges outside reset only, and the copy of the
   dac_run synchronizer's first stage that feeds the ready register can
   resolve a cycle apart from it when a reset is asserted, while the
@@ -368,9 +464,10 @@ Release 3.0:
 - The grade top's layout flow bounds the register paths into the
   channels, as the derivative's does; sign-off does not read these
   flow-only limits.
-- Sign-off's equivalence of the RTL with the grade's final netlists rests
-  in part on random cycles: 394 compare points in the channel and 32 at
-  the top rest on 20,000 random cycles, as for the released levels.
+- Sign-off's equivalence of the RTL with the final netlists of releases
+  3.1, 1.5 and 2.4 rests in part on random cycles: 385, 388 and 550
+  registers in the channels and 32, 31 and 32 at the tops rest on 64 runs
+  of 20,000 random cycles (run 16), as for the released levels.
 - The corner parasitics are the nominal extraction scaled, as for every
   release.
 - The released interface reference states that a write takes at least 8
@@ -440,7 +537,7 @@ Releases 1.x and 2.x:
 - The metal-only trial changes one tie joint (`make metal-trial`); the
   change of releases 1.4 and 2.3 uses spare gates and a spare flip-flop.
 
-Releases 1.4 and 2.3:
+Releases 1.4 and 2.3, built at commit baf250d:
 
 - The flag's flip-flop is a spare on no scan chain, with its scan enable
   and scan data tied low, so it and the gates of its next state are not
@@ -512,14 +609,16 @@ OpenROAD flow's platform files for it.
 
 | Command | Result |
 |---|---|
-| `make` | The six levels of the three products from RTL to routed GDS and pictures, with their hand-off views, under `build/` |
+| `make` | The ten levels from RTL to routed GDS and pictures, with their hand-off views, under `build/` |
 | `make handoff` | GDS, netlists, SDC by mode, SPEF and Liberty by corner, LEF and scan chains for each level of the three products, under `build/handoff/` |
 | `make bench`, `make bench6` | The twelve testbench runs in the simulator, in four states, with the invariant checker, at four and six tones |
 | `make bench-channel`, `make bench-gates` and their `bench6` forms | The same runs with the channel as the design, and on the final top netlist |
 | `make bench-tones` | The same runs on the top RTL at three, five and seven tones |
-| `make bench150`, `make bench150-channel`, `make bench150-gates`, `make bench150-tones`, `make bench150-channel-port` | The testbench runs of release 3.0 at its period of 6.666 ns with the DAC stop case added, at both levels, on the final top netlist, at three, five and seven tones, and the channel's port bench |
+| `make bench150`, `make bench150-channel`, `make bench150-gates`, `make bench150-tones`, `make bench150-channel-port` | The testbench runs of release 3.1 at its period of 6.666 ns with the DAC stop case added, at both levels, on the final top netlist, at three, five and seven tones, and the channel's port bench |
+| `make bench-port-fix`, `make bench-port-resets` | The tests of the five port faults on the mended RTL at four and six tones and at 150 MHz: three model cases with the request order checker, and the power-up and bridge testbenches |
+| `make bench-port-fix-released`, `make bench-port-resets-released` | The same on the RTL without the mends, which pass only where every run fails on its own fault |
 | `make bench150-dac-stop-released`, `make bench150-read-bad`, `make check-lef-names-bad` | Bad inputs that must fail: the released divider on the DAC stop case, a result-buffer read in the second cycle, and the six-tone channel's LEF against release 1.x's names |
-| `make checks150`, `make report-power150`, `make report-spares150`, `make handoff150` | The own checks, power report, spare report and hand-off views of release 3.0 |
+| `make checks150`, `make report-power150`, `make report-spares150`, `make handoff150` | The own checks, power report, spare report and hand-off views of release 3.1 |
 | `make checks`, `make checks6` | The project's own checks of the three products, or of the derivative alone: scan shift, four-state reset, flat timing, clocks, hold buffers by scene and cause, gap and utilization, channel port budgets |
 | `make check-floorplan` | Floorplan and scan settings of the four placed levels, with every channel origin, pin and gap on the top's grid |
 | `make equivalence` | Synthesized and final netlists of the six levels proved equal to the RTL |
@@ -527,32 +626,37 @@ OpenROAD flow's platform files for it.
 | `make metal-trial` | Bit 0 of METAL_REV moved by routing alone on release 1.3's channel and release 2.2's top, judged by sign-off's frozen check with keep = base_layers |
 | `make erodium_top-equivalence-release` | The synthesized top proved equal to the RTL of release 1.0, with scan_en held at 0 |
 | `make report-power` | Power of each level of the three products by group of cells, at the activity of sign-off's power check, after `make signoff` |
-| `make signoff` | The six levels of the three products built to GDS, the four of releases 1.3 and 2.2 changed in metal into releases 1.4 and 2.3, then the whole sign-off of all ten levels, the power reports, the own checks of every product and release, the mask XOR, and the hand-off of the changed levels and of release 3.0 |
-| `make rev1` | The metal change of the four levels on their final layouts, under `build/LEVEL_rev1/`, with the patched RTL under `build/eco/rev1/` and its synthesis |
-| `make signoff-rev1` | The whole sign-off of the four changed levels |
-| `make checks-rev1`, `make report-power-rev1`, `make mask-xor-rev1` | The own checks and power report of both products on the changed layouts, and the XOR by layer of each changed GDS against its base |
-| `make handoff-rev1` | Hand-off views of the four changed levels, with each LEF's pins held to the base level's |
-| `make check-manifest` | The rebuilt base layouts against the committed manifests of releases 1.3 and 2.2 |
+| `make signoff` | The ten levels built to GDS, three at a time, then the whole sign-off of all ten, the power reports, the own checks of every product and release, the base layouts against the manifests of releases 1.3 and 2.2, the port-fault tests with and without the mends, and the hand-off of releases 1.5, 2.4 and 3.1 |
+| `make rev1` | The four levels of metal revision 1 (releases 1.5 and 2.4) laid out under `build/LEVEL_rev1/`, from the patched RTL under `build/eco/rev1/` with the port mends |
+| `make signoff-rev1` | The whole sign-off of the four levels of metal revision 1 |
+| `make checks-rev1`, `make report-power-rev1` | The own checks and power report of releases 1.5 and 2.4 |
+| `make handoff-rev1` | Hand-off views of releases 1.5 and 2.4, with each LEF's pins held to the base level's |
+| `make check-manifest`, `make check-manifest6` | The rebuilt base layouts against the committed manifests of releases 1.3 and 2.2 |
 | `make mutant-lockstep` | Each fit mutant of the channel run beside the RTL under every bench, pins compared |
 | `make ci` | The test command: what CI runs at every landing |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`
-at the six levels, one at a time, beside the flow of the three products
-at full size through detailed routing and the final views, then the
-routed-flow check, `signoff run --early` on each placed layout, the
-floorplan and scan check, equivalence of the final netlists, each
-channel's port budgets on its built top, the testbench at the sizes that
-no product builds, the own reset and scan simulations and the bad-input
-runs of the own checks, for the three products, and the metal change of
-releases 1.4 and 2.3. `.ci/run` installs what it uses and calls it.
+at the six levels of the three products, one at a time, beside the flow
+of those levels at full size through detailed routing and the final
+views, then the routed-flow check, `signoff run --early` on each placed
+layout, the floorplan and scan check, equivalence of the final netlists,
+each channel's port budgets on its built top, the testbench at the sizes
+that no product builds, the own reset and scan simulations, the
+bad-input runs of the own checks and the port-fault tests with and
+without the mends. It then lays out the four levels of metal revision
+1, checks their routed counts and slack, and runs `signoff run --only
+lock,design,bench,frozen,equiv` on them. `.ci/run` installs what it uses
+and calls it. The metal change of releases 1.4 and 2.3 (`make rev1`,
+`make mask-xor-rev1`) runs at commit baf250d and earlier; its scripts
+stay in `flow/` and `eco/rev1/` but no target builds them.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, for the three products |
+| `rtl/` | SystemVerilog, one module per file, for every product and release |
 | `tb/`, `model/`, `tests/cases/` | Testbench, invariant checker, reference model, generated test cases (other sizes under `tests/cases/tonesN/`; those of metal revision 1 under `tests/cases_rev1/`) |
-| `eco/` | The metal change: the RTL and testbench patch and the change of each level (`eco/rev1/`), and the manifests of the base layers of releases 1.3 and 2.2 (`eco/manifest/`) |
+| `eco/` | Metal revision 1: the RTL and testbench patch (`eco/rev1/`, with the scripts of the metal change of releases 1.4 and 2.3, which no target runs since commit baf250d), and the manifests of the base layers of releases 1.3 and 2.2 (`eco/manifest/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | One Tcl script per layout stage, settings by level, the derivative top's flow constraints, hand-off views, port budgets |
 | `tools/` | Everything that names the team's tools |
